@@ -31,11 +31,11 @@ if {![info exists ::timing_views] || !$::timing_views} {
 # Port budgets
 # -----------------------------------------------------------------------------
 # A budget is the delay outside the block, counted from the mean clock arrival
-# at the block's registers (at_mean_arrival). The -min of 0 keeps every port's
-# hold check.
+# at the block's registers (at_mean_arrival). The -min defaults to 0, which
+# keeps every port's hold check without credit for the driver outside.
 source /opt/signoff/sdc.tcl
 
-proc port_budget {direction outside delay ports} {
-  set_${direction}_delay {*}$outside -max $delay $ports
-  set_${direction}_delay {*}$outside -min 0      $ports
+proc port_budget {direction outside delay ports {minimum 0}} {
+  set_${direction}_delay {*}$outside -max $delay   $ports
+  set_${direction}_delay {*}$outside -min $minimum $ports
 }

@@ -54,7 +54,12 @@ set core_outside [at_mean_arrival core_clk]
 # Boundary paths are registered on both sides, and the top's repeated wires
 # along the strip take the rest of the period. The slice captures its inputs
 # within 250 ps of the pin and launches its outputs within 200 ps.
-port_budget input  $core_outside [expr {0.75 * $core_period}] [get_ports {disp_valid disp_data[*] res_credit}]
+# The dispatch bus arrives no earlier than 100 ps after the mean clock, which
+# the top holds with its own repeaters and hold buffers. Hold buffers inside
+# the slice would take that time from the 250 ps capture window.
+port_budget input  $core_outside [expr {0.75 * $core_period}] [get_ports {disp_valid disp_data[*]}] \
+  [expr {0.10 * $core_period}]
+port_budget input  $core_outside [expr {0.75 * $core_period}] [get_ports res_credit]
 port_budget output $core_outside [expr {0.80 * $core_period}] [get_ports {res_valid res_data[*] disp_credit}]
 
 # The reset comes from a pipeline register at the top, down the west channel,

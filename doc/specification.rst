@@ -338,8 +338,10 @@ Inside a slice, the SRAMs stand in a row across the middle, from west to
 east: p_left MY (pins east), the lane datapath, p_right R0 (pins west), then
 weights MY (pins east) with the weight datapath beside it. The input queue and
 the configuration bank lie along the north edge under the dispatch pins, and
-the result stage along the south edge. Every SRAM pin edge has at least 10 um
-of rows for its hold buffers. The macros and their pin rows take
+the result stage along the south edge. The 417 dispatch port registers, with
+the gate ahead of the valid bit, are placed in the top rows under their pins,
+since the placer would otherwise draw them toward their fanout in the south.
+Every SRAM pin edge has at least 10 um of rows for its hold buffers. The macros and their pin rows take
 3 x 16.72 + 3 x 10 = 80.2 um of the 100 um width, and the macros leave
 115 - 84 = 31 um of height for the north and south bands.
 
@@ -429,7 +431,11 @@ result credit  return stage register           channel                      slic
 
 The dispatch wire runs from the north cap (y = 555 um) to slice 3's north
 edge (y = 178 um), 377 um down the strip, plus the run across the slice to
-its pin. Clock skew between a top register and a slice register on these
+its pin. The dispatch inputs (disp_valid, disp_data) also have a minimum
+delay of 100 ps (10% of the period), which the top holds with its repeaters
+and, for the nearer slices, its own hold buffers. The slice then needs no
+hold buffers on these 417 inputs, whose delay would come out of its 250 ps
+capture window. Every other slice input has a minimum delay of 0. Clock skew between a top register and a slice register on these
 paths is within 50 ps. The top's clock tree balances each slice's clock pin
 against the slice's own insertion delay, and flat timing across the levels is
 the project's own check.

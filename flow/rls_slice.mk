@@ -22,7 +22,7 @@ define stage_check
 	@grep "utilization\|FAIL\|^check:" $(SLICE_BUILD)/$(1)/check.log
 endef
 
-.PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route
+.PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-eco
 .PHONY: slice-final slice-views slice-views-place slice-check slice-picture ci-flow
 
 slice-synth:     $(SLICE_BUILD)/synth/$(SLICE).v
@@ -31,6 +31,7 @@ slice-global:    $(SLICE_BUILD)/global/$(SLICE).odb
 slice-place:     $(SLICE_BUILD)/place/$(SLICE).odb
 slice-cts:       $(SLICE_BUILD)/cts/$(SLICE).odb
 slice-route:     $(SLICE_BUILD)/route/$(SLICE).odb
+slice-eco:       $(SLICE_BUILD)/eco/$(SLICE).odb
 slice-final:     $(SLICE_BUILD)/final/$(SLICE).gds
 slice-views:     $(SLICE_BUILD)/views/$(SLICE).lef
 
@@ -60,7 +61,8 @@ $(SLICE_BUILD)/floorplan/$(SLICE).odb: $(SLICE_BUILD)/floorplan/inputs.sha256 | 
 
 $(SLICE_BUILD)/global/inputs.sha256: $(SLICE_BUILD)/floorplan/inputs.sha256 FORCE
 	$(call write_stamp,$(SLICE) design route place scan,\
-	  $(SLICE_TCL) $(SLICE_CONSTRAINTS) flow/common/global.tcl flow/$(SLICE)/scan.tcl,$<)
+	  $(SLICE_TCL) $(SLICE_CONSTRAINTS) flow/common/global.tcl flow/$(SLICE)/scan.tcl \
+	  flow/$(SLICE)/ports.tcl,$<)
 
 $(SLICE_BUILD)/global/$(SLICE).odb: $(SLICE_BUILD)/global/inputs.sha256 | $(SLICE_BUILD)/floorplan/$(SLICE).odb
 	$(call run_logged,$(SLICE) global placement,$(@D)/global.log,\
@@ -97,11 +99,22 @@ $(SLICE_BUILD)/route/$(SLICE).odb: $(SLICE_BUILD)/route/inputs.sha256 | $(SLICE_
 	  $(SLICE_ENV) $(OPENROAD) flow/common/route.tcl)
 	$(call stage_check,route)
 
-$(SLICE_BUILD)/final/inputs.sha256: $(SLICE_BUILD)/route/inputs.sha256 FORCE
+# The last misses are repaired on the routed database, with extracted
+# parasitics. A database without misses passes through unchanged.
+$(SLICE_BUILD)/eco/inputs.sha256: $(SLICE_BUILD)/route/inputs.sha256 FORCE
+	$(call write_stamp,$(SLICE) design route eco cts,\
+	  $(SLICE_TCL) $(SLICE_CONSTRAINTS) flow/common/eco.tcl,$<)
+
+$(SLICE_BUILD)/eco/$(SLICE).odb: $(SLICE_BUILD)/eco/inputs.sha256 | $(SLICE_BUILD)/route/$(SLICE).odb
+	$(call run_logged,$(SLICE) routed repair,$(@D)/eco.log,\
+	  $(SLICE_ENV) $(OPENROAD) flow/common/eco.tcl)
+	$(call stage_check,eco)
+
+$(SLICE_BUILD)/final/inputs.sha256: $(SLICE_BUILD)/eco/inputs.sha256 FORCE
 	$(call write_stamp,$(SLICE) design route,\
 	  $(SLICE_TCL) flow/common/final.tcl,$<)
 
-$(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/final/inputs.sha256 | $(SLICE_BUILD)/route/$(SLICE).odb
+$(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/final/inputs.sha256 | $(SLICE_BUILD)/eco/$(SLICE).odb
 	$(call run_logged,$(SLICE) final,$(@D)/final.log,\
 	  $(SLICE_ENV) $(OPENROAD) flow/common/final.tcl)
 	$(call stage_check,final)
@@ -124,6 +137,8 @@ slice-views-place: $(SLICE_BUILD)/place/$(SLICE).odb
 define slice_views
 	$(call run_logged,$(SLICE) fast view from $(1),$(2)/views_fast.log,\
 	  $(SLICE_ENV) FLOW_VIEW_STAGE=$(1) FLOW_CORNER=fast $(OPENROAD) flow/common/views.tcl)
+	$(call run_logged,$(SLICE) typical view from $(1),$(2)/views_typical.log,\
+	  $(SLICE_ENV) FLOW_VIEW_STAGE=$(1) FLOW_CORNER=typical $(OPENROAD) flow/common/views.tcl)
 	$(call run_logged,$(SLICE) slow view and abstract from $(1),$(2)/views_slow.log,\
 	  $(SLICE_ENV) FLOW_VIEW_STAGE=$(1) FLOW_CORNER=slow $(OPENROAD) flow/common/views.tcl)
 endef

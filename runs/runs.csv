@@ -5,3 +5,4 @@ s03,slice,route (stopped in detailed routing),-0.165,-4.071,-0.002,0,1068 (3rd i
 t01,top,place,0.021,0.000,-0.015,,,2763,21012,die 144 x 864 um; slices 140 x 175 um placed views; ideal clocks; SLVT 26.7% of the top's own cells
 s04,slice,final (GDS),-0.065,-5.091,-0.004,0,0,8890,66611,outline 140 x 175 um; 45.8% routed; misses are dispatch inputs (disp_valid to the port clock gate and hold-buffered disp_data)
 s05,slice,final (GDS) and sign-off,-0.054,-6.327,-0.001,0,0,8883,67604,dispatch port register on the main tree; 45.8% routed; sign-off: slack, electrical and record open, 24 checks pass
+s06,slice,final (GDS) and sign-off,-0.013,-0.025,-0.007,0,0,8900,67769,dispatch min delay 100 ps and port flops under their pins; SRAM clock buffers; sign-off: 416 dispatch inputs without a port buffer; 32 slew pins in the queue; 2 lane setup and 3 reset-pin hold endpoints

@@ -3,7 +3,13 @@
 # =============================================================================
 source flow/common/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+
+# A block with routed-repair settings has an eco stage after routing.
+if {[array exists eco]} {
+  load_stage eco
+} else {
+  load_stage route
+}
 
 set out $build/final
 file mkdir $out

@@ -5,7 +5,7 @@ source flow/common/setup.tcl
 load_stage global
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place(slew_margin_pct)
 
 if {$place(repair_timing)} {
   estimate_parasitics -placement

@@ -16,7 +16,7 @@ global_route -congestion_iterations 50 \
 # updated incrementally.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $place(slew_margin_pct)
 repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin_ps) -allow_setup_violations
 detailed_placement

@@ -64,6 +64,7 @@ set place(density)        0.60
 set place(timing_driven)  1
 set place(repair_timing)  1
 set place(setup_margin)   0.0
+set place(slew_margin_pct) 10
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -72,7 +73,7 @@ set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(options)          {-sink_clustering_enable -repair_clock_nets -balance_levels}
 set cts(wire_layer)       M5
-set cts(hold_margin_ps)   5
+set cts(hold_margin_ps)   10
 set cts(macro_clock_pin)  clk
 set cts(clock_port)       core_clk
 set cts(balance_buffer)   BUFx4_ASAP7_75t_L
@@ -86,3 +87,10 @@ set route(min_layer)      M2
 set route(max_layer)      M6
 set route(clock_min)      M4
 set route(adjustment)     0.25
+
+# -----------------------------------------------------------------------------
+# Routed repair
+# -----------------------------------------------------------------------------
+set eco(setup_margin_ps)  10
+set eco(hold_margin_ps)   10
+set eco(port_buffer)      BUFx4_ASAP7_75t_R

@@ -94,6 +94,7 @@ set place(density)        0.50
 set place(timing_driven)  1
 set place(repair_timing)  1
 set place(setup_margin)   0.0
+set place(slew_margin_pct) 10
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -1,0 +1,122 @@
+# =============================================================================
+# eco.tcl : timing repair on the routed database
+# =============================================================================
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+load_stage route
+
+set out $build/eco
+file mkdir $out
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(rcx_rules)
+write_spef $out/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/route.spef
+}
+
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+puts "eco: $setup_misses setup and $hold_misses hold endpoints violated after routing"
+set report [open $out/before.rpt w]
+puts $report [format "setup WNS %.1f ps, TNS %.1f ps, %d endpoints" \
+  [worst_slack -max] [total_negative_slack -max] $setup_misses]
+puts $report [format "hold WNS %.1f ps, TNS %.1f ps, %d endpoints" \
+  [worst_slack -min] [total_negative_slack -min] $hold_misses]
+close $report
+
+# -----------------------------------------------------------------------------
+# Repair and reroute
+# -----------------------------------------------------------------------------
+# Each cell's master and place before the repair, so that the nets of moved,
+# resized and new cells lose their wires and are routed again. Nets that were
+# not touched keep their routing and extracted parasitics.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Input ports whose loads include anything but a buffer. The port
+# registers under the dispatch pins take their pins' nets directly once the
+# hold buffers are gone.
+proc unbuffered_inputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports [$bterm getName]
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+set unbuffered [unbuffered_inputs]
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: [llength $unbuffered] inputs without a port buffer, $slew_misses slew misses"
+
+if {$setup_misses || $hold_misses || [llength $unbuffered] || $slew_misses} {
+  remove_fillers
+  set before [cell_states]
+  global_route -start_incremental
+  if {[llength $unbuffered]} {
+    buffer_ports -inputs -buffer_cell $eco(port_buffer)
+  }
+  repair_design -slew_margin $place(slew_margin_pct)
+  repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_last_gasp
+  repair_timing -hold -hold_margin $eco(hold_margin_ps) -allow_setup_violations
+  detailed_placement
+  check_placement
+
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file $out/congestion.rpt
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $kit(fill_cells)
+  check_placement
+}
+
+set violations 0
+if {[file exists $out/drc.rpt]} {
+  set channel [open $out/drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+report_stage eco global_routing
+set figures [open $out/figures.txt a]
+puts $figures [format "drc_count       %d" $violations]
+puts $figures [format "eco_setup_in    %d" $setup_misses]
+puts $figures [format "eco_hold_in     %d" $hold_misses]
+puts $figures [format "eco_ports_in    %d" [llength $unbuffered]]
+puts $figures [format "eco_slew_in     %d" $slew_misses]
+close $figures
+save_stage eco
