@@ -1,0 +1,46 @@
+.. ===========================================================================
+.. freeze.rst : RTL freeze of the base revision
+.. ===========================================================================
+
+=====================================
+RTL freeze of the base revision
+=====================================
+
+1 Frozen files
+==============
+
+The RTL of both levels and the two SRAM models are frozen as of the commit
+that adds this record. The manifest ``runs/rtl_freeze.sha256`` holds the
+sha256 of the 24 files, and ``make ci-freeze`` compares the tree with it in
+the test command. The check was seen to fail on a copy of the tree with one
+line added to ``rtl/rls_lane.sv`` (``make ci-freeze-bad``, also in the test
+command).
+
+A later change to a frozen file needs a reason from a report, a review or a
+failing test, written in a run record, and a new manifest from ``make
+rtl-manifest``. The ECO revisions leave these files as they are and apply
+their changes as patches to a copy.
+
+2 Measured outline
+==================
+
+The slice outline was derived from the synthesis count and set by run s02.
+Runs s04 to s06 then measured the routed utilization that it gives. The
+figures below are from run s06 (flow's floorplan check on the final
+database).
+
+==================================  ==================  =====================
+Figure                              Value               Run
+==================================  ==================  =====================
+slice outline                       140.0 x 175.0 um    s02 to s06
+slice die area                      24,500 um2          s06 sign-off
+slice core less SRAM footprints     19,600 um2          s06
+standard cells in the slice core    8,989 um2           s06
+slice utilization, routed           45.9% (target 46)   s06
+top die (strip, 6:1)                144.0 x 864.0 um    t01
+top die area                        124,416 um2         t01
+==================================  ==================  =====================
+
+The 46% target is met within its tolerance of 2 points, so the outline is
+kept. The top strip is built around four slices of this outline with 8 um
+channels and the 4 um west channel.
