@@ -31,9 +31,10 @@ close $report
 # -----------------------------------------------------------------------------
 # Repair and reroute
 # -----------------------------------------------------------------------------
-# Each cell's master and place before the repair, so that the nets of moved,
-# resized and new cells lose their wires and are routed again. Nets that were
-# not touched keep their routing and extracted parasitics.
+# Each cell's master and place before the repair, to count the nets of
+# moved, resized and new cells. The detailed router, given new guides, routed
+# every net again on top of the old wires (over a million violations), so
+# every signal net loses its wires and is routed again from its guides.
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -93,12 +94,12 @@ if {$setup_misses || $hold_misses || [llength $unbuffered] || $slew_misses} {
       }
     }
   }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets rerouted"
+  puts "eco: [dict size $touched] nets touched, every signal net rerouted"
   global_route -end_incremental -congestion_report_file $out/congestion.rpt
   detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
   filler_placement $kit(fill_cells)
