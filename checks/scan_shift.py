@@ -10,6 +10,8 @@ import subprocess
 import sys
 import time
 
+from verdict import Check
+
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
               "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
@@ -17,20 +19,6 @@ VT_TAGS = ["R", "L", "SL"]
 PERIOD_NS = 10
 FLUSH_REPEATS = 4
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
-
-
-class Check:
-    def __init__(self):
-        self.misses = 0
-
-    def item(self, name, passed, text):
-        verdict = "pass" if passed else "FAIL"
-        if not passed:
-            self.misses += 1
-        print(f"{verdict}  {name:<14} {text}", flush=True)
-
-    def note(self, text):
-        print(f"note  {text}", flush=True)
 
 
 # =============================================================================

@@ -207,7 +207,189 @@ top 4    lane 1, accumulator updated when not valid      every accumulation star
                                                          that discards the accumulator
 =======  ==============================================  =====================================================
 
-6 Open points
+6 Checks across the levels
+==========================
+
+The sign-off command judges each level alone, and times the top with the
+slice's Liberty view, so it sees no path inside a slice from the top. The
+project's own scripts in ``checks/`` cover what lies between the levels:
+flat timing of the top with its four slices, clock skew at the slice
+boundary, the channels and aspect of the strip, and the static IR drop of
+both grids together. Each script prints one line an item, ends with PASS or
+FAIL, and exits non-zero on a miss or on an input that it cannot read or
+run. ``make own-checks`` runs them all, and every check has its own target,
+listed below.
+
+=======================  ===========================  ========================================  =======================
+Target                   Script                       Measure                                   Limit
+=======================  ===========================  ========================================  =======================
+``check-flat-timing``    ``checks/flat_timing.py``    worst setup and hold slack and failing    no negative slack
+                                                      endpoints, each mode at slow and fast
+``check-boundary-skew``  ``checks/flat_timing.py``    clock skew of each boundary path,         50 ps
+                                                      insertion delay of each level
+``check-channels``       ``checks/channels.py``       channels between the slices and at the    8 to 10 um, 4 um west,
+                                                      west edge, aspect of the die              6:1
+``check-ir-levels``      ``checks/ir_levels.py``      static drop of each level and their sum   1.2%, 0.8%, 2% a rail
+``check-clock-slew``     none                         clock-path slew limits in the SDCs        none set
+=======================  ===========================  ========================================  =======================
+
+The inputs are make variables, so that the checks can read another run.
+Their defaults are given below.
+
+=======================  ================================================================
+Variable                 Default
+=======================  ================================================================
+``CHECK_TOP_FINAL``      ``build/rls_top/final`` (``rls_top.v``, ``.spef`` and ``.odb``)
+``CHECK_SLICE_FINAL``    ``build/rls_slice/final`` (``rls_slice.v`` and ``.spef``)
+``CHECK_SLICE_SIGNOFF``  ``build/signoff/rls_slice``
+``CHECK_TOP_SIGNOFF``    ``build/signoff/rls_top``
+``CHECK_SDC``            ``constraints/*.sdc``
+``CHECK_THREADS``        4
+=======================  ================================================================
+
+6.1 Flat timing
+---------------
+
+OpenSTA (``sta``) reads the top's final netlist and the slice's final
+netlist, links ``rls_top``, and reads the top's SPEF and, with ``-path``, the
+slice's SPEF once for each of the four instances. The committed sign-off SDC
+of the mode (``rls_top.func.sdc`` or ``rls_top.shift.sdc``) is read with the
+clock tree built. Each session loads one corner, because with several
+corners loaded the clock latencies mix, so four sessions cover both modes at
+the slow and fast corners. The SRAMs have typical views only, which every
+corner reads with the SDC's 10% derate, so slack on SRAM paths is an
+estimate. A driver of a loaded net without parasitics fails the session.
+
+Two differences from the sign-off command's own timing must be kept in mind.
+The port budgets count from the mean clock arrival of every register in the
+flat design, slice registers included, so the top's port slack can differ
+slightly from its own sign-off run. OpenSTA passes no clock edge through an
+ICG whose SE pin is held at 1, which would leave every gated register
+untimed in shift mode. The shift sessions therefore hold the gates' SE pins
+at 0, which times the same CLK to GCLK arc, and drop the gates' enable
+checks, which an open gate does not have.
+
+6.2 Boundary skew
+-----------------
+
+The skew check reads the same sessions. The clock arrival of a register is
+the mean of the early and late arrival of the rising edge at its clock pin,
+the measure from which the port budgets count. One path for each capture
+register through the slice ports of a boundary path gives the pairs of the
+table below, and each pair's skew is the capture arrival less the launch
+arrival.
+
+==================  =========================================  ======================================
+Path                Slice ports                                Launch and capture
+==================  =========================================  ======================================
+dispatch            ``disp_valid``, ``disp_data[*]``           dispatcher register, slice input register
+credit              ``disp_credit``                            slice register, dispatcher register
+result              ``res_valid``, ``res_data[*]``             slice result register, return stage
+result credit       ``res_credit``                             return stage register, slice register
+==================  =========================================  ======================================
+
+The check fails on a pair over 50 ps either way, on a path class without a
+pair, and on a slice that has no pair of a class. The insertion delay (mean,
+least and greatest arrival) of the top's registers and of each slice's
+registers is printed for every session.
+
+6.3 Channels and aspect
+-----------------------
+
+``checks/channels.py`` reads the die and the slice instances from the top's
+database and the design values from ``flow/rls_top/setup.tcl``:
+``floorplan(channel_um)`` (8 um) as the least and
+``floorplan(channel_max_um)`` (10 um) as the greatest channel between
+neighbouring slices, ``floorplan(west_channel_um)`` (4 um) as the least
+distance from the west die edge to each slice, and ``floorplan(aspect)``
+(6:1) as the greatest ratio of the die's sides. The distances from the
+slices to the east edge and to the macros of the two caps are printed
+without a verdict, since the slices reach the east edge by design.
+
+6.4 Static IR drop of both levels
+---------------------------------
+
+The sign-off command judges each level's drop against that level's share
+(1.2% in a slice, 0.8% in the top grid, ``ir_drop_pct`` in the limits
+files), and the drops add. ``checks/ir_levels.py`` reads the ``ir`` folder
+of both levels' sign-off runs, with the nominal voltage of each net from
+``NET.log`` and the voltage of every node from ``NET.voltage.csv``. A node's
+drop is its distance from the net's nominal voltage, as a share of the
+supply. For each supply net the check holds each level's worst drop to its
+share, and the slice's worst drop plus the top's worst drop at a node of a
+slice instance to the specification's 2% a rail. Where the top's report has no node of a slice, the
+top's worst drop anywhere is added instead, and the line says so. A missing
+report is a failure.
+
+6.5 Clock-path slew
+-------------------
+
+No SDC of the project sets ``set_max_transition -clock_path``, so there is
+no clock-path slew limit of the project's own to measure, and the sign-off
+command's clock-pin slew check (60 ps at typical on ASAP7) is the only one.
+``check-clock-slew`` confirms this on the committed SDCs, and it fails once
+such a limit is set, until a measurement of every clock-tree pin at each
+corner and mode is written.
+
+6.6 Bad inputs
+--------------
+
+``make own-checks-bad`` runs every check once on a bad input. Each run must
+exit non-zero and print the failing item listed below. The inputs are kept
+in ``tests/cases/checks``.
+
+==================  ==============================================  ===========================
+Run                 Bad input                                       Expected item
+==================  ==============================================  ===========================
+``flat_no_spef``    no top SPEF                                     ``FAIL  inputs``
+``flat_setup``      900 ps of setup uncertainty (``flat_bad.sdc``)  ``FAIL  setup/bad/slow``
+``flat_skew``       the clock buffers of slice_1 derated by 1.5     ``FAIL  skew/bad/slow/...``
+                    (``flat_bad.sdc``)
+``channels``        slice_1 4 um south, slice_3 1 um from the       ``FAIL  channel``,
+                    west edge and the die 20 um taller, made by     ``FAIL  aspect``
+                    ``channels_bad.tcl``
+``ir_over``         slice drop 1.5%, top drop 0.6% at slice_1 and   ``FAIL  sum/VDD``
+                    1.0% on VSS (``ir_over``)
+``ir_missing``      no top sign-off run                             ``FAIL  reports/rls_top``
+``clock_slew``      a 60 ps clock-path limit                        ``FAIL  clock slew``
+                    (``clock_slew_limit.sdc``)
+==================  ==============================================  ===========================
+
+6.7 Runs
+--------
+
+No routed top exists yet, so neither flat check has run on one, and both
+fail at their inputs. The sessions were run on the top's database after
+clock tree synthesis, with placement parasitics, and a routed slice, to
+prove the scripts (about 85,000 endpoints, 150 s a session at two
+threads). Those figures are not recorded, because they rest on estimated
+parasitics. The other checks gave the results below.
+
+=====================  ==============================  ==============================================
+Check                  Input                           Result
+=====================  ==============================  ==============================================
+``check-channels``     the placed top                  aspect 6.000:1 and three channels of 8.008 um
+                                                       pass, the west channel of 3.936 um fails at
+                                                       all four slices
+``check-channels``     the top after clock tree        aspect 6.000:1 passes, channels of 7.976 um
+                       synthesis                       (two) and 8.024 um, the first two and the west
+                                                       channel of 3.936 um fail
+``check-ir-levels``    slice run s05, no top run       slice VDD 0.442% (3.09 mV), VSS 0.457%
+                                                       (3.20 mV), within 1.2%, and the check fails
+                                                       on the missing top reports
+``check-clock-slew``   the seven committed SDCs        passes, nothing to measure
+``own-checks-bad``     the bad inputs of section 6.6   all seven fail with the expected item, the two
+                                                       flat runs on the database above
+=====================  ==============================  ==============================================
+
+The west channel misses its setting by 64 nm. The slices are placed at the
+last 48 nm track origin inside the core, whose east edge lies 36 nm inside
+the die on the site grid, so the channel comes out short of 4 um. Macro
+origins are rounded down to the track grid, so a channel between slices
+can also come out up to 48 nm short of 8 um, as two channels of 7.976 um
+show.
+
+7 Open points
 =============
 
 No run reaches the history unit's forwarding path: with the forward select
