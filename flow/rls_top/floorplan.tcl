@@ -3,6 +3,7 @@
 # =============================================================================
 source flow/common/setup.tcl
 source flow/common/pins.tcl
+source flow/$block/scan.tcl
 
 read_views
 read_verilog $build/synth/$design(top).v
@@ -41,6 +42,12 @@ proc on_grid {value} {
   return [expr {$grid * floor($value / $grid + 1e-6)}]
 }
 
+proc on_grid_above {value} {
+  global floorplan
+  set grid $floorplan(macro_grid_um)
+  return [expr {$grid * ceil($value / $grid - 1e-6)}]
+}
+
 set slices {}
 foreach name $floorplan(slices) {
   lappend slices [find_macro rls_slice *$name]
@@ -61,7 +68,9 @@ lassign [size_um $history_even] sram_width sram_height
 set channel $floorplan(channel_um)
 set edge_band $floorplan(edge_band_um)
 
-set die_width  [expr {$floorplan(west_channel_um) + $slice_width}]
+# One site and one track more keep the west channel whole once the core's
+# east edge and the slices' origins are rounded down to their grids.
+set die_width  [expr {$floorplan(west_channel_um) + $slice_width + $kit(site_um) + $floorplan(macro_grid_um)}]
 set die_height [expr {$floorplan(aspect) * $die_width}]
 set north_cap  [expr {$edge_band + $sram_height + $floorplan(dispatch_band_um)}]
 set stack      [llength $slices]
@@ -82,6 +91,9 @@ initialize_floorplan -site $kit(site) \
   -core_area [list $margin $margin $die_width [expr {$die_height - $margin}]]
 source $kit(tracks)
 set_analysis
+
+swap_scan_flops
+report_unscanned_flops
 
 # -----------------------------------------------------------------------------
 # Slices
@@ -108,11 +120,12 @@ proc place_fixed {inst x y} {
 # track origin that keeps them inside the core.
 set core_right [expr {double([[ord::get_db_core] xMax]) / $dbu}]
 set slice_x [on_grid [expr {$core_right - $slice_width}]]
-set index 0
-foreach slice $slices {
-  set y [expr {$south_cap + $channel + ($stack - 1 - $index) * ($slice_height + $channel)}]
+# Each slice's origin is rounded up from the one below it, so that no
+# channel comes out narrower than its setting.
+set y [on_grid_above [expr {$south_cap + $channel}]]
+foreach slice [lreverse $slices] {
   place_fixed $slice $slice_x $y
-  incr index
+  set y [on_grid_above [expr {$y + $slice_height + $channel}]]
 }
 
 # -----------------------------------------------------------------------------

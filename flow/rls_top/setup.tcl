@@ -14,12 +14,21 @@ set design(slvt_max_pct)  28
 set design(supply)        {VDD VSS}
 
 # The slice is a hardened block: its abstract and one Liberty view a corner,
-# written from the slice's placed database until it is routed.
-set design(blocks)                rls_slice
-set hardened(rls_slice,lef)      build/rls_top/slice_views/rls_slice.lef
-set hardened(rls_slice,lib,slow) build/rls_top/slice_views/rls_slice_slow.lib
-set hardened(rls_slice,lib,fast) build/rls_top/slice_views/rls_slice_fast.lib
-set hardened(rls_slice,lib,typical) build/rls_top/slice_views/rls_slice_typical.lib
+# from the placed slice or from the final one. The make file names the
+# folder and the slice's GDS in FLOW_SLICE_VIEWS and FLOW_SLICE_GDS.
+set slice_views build/rls_top/slice_views
+if {[info exists ::env(FLOW_SLICE_VIEWS)]} {
+  set slice_views $::env(FLOW_SLICE_VIEWS)
+}
+set design(blocks)                  rls_slice
+set hardened(rls_slice,lef)         $slice_views/rls_slice.lef
+set hardened(rls_slice,lib,slow)    $slice_views/rls_slice_slow.lib
+set hardened(rls_slice,lib,fast)    $slice_views/rls_slice_fast.lib
+set hardened(rls_slice,lib,typical) $slice_views/rls_slice_typical.lib
+set hardened(rls_slice,gds)         build/rls_slice/final/rls_slice.gds
+if {[info exists ::env(FLOW_SLICE_GDS)]} {
+  set hardened(rls_slice,gds) $::env(FLOW_SLICE_GDS)
+}
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -88,6 +97,16 @@ set pdn(m7_offset_um)     2.0
 set pdn(v6_cut_pitch_um)  0.078
 
 # -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Chains 0 to 3 run through the slices. The top's own chains take the flops
+# of one clock each, by chain number: three for core_clk, one for srs_clk.
+set scan(chains)          {4 core_clk 5 core_clk 6 core_clk 7 srs_clk}
+set scan(swap)            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(no_chain_end)    {*stage_first*}
+set scan(strip_um)        5.0
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 set place(density)        0.50
@@ -102,9 +121,13 @@ set place(slew_margin_pct) 10
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(wire_layer)       M5
-set cts(hold_margin_ps)   20
+set cts(hold_margin_ps)   10
 set cts(macro_clock_pin)  clk
 set cts(registers)        {DFF* SDF*}
+set cts(clock_ports)      {core_clk srs_clk}
+set cts(balance_buffer)   BUFx4_ASAP7_75t_L
+set cts(balance_step_ps)  25
+set cts(balance_rounds)   24
 
 # -----------------------------------------------------------------------------
 # Routing
