@@ -95,30 +95,39 @@ the stitched netlist.
 5 Physical view
 ===============
 
-The outline is 104 x 624 um. SRS pins are on the north edge, prediction pins
-on the south edge, and clocks, resets and scan pins on the west edge, each
-interface in bit order along its edge. The block uses M1 to M7, and its
-supply pins are its M7 straps, so the SoC grid connects from M8 up. The
-block's own grid uses the whole static drop budget of 2% a rail, measured
-from its M7 supply pins, so the drop of the SoC grid comes on top of it.
+The outline is 144.102 x 864.612 um (6:1), set by four slices of
+140 x 175 um with 8 um channels and the 4 um west channel (RTL freeze
+record). SRS pins are on the north edge, prediction pins on the south edge,
+and clocks, resets and scan pins on the west edge, each interface in bit
+order along its edge. The block uses M1 to M7, and its supply pins are its
+M7 straps, so the SoC grid connects from M8 up. The static drop budget of 2%
+a rail is shared by the slices' grids (1.2%) and the top's grid (0.8%),
+measured from the block's M7 supply pins, so the drop of the SoC grid comes
+on top of it.
 
 6 Hand-off views
 ================
 
-The Makefile builds the views below for the slice and the top, in the base
-and ECO revisions.
+``make handoff`` collects the views below for the slice and the top into
+``build/handoff``, one folder a level, once both levels are final (``make
+signoff`` builds them first).
 
 =========  ============================================================
 View       Contents
 =========  ============================================================
-GDS        final layout
+GDS        final layout, the top with the slice's layout merged in
 LEF        abstract with pins, obstructions and supply pins
-Liberty    timing model at the slow and fast corners
+Liberty    timing model at the slow, fast and typical corners, each
+           written in a session of its own with no driving cell
 netlist    final Verilog netlist
-SPEF       extracted parasitics at each corner
-SDC        constraints by mode (func and shift)
-pin order  the order of the pins along each edge
+SPEF       extracted parasitics (the kit has one set of RC rules)
+SDC        constraints by mode (func and shift) and the shared file
 =========  ============================================================
+
+The sign-off SDCs source the sign-off command's ``sdc.tcl`` for the mean
+clock arrival of the port budgets, so they need that command's install.
+The slice's Liberty views require the dispatch inputs to arrive at least
+100 ps after the mean clock (the specification's timing budgets).
 
 The kit's SRAM timing views are typical only and are derated by 10% at every
 corner, so timing that rests on them is an estimate.

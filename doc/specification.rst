@@ -306,33 +306,39 @@ Pins of each interface are placed in bit order along their edge.
 
 The outline is a strip with a 6:1 aspect ratio, long from north to south,
 between the SRS estimator (north) and the precoder (south). The slices sit in
-a row down the strip. The regions are listed below from north to south, with
-y measured from the south edge.
+a row down the strip. The regions of the built floorplan are listed below from
+north to south, with y measured from the south edge. The slice outline is the
+one measured for the RTL freeze (140 x 175 um).
 
-=============  ===========  ===============  ===================================================
-Region         Size (um)    Origin x, y      Contents
-=============  ===========  ===============  ===================================================
-north cap      104 x 69     0, 555           ingest under the SRS pins, history_even and
-                                             history_odd side by side with their pin edges
-                                             facing the history logic between them, and the
-                                             dispatcher on the south side
-slice 0        100 x 115    4, 432
-slice 1        100 x 115    4, 309
-slice 2        100 x 115    4, 186
-slice 3        100 x 115    4, 63
-channels       100 x 8      4, 547 / 424 /   one above each slice and one below slice 3, with
-                            301 / 178 / 55   the repeaters and return stage n below slice n
-west channel   4 x 624      0, 0             clock, reset and scan trunks to the slices' west
-                                             pins
-south cap      104 x 55     0, 0             output_fifo, output unit above the prediction pins
-strip          104 x 624    0, 0
-=============  ===========  ===============  ===================================================
+=============  ===============  ===============  ===================================================
+Region         Size (um)        Origin x, y      Contents
+=============  ===============  ===============  ===================================================
+north cap      144.102 x 58.5   0, 806.112       ingest under the SRS pins, history_even and
+                                                 history_odd against the north edge with their pin
+                                                 edges facing the history logic between them, and
+                                                 the dispatcher on the south side
+slice 0        140 x 175        4.032, 623.184
+slice 1        140 x 175        4.032, 440.160
+slice 2        140 x 175        4.032, 257.136
+slice 3        140 x 175        4.032, 74.112
+channels       140 x 8.024      4.032, 615.160   between the slices, and 8.0 um below slice 3, with
+                                / 432.136 /      the repeaters and return stage n below slice n
+                                249.112
+west channel   4.032 x 864.612  0, 0             clock, reset and scan trunks to the slices' west
+                                                 pins
+south cap      144.102 x 66.1   0, 0             output_fifo, output unit above the prediction pins
+strip          144.102 x 864.6  0, 0
+=============  ===============  ===============  ===================================================
 
-The height is 69 + 4 x 115 + 5 x 8 + 55 = 624 um, and 624 / 104 = 6.0. The
-channels are 8 um wide against a limit of 10 um. The north cap holds the two
-history SRAMs in 2 x 33.25 = 66.5 um of its width, which leaves 37.5 um for
-the history logic and its hold-buffer rows, and 69 - 46.8 = 22.2 um of
-height for the ingest and the dispatcher.
+The width is the 4 um west channel, the slice and one site and one track
+(0.102 um), which keep the channels whole once the core edge and the macro
+origins are rounded to their grids. The height is six times the width. The
+north cap keeps its minimum, the SRAM height (46.8 um) with a 1.5 um edge band
+and the 10.2 um dispatcher band, and the south cap takes the rest, 66.1 um
+against the 48.3 um that output_fifo and its edge band need. Each slice's
+origin is rounded up from the one below, so the channels are 8.0 to 8.024 um
+against a limit of 10 um. The first plan, with a 100 x 115 um slice, gave a
+104 x 624 um strip, which the measured slice could not fit.
 
 Inside a slice, the SRAMs stand in a row across the middle, from west to
 east: p_left MY (pins east), the lane datapath, p_right R0 (pins west), then
@@ -363,15 +369,14 @@ slice area                                  11,387 um2, outline 100 x 115
 ==========================================  ===============================
 
 Cell area grows by 8 to 24% from synthesis to routing, which would put the
-100 x 115 um outline at 49 to 56%. The slice outline is therefore resized from
-the measured area after placement and timing repair and checked again after
-routing. The resized outline and the strip that follows from it, again at
-6:1, are to be measured.
+100 x 115 um outline at 49 to 56%. The slice outline was therefore resized
+from the measured area after placement and timing repair (140 x 175 um) and
+checked again after routing, where it gives 46.2% (run s07).
 
 The slices use M1 to M6, and the top uses M1 to M7. The top's north-south
 buses (dispatch, slice credits and the return chain) run on M7 over the
 slices, with repeaters and the return stages in the channels. M7 is vertical
-with a 64 nm pitch, so a slice's width offers 100 / 0.064 = 1,562 tracks. The
+with a 64 nm pitch, so a slice's width offers 140 / 0.064 = 2,187 tracks. The
 track demand over a slice is derived below.
 
 ==================================================  ======
@@ -382,7 +387,7 @@ return chain between stages: 163 data, 1 valid        164
 total                                                 588
 ==================================================  ======
 
-The buses take 588 of 1,562 tracks (38%) over slices 1 and 2, where both
+The buses take 588 of 2,187 tracks (27%) over slices 1 and 2, where both
 pass. The rest is left for the top's M7 power straps.
 
 8 Power grid
@@ -419,7 +424,7 @@ share as the port budgets of the last column.
 =============  ==============================  ===========================  =============================  =====================
 Path           Launch                          Wire                         Capture                        Slice port delay
 =============  ==============================  ===========================  =============================  =====================
-dispatch       dispatcher register, north cap  up to about 470 um of M7,    slice input register within    input 750 ps
+dispatch       dispatcher register, north cap  up to about 560 um of M7,    slice input register within    input 750 ps
                                                repeaters in the channels    250 ps of the pin
 slice credit   slice register within 200 ps    as dispatch                  dispatcher                     output 800 ps
                of the pin
@@ -429,8 +434,8 @@ result credit  return stage register           channel                      slic
                                                                             of the pin
 =============  ==============================  ===========================  =============================  =====================
 
-The dispatch wire runs from the north cap (y = 555 um) to slice 3's north
-edge (y = 178 um), 377 um down the strip, plus the run across the slice to
+The dispatch wire runs from the north cap (y = 806 um) to slice 3's north
+edge (y = 249 um), 557 um down the strip, plus the run across the slice to
 its pin. The dispatch inputs (disp_valid, disp_data) also have a minimum
 delay of 100 ps (10% of the period), which the top holds with its repeaters
 and, for the nearer slices, its own hold buffers. The slice then needs no
