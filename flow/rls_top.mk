@@ -61,7 +61,7 @@ TOP_SCAN  := flow/$(TOP)/scan.tcl flow/rls_slice/scan.tcl
 TOP_CONSTRAINTS = $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard constraints/rls_common*.sdc))
 TOP_SIGNOFF_SDC := constraints/rls_top.func.sdc constraints/rls_top.shift.sdc
 
-.PHONY: top-views top-synth top-floorplan top-global top-place top-check
+.PHONY: top-picture top-views top-synth top-floorplan top-global top-place top-check
 .PHONY: top-cts top-route top-final top-handoff top-scan-check
 
 top-views:     $(TOP_VIEW_FILES)
@@ -202,6 +202,16 @@ top-check: $(TOP_BUILD)/global/$(TOP).odb
 	$(call run_logged,$(TOP) constraint and supply checks,$(TOP_BUILD)/global/ci_checks.log,\
 	  $(TOP_ENV) $(OPENROAD) flow/common/ci_checks.tcl)
 	@grep "^ci:" $(TOP_BUILD)/global/ci_checks.log
+
+# STAGE picks the database that the picture reads.
+STAGE ?= place
+top-picture:
+	$(call run_logged,$(TOP) $(STAGE) cell boxes,$(TOP_BUILD)/$(STAGE)/boxes.log,\
+	  $(TOP_ENV) FLOW_STAGE=$(STAGE) $(OPENROAD) flow/common/picture.tcl)
+	$(call run_logged,$(TOP) $(STAGE) picture,$(TOP_BUILD)/$(STAGE)/picture.log,\
+	  klayout -zz -r flow/common/picture.py -rd boxes=$(TOP_BUILD)/$(STAGE)/cells.tsv \
+	    -rd image=$(TOP_BUILD)/$(STAGE)/$(TOP).png)
+	@grep "^picture:" $(TOP_BUILD)/$(STAGE)/picture.log
 
 # Flush through all eight chains, the slices by their own netlists.
 # TOP_SCAN_STAGE picks the top's database.

@@ -7,3 +7,4 @@ s04,slice,final (GDS),-0.065,-5.091,-0.004,0,0,8890,66611,outline 140 x 175 um; 
 s05,slice,final (GDS) and sign-off,-0.054,-6.327,-0.001,0,0,8883,67604,dispatch port register on the main tree; 45.8% routed; sign-off: slack, electrical and record open, 24 checks pass
 s06,slice,final (GDS) and sign-off,-0.013,-0.025,-0.007,0,0,8900,67769,dispatch min delay 100 ps and port flops under their pins; SRAM clock buffers; sign-off: 416 dispatch inputs without a port buffer; 32 slew pins in the queue; 2 lane setup and 3 reset-pin hold endpoints
 s07,slice,final (GDS) and sign-off,0.005,0.000,0.004,0,0,8970,68569,eco stage on s06: 416 port buffers and 384 hold buffers; full reroute; sign-off open only on 24 slew pins at FF on one 124-load net
+t02,top,final (GDS) and sign-off,-0.072,-0.204,-0.105,162,2,4104,32150,die 144.102 x 864.612 um on s07's views; CUGR routing without routed repair; sign-off: slew up to 4.9 ns on a split return stage, hold skew, port skew, 2 shorts, VSS island

@@ -10,11 +10,17 @@ dispatcher, return chain and output unit with three 64x256 SRAMs, and four
 hardened `rls_slice` instances of 32 states each, with three 256x128 SRAMs and
 two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
-![Routed slice, run s05](runs/s05_final.png)
+![Routed slice, run s07](runs/s07_final.png)
 
-The design is **not signed off**. The slice has been routed to GDS and judged
-by a full sign-off run, which failed on the items listed in `signoff/pending`.
-The top has been placed; its clock tree, routing and sign-off run are open.
+The design is **not signed off**. Both levels have been routed to GDS and
+judged by full sign-off runs in both modes (`make -j 3 signoff`). The slice
+(run s07) is SIGNOFF OPEN on one item, 24 slew pins at the fast corner on one
+net. The top (run t02) fails on timing, slew, clock skew, two shorts and its
+static IR drop. Every miss stands in `signoff/pending` with its figure.
+
+The RTL is frozen (`runs/freeze.rst`): the slice outline is 140 x 175 um,
+which gives 46.2% routed utilization against the 46% target, and the strip is
+144.102 x 864.612 um.
 
 ## Targets and measured results
 
@@ -24,18 +30,20 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice: WNS -54 ps after extraction (dispatch inputs); top: WNS +21 ps placed, ideal clocks | s05 sign-off, t01 |
-| Hold, every mode and corner | no violation | slice: -1.4 ps on 3 scan paths at FF | s05 sign-off |
-| SRS ingest clock | 1.25 ns | met at top placement (ideal clocks) | t01 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +4.7 ps; top WNS -72 ps (3 endpoints, return stages) | s07, t02 sign-off |
+| Hold, every mode and corner | no violation | slice +3.7 ps; top -105 ps at FF (516 endpoints, clock skew in the return stages) | s07, t02 sign-off |
+| SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
-| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,969 after synthesis, 67,604 routed | s05 |
-| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,442 after synthesis, 21,012 placed | t01 |
-| SLVT share | at most 28% | slice 16.5% routed, top's own cells 26.7% placed | s05, t01 |
-| Slice utilization, routed | 46% | 45.8% | s05 |
-| Strip aspect, channels | 6:1, channels at most 10 um | 144 x 864 um, 8 um channels | t01 |
-| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.46% at 46.4 mW; top not run | s05 sign-off |
-| Clock slew at typical | 60 ps (sign-off) | slice 76.6 ps on 1 of 8,625 clock pins | s05 sign-off |
+| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 68,569 routed | s07 |
+| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,442 after synthesis, 32,150 routed | t02 |
+| SLVT share | at most 28% | slice 16.2%, whole block 16.4% | s07, t02 (checks/vt_share.py) |
+| Slice utilization, routed | 46% | 46.2% | s07 |
+| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels 8.0 to 8.024 um | t02 |
+| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.71%; top VDD 1.07%, VSS 52.9% at one unconnected repeater | s07, t02 sign-off |
+| Clock slew at typical | 60 ps (sign-off) | slice 48.5 ps; top 79.5 ps on 2 of 4,745 pins | s07, t02 sign-off |
+| Slew, every corner | 0.32 ns | slice 0.333 ns on 24 pins at FF; top 4.9 ns on an unbuffered return-stage net | s07, t02 sign-off |
+| Power at TT, workload | no target | slice 46.0 mW | s07 sign-off |
 
 ## Test command
 
@@ -64,26 +72,33 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `tests/cases/` | generated test vectors (by `model/gen_cases.py` and `model/gen_recip_cases.py`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | make fragments and the Tcl flow library, per block setup, floorplan, grid, scan and clock scripts |
-| `checks/` | the project's own checks: scan shift simulation, four-state run, SLVT share |
+| `checks/` | the project's own checks: scan shift simulation, four-state run, SLVT share, flat timing and boundary skew, channels and aspect, summed IR drop |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, numerics, slice schedule, verification, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
+## Sign-off
+
+`make -j 3 signoff` builds the slice to GDS and its views, the top on those
+views to GDS and its hand-off views, and then runs `signoff run` at both
+levels, the scan shift simulation of both routed netlists, the SLVT share,
+the four-state reset run, and the project's own checks across the levels
+(flat timing, boundary clock skew, channels and aspect, summed IR drop).
+Every step runs, and the target fails at the end if any failed. `make
+handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
+The project's own checks measure only what the sign-off command does not,
+and each was seen to fail on a bad input (`make own-checks-bad`).
+
 ## Status
 
 Closed: specification and review table, bit-exact model, full RTL of both
-levels, both testbenches (all runs pass under `signoff run --only bench`),
-coverage and mutant checks at both levels, constraints by level and mode, the
-flow through placement at both levels, and the slice through routing, GDS and
-full sign-off runs (s04, and s05 after the port register fix).
+levels (frozen), both testbenches, coverage and mutant checks at both levels
+in CI, constraints by level and mode, scan at both levels (the scan shift of
+all eight chains passes on the routed netlists), the slice through a
+routed-repair stage to GDS with one open item, the top to GDS.
 
-Open: the slice's setup miss on the dispatch inputs (-54 ps, run s05), its
-hold (-1.4 ps), slew (10 pins at FF) and clock-slew (one pin) items; the top's clock tree, routing, GDS and sign-off run,
-and its own scan chains 4 to 7; the silent-coefficient miss of the numerics
-(numerics document, section 6); `make signoff` end to end; RTL freeze; the
-ECO revisions. Every miss stands in `signoff/pending`.
-
-The project's own checks are in `checks/`: the scan shift simulation (the
-slice's four chains of 2,156 flops flush on the placed and clock-tree databases), the
-four-state Icarus reset run (both levels, in `make test`), and the SLVT
-share. The sign-off command's checks are not repeated by any of them.
+Open, each in `signoff/pending`: the slice's fast-corner slew on one
+124-load net; the top's timing, slew, port buffers, clock skew and slew,
+shorts and IR drop (runs/t02.rst gives the causes found so far); the
+silent-coefficient miss of the numerics (numerics document, section 6); the
+ECO revisions.
