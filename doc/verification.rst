@@ -358,36 +358,35 @@ Run                 Bad input                                       Expected ite
 6.7 Runs
 --------
 
-No routed top exists yet, so neither flat check has run on one, and both
-fail at their inputs. The sessions were run on the top's database after
-clock tree synthesis, with placement parasitics, and a routed slice, to
-prove the scripts (about 85,000 endpoints, 150 s a session at two
-threads). Those figures are not recorded, because they rest on estimated
-parasitics. The other checks gave the results below.
+All checks ran in ``make -j 3 signoff`` on the routed slice of run s07 and
+the routed top of run t02, with both levels' final netlists and SPEFs and
+both sign-off runs. Their results are listed below.
 
-=====================  ==============================  ==============================================
-Check                  Input                           Result
-=====================  ==============================  ==============================================
-``check-channels``     the placed top                  aspect 6.000:1 and three channels of 8.008 um
-                                                       pass, the west channel of 3.936 um fails at
-                                                       all four slices
-``check-channels``     the top after clock tree        aspect 6.000:1 passes, channels of 7.976 um
-                       synthesis                       (two) and 8.024 um, the first two and the west
-                                                       channel of 3.936 um fail
-``check-ir-levels``    slice run s05, no top run       slice VDD 0.442% (3.09 mV), VSS 0.457%
-                                                       (3.20 mV), within 1.2%, and the check fails
-                                                       on the missing top reports
-``check-clock-slew``   the seven committed SDCs        passes, nothing to measure
-``own-checks-bad``     the bad inputs of section 6.6   all seven fail with the expected item, the two
-                                                       flat runs on the database above
-=====================  ==============================  ==============================================
+=========================  ===================================================================
+Check                      Result (runs s07 and t02)
+=========================  ===================================================================
+``check-flat-timing``      fails: setup at slow -72.5 ps (46 of 85,243 endpoints), hold at fast
+                           -105.1 ps (575 endpoints) in func, the same hold in shift; setup at
+                           fast and in shift passes
+``check-boundary-skew``    fails: dispatch +89.0 ps (slice_3, slow), result -127.6 ps
+                           (slice_2, slow), result credit +115.9 ps (slice_3, slow); the credit
+                           path passes at 48.7 ps. Mean insertion at slow: 587 ps for the top's
+                           registers (194 to 827 ps), 770 to 779 ps for the slices'
+``check-channels``         passes: 6.0000:1, channels of 8.024 um, west channel 4.032 um
+``check-ir-levels``        fails on the top's own share (VDD 1.073%, VSS 52.9% against 0.8%);
+                           the sums at the slice pins pass (VDD 1.695%, VSS 1.745% against 2%)
+``check-clock-slew``       passes, nothing to measure
+scan shift                 passes on both routed netlists: the slice's 4 chains of 2,156 or
+                           2,157 flops, the top's 8 chains (8,624 to 8,628 through the slices,
+                           1,183 to 1,187 of the top's own flops), in 932 s of Icarus
+SLVT share                 passes: 16.2% in the slice, 16.4% in the whole block
+four-state reset run       passes at both levels
+=========================  ===================================================================
 
-The west channel misses its setting by 64 nm. The slices are placed at the
-last 48 nm track origin inside the core, whose east edge lies 36 nm inside
-the die on the site grid, so the channel comes out short of 4 um. Macro
-origins are rounded down to the track grid, so a channel between slices
-can also come out up to 48 nm short of 8 um, as two channels of 7.976 um
-show.
+Flat timing finds more failing setup endpoints than the top's own sign-off
+run (46 against 3). The difference has not been broken down by path. The
+top's registers spread over 633 ps of clock arrival at the slow corner,
+which is where the boundary skew comes from (runs/t02.rst).
 
 7 Open points
 =============

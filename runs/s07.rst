@@ -58,6 +58,14 @@ rows were taken out afterwards.
    SIGNOFF FAIL rls_slice (not signed off): 25 passed; failed: slack, clocks, record;
          open: electrical
 
+With those rows taken out, the slice's run in make -j 3 signoff on the same
+database ended as below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN rls_slice (not signed off): 28 passed; open: electrical; not applicable:
+         frozen, antenna, rebuilt, levels, faults
+
 The only miss left is the slew at the fast corner. All 24 pins are loads of
 one net in the input queue, queue/net6741, on which a BUFx24 drives 124
 loads. Neither Liberty nor the SDC sets a fanout limit, and design repair,

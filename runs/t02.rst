@@ -45,7 +45,52 @@ router violations      --          --          --          2             2 short
 =====================  ==========  ==========  ==========  ============  ==========
 
 The clock tree stage added 4,706 hold buffers. The sign-off run of both
-modes failed on the items below (excerpts of its report).
+modes (make -j 3 signoff) gave the verdicts below. Power at TT on the top
+bench's workload is 216.1 mW, each slice counted with its own run's 46.0 mW.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   6 of 13 items passed
+   PASS  placement    4 of 4 items passed
+   FAIL  slack        35 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       12 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  macros       11 of 11 items passed
+   FAIL  routing      5 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       0 of 1 items passed
+   ERROR record       0 of 1 items passed
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF FAIL rls_top (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The levels check is open because the slice's run is open. The record check
+had no row for the top in runs/signoff.csv. A run with --record of the checks
+that give figures (bench, size, placement, routing, power, slack and the
+constraint checks) on the same database then wrote the top's 14 figures. The failing items read as below
+(excerpts of the report).
 
 .. code-block:: text
 

@@ -89,6 +89,14 @@ handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
 The project's own checks measure only what the sign-off command does not,
 and each was seen to fail on a bad input (`make own-checks-bad`).
 
+The last run of `make -j 3 signoff` (runs s07 and t02) ran every step. The
+slice's sign-off run ended SIGNOFF OPEN (28 checks passed, electrical open),
+the top's SIGNOFF FAIL (23 passed; routing, ir, slack, clocks, electrical and
+record failed, levels open). The scan shift of both levels, the SLVT share,
+the four-state run and the channel check passed. Flat timing, the boundary
+clock skew and the top's share of the IR drop failed, with the figures in
+the verification document, section 6.7.
+
 ## Status
 
 Closed: specification and review table, bit-exact model, full RTL of both
