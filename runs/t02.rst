@@ -89,7 +89,10 @@ bench's workload is 216.1 mW, each slice counted with its own run's 46.0 mW.
 The levels check is open because the slice's run is open. The record check
 had no row for the top in runs/signoff.csv. A run with --record of the checks
 that give figures (bench, size, placement, routing, power, slack and the
-constraint checks) on the same database then wrote the top's 14 figures. The failing items read as below
+constraint checks) on the same database then wrote the top's 14 figures. A
+last run of slack, clocks, electrical, routing, ir and record, with the
+misses listed in signoff/pending, showed each of the five as open and the
+record check passing (SIGNOFF PARTIAL). The failing items read as below
 (excerpts of the report).
 
 .. code-block:: text
