@@ -42,5 +42,6 @@ top die area                        124,416 um2         t01
 ==================================  ==================  =====================
 
 The 46% target is met within its tolerance of 2 points, so the outline is
-kept. The top strip is built around four slices of this outline with 8 um
+kept. After the routed-repair stage (run s07) the routed utilization is
+46.2%, with 9,059 um2 of standard cells. The top strip is built around four slices of this outline with 8 um
 channels and the 4 um west channel.
