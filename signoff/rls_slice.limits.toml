@@ -30,3 +30,7 @@ period_ns = 10.0
 [[goal]]
 figure = "bench_update_cycles"   # FIGURE update_cycles from the slice bench's workload run
 max = 120
+
+[[goal]]
+figure = "die_area_um2"          # the outline that 46% utilization gives at RTL freeze: 140 x 175 um
+max = 24500

@@ -58,3 +58,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_refresh_cycles"  # FIGURE refresh_cycles from the top bench's workload run
 max = 3900
+
+[[goal]]
+figure = "die_area_um2"          # the 6:1 strip around four slices of that outline: 144.102 x 864.612 um
+max = 124600
