@@ -83,7 +83,8 @@ $(SLICE_BUILD)/place/$(SLICE).odb: $(SLICE_BUILD)/place/inputs.sha256 | $(SLICE_
 # -----------------------------------------------------------------------------
 $(SLICE_BUILD)/cts/inputs.sha256: $(SLICE_BUILD)/place/inputs.sha256 FORCE
 	$(call write_stamp,$(SLICE) design route place cts,\
-	  $(SLICE_TCL) $(SLICE_CONSTRAINTS) flow/common/cts.tcl flow/common/sram_clock.tcl flow/$(SLICE)/clock.tcl,$<)
+	  $(SLICE_TCL) $(SLICE_CONSTRAINTS) flow/common/cts.tcl flow/common/sram_clock.tcl flow/$(SLICE)/clock.tcl \
+	  flow/$(SLICE)/scan.tcl flow/$(SLICE)/restitch.tcl,$<)
 
 $(SLICE_BUILD)/cts/$(SLICE).odb: $(SLICE_BUILD)/cts/inputs.sha256 | $(SLICE_BUILD)/place/$(SLICE).odb
 	$(call run_logged,$(SLICE) clock tree,$(@D)/cts.log,\

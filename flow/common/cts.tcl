@@ -15,6 +15,11 @@ detailed_placement
 
 puts "cts: [sta::endpoint_violation_count min] hold and [sta::endpoint_violation_count max] setup endpoints violated before repair"
 repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp
+# Delay cells are kept from synthesis and repair by the kit's dont-use list,
+# and are freed here for hold where a block names them.
+if {[info exists cts(hold_cells)]} {
+  unset_dont_use [get_lib_cells $cts(hold_cells)]
+}
 repair_timing -hold -hold_margin $cts(hold_margin_ps) -allow_setup_violations
 detailed_placement
 optimize_mirroring

@@ -4,6 +4,11 @@
 source flow/common/setup.tcl
 load_stage global
 
+# The flow's own fanout limit splits broadcast selects ahead of the slew
+# repair, which otherwise drives them from one large buffer.
+if {[info exists place(max_fanout)]} {
+  set_max_fanout $place(max_fanout) [current_design]
+}
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin_pct)
 

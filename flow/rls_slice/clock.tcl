@@ -164,3 +164,10 @@ proc ungated_leaves {root} {
 
 source flow/common/sram_clock.tcl
 hang_sram_clocks $sram_clocks
+
+# -----------------------------------------------------------------------------
+# Scan chains in leaf order
+# -----------------------------------------------------------------------------
+source flow/rls_slice/scan.tcl
+source flow/rls_slice/restitch.tcl
+restitch_scan_chains_by_leaf

@@ -29,7 +29,7 @@ set synth(dont_use)       {DFFHQx4*}
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set floorplan(die_um)         {140.0 175.0}
+set floorplan(die_um)         {140.0 168.48}
 set floorplan(core_margin_um) 1.08
 set floorplan(halo_um)        1.0
 set floorplan(pin_rows_um)    10.0
@@ -56,6 +56,7 @@ set scan(chains)          4
 set scan(swap)            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan(no_chain_end)    {*rls_sync*}
 set scan(strip_um)        5.0
+set scan(leaf_strip_um)   12.0
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -65,6 +66,7 @@ set place(timing_driven)  1
 set place(repair_timing)  1
 set place(setup_margin)   0.0
 set place(slew_margin_pct) 10
+set place(max_fanout)     32
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -74,6 +76,7 @@ set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(options)          {-sink_clustering_enable -repair_clock_nets -balance_levels}
 set cts(wire_layer)       M5
 set cts(hold_margin_ps)   10
+set cts(hold_cells)       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
 set cts(macro_clock_pin)  clk
 set cts(clock_port)       core_clk
 set cts(balance_buffer)   BUFx4_ASAP7_75t_L
@@ -92,5 +95,5 @@ set route(adjustment)     0.25
 # Routed repair
 # -----------------------------------------------------------------------------
 set eco(setup_margin_ps)  10
-set eco(hold_margin_ps)   10
+set eco(hold_margin_ps)   15
 set eco(port_buffer)      BUFx4_ASAP7_75t_R
