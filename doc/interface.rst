@@ -112,7 +112,8 @@ Bits         Field             Meaning
 111:108      type              request type + 8 (8 = prediction)
 107:104      length            2
 103:98       tag               the request's tag
-34           saturation        spare flag, 0 in the base revision
+34           saturation        update saturated the reciprocal or the scale
+                               exponent (revision C), else 0
 33           updated           write-back of the update took place
 32           below_threshold   SNR estimate below the state's threshold
 31:16        snr               the request's SNR estimate (SAMPLE), else 0
@@ -141,7 +142,22 @@ The flags of a result header are defined for SAMPLE results and are 0 for
 configuration results. ``below_threshold`` is 1 when the SNR estimate is less
 than the state's threshold (unsigned compare). In the base revision
 ``updated`` is 1 for every SAMPLE, because the update is always written back,
-and ``saturation`` is always 0.
+and ``saturation`` is always 0. The two ECO revisions of the slice change
+these flags as follows (Aldergrove-RLS specification, section 11).
+
+========  ==============================================  ============================================
+Revision  ``updated``                                     ``saturation``
+========  ==============================================  ============================================
+A         1                                               0
+B         the inverse of ``below_threshold``              0
+C         the inverse of ``below_threshold``              1 when the update saturated the reciprocal or
+                                                          the scale exponent, written back or not
+========  ==============================================  ============================================
+
+A threshold of 0 never skips an update. In revisions B and C a skipped
+update leaves M, W and sigma as they were, so a configuration read returns
+the same sigma before and after it. The saturation count is the same in
+every revision, and a read does not clear it or the flag.
 
 5 Ordering
 ==========
@@ -167,8 +183,9 @@ output FIFO full (pred_tready low)              requests stay in the ingest FIFO
 
 The prediction of a SAMPLE uses the weights as stored after the
 sample's write-back. When the write-back is suppressed (update skip,
-a later revision), the prediction uses the stored weights, which are the
-weights before the sample.
+revisions B and C), the prediction uses the stored weights, which are the
+weights before the sample, and the next SAMPLE of the state updates the
+unchanged P and W.
 
 6 Resets
 ========
@@ -270,7 +287,7 @@ Bits       Field             Meaning
 159:144    snr               SAMPLE: SNR estimate, else 0
 160        below_threshold   as in the result header
 161        updated           as in the result header
-162        saturation        spare bit, 0 in the base revision
+162        saturation        as in the result header (revision C), else 0
 =========  ================  =========================================================
 
 The drop count field of a configuration result is data0[31:16] of its

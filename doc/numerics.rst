@@ -109,15 +109,18 @@ s(t-1), x4 to x7 from s(t-2)) and z = [s(t); s(t-1)]. The steps are:
     EXP_MIN = -24, sigma' = (2^14, -24). Either sets sat_e.
 11. y_j = sat16(rnd(sum_i conj(W'_ij) x z_i, 13)), each part.
 
+The below-threshold flag is (snr < threshold), unsigned.
+
 The write-back enable of the update decides whether M', W' and sigma' are
-stored. In the base revision it is always 1. y always uses W as stored after
-the write-back step, so with the write-back suppressed y uses the old W.
+stored. In the base revision (A) it is always 1. In revisions B and C it is
+the inverse of the below-threshold flag, so a threshold of 0 never
+suppresses a write-back. y always uses W as stored after the write-back
+step, so with the write-back suppressed y uses the old W.
 
 The saturation count of the slice increases by one (saturating at 65535) for
-each SAMPLE in which sat_r or sat_e is set, and for each SET_LAMBDA whose
-reciprocal saturates.
-
-The below-threshold flag is (snr < threshold), unsigned.
+each SAMPLE in which sat_r or sat_e is set, whether or not it is written
+back, and for each SET_LAMBDA whose reciprocal saturates. In revision C the
+result of each such SAMPLE carries the saturation flag.
 
 4 Hermitian storage
 ===================

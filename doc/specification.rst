@@ -57,8 +57,13 @@ ingest ``rls_ingest``         srs_clk, core_clk  takes 128-bit stream beats, che
                                                  crosses to core_clk through an 8-beat asynchronous FIFO
                                                  (Gray pointers, two-stage synchronizers)
 history ``rls_history``       core_clk           reads the state's word (s(t-1), s(t-2)), writes
-                                                 (s(t), s(t-1)) back and forms x and d. A sample of a
-                                                 state whose write is still in flight is forwarded.
+                                                 (s(t), s(t-1)) back and forms x and d. A sample is never
+                                                 forwarded, since the ingest accepts sample requests at
+                                                 least two cycles apart and bank_busy holds a sample for
+                                                 one cycle while its SRAM is written. The forward select
+                                                 serves only a configuration accepted in the cycle after
+                                                 a sample of its own state, and the dispatcher discards
+                                                 the history words of a configuration.
 dispatcher ``rls_dispatch``   core_clk           drives one broadcast dispatch bus with a valid for each
                                                  slice. An operation leaves only when it holds both a
                                                  credit of its slice and an output credit.
@@ -107,9 +112,10 @@ sequencer ``rls_sequencer``     interleaves the two slots so that one state's re
                                 a state that is already in a slot until its write-back ends
 lanes ``rls_lane`` x LANES      one complex multiply-accumulate each, with pipelined 16x16
                                 products and an accumulate loop that closes in one cycle
-reciprocal ``rls_recip``        seed table and one Newton step on the normalized gamma,
-                                with the result within 10 cycles of its operand. It also
-                                runs the scalar products of the update.
+reciprocal ``rls_recip``        seed table and one Newton step on the normalized gamma.
+                                Its done pulse, with r and g = sigma x r, comes at most 10
+                                cycles after the cycle in which gamma is registered
+                                (section 9). It also runs the scalar products of the update.
 write-back enable               one register per slot that gates every write of the update
                                 (P words, W words and sigma)
 result stage                    one 163-bit result word per operation, sent against two
@@ -458,8 +464,11 @@ pred_t*             in and out    core_clk  400 ps
 The precoder is adjacent, which is why the prediction ports get the smaller
 delay. LVT cells are used freely, and SLVT cells are limited to 28% of the
 cells. Two latencies are fixed by the two-state interleave and can't be
-pipelined away: the reciprocal returns within 10 cycles of its operand, and
-the lanes' complex accumulate closes in one cycle.
+pipelined away. The reciprocal unit asserts done, with the reciprocal r and,
+for a sample, the gain g = sigma x r on its outputs, at most 10 cycles after
+the cycle in which gamma is registered as the seed multiplier's operand (the
+fifth cycle after start, in which gamma is formed from q, sigma and lambda).
+The lanes' complex accumulate closes in one cycle.
 
 10 Throughput
 =============
@@ -482,9 +491,25 @@ chain 7 its srs_clk flops. No chain mixes clocks or ends on the first stage of
 a synchronizer.
 
 Two functional ECOs follow netlist freeze. They are applied to the routed
-slice and so to all four instances. Synthesis removes every net that drives
+slice and so to all four instances, and each one makes a revision of the
+slice. The base RTL stays as frozen, and the RTL change of each ECO is a
+patch that make applies to a copy of it (``make eco-rtl-b``, ``make
+eco-rtl-c``). The revisions are listed below.
+
+========  ==========================================  ===========================  ========================
+Revision  RTL                                         Function                     Sign-off configuration
+========  ==========================================  ===========================  ========================
+A         ``rtl/`` as frozen                          base                         ``rls_slice.toml``
+B         A with ``eco/eco1_update_skip.patch``       update skip                  ``rls_slice_b.toml``
+C         B with ``eco/eco2_saturation_flag.patch``   update skip and saturation   ``rls_slice_c.toml``
+                                                      flag
+========  ==========================================  ===========================  ========================
+
+The base revision updates unconditionally until the update-skip rule is
+approved after field trials. Synthesis removes every net that drives
 nothing, so the base revision gives each net that an ECO needs a real load,
-as listed below.
+and each ECO changes only the logic listed below. The names are those of
+``rls_sequencer`` and ``rls_result_stage``.
 
 .. list-table::
    :header-rows: 1
@@ -492,29 +517,73 @@ as listed below.
 
    * - ECO
      - Kept in the base revision
-     - Added by the ECO
+     - Changed by the ECO
    * - 1, update skip. No write-back when the sample's SNR estimate is below
        the threshold, with the prediction still issued.
-     - The SNR compare drives ``below_threshold``. The write-back enable is a
-       register per slot and drives ``updated``. y is read from the weight
-       SRAM after the write-back step.
-     - The below-threshold term in the write-back enable.
+     - The SNR compare (``snr_below_threshold``) drives the flag register
+       ``below_threshold`` of each slot. The write-back enable is a register
+       per slot (``writeback_enable``) that gates every write of P, W and
+       sigma and drives ``updated``. y is read from the weight SRAM after the
+       write-back step.
+     - The below-threshold term joins the input of ``writeback_enable[0]``
+       and ``writeback_enable[1]``. No register is added.
    * - 2, saturation flag. The spare result-header bit is set when the
        reciprocal or the shared exponent saturates.
      - The reciprocal and exponent saturation signals drive the per-slice
-       saturation counter. The spare bit is tied low and listed as a constant
+       saturation count. The spare bit is tied low and listed as a constant
        output.
-     - One sticky saturation flop per slot, set by either saturation during
-       the operation, driving the spare bit.
+     - One flag register per slot (``saturation_flag[1:0]``), its copy in the
+       retire token (``token_saturation``) and bit 162 of the result stage's
+       ``word`` register, which drives the spare bit. Four registers in all.
 
-The base revision updates unconditionally until the update-skip rule is
-approved after field trials. Room is left near the write-back and result
-logic for the ECO cells. The clock tree, macros, pins and power grid stay
-frozen. Beyond an ECO's own cells, at most 1% of the slice's cells may move or
-resize (about 260 cells at the estimate, to be measured on the routed slice).
-New flops join existing clock leaves and scan chains. Each ECO is a script on
-the routed database, with its RTL change as a patch that make applies to a
-copy, and it is proven equivalent to its patched RTL.
+11.1 Update skip
+----------------
+
+In revisions B and C, a SAMPLE whose SNR estimate is below its state's
+threshold (unsigned compare) is not written back. The update is still
+computed and the prediction is still issued, from the stored weights, which
+are the weights before the sample. M, W and sigma keep their values, and the
+result carries ``below_threshold`` = 1 and ``updated`` = 0. The top writes
+the history of every accepted sample, skipped or not, so the next sample of
+the state updates the unchanged M, W and sigma with the regressor of its own
+two previous samples.
+
+A threshold of 0 never skips, because no estimate is below it. The threshold
+is 0 after a core reset, so revision B behaves as revision A until a
+threshold is set. A threshold of 65535 skips every sample except one whose
+estimate is 65535. RESET_MATRIX is written whatever the threshold. A
+configuration read returns the same fields as in revision A: the threshold as
+last set and sigma as last written back, so skipped updates leave the sigma
+that is read back unchanged.
+
+11.2 Saturation flag
+--------------------
+
+In revision C, bit 162 of the result word (``saturation``, bit 34 of the
+result header) is 1 in the result of a SAMPLE whose update saturated the
+reciprocal or the scale exponent, and 0 in every other result. The flag
+covers that result only. A slot's flag is cleared when the slot starts an
+operation and set when the operation's saturations are counted, so it never
+carries over to a later result, and no read clears it.
+
+The flag marks exactly the SAMPLEs that the saturation count counts. That
+includes a skipped update whose arithmetic saturated, which carries
+``updated`` = 0 beside the flag. The count itself is unchanged by the ECO. It
+also counts every SET_LAMBDA whose reciprocal saturates, although
+configuration results never carry the flag, and READ_CONFIG returns it
+without clearing it.
+
+11.3 Physical change
+--------------------
+
+The clock tree, macros, pins and power grid stay frozen. Beyond an ECO's own
+cells, at most 1% of the slice's cells may move or resize, which is 686 of
+the 68,569 cells of the routed base slice (run s07). New flops join existing
+clock leaves and scan chains, and room is left near the write-back and result
+logic for the ECO cells. Each ECO is a script on the routed database of the
+revision before it, and it is proven equivalent to its patched RTL. Each
+revision's sign-off configuration includes the slice's limits and adds a
+frozen-layout table with these bounds.
 
 12 Verification figures
 =======================

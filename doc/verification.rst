@@ -49,6 +49,48 @@ cycle. With ``+reset_at=N`` the reset is applied after N dispatch words, while
 results are still in flight, and the case named by ``+after`` then runs from
 the start.
 
+The slice has three revisions (Aldergrove-RLS specification, section 11),
+and every case has the expected results of each. ``+revision=b`` or
+``+revision=c`` makes the testbench read ``slice_NAME.b.out.hex`` or
+``slice_NAME.c.out.hex`` in place of ``slice_NAME.out.hex``, and it then
+also checks the rules below on every result, independently of the vector
+files. Without the plusarg the testbench runs revision A exactly as before.
+
+==============================================  ===============================================
+Rule of revisions B and C                       Failure reported
+==============================================  ===============================================
+``updated`` inverse of ``below_threshold``      ``RULE updated ... with below_threshold ...``
+the saturation flag only in revision C          ``RULE saturation flag set in revision b``
+no flag in a configuration result               ``RULE flags set in a configuration result``
+sigma unchanged across skipped updates          ``RULE sigma of state ... moved ...``
+==============================================  ===============================================
+
+The sigma rule compares each configuration result with the previous one of
+its state when every SAMPLE between them was skipped. A RESET_MATRIX result
+is exempt.
+
+1.1 Reciprocal unit testbench
+-----------------------------
+
+The reciprocal unit has a testbench of its own (``tb/rls_recip_tb.sv``, run
+by ``make ci-recip``). It applies the vectors of ``tests/cases/recip.hex``,
+written by ``model/gen_recip_cases.py``, with random values on every input
+outside the start cycle, and compares every output at done and while it is
+held. A reset is also applied in every cycle of an operation, from the start
+cycle on.
+
+On every operation the testbench checks the reciprocal bound of the
+Aldergrove-RLS specification, section 9. It takes the cycle in which gamma is
+registered from the unit's step counter (step 5), checks that the seed
+multiplier's operand register then holds that gamma, and fails the run if
+done comes later than the bound. ``+recip_bound=N`` replaces the bound for a
+run on a wrong value. The unit takes 14 cycles from start to done and 9 from
+gamma to done. With ``+recip_bound=8`` every one of the 23,826 operations is
+reported and the run ends with ``BENCH FAIL``.
+
+The slice testbench sees only the slice's ports, where neither event is
+visible, so it has no reciprocal latency check.
+
 2 Top testbench
 ===============
 
@@ -128,6 +170,30 @@ Run                                                   Checks                    
 ``+case=renorm``                                      an M part near -8192 decides the shift          none
 ====================================================  ==============================================  ==========
 
+Revisions B and C run the same eleven runs with ``+revision=b`` or
+``+revision=c`` added (design descriptions ``rls_slice_b`` and
+``rls_slice_c``), and each adds the run listed below. Under revision B,
+``basic``, ``same_state`` and ``config_inflight`` skip 15, 35 and 8 updates,
+and under revision C ``saturation`` and ``corner`` flag 15 and 70 results.
+
+==========================================================================  ==============================================  =======
+Run                                                                         Checks                                          Finding
+==========================================================================  ==============================================  =======
+``+case=update_skip +revision=b``                                           SNR above, at and below the threshold in the    4
+                                                                            same rounds, a state skipped from reset, a
+                                                                            trained state skipped for 4 samples and then
+                                                                            updated, back-to-back samples of one state
+                                                                            across the threshold, thresholds 1 and 65535,
+                                                                            a threshold changed right behind a sample,
+                                                                            RESET_MATRIX at threshold 65535
+``+case=saturation_flag +after=update_skip +stall=1 +seed=7 +revision=c``   reciprocal saturation, exponent at EXP_MAX      4
+                                                                            and EXP_MIN, and a saturated skipped update,
+                                                                            each in its own state between clean ones, a
+                                                                            flagged update followed in its slot by a
+                                                                            clean one that runs alone, all under credit
+                                                                            stalls, then ``update_skip`` after a reset
+==========================================================================  ==============================================  =======
+
 The runs of the top testbench are listed below. The finding numbers refer
 to the table of the Aldergrove-RLS design review.
 
@@ -155,7 +221,16 @@ Run                                Checks                                       
                                    its marker, then the same-state case with the drop count offset
 ``+test=reset_random +seed=7``     random inputs before the first reset, then 8 resets of random     1, 2
                                    kind and length in mid-traffic
+``+test=forward``                  16 configurations each right behind a sample of its state, 16     none
+                                   pairs of samples of one state, each behind four samples for one
+                                   slice so that the ingest FIFO fills, then the configured states
+                                   sampled and read back
 =================================  ================================================================  ==========
+
+The design file holds the twelve runs that the sign-off command's design
+check allows, so ``+test=forward`` is listed in the top's sign-off
+configuration as a second bench of the top. The command runs it for coverage
+and mutants, but not in its bench check or at a release.
 
 In ``+test=reset_header`` the configuration of the cut state is read after
 every cut. It must still be the post-reset one, and the drop count must have
@@ -179,7 +254,7 @@ Figure                 Measured   Limit    Definition
                                            over rounds 2 to 5
 =====================  =========  =======  ==============================================
 
-All 11 slice runs and all 12 top runs passed on the RTL. Together they take
+All 11 slice runs and all 13 top runs passed on the RTL. Together they take
 about 1 s for the slice and 11 s for the top. Gate-level runs were not run.
 
 5 Coverage and mutants
@@ -206,6 +281,57 @@ slice    memory port, SRAM enable stuck on               the extra reads repeat 
 top 4    lane 1, accumulator updated when not valid      every accumulation starts with a first-product flag
                                                          that discards the accumulator
 =======  ==============================================  =====================================================
+
+Revisions B and C pass both checks on the same draw, with 29 of 30 and 18 of
+20 mutants caught, and with the same three survivors as revision A, for the
+reasons given above. Their coverage is 99.2% of lines and 99.4% of branches.
+One mutant of revision C falls on the ECO logic, the set condition of
+``saturation_flag`` inverted, and it is caught. Eight more mutants of the ECO
+logic were written by hand and run with the runs of their revision: the
+below-threshold term inverted and removed, the flag's clear dropped or moved
+to the other slot, its set and the token's copy taken from the wrong slot,
+the flag set by SET_LAMBDA as well, and the spare bit taken ahead of the
+result register. Each fails at least one run. The last one shows only when a
+result waits in the result stage across a frame, so the seed of the stalled
+run of revision C was chosen to reach it, as 11 of 12 seeds tried do.
+
+The history unit's forward select (``forward`` in ``rls_history.sv``) is
+not measured by coverage. Verilator counts both arms of that 256-bit select
+as covered on every evaluation, so the top's figures (98.2% of lines and
+97.0% of branches) are the same with or without ``+test=forward``. That run
+gives the forwarding timing at the ports and checks every result against the
+model, but the testbench cannot tell whether the select was taken.
+
+The select is instead checked by a formal proof of the ingest and history
+units together (``checks/formal``, ``make formal-history``, part of
+``make own-checks``). The ingest FIFO, the synchronizers and the history
+SRAMs are cut out with free outputs, and every reset is free after a first
+cycle in which both units are reset. One clock drives both sides of the
+ingest, which still gives the parser every beat order, because the two sides
+meet only in the cut-out FIFO. The proof runs in SymbiYosys 0.68 with smtbmc
+and Z3 4.13.3 by k-induction, with a base case of 72 steps, and the covers
+search to the same depth. Its results are listed below.
+
+==============================  ===============================================  ================
+Property                        Statement                                        Result
+==============================  ===============================================  ================
+``samples_spaced``              no two sample requests are accepted in           proved
+                                consecutive cycles
+``sample_never_forwarded``      the select never serves a sample                 proved
+``forward_after_own_sample``    the select serves only a request accepted in     proved
+                                the cycle after a sample of the same state
+``configuration_after_sample``  a configuration is accepted in the cycle after   reached, step 66
+                                a sample of its state
+``configuration_forwarded``     the select serves a configuration                reached, step 67
+==============================  ===============================================  ================
+
+The proof takes about 6 s and the covers about 16 s. The samples are spaced
+because the ingest takes a sample's header beat and data beat in separate
+cycles. The select therefore serves only a configuration, whose history
+words the dispatcher replaces with zeros. ``make formal-history-bad`` (part
+of ``make own-checks-bad``) runs the same proof with the ingest replaced by
+free requests (``tests/cases/checks/history_ingest_bad.sv``), and it fails
+as it must, with a sample forwarded at step 67.
 
 6 Checks across the levels
 ==========================
@@ -391,6 +517,10 @@ which is where the boundary skew comes from (runs/t02.rst).
 7 Open points
 =============
 
-No run reaches the history unit's forwarding path: with the forward select
-tied off, every run still passes. The runs of the ECO revisions (skipped
-updates and forced saturation) are not yet written.
+The history unit's forward select never serves a sample (section 5), so tying
+it off changes no result, and no check in the project confirms that
+``+test=forward`` reaches it.
+
+The ECO revisions are verified at the slice only. The top testbench and its
+cases cover revision A, and the gate-level runs, equivalence and
+frozen-layout checks of revisions B and C wait for their physical ECOs.

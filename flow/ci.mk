@@ -3,7 +3,7 @@
 # =============================================================================
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci-model ci-recip ci-xcheck ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
+.PHONY: ci-model ci-recip ci-recip-bad ci-xcheck ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
 
 # Reference model and unit bench
 ci-model:
@@ -16,6 +16,13 @@ ci-recip:
 	  || { tail -20 $(CI_BUILD)/recip/build.log; exit 1; }
 	$(CI_BUILD)/recip/obj/Vrls_recip_tb | tee $(CI_BUILD)/recip/run.log | tail -n 2
 	@tail -n 20 $(CI_BUILD)/recip/run.log | grep -q "^BENCH PASS"
+
+# The bound check must fail when the bound is set below the unit's 9 cycles.
+ci-recip-bad: ci-recip
+	$(CI_BUILD)/recip/obj/Vrls_recip_tb +recip_bound=8 > $(CI_BUILD)/recip/bad.log 2>&1 || true
+	@if tail -n 20 $(CI_BUILD)/recip/bad.log | grep -q "^BENCH PASS"; then \
+	  echo "ci-recip-bad: the bench passed with a bound of 8"; exit 1; fi
+	@tail -n 20 $(CI_BUILD)/recip/bad.log | grep "^BENCH FAIL"
 
 # Four-state run of both levels
 ci-xcheck:

@@ -117,8 +117,8 @@ class SliceCase:
         self.words.append(rm.dispatch_word(kind, slice_state(local), self.next_tag(),
                                            data0=data0))
 
-    def results(self):
-        model = rm.SliceModel()
+    def results(self, revision="A"):
+        model = rm.SliceModel(revision)
         return [model.execute(word) for word in self.words]
 
 
@@ -297,6 +297,121 @@ def slice_renorm():
     return case
 
 
+def slice_update_skip():
+    case = SliceCase(108)
+    rng = random.Random(1108)
+
+    # SNR above, at and below the threshold, mixed in every round
+    mixed = range(12)
+    for local in mixed:
+        case.config(rm.SET_THRESHOLD, local, THRESHOLD)
+    for _ in range(4):
+        for local in mixed:
+            case.sample(local, snr=rng.choice((THRESHOLD + 1, THRESHOLD, THRESHOLD - 1,
+                                                rng.randrange(THRESHOLD))))
+    case.config(rm.READ_CONFIG, 0)
+
+    # every sample of a state skipped from reset, so sigma stays initial and y is 0
+    case.config(rm.SET_THRESHOLD, 12, 0xFFFF)
+    for _ in range(4):
+        case.sample(12, snr=0xFFFE)
+        case.config(rm.READ_CONFIG, 12)
+        case.sample(13, snr=0)
+
+    # a trained state skipped for a run of samples, then updated again
+    for _ in range(6):
+        case.sample(14, snr=THRESHOLD)
+    case.config(rm.SET_THRESHOLD, 14, THRESHOLD)
+    case.config(rm.READ_CONFIG, 14)
+    for _ in range(4):
+        case.sample(14, snr=THRESHOLD - 1)
+        case.sample(15, snr=THRESHOLD - 1)
+    case.config(rm.READ_CONFIG, 14)
+    for _ in range(3):
+        case.sample(14, snr=THRESHOLD + 1)
+    case.config(rm.READ_CONFIG, 14)
+
+    # back to back in one state: skipped, then written from the unchanged state
+    for _ in range(3):
+        case.sample(16, snr=0)
+        case.sample(16, snr=THRESHOLD - 1)
+        case.sample(16, snr=THRESHOLD)
+    case.config(rm.SET_THRESHOLD, 16, THRESHOLD)
+    for _ in range(4):
+        case.sample(16, snr=0)
+        case.sample(16, snr=THRESHOLD - 1)
+        case.sample(16, snr=THRESHOLD)
+
+    # threshold limits, and a threshold changed right behind a sample
+    case.config(rm.SET_THRESHOLD, 17, 0xFFFF)
+    case.config(rm.SET_THRESHOLD, 18, 1)
+    for _ in range(2):
+        case.sample(17, snr=0xFFFF)
+        case.sample(18, snr=0)
+        case.sample(19, snr=0)
+        case.sample(17, snr=0xFFFE)
+        case.sample(18, snr=1)
+    for value in (0xFFFF, 0, 0xFFFF):
+        case.sample(20, snr=THRESHOLD)
+        case.config(rm.SET_THRESHOLD, 20, value)
+        case.sample(20, snr=THRESHOLD)
+
+    # a matrix reset is written whatever the threshold
+    case.config(rm.SET_THRESHOLD, 14, 0xFFFF)
+    case.config(rm.RESET_MATRIX, 14)
+    case.config(rm.READ_CONFIG, 14)
+    case.sample(14, snr=0)
+    case.config(rm.READ_CONFIG, 14)
+    return case
+
+
+def slice_saturation_flag():
+    case = SliceCase(109)
+    zero = [(0, 0)] * 4
+
+    # State 1 saturates the reciprocal in every update, and states 2 and 5
+    # the exponent at EXP_MAX and EXP_MIN after 16 and 32 updates. State 3
+    # saturates the reciprocal with every update skipped. States 4 and 6 never
+    # saturate.
+    case.config(rm.SET_LAMBDA, 1, 12000)
+    case.config(rm.SET_LAMBDA, 2, 16384)
+    case.config(rm.SET_LAMBDA, 3, 12000)
+    case.config(rm.SET_THRESHOLD, 3, 0xFFFF)
+    case.config(rm.SET_LAMBDA, 5, 65535)
+
+    # Rounds of 3 to 7 samples move every state between the two slots.
+    for index in range(36):
+        if index < 12:
+            case.sample(1, zero)
+            case.sample(4)
+        if index < 20:
+            case.sample(2, zero)
+        if index % 6 == 0:
+            case.sample(3, zero, snr=0)
+        case.sample(5, zero)
+        case.sample(6)
+        case.sample(4)
+    case.config(rm.READ_CONFIG, 1)
+
+    # A flagged update, then a clean one in the same slot whose second half
+    # runs alone, because the next sample is of its own state and waits.
+    for _ in range(6):
+        case.sample(3, zero, snr=0)
+        case.sample(6)
+        case.sample(4)
+        case.sample(4)
+
+    # back to normal: the flag covers only the saturated updates
+    for local in (1, 2, 5):
+        case.config(rm.SET_LAMBDA, local, 32113)
+        case.config(rm.RESET_MATRIX, local)
+    for _ in range(3):
+        for local in (1, 2, 5, 6):
+            case.sample(local)
+    case.config(rm.READ_CONFIG, 2)
+    return case
+
+
 SLICE_CASES = {
     "slice_basic": slice_basic,
     "slice_workload": slice_workload,
@@ -305,7 +420,12 @@ SLICE_CASES = {
     "slice_saturation": slice_saturation,
     "slice_corner": slice_corner,
     "slice_renorm": slice_renorm,
+    "slice_update_skip": slice_update_skip,
+    "slice_saturation_flag": slice_saturation_flag,
 }
+
+# Revisions with their own expected results, and the suffix of their files
+REVISION_SUFFIX = {"A": "", "B": ".b", "C": ".c"}
 
 
 # -----------------------------------------------------------------------------
@@ -524,6 +644,39 @@ def top_fill():
     return case
 
 
+def top_forward():
+    case = TopCase(208)
+    kinds = [(rm.READ_CONFIG, 0), (rm.SET_THRESHOLD, THRESHOLD), (rm.SET_LAMBDA, 31130),
+             (rm.RESET_MATRIX, 0)]
+    configured = []
+    for index in range(16):
+        blocked = index % 4
+
+        # The fourth sample for one slice waits for a slice credit, so the
+        # ingest FIFO fills and the beats behind it are taken one a cycle.
+        for row in range(4):
+            case.sample(blocked + 4 * ((index + row) % 8))
+
+        # configuration accepted in the cycle after a sample of its state
+        state = (blocked + 1) % 4 + 4 * index
+        kind, value = kinds[index % 4]
+        case.sample(state)
+        case.config(kind, state, value)
+        configured.append(state)
+
+        # two samples of one state as close as the ingest allows
+        other = (blocked + 2) % 4 + 4 * (16 + index)
+        case.sample(other)
+        case.sample(other)
+
+    # the configured states once more, then read back
+    for state in configured:
+        case.sample(state)
+    for state in configured[:4]:
+        case.config(rm.READ_CONFIG, state)
+    return case
+
+
 TOP_CASES = {
     "top_basic": top_basic,
     "top_workload": top_workload,
@@ -532,6 +685,7 @@ TOP_CASES = {
     "top_same_state": top_same_state,
     "top_resync": top_resync,
     "top_fill": top_fill,
+    "top_forward": top_forward,
 }
 
 
@@ -549,9 +703,10 @@ def write(path, text):
 
 
 def write_slice_case(out, name, case):
-    results = case.results()
+    for revision, suffix in REVISION_SUFFIX.items():
+        results = case.results(revision)
+        write(os.path.join(out, f"{name}{suffix}.out.hex"), hex_lines(results, 41))
     write(os.path.join(out, f"{name}.in.hex"), hex_lines(case.words, 104))
-    write(os.path.join(out, f"{name}.out.hex"), hex_lines(results, 41))
     write(os.path.join(out, f"{name}.count.hex"), hex_lines([len(case.words), len(results)], 8))
     return len(case.words), len(results)
 
@@ -600,6 +755,9 @@ File                   Digits   Line contents
 =====================  =======  ================================================
 slice_NAME.in.hex      104      dispatch word (416 bits), in dispatch order
 slice_NAME.out.hex     41       result word (163 bits), in request order
+slice_NAME.b.out.hex   41       result word of revision B (update skip)
+slice_NAME.c.out.hex   41       result word of revision C (update skip and
+                                saturation flag)
 slice_NAME.count.hex   8        number of dispatch words, then of results
 top_NAME.in.hex        33       SRS beat {tlast, tdata[127:0]}
 top_NAME.out.hex       64       result packet {data beat, header beat}
@@ -634,6 +792,17 @@ The drop count of a configuration result is the number of packets that were
 dropped ahead of the request in stream order. ``top_drop`` keeps at least 12
 samples between its configuration requests and its bad packets.
 
+Every slice case has the expected results of each revision of the slice.
+Revision A is the base. In revision B a SAMPLE whose SNR estimate is below
+its state's threshold is not written back, and in revision C the spare result
+bit also marks a SAMPLE whose update saturated the reciprocal or the scale
+exponent. ``slice_update_skip`` sends SNR estimates above, at and below the
+threshold in the same rounds, a state whose every sample is skipped, and a
+trained state that is skipped for a run of samples and then updated again,
+with configuration reads around them. ``slice_saturation_flag`` saturates
+the reciprocal, the exponent at EXP_MAX and at EXP_MIN, and the reciprocal of
+a skipped update, each in its own state, between states that never saturate.
+
 2 Cases
 =======
 
@@ -649,6 +818,8 @@ CASE_NOTES = {
     "slice_saturation": "lambda below range, sigma clamped at EXP_MAX and EXP_MIN",
     "slice_corner": "gain left shift, diagonal floor, sh = -1, M' at -32767",
     "slice_renorm": "sh set by an imaginary part 16 below a power of two",
+    "slice_update_skip": "SNR above, at and below the threshold, skipped runs",
+    "slice_saturation_flag": "each kind of saturation in its own state, others clean",
     "top_basic": "configuration and samples on 16 states, reads of 0, 2, then all",
     "top_workload": "6 rounds of all 128 states in ascending order",
     "top_even": "even states only, reads of states 0 and 2 repeated",
@@ -656,6 +827,7 @@ CASE_NOTES = {
     "top_same_state": "back-to-back samples of one state",
     "top_resync": "16 states brought to a known state from any start",
     "top_fill": "160 samples to fill the output FIFO",
+    "top_forward": "a configuration right after a sample of its state",
 }
 
 
@@ -678,11 +850,11 @@ Inputs are dispatch words for a slice case and SRS beats for a top case.
 
 The generator prints the intermediate values of every update of a case (mx,
 sh, m, q, qF, t, gamma, r, g, k, e, W', the upper blocks of M', sigma' and
-y) and writes nothing:
+y) and writes nothing. ``--revision`` picks the revision, A by default:
 
 .. code-block:: sh
 
-   python3 model/gen_cases.py --trace slice_basic
+   python3 model/gen_cases.py --trace slice_basic --revision B
 """)
     return "".join(lines)
 
@@ -735,22 +907,23 @@ def print_trace(index, word, result, trace):
             print(f"  M'({block_row},{block_col}) {blocks[block_row][block_col]:032x}")
     sigma = format_f(trace["sigma'"])
     print(f"  sigma' {sigma}  sat_e {int(trace['sat_e'])}")
+    print(f"  written {int(trace['written'])}")
     print(f"  y      {format_vector(trace['y'])}")
     print(f"  result {result:041x}")
 
 
-def trace_case(name):
+def trace_case(name, revision):
     if name in SLICE_CASES:
         words = SLICE_CASES[name]().words
         slice_count = 1
     elif name in TOP_CASES:
-        model = rm.TopModel()
+        model = rm.TopModel(revision)
         model.run(TOP_CASES[name]().beats)
         words = model.dispatch_log
         slice_count = rm.SLICES
     else:
         raise SystemExit(f"unknown case {name}")
-    slices = [rm.SliceModel() for _ in range(slice_count)]
+    slices = [rm.SliceModel(revision) for _ in range(slice_count)]
     updates = 0
     for index, word in enumerate(words):
         slice_model = slices[rm.field(word, 393, 387) % slice_count]
@@ -769,9 +942,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test vector sets.")
     parser.add_argument("--out", default=DEFAULT_OUT, help="output directory")
     parser.add_argument("--trace", metavar="NAME", help="print the updates of one case")
+    parser.add_argument("--revision", default="A", choices=nm.REVISIONS,
+                        help="slice revision of the trace")
     args = parser.parse_args()
     if args.trace:
-        trace_case(args.trace)
+        trace_case(args.trace, args.revision)
         return
     for name, (inputs, results) in generate(args.out).items():
         print(f"{name:<22} {inputs:6d} inputs {results:6d} results")

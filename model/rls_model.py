@@ -102,7 +102,8 @@ class StateRegs:
 
 
 class SliceModel:
-    def __init__(self):
+    def __init__(self, revision="A"):
+        self.revision = nm.revision_name(revision)
         self.reset()
 
     def reset(self):
@@ -126,15 +127,18 @@ class SliceModel:
             s_prev2 = nm.unpack_complex(op["data2"])
             x = s_prev + s_prev2
             z = s_now + s_prev
+            write_back = nm.writes_back(self.revision, op["snr"], regs.threshold)
             (regs.matrix, regs.sigma, regs.weights, y, sat_r, sat_e,
              trace) = nm.update(regs.matrix, regs.sigma, regs.weights, regs.lam, regs.ilam,
-                                s_now, x, z)
+                                s_now, x, z, write_back=write_back)
             if sat_r or sat_e:
                 self.count_saturation()
+            trace["written"] = write_back
             self.last_trace = trace
-            below = 1 if op["snr"] < regs.threshold else 0
+            below = int(nm.below_threshold(op["snr"], regs.threshold))
+            flag = int(nm.saturation_flag(self.revision, sat_r, sat_e))
             return result_word(nm.pack_complex(y), kind, op["state"], op["tag"], op["snr"],
-                               below=below, updated=1)
+                               below=below, updated=int(write_back), saturation=flag)
 
         # configuration
         value = field(op["data0"], 15, 0)
@@ -157,11 +161,12 @@ class SliceModel:
 # -----------------------------------------------------------------------------
 
 class TopModel:
-    def __init__(self):
+    def __init__(self, revision="A"):
+        self.revision = nm.revision_name(revision)
         self.reset()
 
     def reset(self):
-        self.slices = [SliceModel() for _ in range(SLICES)]
+        self.slices = [SliceModel(self.revision) for _ in range(SLICES)]
         self.history = [(0, 0)] * STATES
         self.drop_count = 0
         self.framing = "header"

@@ -17,6 +17,9 @@ M_INIT_DIAG = 8192
 SIGMA_INIT = (25600, 8)
 LAMBDA_INIT = 32113
 
+# Revision A is the base, B adds the update skip, C the saturation flag
+REVISIONS = ("A", "B", "C")
+
 
 # -----------------------------------------------------------------------------
 # Integer helpers
@@ -306,3 +309,31 @@ def update(matrix, sigma, weights, lam, ilam, d, x, z, write_back=True):
         "sigma'": sigma_next, "sat_e": sat_e, "y": y,
     }
     return stored_matrix, stored_sigma, stored_weights, y, sat_r, sat_e, trace
+
+
+# -----------------------------------------------------------------------------
+# Rules of the ECO revisions
+# -----------------------------------------------------------------------------
+
+def revision_name(revision):
+    name = str(revision).upper()
+    if name not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}, expected one of {', '.join(REVISIONS)}")
+    return name
+
+
+def below_threshold(snr, threshold):
+    return snr < threshold
+
+
+# A threshold of 0 never skips, because no SNR estimate is below it.
+def writes_back(revision, snr, threshold):
+    if revision_name(revision) == "A":
+        return True
+    return not below_threshold(snr, threshold)
+
+
+# The flag marks exactly the SAMPLE results that the saturation count counts,
+# whether or not the update was written back.
+def saturation_flag(revision, sat_r, sat_e):
+    return revision_name(revision) == "C" and (sat_r or sat_e)

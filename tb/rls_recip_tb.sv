@@ -7,7 +7,8 @@
 module rls_recip_tb;
 
   localparam int MAX_VECTORS = 65536;
-  localparam int LATENCY_LIMIT = 16;
+  localparam int RECIP_BOUND = 10;
+  localparam int SWEEP_CYCLES = 16;
   localparam int OPERATION_TIMEOUT = 64;
   localparam int ERROR_PRINT_LIMIT = 20;
 
@@ -156,6 +157,56 @@ module rls_recip_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Reciprocal bound
+  // ---------------------------------------------------------------------------
+
+  // gamma is formed from the aligned sum in step 5 and registered at the end
+  // of that cycle as the seed multiplier's operand. The bound runs from that
+  // cycle to the cycle in which done is asserted with r and, for a sample, g.
+  int          recip_bound = RECIP_BOUND;
+  longint      clock_count = 0;
+  longint      gamma_cycle = -1;
+  logic        gamma_check = 1'b0;
+  logic [14:0] gamma_value;
+  int          since_gamma;
+  int          bound_checks = 0;
+  int          gamma_latency = 0;
+
+  always @(posedge core_clk) begin
+    clock_count++;
+
+    if (gamma_check && dut.mul_b_q !== gamma_value) begin
+      fail($sformatf("gamma %h not registered as the seed multiplier operand (%h)", gamma_value, dut.mul_b_q));
+    end
+    gamma_check = 1'b0;
+
+    if (!rst_n) begin
+      gamma_cycle = -1;
+    end else begin
+      if (dut.step == 4'd5) begin
+        gamma_cycle = clock_count;
+        gamma_value = dut.gamma_mant;
+        gamma_check = 1'b1;
+      end
+      if (done) begin
+        if (gamma_cycle < 0) begin
+          fail("done without a registered gamma");
+        end else begin
+          since_gamma = int'(clock_count - gamma_cycle);
+          bound_checks++;
+          if (since_gamma > gamma_latency) begin
+            gamma_latency = since_gamma;
+          end
+          if (since_gamma > recip_bound) begin
+            fail($sformatf("done %0d cycles after gamma was registered, bound %0d", since_gamma, recip_bound));
+          end
+        end
+        gamma_cycle = -1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Vectors
   // ---------------------------------------------------------------------------
 
@@ -190,6 +241,9 @@ module rls_recip_tb;
     if ($value$plusargs("count=%s", count_file)) begin
       $display("rls_recip_tb: count from %s", count_file);
     end
+    if ($value$plusargs("recip_bound=%d", recip_bound)) begin
+      $display("rls_recip_tb: reciprocal bound %0d cycles", recip_bound);
+    end
     count_words[0] = '0;
     $readmemh(count_file, count_words);
     vector_count = int'(count_words[0]);
@@ -209,7 +263,7 @@ module rls_recip_tb;
     end
 
     // reset in every cycle of an operation, and together with start
-    for (int abort_cycle = 0; abort_cycle <= LATENCY_LIMIT; abort_cycle++) begin
+    for (int abort_cycle = 0; abort_cycle <= SWEEP_CYCLES; abort_cycle++) begin
       start = 1'b1;
       scramble_inputs();
       if (abort_cycle == 0) begin
@@ -224,7 +278,7 @@ module rls_recip_tb;
       rst_n = 1'b0;
       @(negedge core_clk);
       rst_n = 1'b1;
-      repeat (LATENCY_LIMIT + 2) begin
+      repeat (SWEEP_CYCLES + 2) begin
         if (busy || done) begin
           fail($sformatf("busy or done after a reset in cycle %0d of an operation", abort_cycle));
         end
@@ -278,9 +332,6 @@ module rls_recip_tb;
       end
       if (latency == 0) begin
         latency = cycles;
-        if (latency > LATENCY_LIMIT) begin
-          fail($sformatf("latency %0d above %0d", latency, LATENCY_LIMIT));
-        end
       end else if (cycles != latency) begin
         fail($sformatf("vector %0d: done after %0d cycles, not %0d", index, cycles, latency));
       end
@@ -306,7 +357,12 @@ module rls_recip_tb;
 
     $display("rls_recip_tb: %0d vectors (%0d of mode 1, %0d saturated reciprocals, %0d clamped scales, %0d back to back)",
              vector_count, mode_one_count, saturated_count, clamped_count, back_to_back_count);
-    $display("rls_recip_tb: latency %0d cycles", latency);
+    $display("rls_recip_tb: %0d cycles from start to done, %0d from gamma to done (bound %0d), checked on %0d operations",
+             latency, gamma_latency, recip_bound, bound_checks);
+    if (bound_checks < vector_count) begin
+      fail($sformatf("reciprocal bound checked on %0d operations, fewer than the %0d vectors",
+                     bound_checks, vector_count));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

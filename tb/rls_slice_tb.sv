@@ -64,6 +64,7 @@ module rls_slice_tb;
   string case_name;
   string after_name;
   string start_kind;
+  string revision;
   int    stall;
   int    seed;
   int    reset_at;
@@ -103,6 +104,12 @@ module rls_slice_tb;
   int      errors;
   longint  sample_done [$];
 
+  // Revision rules, judged on the results alone
+  int          skipped;
+  int          flagged;
+  bit          sigma_known [States];
+  logic [23:0] sigma_seen  [States];
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -127,6 +134,12 @@ module rls_slice_tb;
     $finish;
     wait (1'b0);
   endtask
+
+  // Revision A reads NAME.out.hex, revisions B and C NAME.b.out.hex and
+  // NAME.c.out.hex.
+  function automatic string out_suffix();
+    return (revision == "a") ? "" : {".", revision};
+  endfunction
 
   function automatic void show_result(input string label, input logic [ResultBits-1:0] word);
     $display("  %-8s kind %0d state %0d tag %0d snr %h flags sat %0d upd %0d below %0d data %h",
@@ -160,7 +173,7 @@ module rls_slice_tb;
     in_words[word_count - 1]    = '1;
     out_words[result_count - 1] = '1;
     $readmemh({base, ".in.hex"}, in_words, 0, word_count - 1);
-    $readmemh({base, ".out.hex"}, out_words, 0, result_count - 1);
+    $readmemh({base, out_suffix(), ".out.hex"}, out_words, 0, result_count - 1);
     if (in_words[word_count - 1] == '1 || out_words[result_count - 1] == '1)
       fail({"missing or short vector files ", base, ".*.hex"});
 
@@ -179,6 +192,47 @@ module rls_slice_tb;
       else
         next_same[last_of[state]] = i;
       last_of[state] = i;
+    end
+  endtask
+
+  // ==========================================================================
+  // Revision rules
+  // ==========================================================================
+
+  // A SAMPLE is written back unless it is below its threshold, the flag is
+  // set only in SAMPLE results of revision C, and sigma as read back does not
+  // move across updates that were skipped.
+  task automatic check_revision_rules(input logic [ResultBits-1:0] got);
+    int state;
+
+    state = int'(got[137:131]);
+    if (got[130:128] == 3'd0) begin
+      if (got[161] == got[160]) begin
+        $display("RULE updated %0d with below_threshold %0d (cycle %0d)", got[161], got[160], cycle);
+        errors++;
+      end
+      if (got[162] && revision != "c") begin
+        $display("RULE saturation flag set in revision %s (cycle %0d)", revision, cycle);
+        errors++;
+      end
+      if (got[161])
+        sigma_known[state] = 1'b0;
+      else
+        skipped++;
+      if (got[162])
+        flagged++;
+    end else begin
+      if (got[162:160] != 3'd0) begin
+        $display("RULE flags set in a configuration result (cycle %0d)", cycle);
+        errors++;
+      end
+      if (sigma_known[state] && got[130:128] != 3'd3 && got[79:56] != sigma_seen[state]) begin
+        $display("RULE sigma of state %0d moved from %h to %h across skipped updates (cycle %0d)",
+                 state, sigma_seen[state], got[79:56], cycle);
+        errors++;
+      end
+      sigma_known[state] = 1'b1;
+      sigma_seen[state]  = got[79:56];
     end
   endtask
 
@@ -203,6 +257,8 @@ module rls_slice_tb;
     end else begin
       expect_ptr[state] = next_same[index];
       received++;
+      if (revision != "a")
+        check_revision_rules(got);
       if (got !== out_words[index]) begin
         $display("MISMATCH result %0d (state %0d) at cycle %0d", index, state, cycle);
         show_result("expected", out_words[index]);
@@ -311,6 +367,8 @@ module rls_slice_tb;
     sent        = 0;
     received    = 0;
     send_limit  = 0;
+    skipped     = 0;
+    flagged     = 0;
     sample_done.delete();
   endtask
 
@@ -329,8 +387,10 @@ module rls_slice_tb;
     held        = 0;
     stall_left  = 0;
     reset_edges = 0;
-    for (int s = 0; s < States; s++)
-      expect_ptr[s] = -1;
+    for (int s = 0; s < States; s++) begin
+      expect_ptr[s]  = -1;
+      sigma_known[s] = 1'b0;
+    end
   endtask
 
   task automatic run_case(input int stop_at);
@@ -366,6 +426,8 @@ module rls_slice_tb;
     if (credits != InputEntries)
       fail($sformatf("%0d input entries advertised after the case, expected %0d", credits, InputEntries));
     $display("case %s: %0d results matched", case_name, received);
+    if (revision != "a")
+      $display("revision %s: %0d updates skipped, %0d results flagged", revision, skipped, flagged);
   endtask
 
   task automatic report_update_cycles();
@@ -432,6 +494,8 @@ module rls_slice_tb;
     reset_edges   = 0;
     stall_left    = 0;
     errors        = 0;
+    skipped       = 0;
+    flagged       = 0;
     word_count    = 0;
     result_count  = 0;
     for (int s = 0; s < States; s++) begin
@@ -451,6 +515,11 @@ module rls_slice_tb;
       seed = 1;
     if (!$value$plusargs("reset_at=%d", reset_at))
       reset_at = -1;
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "a";
+    revision = revision.tolower();
+    if (revision != "a" && revision != "b" && revision != "c")
+      fail({"unknown revision ", revision, ", expected a, b or c"});
 
     // power-up
     if (start_kind == "random") begin

@@ -1,0 +1,76 @@
+{
+  "top": "rls_slice",
+  "files": [
+    "build/rls_slice_c/rtl/rls_slice_pkg.sv",
+    "build/rls_slice_c/rtl/rls_clock_gate.sv",
+    "build/rls_slice_c/rtl/rls_sram_256x128.sv",
+    "build/rls_slice_c/rtl/rls_recip.sv",
+    "build/rls_slice_c/rtl/rls_lane.sv",
+    "build/rls_slice_c/rtl/rls_memory_port.sv",
+    "build/rls_slice_c/rtl/rls_vector_file.sv",
+    "build/rls_slice_c/rtl/rls_input_queue.sv",
+    "build/rls_slice_c/rtl/rls_config_bank.sv",
+    "build/rls_slice_c/rtl/rls_result_stage.sv",
+    "build/rls_slice_c/rtl/rls_sequencer.sv",
+    "build/rls_slice_c/rtl/rls_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rls_slice_tb",
+    "files": [
+      "tb/rls_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+case=basic +revision=c",
+      "+case=workload +revision=c",
+      "+case=same_state +revision=c",
+      "+case=config_inflight +revision=c",
+      "+case=saturation +revision=c",
+      "+case=corner +revision=c",
+      "+case=renorm +revision=c",
+      "+case=workload +stall=1 +seed=2 +revision=c",
+      "+case=same_state +stall=1 +seed=3 +revision=c",
+      "+case=config_inflight +start=random +seed=4 +revision=c",
+      "+case=workload +reset_at=70 +after=basic +seed=5 +revision=c",
+      "+case=saturation_flag +after=update_skip +stall=1 +seed=7 +revision=c"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rls_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/eco.mk",
+    "sdc": [
+      "constraints/rls_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_update_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
