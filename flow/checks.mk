@@ -17,7 +17,8 @@ CHECK_TOP_SIGNOFF   ?= $(BUILD)/signoff/rls_top
 CHECK_SDC           ?= $(wildcard constraints/*.sdc)
 CHECK_THREADS       ?= 4
 
-OWN_CHECKS := check-flat-timing check-boundary-skew check-channels check-ir-levels check-clock-slew
+OWN_CHECKS := check-flat-timing check-boundary-skew check-channels check-ir-levels check-clock-slew \
+              formal-history
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
@@ -78,7 +79,8 @@ endef
 FLAT_BAD = $(FLAT_TIMING) --top-spef $(CHECK_TOP_SPEF) --work $(CHECKS_BAD)/flat --corner slow \
   --mode bad=constraints/rls_top.func.sdc,$(CHECK_CASES)/flat_bad.sdc
 
-OWN_BAD := bad-flat-spef bad-flat-setup bad-flat-skew bad-channels bad-ir-over bad-ir-missing bad-clock-slew
+OWN_BAD := bad-flat-spef bad-flat-setup bad-flat-skew bad-channels bad-ir-over bad-ir-missing bad-clock-slew \
+           formal-history-bad
 
 .PHONY: $(OWN_BAD)
 

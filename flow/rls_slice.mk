@@ -24,6 +24,7 @@ endef
 
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-eco
 .PHONY: slice-final slice-views slice-views-place slice-check slice-picture ci-flow
+.PHONY: slice-hold-report slice-clock-report
 
 slice-synth:     $(SLICE_BUILD)/synth/$(SLICE).v
 slice-floorplan: $(SLICE_BUILD)/floorplan/$(SLICE).odb
@@ -159,6 +160,17 @@ slice-picture:
 	  klayout -zz -r flow/common/picture.py -rd boxes=$(SLICE_BUILD)/$(STAGE)/cells.tsv \
 	    -rd image=$(SLICE_BUILD)/$(STAGE)/$(SLICE).png)
 	@grep "^picture:" $(SLICE_BUILD)/$(STAGE)/picture.log
+
+# Hold buffers by the paths they serve, and insertion delay by clock branch.
+slice-hold-report:
+	$(call run_logged,$(SLICE) $(STAGE) hold buffers,$(SLICE_BUILD)/$(STAGE)/hold_buffers.log,\
+	  $(SLICE_ENV) FLOW_STAGE=$(STAGE) $(OPENROAD) flow/common/hold_buffers.tcl)
+	@cat $(SLICE_BUILD)/$(STAGE)/hold_buffers.rpt
+
+slice-clock-report:
+	$(call run_logged,$(SLICE) $(STAGE) clock branches,$(SLICE_BUILD)/$(STAGE)/clock_branches.log,\
+	  $(SLICE_ENV) FLOW_STAGE=$(STAGE) $(OPENROAD) flow/rls_slice/clock_report.tcl)
+	@cat $(SLICE_BUILD)/$(STAGE)/clock_branches.rpt
 
 ci-flow: $(SLICE_BUILD)/global/$(SLICE).odb
 	$(call run_logged,$(SLICE) constraint and supply checks,$(SLICE_BUILD)/global/ci_checks.log,\

@@ -12,16 +12,17 @@ set_global_routing_layer_adjustment $route(min_layer)-$route(max_layer) $route(a
 global_route -congestion_iterations 50 \
   -congestion_report_file $build/route/congestion.rpt -verbose
 
-# Repairs on global-route parasitics, with the routes of changed nets
-# updated incrementally.
-global_route -start_incremental
+# Repairs on global-route parasitics. The incremental update of the routes
+# stopped with an edge usage of 65535 (GRT-0228) after the repairs had
+# removed buffers, so the signal nets are routed globally again instead.
 estimate_parasitics -global_routing
 repair_design -slew_margin $place(slew_margin_pct)
 repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin_ps) -allow_setup_violations
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build/route/congestion_repair.rpt -verbose
 report_stage global_route global_routing
 
 # -----------------------------------------------------------------------------
