@@ -237,6 +237,30 @@ every cut. It must still be the post-reset one, and the drop count must have
 risen by exactly one, for the data beat. The cut sample itself is not
 counted.
 
+The top testbench takes ``+revision=b`` or ``+revision=c`` like the slice
+testbench and then reads ``top_NAME.b.out.hex`` or ``top_NAME.c.out.hex``.
+It also checks every prediction header, of the case and of random traffic,
+for ``updated`` as the inverse of ``below_threshold`` and for a saturation
+flag (bit 34) in revision C only, and prints the skipped and flagged results
+of each case. Revision C of the top is described by ``rls_top_c``, with the
+slice's files from the patched copy and every run given ``+revision=c``. It
+keeps the runs of revision A except ``even`` and ``reset_srs``, which join
+``forward`` in the second bench, and adds the two runs listed below.
+
+======================================================  ==================================================================
+Run                                                     Checks
+======================================================  ==================================================================
+``+test=update_skip +revision=c``                       66 of 112 updates skipped, in all four slices: SNR above, at and
+                                                        below the threshold on 16 states, a state of each slice skipped
+                                                        from reset, a trained state skipped for 4 samples and then
+                                                        updated, a threshold written right behind a sample of its state,
+                                                        RESET_MATRIX at threshold 65535
+``+test=saturation_flag +stall=1 +seed=8 +revision=c``  26 flagged predictions, in all four slices: the reciprocal
+                                                        (state 1), the exponent at EXP_MAX (state 2) and at EXP_MIN
+                                                        (state 7) and a skipped update's reciprocal (state 4), each
+                                                        beside clean states of its slice, under stalls on both streams
+======================================================  ==================================================================
+
 4 Measured figures
 ==================
 
@@ -294,6 +318,17 @@ the flag set by SET_LAMBDA as well, and the spare bit taken ahead of the
 result register. Each fails at least one run. The last one shows only when a
 result waits in the result stage across a frame, so the seed of the stalled
 run of revision C was chosen to reach it, as 11 of 12 seeds tried do.
+
+On revision C the top passes both checks with the slice's patched RTL, at
+99.3% of lines and 98.5% of branches, with 29 of 30 and 20 of 20 mutants
+caught and top mutant 4 as the one survivor. No mutant of that draw falls on
+the ECO logic. Seven more were written by hand and run with all 15 runs of
+revision C: the header's flag bit tied low, bit 162 dropped at the output
+FIFO's write, on a return stage's north path and in its local buffer, the
+flag taken from ``updated``, the slice's flag never cleared, and the
+below-threshold term removed. Each fails at least one run. The first five
+fail only ``saturation_flag``, because revision A holds the spare bit low and
+no other case sets it.
 
 The history unit's forward select (``forward`` in ``rls_history.sv``) is
 not measured by coverage. Verilator counts both arms of that 256-bit select
@@ -521,6 +556,9 @@ The history unit's forward select never serves a sample (section 5), so tying
 it off changes no result, and no check in the project confirms that
 ``+test=forward`` reaches it.
 
-The ECO revisions are verified at the slice only. The top testbench and its
-cases cover revision A, and the gate-level runs, equivalence and
-frozen-layout checks of revisions B and C wait for their physical ECOs.
+The ECO revisions are verified at the RTL only, the slice in revisions B and
+C and the top in revision C. The gate-level runs, equivalence and
+frozen-layout checks wait for the physical ECOs. The top's frozen-layout
+check also needs a final database and GDS of the top written again with
+revision C's slice GDS, because the check does not accept the base top's
+final database as both start and result.

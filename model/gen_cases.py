@@ -498,11 +498,13 @@ class TopCase:
         self.tag = (self.tag + 1) & 63
         return tag
 
-    def sample(self, state, masked=False, snr=None):
+    def sample(self, state, values=None, masked=False, snr=None):
         if snr is None:
             snr = self.channel.snr()
+        if values is None:
+            values = self.channel.sample(state)
         self.beats.append((0, rm.request_header(rm.SAMPLE, state, self.next_tag(), snr)))
-        self.beats.append((1, nm.pack_complex(self.channel.sample(state))))
+        self.beats.append((1, nm.pack_complex(values)))
         self.masks.append(0 if masked else 1)
 
     def config(self, kind, state, value=0, masked=False):
@@ -512,8 +514,8 @@ class TopCase:
     def bad(self, beats):
         self.beats.extend(beats)
 
-    def results(self):
-        model = rm.TopModel()
+    def results(self, revision="A"):
+        model = rm.TopModel(revision)
         packets = model.run(self.beats)
         if len(packets) != len(self.masks):
             raise RuntimeError("request count differs from the model's result count")
@@ -677,6 +679,106 @@ def top_forward():
     return case
 
 
+def top_update_skip():
+    case = TopCase(209)
+    rng = random.Random(1209)
+
+    # SNR above, at and below the threshold on 16 states, four a slice
+    mixed = range(16)
+    for state in mixed:
+        case.config(rm.SET_THRESHOLD, state, THRESHOLD)
+    for _ in range(4):
+        for state in mixed:
+            case.sample(state, snr=rng.choice((THRESHOLD + 1, THRESHOLD, THRESHOLD - 1,
+                                               rng.randrange(THRESHOLD))))
+    for state in range(4):
+        case.config(rm.READ_CONFIG, state)
+
+    # every sample skipped from reset, one state a slice
+    never = range(16, 20)
+    for state in never:
+        case.config(rm.SET_THRESHOLD, state, 0xFFFF)
+    for _ in range(3):
+        for state in never:
+            case.sample(state, snr=0xFFFE)
+    for state in never:
+        case.config(rm.READ_CONFIG, state)
+
+    # A trained state skipped for a run of samples, then updated again. The
+    # history takes the skipped samples, so the first update after the run
+    # reads them as its regressor.
+    for _ in range(6):
+        case.sample(21, snr=THRESHOLD)
+    case.config(rm.SET_THRESHOLD, 21, THRESHOLD)
+    case.config(rm.READ_CONFIG, 21)
+    for _ in range(4):
+        case.sample(21, snr=THRESHOLD - 1)
+        case.sample(25, snr=THRESHOLD - 1)
+    case.config(rm.READ_CONFIG, 21)
+    for _ in range(3):
+        case.sample(21, snr=THRESHOLD + 1)
+    case.config(rm.READ_CONFIG, 21)
+
+    # back to back in one state across the threshold
+    case.config(rm.SET_THRESHOLD, 22, THRESHOLD)
+    for _ in range(4):
+        case.sample(22, snr=0)
+        case.sample(22, snr=THRESHOLD - 1)
+        case.sample(22, snr=THRESHOLD)
+
+    # threshold written right behind a sample of its state
+    for value in (0xFFFF, 0, 0xFFFF):
+        case.sample(23, snr=THRESHOLD)
+        case.config(rm.SET_THRESHOLD, 23, value)
+        case.sample(23, snr=THRESHOLD)
+
+    # a matrix reset is written whatever the threshold
+    case.config(rm.SET_THRESHOLD, 21, 0xFFFF)
+    case.config(rm.RESET_MATRIX, 21)
+    case.sample(21, snr=0)
+    case.config(rm.READ_CONFIG, 21)
+    return case
+
+
+def top_saturation_flag():
+    case = TopCase(210)
+    zero = [(0, 0)] * 4
+
+    # One saturating state a slice: state 1 saturates the reciprocal in every
+    # update, states 2 and 7 the exponent at EXP_MAX and EXP_MIN after 16 and
+    # 32 updates, and state 4 the reciprocal with every update skipped.
+    # States 0, 3, 5 and 6 never saturate.
+    case.config(rm.SET_LAMBDA, 1, 12000)
+    case.config(rm.SET_LAMBDA, 2, 16384)
+    case.config(rm.SET_LAMBDA, 4, 12000)
+    case.config(rm.SET_THRESHOLD, 4, 0xFFFF)
+    case.config(rm.SET_LAMBDA, 7, 65535)
+    clean = (0, 5, 6, 3)
+    for index in range(36):
+        if index < 12:
+            case.sample(1, zero)
+        if index < 20:
+            case.sample(2, zero)
+        if index % 6 == 0:
+            case.sample(4, zero, snr=0)
+        case.sample(7, zero)
+        case.sample(clean[index % 4])
+        case.sample(clean[(index + 1) % 4])
+    for state in (1, 2, 4, 7):
+        case.config(rm.READ_CONFIG, state)
+
+    # back to normal: the flag covers only the saturated updates
+    for state in (1, 2, 4, 7):
+        case.config(rm.SET_LAMBDA, state, 32113)
+        case.config(rm.SET_THRESHOLD, state, 0)
+        case.config(rm.RESET_MATRIX, state)
+    for _ in range(3):
+        for state in (1, 2, 4, 7):
+            case.sample(state)
+    case.config(rm.READ_CONFIG, 2)
+    return case
+
+
 TOP_CASES = {
     "top_basic": top_basic,
     "top_workload": top_workload,
@@ -686,7 +788,27 @@ TOP_CASES = {
     "top_resync": top_resync,
     "top_fill": top_fill,
     "top_forward": top_forward,
+    "top_update_skip": top_update_skip,
+    "top_saturation_flag": top_saturation_flag,
 }
+
+
+# Each slice gives a skipped update in top_update_skip and a flagged result
+# in top_saturation_flag, both in revision C.
+REVISION_REACH = {
+    "top_update_skip": ("skipped update", lambda header: not header >> 33 & 1),
+    "top_saturation_flag": ("saturation flag", lambda header: header >> 34 & 1),
+}
+
+
+def check_revision_reach(name, case):
+    what, reached = REVISION_REACH[name]
+    slices = {rm.field(header, 6, 0) % rm.SLICES for header, _ in case.results("C")
+              if rm.field(header, 111, 108) == rm.SAMPLE + 8 and reached(header)}
+    missed = sorted(set(range(rm.SLICES)) - slices)
+    if missed:
+        raise SystemExit(f"{name} gives no {what} in revision C from slice "
+                         f"{', '.join(str(index) for index in missed)}")
 
 
 # -----------------------------------------------------------------------------
@@ -712,11 +834,12 @@ def write_slice_case(out, name, case):
 
 
 def write_top_case(out, name, case):
-    packets = case.results()
+    for revision, suffix in REVISION_SUFFIX.items():
+        packets = case.results(revision)
+        write(os.path.join(out, f"{name}{suffix}.out.hex"),
+              hex_lines([(data << 128) | header for header, data in packets], 64))
     beats = [(tlast << 128) | data for tlast, data in case.beats]
     write(os.path.join(out, f"{name}.in.hex"), hex_lines(beats, 33))
-    write(os.path.join(out, f"{name}.out.hex"),
-          hex_lines([(data << 128) | header for header, data in packets], 64))
     write(os.path.join(out, f"{name}.mask.hex"), hex_lines(case.masks, 1))
     write(os.path.join(out, f"{name}.count.hex"), hex_lines([len(beats), len(packets)], 8))
     return len(beats), len(packets)
@@ -761,6 +884,8 @@ slice_NAME.c.out.hex   41       result word of revision C (update skip and
 slice_NAME.count.hex   8        number of dispatch words, then of results
 top_NAME.in.hex        33       SRS beat {tlast, tdata[127:0]}
 top_NAME.out.hex       64       result packet {data beat, header beat}
+top_NAME.b.out.hex     64       result packet of revision B
+top_NAME.c.out.hex     64       result packet of revision C
 top_NAME.mask.hex      1        1 compares header and data, 0 the header only
 top_NAME.count.hex     8        number of input beats, then of results
 =====================  =======  ================================================
@@ -803,6 +928,17 @@ with configuration reads around them. ``slice_saturation_flag`` saturates
 the reciprocal, the exponent at EXP_MAX and at EXP_MIN, and the reciprocal of
 a skipped update, each in its own state, between states that never saturate.
 
+Every top case also has the expected packets of each revision, in which the
+slice's bits 160 to 162 appear as bits 32 to 34 of the result header.
+``top_update_skip`` gives skipped updates in all four slices, with SNR
+estimates above, at and below the threshold, a state of each slice skipped
+from reset, a trained state skipped for a run of samples, and a threshold
+written right behind a sample of its state. ``top_saturation_flag``
+saturates the reciprocal, the exponent at EXP_MAX and at EXP_MIN, and the
+reciprocal of a skipped update, each in a state of its own slice beside
+clean states of the same slice. The generator stops with an error if either
+case no longer reaches its rule in every slice in revision C.
+
 2 Cases
 =======
 
@@ -828,6 +964,8 @@ CASE_NOTES = {
     "top_resync": "16 states brought to a known state from any start",
     "top_fill": "160 samples to fill the output FIFO",
     "top_forward": "a configuration right after a sample of its state",
+    "top_update_skip": "SNR above, at and below the threshold in every slice",
+    "top_saturation_flag": "each kind of saturation in a state of its own slice",
 }
 
 
@@ -868,7 +1006,10 @@ def generate(out):
             check_corners(name, case.words)
         sizes[name] = write_slice_case(out, name, case)
     for name, build in TOP_CASES.items():
-        sizes[name] = write_top_case(out, name, build())
+        case = build()
+        if name in REVISION_REACH:
+            check_revision_reach(name, case)
+        sizes[name] = write_top_case(out, name, case)
     write(os.path.join(out, "README.rst"), readme(sizes))
     return sizes
 

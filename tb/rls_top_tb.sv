@@ -94,6 +94,7 @@ module rls_top_tb;
   string after_name;
   string reset_kind;
   string start_kind;
+  string revision;
   int    stall;
   int    seed;
   int    reset_count;
@@ -187,6 +188,10 @@ module rls_top_tb;
   own_t   own_q [States][$];
   int     own_received;
 
+  // revision rules, judged on the headers alone
+  int     skipped;
+  int     flagged;
+
   // reset monitors
   int     core_low_edges;
   bit     srs_low_before;
@@ -249,6 +254,12 @@ module rls_top_tb;
     return make_header(ReadConfig, JunkTag, 16'h0000, 7'($random(seed)));
   endfunction
 
+  // Revision A reads NAME.out.hex, revisions B and C NAME.b.out.hex and
+  // NAME.c.out.hex.
+  function automatic string out_suffix();
+    return (revision == "a") ? "" : {".", revision};
+  endfunction
+
   // ==========================================================================
   // Case loading
   // ==========================================================================
@@ -275,7 +286,7 @@ module rls_top_tb;
     exp_pkts[result_count - 1] = '1;
     exp_mask[result_count - 1] = '1;
     $readmemh({base, ".in.hex"}, in_beats, 0, beat_count - 1);
-    $readmemh({base, ".out.hex"}, exp_pkts, 0, result_count - 1);
+    $readmemh({base, out_suffix(), ".out.hex"}, exp_pkts, 0, result_count - 1);
     $readmemh({base, ".mask.hex"}, exp_mask, 0, result_count - 1);
     if (in_beats[beat_count - 1] == '1 || exp_pkts[result_count - 1] == '1 || exp_mask[result_count - 1] == '1)
       fail({"missing or short vector files ", base, ".*.hex"});
@@ -302,6 +313,27 @@ module rls_top_tb;
   // Result checks
   // ==========================================================================
 
+  // A prediction is written back unless it is below its threshold, and only
+  // revision C sets the saturation flag.
+  task automatic check_revision_rules(input logic [127:0] header, input logic [127:0] data);
+    if (header[111:108] != 4'd8)
+      return;
+    if (header[33] == header[32]) begin
+      $display("RULE updated %0d with below_threshold %0d at core cycle %0d", header[33], header[32], core_cycle);
+      show_packet("got", header, data);
+      note_error();
+    end
+    if (header[34] && revision != "c") begin
+      $display("RULE saturation flag set in revision %s at core cycle %0d", revision, core_cycle);
+      show_packet("got", header, data);
+      note_error();
+    end
+    if (!header[33])
+      skipped++;
+    if (header[34])
+      flagged++;
+  endtask
+
   task automatic check_case_result(input logic [127:0] header, input logic [127:0] data);
     int           state;
     int           index;
@@ -327,6 +359,8 @@ module rls_top_tb;
     res_count[state]++;
     expect_ptr[state] = next_same[index];
     case_received++;
+    if (revision != "a")
+      check_revision_rules(header, data);
 
     want_header = exp_pkts[index][127:0];
     want_data   = exp_pkts[index][255:128];
@@ -388,6 +422,8 @@ module rls_top_tb;
     for (int k = 0; k <= found; k++)
       void'(own_q[state].pop_front());
     own_received++;
+    if (revision != "a")
+      check_revision_rules(header, data);
 
     config_result = header[111:108] != 4'd8;
     if (header[127:112] != Marker || header[107:104] != 4'd2 || header[97:35] != '0 || header[15:7] != '0) begin
@@ -844,6 +880,8 @@ module rls_top_tb;
     match_mode    = MatchCase;
     drop_offset   = drops;
     case_received = 0;
+    skipped       = 0;
+    flagged       = 0;
     for (int s = 0; s < States; s++) begin
       expect_ptr[s]   = first_of[s];
       req_count[s]    = 0;
@@ -893,6 +931,8 @@ module rls_top_tb;
     if (errors > 0)
       fail($sformatf("%0d errors in case %s", errors, name));
     $display("case %s: %0d results matched at core cycle %0d", name, case_received, core_cycle);
+    if (revision != "a")
+      $display("revision %s: %0d updates skipped, %0d results flagged", revision, skipped, flagged);
     if (name == "workload" && stall == 0)
       report_refresh();
   endtask
@@ -1118,6 +1158,8 @@ module rls_top_tb;
     last_result        = 0;
     case_received      = 0;
     own_received       = 0;
+    skipped            = 0;
+    flagged            = 0;
     core_low_edges     = 0;
     srs_low_before     = 1'b1;
     core_low_before    = 1'b1;
@@ -1168,6 +1210,11 @@ module rls_top_tb;
       after_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "a";
+    revision = revision.tolower();
+    if (revision != "a" && revision != "b" && revision != "c")
+      fail({"unknown revision ", revision, ", expected a, b or c"});
     if (!$value$plusargs("resets=%d", reset_count))
       reset_count = (reset_kind == "header") ? 6 : 8;
     if (!$value$plusargs("srs_period_ns=%f", srs_period_ns))

@@ -1,0 +1,100 @@
+{
+  "top": "rls_top",
+  "files": [
+    "build/rls_slice_c/rtl/rls_slice_pkg.sv",
+    "build/rls_slice_c/rtl/rls_clock_gate.sv",
+    "build/rls_slice_c/rtl/rls_sram_256x128.sv",
+    "build/rls_slice_c/rtl/rls_recip.sv",
+    "build/rls_slice_c/rtl/rls_lane.sv",
+    "build/rls_slice_c/rtl/rls_memory_port.sv",
+    "build/rls_slice_c/rtl/rls_vector_file.sv",
+    "build/rls_slice_c/rtl/rls_input_queue.sv",
+    "build/rls_slice_c/rtl/rls_config_bank.sv",
+    "build/rls_slice_c/rtl/rls_result_stage.sv",
+    "build/rls_slice_c/rtl/rls_sequencer.sv",
+    "build/rls_slice_c/rtl/rls_slice.sv",
+    "rtl/rls_sync.sv",
+    "rtl/rls_reset_sync.sv",
+    "rtl/rls_sram_64x256.sv",
+    "rtl/rls_ingest_fifo.sv",
+    "rtl/rls_ingest.sv",
+    "rtl/rls_history.sv",
+    "rtl/rls_dispatch.sv",
+    "rtl/rls_return.sv",
+    "rtl/rls_output.sv",
+    "rtl/rls_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "srs_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "srs_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rls_top_tb",
+    "files": [
+      "tb/rls_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=basic +revision=c",
+      "+test=workload +revision=c",
+      "+test=update_skip +revision=c",
+      "+test=saturation_flag +stall=1 +seed=8 +revision=c",
+      "+test=drop +revision=c",
+      "+test=same_state +revision=c",
+      "+test=fill +revision=c",
+      "+test=stall +seed=2 +revision=c",
+      "+test=reset_core +seed=3 +revision=c",
+      "+test=reset_both +seed=5 +revision=c",
+      "+test=reset_header +seed=6 +revision=c",
+      "+test=reset_random +seed=7 +revision=c"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rls_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "rls_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rls_top.mk",
+    "sdc": [
+      "constraints/rls_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_refresh_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
