@@ -20,7 +20,13 @@ counts = {}
 for group, _ in rows:
     counts[group] = counts.get(group, 0) + 1
 small = {group for group, count in counts.items()
-         if count < 100 and group not in ("die", "macro")}
+         if count < 100 and group not in ("die", "macro", "marked")}
+
+# Marked cells are drawn as 2 um squares on top of the rest.
+marked = [box for group, box in rows if group == "marked"]
+rows = [(group, box) for group, box in rows if group != "marked"]
+rows += [("marked", pya.Box(box.center().x - 1000, box.center().y - 1000,
+                            box.center().x + 1000, box.center().y + 1000)) for box in marked]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -41,7 +47,7 @@ for group, box in rows:
 
 labels = layout.layer(100, 0, "labels")
 for group, (x, y, count) in centres.items():
-    if group not in ("die", "macro", "tap", "top"):
+    if group not in ("die", "macro", "tap", "top", "marked"):
         text = pya.Text(group, pya.Trans(int(x / count), int(y / count)))
         text.halign = pya.HAlign.HAlignCenter
         text.size = 2500
@@ -53,7 +59,7 @@ view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
 
-units = sorted(group for group in layers if group not in ("die", "macro", "tap"))
+units = sorted(group for group in layers if group not in ("die", "macro", "tap", "marked"))
 for group, layer in layers.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0@1"
@@ -64,6 +70,10 @@ for group, layer in layers.items():
     elif group == "macro":
         properties.frame_color = 0x404040
         properties.fill_color = 0xb0b0b0
+        properties.dither_pattern = 0
+    elif group == "marked":
+        properties.frame_color = 0x000000
+        properties.fill_color = 0x000000
         properties.dither_pattern = 0
     elif group == "tap":
         properties.frame_color = 0xc8c8c8

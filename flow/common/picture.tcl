@@ -3,7 +3,7 @@
 # =============================================================================
 # Boxes for picture.py: the die, macros, taps and cells by their first level
 # of hierarchy (gen_lane[1].lane_unit becomes lane1).
-proc write_picture_boxes {file} {
+proc write_picture_boxes {file {marked {}}} {
   set block [ord::get_db_block]
   set channel [open $file w]
   set die [$block getDieArea]
@@ -20,6 +20,8 @@ proc write_picture_boxes {file} {
       set group tap
     } elseif {[$master isFiller] || [string match DECAP* [$master getName]]} {
       continue
+    } elseif {[dict exists $marked $name]} {
+      set group marked
     } elseif {[regexp {^([^/]+)/} $name -> unit]} {
       regsub -all {\\?\[(\d+)\\?\]} $unit {\1} group
       regsub {^gen_} $group "" group
@@ -36,4 +38,11 @@ proc write_picture_boxes {file} {
 source flow/common/setup.tcl
 set stage $::env(FLOW_STAGE)
 read_db [stage_db $stage]
-write_picture_boxes $build/$stage/cells.tsv
+# A list of instance names, such as an ECO's new cells, is drawn marked.
+set marked [dict create]
+if {[info exists ::env(FLOW_PICTURE_MARK)]} {
+  foreach name [split [string trim [read [set channel [open $::env(FLOW_PICTURE_MARK)]]]] "\n"][close $channel] {
+    dict set marked $name 1
+  }
+}
+write_picture_boxes $build/$stage/cells.tsv $marked
