@@ -9,7 +9,7 @@ ECO1_TARGETS := sequencer/writeback_enable*
 ECO2_TARGETS := port:res_data[162]
 SLICE_A_FINAL := $(BUILD)/rls_slice/final
 
-REVISION_TCL := flow/common/setup.tcl flow/common/kit.tcl flow/rls_slice/setup.tcl \
+REVISION_TCL := flow/common/setup.tcl flow/common/kit.tcl flow/rls_slice/setup.tcl flow/common/trim.tcl \
                 flow/rls_slice/scan.tcl flow/rls_slice/eco_cone.tcl flow/rls_slice/eco_change.tcl \
                 flow/revisions.mk
 
@@ -40,6 +40,9 @@ endef
 define revision_final
 	$(call run_logged,$(SLICE) revision $(2) final,$(1)/final/final.log,\
 	  $(SLICE_ENV) FLOW_BUILD=$(1) $(OPENROAD) flow/common/final.tcl)
+	$(call run_logged,$(SLICE) revision $(2) threshold swaps,$(1)/final/trim.log,\
+	  $(SLICE_ENV) FLOW_BUILD=$(1) $(OPENROAD) flow/common/trim.tcl)
+	@grep "^trim:" $(1)/final/trim.log
 endef
 
 define revision_views

@@ -114,11 +114,14 @@ $(SLICE_BUILD)/eco/$(SLICE).odb: $(SLICE_BUILD)/eco/inputs.sha256 | $(SLICE_BUIL
 
 $(SLICE_BUILD)/final/inputs.sha256: $(SLICE_BUILD)/eco/inputs.sha256 FORCE
 	$(call write_stamp,$(SLICE) design route,\
-	  $(SLICE_TCL) flow/common/final.tcl,$<)
+	  $(SLICE_TCL) $(SLICE_CONSTRAINTS) flow/common/final.tcl flow/common/trim.tcl,$<)
 
 $(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/final/inputs.sha256 | $(SLICE_BUILD)/eco/$(SLICE).odb
 	$(call run_logged,$(SLICE) final,$(@D)/final.log,\
 	  $(SLICE_ENV) $(OPENROAD) flow/common/final.tcl)
+	$(call run_logged,$(SLICE) threshold swaps,$(@D)/trim.log,\
+	  $(SLICE_ENV) $(OPENROAD) flow/common/trim.tcl)
+	@grep "^trim:" $(@D)/trim.log
 	$(call stage_check,final)
 
 # -----------------------------------------------------------------------------

@@ -8,3 +8,4 @@ s05,slice,final (GDS) and sign-off,-0.054,-6.327,-0.001,0,0,8883,67604,dispatch 
 s06,slice,final (GDS) and sign-off,-0.013,-0.025,-0.007,0,0,8900,67769,dispatch min delay 100 ps and port flops under their pins; SRAM clock buffers; sign-off: 416 dispatch inputs without a port buffer; 32 slew pins in the queue; 2 lane setup and 3 reset-pin hold endpoints
 s07,slice,final (GDS) and sign-off,0.005,0.000,0.004,0,0,8970,68569,eco stage on s06: 416 port buffers and 384 hold buffers; full reroute; sign-off open only on 24 slew pins at FF on one 124-load net
 t02,top,final (GDS) and sign-off,-0.072,-0.204,-0.105,162,2,4104,32150,die 144.102 x 864.612 um on s07's views; CUGR routing without routed repair; sign-off: slew up to 4.9 ns on a split return stage, hold skew, port skew, 2 shorts, VSS island
+s08,slice,final (GDS) and sign-off,0.005,0.000,0.010,0,0,8548,62535,outline 140 x 168.48 um; fanout limit 32; scan chains restitched in leaf order after the tree (hold buffers 8109 to 1588); threshold swaps of 155 cells after extraction; sign-off open only on 1 clock pin at 80.7 ps at TT

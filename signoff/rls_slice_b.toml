@@ -117,12 +117,12 @@ start  = "$start_build/final/rls_slice.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline"]
 reason = "ECO 1 only adds gates ahead of the write-back enable registers of the routed base slice, so its clock tree, pins and outline stay as routed"
 
-# 1% of the slice's cells may move or resize beyond the ECO's own: 686 is 1%
-# of the 68,569 cells of the routed base slice (run s07).
+# 1% of the slice's cells may move or resize beyond the ECO's own: 625 is 1%
+# of the 62,535 cells of the routed base slice (run s08).
 [[goal]]
 figure = "cells_moved"
-max    = 686
+max    = 625
 
 [[goal]]
 figure = "cells_resized"
-max    = 686
+max    = 625

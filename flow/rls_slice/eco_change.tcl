@@ -44,7 +44,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_global_routing_layer_adjustment $route(min_layer)-$route(max_layer) $route(adjustment)
-global_route -start_incremental
 
 # -----------------------------------------------------------------------------
 # New registers
@@ -361,20 +360,8 @@ dict for {name net} $touched {
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+puts "eco: $rerouted nets changed, every signal net routed again"
 
-# The incremental global route gives every net guides, and the detailed
-# router then routes every net again. Only the changed nets keep theirs, so
-# the other nets keep their wires.
-set kept 0
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
-    $net clearGuides
-    incr kept
-  }
-}
-puts "eco: $kept nets keep their wires"
 proc drc_count {file} {
   if {![file exists $file]} {
     return 0
@@ -385,23 +372,16 @@ proc drc_count {file} {
   return $count
 }
 
-# The router's first pass shows whether the kept wires hold. If it leaves
-# more than a few violations, as after a repair that touched thousands of
-# nets, every signal net is routed again from new guides.
-detailed_route -output_drc $out/drc_first.rpt -droute_end_iter 1 -verbose 1
-set first [drc_count $out/drc_first.rpt]
-puts "eco: $first violations after the router's first pass"
-set first_pass_limit 2000
-if {$first > $first_pass_limit} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# The detailed router, given guides for the changed nets only, left several
+# hundred violations on the kept wires after two passes, so every signal net
+# loses its wires and is routed again from new guides, as in the routed
+# repair stage.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set rerouted [llength [$block getNets]]
-  global_route -congestion_iterations 50 -congestion_report_file $out/congestion_full.rpt
-  puts "eco: every signal net routed again"
 }
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion_full.rpt
 detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $kit(fill_cells)
 check_placement
@@ -422,6 +402,6 @@ set figures [open $out/figures.txt a]
 puts $figures [format "drc_count       %d" $violations]
 puts $figures [format "eco_cells_added %d" [llength $new_insts]]
 puts $figures [format "eco_cells_removed %d" $removed]
-puts $figures [format "eco_nets_routed %d" $rerouted]
+puts $figures [format "eco_nets_changed %d" $rerouted]
 close $figures
 save_stage eco

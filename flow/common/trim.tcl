@@ -1,0 +1,107 @@
+# =============================================================================
+# trim.tcl : last setup misses fixed by threshold swaps
+# =============================================================================
+# A cell and its faster threshold flavour share footprint and pins, so a
+# swap on the routed block needs no new wire, only a new GDS. Cells on the
+# paths under the margin move one flavour faster a round (RVT to LVT to
+# SLVT) until no path is under it, with the extracted parasitics of the
+# final stage.
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+load_stage final
+set out $build/final
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/$block.spef
+}
+
+# Half the routed-repair margin: the flow's extraction and sign-off's agreed
+# within 1 ps on the slice.
+set margin_ps 5.0
+set faster {R L L SL}
+
+proc faster_master {master} {
+  global faster
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base tag]} {
+    return NULL
+  }
+  if {![dict exists $faster $tag]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[dict get $faster $tag]]
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / max(1, $cells)}]
+}
+
+set block_db [ord::get_db_block]
+set swapped [dict create]
+puts [format "trim: setup WNS %.1f ps, hold WNS %.1f ps before" [worst_slack -max] [worst_slack -min]]
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $margin_ps]
+  if {![llength $ends]} {
+    break
+  }
+  set candidates [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set name [get_full_name $pin]
+      # The database keeps the brackets of hierarchical names escaped.
+      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      set inst [$block_db findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL" || [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        continue
+      }
+      dict set candidates [$inst getName] $inst
+    }
+  }
+  set count 0
+  dict for {name inst} $candidates {
+    set master [faster_master [$inst getMaster]]
+    if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
+      $inst swapMaster $master
+      dict set swapped $name 1
+      incr count
+    }
+  }
+  puts [format "trim: round %d, %d paths under %.1f ps, %d cells swapped, setup WNS %.1f ps" \
+    $round [llength $ends] $margin_ps $count [worst_slack -max]]
+  if {$count == 0} {
+    break
+  }
+}
+puts [format "trim: setup WNS %.1f ps, hold WNS %.1f ps after, %d cells swapped, SLVT %.1f%%" \
+  [worst_slack -max] [worst_slack -min] [dict size $swapped] [slvt_share]]
+if {[slvt_share] > $design(slvt_max_pct)} {
+  error "trim: SLVT share over $design(slvt_max_pct)%"
+}
+
+# The wires are those of the final stage, so the database is saved without
+# a new extraction, which would drop the router's patches.
+if {[dict size $swapped]} {
+  save_stage final
+  write_def $out/$block.def
+  write_verilog -remove_cells [concat $kit(fill_cells) $kit(decap_cells)] $out/$block.v
+  report_stage final spef
+  set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+  exec klayout -zz -rd design_name=$design(top) -rd in_def=$out/$block.def \
+    -rd in_files=[join $kit(cell_gds) " "] -rd seal_file= \
+    -rd out_file=$out/$block.gds -rd tech_file=$out/klayout.lyt -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+}
+set figures [open $out/figures.txt a]
+puts $figures [format "trim_swaps      %d" [dict size $swapped]]
+close $figures
