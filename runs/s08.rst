@@ -99,13 +99,19 @@ fast     gated    5,246   183.5    196.9    221.0    37.5
 fast     SRAM     3       197.6    200.5    204.8    7.2
 =======  =======  ======  =======  =======  =======  =======
 
-The sign-off run of both modes passed every check but one:
+The sign-off run of both modes passed every check but one. With that miss
+in signoff/pending and the figures recorded (--record), it ended:
 
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed
-   FAIL  clocks       8 of 10 items passed
+   OPEN  clocks       8 of 10 items passed
          fail slew/func/TT: 80.656 ps (at most 60), queue/gen_entry[1].data[389]$_DFF_P_/CLK; 1 of 8625 pins over
+   SIGNOFF OPEN rls_slice (not signed off): 27 passed; open: clocks; not applicable: frozen,
+         antenna, rebuilt, levels, faults, record
+
+The scan shift simulation of the routed netlist (checks/scan_shift.py,
+4 chains) passed.
 
 The tree builder hung that one register on the level-3 net of input queue
 entry 1's gated tree, 57 um from the net's BUFx12 and beside five leaf

@@ -10,17 +10,19 @@ dispatcher, return chain and output unit with three 64x256 SRAMs, and four
 hardened `rls_slice` instances of 32 states each, with three 256x128 SRAMs and
 two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
-![Routed slice, run s07](runs/s07_final.png)
+![Routed slice, run s08](runs/s08_final.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and
-judged by full sign-off runs in both modes (`make -j 3 signoff`). The slice
-(run s07) is SIGNOFF OPEN on one item, 24 slew pins at the fast corner on one
-net. The top (run t02) fails on timing, slew, clock skew, two shorts and its
-static IR drop. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The slice (run s08) is SIGNOFF OPEN on one
+item, one register clock pin at 80.7 ps against 60 ps at the typical corner;
+every other check passes in both modes. The top was last judged on the
+slice of run s07 (run t02), where it fails on timing, slew, clock skew, two
+shorts and its static IR drop; it has not yet been built on the s08 slice.
+Every miss stands in `signoff/pending` with its figure.
 
-The RTL is frozen (`runs/freeze.rst`): the slice outline is 140 x 175 um,
-which gives 46.2% routed utilization against the 46% target, and the strip is
-144.102 x 864.612 um.
+The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
+clock-leaf order the slice's cell area fell, and its outline is now
+140 x 168.48 um, which gives 46.2% routed utilization against the 46% target
+(run s08). The strip is 144.102 x 864.612 um.
 
 ## Targets and measured results
 
@@ -30,20 +32,20 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +4.7 ps; top WNS -72 ps (3 endpoints, return stages) | s07, t02 sign-off |
-| Hold, every mode and corner | no violation | slice +3.7 ps; top -105 ps at FF (516 endpoints, clock skew in the return stages) | s07, t02 sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +5.0 ps; top WNS -72 ps (3 endpoints, return stages) | s08, t02 sign-off |
+| Hold, every mode and corner | no violation | slice +9.9 ps; top -105 ps at FF (516 endpoints, clock skew in the return stages) | s08, t02 sign-off |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
-| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 68,569 routed | s07 |
+| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,535 routed | s08 |
 | Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,442 after synthesis, 32,150 routed | t02 |
-| SLVT share | at most 28% | slice 16.2%, whole block 16.4% | s07, t02 (checks/vt_share.py) |
-| Slice utilization, routed | 46% | 46.2% | s07 |
+| SLVT share | at most 28% | slice 17.9% | s08 (flow/common/trim.tcl) |
+| Slice utilization, routed | 46% | 46.2% (140 x 168.48 um) | s08 |
 | Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels 8.0 to 8.024 um | t02 |
-| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.71%; top VDD 1.07%, VSS 52.9% at one unconnected repeater | s07, t02 sign-off |
-| Clock slew at typical | 60 ps (sign-off) | slice 48.5 ps; top 79.5 ps on 2 of 4,745 pins | s07, t02 sign-off |
-| Slew, every corner | 0.32 ns | slice 0.333 ns on 24 pins at FF; top 4.9 ns on an unbuffered return-stage net | s07, t02 sign-off |
-| Power at TT, workload | no target | slice 46.0 mW | s07 sign-off |
+| Static IR drop | 1.2% in the slice, 0.8% in the top | slice passes; top VDD 1.07%, VSS 52.9% at one unconnected repeater | s08, t02 sign-off |
+| Clock slew at typical | 60 ps (sign-off) | slice 80.7 ps on 1 of 8,625 pins; top 79.5 ps on 2 of 4,745 pins | s08, t02 sign-off |
+| Slew, every corner | 0.32 ns | slice passes; top 4.9 ns on an unbuffered return-stage net | s08, t02 sign-off |
+| Power at TT, workload | no target | slice 46.0 mW | s08 sign-off |
 
 ## Test command
 
