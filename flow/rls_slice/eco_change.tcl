@@ -15,11 +15,11 @@ file mkdir $out
 read_views
 read_db $::env(FLOW_ECO_START)
 set_analysis
-set block [ord::get_db_block]
+set eco_block [ord::get_db_block]
 
 if {$::env(FLOW_ECO_STEP) eq "names"} {
   set names [open $out/existing.txt w]
-  foreach inst [$block getInsts] {
+  foreach inst [$eco_block getInsts] {
     puts $names [$inst getName]
   }
   close $names
@@ -28,7 +28,7 @@ if {$::env(FLOW_ECO_STEP) eq "names"} {
 source $out/cone.tcl
 
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
+set dbu [$eco_block getDbUnitsPerMicron]
 set touched [dict create]
 proc touch {net} {
   global touched
@@ -38,7 +38,7 @@ proc touch {net} {
 }
 
 set placed_status [dict create]
-foreach inst [$block getInsts] {
+foreach inst [$eco_block getInsts] {
   dict set placed_status [$inst getName] [$inst getPlacementStatus]
 }
 
@@ -54,7 +54,7 @@ dict for {name entry} $eco_registers {
   lassign $entry master clock_net
   regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> base suffix
   set scan_master [$db findMaster [dict get $scan(swap) $base]_$suffix]
-  set inst [odb::dbInst_create $block $scan_master $name]
+  set inst [odb::dbInst_create $eco_block $scan_master $name]
   lappend new_insts $inst
 }
 
@@ -62,19 +62,19 @@ dict for {name entry} $eco_registers {
 # Cone cells and nets
 # -----------------------------------------------------------------------------
 proc boundary_net {name} {
-  global eco_boundary block
+  global eco_boundary eco_block
   lassign [dict get $eco_boundary $name] kind ref pin
   if {$kind eq "port"} {
-    return [[$block findBTerm $ref] getNet]
+    return [[$eco_block findBTerm $ref] getNet]
   }
-  set inst [$block findInst $ref]
+  set inst [$eco_block findInst $ref]
   if {$inst eq "NULL"} {
     error "eco: boundary $ref is not in the start database"
   }
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${::prefix}_[string map {/ _} $ref]_$pin"]
+    set net [odb::dbNet_create $eco_block "${::prefix}_[string map {/ _} $ref]_$pin"]
     $iterm connect $net
   }
   return $net
@@ -83,14 +83,14 @@ proc boundary_net {name} {
 set cone_nets [dict create]
 set net_count 0
 proc cone_net {name} {
-  global eco_boundary cone_nets net_count block prefix
+  global eco_boundary cone_nets net_count eco_block prefix
   if {[dict exists $cone_nets $name]} {
     return [dict get $cone_nets $name]
   }
   if {[dict exists $eco_boundary $name]} {
     set net [boundary_net $name]
   } else {
-    set net [odb::dbNet_create $block "${prefix}_net_[incr net_count]"]
+    set net [odb::dbNet_create $eco_block "${prefix}_net_[incr net_count]"]
   }
   dict set cone_nets $name $net
   return $net
@@ -99,7 +99,7 @@ proc cone_net {name} {
 set cell_count 0
 dict for {name entry} $eco_cells {
   lassign $entry master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_cell_[incr cell_count]"]
+  set inst [odb::dbInst_create $eco_block [$db findMaster $master] "${prefix}_cell_[incr cell_count]"]
   lappend new_insts $inst
   foreach {pin net_name} $pins {
     set net [cone_net $net_name]
@@ -129,21 +129,21 @@ foreach target $eco_targets {
   set net [cone_net $net_name]
   touch $net
   if {$kind eq "port"} {
-    set bterm [$block findBTerm $name]
+    set bterm [$eco_block findBTerm $name]
     set old [$bterm getNet]
     $bterm disconnect
     lappend old_drivers {*}[drivers_of $old]
     touch $old
-    set port_net [odb::dbNet_create $block "${prefix}_port_[incr net_count]"]
+    set port_net [odb::dbNet_create $eco_block "${prefix}_port_[incr net_count]"]
     $bterm connect $port_net
-    set buffer [odb::dbInst_create $block [$db findMaster $eco(port_buffer)] "${prefix}_port_buffer_[incr cell_count]"]
+    set buffer [odb::dbInst_create $eco_block [$db findMaster $eco(port_buffer)] "${prefix}_port_buffer_[incr cell_count]"]
     lappend new_insts $buffer
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     touch $port_net
     continue
   }
-  set pin [[$block findInst $name] findITerm D]
+  set pin [[$eco_block findInst $name] findITerm D]
   set old [$pin getNet]
   if {$old ne "NULL"} {
     $pin disconnect
@@ -162,7 +162,7 @@ set queue $old_drivers
 while {[llength $queue]} {
   set inst [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  if {[$block findInst [$inst getName]] eq "NULL"} {
+  if {[$eco_block findInst [$inst getName]] eq "NULL"} {
     continue
   }
   set master [$inst getMaster]
@@ -255,11 +255,11 @@ foreach inst $new_insts {
 # A new register hangs on the leaf of the nearest register and enters the
 # chain right after a register of that leaf whose successor shares it.
 proc nearest_register {inst} {
-  global block
+  global eco_block
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance -1
-  foreach other [$block getInsts] {
+  foreach other [$eco_block getInsts] {
     if {$other eq $inst || [[$other getMaster] findMTerm SI] eq "NULL"} {
       continue
     }
@@ -288,7 +288,7 @@ proc scan_successor {inst} {
 }
 
 dict for {name entry} $eco_registers {
-  set inst [$block findInst $name]
+  set inst [$eco_block findInst $name]
   set neighbour [nearest_register $inst]
   set leaf [[$neighbour findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
@@ -327,13 +327,13 @@ set new_names [dict create]
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
 }
-foreach inst [$block getInsts] {
+foreach inst [$eco_block getInsts] {
   if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
+foreach inst [$eco_block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_status $name] && [dict get $placed_status $name] eq "PLACED"} {
     $inst setPlacementStatus PLACED
@@ -352,7 +352,7 @@ foreach inst $new_insts {
 }
 set rerouted 0
 dict for {name net} $touched {
-  if {[$block findNet $name] eq "NULL"} {
+  if {[$eco_block findNet $name] eq "NULL"} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
@@ -376,7 +376,7 @@ proc drc_count {file} {
 # hundred violations on the kept wires after two passes, so every signal net
 # loses its wires and is routed again from new guides, as in the routed
 # repair stage.
-foreach net [$block getNets] {
+foreach net [$eco_block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
