@@ -9,3 +9,4 @@ s06,slice,final (GDS) and sign-off,-0.013,-0.025,-0.007,0,0,8900,67769,dispatch 
 s07,slice,final (GDS) and sign-off,0.005,0.000,0.004,0,0,8970,68569,eco stage on s06: 416 port buffers and 384 hold buffers; full reroute; sign-off open only on 24 slew pins at FF on one 124-load net
 t02,top,final (GDS) and sign-off,-0.072,-0.204,-0.105,162,2,4104,32150,die 144.102 x 864.612 um on s07's views; CUGR routing without routed repair; sign-off: slew up to 4.9 ns on a split return stage, hold skew, port skew, 2 shorts, VSS island
 s08,slice,final (GDS) and sign-off,0.005,0.000,0.010,0,0,8548,62535,outline 140 x 168.48 um; fanout limit 32; scan chains restitched in leaf order after the tree (hold buffers 8109 to 1588); threshold swaps of 155 cells after extraction; sign-off open only on 1 clock pin at 80.7 ps at TT
+e01,slice revision B,final (GDS); sign-off not run,-0.001,-0.001,0.006,0,0,8571,62808,ECO 1 on s08: 281 cells added and 8 removed by the ECO stage; every signal net routed again; setup -0.8 ps on a lane path (flow extraction)
