@@ -227,6 +227,12 @@ proc mean_neighbour {inst} {
       incr sum_y $y
       incr count
     }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
   }
   if {$count == 0} {
     return {}
@@ -234,7 +240,7 @@ proc mean_neighbour {inst} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-foreach pass {1 2 3 4} {
+foreach pass {1 2 3 4 5 6 7 8} {
   foreach inst $new_insts {
     set location [mean_neighbour $inst]
     if {$location ne ""} {
@@ -243,9 +249,27 @@ foreach pass {1 2 3 4} {
     }
   }
 }
+# A cell whose every neighbour is new and unplaced goes to the mean of the
+# placed new cells.
+set sum_x 0
+set sum_y 0
+set placed 0
+foreach inst $new_insts {
+  if {[$inst isPlaced]} {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr placed
+  }
+}
 foreach inst $new_insts {
   if {![$inst isPlaced]} {
-    error "eco: [$inst getName] has no placed neighbour"
+    if {$placed == 0} {
+      error "eco: [$inst getName] has no placed neighbour"
+    }
+    $inst setLocation [expr {$sum_x / $placed}] [expr {$sum_y / $placed}]
+    $inst setPlacementStatus PLACED
+    puts "eco: [$inst getName] placed at the mean of the new cells"
   }
 }
 
