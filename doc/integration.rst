@@ -31,32 +31,6 @@ The SRS estimator's stream must be timed on srs_clk and the precoder's on
 core_clk, with the external delays of Aldergrove-RLS specification,
 section 9.
 
-1.1 Clock distribution
-----------------------
-
-Each clock port drives a trunk of buffers down the west channel. core_clk
-enters midway down the west edge, in the channel between slice_1 and
-slice_2, and its trunk has one node in each band of rows between the slices,
-mirrored north and south of the port. srs_clk enters beside the north cap,
-where all its registers are. Each trunk node feeds the taps of the zones in
-its band and the clock pin of the slice below it. A tap drives a local tree
-over the registers of its zone, and the SRAM clock pins hang on register
-leaves of their zone's tree. The prediction port registers in the bottom
-rows have a tap and a tree of their own.
-
-The slice's registers lie 325 ps behind its clock pin at the slow corner,
-the mean of the least and greatest insertion delay of its timing view.
-Delay buffers ahead of the early taps and slice feeds bring every zone's
-registers and every slice's registers to one arrival, and a last pass
-delays early subtrees within a zone by one buffer at a time. The arrivals
-at the slow corner are listed below (run on the routed slice of run s07,
-extracted).
-
-CLOCK_TABLE
-
-The block's clock insertion delay at core_clk is therefore about
-INSERTION ps at the slow corner, which the SoC's tree must allow for.
-
 2 Resets
 ========
 
@@ -100,38 +74,23 @@ Both streams otherwise follow AXI4-Stream without exceptions.
 The design is full scan. In shift mode scan_en and test_mode are 1, both
 clock ports carry the scan clock, and every clock gate is open. In test mode
 each reset port drives its domain's reset directly, so the tester controls
-it. The top has eight chains, each through two slices, listed below.
+it. The top has eight chains, listed below.
 
-=====  ===========  ==================  ================================================  ======
-Chain  Ports        Clock               Contents, in shift order                          Flops
-=====  ===========  ==================  ================================================  ======
-0, 1   scan_in[c],  srs_clk, then       the top's srs_clk flops, lockup latch             4,905,
-       scan_out[c]  core_clk            scan_lockup_c, chain c of slice_0 and slice_1     4,906
-2, 3   scan_in[c],  core_clk            the top's core_clk flops of the north cap (and,   4,903,
-       scan_out[c]                      on chain 3, of return_0 after the slices), chain  4,906
-                                        c of slice_0 and slice_1
-4-7    scan_in[c],  core_clk            chain c-4 of slice_2 and slice_3, with the top's  4,903 to
-       scan_out[c]                      core_clk flops of the channels and the south cap  4,906
-                                        before and after them
-=====  ===========  ==================  ================================================  ======
+=====  ================  ==========  ====================================================
+Chain  Ports             Clock       Contents
+=====  ================  ==========  ====================================================
+0-3    scan_in[c],       core_clk    chain c of slice_0, slice_1, slice_2 and slice_3 in
+       scan_out[c]                   series, from north to south
+4-6    scan_in[c],       core_clk    the top's own core_clk flops
+       scan_out[c]
+7      scan_in[7],       srs_clk     the top's own srs_clk flops
+       scan_out[7]
+=====  ================  ==========  ====================================================
 
-The top's own 4,737 scan flops are shared out evenly: the srs_clk flops to
-chains 0 and 1 and the core_clk flops, from north to south, to chains 2 to
-7. The lengths above were measured by the scan shift simulation on the
-stitched top with the slice of run s07. The longest chain sets the shift
-time at 4,906 cycles, against 8,628 when chains 0 to 3 ran through all four
-slices and chains 4 to 7 held 1,183 to 1,187 flops. The 8 flops of the reset
-synchronizers have an asynchronous reset, which no ASAP7 scan flop has, and
-stay out of the chains.
-
-Chains 0 and 1 change clock at a lockup latch (the kit's DLLx1, open while
-srs_clk is low) ahead of slice_0. In shift mode both clock ports must carry
-the same scan clock. The latch passes the chain on half a scan period after
-srs_clk rises, so the two ports may differ in phase by up to half a scan
-period, less the delay of the hop. No chain ends on the first stage of a
-synchronizer. The ASAP7 scan flop has an inverting output only, so the data
-inverts along a chain, and chains 0, 2 and 5 come out inverted at their
-scan_out.
+No chain mixes clocks or ends on the first stage of a synchronizer. The ASAP7
+scan flop has an inverting output only, so the data inverts along a chain.
+The chain lengths and the inversion at each scan_out are to be measured on
+the stitched netlist.
 
 5 Physical view
 ===============
@@ -145,26 +104,6 @@ M7 straps, so the SoC grid connects from M8 up. The static drop budget of 2%
 a rail is shared by the slices' grids (1.2%) and the top's grid (0.8%),
 measured from the block's M7 supply pins, so the drop of the SoC grid comes
 on top of it.
-
-5.1 Power grid
---------------
-
-The top grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch in the
-caps and channels, and M7 straps at a 10.8 um pitch over the whole strip,
-which are the supply pins. A slice's current enters its M6 supply pins at
-their middle, 5.4 um from the nearest strap of that pitch, so one more M7
-pair stands over the middle of the slices' pins, where it is joined to
-every one of them. The strip's M5 and M6 straps stop 0.5 um from a slice,
-inside the rows' 1 um halo, so that the first rail of every row beside a
-slice meets a strap. Every rail reaches a strap via within 2.8 um, which
-the flow checks when it builds the grid.
-
-The flow's own estimate of the top grid's static drop, with 46 mW a slice
-(run s07), 4 mW an SRAM and the timer's default activity for the top's own
-cells, is listed below by region. The sign-off command's figure, on the top
-bench's workload, is the one that counts against the 0.8% share.
-
-DROP_TABLE
 
 6 Hand-off views
 ================
