@@ -61,7 +61,8 @@ what it needs and calls it.
 
 The project needs the machine's `signoff` command (the sign-off: only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7
+Verilator, Icarus Verilog, KLayout, SymbiYosys with Z3, Python 3 with
+pytest, and the ASAP7
 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 ## Layout of the repository
@@ -73,42 +74,58 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `model/` | bit-exact reference model, case generator, model tests |
 | `tests/cases/` | generated test vectors (by `model/gen_cases.py` and `model/gen_recip_cases.py`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `eco/` | RTL patches of the two functional ECOs, applied to a copy of the RTL |
 | `flow/` | make fragments and the Tcl flow library, per block setup, floorplan, grid, scan and clock scripts |
-| `checks/` | the project's own checks: scan shift simulation, four-state run, SLVT share, flat timing and boundary skew, channels and aspect, summed IR drop |
+| `checks/` | the project's own checks: scan shift simulation, four-state run, SLVT share, flat timing and boundary skew, channels and aspect, summed IR drop, `checks/formal/` proof of the history forward select |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, numerics, slice schedule, verification, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Sign-off
 
-`make -j 3 signoff` builds the slice to GDS and its views, the top on those
-views to GDS and its hand-off views, and then runs `signoff run` at both
-levels, the scan shift simulation of both routed netlists, the SLVT share,
-the four-state reset run, and the project's own checks across the levels
-(flat timing, boundary clock skew, channels and aspect, summed IR drop).
-Every step runs, and the target fails at the end if any failed. `make
-handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
-The project's own checks measure only what the sign-off command does not,
-and each was seen to fail on a bad input (`make own-checks-bad`).
+`make -j 3 signoff` builds the slice to GDS and its views, the ECO revisions
+B and C of the slice from its routed database (`flow/revisions.mk`), the top
+on the slice's views to GDS, the top's GDS once more with revision C's
+slice, and then runs `signoff run` at every level and revision, the scan
+shift simulation of every routed slice and of the top, the SLVT share, the
+four-state reset run, and the project's own checks across the levels (flat
+timing, boundary clock skew, channels and aspect, summed IR drop, the
+history unit's forwarding proof). Every step runs, and the target fails at
+the end if any failed. `make handoff` then collects, for the base and for
+revision C, each level's GDS, DEF, LEF, Liberty at three corners, netlists
+with and without physical cells, the sign-off run's SPEF at three corners,
+SDC, pin order and a checksum manifest. The project's own checks measure
+only what the sign-off command does not, and each was seen to fail on a bad
+input (`make own-checks-bad`).
 
-The last run of `make -j 3 signoff` (runs s07 and t02) ran every step. The
-slice's sign-off run ended SIGNOFF OPEN (28 checks passed, electrical open),
-the top's SIGNOFF FAIL (23 passed; routing, ir, slack, clocks, electrical and
-record failed, levels open). The scan shift of both levels, the SLVT share,
-the four-state run and the channel check passed. Flat timing, the boundary
-clock skew and the top's share of the IR drop failed, with the figures in
-the verification document, section 6.7.
+The slice of run s08 was signed off on its own (`signoff run --record`):
+SIGNOFF OPEN, 27 checks passed, clocks open on one register clock pin. The
+last run of the whole `make -j 3 signoff` was on runs s07 and t02, before the
+ECO revisions existed; the top has not been rebuilt on the s08 slice, so the
+top's figures, flat timing and boundary skew still come from t02.
+
+## ECO revisions
+
+The slice's two functional ECOs are RTL patches in `eco/` applied to a copy
+of the frozen RTL (`make eco-rtl-b eco-rtl-c`) and layout stages on the
+routed database of the revision before (`make eco-layout-b eco-layout-c`,
+specification, section 11). Revision B (update skip) added 281 cells to the
+s08 slice and routed clean (run e01); its sign-off run has not been made.
+Revision C (saturation flag) adds 80 cells and 4 registers to revision B.
+The top's sign-off on revision C's views waits for the top to be rebuilt on
+the s08 slice. Release 1.0 has not been made.
 
 ## Status
 
 Closed: specification and review table, bit-exact model, full RTL of both
 levels (frozen), both testbenches, coverage and mutant checks at both levels
-in CI, constraints by level and mode, scan at both levels (the scan shift of
-all eight chains passes on the routed netlists), the slice through a
-routed-repair stage to GDS with one open item, the top to GDS.
+in CI, constraints by level and mode, scan at both levels, the slice to GDS
+with one open item (run s08), the ECO patches with their model rules, cases
+and bench runs at both levels, revision B's layout.
 
-Open, each in `signoff/pending`: the slice's fast-corner slew on one
-124-load net; the top's timing, slew, port buffers, clock skew and slew,
-shorts and IR drop (runs/t02.rst gives the causes found so far); the
-silent-coefficient miss of the numerics (numerics document, section 6); the
-ECO revisions.
+Open, each in `signoff/pending` where a sign-off run shows it: one slice
+clock pin over the clock slew limit; the top's timing, slew, port buffers,
+clock skew and slew, shorts and IR drop on run t02 (runs/t02.rst); the
+silent-coefficient miss of the numerics (numerics document, section 6).
+Not yet run: the top on the s08 slice, the sign-off runs of revisions B and
+C and of the top on C, the hand-off, and the release run.
