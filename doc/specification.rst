@@ -313,8 +313,11 @@ Pins of each interface are placed in bit order along their edge.
 The outline is a strip with a 6:1 aspect ratio, long from north to south,
 between the SRS estimator (north) and the precoder (south). The slices sit in
 a row down the strip. The regions of the built floorplan are listed below from
-north to south, with y measured from the south edge. The slice outline is the
-one measured for the RTL freeze (140 x 175 um).
+north to south, with y measured from the south edge, as built for run t02
+on the RTL freeze's slice outline of 140 x 175 um. With the scan chains
+restitched in clock-leaf order the slice's outline became 140 x 168.48 um
+at the same 46% routed utilization (run s08). The strip keeps its size,
+and the slices' origins follow when the top is built on that slice.
 
 =============  ===============  ===============  ===================================================
 Region         Size (um)        Origin x, y      Contents
@@ -377,7 +380,9 @@ slice area                                  11,387 um2, outline 100 x 115
 Cell area grows by 8 to 24% from synthesis to routing, which would put the
 100 x 115 um outline at 49 to 56%. The slice outline was therefore resized
 from the measured area after placement and timing repair (140 x 175 um) and
-checked again after routing, where it gives 46.2% (run s07).
+checked again after routing, where it gives 46.2% (run s07). Run s08 took
+about 470 um2 of hold buffers out of the clock tree stage and shrank the
+outline to 140 x 168.48 um, again at 46.2%.
 
 The slices use M1 to M6, and the top uses M1 to M7. The top's north-south
 buses (dispatch, slice credits and the return chain) run on M7 over the
