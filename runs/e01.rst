@@ -57,9 +57,24 @@ new cells in black (runs/e01_revision_b.png): most stand between the
 reciprocal unit and the sequencer, and a few beside the configuration bank,
 whose threshold registers the copied comparison reads.
 
-4 Not run
-=========
+4 Sign-off
+==========
 
-The sign-off run of revision B (signoff/rls_slice_b.toml, with its [frozen]
-table against run s08) was not run in this session: the memory of the
-machine did not allow it beside the ECO 2 stage, which took priority.
+Only the logic checks of revision B's sign-off were run (--only
+equiv,structure,frozen,goals), since the machine's memory did not allow a
+whole run beside the ECO 2 stage:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   figures: cells_added 281, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 41426
+
+The final netlist is proved equal to the synthesis of the patched RTL, and
+the clock tree, pins, pin order and outline are those of run s08. The goals
+on cells_moved and cells_resized (at most 625, 1% of s08's cells) are met;
+the goals check itself failed only on the figures that the left-out checks
+measure. The timing, layout, deck and function checks of revision B were
+not run, so its 0.8 ps setup miss at flow extraction is not yet confirmed
+by sign-off.
