@@ -41,7 +41,7 @@ define revision_final
 	$(call run_logged,$(SLICE) revision $(2) final,$(1)/final/final.log,\
 	  $(SLICE_ENV) FLOW_BUILD=$(1) $(OPENROAD) flow/common/final.tcl)
 	$(call run_logged,$(SLICE) revision $(2) threshold swaps,$(1)/final/trim.log,\
-	  $(SLICE_ENV) FLOW_BUILD=$(1) $(OPENROAD) flow/common/trim.tcl)
+	  $(SLICE_ENV) FLOW_BUILD=$(1) FLOW_KEEP_CLOCK=1 $(OPENROAD) flow/common/trim.tcl)
 	@grep "^trim:" $(1)/final/trim.log
 endef
 

@@ -75,6 +75,18 @@ The final netlist is proved equal to the synthesis of the patched RTL, and
 the clock tree, pins, pin order and outline are those of run s08. The goals
 on cells_moved and cells_resized (at most 625, 1% of s08's cells) are met;
 the goals check itself failed only on the figures that the left-out checks
-measure. The timing, layout, deck and function checks of revision B were
-not run, so its 0.8 ps setup miss at flow extraction is not yet confirmed
-by sign-off.
+measure. A whole sign-off run of revision B followed once the ECO 2 stage had
+routed:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.000799 ns (at least 0), gen_lane[1].lane_unit/operand_a_im[4]$_DFF_P_/QN to gen_lane[1].lane_unit/partial_ii_low[23]$_DFF_P_/D
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 98.911 ps (at most 60), queue/gen_entry[1].data[389]$_DFF_P_/CLK; 1 of 8625 pins over
+   SIGNOFF FAIL rls_slice_b (not signed off): 27 passed; failed: slack, clocks, record
+
+Both misses come from the full reroute, not from the new cells: the lane
+path is 0.8 ps short, and the base's one open clock pin went from 80.7 to
+98.9 ps. Both stand in signoff/pending. The record check fails because no
+figures of revision B have been recorded yet (--record was not run).

@@ -57,6 +57,8 @@ After extraction one lane multiplier path missed setup by 3.5 ps. A new
 step after the final stage (flow/common/trim.tcl) swaps the cells of paths
 within 5 ps of failing to the next faster threshold flavour, which has the
 same footprint and pins, so no wire changes: 155 cells in three rounds,
+22 of them buffers of the clock tree that lie on those paths (the clock
+root clkbuf_0_core_clk among them),
 setup WNS from -3.5 to +5.1 ps, hold from 12.0 to 9.9 ps, SLVT 17.9%.
 
 3 Result

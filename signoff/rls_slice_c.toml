@@ -110,7 +110,9 @@ reason = "synthesis merges the lanes' equal sign-extension bits and restructures
 [frozen]
 start  = "$start_build/final/rls_slice.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline"]
-reason = "ECO 2 adds the saturation flag registers and their gates to the routed revision B. Its clock tree, pins and outline stay as routed, and the new registers join existing clock leaves."
+except = ["result_stage.word[162]$_DFFE_PP_", "sequencer.token_saturation$_DFFE_PP_",
+          "sequencer.saturation_flag[0]$_SDFFE_PN0P_", "sequencer.saturation_flag[1]$_SDFFE_PN0P_"]
+reason = "ECO 2 adds the saturation flag registers and their gates to the routed revision B. Its clock tree, pins and outline stay as routed, and the new registers join existing clock leaves. The four new flag registers are the only new sinks of the tree, listed under except."
 
 # 1% of the slice's cells may move or resize beyond the ECO's own: 625 is 1%
 # of the 62,535 cells of the routed base slice (run s08).

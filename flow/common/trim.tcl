@@ -30,6 +30,20 @@ proc faster_master {master} {
   return [[ord::get_db] findMaster $base[dict get $faster $tag]]
 }
 
+# An ECO revision keeps its start's clock tree (FLOW_KEEP_CLOCK), so the
+# cells that drive clock nets are left alone there.
+set keep_clock [expr {[info exists ::env(FLOW_KEEP_CLOCK)] && $::env(FLOW_KEEP_CLOCK)}]
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc slvt_share {} {
   set cells 0
   set slvt 0
@@ -62,7 +76,7 @@ for {set round 0} {$round < 20} {incr round} {
       # The database keeps the brackets of hierarchical names escaped.
       set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
       set inst [$block_db findInst [string map {[ \\[ ] \\]} $inst_name]]
-      if {$inst eq "NULL" || [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      if {$inst eq "NULL" || [[$inst getMaster] findMTerm CLK] ne "NULL" || ($keep_clock && [on_clock_net $inst])} {
         continue
       }
       dict set candidates [$inst getName] $inst
