@@ -110,10 +110,14 @@ The slice's two functional ECOs are RTL patches in `eco/` applied to a copy
 of the frozen RTL (`make eco-rtl-b eco-rtl-c`) and layout stages on the
 routed database of the revision before (`make eco-layout-b eco-layout-c`,
 specification, section 11). Revision B (update skip) added 281 cells to the
-s08 slice and routed clean (run e01); its sign-off run has not been made.
-Revision C (saturation flag) adds 80 cells and 4 registers to revision B.
-The top's sign-off on revision C's views waits for the top to be rebuilt on
-the s08 slice. Release 1.0 has not been made.
+s08 slice (run e01); its sign-off passes 27 checks and fails on a 0.8 ps
+setup miss of a lane path and on the base's open clock pin, both moved by
+the stage's full reroute. Revision C (saturation flag) added 80 cells and 4
+registers to revision B (run e02); its sign-off passes 28 checks, frozen,
+equivalence and slack among them (10 cells resized, none moved), and fails
+only on that clock pin (90.2 ps). Neither revision's figures are recorded
+yet. The top's sign-off on revision C's views waits for the top to be
+rebuilt on the s08 slice. The hand-off and release 1.0 have not been made.
 
 ## Status
 
@@ -121,11 +125,11 @@ Closed: specification and review table, bit-exact model, full RTL of both
 levels (frozen), both testbenches, coverage and mutant checks at both levels
 in CI, constraints by level and mode, scan at both levels, the slice to GDS
 with one open item (run s08), the ECO patches with their model rules, cases
-and bench runs at both levels, revision B's layout.
+and bench runs at both levels, the layouts of revisions B and C.
 
 Open, each in `signoff/pending` where a sign-off run shows it: one slice
 clock pin over the clock slew limit; the top's timing, slew, port buffers,
 clock skew and slew, shorts and IR drop on run t02 (runs/t02.rst); the
 silent-coefficient miss of the numerics (numerics document, section 6).
-Not yet run: the top on the s08 slice, the sign-off runs of revisions B and
-C and of the top on C, the hand-off, and the release run.
+Not yet run: the top on the s08 slice, the top's sign-off on revision C,
+the hand-off, and the release run.
