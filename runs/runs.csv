@@ -11,3 +11,4 @@ t02,top,final (GDS) and sign-off,-0.072,-0.204,-0.105,162,2,4104,32150,die 144.1
 s08,slice,final (GDS) and sign-off,0.005,0.000,0.010,0,0,8548,62535,outline 140 x 168.48 um; fanout limit 32; scan chains restitched in leaf order after the tree (hold buffers 8109 to 1588); threshold swaps of 155 cells after extraction; sign-off open only on 1 clock pin at 80.7 ps at TT
 e01,slice revision B,final (GDS); sign-off not run,-0.001,-0.001,0.006,0,0,8571,62808,ECO 1 on s08: 281 cells added and 8 removed by the ECO stage; every signal net routed again; setup -0.8 ps on a lane path (flow extraction)
 e02,slice revision C,final (GDS) and sign-off,0.004,0.000,0.008,0,0,8579,62890,ECO 2 on e01: 80 cells and 4 registers added; every signal net routed again; 10 threshold swaps; sign-off 28 passed, open only the base's clock pin (90.2 ps) and record
+s09,slice,final (GDS) and sign-off,0.004,0.000,0.007,0,0,8548,62537,routed repair of s08 moves the one far register clock pin to its nearest leaf; 37 threshold swaps incl. one launch register; SIGNOFF PASS (29 passed)

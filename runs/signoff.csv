@@ -1,17 +1,17 @@
 name,figure,value
 rls_slice,bench_update_cycles,109
-rls_slice,cell_area_um2,8548.34
+rls_slice,cell_area_um2,8548.49
 rls_slice,core_area_um2,22920.2
 rls_slice,die_area_um2,23587.2
 rls_slice,excepted_endpoints,0
 rls_slice,exceptions,4
-rls_slice,hold_slack_ns,0.009909
+rls_slice,hold_slack_ns,0.007391
 rls_slice,period_ns,1
-rls_slice,power_mw,45.9795
-rls_slice,setup_slack_ns,0.005006
+rls_slice,power_mw,45.964
+rls_slice,setup_slack_ns,0.003921
 rls_slice,synth_cells,56964
 rls_slice,timed_endpoints,35738
-rls_slice,wire_length_um,353344
+rls_slice,wire_length_um,353499
 rls_top,bench_refresh_cycles,3488
 rls_top,cell_area_um2,4103.8
 rls_top,core_area_um2,123934

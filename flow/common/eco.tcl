@@ -63,11 +63,110 @@ proc unbuffered_inputs {} {
   return $ports
 }
 
+# Register clock pins left by the tree builder on a branch net, far from its
+# buffer, see a slow edge once routed. Each such pin moves to the nearest leaf
+# buffer below that branch, which adds one stage of insertion that the repair
+# below then sees.
+proc clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc clock_loads {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[clock_buffer [$iterm getInst]]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc distance_um {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / 1000.0}]
+}
+
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set buffers [lindex [clock_loads $current] 0]
+    if {![llength $buffers]} {
+      lappend leaves $current
+    }
+    foreach buffer $buffers {
+      set next [output_net $buffer]
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+  }
+  return $leaves
+}
+
+proc move_far_clock_sinks {reach_um} {
+  set moved {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
+      continue
+    }
+    lassign [clock_loads $net] buffers sinks
+    if {[llength $buffers] < 2} {
+      continue
+    }
+    foreach sink $sinks {
+      if {[distance_um [$sink getInst] [$driver getInst]] <= $reach_um} {
+        continue
+      }
+      set best NULL
+      set best_um 1e9
+      foreach leaf [leaf_nets $net] {
+        set distance [distance_um [$sink getInst] [[$leaf getFirstOutput] getInst]]
+        if {$distance < $best_um} {
+          set best $leaf
+          set best_um $distance
+        }
+      }
+      if {$best eq "NULL"} {
+        continue
+      }
+      puts [format "eco: %s/%s from %s to %s (%.1f um)" [[$sink getInst] getName] \
+        [[$sink getMTerm] getName] [$net getName] [$best getName] $best_um]
+      $sink disconnect
+      $sink connect $best
+      lappend moved [[$sink getInst] getName]
+    }
+  }
+  return $moved
+}
+
+set moved_sinks [move_far_clock_sinks $eco(sink_reach_um)]
 set unbuffered [unbuffered_inputs]
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: [llength $unbuffered] inputs without a port buffer, $slew_misses slew misses"
 
-if {$setup_misses || $hold_misses || [llength $unbuffered] || $slew_misses} {
+if {$setup_misses || $hold_misses || [llength $unbuffered] || $slew_misses || [llength $moved_sinks]} {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
@@ -119,5 +218,6 @@ puts $figures [format "eco_setup_in    %d" $setup_misses]
 puts $figures [format "eco_hold_in     %d" $hold_misses]
 puts $figures [format "eco_ports_in    %d" [llength $unbuffered]]
 puts $figures [format "eco_slew_in     %d" $slew_misses]
+puts $figures [format "eco_sinks_moved %d" [llength $moved_sinks]]
 close $figures
 save_stage eco

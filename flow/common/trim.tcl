@@ -97,6 +97,59 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
+# -----------------------------------------------------------------------------
+# Launch registers
+# -----------------------------------------------------------------------------
+# Where a path under the margin has nothing left to swap, its launch
+# register goes one flavour faster for a shorter clock-to-output, and back
+# again if that takes hold on its own paths under the margin.
+proc launch_register {end} {
+  global block_db
+  foreach pin [[$end path] pins] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {[string range $name [expr {$slash + 1}] end] ni {Q QN}} {
+      continue
+    }
+    set inst [$block_db findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst ne "NULL" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc register_hold_slack {inst} {
+  set ends [find_timing_paths -path_delay min -from [get_cells [$inst getName]] -group_path_count 1]
+  if {![llength $ends]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+if {[worst_slack -max] < $margin_ps} {
+  foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin_ps] {
+    set inst [launch_register $end]
+    if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set faster_one [faster_master $master]
+    if {$faster_one eq "NULL" || [$faster_one getWidth] != [$master getWidth]} {
+      continue
+    }
+    $inst swapMaster $faster_one
+    set hold [register_hold_slack $inst]
+    if {$hold < $margin_ps} {
+      $inst swapMaster $master
+      puts [format "trim: %s kept, hold %.1f ps when faster" [$inst getName] $hold]
+      continue
+    }
+    dict set swapped [$inst getName] 1
+    puts [format "trim: launch register %s to %s, setup WNS %.1f ps" [$inst getName] [$faster_one getName] [worst_slack -max]]
+  }
+}
+
 puts [format "trim: setup WNS %.1f ps, hold WNS %.1f ps after, %d cells swapped, SLVT %.1f%%" \
   [worst_slack -max] [worst_slack -min] [dict size $swapped] [slvt_share]]
 if {[slvt_share] > $design(slvt_max_pct)} {

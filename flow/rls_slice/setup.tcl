@@ -97,3 +97,4 @@ set route(adjustment)     0.25
 set eco(setup_margin_ps)  10
 set eco(hold_margin_ps)   15
 set eco(port_buffer)      BUFx4_ASAP7_75t_R
+set eco(sink_reach_um)    40

@@ -10,19 +10,18 @@ dispatcher, return chain and output unit with three 64x256 SRAMs, and four
 hardened `rls_slice` instances of 32 states each, with three 256x128 SRAMs and
 two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
-![Routed slice, run s08](runs/s08_final.png)
+![Routed slice, run s09](runs/s09_final.png)
 
-The design is **not signed off**. The slice (run s08) is SIGNOFF OPEN on one
-item, one register clock pin at 80.7 ps against 60 ps at the typical corner;
-every other check passes in both modes. The top was last judged on the
+The design is **not signed off** as a whole. The slice is SIGNOFF PASS in
+both modes (run s09, 29 checks passed). The top was last judged on the
 slice of run s07 (run t02), where it fails on timing, slew, clock skew, two
-shorts and its static IR drop; it has not yet been built on the s08 slice.
-Every miss stands in `signoff/pending` with its figure.
+shorts and its static IR drop; it has not yet been built on the signed-off
+slice. Every miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
 140 x 168.48 um, which gives 46.2% routed utilization against the 46% target
-(run s08). The strip is 144.102 x 864.612 um.
+(runs s08 and s09). The strip is 144.102 x 864.612 um.
 
 ## Targets and measured results
 
@@ -32,20 +31,20 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +5.0 ps; top WNS -72 ps (3 endpoints, return stages) | s08, t02 sign-off |
-| Hold, every mode and corner | no violation | slice +9.9 ps; top -105 ps at FF (516 endpoints, clock skew in the return stages) | s08, t02 sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS -72 ps (3 endpoints, return stages) | s09, t02 sign-off |
+| Hold, every mode and corner | no violation | slice +7.4 ps; top -105 ps at FF (516 endpoints, clock skew in the return stages) | s09, t02 sign-off |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
-| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,535 routed | s08 |
+| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,537 routed | s09 |
 | Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,442 after synthesis, 32,150 routed | t02 |
-| SLVT share | at most 28% | slice 17.9% | s08 (flow/common/trim.tcl) |
+| SLVT share | at most 28% | slice 17.8% | s09 (flow/common/trim.tcl) |
 | Slice utilization, routed | 46% | 46.2% (140 x 168.48 um) | s08 |
 | Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels 8.0 to 8.024 um | t02 |
-| Static IR drop | 1.2% in the slice, 0.8% in the top | slice passes; top VDD 1.07%, VSS 52.9% at one unconnected repeater | s08, t02 sign-off |
-| Clock slew at typical | 60 ps (sign-off) | slice 80.7 ps on 1 of 8,625 pins; top 79.5 ps on 2 of 4,745 pins | s08, t02 sign-off |
-| Slew, every corner | 0.32 ns | slice passes; top 4.9 ns on an unbuffered return-stage net | s08, t02 sign-off |
-| Power at TT, workload | no target | slice 46.0 mW | s08 sign-off |
+| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top VDD 1.07%, VSS 52.9% at one unconnected repeater | s09, t02 sign-off |
+| Clock slew at typical | 60 ps (sign-off) | slice 35.1 ps; top 79.5 ps on 2 of 4,745 pins | s09, t02 sign-off |
+| Slew, every corner | 0.32 ns | slice passes; top 4.9 ns on an unbuffered return-stage net | s09, t02 sign-off |
+| Power at TT, workload | no target | slice 46.0 mW | s09 sign-off |
 
 ## Test command
 
@@ -98,11 +97,12 @@ SDC, pin order and a checksum manifest. The project's own checks measure
 only what the sign-off command does not, and each was seen to fail on a bad
 input (`make own-checks-bad`).
 
-The slice of run s08 was signed off on its own (`signoff run --record`):
-SIGNOFF OPEN, 27 checks passed, clocks open on one register clock pin. The
-last run of the whole `make -j 3 signoff` was on runs s07 and t02, before the
-ECO revisions existed; the top has not been rebuilt on the s08 slice, so the
-top's figures, flat timing and boundary skew still come from t02.
+The slice of run s09 was signed off on its own (`signoff run`, figures
+recorded with `--record`): SIGNOFF PASS, 29 checks passed in both modes. The
+last run of the whole `make -j 3 signoff` was on runs s07 and t02, before
+the ECO revisions existed; the top has not been rebuilt on the signed-off
+slice, so the top's figures, flat timing and boundary skew still come from
+t02.
 
 ## ECO revisions
 
@@ -124,11 +124,10 @@ rebuilt on the s08 slice. The hand-off and release 1.0 have not been made.
 Closed: specification and review table, bit-exact model, full RTL of both
 levels (frozen), both testbenches, coverage and mutant checks at both levels
 in CI, constraints by level and mode, scan at both levels, the slice to GDS
-with one open item (run s08), the ECO patches with their model rules, cases
+and SIGNOFF PASS (run s09), the ECO patches with their model rules, cases
 and bench runs at both levels, the layouts of revisions B and C.
 
-Open, each in `signoff/pending` where a sign-off run shows it: one slice
-clock pin over the clock slew limit; the top's timing, slew, port buffers,
+Open, each in `signoff/pending` where a sign-off run shows it: the top's timing, slew, port buffers,
 clock skew and slew, shorts and IR drop on run t02 (runs/t02.rst); the
 silent-coefficient miss of the numerics (numerics document, section 6).
 Not yet run: the top on the s08 slice, the top's sign-off on revision C,
