@@ -12,6 +12,19 @@ rls_slice,setup_slack_ns,0.003921
 rls_slice,synth_cells,56964
 rls_slice,timed_endpoints,35738
 rls_slice,wire_length_um,353499
+rls_slice_b,bench_update_cycles,109
+rls_slice_b,cell_area_um2,8570.82
+rls_slice_b,core_area_um2,22920.2
+rls_slice_b,die_area_um2,23587.2
+rls_slice_b,excepted_endpoints,0
+rls_slice_b,exceptions,4
+rls_slice_b,hold_slack_ns,0.00933
+rls_slice_b,period_ns,1
+rls_slice_b,power_mw,45.972
+rls_slice_b,setup_slack_ns,0.004034
+rls_slice_b,synth_cells,56519
+rls_slice_b,timed_endpoints,35738
+rls_slice_b,wire_length_um,356521
 rls_top,bench_refresh_cycles,3488
 rls_top,cell_area_um2,4103.8
 rls_top,core_area_um2,123934
