@@ -68,7 +68,16 @@ The first sign-off run of revision B (--record) ended:
 Both misses of run e01 are gone, and the two pending rows were removed. The
 routing check's own router was stopped by the memory limit, since the
 revision C stage was routing at the same time; it is a failure of that run,
-not a result.
+not a result. With the rows removed, a second whole run, started once that
+stage had finished routing, ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS rls_slice_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The scan shift simulation of revision B's routed netlist (make
 slice-b-scan-check) passed on all four chains.
