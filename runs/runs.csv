@@ -13,3 +13,4 @@ e01,slice revision B,final (GDS); sign-off not run,-0.001,-0.001,0.006,0,0,8571,
 e02,slice revision C,final (GDS) and sign-off,0.004,0.000,0.008,0,0,8579,62890,ECO 2 on e01: 80 cells and 4 registers added; every signal net routed again; 10 threshold swaps; sign-off 28 passed, open only the base's clock pin (90.2 ps) and record
 s09,slice,final (GDS) and sign-off,0.004,0.000,0.007,0,0,8548,62537,routed repair of s08 moves the one far register clock pin to its nearest leaf; 37 threshold swaps incl. one launch register; SIGNOFF PASS (29 passed)
 e03,slice revision B,final (GDS) and sign-off,0.004,0.000,0.009,0,0,8571,62810,ECO 1 on s09: 281 cells added and 8 removed; every signal net routed again; 31 threshold swaps incl. one launch register; 0 moved; SIGNOFF PASS (30 passed)
+e04,slice revision C,final (GDS) and sign-off,0.001,0.000,0.005,0,0,8579,62892,ECO 2 on e03: 84 instances (4 registers) added and 2 removed; every signal net routed again; 28 threshold swaps incl. one launch register; 0 moved; SIGNOFF PASS (30 passed)

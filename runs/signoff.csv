@@ -25,6 +25,19 @@ rls_slice_b,setup_slack_ns,0.004034
 rls_slice_b,synth_cells,56519
 rls_slice_b,timed_endpoints,35738
 rls_slice_b,wire_length_um,356521
+rls_slice_c,bench_update_cycles,109
+rls_slice_c,cell_area_um2,8579.12
+rls_slice_c,core_area_um2,22920.2
+rls_slice_c,die_area_um2,23587.2
+rls_slice_c,excepted_endpoints,0
+rls_slice_c,exceptions,4
+rls_slice_c,hold_slack_ns,0.005374
+rls_slice_c,period_ns,1
+rls_slice_c,power_mw,45.9868
+rls_slice_c,setup_slack_ns,0.000837
+rls_slice_c,synth_cells,56539
+rls_slice_c,timed_endpoints,35756
+rls_slice_c,wire_length_um,357183
 rls_top,bench_refresh_cycles,3488
 rls_top,cell_area_um2,4103.8
 rls_top,core_area_um2,123934

@@ -109,15 +109,16 @@ t02.
 The slice's two functional ECOs are RTL patches in `eco/` applied to a copy
 of the frozen RTL (`make eco-rtl-b eco-rtl-c`) and layout stages on the
 routed database of the revision before (`make eco-layout-b eco-layout-c`,
-specification, section 11). Revision B (update skip) added 281 cells to the
-s08 slice (run e01); its sign-off passes 27 checks and fails on a 0.8 ps
-setup miss of a lane path and on the base's open clock pin, both moved by
-the stage's full reroute. Revision C (saturation flag) added 80 cells and 4
-registers to revision B (run e02); its sign-off passes 28 checks, frozen,
-equivalence and slack among them (10 cells resized, none moved), and fails
-only on that clock pin (90.2 ps). Neither revision's figures are recorded
-yet. The top's sign-off on revision C's views waits for the top to be
-rebuilt on the s08 slice. The hand-off and release 1.0 have not been made.
+specification, section 11). Both were built again on the signed-off slice
+of run s09. Revision B (update skip, run e03) added 281 cells and removed 8;
+revision C (saturation flag, run e04) added 80 cells and 4 registers to
+revision B and removed 2. Each stage routes every signal net again, and the
+threshold swaps that follow resized 31 and 28 cells; no cell moved, against
+the goal of at most 1% (625 cells). Both revisions are SIGNOFF PASS with 30
+checks, frozen, equivalence with their patched RTL and the goals among them
+(setup +4.0 and +0.8 ps, hold +9.3 and +5.4 ps). The top's sign-off on
+revision C's views waits for the top to be rebuilt on the new slice. The
+hand-off and release 1.0 have not been made.
 
 ## Status
 
@@ -125,7 +126,8 @@ Closed: specification and review table, bit-exact model, full RTL of both
 levels (frozen), both testbenches, coverage and mutant checks at both levels
 in CI, constraints by level and mode, scan at both levels, the slice to GDS
 and SIGNOFF PASS (run s09), the ECO patches with their model rules, cases
-and bench runs at both levels, the layouts of revisions B and C.
+and bench runs at both levels, revisions B and C of the slice to GDS and
+SIGNOFF PASS (runs e03 and e04).
 
 Open, each in `signoff/pending` where a sign-off run shows it: the top's timing, slew, port buffers,
 clock skew and slew, shorts and IR drop on run t02 (runs/t02.rst); the
