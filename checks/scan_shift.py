@@ -274,6 +274,10 @@ class Design:
                 inversions += kind == "inverter"
                 bit = self.pin_net(module, instance, "A")
                 source = f"{prefix}{instance}/A"
+            elif kind == "latch" and pin == "Q":
+                # Lockup latches pass the bit on within the same shift cycle
+                bit = self.pin_net(module, instance, "D")
+                source = f"{prefix}{instance}/D"
             elif kind == "scan" and pin in ("Q", "QN"):
                 flops.append(f"{prefix}{instance}")
                 inversions += pin == "QN"
@@ -307,6 +311,8 @@ def cell_kind(cell):
         return "scan"
     if re.match(r"DFF", base):
         return "flop"
+    if re.match(r"DLL", base):
+        return "latch"
     return "other"
 
 

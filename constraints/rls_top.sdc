@@ -80,18 +80,30 @@ port_budget output $core_outside $pred_stream_budget [get_ports {pred_tdata[*] p
 # -----------------------------------------------------------------------------
 # Test ports
 # -----------------------------------------------------------------------------
-# Chain 7 runs through the srs_clk registers, chains 0 to 6 through core_clk
-# ones (0 to 3 through the slices).
-set srs_scan_in   [get_ports {scan_in[7]}]
-set srs_scan_out  [get_ports {scan_out[7]}]
+# Chains 0 and 1 enter through the srs_clk registers and change to core_clk
+# at a lockup latch ahead of slice_0. Every other chain is on core_clk, and
+# every chain ends on core_clk.
+set srs_scan_in   [get_ports {scan_in[0] scan_in[1]}]
 set core_scan_in  [delete_from_list [get_ports scan_in[*]] $srs_scan_in]
-set core_scan_out [delete_from_list [get_ports scan_out[*]] $srs_scan_out]
+set core_scan_out [get_ports scan_out[*]]
 
 port_budget input  $core_outside [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]
 port_budget input  $core_outside [expr {0.4 * $core_period}] $core_scan_in
 port_budget output $core_outside [expr {0.4 * $core_period}] $core_scan_out
 port_budget input  $srs_outside  [expr {0.4 * $srs_period}]  $srs_scan_in
-port_budget output $srs_outside  [expr {0.4 * $srs_period}]  $srs_scan_out
+
+# Lockup latches, once the flow has stitched the chains. Each passes its
+# srs_clk chain on at the falling edge, half a scan period ahead of the
+# core_clk capture. In shift mode both ports carry the scan clock, so the hop
+# is timed as it runs. Elsewhere its path to core_clk is a crossing that only
+# shifts, bounded by that half period.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] && $top_mode ne "shift"} {
+  # Lockup hop: shifts only, half a scan period from the latch's open edge.
+  set_max_delay [expr {$scan_period / 2}] -ignore_clock_latency -from $lockup_latches -to [get_clocks core_clk]
+  # Lockup hop: the latch holds its data for half a scan period, so no hold check.
+  set_false_path -hold -from $lockup_latches -to [get_clocks core_clk]
+}
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets
@@ -150,19 +162,24 @@ if {![llength $fifo_words]} {
   error "rls_top.sdc: no ingest FIFO storage registers"
 }
 
-# Crossings into core_clk: one core_clk period from launch to the first
-# synchronizer stage.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks srs_clk] -to $core_sync_inputs
+# Every crossing is bounded by the shorter of the two periods. A Gray bus
+# whose bits skew by more than its source clock's period can have two
+# successive codes in flight at once, and the FIFO words are qualified by
+# such a bus, so the source period bounds them as much as the destination's.
+set crossing_bound [expr {min($core_period, $srs_period)}]
+
+# Crossings into core_clk: the Gray write pointer and the flush handshake.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks srs_clk] -to $core_sync_inputs
 # Crossings into core_clk: the synchronizer absorbs a hold miss.
 set_false_path -hold -from [get_clocks srs_clk] -to $core_sync_inputs
 
-# Crossings into srs_clk: one srs_clk period.
-set_max_delay $srs_period -ignore_clock_latency -from [get_clocks core_clk] -to $srs_sync_inputs
+# Crossings into srs_clk: the Gray read pointer, the flush handshake and the
+# stream enable.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $srs_sync_inputs
 # Crossings into srs_clk: the synchronizer absorbs a hold miss.
 set_false_path -hold -from [get_clocks core_clk] -to $srs_sync_inputs
 
-# A FIFO word is stable from its write until its write pointer has crossed,
-# so its path to the core side's read register gets one core_clk period.
-set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+# FIFO words: stable from their write until the write pointer has crossed.
+set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
 # A FIFO word is held at least two core_clk cycles before it is read.
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]

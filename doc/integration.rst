@@ -31,6 +31,65 @@ The SRS estimator's stream must be timed on srs_clk and the precoder's on
 core_clk, with the external delays of Aldergrove-RLS specification,
 section 9.
 
+1.1 Clock distribution
+----------------------
+
+Each clock port drives a trunk of buffers down the west channel. core_clk
+enters midway down the west edge, in the channel between slice_1 and
+slice_2, and its trunk has one node in each band of rows between the slices,
+mirrored north and south of the port. srs_clk enters beside the north cap,
+where all its registers are. Each trunk node feeds the taps of the zones in
+its band and the clock pin of the slice below it. A tap drives a local tree
+over the registers of its zone, and the SRAM clock pins hang on register
+leaves of their zone's tree. The prediction port registers in the bottom
+rows have a tap and a tree of their own.
+
+A slice's registers are counted at its clock pin's arrival plus the mean
+of the least and greatest insertion delay of its timing view, 310.0 ps at
+the slow corner (run s08). Delay buffers
+ahead of the early taps and slice feeds bring every zone's registers and
+every slice's registers to one arrival, first on the clock tree stage's
+estimates and again on the extracted layout, and a last pass delays early
+subtrees within a zone by one buffer at a time.
+
+The arrivals by region are listed below (late rising edge at the slow
+corner, from the extracted layout of the routed repair stage of run t03,
+the top built on the views of run s08). That build aimed the feeds at the view's
+greatest insertion delay, 352.8 ps, so a slice counts at its pin's arrival
+plus 352.8 ps here. The slew is the worst at the region's clock pins over
+the slow and fast corners.
+
+===========================  =========  ========  ========  ========  ========  ========
+Region                       Sinks      Least     Mean      Greatest  Spread    Slew
+                                        (ps)      (ps)      (ps)      (ps)      (ps)
+===========================  =========  ========  ========  ========  ========  ========
+north cap (core_clk)         1,086      712.6     721.4     727.1     14.5      24.3
+channel 0 (return_0)         497        713.2     718.7     726.2     12.9      29.2
+channel 1 (return_1)         497        690.9     709.7     718.8     27.9      32.4
+channel 2 (return_2)         497        697.0     700.8     705.4     8.4       28.0
+channel 3 (return_3)         497        698.1     703.7     712.4     14.3      32.4
+south cap                    348        710.8     721.6     735.5     24.7      23.3
+prediction port registers    132        732.7     735.2     739.2     6.5       22.1
+slice_0 feed                 1          704.0     704.0     704.0     \-        21.7
+slice_1 feed                 1          708.6     708.6     708.6     \-        21.4
+slice_2 feed                 1          702.5     702.5     702.5     \-        21.3
+slice_3 feed                 1          713.9     713.9     713.9     \-        21.4
+all core_clk registers       3,554      690.9     714.5     739.2     48.3      32.4
+north cap (srs_clk)          1,193      219.0     241.3     250.0     31.0      24.3
+===========================  =========  ========  ========  ========  ========  ========
+
+The clock tree stage's estimates put the regions far from the core_clk port
+up to 90 ps later than extraction did, so the routed repair stage delays the
+early taps again on the extracted arrivals before it routes the top once
+more. The prediction port registers came out 20 ps later than the mean,
+because that stage's delays were set before the last route.
+
+The flat timing of that build put each slice's input queue and result
+registers 275 to 290 ps behind its clock pin at the slow corner, so the
+dispatch path's clock skew reached -53.4 ps against the 50 ps limit of the
+specification's timing budgets. The mean of the view's insertion delays is
+43 ps earlier and is the one that the flow now uses.
+
 2 Resets
 ========
 
@@ -74,36 +133,102 @@ Both streams otherwise follow AXI4-Stream without exceptions.
 The design is full scan. In shift mode scan_en and test_mode are 1, both
 clock ports carry the scan clock, and every clock gate is open. In test mode
 each reset port drives its domain's reset directly, so the tester controls
-it. The top has eight chains, listed below.
+it. The top has eight chains, each through two slices, listed below.
 
-=====  ================  ==========  ====================================================
-Chain  Ports             Clock       Contents
-=====  ================  ==========  ====================================================
-0-3    scan_in[c],       core_clk    chain c of slice_0, slice_1, slice_2 and slice_3 in
-       scan_out[c]                   series, from north to south
-4-6    scan_in[c],       core_clk    the top's own core_clk flops
-       scan_out[c]
-7      scan_in[7],       srs_clk     the top's own srs_clk flops
-       scan_out[7]
-=====  ================  ==========  ====================================================
+=====  ===========  ==================  ================================================  ======
+Chain  Ports        Clock               Contents, in shift order                          Flops
+=====  ===========  ==================  ================================================  ======
+0, 1   scan_in[c],  srs_clk, then       the top's srs_clk flops, lockup latch             4,907,
+       scan_out[c]  core_clk            scan_lockup_c, chain c of slice_0 and slice_1     4,906
+2, 3   scan_in[c],  core_clk            the top's core_clk flops of the north cap (and,   4,903,
+       scan_out[c]                      on chain 3, of return_0 after the slices), chain  4,904
+                                        c of slice_0 and slice_1
+4-7    scan_in[c],  core_clk            chain c-4 of slice_2 and slice_3, with the top's  4,903 to
+       scan_out[c]                      core_clk flops of the channels and the south cap  4,906
+                                        before and after them
+=====  ===========  ==================  ================================================  ======
 
-No chain mixes clocks or ends on the first stage of a synchronizer. The ASAP7
-scan flop has an inverting output only, so the data inverts along a chain.
-The chain lengths and the inversion at each scan_out are to be measured on
-the stitched netlist.
+The top's own 4,737 scan flops are shared out evenly: the srs_clk flops to
+chains 0 and 1 and the core_clk flops, from north to south, to chains 2 to
+7. The lengths above were measured by the scan shift simulation on the
+stitched top of run t03, those of chains 0 and 1 as the shifts from
+scan_in to scan_out, since the simulation's trace of a chain then stopped
+at the lockup latch. The longest chain sets the shift time at 4,907
+cycles, against 8,628 when chains 0 to 3 ran through all four slices and
+chains 4 to 7 held 1,183 to 1,187 flops. The 8 flops of the reset
+synchronizers have an asynchronous reset, which no ASAP7 scan flop has, and
+stay out of the chains.
+
+Chains 0 and 1 change clock at a lockup latch (the kit's DLLx1, open while
+srs_clk is low) ahead of slice_0. In shift mode both clock ports must carry
+the same scan clock. The latch passes the chain on half a scan period after
+srs_clk rises, so the two ports may differ in phase by up to half a scan
+period, less the delay of the hop. No chain ends on the first stage of a
+synchronizer. The ASAP7 scan flop has an inverting output only, so the data
+inverts along a chain, and chains 0, 2 and 5 come out inverted at their
+scan_out.
 
 5 Physical view
 ===============
 
-The outline is 144.102 x 864.612 um (6:1), set by four slices of
-140 x 175 um with 8 um channels and the 4 um west channel (RTL freeze
-record). SRS pins are on the north edge, prediction pins on the south edge,
+The outline is 144.102 x 864.612 um (6:1), set at RTL freeze by four
+slices of 140 x 175 um with 8 um channels and the 4 um west channel (RTL
+freeze record). The slice now measures 140 x 168.48 um (run s08), and the
+26 um that this frees go to the channels between the slices, which are
+9.9 um wide, and to the south cap. SRS pins are on the north edge, prediction pins on the south edge,
 and clocks, resets and scan pins on the west edge, each interface in bit
 order along its edge. The block uses M1 to M7, and its supply pins are its
 M7 straps, so the SoC grid connects from M8 up. The static drop budget of 2%
 a rail is shared by the slices' grids (1.2%) and the top's grid (0.8%),
 measured from the block's M7 supply pins, so the drop of the SoC grid comes
 on top of it.
+
+5.1 Power grid
+--------------
+
+The top grid has M1 and M2 rails, M5 straps at a 2.7 um pitch and M6
+straps at a 5.4 um pitch in the caps and channels, and M7 straps at a
+10.8 um pitch over the whole strip, which are the supply pins. A slice's
+current enters its M6 supply pins at their middle, 5.4 um from the nearest
+strap of that pitch, so one more M7 pair stands over the middle of the
+slices' pins, where it is joined to every one of them. The dispatch
+repeaters fill the first rows of the channels, and the M5 straps stand at
+half the M6 pitch so that the rails and via stacks under them carry half
+the current each. One more M6 pair lies over the first two rows above each
+slice, where the repeaters that drive the dispatch bus into the slice's
+north pins stand closest together. The strip's M5 and M6 straps stop
+0.5 um from a slice,
+inside the rows' 1 um halo, so that the first rail of every row beside a
+slice meets a strap. No point of a rail lies more than two M5 pitches from
+a via to the straps, which the flow checks when it builds the grid.
+
+The flow's own estimate of the top grid's static drop, with 46 mW a slice
+(run s07), 4 mW an SRAM and the timer's default activity for the top's own
+cells, is listed below by region. The sign-off command's figure, on the top
+bench's workload, is the one that counts against the 0.8% share.
+
+The worst node of each region on each rail is listed below (final stage of
+run t03, the top built on the views of run s08, 240 mW in all at
+0.70 V).
+
+============  ==========  ==========
+Region        VDD (%)     VSS (%)
+============  ==========  ==========
+north cap     0.338       0.339
+gap           0.322       0.312
+channel 0     0.464       0.439
+channel 1     0.445       0.508
+channel 2     0.308       0.352
+channel 3     0.291       0.311
+south cap     0.335       0.334
+west channel  0.152       0.166
+slices        0.082       0.082
+============  ==========  ==========
+
+The worst nodes lie in the first rows above each slice, among the dispatch
+repeaters. Before the M6 pair over those rows the same estimate, on the
+placement of the clock tree stage, gave 0.85% (VDD) and 0.88% (VSS) there,
+and 0.59% on both rails with it.
 
 6 Hand-off views
 ================

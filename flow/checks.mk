@@ -80,7 +80,7 @@ FLAT_BAD = $(FLAT_TIMING) --top-spef $(CHECK_TOP_SPEF) --work $(CHECKS_BAD)/flat
   --mode bad=constraints/rls_top.func.sdc,$(CHECK_CASES)/flat_bad.sdc
 
 OWN_BAD := bad-flat-spef bad-flat-setup bad-flat-skew bad-channels bad-ir-over bad-ir-missing bad-clock-slew \
-           formal-history-bad
+           formal-history-bad bad-scan-break
 
 .PHONY: $(OWN_BAD)
 
@@ -104,6 +104,14 @@ bad-channels:
 	  $(OPENROAD) $(CHECK_CASES)/channels_bad.tcl > $(CHECKS_BAD)/channels_db.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_BAD)/channels_db.log; echo "bad input channels: no database made"; exit 1; }
 	$(call expect_fail,channels,$(PYTHON) checks/channels.py $(CHECKS_BAD)/channels.odb,^FAIL  (aspect|channel) )
+
+bad-scan-break:
+	@mkdir -p $(CHECKS_BAD)
+	@CHECK_DB=$(CHECK_SLICE_FINAL)/rls_slice.odb CHECK_BAD_DB=$(CHECKS_BAD)/scan_break.odb \
+	  $(OPENROAD) $(CHECK_CASES)/scan_break.tcl > $(CHECKS_BAD)/scan_break_db.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_BAD)/scan_break_db.log; echo "bad input scan_break: no database made"; exit 1; }
+	$(call expect_fail,scan_break,$(PYTHON) checks/scan_shift.py $(CHECKS_BAD)/scan_break.odb --top rls_slice \
+	  --chains 4 --work $(CHECKS_BAD)/scan_break,^FAIL  chain)
 
 bad-ir-over:
 	$(call expect_fail,ir_over,$(PYTHON) checks/ir_levels.py \

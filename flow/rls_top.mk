@@ -58,11 +58,12 @@ TOP_ENV   := FLOW_BLOCK=$(TOP) FLOW_BUILD=$(TOP_BUILD) FLOW_CORES=$(NUM_CORES) F
              FLOW_PYTHON=$(PYTHON)
 TOP_TCL   := flow/common/setup.tcl flow/common/kit.tcl flow/$(TOP)/setup.tcl
 TOP_SCAN  := flow/$(TOP)/scan.tcl flow/rls_slice/scan.tcl
+TOP_ZONES := flow/$(TOP)/zones.tcl flow/$(TOP)/ports.tcl flow/common/pins.tcl
 TOP_CONSTRAINTS = $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard constraints/rls_common*.sdc))
 TOP_SIGNOFF_SDC := constraints/rls_top.func.sdc constraints/rls_top.shift.sdc
 
 .PHONY: top-picture top-views top-synth top-floorplan top-global top-place top-check
-.PHONY: top-cts top-route top-final top-handoff top-scan-check
+.PHONY: top-cts top-route top-eco top-final top-handoff top-scan-check
 
 top-views:     $(TOP_VIEW_FILES)
 top-synth:     $(TOP_BUILD)/synth/$(TOP).v
@@ -71,6 +72,7 @@ top-global:    $(TOP_BUILD)/global/$(TOP).odb
 top-place:     $(TOP_BUILD)/place/$(TOP).odb
 top-cts:       $(TOP_BUILD)/cts/$(TOP).odb
 top-route:     $(TOP_BUILD)/route/$(TOP).odb
+top-eco:       $(TOP_BUILD)/eco/$(TOP).odb
 top-final:     $(TOP_BUILD)/final/$(TOP).gds
 top-handoff:   $(TOP_BUILD)/handoff/$(TOP).lef
 
@@ -114,7 +116,7 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha256 | $(TOP_VIEW_STAMP
 # -----------------------------------------------------------------------------
 $(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_BUILD)/synth/inputs.sha256 $(TOP_VIEW_STAMP) FORCE
 	$(call write_stamp,$(TOP) design hardened route floorplan pdn scan,\
-	  $(TOP_TCL) $(TOP_CONSTRAINTS) $(TOP_SCAN) flow/common/pins.tcl flow/$(TOP)/floorplan.tcl \
+	  $(TOP_TCL) $(TOP_CONSTRAINTS) $(TOP_SCAN) $(TOP_ZONES) flow/$(TOP)/floorplan.tcl \
 	  flow/$(TOP)/pdn.tcl,$(TOP_BUILD)/synth/inputs.sha256 $(TOP_VIEW_STAMP))
 
 $(TOP_BUILD)/floorplan/$(TOP).odb: $(TOP_BUILD)/floorplan/inputs.sha256 | $(TOP_BUILD)/synth/$(TOP).v
@@ -122,49 +124,58 @@ $(TOP_BUILD)/floorplan/$(TOP).odb: $(TOP_BUILD)/floorplan/inputs.sha256 | $(TOP_
 	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/floorplan.tcl)
 
 $(TOP_BUILD)/global/inputs.sha256: $(TOP_BUILD)/floorplan/inputs.sha256 FORCE
-	$(call write_stamp,$(TOP) design hardened route place scan,\
-	  $(TOP_TCL) $(TOP_CONSTRAINTS) $(TOP_SCAN) flow/common/global.tcl,$<)
+	$(call write_stamp,$(TOP) design hardened route floorplan place cts scan,\
+	  $(TOP_TCL) $(TOP_CONSTRAINTS) $(TOP_SCAN) $(TOP_ZONES) flow/$(TOP)/global.tcl,$<)
 
 $(TOP_BUILD)/global/$(TOP).odb: $(TOP_BUILD)/global/inputs.sha256 | $(TOP_BUILD)/floorplan/$(TOP).odb
 	$(call run_logged,$(TOP) global placement,$(@D)/global.log,\
-	  $(TOP_ENV) $(OPENROAD) flow/common/global.tcl)
+	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/global.tcl)
 
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/global/inputs.sha256 FORCE
-	$(call write_stamp,$(TOP) design hardened route place,\
-	  $(TOP_TCL) $(TOP_CONSTRAINTS) flow/common/place.tcl,$<)
+	$(call write_stamp,$(TOP) design hardened route floorplan place,\
+	  $(TOP_TCL) $(TOP_CONSTRAINTS) $(TOP_ZONES) flow/$(TOP)/place.tcl,$<)
 
 $(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/inputs.sha256 | $(TOP_BUILD)/global/$(TOP).odb
 	$(call run_logged,$(TOP) placement,$(@D)/place.log,\
-	  $(TOP_ENV) $(OPENROAD) flow/common/place.tcl)
+	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/place.tcl)
 
 # -----------------------------------------------------------------------------
-# Clock tree, routing, GDS
+# Clock tree, routing, routed repair, GDS
 # -----------------------------------------------------------------------------
 $(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/inputs.sha256 FORCE
-	$(call write_stamp,$(TOP) design hardened route place cts,\
-	  $(TOP_TCL) $(TOP_CONSTRAINTS) flow/common/cts.tcl flow/common/sram_clock.tcl \
-	  flow/$(TOP)/clock.tcl,$<)
+	$(call write_stamp,$(TOP) design hardened route floorplan place cts,\
+	  $(TOP_TCL) $(TOP_CONSTRAINTS) $(TOP_ZONES) flow/common/sram_clock.tcl flow/$(TOP)/cts.tcl \
+	  flow/$(TOP)/clock.tcl flow/$(TOP)/clock_groups.tcl,$<)
 
 $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/inputs.sha256 | $(TOP_BUILD)/place/$(TOP).odb
 	$(call run_logged,$(TOP) clock tree,$(@D)/cts.log,\
-	  $(TOP_ENV) $(OPENROAD) flow/common/cts.tcl)
+	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/cts.tcl)
 
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/inputs.sha256 FORCE
 	$(call write_stamp,$(TOP) design hardened route place cts,\
-	  $(TOP_TCL) $(TOP_CONSTRAINTS) flow/$(TOP)/route.tcl,$<)
+	  $(TOP_TCL) $(TOP_CONSTRAINTS) $(TOP_ZONES) flow/$(TOP)/routing.tcl flow/$(TOP)/route.tcl,$<)
 
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.sha256 | $(TOP_BUILD)/cts/$(TOP).odb
 	$(call run_logged,$(TOP) routing,$(@D)/route.log,\
 	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/route.tcl)
 
+$(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/inputs.sha256 FORCE
+	$(call write_stamp,$(TOP) design hardened route place cts eco,\
+	  $(TOP_TCL) $(TOP_CONSTRAINTS) $(TOP_ZONES) flow/$(TOP)/clock_groups.tcl flow/$(TOP)/clock_trim.tcl \
+	  flow/$(TOP)/routing.tcl flow/$(TOP)/eco.tcl,$<)
+
+$(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.sha256 | $(TOP_BUILD)/route/$(TOP).odb
+	$(call run_logged,$(TOP) routed repair,$(@D)/eco.log,\
+	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/eco.tcl)
+
 # The top's GDS holds the slice's layout, so the slice's GDS is stamped too.
-$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/inputs.sha256 $(TOP_GDS_DEPS) FORCE
+$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/eco/inputs.sha256 $(TOP_GDS_DEPS) FORCE
 	@test -n "$(TOP_SLICE_GDS)" || { echo "flow: the top's GDS needs the final slice (TOP_SLICE_STAGE=final)"; exit 1; }
 	@test -f $(TOP_SLICE_GDS) || { echo "flow: slice GDS $(TOP_SLICE_GDS) is missing"; exit 1; }
 	$(call write_stamp,$(TOP) design hardened route,\
-	  $(TOP_TCL) flow/$(TOP)/final.tcl $(TOP_SLICE_GDS),$<)
+	  $(TOP_TCL) $(TOP_ZONES) flow/$(TOP)/clock_groups.tcl flow/$(TOP)/final.tcl $(TOP_SLICE_GDS),$<)
 
-$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/inputs.sha256 | $(TOP_BUILD)/route/$(TOP).odb
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/inputs.sha256 | $(TOP_BUILD)/eco/$(TOP).odb
 	$(call run_logged,$(TOP) final,$(@D)/final.log,\
 	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/final.tcl)
 

@@ -230,7 +230,7 @@ module rls_top (
     .res_credit  (res_credit[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (chain_scan[2]),
+    .scan_in     (scan_in[7:4]),
     .scan_out    (chain_scan[3])
   );
 
@@ -314,7 +314,8 @@ module rls_top (
     .pred_tready   (pred_tready)
   );
 
-  // Chains 4 to 7 hold the top's own flops and are stitched by the flow
-  assign scan_out = {4'd0, chain_scan[4]};
+  // Chains 0 to 3 run through slice_0 and slice_1, chains 4 to 7 through
+  // slice_2 and slice_3. The flow stitches the top's own flops into all eight
+  assign scan_out = {chain_scan[4], chain_scan[2]};
 
 endmodule

@@ -2,8 +2,12 @@
 # final.tcl : rls_top final database, netlist, parasitics and GDS
 # =============================================================================
 source flow/common/setup.tcl
+source flow/$block/zones.tcl
+source flow/$block/clock_groups.tcl
+source flow/common/pins.tcl
+source flow/$block/ports.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 set out $build/final
 file mkdir $out
@@ -28,7 +32,38 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/$block.spef
 }
 report_stage final spef
-tee -file $out/clock_skew.rpt -quiet {report_clock_skew -digits 1}
+report_zones final
+report_clock_corners $out
+report_clock_groups $out/clock_groups.rpt
+set unbuffered [unbuffered_ports]
+set figures [open $out/figures.txt a]
+puts $figures [format "unbuffered_ports %d" [llength $unbuffered]]
+close $figures
+puts "final: [llength $unbuffered] ports without a buffer: [lrange $unbuffered 0 9]"
+tee -file $out/placement.rpt -quiet {check_placement -verbose}
+tee -file $out/electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# -----------------------------------------------------------------------------
+# Static drop of the top grid
+# -----------------------------------------------------------------------------
+# Each slice carries its own run's power and each SRAM the specification's,
+# the rest the timer's default activity. The grid is fed over all its M7
+# supply pins.
+set scene [sta::cmd_scene]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $design(blocks)} {
+    psm::set_inst_power $inst $scene [expr {$pdn(slice_mw) / 1000.0}]
+  } elseif {$master in $design(macros)} {
+    psm::set_inst_power $inst $scene [expr {$pdn(sram_mw) / 1000.0}]
+  }
+}
+foreach net_name $design(supply) {
+  set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VSS" ? 0.0 : $pdn(supply_v)}]
+}
+foreach net_name $design(supply) {
+  tee -file $out/ir_$net_name.rpt [list analyze_power_grid -net $net_name -voltage_file $out/ir_$net_name.csv]
+}
 
 # -----------------------------------------------------------------------------
 # GDS

@@ -4,6 +4,7 @@
 source flow/common/setup.tcl
 source flow/common/pins.tcl
 source flow/$block/scan.tcl
+source flow/$block/zones.tcl
 
 read_views
 read_verilog $build/synth/$design(top).v
@@ -156,10 +157,13 @@ tapcell -distance $floorplan(tap_distance) \
 # Pins
 # -----------------------------------------------------------------------------
 # Streams in bit order from west to east: the SRS pins between the history
-# SRAMs, the prediction pins west of output_fifo. On the west edge, from north
-# to south: the ingest and reset pins beside the north cap, the chains into
-# slice_0 beside it, the clock root, scan enable and test mode in the channel
-# between slice_1 and slice_2, the chains out of slice_3.
+# SRAMs, the prediction pins west of output_fifo, clear of the rows in front
+# of its pin edge. With the port registers under them up to that edge, M4
+# in front of the SRAM's pins was the global router's worst spot. On the west edge, from north
+# to south: the ingest, reset and first chain pins beside the north cap, the
+# ends of chains 0 to 3 beside slice_1, the clock root, scan enable, test mode
+# and the starts of chains 4 to 7 in the channel between slice_1 and slice_2,
+# and the ends of chains 4 to 7 beside the south cap.
 proc box_um {inst} {
   global dbu
   set box [$inst getBBox]
@@ -169,7 +173,7 @@ proc box_um {inst} {
 set srs_span [list [expr {[lindex [box_um $history_even] 2] + $floorplan(halo_um)}] \
                    [expr {[lindex [box_um $history_odd] 0] - $floorplan(halo_um)}]]
 set pred_span [list [expr {$slice_x + 1.0}] \
-                    [expr {[lindex [box_um $output_fifo] 0] - $floorplan(halo_um)}]]
+                    [expr {[lindex [box_um $output_fifo] 0] - $floorplan(sram_pin_rows_um)}]]
 place_edge_pins $floorplan(pins_north) north $floorplan(layer_north) {*}$srs_span
 place_edge_pins $floorplan(pins_south) south $floorplan(layer_south) {*}$pred_span
 
@@ -180,13 +184,108 @@ proc slice_span {slice} {
 set cap_bottom [expr {$die_height - $north_cap}]
 place_edge_pins $floorplan(pins_west_cap) west $floorplan(layer_west) \
   [expr {$die_height - 1.0}] [expr {$cap_bottom + 1.0}]
-place_edge_pins $floorplan(pins_west_in) west $floorplan(layer_west) \
-  {*}[slice_span [lindex $slices 0]]
+place_edge_pins $floorplan(pins_west_out) west $floorplan(layer_west) \
+  {*}[slice_span [lindex $slices 1]]
 set root_channel_top [lindex [box_um [lindex $slices 1]] 1]
 place_edge_pins $floorplan(pins_west_root) west $floorplan(layer_west) \
   [expr {$root_channel_top - 0.5}] [expr {$root_channel_top - $channel + 0.5}]
-place_edge_pins $floorplan(pins_west_out) west $floorplan(layer_west) \
-  {*}[slice_span [lindex $slices end]]
+set south_cap_top [expr {[lindex [box_um [lindex $slices end]] 1] - $channel}]
+place_edge_pins $floorplan(pins_west_south) west $floorplan(layer_west) \
+  [expr {$south_cap_top - 1.0}] [expr {$edge_band + 1.0}]
+
+# -----------------------------------------------------------------------------
+# Zones
+# -----------------------------------------------------------------------------
+# The rows between the slices form zones across the strip, each a region of
+# whole rows. The units of each zone are grouped in it, so that the placer
+# keeps them there. The zones stop at the slices' halos, where the rows do.
+set row_um $kit(row_um)
+set core_bottom [expr {double([[ord::get_db_core] yMin]) / $dbu}]
+set core_top    [expr {double([[ord::get_db_core] yMax]) / $dbu}]
+proc row_above {y} {
+  global row_um core_bottom
+  return [expr {$core_bottom + $row_um * ceil(($y - $core_bottom) / $row_um - 1e-6)}]
+}
+proc row_below {y} {
+  global row_um core_bottom
+  return [expr {$core_bottom + $row_um * floor(($y - $core_bottom) / $row_um + 1e-6)}]
+}
+
+set halo $floorplan(halo_um)
+set zone_spans [list north_cap [list [row_above $cap_bottom] $core_top] \
+  gap [list [row_above [expr {[lindex [box_um [lindex $slices 0]] 3] + $halo}]] [row_above $cap_bottom]]]
+for {set index 0} {$index < [llength $slices]} {incr index} {
+  set bottom_edge [lindex [box_um [lindex $slices $index]] 1]
+  if {$index + 1 < [llength $slices]} {
+    set floor [lindex [box_um [lindex $slices [expr {$index + 1}]]] 3]
+  } else {
+    set floor [expr {$bottom_edge - $channel}]
+  }
+  set low [expr {$index + 1 < [llength $slices] ? [row_above [expr {$floor + $halo}]] : [row_above $floor]}]
+  lappend zone_spans channel_$index [list $low [row_below [expr {$bottom_edge - $halo}]]]
+}
+lappend zone_spans south_cap [list $core_bottom [row_above $south_cap_top]]
+
+set core_left  [[ord::get_db_core] xMin]
+set core_right [[ord::get_db_core] xMax]
+set block_db [ord::get_db_block]
+foreach {zone span} $zone_spans {
+  lassign $span low high
+  set region [odb::dbRegion_create $block_db $zone]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $core_left [expr {round($low * $dbu)}] $core_right [expr {round($high * $dbu)}]
+  puts [format "floorplan: zone %-10s y %.3f to %.3f um" $zone $low $high]
+}
+
+# Units by instance name, without the netlist's escapes. The placer keeps a
+# group in its region, and a region without cells stops it (GPL-0304), so
+# a zone gets its group with its first cell.
+set grouped 0
+foreach inst [$block_db getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {zone prefixes} $floorplan(zone_modules) {
+    set found 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      join_group $inst $zone
+      incr grouped
+      break
+    }
+  }
+}
+
+# The top level's own few gates join the zone of most of their neighbours.
+set glue 0
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+    continue
+  }
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  if {[dict size $votes]} {
+    set zone [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+    join_group $inst $zone
+    incr glue
+  }
+}
+puts "floorplan: $grouped cells of the units and $glue of the top level grouped in their zones"
 
 # -----------------------------------------------------------------------------
 # Power grid

@@ -2,8 +2,8 @@
 # scan.tcl : rls_top scan flop swap and chains by clock
 # =============================================================================
 # The swap and the port and chain-end helpers are the slice's. Its stitching
-# proc is replaced below, since the top's flops serve two clocks and no
-# chain may mix them.
+# proc is replaced below, since the top's chains run through the slices and
+# change clock at a lockup latch.
 source flow/rls_slice/scan.tcl
 
 # -----------------------------------------------------------------------------
@@ -51,73 +51,10 @@ proc clock_port_flops {port} {
 }
 
 # -----------------------------------------------------------------------------
-# Cells over macros
-# -----------------------------------------------------------------------------
-# Global placement leaves some cells over the slices and SRAMs, a few of them
-# deeper than the legalizer's reach (DPL-0036 on a return stage flop 27 um
-# inside slice_1). They would also be stitched by a place they can't keep,
-# so each moves first to the nearest edge of its macro that faces rows:
-# north or south for a slice, any side inside the core for an SRAM.
-proc move_cells_off_macros {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros [list [$inst getBBox] [string match rls_slice [[$inst getMaster] getName]]]
-    }
-  }
-  set gap [expr {[$block getDbUnitsPerMicron] / 2}]
-  set moved 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach macro $macros {
-      lassign $macro area is_slice
-      if {$x <= [$area xMin] || $x >= [$area xMax] || $y <= [$area yMin] || $y >= [$area yMax]} {
-        continue
-      }
-      set width [$master getWidth]
-      set height [$master getHeight]
-      set moves [list \
-        [list [expr {[$area yMax] - $y}] [$box xMin] [expr {[$area yMax] + $gap}]] \
-        [list [expr {$y - [$area yMin]}] [$box xMin] [expr {[$area yMin] - $gap - $height}]]]
-      if {!$is_slice} {
-        lappend moves \
-          [list [expr {$x - [$area xMin]}] [expr {[$area xMin] - $gap - $width}] [$box yMin]] \
-          [list [expr {[$area xMax] - $x}] [expr {[$area xMax] + $gap}] [$box yMin]]
-      }
-      set best {}
-      foreach move [lsort -integer -index 0 $moves] {
-        lassign $move distance new_x new_y
-        if {$new_x >= [$core xMin] && $new_x + $width <= [$core xMax]
-            && $new_y >= [$core yMin] && $new_y + $height <= [$core yMax]} {
-          set best $move
-          break
-        }
-      }
-      if {$best ne ""} {
-        $inst setLocation [lindex $best 1] [lindex $best 2]
-        incr moved
-      }
-      break
-    }
-  }
-  puts "scan: $moved cells moved off the macros"
-}
-
-# -----------------------------------------------------------------------------
 # Chain order
 # -----------------------------------------------------------------------------
-# The flops of a clock are ordered along a loop from the north-west corner,
-# south through the strip's west half and north again through its east half,
-# so that every chain of the clock starts and ends beside its pins in the
-# north cap. Each leg crosses the strip in strips of scan(strip_um).
+# A segment of a chain crosses the strip in strips of scan(strip_um), from
+# north to south, turning at each strip's end.
 proc strip_order {flops descending} {
   global scan
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -135,22 +72,6 @@ proc strip_order {flops descending} {
     incr index
   }
   return $order
-}
-
-proc loop_order {flops} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-  set west {}
-  set east {}
-  foreach flop $flops {
-    if {[lindex $flop 1] < $middle} {
-      lappend west $flop
-    } else {
-      lappend east $flop
-    }
-  }
-  return [concat [strip_order $west 1] [strip_order $east 0]]
 }
 
 # The last flop that is not a synchronizer's first stage moves to the end.
@@ -196,25 +117,101 @@ proc hop_buffer {net inst name} {
 }
 
 # -----------------------------------------------------------------------------
+# Slice ends of a chain
+# -----------------------------------------------------------------------------
+# The RTL runs each chain from its scan_in port through two slices to its
+# scan_out port. These find the slice pins on the port nets.
+proc chain_entry {chain} {
+  foreach iterm [[port_net "scan_in\[$chain\]"] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "scan: scan_in\[$chain\] reaches no slice"
+}
+
+# Synthesis may leave a buffer between the last slice and the port.
+proc chain_exit {chain} {
+  set net [port_net "scan_out\[$chain\]"]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return $iterm
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  error "scan: scan_out\[$chain\] is driven by no slice"
+}
+
+# A latch open while its clock is low, clocked by the chain's last clock,
+# passes the chain on at that clock's falling edge. It stands on the flop
+# that feeds it.
+proc lockup_latch {net clock flop name} {
+  global scan kit
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan(lockup)_ASAP7_75t_$kit(primary_tag)]
+  if {$master eq "NULL"} {
+    error "scan: no lockup latch $scan(lockup) in the kit"
+  }
+  set latch [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [port_net $clock]
+  [$latch findITerm Q] connect $output
+  set location [[lindex $flop 0] getLocation]
+  $latch setLocation [lindex $location 0] [lindex $location 1]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+# Each flop's SI from the net given, with a hop buffer on every hop after
+# the first. Returns the last flop's output net.
+proc stitch_segment {net order chain hop_var} {
+  upvar 1 $hop_var hop
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    if {$hop > 0} {
+      set net [hop_buffer $net $inst "scan_hop_${chain}_$hop"]
+    }
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst QN]
+    incr hop
+  }
+  return $net
+}
+
+# -----------------------------------------------------------------------------
 # Stitch after global placement
 # -----------------------------------------------------------------------------
-# The chains of one clock take turns along its loop, so that neighbours on a
-# chain stay a few flops apart. Every scan flop must fall to exactly one
+# Each clock's flops are dealt out from north to south in equal runs, one
+# run a chain. A chain's flops north of its first slice go ahead of the
+# slices, the rest after them. Every scan flop must fall to exactly one
 # clock.
 proc stitch_scan_chains {} {
   global scan
   set block [ord::get_db_block]
-  move_cells_off_macros
 
   set chains_of {}
   foreach {chain clock} $scan(chains) {
     dict lappend chains_of $clock $chain
   }
 
-  set stitched 0
   set owner {}
+  set members {}
   dict for {clock chains} $chains_of {
-    set flops [loop_order [clock_port_flops $clock]]
+    set flops [lsort -integer -decreasing -index 2 [clock_port_flops $clock]]
     foreach flop $flops {
       set name [[lindex $flop 0] getName]
       if {[dict exists $owner $name]} {
@@ -227,30 +224,58 @@ proc stitch_scan_chains {} {
     if {$total < $count} {
       error "scan: $total flops on $clock for $count chains"
     }
-
     for {set index 0} {$index < $count} {incr index} {
-      set chain [lindex $chains $index]
-      set members {}
-      for {set position $index} {$position < $total} {incr position $count} {
-        lappend members [lindex $flops $position]
-      }
-      set order [move_chain_end $members]
-
-      set net [port_net "scan_in\[$chain\]"]
-      set hop 0
-      foreach flop $order {
-        set inst [lindex $flop 0]
-        if {$hop > 0} {
-          set net [hop_buffer $net $inst "scan_hop_${chain}_$hop"]
-        }
-        [$inst findITerm SI] connect $net
-        set net [output_net $inst QN]
-        incr hop
-      }
-      connect_scan_out $chain $net [lindex $order end]
-      incr stitched [llength $order]
-      puts "scan: chain $chain holds [llength $order] $clock flops"
+      set first [expr {$index * $total / $count}]
+      set last [expr {($index + 1) * $total / $count - 1}]
+      dict set members [lindex $chains $index] [list $clock [lrange $flops $first $last]]
     }
+  }
+
+  set stitched 0
+  foreach {chain clock} $scan(chains) {
+    lassign [dict get $members $chain] clock flops
+    set entry [chain_entry $chain]
+    set exit [chain_exit $chain]
+    set top_edge [[[$entry getInst] getBBox] yMax]
+    set ahead {}
+    set behind {}
+    foreach flop $flops {
+      if {[lindex $flop 2] > $top_edge} {
+        lappend ahead $flop
+      } else {
+        lappend behind $flop
+      }
+    }
+    set hop 0
+
+    # Ahead of the slices, from the scan_in port
+    if {[llength $ahead]} {
+      set order [strip_order $ahead 1]
+      $entry disconnect
+      set net [stitch_segment [port_net "scan_in\[$chain\]"] $order $chain hop]
+      if {$clock ne "core_clk"} {
+        set net [lockup_latch $net $clock [lindex $order end] "scan_lockup_$chain"]
+        puts "scan: chain $chain changes from $clock to core_clk at scan_lockup_$chain"
+      }
+      $entry connect $net
+    }
+
+    # Behind the slices, to the scan_out port
+    if {[llength $behind]} {
+      if {$clock ne "core_clk"} {
+        error "scan: chain $chain has $clock flops south of its slices"
+      }
+      set order [move_chain_end [strip_order $behind 1]]
+      $exit disconnect
+      set net [odb::dbNet_create $block "scan_exit_$chain"]
+      $exit connect $net
+      set net [stitch_segment $net $order $chain hop]
+      connect_scan_out $chain $net [lindex $order end]
+    }
+
+    incr stitched [llength $flops]
+    puts "scan: chain $chain holds [llength $ahead] $clock flops ahead of [[$entry getInst] getName],\
+      [llength $behind] behind [[$exit getInst] getName]"
   }
 
   set loose {}

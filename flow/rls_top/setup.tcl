@@ -45,94 +45,169 @@ set synth(dont_use)       {DFFHQx4*}
 # Floorplan
 # -----------------------------------------------------------------------------
 # The strip is 6:1 and one slice plus the west channel wide, so a W x H slice
-# gives 6 (W + 4) = 4 H + 5 x 8 + N + S. The north cap N holds the history
-# SRAMs against the north edge, with the ingest and the history logic between
-# their pin edges and the dispatcher band below, so N is at least 1.5 + 46.8
-# + 10.2 = 58.5 um. The south cap S holds output_fifo with the output unit
-# beside it, at least 1.5 + 46.8 = 48.3 um. A slice may therefore be at most
-# 1.5 W - 30.7 um tall, and the south cap takes any rest. Macro origins lie on
-# the 48 nm M4 and M5 track grid, so every macro pin is on a track.
+# gives 6 (W + 4) = 4 H + 5 C + N + S for channels C. The north cap N holds
+# the history SRAMs against the north edge, with the ingest and the history
+# logic between their pin edges and the dispatcher band below, so N is at
+# least 1.5 + 46.8 + 10.2 = 58.5 um. The south cap S holds output_fifo with
+# the output unit beside it, at least 1.5 + 46.8 = 48.3 um. With C = 9.9 um a
+# slice may be at most 1.5 W - 33.1 um tall, and the south cap takes any rest.
+# Macro origins lie on the 48 nm M4 and M5 track grid, so every macro pin is
+# on a track.
+#
+# Each channel holds a return stage with its repeaters and hold buffers, 3,100
+# to 3,700 cells after the clock tree in 8 um channels. The 168.48 um slice
+# frees 26 um of the strip, so the channels take 9.9 um, the most that stays
+# under the 10 um limit once the slice origins are rounded up to the track
+# grid.
 set floorplan(aspect)           6.0
 set floorplan(west_channel_um)  4.0
-set floorplan(channel_um)       8.0
+set floorplan(channel_um)       9.9
 set floorplan(channel_max_um)   10.0
 set floorplan(edge_band_um)     1.5
 set floorplan(dispatch_band_um) 10.2
 set floorplan(macro_grid_um)    0.048
 set floorplan(core_margin_um)   0.54
 set floorplan(halo_um)          1.0
+set floorplan(sram_pin_rows_um) 10.0
 set floorplan(tap_distance)     25
 set floorplan(slices)           {slice_0 slice_1 slice_2 slice_3}
 set floorplan(orient)           {slice_* R0 history_even MY history_odd R0 output_fifo R0}
 
 # Pins, in order along each edge. The SRS pins lie over the ingest between
 # the history SRAMs, the prediction pins under the output unit. West pins
-# face the block they serve: the ingest and reset synchronizers in the north
-# cap, the chains into slice_0 and out of slice_3, and the clock root midway
-# down the strip.
+# face the block they serve: the ingest and reset synchronizers and the
+# chains of slice_0 and slice_1 in the north cap, their chain ends beside
+# slice_1, the clock root and the chains of slice_2 and slice_3 in the
+# channel below slice_1, and their chain ends in the south cap.
 set floorplan(pins_north)       {srs_tdata srs_tvalid srs_tlast srs_tready}
 set floorplan(pins_south)       {pred_tdata pred_tvalid pred_tlast pred_tready}
-set floorplan(pins_west_cap)    {srs_clk srs_rst_n core_rst_n scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_out[7] scan_out[6] scan_out[5] scan_out[4]}
-set floorplan(pins_west_in)     {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
-set floorplan(pins_west_root)   {core_clk scan_en test_mode}
+set floorplan(pins_west_cap)    {srs_clk srs_rst_n core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set floorplan(pins_west_out)    {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set floorplan(pins_west_root)   {core_clk scan_en test_mode scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set floorplan(pins_west_south)  {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 set floorplan(pins_west)        {core_clk srs_clk core_rst_n srs_rst_n scan_en test_mode scan_in scan_out}
 set floorplan(layer_north)      M5
 set floorplan(layer_south)      M5
 set floorplan(layer_west)       M4
 set floorplan(supply_layer)     M7
 
+# Zones, north to south, by instance name prefix. Each slice and its halo is
+# a hard placement blockage, and the rows between the slices form the zones.
+# Each unit is held to its zone, the core reset pipeline to the zone of the
+# units that it resets, and repeaters join the zone that they stand in.
+set floorplan(zone_modules)     {north_cap {ingest/ history/ dispatch/ core_reset/ srs_reset/
+                                            srs_core_reset/ unit_rst_n}
+                                 channel_0 {return_0/ slice_rst_n[0]}
+                                 channel_1 {return_1/ slice_rst_n[1]}
+                                 channel_2 {return_2/ slice_rst_n[2]}
+                                 channel_3 {return_3/ slice_rst_n[3]}
+                                 south_cap {result_output/ output_rst_n}}
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 # M7 straps run the strip's length over the slices, whose M6 straps are their
 # supply pins, and over the top's own M5 and M6 grid. The M7 straps are the
-# top's supply pins.
+# top's supply pins. One more M7 pair crosses the middle of the slices' M6
+# pins, where the slices' current enters them. The M5 straps stand at half
+# the M6 pitch: the dispatch repeaters fill the channels' first rows, and at
+# 5.4 um their rails and via stacks held 1.1% of drop. The strip's straps stop half a
+# micron from a slice, inside the rows' 1 um halo, so that the first rail of
+# every row beside a slice still meets a strap.
 set pdn(strap_pitch_um)   5.4
+set pdn(m5_pitch_um)      2.7
 set pdn(strap_offset_um)  0.3
 set pdn(m7_width_um)      0.544
 set pdn(m7_spacing_um)    0.096
 set pdn(m7_pitch_um)      10.8
 set pdn(m7_offset_um)     2.0
 set pdn(v6_cut_pitch_um)  0.078
+set pdn(slice_halo_um)    0.5
+
+# The flow's own drop estimate: each slice at its last sign-off run's power
+# on the top bench's workload (run s07), each SRAM at the specification's
+# figure, at the typical supply.
+set pdn(slice_mw)         46.0
+set pdn(sram_mw)          4.0
+set pdn(supply_v)         0.70
 
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-# Chains 0 to 3 run through the slices. The top's own chains take the flops
-# of one clock each, by chain number: three for core_clk, one for srs_clk.
-set scan(chains)          {4 core_clk 5 core_clk 6 core_clk 7 srs_clk}
+# Chains 0 to 3 run through slice_0 and slice_1, chains 4 to 7 through
+# slice_2 and slice_3, as the RTL wires them. The top's own flops are shared
+# out evenly: the srs_clk flops to chains 0 and 1, each then passing a lockup
+# latch ahead of its slices, and the core_clk flops from north to south to
+# chains 2 to 7.
+set scan(chains)          {0 srs_clk 1 srs_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk}
 set scan(swap)            {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan(no_chain_end)    {*stage_first*}
 set scan(strip_um)        5.0
+set scan(lockup)          DLLx1
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place(density)        0.50
+set place(density)        0.60
 set place(timing_driven)  1
 set place(repair_timing)  1
 set place(setup_margin)   0.0
 set place(slew_margin_pct) 10
+set place(repeater)       BUFx4_ASAP7_75t_L
+set place(port_buffer)    BUFx4_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
+# Trunk buffers stand 1 um into the west channel. A tap drives its zone's
+# local tree, a feed one slice's clock pin. Delay buffers are added ahead of
+# the early taps and feeds, and then ahead of early subtrees, in steps of
+# about one buffer.
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer)      BUFx12_ASAP7_75t_L
+set cts(tap_buffer)       BUFx12_ASAP7_75t_L
+set cts(feed_buffer)      BUFx8_ASAP7_75t_L
+set cts(trunk_x_um)       1.0
 set cts(wire_layer)       M5
 set cts(hold_margin_ps)   10
 set cts(macro_clock_pin)  clk
-set cts(registers)        {DFF* SDF*}
+set cts(registers)        {DFF* SDF* DLL*}
 set cts(clock_ports)      {core_clk srs_clk}
+set cts(port_clock)       core_clk
 set cts(balance_buffer)   BUFx4_ASAP7_75t_L
+
+# Feeds aim at the mean of the slice view's least and greatest insertion
+# delay. Aimed at the greatest (352.8 ps in the view of run s08), the flat
+# timing of the routed top put the slice's input queue and result registers
+# 275 to 290 ps behind its pin at the slow corner, and the dispatch path's
+# skew at -53.4 ps.
+set cts(slice_insertion)  {min_clock_tree_path max_clock_tree_path}
 set cts(balance_step_ps)  25
 set cts(balance_rounds)   24
+set cts(align_rounds)     6
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
+# route(global) is fastroute or cugr. FastRoute, with every layer under M7
+# taken out over the slices by region adjustments, still derated the routing
+# resources by only 30% and ran into its overflow iterations, so the top is
+# routed by CUGR, which puts the buses that cross a slice on M7.
 set route(min_layer)      M2
 set route(max_layer)      M7
 set route(clock_min)      M4
 set route(adjustment)     0.25
+set route(global)         cugr
+set route(drt_iterations) 16
+
+# -----------------------------------------------------------------------------
+# Routed repair
+# -----------------------------------------------------------------------------
+# Margins on the extracted layout, above the sign-off's own limits, because
+# the routes of repaired nets come out longer than their estimates.
+set eco(slew_margin_pct)  20
+set eco(setup_margin_ps)  10
+set eco(hold_margin_ps)   15
+set eco(rounds)           1
+set eco(grt_rounds)       5
+

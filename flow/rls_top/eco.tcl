@@ -1,0 +1,134 @@
+# =============================================================================
+# eco.tcl : rls_top repair on the extracted layout, then a new route
+# =============================================================================
+source flow/common/setup.tcl
+source flow/$block/zones.tcl
+source flow/$block/routing.tcl
+source flow/$block/clock_groups.tcl
+source flow/$block/clock_trim.tcl
+set ::clock_tree_built 1
+load_stage route
+
+set out $build/eco
+file mkdir $out
+define_process_corner -ext_model_index 0 X
+
+proc extract {spef} {
+  global kit
+  extract_parasitics -ext_model_file $kit(rcx_rules)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc misses {} {
+  return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count]]
+}
+
+proc drc_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# -----------------------------------------------------------------------------
+# Rounds of repair and routing
+# -----------------------------------------------------------------------------
+# Each round first delays the early clock taps and slice feeds on the
+# extracted arrivals: the clock tree stage's estimates put the taps far
+# from the clock port up to 90 ps later than extraction did on the views of
+# run s08, which spread the registers over 124 ps. It then repairs slew,
+# setup and hold on extracted parasitics, with margins, and moves the new
+# cells into their zones. FastRoute gives the changed nets guides beside the
+# routed ones that the database holds, every signal net loses its wires,
+# and CUGR routes the top again. CUGR leaves a few clock delay nets without
+# guides after a repair (GRT-0076), and the round then routes on FastRoute's
+# guides. Wires kept on the unchanged nets did not serve: the detailed
+# router's first pass stood at 130,000 violations when it was stopped.
+set overflow ""
+set rerouted 0
+set violations [drc_count $build/route/drc.rpt]
+set report [open $out/rounds.rpt w]
+for {set round 0} {$round <= $eco(rounds)} {incr round} {
+  extract $out/round_$round.spef
+  lassign [misses] setup_misses hold_misses slew_misses
+  set trim [tap_trim]
+  set delays [::tcl::mathop::+ 0 {*}[lmap entry $trim {lindex $entry 1}]]
+  set line [format "round %d: setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d, %d slew pins, %d DRC, %d clock delays due" \
+    $round [worst_slack -max] $setup_misses [worst_slack -min] $hold_misses $slew_misses $violations $delays]
+  puts $report $line
+  puts "eco: $line"
+  report_clock_groups $out/clock_groups_$round.rpt
+  if {$round == $eco(rounds) || $setup_misses + $hold_misses + $slew_misses + $delays + $violations == 0} {
+    break
+  }
+
+  remove_fillers
+  set_global_routing_layer_adjustment $route(min_layer)-$route(max_layer) $route(adjustment)
+  global_route -start_incremental
+  foreach entry $trim {
+    lassign $entry inst count
+    delay_ahead $inst $count clock_trim_$round
+    puts "eco: $count delay buffers ahead of [$inst getName]"
+  }
+  repair_design -slew_margin $eco(slew_margin_pct)
+  repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco(hold_margin_ps) -allow_setup_violations -skip_buffer_removal
+  puts "eco: [move_off_slices] cells moved off the slices, [join_zones] joined their zones"
+  detailed_placement
+  check_placement
+
+  tee -variable log [list global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt \
+                         -congestion_iterations $eco(grt_rounds) -allow_congestion -verbose]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[catch {route_globally $out/congestion_cugr_$round.rpt} overflow]} {
+    puts "eco: round $round, CUGR failed ($overflow), routing on FastRoute's guides"
+    set overflow ""
+    regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow
+    set router fastroute
+  } else {
+    set router cugr
+  }
+  puts "eco: round $round, global routing by $router, overflow [expr {$overflow eq "" ? "not reported" : $overflow}]"
+  detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $route(drt_iterations) -verbose 1
+  set violations [drc_count $out/drc_$round.rpt]
+  filler_placement $kit(fill_cells)
+  check_placement
+
+  # Saved ahead of the next round's extraction, which drops the router's
+  # patches: the stage saved after it failed 16,000 minimum-area and corner
+  # spacing rules in sign-off.
+  save_stage eco
+  set rerouted 1
+}
+close $report
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+report_stage eco spef
+report_zones eco
+report_clock_groups $out/clock_groups.rpt
+report_clock_corners $out
+set figures [open $out/figures.txt a]
+if {$overflow ne ""} {
+  puts $figures [format "grt_overflow    %d" $overflow]
+}
+puts $figures [format "drc_count       %d" $violations]
+puts $figures [format "slew_misses     %d" [sta::max_slew_violation_count]]
+close $figures
+# With no round of repair the stage's database is the route stage's, whose
+# patches the extraction above has dropped in this session.
+if {!$rerouted} {
+  file copy -force [stage_db route] [stage_db eco]
+}

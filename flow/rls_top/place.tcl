@@ -1,0 +1,39 @@
+# =============================================================================
+# place.tcl : rls_top port buffers, repair, detailed placement
+# =============================================================================
+source flow/common/setup.tcl
+source flow/$block/zones.tcl
+source flow/common/pins.tcl
+source flow/$block/ports.tcl
+load_stage global
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every port but the clocks meets a buffer of its own, placed at the pin.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
+set unbuffered [unbuffered_ports]
+puts "place: [llength $unbuffered] ports without a buffer: [lrange $unbuffered 0 9]"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# The resizer places its buffers along the nets, over the slices too, so
+# each step is followed by the move into the zones.
+repair_design -slew_margin $place(slew_margin_pct)
+puts "place: [move_off_slices] cells moved off the slices, [join_zones] joined their zones"
+
+if {$place(repair_timing)} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp -skip_buffer_removal
+  puts "place: [move_off_slices] cells moved off the slices, [join_zones] joined their zones"
+}
+
+detailed_placement
+optimize_mirroring
+check_placement
+
+report_zones place
+report_stage place placement
+save_stage place

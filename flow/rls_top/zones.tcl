@@ -1,0 +1,386 @@
+# =============================================================================
+# zones.tcl : rls_top zones between the slices, repeaters, blockages
+# =============================================================================
+# The floorplan makes one region a zone. These procs read the zones back
+# from the database.
+
+proc zone_boxes {} {
+  set zones {}
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend zones [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $zones
+}
+
+# Slices north to south, as {inst xMin yMin xMax yMax}
+proc slice_boxes {} {
+  global design
+  set slices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $design(blocks)} {
+      set box [$inst getBBox]
+      lappend slices [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort -integer -decreasing -index 4 $slices]
+}
+
+proc zone_at {x y} {
+  foreach zone [zone_boxes] {
+    lassign $zone name x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# A zone's group is made with its first cell.
+proc join_group {inst zone} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $zone]
+  if {$group eq "NULL"} {
+    set group [odb::dbGroup_create [$block findRegion $zone] $zone]
+  }
+  $group addInst $inst
+}
+
+# Movable row cells: no macro, fill, tap or other fixed cell
+proc is_row_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isFiller] && ![$inst isFixed]
+                && [$master getType] ne "CORE_WELLTAP" && ![string match ENDCAP* [$master getType]]}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# -----------------------------------------------------------------------------
+# Blockages and cells over the slices
+# -----------------------------------------------------------------------------
+# Hard placement blockages over each slice and its halo. The global placer
+# counts a blockage and the macro under it twice, and with regions its free
+# area then comes out negative (GPL-0302, GPL-0304), so they are added once
+# the cells have a place.
+proc add_slice_blockages {} {
+  global floorplan
+  set block [ord::get_db_block]
+  set halo [expr {round($floorplan(halo_um) * [$block getDbUnitsPerMicron])}]
+  foreach slice [slice_boxes] {
+    lassign $slice inst x0 y0 x1 y1
+    odb::dbBlockage_create $block [expr {$x0 - $halo}] [expr {$y0 - $halo}] \
+      [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+  }
+  puts "zones: [llength [slice_boxes]] slices under hard placement blockages"
+}
+
+proc cells_over_slices {} {
+  set slices [slice_boxes]
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_row_cell $inst] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach slice $slices {
+      lassign $slice slice_inst x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend over $inst
+        break
+      }
+    }
+  }
+  return $over
+}
+
+# Each cell over a slice moves, at the same x, into its own zone, or into
+# the nearest zone north or south of it, whose group it then joins. The west channel is kept
+# for the trunks: cells moved there met their nets only by M4 jogs over the
+# slice, since the channel's M7 tracks carry the supply straps, and the
+# global router overflowed by 8,250.
+proc move_off_slices {} {
+  set block [ord::get_db_block]
+  set zones [zone_boxes]
+  set moved 0
+  foreach inst [cells_over_slices] {
+    lassign [centre $inst] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best ""
+    set best_distance ""
+    set group [$inst getGroup]
+    foreach zone $zones {
+      lassign $zone name x0 y0 x1 y1
+      if {$group ne "NULL" && $name ne [$group getName]} {
+        continue
+      }
+      set new_y [expr {max($y0, min($y - $height / 2, $y1 - $height))}]
+      set distance [expr {abs($new_y + $height / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $name [expr {max($x0, min($x - $width / 2, $x1 - $width))}] $new_y]
+        set best_distance $distance
+      }
+    }
+    lassign $best zone new_x new_y
+    $inst setLocation $new_x $new_y
+    if {[$inst getGroup] eq "NULL"} {
+      join_group $inst $zone
+    }
+    incr moved
+  }
+  return $moved
+}
+
+# Cells without a group join the zone that they stand in, or the nearest
+# one if they stand at a pin outside the rows: repeaters, port, repair and
+# hold buffers. The legalizer keeps a zone's rows for its group, so only
+# cells in the west channel beside a slice stay without one.
+proc join_zones {} {
+  set block [ord::get_db_block]
+  set slices [slice_boxes]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![is_row_cell $inst] || ![$inst isPlaced] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set zone [zone_at $x $y]
+    if {$zone eq ""} {
+      set beside 0
+      foreach slice $slices {
+        lassign $slice slice_inst x0 y0 x1 y1
+        if {$y >= $y0 && $y <= $y1} {
+          set beside 1
+        }
+      }
+      if {$beside} {
+        continue
+      }
+      set zone [nearest_zone $x $y]
+    }
+    join_group $inst $zone
+    incr joined
+  }
+  return $joined
+}
+
+proc nearest_zone {x y} {
+  set best ""
+  set best_distance ""
+  foreach zone [zone_boxes] {
+    lassign $zone name x0 y0 x1 y1
+    set distance [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc cells_outside_zones {} {
+  set outside {}
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      if {![$inst isPlaced]} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend outside $inst
+      }
+    }
+  }
+  return $outside
+}
+
+# One line a zone and the two counts that must be zero, into the log and
+# STAGE/zones.txt.
+proc report_zones {stage} {
+  global build
+  set lines {}
+  foreach group [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                   [[ord::get_db_block] getGroups]] {
+    lappend lines [format "zone %-10s %6d cells" [$group getName] [llength [$group getInsts]]]
+  }
+  set over [cells_over_slices]
+  set outside [cells_outside_zones]
+  lappend lines [format "cells_over_slices     %d" [llength $over]]
+  lappend lines [format "cells_outside_zones   %d" [llength $outside]]
+  foreach inst [lrange [concat $over $outside] 0 4] {
+    lappend lines "  misplaced [$inst getName] at [centre $inst]"
+  }
+  file mkdir $build/$stage
+  set channel [open $build/$stage/zones.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach line $lines {
+    puts "zones: $line"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Repeaters across the slices
+# -----------------------------------------------------------------------------
+# A band is the rows between two slices, or north or south of all of them.
+# A net whose pins lie more than one band apart gets a repeater in each band
+# between its driver and its farthest pins, so that no wire crosses more
+# than one slice. Each repeater drives the pins of its own band and the next
+# repeater, or the farthest pins. A pin within a slice's span belongs to the
+# band of the slice edge that it is nearer.
+proc band_of {y slices} {
+  set band 0
+  foreach slice $slices {
+    lassign $slice inst x0 y0 x1 y1
+    if {$y >= ($y0 + $y1) / 2} {
+      return $band
+    }
+    incr band
+  }
+  return $band
+}
+
+proc zone_band {zone slices} {
+  foreach box [zone_boxes] {
+    if {[lindex $box 0] eq $zone} {
+      return [band_of [expr {([lindex $box 2] + [lindex $box 4]) / 2}] $slices]
+    }
+  }
+  return ""
+}
+
+# The pin's band and x, or an empty band where the pin's cell has no place
+# and no zone yet.
+proc pin_place {object kind slices} {
+  if {$kind eq "bterm"} {
+    set box [$object getBBox]
+    return [list [band_of [expr {([$box yMin] + [$box yMax]) / 2}] $slices] \
+                 [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set inst [$object getInst]
+  if {[$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED"} {
+    set box [$object getBBox]
+    return [list [band_of [expr {([$box yMin] + [$box yMax]) / 2}] $slices] \
+                 [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    return [list [zone_band [$group getName] $slices] ""]
+  }
+  return [list "" ""]
+}
+
+proc insert_zone_repeaters {master_name skip_nets} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set slices [slice_boxes]
+  set band_zone {}
+  set zone_middle {}
+  foreach zone [zone_boxes] {
+    lassign $zone name x0 y0 x1 y1
+    dict set band_zone [band_of [expr {($y0 + $y1) / 2}] $slices] $name
+    dict set zone_middle $name [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+
+  set count 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getName] in $skip_nets} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set known 1
+    foreach bterm [$net getBTerms] {
+      lassign [pin_place $bterm bterm $slices] band x
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [list $bterm bterm $band $x]
+      } else {
+        lappend loads [list $bterm bterm $band $x]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+        set known 0
+        break
+      }
+      lassign [pin_place $iterm iterm $slices] band x
+      if {$band eq ""} {
+        set known 0
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [list $iterm iterm $band $x]
+      } else {
+        lappend loads [list $iterm iterm $band $x]
+      }
+    }
+    if {!$known || $driver eq "" || ![llength $loads]} {
+      continue
+    }
+
+    set home [lindex $driver 2]
+    set inserted 0
+    foreach step {-1 1} {
+      set side {}
+      foreach load $loads {
+        if {([lindex $load 2] - $home) * $step > 0} {
+          lappend side $load
+        }
+      }
+      if {![llength $side]} {
+        continue
+      }
+      set far [lindex [lsort -integer -index 2 [expr {$step > 0 ? "-decreasing" : "-increasing"}] $side] 0 2]
+      set input $net
+      for {set band [expr {$home + $step}]} {($far - $band) * $step > 0} {incr band $step} {
+        set name "zone_repeater_[incr count]"
+        set repeater [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        [$repeater findITerm A] connect $input
+        [$repeater findITerm Y] connect $output
+        set zone [dict get $band_zone $band]
+        join_group $repeater $zone
+
+        # This band's pins, and the farthest ones after the last repeater
+        set xs {}
+        foreach load $side {
+          lassign $load object kind load_band x
+          set beyond [expr {($load_band - $band) * $step}]
+          if {$beyond == 0 || ($load_band == $far && $band + $step == $far)} {
+            $object disconnect
+            $object connect $output
+          }
+          if {$beyond >= 0 && $x ne ""} {
+            lappend xs $x
+          }
+        }
+        lassign [dict get $zone_middle $zone] x y
+        if {[llength $xs]} {
+          set x [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        }
+        $repeater setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $repeater setPlacementStatus PLACED
+        set input $output
+        set inserted 1
+      }
+    }
+    incr nets $inserted
+  }
+  puts "zones: $count repeaters on $nets nets across the slices"
+  return $count
+}
