@@ -24,7 +24,7 @@ signoff-build:
 	$(MAKE) eco-views-b
 	$(MAKE) eco-views-c
 	$(MAKE) TOP_SLICE_STAGE=final top-final top-handoff
-	$(MAKE) TOP_SLICE_STAGE=final top-final-c
+	$(MAKE) TOP_SLICE_STAGE=final top-final-c top-views-c
 
 $(SIGNOFF_STEPS): signoff-build
 
@@ -106,7 +106,8 @@ own-checks-final: signoff-top
 # For the base and for revision C, one folder a level: GDS, DEF, abstract,
 # Liberty by corner, netlists with and without physical cells, the sign-off
 # run's SPEF by corner, the SDC of each mode, the pin order and a manifest.
-# The top is the same layout in both; revision C changes only the slice.
+# The top is the same layout in both, and its GDS, parasitics and timing
+# views in revision C carry revision C's slice.
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_SPEF    := slow=SS fast=FF typical=TT
 
@@ -137,11 +138,12 @@ handoff-final: signoff-top-c signoff-slice-b
 BASE_SLICE_FILES = $(SLICE_BUILD)/final/$(SLICE).gds $(SLICE_BUILD)/final/$(SLICE).def
 REV_C_SLICE_FILES = $(SLICE_C_BUILD)/final/$(SLICE).gds $(SLICE_C_BUILD)/final/$(SLICE).def
 BASE_TOP_FILES = $(TOP_BUILD)/handoff/$(TOP).gds $(TOP_BUILD)/final/$(TOP).def
+REV_C_TOP_FILES = $(TOP_C_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).def
 
 handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	$(call handoff_level,$(HANDOFF)/base/$(SLICE),$(SLICE),$(BASE_SLICE_FILES),$(SLICE_BUILD)/final/$(SLICE).odb,$(SLICE_BUILD)/views,$(SIGNOFF_BUILD)/rls_slice,$(SLICE_HANDOFF_SDC))
 	$(call handoff_level,$(HANDOFF)/base/$(TOP),$(TOP),$(BASE_TOP_FILES),$(TOP_BUILD)/final/$(TOP).odb,$(TOP_BUILD)/handoff,$(SIGNOFF_BUILD)/rls_top,$(TOP_HANDOFF_SDC))
 	$(call handoff_level,$(HANDOFF)/revision_c/$(SLICE),$(SLICE),$(REV_C_SLICE_FILES),$(SLICE_C_BUILD)/final/$(SLICE).odb,$(SLICE_C_BUILD)/views,$(SIGNOFF_BUILD)/rls_slice_c,$(SLICE_HANDOFF_SDC))
-	@mkdir -p $(HANDOFF)/revision_c && cp -r $(HANDOFF)/base/$(TOP) $(HANDOFF)/revision_c/$(TOP)
+	$(call handoff_level,$(HANDOFF)/revision_c/$(TOP),$(TOP),$(REV_C_TOP_FILES),$(TOP_C_BUILD)/final/$(TOP).odb,$(TOP_C_BUILD)/views,$(SIGNOFF_BUILD)/rls_top_c,$(TOP_HANDOFF_SDC))
 	$(call handoff_manifest,$(HANDOFF))

@@ -107,7 +107,9 @@ flow now aims at the mean of the view's least and greatest (310 ps).
 The top's scan shift simulation shifted every chain correctly, with chains
 0 and 1 seen after 4,907 and 4,906 shifts; its trace then stopped at the
 lockup latch, so it failed those two chains. The check now traces through a
-lockup latch.
+lockup latch, and on the same netlist it passed every chain (chains 0 to 7
+of 4,907, 4,906, 4,903, 4,904, 4,906, 4,903, 4,904 and 4,904 flops, 4,942
+cycles in 640 s of Icarus).
 
 4 Not run
 =========
