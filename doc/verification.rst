@@ -514,6 +514,9 @@ Run                 Bad input                                       Expected ite
 ``ir_missing``      no top sign-off run                             ``FAIL  reports/rls_top``
 ``clock_slew``      a 60 ps clock-path limit                        ``FAIL  clock slew``
                     (``clock_slew_limit.sdc``)
+``scan_break``      the scan input of one slice flop tied to its    ``FAIL  chain``
+                    own output, made by ``scan_break.tcl`` on the
+                    routed slice
 ==================  ==============================================  ===========================
 
 6.7 Runs

@@ -12,11 +12,14 @@ two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
 ![Routed slice, run s09](runs/s09_final.png)
 
-The design is **not signed off** as a whole. The slice is SIGNOFF PASS in
-both modes (run s09, 29 checks passed). The top was last judged on the
-slice of run s07 (run t02), where it fails on timing, slew, clock skew, two
-shorts and its static IR drop; it has not yet been built on the signed-off
-slice. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The slice and its ECO
+revisions B and C are SIGNOFF PASS in both modes (runs s09, e03 and e04).
+The top was rebuilt with a new closure flow (run t03, on the views of run
+s08): placement zones, a designed clock distribution, port buffers, a
+routed repair stage, a reinforced grid and balanced scan chains. It still
+fails sign-off on one setup path (-86.1 ps), slew on 46 pins, and routing
+rules that a late extraction of its routed repair stage left unpatched.
+Every miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
@@ -31,19 +34,19 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS -72 ps (3 endpoints, return stages) | s09, t02 sign-off |
-| Hold, every mode and corner | no violation | slice +7.4 ps; top -105 ps at FF (516 endpoints, clock skew in the return stages) | s09, t02 sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS -86.1 ps (1 dispatch endpoint) | s09, t03 sign-off |
+| Hold, every mode and corner | no violation | slice +7.4 ps; top +2.9 ps | s09, t03 sign-off |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
 | Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,537 routed | s09 |
-| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,442 after synthesis, 32,150 routed | t02 |
+| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 31,287 routed | t03 |
 | SLVT share | at most 28% | slice 17.8% | s09 (flow/common/trim.tcl) |
 | Slice utilization, routed | 46% | 46.2% (140 x 168.48 um) | s08 |
-| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels 8.0 to 8.024 um | t02 |
-| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top VDD 1.07%, VSS 52.9% at one unconnected repeater | s09, t02 sign-off |
-| Clock slew at typical | 60 ps (sign-off) | slice 35.1 ps; top 79.5 ps on 2 of 4,745 pins | s09, t02 sign-off |
-| Slew, every corner | 0.32 ns | slice passes; top 4.9 ns on an unbuffered return-stage net | s09, t02 sign-off |
+| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t03 |
+| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.338% (VSS) | s09, t03 sign-off |
+| Clock slew at typical | 60 ps (sign-off) | slice 35.1 ps; top 24.5 ps | s09, t03 sign-off |
+| Slew, every corner | 0.32 ns | slice passes; top 0.652 ns at SS on 46 pins (return_1 and channel repeaters) | s09, t03 sign-off |
 | Power at TT, workload | no target | slice 46.0 mW | s09 sign-off |
 
 ## Test command
@@ -97,12 +100,11 @@ SDC, pin order and a checksum manifest. The project's own checks measure
 only what the sign-off command does not, and each was seen to fail on a bad
 input (`make own-checks-bad`).
 
-The slice of run s09 was signed off on its own (`signoff run`, figures
-recorded with `--record`): SIGNOFF PASS, 29 checks passed in both modes. The
-last run of the whole `make -j 3 signoff` was on runs s07 and t02, before
-the ECO revisions existed; the top has not been rebuilt on the signed-off
-slice, so the top's figures, flat timing and boundary skew still come from
-t02.
+The slice of run s09 and revisions B and C were signed off on their own
+(`signoff run`, figures recorded with `--record`): SIGNOFF PASS, 29 and 30
+checks in both modes. The top's sign-off of run t03 was run without drc
+(runs/t03.rst). The whole `make -j 3 signoff` was last run on runs s07 and
+t02, before the ECO revisions existed.
 
 ## ECO revisions
 
@@ -129,8 +131,9 @@ and SIGNOFF PASS (run s09), the ECO patches with their model rules, cases
 and bench runs at both levels, revisions B and C of the slice to GDS and
 SIGNOFF PASS (runs e03 and e04).
 
-Open, each in `signoff/pending` where a sign-off run shows it: the top's timing, slew, port buffers,
-clock skew and slew, shorts and IR drop on run t02 (runs/t02.rst); the
+Open, each in `signoff/pending` where a sign-off run shows it: the top's
+setup on one dispatch path, slew on 46 pins and its routing rules (run
+t03); flat timing and the boundary skew of the dispatch path; the
 silent-coefficient miss of the numerics (numerics document, section 6).
-Not yet run: the top on the s08 slice, the top's sign-off on revision C,
-the hand-off, and the release run.
+Not yet run: the top's drc, the top's sign-off on revision C, the
+hand-off, and the release run.
