@@ -236,9 +236,9 @@ and 0.59% on both rails with it.
 ``make handoff`` collects the views below into ``build/handoff``, for the
 base revision and for revision C, one folder a level, once the sign-off runs
 have been made (``make signoff`` builds every level and revision first, and
-runs it at the end). The top's own layout is the same in both revisions, and
-revision C changes only the slice. A manifest of checksums covers every
-file.
+runs it at the end). The top's own layout is the same in both revisions.
+Its GDS, parasitics and timing views in revision C are made again with
+revision C's slice. A manifest of checksums covers every file.
 
 =============  ============================================================
 View           Contents
@@ -284,9 +284,25 @@ C         B with ECO 2, saturation flag: res_data[162], the prediction
           the reciprocal or the shared exponent
 ========  ============================================================
 
+Each revision was built from the routed database of the one before it and
+signed off on its own. The figures are those of the sign-off runs (runs
+s09, e03 and e04), listed below.
+
+========  =======  =====  =======  =======  =====  ========  =========  =========
+Revision  Cells    Added  Removed  Resized  Moved  Setup     Hold       Chains
+                                                   (ps)      (ps)       (flops)
+========  =======  =====  =======  =======  =====  ========  =========  =========
+A         62,537   --     --       --       --     +3.9      +7.4       2,157,
+                                                                        2,156 x 3
+B         62,810   281    8        31       0      +4.0      +9.3       as A
+C         62,892   84     2        28       0      +0.8      +5.4       2,157,
+                                                                        2,156,
+                                                                        2,158 x 2
+========  =======  =====  =======  =======  =====  ========  =========  =========
+
 Revision C adds four registers to each slice. They join existing clock
-leaves and scan chains, so the slice's chains hold four more registers in
-all.
+leaves and scan chains 2 and 3. The resized cells are threshold-flavour
+swaps of the same footprint, so no wire moved for them.
 
 8 Status
 ========
