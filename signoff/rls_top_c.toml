@@ -65,10 +65,10 @@ plusargs = ["+test=forward +revision=c", "+test=even +revision=c", "+test=reset_
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "slice_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own scan flops are swapped after floorplan and stitched into the RTL's slice chains after global placement"
+reason = "the top's own scan flops are swapped after floorplan and stitched into the RTL's slice chains after global placement, so the slices' scan inputs are rewired too; a slice's scan flops take them only in shift"
 
 [[allow]]
 what   = "latch"
@@ -103,6 +103,12 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["core_rst_n", "srs_rst_n"]
 reason = "in test mode the reset ports bypass rls_reset_sync and drive the reset nets directly"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_0", "scan_lockup_1"]
+to     = ["slice_0.scan_in"]
+reason = "lockup latches of chains 0 and 1; in functional mode scan_en is 0, so slice_0's scan flops take their data inputs and the hop carries nothing. It shifts only in shift mode, where both clock ports carry the scan clock"
 
 # -----------------------------------------------------------------------------
 # Frozen layout
