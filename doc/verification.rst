@@ -522,35 +522,28 @@ Run                 Bad input                                       Expected ite
 6.7 Runs
 --------
 
-All checks ran in ``make -j 3 signoff`` on the routed slice of run s07 and
-the routed top of run t02, with both levels' final netlists and SPEFs and
-both sign-off runs. Their results are listed below.
+The checks last ran on the routed slice of run s09 and the routed top of
+run t04, with both levels' final netlists and SPEFs. Their results are
+listed below (runs/t04.rst).
 
 =========================  ===================================================================
-Check                      Result (runs s07 and t02)
+Check                      Result (runs s09 and t04)
 =========================  ===================================================================
-``check-flat-timing``      fails: setup at slow -72.5 ps (46 of 85,243 endpoints), hold at fast
-                           -105.1 ps (575 endpoints) in func, the same hold in shift; setup at
-                           fast and in shift passes
-``check-boundary-skew``    fails: dispatch +89.0 ps (slice_3, slow), result -127.6 ps
-                           (slice_2, slow), result credit +115.9 ps (slice_3, slow); the credit
-                           path passes at 48.7 ps. Mean insertion at slow: 587 ps for the top's
-                           registers (194 to 827 ps), 770 to 779 ps for the slices'
-``check-channels``         passes: 6.0000:1, channels of 8.024 um, west channel 4.032 um
-``check-ir-levels``        fails on the top's own share (VDD 1.073%, VSS 52.9% against 0.8%);
-                           the sums at the slice pins pass (VDD 1.695%, VSS 1.745% against 2%)
-``check-clock-slew``       passes, nothing to measure
-scan shift                 passes on both routed netlists: the slice's 4 chains of 2,156 or
-                           2,157 flops, the top's 8 chains (8,624 to 8,628 through the slices,
-                           1,183 to 1,187 of the top's own flops), in 932 s of Icarus
-SLVT share                 passes: 16.2% in the slice, 16.4% in the whole block
-four-state reset run       passes at both levels
+``check-flat-timing``      fails: setup at slow -258.3 ps (6 of 85,248 endpoints, the dispatch
+                           paths to slice_3), hold at fast -6.0 ps (17 endpoints in func, 19
+                           in shift); hold at slow, setup at fast and setup in shift pass
+``check-boundary-skew``    passes: worst +32.9 ps on the dispatch path at slow and -38.9 ps on
+                           the result path at fast, against 50 ps
+``check-channels``         passes: 6.0000:1, channels of 9.936 um, west channel 4.032 um
+``check-ir-levels``        not run on run t04
+scan shift                 passes on the routed slice (4 chains of 2,156 or 2,157 flops), on
+                           revisions B and C, and on the top (8 chains of 4,903 to 4,907
+                           flops, through the lockup latches of chains 0 and 1)
 =========================  ===================================================================
 
-Flat timing finds more failing setup endpoints than the top's own sign-off
-run (46 against 3). The difference has not been broken down by path. The
-top's registers spread over 633 ps of clock arrival at the slow corner,
-which is where the boundary skew comes from (runs/t02.rst).
+Flat timing reads the dispatch paths 140 ps worse than the top's sign-off
+(-258.3 against -118.4 ps). The difference has not been broken down by
+path.
 
 7 Open points
 =============
@@ -559,9 +552,8 @@ The history unit's forward select never serves a sample (section 5), so tying
 it off changes no result, and no check in the project confirms that
 ``+test=forward`` reaches it.
 
-The ECO revisions are verified at the RTL only, the slice in revisions B and
-C and the top in revision C. The gate-level runs, equivalence and
-frozen-layout checks wait for the physical ECOs. The top's frozen-layout
-check also needs a final database and GDS of the top written again with
-revision C's slice GDS, because the check does not accept the base top's
-final database as both start and result.
+The ECO revisions were built on the routed slice and signed off (runs e03
+and e04), with equivalence, the rtl check and the frozen-layout check
+passing at the slice. The top on revision C keeps the base top's layout,
+and the sign-off command's frozen check refuses a start equal to the final
+layout, so a comparison of the two final DEFs stands in for it.
