@@ -45,50 +45,40 @@ leaves of their zone's tree. The prediction port registers in the bottom
 rows have a tap and a tree of their own.
 
 A slice's registers are counted at its clock pin's arrival plus the mean
-of the least and greatest insertion delay of its timing view, 310.0 ps at
-the slow corner (run s08). Delay buffers
-ahead of the early taps and slice feeds bring every zone's registers and
+of the least and greatest insertion delay of its timing view, 311.6 ps at
+the slow corner (run s09). Delay buffers ahead of the early taps and slice feeds bring every zone's registers and
 every slice's registers to one arrival, first on the clock tree stage's
 estimates and again on the extracted layout, and a last pass delays early
 subtrees within a zone by one buffer at a time.
 
 The arrivals by region are listed below (late rising edge at the slow
-corner, from the extracted layout of the routed repair stage of run t03,
-the top built on the views of run s08). That build aimed the feeds at the view's
-greatest insertion delay, 352.8 ps, so a slice counts at its pin's arrival
-plus 352.8 ps here. The slew is the worst at the region's clock pins over
-the slow and fast corners.
+corner, from the extracted layout of the routed repair stage of run t04,
+the top built on the views of run s09, where a slice counts at its pin's
+arrival plus 311.6 ps). The slew is the worst at the region's clock pins.
 
-===========================  =========  ========  ========  ========  ========  ========
-Region                       Sinks      Least     Mean      Greatest  Spread    Slew
-                                        (ps)      (ps)      (ps)      (ps)      (ps)
-===========================  =========  ========  ========  ========  ========  ========
-north cap (core_clk)         1,086      712.6     721.4     727.1     14.5      24.3
-channel 0 (return_0)         497        713.2     718.7     726.2     12.9      29.2
-channel 1 (return_1)         497        690.9     709.7     718.8     27.9      32.4
-channel 2 (return_2)         497        697.0     700.8     705.4     8.4       28.0
-channel 3 (return_3)         497        698.1     703.7     712.4     14.3      32.4
-south cap                    348        710.8     721.6     735.5     24.7      23.3
-prediction port registers    132        732.7     735.2     739.2     6.5       22.1
-slice_0 feed                 1          704.0     704.0     704.0     \-        21.7
-slice_1 feed                 1          708.6     708.6     708.6     \-        21.4
-slice_2 feed                 1          702.5     702.5     702.5     \-        21.3
-slice_3 feed                 1          713.9     713.9     713.9     \-        21.4
-all core_clk registers       3,554      690.9     714.5     739.2     48.3      32.4
-north cap (srs_clk)          1,193      219.0     241.3     250.0     31.0      24.3
-===========================  =========  ========  ========  ========  ========  ========
+===========================  =========  ========  ========  ========  ========
+Region                       Sinks      Least     Mean      Greatest  Slew
+                                        (ps)      (ps)      (ps)      (ps)
+===========================  =========  ========  ========  ========  ========
+slice feeds                  4          635.4     642.1     646.9     21.7
+north cap (core_clk)         1,086      641.6     649.4     665.8     22.6
+channel 0 (return_0)         497        630.7     641.2     657.8     27.4
+channel 1 (return_1)         497        646.8     650.0     654.6     32.4
+channel 2 (return_2)         497        638.2     641.7     644.9     27.4
+channel 3 (return_3)         497        650.6     660.5     679.2     33.8
+south cap                    348        644.1     658.4     671.3     34.5
+prediction port registers    132        683.1     685.3     688.2     20.9
+all core_clk registers       3,554      630.7     651.0     688.2     34.5
+north cap (srs_clk)          1,193      216.8     238.7     250.1     25.1
+===========================  =========  ========  ========  ========  ========
 
 The clock tree stage's estimates put the regions far from the core_clk port
 up to 90 ps later than extraction did, so the routed repair stage delays the
 early taps again on the extracted arrivals before it routes the top once
-more. The prediction port registers came out 20 ps later than the mean,
-because that stage's delays were set before the last route.
-
-The flat timing of that build put each slice's input queue and result
-registers 275 to 290 ps behind its clock pin at the slow corner, so the
-dispatch path's clock skew reached -53.4 ps against the 50 ps limit of the
-specification's timing budgets. The mean of the view's insertion delays is
-43 ps earlier and is the one that the flow now uses.
+more. The prediction port registers came out 34 ps later than the mean,
+because that stage's delays were set before the last route. Flat timing
+of run t04 puts the worst skew at the slice boundary at 38.9 ps, within the
+50 ps of the specification's timing budgets.
 
 2 Resets
 ========
