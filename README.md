@@ -125,8 +125,8 @@ threshold swaps that follow resized 31 and 28 cells; no cell moved, against
 the goal of at most 1% (625 cells). Both revisions are SIGNOFF PASS with 30
 checks, frozen, equivalence with their patched RTL and the goals among them
 (setup +4.0 and +0.8 ps, hold +9.3 and +5.4 ps). The top's sign-off on
-revision C's views fails as the base top does (run t04). The hand-off and
-release 1.0 have not been made.
+revision C's views fails as the base top does (run t04). The hand-off was
+collected (run h01); release 1.0 has not been made.
 
 ## Status
 
@@ -142,4 +142,5 @@ setup on three dispatch paths, hold on four prediction inputs, slew on 41
 pins and one short at a slice's west pins (run t04), the same on revision
 C, whose frozen check is a 'tool:' row; flat timing; the silent-coefficient
 miss of the numerics (numerics document, section 6). Not yet run: the
-summed IR check on run t04, the hand-off, and the release run.
+summed IR check on run t04 and the release run. The hand-off views were
+collected once (run h01), for integration trials only.
