@@ -84,9 +84,21 @@ It failed:
                  fail hold/func/FF: -0.008425 ns, pred_tready to result_output/pred_tdata[110]$_DFFE_PP_/D; 4 of 11865 endpoints miss
    FAIL  lvs     fail shorts: 1 shorts: clock_feed_slice_2_net to net11994
 
-Its routing, electrical and drc checks had not finished when this record
-was written. The flow's own counts for them are 7 router shorts and 41
-slew pins.
+Its drc and levels checks pass (drc took 62 minutes on 261 of the die's
+1,305 windows). Routing and electrical stood open on their pending rows:
+
+.. code-block:: text
+
+   OPEN  routing      fail rules/Short/M5: 2, inst:slice_2 and net11994 at 4.092 429.440 um, ...
+                      fail rules/Short/M6: 5, inst:slice_1 and net14326 at 4.053 610.576 um, ...
+   OPEN  electrical   fail slew/func/SS: 41 pins over; worst return_1/wire13384/A 0.6604 ns (at most 0.32)
+   FAIL  record       fail cell_area_um2: 4339.3, recorded as 4103.8
+   SIGNOFF FAIL rls_top (not signed off): 25 passed; failed: lvs, slack, record; open: routing, electrical
+
+The seven shorts are all where nets reach the west pins of slice_1 and
+slice_2 within 0.3 um of the slice edge. The record check compares with the
+figures of run t02, since the figures of a top that fails were not
+recorded.
 
 The top on revision C (the routed database of this run with its final
 stage written again on revision C's slice GDS, then its timing views on
