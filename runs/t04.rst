@@ -115,6 +115,19 @@ top's, as the ECO requires. In its place the two final DEFs were compared:
 their sha256 digests are equal (3f6d70d678940629...), while the final DEF of
 run t03 differs (5ca0e91ab3146e2a...), which shows that the comparison can fail.
 
+The whole run of revision C's top ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rls_top_c (not signed off): 25 passed; failed: frozen, macros, routing, slack, electrical, record
+
+Its drc, levels, lvs, equiv and rtl checks pass. Its routing check finds the
+base top's 7 shorts. Its lvs finds no short, while the base top's finds one
+(clock_feed_slice_2_net to net11994) on the same top layout with the base
+slice's GDS; the cause of that difference was not traced. Its macros
+failure was the one on the abstract named above, made before the
+configuration changed.
+
 4 Own checks
 ============
 
