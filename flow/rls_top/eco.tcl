@@ -83,6 +83,7 @@ for {set round 0} {$round <= $eco(rounds)} {incr round} {
   puts "eco: [move_off_slices] cells moved off the slices, [join_zones] joined their zones"
   detailed_placement
   check_placement
+  block_west_channel
 
   tee -variable log [list global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt \
                          -congestion_iterations $eco(grt_rounds) -allow_congestion -verbose]

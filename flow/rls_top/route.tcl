@@ -11,6 +11,7 @@ load_stage cts
 # Global routing
 # -----------------------------------------------------------------------------
 block_slice_edges
+block_west_channel
 set overflow [route_globally $build/route/congestion.rpt]
 puts "route: global routing by $route(global), overflow $overflow"
 report_stage global_route global_routing

@@ -32,11 +32,10 @@ proc block_slice_layers {} {
 # one 180 um hop of dispatch/disp_data[386], 580 ps of slew at slice_3's
 # pin), so the rest of each slice's outline, and the die's edge beside it,
 # are obstructed on those layers too. A strip just west of each slice keeps
-# M5 and M6 off the edge beside its M4 pins, and V4 and V5 off the strip and
-# the pins themselves, so that the router leaves each pin on M4 toward the
-# west channel: with only the M5 and M6 strip it still put vias on the
-# pins, and left 18 shorts with the slice's obstruction (first attempt of
-# run t05).
+# M5 and M6 off the edge beside its M4 pins. (V4 and V5 obstructions over
+# that strip and the pins, in run t05, did not keep the router's vias off the
+# pins and only added violations of their own: the pins now meet buffers in
+# the channel, west_pin_buffers.)
 proc block_slice_edges {} {
   global route
   set block [ord::get_db_block]
@@ -44,7 +43,6 @@ proc block_slice_edges {} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set halo [expr {round($route(west_halo_um) * $dbu)}]
-  set depth [expr {round($route(west_pin_depth_um) * $dbu)}]
   set count 0
   foreach slice [slice_boxes] {
     lassign $slice inst x0 y0 x1 y1
@@ -71,13 +69,158 @@ proc block_slice_edges {} {
         incr count
       }
     }
-    foreach name {V4 V5} {
-      odb::dbObstruction_create $block [$tech findLayer $name] [expr {$x0 - $halo}] $y0 \
-        [expr {$x0 + $depth}] $y1
-      incr count
-    }
   }
   puts "routing: $count obstructions at the slices' east and west edges"
+  return $count
+}
+
+# The west channel beside each slice is no way along the strip: in run t05
+# the router ran wires that cross a slice near its west edge about 177 um
+# down the channel on M3 (36 ohm/um in the kit's figures, against 12.5 on
+# M7), and 7 of them ended over the slew limit (0.541 ns at worst). M3 and
+# M5 are obstructed there, beside each slice, except within
+# route(west_hole_um) of a cell or a port in the channel, whose pins need
+# them, and off the supply straps on M5 and their via stacks. A wire along
+# the strip then takes M7 over the slice. The pieces are made again after
+# each placement change (the routed repair adds cells in the channel).
+proc west_channel_pieces {inst x0 y0 y1} {
+  global route
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($route(west_hole_um) * $dbu)}]
+  set shortest [expr {round($route(west_piece_min_um) * $dbu)}]
+  set pad [expr {round($route(west_strap_pad_um) * $dbu)}]
+  set die [$block getDieArea]
+
+  # Spans along y that stay open: cells with signal pins and ports in the
+  # channel (no tap or fill cell)
+  set holes {}
+  foreach other [$block getInsts] {
+    set master [$other getMaster]
+    if {$other eq $inst || ![$other isPlaced] || [$master isBlock]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] >= $x0 || [$box yMax] <= $y0 - $margin || [$box yMin] >= $y1 + $margin} {
+      continue
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+        lappend holes [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+        break
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box xMin] < $x0 && [$box yMax] > $y0 - $margin && [$box yMin] < $y1 + $margin} {
+      lappend holes [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set spans {}
+  set low $y0
+  foreach hole [lsort -integer -index 0 $holes] {
+    lassign $hole hole_low hole_high
+    if {$hole_low - $low >= $shortest} {
+      lappend spans [list $low $hole_low]
+    }
+    set low [expr {max($low, $hole_high)}]
+  }
+  if {$y1 - $low >= $shortest} {
+    lappend spans [list $low $y1]
+  }
+
+  # Spans along x that stay open: the supply straps on M5 in the channel,
+  # with the via stacks under them
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {[$sbox xMin] < $x0 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+          lappend straps [list [expr {[$sbox xMin] - $pad}] [expr {[$sbox xMax] + $pad}]]
+        }
+      }
+    }
+  }
+  set columns {}
+  set left [$die xMin]
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap strap_low strap_high
+    if {$strap_low > $left} {
+      lappend columns [list $left $strap_low]
+    }
+    set left [expr {max($left, $strap_high)}]
+  }
+  if {$left < $x0} {
+    lappend columns [list $left $x0]
+  }
+  return [list $spans $columns]
+}
+
+proc is_west_channel_obstruction {obs slices} {
+  global route
+  set box [$obs getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni {M3 M5}} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo [expr {round($route(west_halo_um) * $dbu)}]
+  foreach slice $slices {
+    lassign $slice inst x0 y0 x1 y1
+    if {[$box xMax] <= $x0 && [$box xMin] < $x0 - $halo && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc block_west_channel {} {
+  global route
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($route(west_halo_um) * $dbu)}]
+  set slices [slice_boxes]
+  set removed 0
+  foreach obs [$block getObstructions] {
+    if {[is_west_channel_obstruction $obs $slices]} {
+      odb::dbObstruction_destroy $obs
+      incr removed
+    }
+  }
+  set count 0
+  set length 0
+  foreach slice $slices {
+    lassign $slice inst x0 y0 x1 y1
+    lassign [west_channel_pieces $inst $x0 $y0 $y1] spans columns
+    foreach span $spans {
+      lassign $span low high
+      foreach column $columns {
+        lassign $column left right
+        foreach name {M3 M5} {
+          # M5 stops at the strip that block_slice_edges already holds.
+          set east [expr {$name eq "M5" ? min($right, $x0 - $halo) : $right}]
+          if {$east > $left} {
+            odb::dbObstruction_create $block [$tech findLayer $name] $left $low $east $high
+            incr count
+          }
+        }
+      }
+      incr length [expr {$high - $low}]
+    }
+  }
+  puts [format "routing: west channel beside the slices obstructed on M3 and M5 over %.1f um (%d pieces, %d removed)" \
+    [expr {$length / double($dbu)}] $count $removed]
   return $count
 }
 

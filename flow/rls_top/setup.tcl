@@ -158,6 +158,7 @@ set place(slew_margin_pct) 10
 set place(repeater)       BUFx8_ASAP7_75t_L
 set place(crossing_max_loads) 4
 set place(port_buffer)    BUFx4_ASAP7_75t_L
+set place(pin_buffer)     BUFx4_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -209,12 +210,18 @@ set route(clock_min)      M4
 set route(adjustment)     0.25
 set route(global)         cugr
 set route(drt_iterations) 16
-# M5 and M6 are kept this far from each slice's west edge, where its M4 pins
-# are, and V4 and V5 from there to the pins' depth (0.24 um): vias at the
-# edge put their M6 ends into the slice's obstruction (run t04: 7 shorts
-# within 0.3 um of the edge).
+# M5 and M6 are kept this far from each slice's west edge, where its M4
+# pins are: vias at the edge put their M6 ends into the slice's obstruction
+# (run t04: 7 shorts within 0.3 um of the edge).
 set route(west_halo_um)   0.2
-set route(west_pin_depth_um) 0.3
+# M3 and M5 are obstructed in the west channel beside each slice, but
+# within this distance of a cell or port there, and in pieces no shorter
+# than the second figure (block_west_channel).
+set route(west_hole_um)   1.0
+set route(west_piece_min_um) 3.0
+# The pieces stop this far from the supply straps on M5 and their via
+# stacks, which stand in the straps' width.
+set route(west_strap_pad_um) 0.05
 
 # -----------------------------------------------------------------------------
 # Routed repair
@@ -223,7 +230,10 @@ set route(west_pin_depth_um) 0.3
 # the routes of repaired nets come out longer than their estimates.
 set eco(slew_margin_pct)  20
 set eco(setup_margin_ps)  10
-set eco(hold_margin_ps)   15
+# Flat timing of both levels read hold 5.2 ps worse than the top on the
+# slice views (run t05: -0.5 ps against +4.7 at sign-off, slice_3 result
+# words into return_3), so the hold margin carries that much more.
+set eco(hold_margin_ps)   21
 set eco(rounds)           1
 set eco(grt_rounds)       5
 

@@ -462,6 +462,68 @@ proc insert_zone_repeaters {master_name skip_nets} {
   return $count
 }
 
+# -----------------------------------------------------------------------------
+# Buffers at the slices' west pins
+# -----------------------------------------------------------------------------
+# Each signal pin on a slice's west edge (its M4 pins: reset, scan enable,
+# test mode and the chains' ends) meets a buffer of its own in the west
+# channel beside it, so that the wire to the pin is a short M4 hop in the
+# channel. In run t05 the wires that reached these pins from the bands came
+# down M7 over the slice's edge and dropped onto the pin through the slice's
+# M5 and M6 obstruction (10 shorts at 5 pins). Clock pins are the trunk's.
+# Runs once the chains are stitched, which find the slice pins on the port
+# nets.
+proc west_pin_buffers {master_name} {
+  global floorplan cts
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set halo [expr {round($floorplan(halo_um) * [$block getDbUnitsPerMicron])}]
+  set rows [$block getRows]
+  set count 0
+  foreach slice [slice_boxes] {
+    lassign $slice inst x0 y0 x1 y1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set mterm [$iterm getMTerm]
+      if {$net eq "NULL" || [$mterm getSigType] ne "SIGNAL" || [$mterm getName] in $cts(clock_ports)} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$box xMin] != $x0} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set row_y ""
+      foreach row $rows {
+        set row_box [$row getBBox]
+        if {$y >= [$row_box yMin] && $y < [$row_box yMax] && [$row_box xMin] < $x0 - $halo} {
+          set row_y [$row_box yMin]
+        }
+      }
+      if {$row_y eq ""} {
+        error "zones: no row beside [$inst getName]/[$mterm getName] at y $y"
+      }
+      set name "pin_buffer_[incr count]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set inner [odb::dbNet_create $block "${name}_net"]
+      $iterm disconnect
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+      } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        $iterm connect $inner
+      }
+      $buffer setLocation [expr {$x0 - $halo - [$master getWidth]}] $row_y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "zones: $count buffers at the slices' west pins"
+  return $count
+}
+
 # The repeaters' output nets become dont_touch once scan is stitched, since
 # a dont_touch net takes no new pin. A net at a port is left free, so that
 # the port gets its buffer, and so is one with more than
@@ -484,7 +546,8 @@ proc protect_crossings {} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isOutputSignal] && ![[$inst getMaster] isBlock]
-            && ![string match zone_repeater_* [$inst getName]] && ![string match zone_tap_* [$inst getName]]} {
+            && ![string match zone_repeater_* [$inst getName]] && ![string match zone_tap_* [$inst getName]]
+            && ![string match pin_buffer_* [$inst getName]]} {
           incr others
         }
       }
