@@ -31,12 +31,13 @@ FORCE:
 # $(call write_stamp,BLOCK SETTINGS...,FILES,UPSTREAM STAMP) writes the sha256
 # of the files' content, the named settings arrays of the block's setup and
 # the upstream stamp. The stamp is replaced only when the sum changes, so a
-# stage reruns on a change of content, never of dates.
+# stage reruns on a change of content, never of dates. Two sessions of make
+# may write one stamp side by side, so each works on a file of its own.
 define write_stamp
 	@mkdir -p $(@D)
 	@{ $(if $(3),cat $(3);) sha256sum $(2) && $(TCLSH) flow/common/settings.tcl $(1); } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+	  | sha256sum > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "stamp: $@ changed"; fi
 endef
 
 # $(call run_logged,NAME,LOG,COMMAND) runs a tool with its output in LOG and

@@ -9,24 +9,43 @@ SIGNOFF_ARGS   ?=
 SIGNOFF_STEPS := signoff-slice signoff-top slice-scan-check top-scan-final slice-vt-check \
                  top-vt-check xcheck-final own-checks-final signoff-slice-b signoff-slice-c \
                  signoff-top-c slice-b-scan-check slice-c-scan-check handoff-final
+SIGNOFF_BUILDS := signoff-build-slice signoff-build-b signoff-build-c signoff-build-top \
+                  signoff-build-top-c
 
-.PHONY: signoff signoff-build signoff-verdict handoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-build signoff-verdict handoff $(SIGNOFF_STEPS) $(SIGNOFF_BUILDS)
 .PHONY: slice-scan-check slice-vt-check top-vt-check slice-b-scan-check slice-c-scan-check
 
 # make -j 3 signoff builds the slice, then the top on the routed slice's
-# views, and then runs every sign-off run and check, side by side where they
-# are independent. Each step keeps its exit status, so every step runs, and
-# the verdict fails if any of them failed.
+# views beside the ECO revisions, and runs each sign-off run and check as
+# soon as what it reads is built, side by side where they are independent.
+# Each step keeps its exit status, so every step runs, and the verdict
+# fails if any of them failed. The builds run in order along each chain, so
+# that no two sessions write one stage.
 signoff: signoff-verdict
 
-signoff-build:
+signoff-build: $(SIGNOFF_BUILDS)
+
+signoff-build-slice:
 	$(MAKE) slice-final slice-views
+
+signoff-build-b: signoff-build-slice
 	$(MAKE) eco-views-b
+
+signoff-build-c: signoff-build-b
 	$(MAKE) eco-views-c
+
+signoff-build-top: signoff-build-slice
 	$(MAKE) TOP_SLICE_STAGE=final top-final top-handoff
+
+signoff-build-top-c: signoff-build-top signoff-build-c
 	$(MAKE) TOP_SLICE_STAGE=final top-final-c top-views-c
 
-$(SIGNOFF_STEPS): signoff-build
+signoff-slice slice-scan-check slice-vt-check: signoff-build-slice
+signoff-slice-b slice-b-scan-check: signoff-build-b
+signoff-slice-c slice-c-scan-check: signoff-build-c
+signoff-top top-scan-final top-vt-check own-checks-final: signoff-build-top
+signoff-top-c: signoff-build-top-c
+handoff-final: signoff-build-top-c
 
 signoff-verdict: $(SIGNOFF_STEPS)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -65,7 +84,7 @@ signoff-slice-b:
 signoff-slice-c:
 	$(call signoff_step,$@,signoff run signoff/rls_slice_c.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/rls_slice_c)
 
-signoff-top-c: signoff-slice-c signoff-top
+signoff-top-c: signoff-slice-c
 	$(call signoff_step,$@,signoff run signoff/rls_top_c.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/rls_top_c)
 
 # -----------------------------------------------------------------------------
@@ -132,7 +151,7 @@ SLICE_HANDOFF_SDC = constraints/rls_common.sdc constraints/$(SLICE).sdc constrai
 TOP_HANDOFF_SDC   = $(TOP_BUILD)/handoff/constraints/*.sdc
 
 # The hand-off takes each level's SPEF from its sign-off run.
-handoff-final: signoff-top-c signoff-slice-b
+handoff-final: signoff-top signoff-top-c signoff-slice-c
 	$(call signoff_step,$@,$(MAKE) --no-print-directory TOP_SLICE_STAGE=final handoff)
 
 BASE_SLICE_FILES = $(SLICE_BUILD)/final/$(SLICE).gds $(SLICE_BUILD)/final/$(SLICE).def
