@@ -35,9 +35,9 @@ FORCE:
 # may write one stamp side by side, so each works on a file of its own.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ $(if $(3),cat $(3);) sha256sum $(2) && $(TCLSH) flow/common/settings.tcl $(1); } \
-	  | sha256sum > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "stamp: $@ changed"; fi
+	@new=$@.new.$$$$; { $(if $(3),cat $(3);) sha256sum $(2) && $(TCLSH) flow/common/settings.tcl $(1); } \
+	  | sha256sum > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@ && echo "stamp: $@ changed"; fi
 endef
 
 # $(call run_logged,NAME,LOG,COMMAND) runs a tool with its output in LOG and
