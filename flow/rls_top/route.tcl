@@ -12,6 +12,7 @@ load_stage cts
 # -----------------------------------------------------------------------------
 block_slice_edges
 block_west_channel
+block_west_pin_columns
 set overflow [route_globally $build/route/congestion.rpt]
 puts "route: global routing by $route(global), overflow $overflow"
 report_stage global_route global_routing

@@ -222,6 +222,10 @@ set route(west_piece_min_um) 3.0
 # The pieces stop this far from the supply straps on M5 and their via
 # stacks, which stand in the straps' width.
 set route(west_strap_pad_um) 0.05
+# M7 is obstructed this far on each side of a slice's west edge beside its
+# west pins (one gcell of 0.57 um over the slice), up to the straps in the
+# channel (block_west_pin_columns).
+set route(west_m7_um)     0.6
 
 # -----------------------------------------------------------------------------
 # Routed repair
