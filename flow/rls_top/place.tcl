@@ -17,6 +17,18 @@ set unbuffered [unbuffered_ports]
 puts "place: [llength $unbuffered] ports without a buffer: [lrange $unbuffered 0 9]"
 
 # -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+# Synthesis maps each constant to one tie cell (hilomap -singleton), and
+# the repair leaves tie nets alone: in run t06 one TIELO drove 170 pins
+# across return_0's zone, 24 of them over the slew limit (0.340 ns). Each
+# load gets a tie cell of its own beside it, in its zone.
+foreach tie [list $kit(tie_lo) $kit(tie_hi)] {
+  repair_tie_fanout [join $tie /]
+}
+puts "place: [move_off_slices] cells moved off the slices, [join_zones] joined their zones"
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # The resizer places its buffers along the nets, over the slices too, so

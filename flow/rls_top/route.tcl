@@ -12,7 +12,7 @@ load_stage cts
 # -----------------------------------------------------------------------------
 block_slice_edges
 block_west_channel
-block_west_pin_columns
+block_west_edge_m7
 set overflow [route_globally $build/route/congestion.rpt]
 puts "route: global routing by $route(global), overflow $overflow"
 report_stage global_route global_routing

@@ -166,42 +166,27 @@ proc west_channel_pieces {inst x0 y0 y1} {
   return [list $spans $columns]
 }
 
-# M7 is obstructed along each slice's west edge where its west pins are,
-# from the supply straps in the channel to route(west_m7_um) over the slice.
-# In the first attempt of run t06 the repeaters of the pins' nets stood at
-# the slice's edge, their wires came down M7 just inside it, and the router
-# dropped them into the slice through its M5 and M6 and ran them on the
-# pins' own M4 track to the buffers (43 violations at 8 pins): the gcell
-# column at the edge lies mostly over the slice, yet the global router gave
-# it M4 to M6. A wire to a pin buffer now leaves M7 west of the straps, in
-# the channel.
-proc block_west_pin_columns {} {
+# M7 is obstructed along each slice's west edge, from the supply straps in
+# the channel to route(west_m7_um) over the slice. In the first attempt of
+# run t06 the repeaters of the west pins' nets stood at the slice's edge,
+# their wires came down M7 just inside it, and the router dropped them into
+# the slice through its M5 and M6 and ran them on the pins' own M4 tracks to
+# the buffers (43 violations at 8 pins): the gcell column at the edge lies
+# mostly over the slice, yet the global router gave it M4 to M6. With M7
+# obstructed beside the pins only, one wire still came up to M7 at the edge
+# just south of them, through the M5 and M6 strip (run t06: 6 violations at
+# one place), so the obstruction runs the slice's length.
+proc block_west_edge_m7 {} {
   global route
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($route(west_m7_um) * $dbu)}]
-  set margin [expr {round($route(west_hole_um) * $dbu)}]
   set pad [expr {round($route(west_strap_pad_um) * $dbu)}]
   set m7 [$tech findLayer M7]
   set count 0
   foreach slice [slice_boxes] {
     lassign $slice inst x0 y0 x1 y1
-    set low ""
-    set high ""
-    foreach iterm [$inst getITerms] {
-      set box [$iterm getBBox]
-      if {[$iterm getNet] eq "NULL" || [$box xMin] != $x0} {
-        continue
-      }
-      set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
-      set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
-    }
-    if {$low eq ""} {
-      continue
-    }
-    set low [expr {$low - $margin}]
-    set high [expr {min($y1, $high + $margin)}]
     set left [expr {$x0 - $reach}]
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
@@ -210,16 +195,16 @@ proc block_west_pin_columns {} {
       foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
           if {![$sbox isVia] && [$sbox getTechLayer] eq $m7 && [$sbox xMax] + $pad > $left
-              && [$sbox xMin] < $x0 && [$sbox yMax] > $low && [$sbox yMin] < $high} {
+              && [$sbox xMin] < $x0 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
             set left [expr {[$sbox xMax] + $pad}]
           }
         }
       }
     }
-    odb::dbObstruction_create $block $m7 $left $low [expr {$x0 + $reach}] $high
+    odb::dbObstruction_create $block $m7 $left $y0 [expr {$x0 + $reach}] $y1
     incr count
   }
-  puts "routing: M7 obstructed along $count slices' west pins"
+  puts "routing: M7 obstructed along $count slices' west edges"
   return $count
 }
 

@@ -154,8 +154,11 @@ set place(repair_timing)  1
 set place(setup_margin)   0.0
 set place(slew_margin_pct) 10
 # Each wire across a slice runs about 180 um on M7 from one repeater to the
-# next, with no room for another between them.
-set place(repeater)       BUFx8_ASAP7_75t_L
+# next, with no room for another between them. The repair does not resize
+# the driver of a dont_touch wire, and in run t06 one BUFx8 left 0.332 ns
+# at the next repeater (179 um of M7 with M6 jogs at the channel), so the
+# repeaters are BUFx12f.
+set place(repeater)       BUFx12f_ASAP7_75t_L
 set place(crossing_max_loads) 4
 set place(port_buffer)    BUFx4_ASAP7_75t_L
 set place(pin_buffer)     BUFx4_ASAP7_75t_L
@@ -222,9 +225,9 @@ set route(west_piece_min_um) 3.0
 # The pieces stop this far from the supply straps on M5 and their via
 # stacks, which stand in the straps' width.
 set route(west_strap_pad_um) 0.05
-# M7 is obstructed this far on each side of a slice's west edge beside its
-# west pins (one gcell of 0.57 um over the slice), up to the straps in the
-# channel (block_west_pin_columns).
+# M7 is obstructed this far on each side of a slice's west edge along the
+# slice (one gcell of 0.57 um over the slice), up to the straps in the
+# channel (block_west_edge_m7).
 set route(west_m7_um)     0.6
 
 # -----------------------------------------------------------------------------
@@ -238,6 +241,10 @@ set eco(setup_margin_ps)  10
 # slice views (run t05: -0.5 ps against +4.7 at sign-off, slice_3 result
 # words into return_3), so the hold margin carries that much more.
 set eco(hold_margin_ps)   21
-set eco(rounds)           1
+# In run t06 the second extraction still found 4 clock delays due (core_clk
+# registers 58.1 ps apart at SS): the trunk beside the slices now runs on M7,
+# which the clock tree stage's M5 estimate does not see, so a second round
+# places them.
+set eco(rounds)           2
 set eco(grt_rounds)       5
 
