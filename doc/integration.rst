@@ -52,7 +52,7 @@ estimates and again on the extracted layout, and a last pass delays early
 subtrees within a zone by one buffer at a time.
 
 The arrivals by region are listed below (late rising edge at the slow
-corner, from the extracted layout of the routed repair stage of run t05,
+corner, from the extracted layout of the routed repair stage of run t06,
 the top built on the views of run s09, where a slice counts at its pin's
 arrival plus 311.6 ps). The slew is the worst at the region's clock pins.
 
@@ -60,25 +60,29 @@ arrival plus 311.6 ps). The slew is the worst at the region's clock pins.
 Region                       Sinks      Least     Mean      Greatest  Slew
                                         (ps)      (ps)      (ps)      (ps)
 ===========================  =========  ========  ========  ========  ========
-slice feeds                  4          621.4     630.6     639.5     21.7
-north cap (core_clk)         1,086      630.1     635.6     641.4     23.4
-channel 0 (return_0)         497        632.2     636.5     639.9     29.6
-channel 1 (return_1)         497        626.4     635.4     656.6     28.2
-channel 2 (return_2)         497        632.5     636.5     641.4     28.2
-channel 3 (return_3)         497        644.0     646.6     649.9     27.2
-south cap                    348        630.5     643.9     655.6     19.9
-prediction port registers    132        624.0     627.1     631.1     23.7
-all core_clk registers       3,554      624.0     637.9     656.6     29.6
-north cap (srs_clk)          1,193      213.5     234.8     246.5     24.4
+slice feeds                  4          619.1     631.1     636.3     21.7
+north cap (core_clk)         1,086      631.1     637.9     644.3     23.6
+channel 0 (return_0)         497        615.0     619.5     623.3     29.7
+channel 1 (return_1)         497        627.0     635.5     657.0     28.4
+channel 2 (return_2)         497        606.4     610.5     615.5     27.9
+channel 3 (return_3)         497        620.3     623.3     627.1     26.8
+south cap                    348        631.9     645.0     656.0     20.2
+prediction port registers    132        598.9     601.9     605.4     22.4
+all core_clk registers       3,554      598.9     628.5     657.0     29.7
+north cap (srs_clk)          1,193      222.8     243.3     254.2     24.6
 ===========================  =========  ========  ========  ========  ========
 
 The clock tree stage's estimates put the regions far from the core_clk port
 up to 90 ps later than extraction did, so the routed repair stage delays the
 early taps again on the extracted arrivals before it routes the top once
-more. The prediction port registers' tap aims 20 ps ahead of the latest
-region and rounds its delay down, and they came out 10.8 ps ahead of the
-mean. Flat timing of run t05 puts the worst skew at the slice boundary at
-39.6 ps, within the 50 ps of the specification's timing budgets.
+more. In run t06 the trunk beside the slices runs on M7, which the
+estimates (on M5) do not see, and the routed repair's second extraction
+still found 4 delays due that its one round does not place: the core_clk
+registers spread over 58.1 ps (32.7 ps in run t05). The prediction port
+registers' tap aims 20 ps ahead of the latest region and rounds its delay
+down, and they came out 26.6 ps ahead of the mean. Flat timing of run t06
+puts the worst skew at the slice boundary at 43.5 ps, within the 50 ps of
+the specification's timing budgets.
 
 2 Resets
 ========
@@ -141,8 +145,9 @@ Chain  Ports        Clock               Contents, in shift order                
 The top's own 4,737 scan flops are shared out evenly: the srs_clk flops to
 chains 0 and 1 and the core_clk flops, from north to south, to chains 2 to
 7. The lengths above were measured by the scan shift simulation on the
-routed top of run t05, which traces through the lockup latches; they are
-the lengths that run t03 measured. The longest chain sets the shift time at 4,907
+routed top of run t06 (within the release run, run v02), which traces
+through the lockup latches; they are the lengths that runs t03 and t05
+measured. The longest chain sets the shift time at 4,907
 cycles, against 8,628 when chains 0 to 3 ran through all four slices and
 chains 4 to 7 held 1,183 to 1,187 flops. The 8 flops of the reset
 synchronizers have an asynchronous reset, which no ASAP7 scan flop has, and

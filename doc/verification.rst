@@ -522,30 +522,34 @@ Run                 Bad input                                       Expected ite
 6.7 Runs
 --------
 
-The checks last ran on the routed slice of run s09 and the routed top of
-run t05, with both levels' final netlists and SPEFs. Their results are
-listed below (runs/t05.rst).
+The checks last ran within the release run (run v02), on the routed slice
+of run s09 and the routed top of run t06, both built again from an empty
+build folder, with both levels' final netlists and SPEFs. Their results
+are listed below (runs/t06.rst).
 
 =========================  ===================================================================
-Check                      Result (runs s09 and t05)
+Check                      Result (runs s09 and t06)
 =========================  ===================================================================
-``check-flat-timing``      fails: hold at fast -0.5 ps on 4 of 85,234 endpoints in func and in
-                           shift (slice_3's result words to return_3's first buffer); setup at
-                           slow passes (+3.9 ps, the slice's own worst path), and so do hold at
-                           slow, setup at fast and setup in shift
-``check-boundary-skew``    passes: worst +39.6 ps on the dispatch path at fast and -37.5 ps on
-                           the credit path at fast, against 50 ps
+``check-flat-timing``      fails: setup at slow -5.7 ps on 2 of 85,234 endpoints in func
+                           (pred_tready into result_output's data registers, through three
+                           hold buffers that the routed repair's 21 ps hold margin put on the
+                           input); hold passes at fast (+7.4 ps) and at slow (+14.3 ps), and
+                           so do setup at fast and both shift corners
+``check-boundary-skew``    passes: worst -43.5 ps on the result path at fast and +34.6 ps on
+                           the result credit path at fast, against 50 ps
 ``check-channels``         passes: 6.0000:1, channels of 9.936 um, west channel 4.032 um
 ``check-ir-levels``        passes: VDD 0.661% in all (0.579% in the slice, 0.082% of the top
                            at slice_3's pins), VSS 0.696%; the top alone 0.337% and 0.338%
                            against its 0.8% share
-scan shift                 passes on the routed slice (4 chains of 2,156 or 2,157 flops), on
-                           revisions B and C, and on the top (8 chains of 4,903 to 4,907
-                           flops, through the lockup latches of chains 0 and 1)
+scan shift                 passes on the routed slice, on revisions B and C, and on the top
+                           (8 chains of 4,903 to 4,907 flops, through the lockup latches of
+                           chains 0 and 1)
 =========================  ===================================================================
 
 In run t04 flat timing read the dispatch paths to slice_3 at -258.3 ps,
-140 ps worse than that run's sign-off; in run t05 both pass.
+140 ps worse than that run's sign-off. In run t05 flat hold missed by
+0.5 ps on 4 endpoints; the hold margin of run t06 mends those and costs
+the two setup endpoints above.
 
 7 Open points
 =============
@@ -561,4 +565,4 @@ The sign-off command's frozen check refuses a start database equal to the
 final one ("frozen.start is the final layout itself"), so the top's
 revision C configuration names the base top's final DEF as its start, the
 same layout written by the same final stage; the check then compares every
-item and passes 21 of 21 (on the layouts of runs t04 and t05, signoff 1.6d).
+item and passes 21 of 21 (on the layouts of runs t04, t05 and t06, signoff 1.6d).

@@ -19,3 +19,5 @@ t04,top,final (GDS) and sign-off,-0.118,-0.215,0.003,0,7,4339,30838,rebuilt on s
 v01,slice and revisions B and C,sign-off --release,0.004,0.000,0.007,,,8548,62537,release bars on the existing builds of s09 e03 e04 (not a clean build): SIGNOFF PASS with 29 30 and 30 checks
 t05,top,final (GDS) and sign-off,0.028,0.000,0.005,0,20,4122,30305,rebuilt on s09 views (8 threads); launch and band repeaters (BUFx8) with dont_touch crossing wires and 512 taps; east-strip and west-halo obstructions; ports tap 20 ps ahead; setup +27.9 ps and hold +4.7 ps at sign-off; 7 slew pins (0.541 ns) on crossings routed on M3 in the west channel; 10 shorts at slice west pins; flat hold -0.5 ps on 4 endpoints
 h02,hand-off,views of base and revision C,,,,,,,,make handoff on s09 e04 and t05 after their sign-off runs: 64 files (2.1 GB) and the manifest
+t06,top,final (GDS) and sign-off,0.015,0.000,0.010,0,6,4229,31776,built in the release run's checkout (commit 111f3cd; 8 threads); 44 buffers at the slices' west pins; M3/M5 obstructed in the west channel beside the slices and M7 along their west pins; hold margin 21 ps; setup +15.3 ps and hold +10.4 ps at sign-off; 32 slew pins (31 on one tie net at FF); 6 routing violations at one place; flat setup -5.7 ps on 2 endpoints
+v02,all levels and revisions,make signoff from an empty build folder with --release,,,,,,,,clean checkout at 9506c91 moved to 111f3cd before the top began; SIGNOFF PASS for rls_slice rls_slice_b rls_slice_c with the figures of s09 e03 e04; SIGNOFF FAIL for rls_top and rls_top_c (slew and routing of run t06)

@@ -12,17 +12,19 @@ two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
 ![Routed slice, run s09](runs/s09_final.png)
 
-The design is **not signed off** as a whole. The slice and its ECO
-revisions B and C are SIGNOFF PASS in both modes (runs s09, e03 and e04),
-and pass the release bars on those builds (run v01). The top was rebuilt
-on the signed-off slice (run t05) with one strong repeater at each end of
-every wire that crosses a slice, the slices' uncovered east strip
-obstructed, and its prediction port registers aimed ahead of the mean
-clock. Its setup and hold now pass at sign-off, and so do its clocks, IR
-drop, crossings, lvs, equivalence and the boundary skew. It is open on
-slew at 7 pins (0.541 ns) and on 10 shorts where the router puts vias on
-the slices' west pins. Every miss stands in `signoff/pending` with its
-figure.
+The design is **not signed off** as a whole, and release 1.0 has not been
+made. The release run (run v02) built every level from a clean checkout
+with an empty build folder: the slice and its ECO revisions B and C are
+SIGNOFF PASS at the release bars in both modes, with the figures of runs
+s09, e03 and e04 to the last digit. The top that it built (run t06) gives
+every wire at the slices' west pins a buffer in the channel beside it and
+closes the west channel to wires along the strip. Its setup (+15.3 ps),
+hold (+10.4 ps), drc, lvs, levels, clocks, IR drop and equivalence pass at
+sign-off. It fails the release bars on slew at 32 pins (31 of them loads
+of one tie cell, 0.341 ns) and on 6 routing violations at one place on
+slice_0's west edge. Every miss stands in `signoff/pending` with its
+figure, and the flow now holds a fix for each, not yet run (section
+Status).
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
@@ -37,20 +39,20 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +27.9 ps | s09, t05 sign-off |
-| Hold, every mode and corner | no violation | slice +7.4 ps; top +4.7 ps; flat timing of both levels -0.5 ps at FF on 4 endpoints | s09, t05 sign-off and flat timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +15.3 ps; flat timing of both levels -5.7 ps on 2 endpoints | s09 and v02, t06 sign-off and flat timing |
+| Hold, every mode and corner | no violation | slice +7.4 ps; top +10.4 ps; flat timing of both levels +7.4 ps at FF | s09 and v02, t06 sign-off and flat timing |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
 | Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,537 routed | s09 |
-| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 30,305 routed | t05 |
+| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 31,776 routed | t06 |
 | SLVT share | at most 28% | slice 17.8% | s09 (flow/common/trim.tcl) |
 | Slice utilization, routed | 46% | 46.2% (140 x 168.48 um) | s08 |
-| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t05 |
-| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.338% (VSS); 0.696% summed | s09, t05 sign-off, check-ir-levels |
-| Clock slew at typical | 60 ps (sign-off) | both levels pass | s09, t05 sign-off |
-| Slew, every corner | 0.32 ns | slice passes; top 0.541 ns at SS on 7 pins (wires across slices routed on M3 in the west channel) | s09, t05 sign-off |
-| Power at TT, workload | no target | slice 46.0 mW | s09 sign-off |
+| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t06 |
+| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.338% (VSS); 0.696% summed | s09, t06 sign-off, check-ir-levels |
+| Clock slew at typical | 60 ps (sign-off) | both levels pass | s09, t06 sign-off |
+| Slew, every corner | 0.32 ns | slice passes; top 0.341 ns at FF on 31 loads of one tie cell, 0.332 ns at SS on one wire across slice_1 | s09, t06 sign-off |
+| Power at TT, workload | no target | slice 46.0 mW; top 214.5 mW with the slices | s09, t06 sign-off |
 
 ## Test command
 
@@ -88,31 +90,33 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 ## Sign-off
 
-`make -j 3 signoff` builds the slice to GDS and its views, the ECO revisions
-B and C of the slice from its routed database (`flow/revisions.mk`), the top
-on the slice's views to GDS, the top's GDS once more with revision C's
-slice, and then runs `signoff run` at every level and revision, the scan
-shift simulation of every routed slice and of the top, the SLVT share, the
-four-state reset run, and the project's own checks across the levels (flat
-timing, boundary clock skew, channels and aspect, summed IR drop, the
-history unit's forwarding proof). Every step runs, and the target fails at
-the end if any failed. `make handoff` then collects, for the base and for
-revision C, each level's GDS, DEF, LEF, Liberty at three corners, netlists
-with and without physical cells, the sign-off run's SPEF at three corners,
-SDC, pin order and a checksum manifest. The project's own checks measure
-only what the sign-off command does not, and each was seen to fail on a bad
-input (`make own-checks-bad`).
+`make -j 3 signoff` builds the slice to GDS and its views, then the ECO
+revisions B and C of the slice from its routed database (`flow/revisions.mk`)
+beside the top on the slice's views, then the top's GDS once more with
+revision C's slice. Each `signoff run` starts as soon as the layout that it
+reads is built, at every level and revision, with the scan shift simulation
+of every routed slice and of the top, the SLVT share, the four-state reset
+run, and the project's own checks across the levels (flat timing, boundary
+clock skew, channels and aspect, summed IR drop, the history unit's
+forwarding proof). Every step runs, and the target fails at the end if any
+failed. `make handoff` collects, for the base and for revision C, each
+level's GDS, DEF, LEF, Liberty at three corners, netlists with and without
+physical cells, the sign-off run's SPEF at three corners, SDC, pin order
+and a checksum manifest. The project's own checks measure only what the
+sign-off command does not, and each was seen to fail on a bad input
+(`make own-checks-bad`).
 
-The slice of run s09 and revisions B and C were signed off on their own
-(`signoff run`, figures recorded with `--record`): SIGNOFF PASS, 29 and 30
-checks in both modes, and again with `--release` on the same builds (run
-v01). The top of run t05 was signed off on the base views with its figures
-recorded, and on revision C's views (runs/t05.rst): its setup, hold, drc,
-lvs, levels and ir pass; routing and electrical are open. The frozen check
-of the top on revision C starts from the base top's final DEF, since the
-command refuses a start database equal to the final one, and passes 21 of
-21 items. The whole `make -j 3 signoff` was last run on runs s07 and t02,
-before the ECO revisions existed.
+The release run (runs/v02.rst) was `make -k -j 3 signoff
+SIGNOFF_ARGS="--release -j 4"` from a clean checkout with an empty build
+folder, in 6 h 27 min. Its verdicts: SIGNOFF PASS for rls_slice (28 checks),
+rls_slice_b and rls_slice_c (29 each); SIGNOFF FAIL for rls_top and for
+rls_top_c on their open slew and routing items, which the release bars
+allow no pending row for. The lock check read not applicable there, since
+the release checkout stood outside the workspace that holds the locked
+limits; it passes in the working checkout and in CI (`make ci-lock`). The
+checkout was moved on once during the run, before any top stage had
+started, by one commit that changed only the top's routing script (the
+record says when and what).
 
 ## ECO revisions
 
@@ -127,24 +131,40 @@ threshold swaps that follow resized 31 and 28 cells; no cell moved, against
 the goal of at most 1% (625 cells). Both revisions are SIGNOFF PASS with 30
 checks, frozen, equivalence with their patched RTL and the goals among them
 (setup +4.0 and +0.8 ps, hold +9.3 and +5.4 ps). The top on revision C's
-views keeps the base top's layout (frozen passes) and is open on the base
-top's routing and electrical items (run t05). The hand-off was collected
-on run t05 (run h02); release 1.0 has not been made.
+views keeps the base top's layout and is open on the base top's routing and
+electrical items (runs t06 and v02). The hand-off was collected by the
+release run on runs s09, e04 and t06 (64 files with the manifest); release
+1.0 has not been made.
 
 ## Status
 
 Closed: specification and review table, bit-exact model, full RTL of both
 levels (frozen), both testbenches, coverage and mutant checks at both levels
 in CI, constraints by level and mode, scan at both levels, the slice to GDS
-and SIGNOFF PASS (run s09), the ECO patches with their model rules, cases
-and bench runs at both levels, revisions B and C of the slice to GDS and
-SIGNOFF PASS (runs e03 and e04).
+and SIGNOFF PASS (runs s09 and v02), the ECO patches with their model rules,
+cases and bench runs at both levels, revisions B and C of the slice to GDS
+and SIGNOFF PASS (runs e03, e04 and v02), the build of every level from an
+empty folder (run v02).
 
-Open, each in `signoff/pending` where a sign-off run shows it: the top's
-slew on 7 pins (0.541 ns, wires across the slices routed on M3 in the west
-channel) and 10 shorts where the router puts vias on the slices' west pins
-(run t05), the same on revision C; flat timing's hold at the fast corner
-(-0.5 ps on 4 endpoints, run t05); the silent-coefficient miss of the
-numerics (numerics document, section 6). Not yet run: the release run from
-a clean checkout. The hand-off views were collected on run t05 (run h02),
-for integration trials only.
+Open, each in `signoff/pending` where a sign-off run shows it (run t06,
+the same on revision C):
+
+- the top's slew: 31 loads of one tie cell in return_0's zone (0.341 ns at
+  FF; synthesis maps each constant to one tie cell) and one wire across
+  slice_1 (0.332 ns at SS);
+- the top's routing: 6 violations at one place on slice_0's west edge,
+  where one wire across slice_0 comes up to M7 through the flow's own M5
+  and M6 strip;
+- flat timing's setup at the slow corner: -5.7 ps on 2 endpoints, the
+  prediction port input pred_tready into result_output's data registers,
+  through three hold buffers that the routed repair's 21 ps hold margin
+  put on it; flat hold now passes (+7.4 ps at FF, run t06);
+- the silent-coefficient miss of the numerics (numerics document, section
+  6).
+
+The flow at the head of the repository holds a fix for the top's misses
+(commit 9293272: a tie cell for each tie load, BUFx12f repeaters across the
+slices, M7 obstructed along the slices' whole west edges, a second round of
+routed repair for the clock delays still due). It has not yet been built to
+GDS or signed off, and the top's layout of run t06 comes from the flow of
+commit 111f3cd.
