@@ -29,7 +29,8 @@ a cause read in run t05:
   placement). In run t05 seven wires that cross a slice near its west edge
   ran about 177 um down the channel on M3 and ended over the slew limit.
 - M7 is obstructed along each slice's west pins, from the channel's
-  supply straps to 0.6 um over the slice (``block_west_pin_columns``).
+  supply straps to 0.6 um over the slice (``block_west_pin_columns``, since
+  made to run the slices' whole length as ``block_west_edge_m7``).
 - The routed repair's hold margin rose from 15 to 21 ps, by the 5.2 ps
   that flat timing read worse than the top on the slice views in run t05.
 

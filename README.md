@@ -111,11 +111,13 @@ SIGNOFF_ARGS="--release -j 4"` from a clean checkout with an empty build
 folder, in 6 h 27 min. Its verdicts: SIGNOFF PASS for rls_slice (28 checks),
 rls_slice_b and rls_slice_c (29 each); SIGNOFF FAIL for rls_top and for
 rls_top_c on their open slew and routing items, which the release bars
-allow no pending row for. The lock check read not applicable there, since
+allow no pending row for, and on their record checks, which still held
+run t05's figures (run t06's were recorded after). Its own checks fail on
+flat timing's setup (-5.7 ps on 2 endpoints) and pass the rest. The lock check read not applicable there, since
 the release checkout stood outside the workspace that holds the locked
 limits; it passes in the working checkout and in CI (`make ci-lock`). The
 checkout was moved on once during the run, before any top stage had
-started, by one commit that changed only the top's routing script (the
+started, by one commit that changed only the top's routing scripts and settings (the
 record says when and what).
 
 ## ECO revisions
