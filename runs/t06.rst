@@ -74,13 +74,14 @@ The 6 left stand at one place, (4.0, 754.6) um at slice_0's west edge,
 and came up to M7 at the slice's edge through the M5 and M6 strip, just
 south of the M7 obstruction.
 
-Slew: 32 pins over 0.32 ns at SS.
+Slew: 32 pins over 0.32 ns in the flow's final report, and the same 32 at
+sign-off.
 
 - 31 are loads of one tie net: synthesis maps each constant to one tie
-  cell, and one TIELO drives 170 pins across return_0's zone (0.340 ns at
-  the farthest). The repair leaves tie nets alone.
+  cell, and one TIELO drives 170 pins across return_0's zone (0.341 ns at
+  FF at the farthest, in sign-off). The repair leaves tie nets alone.
 - One is a wire across slice_1 (zone_repeater_1767 to zone_repeater_1768,
-  0.332 ns): 179 um on M7 with M6 jogs at the channel. The repair does not
+  0.332 ns at SS): 179 um on M7 with M6 jogs at the channel. The repair does not
   resize the driver of a dont_touch wire.
 - The wires that ran down the west channel on M3 in run t05 now run on M7
   there, west of the straps. Two wires to slice_3's scan inputs still run
