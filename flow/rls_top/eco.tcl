@@ -108,8 +108,12 @@ for {set round 0} {$round <= $eco(rounds)} {incr round} {
 
   # Saved ahead of the next round's extraction, which drops the router's
   # patches: the stage saved after it failed 16,000 minimum-area and corner
-  # spacing rules in sign-off.
-  save_stage eco
+  # spacing rules in sign-off. It becomes the stage's database only once
+  # every round has run, so that a stage stopped between rounds is run
+  # again rather than taken as finished.
+  global_connect
+  write_db $out/rerouted.odb.partial
+  file rename -force $out/rerouted.odb.partial $out/rerouted.odb
   set rerouted 1
 }
 close $report
@@ -130,6 +134,8 @@ puts $figures [format "slew_misses     %d" [sta::max_slew_violation_count]]
 close $figures
 # With no round of repair the stage's database is the route stage's, whose
 # patches the extraction above has dropped in this session.
-if {!$rerouted} {
+if {$rerouted} {
+  file rename -force $out/rerouted.odb [stage_db eco]
+} else {
   file copy -force [stage_db route] [stage_db eco]
 }
