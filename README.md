@@ -22,9 +22,10 @@ closes the west channel to wires along the strip. Its setup (+15.3 ps),
 hold (+10.4 ps), drc, lvs, levels, clocks, IR drop and equivalence pass at
 sign-off. It fails the release bars on slew at 32 pins (31 of them loads
 of one tie cell, 0.341 ns) and on 6 routing violations at one place on
-slice_0's west edge. Every miss stands in `signoff/pending` with its
-figure, and the flow now holds a fix for each, not yet run (section
-Status).
+slice_0's west edge, and flat timing of both levels misses setup by
+5.7 ps on 2 endpoints. Every miss stands in `signoff/pending` with its
+figure. The flow now holds a fix for the slew and routing misses, not yet
+run to sign-off (section Status); the flat setup miss has none yet.
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
