@@ -87,10 +87,13 @@ def parse_session(path):
     pins = {}
     pairs = []
     examples = []
+    references = []
     for fields in read_session(path):
         key = fields[0]
         if key == "unannotated_example":
             examples.append(fields[2])
+        elif key == "reference":
+            references.append((fields[1], fields[2]))
         elif key == "insertion":
             group, count, low, mean, high = fields[1:]
             insertion[group] = (int(count), float(low), float(mean), float(high))
@@ -104,6 +107,7 @@ def parse_session(path):
         elif len(fields) == 2 and key not in ("stamp", "session"):
             figures[key] = float(fields[1])
     figures["examples"] = examples
+    figures["references"] = references
     return figures, insertion, pins, pairs
 
 
@@ -241,6 +245,8 @@ def main():
                 continue
             check.note(f"session {label} " + ("reused from " + out if reused else f"took {seconds:.0f} s"))
             figures, insertion, pins, pairs = parse_session(out)
+            for clock, pin in figures["references"]:
+                check.note(f"port budgets {label} {clock} from {pin} (mean of the top's own registers)")
             if arguments.judge in ("timing", "all"):
                 judge_timing(check, label, figures)
             if arguments.judge in ("skew", "all"):

@@ -57,8 +57,54 @@ foreach slice $slices {
 # Constraints
 # -----------------------------------------------------------------------------
 set ::clock_tree_built 1
+
+# Port budgets count from the mean clock arrival at the block's registers
+# (at_mean_arrival, which the SDC sources). The top's sign-off reads each slice
+# as a macro, whose registers that mean leaves out. Read flat, the same call
+# would also average the slices' registers, which arrive later than the top's
+# own, and so move every top port's reference pin: in run t06 from a top
+# register at about 500 ps to one at 654 ps at slow, which tightened input
+# setup and eased input hold by that much. Each time the SDC sources the
+# helper, its register list is therefore cut to the registers outside the
+# slices, so that the flat ports keep the budgets the top is signed off with.
+set ::flat_slice_prefixes [lmap slice $slices { string cat [get_full_name $slice] / }]
+proc flat_top_registers {command code result operation} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl" ||
+      [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach prefix $::flat_slice_prefixes {
+          if {[string first $prefix $name] == 0} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          dict set kept $clock $pin $corners
+        }
+      }
+    }
+    return $kept
+  }
+}
+trace add execution source leave flat_top_registers
+
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
+}
+trace remove execution source leave flat_top_registers
+if {[info commands ::clock_arrival::all_latencies] eq ""} {
+  error "flat_timing: no SDC sourced the port budgets' helper, so the top's reference pins are unknown"
 }
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
@@ -85,6 +131,10 @@ foreach {check side} {setup max hold min} {
   puts $result [format "%s_failing %d" $check [sta::endpoint_violation_count $side]]
 }
 puts $result "endpoints [sta::endpoint_count]"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock label
+  puts $result "reference $clock $label"
+}
 
 # Drivers of nets without a load (clock tree dummies, unread SRAM outputs)
 # have nothing to annotate and are counted apart.

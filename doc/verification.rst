@@ -421,10 +421,15 @@ the slow and fast corners. The SRAMs have typical views only, which every
 corner reads with the SDC's 10% derate, so slack on SRAM paths is an
 estimate. A driver of a loaded net without parasitics fails the session.
 
-Two differences from the sign-off command's own timing must be kept in mind.
-The port budgets count from the mean clock arrival of every register in the
-flat design, slice registers included, so the top's port slack can differ
-slightly from its own sign-off run. OpenSTA passes no clock edge through an
+Two points where the flat session departs from a plain reading of the SDC
+must be kept in mind. The port budgets count from the mean clock arrival at
+the registers, and the top's sign-off reads each slice as a macro, whose
+registers that mean leaves out. Read flat, the same mean would take in the
+slices' registers, which arrive later than the top's own, and would move the
+top's reference pin 154 ps later at slow (run t06). The session therefore
+cuts the mean to the registers outside the slices each time the SDC sources
+the port budgets' helper, names the reference pins it used, and stops if no
+SDC sourced the helper. OpenSTA passes no clock edge through an
 ICG whose SE pin is held at 1, which would leave every gated register
 untimed in shift mode. The shift sessions therefore hold the gates' SE pins
 at 0, which times the same CLK to GCLK arc, and drop the gates' enable
@@ -530,11 +535,11 @@ are listed below (runs/t06.rst).
 =========================  ===================================================================
 Check                      Result (runs s09 and t06)
 =========================  ===================================================================
-``check-flat-timing``      fails: setup at slow -5.7 ps on 2 of 85,234 endpoints in func
-                           (pred_tready into result_output's data registers, through three
-                           hold buffers that the routed repair's 21 ps hold margin put on the
-                           input); hold passes at fast (+7.4 ps) and at slow (+14.3 ps), and
-                           so do setup at fast and both shift corners
+``check-flat-timing``      passes (run again on the same layout after the flat session took
+                           the top's port references, runs/t06.rst section 3.3): setup +3.9 ps
+                           at slow, hold +5.1 ps at fast, both shift corners pass. Within the
+                           release run, against a reference 154 ps later, it had failed setup
+                           at slow by -5.7 ps on 2 endpoints
 ``check-boundary-skew``    passes: worst -43.5 ps on the result path at fast and +34.6 ps on
                            the result credit path at fast, against 50 ps
 ``check-channels``         passes: 6.0000:1, channels of 9.936 um, west channel 4.032 um

@@ -79,7 +79,7 @@ endef
 FLAT_BAD = $(FLAT_TIMING) --top-spef $(CHECK_TOP_SPEF) --work $(CHECKS_BAD)/flat --corner slow \
   --mode bad=constraints/rls_top.func.sdc,$(CHECK_CASES)/flat_bad.sdc
 
-OWN_BAD := bad-flat-spef bad-flat-setup bad-flat-skew bad-channels bad-ir-over bad-ir-missing bad-clock-slew \
+OWN_BAD := bad-flat-spef bad-flat-setup bad-flat-skew bad-flat-helper bad-channels bad-ir-over bad-ir-missing bad-clock-slew \
            formal-history-bad bad-scan-break
 
 .PHONY: $(OWN_BAD)
@@ -97,6 +97,13 @@ bad-flat-setup:
 
 bad-flat-skew:
 	$(call expect_fail,flat_skew,$(FLAT_BAD) --judge skew,^FAIL  skew/bad/slow/)
+
+# An SDC that does not source the port budgets' helper leaves the top's
+# reference pins unknown in the flat session, which must then stop.
+bad-flat-helper:
+	$(call expect_fail,flat_helper,\
+	  $(FLAT_TIMING) --top-spef $(CHECK_TOP_SPEF) --work $(CHECKS_BAD)/flat_helper --corner slow \
+	    --mode nohelper=$(CHECK_CASES)/flat_no_helper.sdc --judge timing,^FAIL  session/nohelper/slow)
 
 bad-channels:
 	@mkdir -p $(CHECKS_BAD)

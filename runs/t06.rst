@@ -181,6 +181,38 @@ runs/signoff.csv: cell area 4,228.89 um2, setup +15.3 ps, hold +10.4 ps,
 214.449 mW (214.54 mW on revision C's views) and 530,436 um of wire. Both ended SIGNOFF PARTIAL,
 open on routing as above; slack, power, placement and bench passed again.
 
+3.3 Flat timing with the top's port references
+----------------------------------------------
+
+The flat check reads the top's SDC, whose port budgets count from the mean
+clock arrival at the registers. The top's sign-off reads each slice as a
+macro and leaves its registers out of that mean; the flat session counted
+them, and so timed every top port against a register 154 ps later at slow
+(654.1 ps against about 500 ps). The -5.7 ps above came from that reference.
+The flat session now cuts the mean to the registers outside the slices, as
+the top's sign-off does, and names the reference pins that it used. Run
+again on this layout (the release run's final netlists and SPEFs,
+checks/flat_timing.py --judge all, 2 sessions of 2 threads):
+
+=========================  ===================================================================
+Item                       Result
+=========================  ===================================================================
+setup, func, slow          +3.9 ps, 0 of 85,234 endpoints failing (inside the slices' lanes,
+                           the slice's own +3.9 ps)
+hold, func, fast           +5.1 ps, scan_in[6] into slice_2/memory_port/read_word[84]; the
+                           earlier reference took 2.3 ps of hold from the inputs
+setup and hold, shift      pass at both corners (hold +14.3 ps at slow)
+references, func           core_clk from return_1/south_data[135] at slow and
+                           return_3/buffer[1][56] at fast (sign-off chose
+                           return_1/south_data[138] at slow)
+boundary skew              passes as before (worst -43.5 ps, result path, fast)
+verdict                    FLAT TIMING AND SKEW PASS
+=========================  ===================================================================
+
+A flat session given an SDC that does not source the port budgets' helper
+now stops (make bad-flat-helper: ``FAIL  session/nohelper/slow``, sta exit
+code 1).
+
 4 Next run
 ==========
 

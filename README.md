@@ -22,10 +22,12 @@ closes the west channel to wires along the strip. Its setup (+15.3 ps),
 hold (+10.4 ps), drc, lvs, levels, clocks, IR drop and equivalence pass at
 sign-off. It fails the release bars on slew at 32 pins (31 of them loads
 of one tie cell, 0.341 ns) and on 6 routing violations at one place on
-slice_0's west edge, and flat timing of both levels misses setup by
-5.7 ps on 2 endpoints. Every miss stands in `signoff/pending` with its
+slice_0's west edge. Every miss stands in `signoff/pending` with its
 figure. The flow now holds a fix for the slew and routing misses, not yet
-run to sign-off (section Status); the flat setup miss has none yet.
+run to sign-off (section Status). Flat timing of both levels passes
+(setup +3.9 ps, hold +5.1 ps) since the flat session takes the top's port
+references; before, it timed the top's ports against a register 154 ps
+later and missed setup by 5.7 ps (runs/t06.rst, section 3.3).
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
@@ -40,8 +42,8 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +15.3 ps; flat timing of both levels -5.7 ps on 2 endpoints | s09 and v02, t06 sign-off and flat timing |
-| Hold, every mode and corner | no violation | slice +7.4 ps; top +10.4 ps; flat timing of both levels +7.4 ps at FF | s09 and v02, t06 sign-off and flat timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +15.3 ps; flat timing of both levels +3.9 ps | s09 and v02, t06 sign-off and flat timing |
+| Hold, every mode and corner | no violation | slice +7.4 ps; top +10.4 ps; flat timing of both levels +5.1 ps at FF | s09 and v02, t06 sign-off and flat timing |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
@@ -113,8 +115,10 @@ folder, in 6 h 27 min. Its verdicts: SIGNOFF PASS for rls_slice (28 checks),
 rls_slice_b and rls_slice_c (29 each); SIGNOFF FAIL for rls_top and for
 rls_top_c on their open slew and routing items, which the release bars
 allow no pending row for, and on their record checks, which still held
-run t05's figures (run t06's were recorded after). Its own checks fail on
-flat timing's setup (-5.7 ps on 2 endpoints) and pass the rest. The lock check read not applicable there, since
+run t05's figures (run t06's were recorded after). Its own checks failed on
+flat timing's setup (-5.7 ps on 2 endpoints) and passed the rest; that miss
+came from the flat session's port reference, and flat timing passes on the
+same layout since that was corrected (runs/t06.rst, section 3.3). The lock check read not applicable there, since
 the release checkout stood outside the workspace that holds the locked
 limits; it passes in the working checkout and in CI (`make ci-lock`). The
 checkout was moved on once during the run, before any top stage had
@@ -158,10 +162,6 @@ the same on revision C):
 - the top's routing: 6 violations at one place on slice_0's west edge,
   where one wire across slice_0 comes up to M7 through the flow's own M5
   and M6 strip;
-- flat timing's setup at the slow corner: -5.7 ps on 2 endpoints, the
-  prediction port input pred_tready into result_output's data registers,
-  through three hold buffers that the routed repair's 21 ps hold margin
-  put on it; flat hold now passes (+7.4 ps at FF, run t06);
 - the silent-coefficient miss of the numerics (numerics document, section
   6).
 
