@@ -80,9 +80,20 @@ proc block_slice_edges {} {
 # M7), and 7 of them ended over the slew limit (0.541 ns at worst). M3 and
 # M5 are obstructed there, beside each slice, except within
 # route(west_hole_um) of a cell or a port in the channel, whose pins need
-# them, and off the supply straps on M5 and their via stacks. A wire along
-# the strip then takes M7 over the slice. The pieces are made again after
-# each placement change (the routed repair adds cells in the channel).
+# them, and M5 off the supply straps and their via stacks. A wire along the
+# strip then takes M7. The pieces are made again after each placement
+# change (the routed repair adds cells in the channel).
+#
+# The holes reach route(west_hole_um) on every side of a cell or port, not
+# across the whole channel, and M3 is obstructed under the straps too. In
+# run t07 the holes ran the channel's width, so the pin buffers, 3.24 um
+# apart beside each slice, left about 40 um of M3 and M5 open there; M3
+# between the via stacks under the straps was open along the whole strip.
+# After the second round of routed repair, dispatch nets to slice_3 ran down
+# both for up to 178 um of M3 (2.2 ns of slew, -377.7 ps of setup at slow).
+# Each layer is cut into columns at the holes' and straps' sides; in each
+# column the spans between the holes that reach it are obstructed where
+# they are no shorter than route(west_piece_min_um).
 proc west_channel_pieces {inst x0 y0 y1} {
   global route
   set block [ord::get_db_block]
@@ -90,10 +101,11 @@ proc west_channel_pieces {inst x0 y0 y1} {
   set margin [expr {round($route(west_hole_um) * $dbu)}]
   set shortest [expr {round($route(west_piece_min_um) * $dbu)}]
   set pad [expr {round($route(west_strap_pad_um) * $dbu)}]
-  set die [$block getDieArea]
+  set halo [expr {round($route(west_halo_um) * $dbu)}]
+  set west [[$block getDieArea] xMin]
 
-  # Spans along y that stay open: cells with signal pins and ports in the
-  # channel (no tap or fill cell)
+  # Holes: cells with signal pins and ports in the channel (no tap or fill
+  # cell), grown by the margin on every side
   set holes {}
   foreach other [$block getInsts] {
     set master [$other getMaster]
@@ -106,7 +118,8 @@ proc west_channel_pieces {inst x0 y0 y1} {
     }
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {SIGNAL CLOCK}} {
-        lappend holes [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+        lappend holes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         break
       }
     }
@@ -117,24 +130,12 @@ proc west_channel_pieces {inst x0 y0 y1} {
     }
     set box [$bterm getBBox]
     if {[$box xMin] < $x0 && [$box yMax] > $y0 - $margin && [$box yMin] < $y1 + $margin} {
-      lappend holes [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+      lappend holes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
-  }
-  set spans {}
-  set low $y0
-  foreach hole [lsort -integer -index 0 $holes] {
-    lassign $hole hole_low hole_high
-    if {$hole_low - $low >= $shortest} {
-      lappend spans [list $low $hole_low]
-    }
-    set low [expr {max($low, $hole_high)}]
-  }
-  if {$y1 - $low >= $shortest} {
-    lappend spans [list $low $y1]
   }
 
-  # Spans along x that stay open: the supply straps on M5 in the channel,
-  # with the via stacks under them
+  # The supply straps on M5 in the channel, with the via stacks under them
   set straps {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -151,19 +152,52 @@ proc west_channel_pieces {inst x0 y0 y1} {
       }
     }
   }
-  set columns {}
-  set left [$die xMin]
-  foreach strap [lsort -integer -index 0 $straps] {
-    lassign $strap strap_low strap_high
-    if {$strap_low > $left} {
-      lappend columns [list $left $strap_low]
+
+  set pieces {}
+  foreach {layer east keep_out} [list M3 $x0 {} M5 [expr {$x0 - $halo}] $straps] {
+    # Column edges: the channel's sides and every hole's and strap's side
+    set edges [list $west $east]
+    foreach hole $holes {
+      lappend edges [lindex $hole 0] [lindex $hole 2]
     }
-    set left [expr {max($left, $strap_high)}]
+    foreach strap $keep_out {
+      lappend edges {*}$strap
+    }
+    set edges [lsort -integer -unique [lmap edge $edges {expr {min($east, max($west, $edge))}}]]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      if {$right <= $left} {
+        continue
+      }
+      set open 0
+      foreach strap $keep_out {
+        if {[lindex $strap 0] < $right && [lindex $strap 1] > $left} {
+          set open 1
+        }
+      }
+      if {$open} {
+        continue
+      }
+      set cuts {}
+      foreach hole $holes {
+        lassign $hole hole_left hole_low hole_right hole_high
+        if {$hole_left < $right && $hole_right > $left} {
+          lappend cuts [list $hole_low $hole_high]
+        }
+      }
+      set low $y0
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cut_low cut_high
+        if {$cut_low - $low >= $shortest} {
+          lappend pieces [list $layer $left $low $right $cut_low]
+        }
+        set low [expr {max($low, $cut_high)}]
+      }
+      if {$y1 - $low >= $shortest} {
+        lappend pieces [list $layer $left $low $right $y1]
+      }
+    }
   }
-  if {$left < $x0} {
-    lappend columns [list $left $x0]
-  }
-  return [list $spans $columns]
+  return $pieces
 }
 
 # M7 is obstructed along each slice's west edge, from the supply straps in
@@ -219,7 +253,9 @@ proc is_west_channel_obstruction {obs slices} {
   set halo [expr {round($route(west_halo_um) * $dbu)}]
   foreach slice $slices {
     lassign $slice inst x0 y0 x1 y1
-    if {[$box xMax] <= $x0 && [$box xMin] < $x0 - $halo && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+    # M5's pieces end where block_slice_edges' strip begins, which stays.
+    if {[$box xMax] <= $x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1 &&
+        ($layer eq "M3" || [$box xMin] < $x0 - $halo)} {
       return 1
     }
   }
@@ -227,11 +263,8 @@ proc is_west_channel_obstruction {obs slices} {
 }
 
 proc block_west_channel {} {
-  global route
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set halo [expr {round($route(west_halo_um) * $dbu)}]
   set slices [slice_boxes]
   set removed 0
   foreach obs [$block getObstructions] {
@@ -241,28 +274,20 @@ proc block_west_channel {} {
     }
   }
   set count 0
-  set length 0
+  array set area {M3 0.0 M5 0.0}
+  set channel 0.0
   foreach slice $slices {
     lassign $slice inst x0 y0 x1 y1
-    lassign [west_channel_pieces $inst $x0 $y0 $y1] spans columns
-    foreach span $spans {
-      lassign $span low high
-      foreach column $columns {
-        lassign $column left right
-        foreach name {M3 M5} {
-          # M5 stops at the strip that block_slice_edges already holds.
-          set east [expr {$name eq "M5" ? min($right, $x0 - $halo) : $right}]
-          if {$east > $left} {
-            odb::dbObstruction_create $block [$tech findLayer $name] $left $low $east $high
-            incr count
-          }
-        }
-      }
-      incr length [expr {$high - $low}]
+    set channel [expr {$channel + double($x0 - [[$block getDieArea] xMin]) * ($y1 - $y0)}]
+    foreach piece [west_channel_pieces $inst $x0 $y0 $y1] {
+      lassign $piece name left low right high
+      odb::dbObstruction_create $block [$tech findLayer $name] $left $low $right $high
+      set area($name) [expr {$area($name) + double($right - $left) * ($high - $low)}]
+      incr count
     }
   }
-  puts [format "routing: west channel beside the slices obstructed on M3 and M5 over %.1f um (%d pieces, %d removed)" \
-    [expr {$length / double($dbu)}] $count $removed]
+  puts [format "routing: west channel beside the slices obstructed on M3 over %.1f%% and on M5 over %.1f%% of its area (%d pieces, %d removed)" \
+    [expr {100.0 * $area(M3) / $channel}] [expr {100.0 * $area(M5) / $channel}] $count $removed]
   return $count
 }
 
