@@ -87,6 +87,5 @@ over the 50 ps aimed at: the delays come in steps of one BUFx4 (about 25
 ps), and the south cap's group, 86 ps early at the first extraction, ended
 12 ps after the others.
 
-.. figure:: t07_final.png
-
-   Run t07 after its second round of routed repair (build/rls_top/final).
+No layout picture of this run was kept: its databases were replaced by run
+t08's before one was drawn.

@@ -23,8 +23,11 @@ hold (+10.4 ps), drc, lvs, levels, clocks, IR drop and equivalence pass at
 sign-off. It fails the release bars on slew at 32 pins (31 of them loads
 of one tie cell, 0.341 ns) and on 6 routing violations at one place on
 slice_0's west edge. Every miss stands in `signoff/pending` with its
-figure. The flow now holds a fix for the slew and routing misses, not yet
-run to sign-off (section Status). Flat timing of both levels passes
+figure. Two later runs of the top's flow (t07, t08) give each tie load a
+tie cell of its own, and t08 brings the core clock's registers within
+37.2 ps, but both end with routing violations and slew misses of their own
+on wires that cross the slices, and neither was signed off (section
+Status). Flat timing of both levels passes
 (setup +3.9 ps, hold +5.1 ps) since the flat session takes the top's port
 references; before, it timed the top's ports against a register 154 ps
 later and missed setup by 5.7 ps (runs/t06.rst, section 3.3).
@@ -165,9 +168,27 @@ the same on revision C):
 - the silent-coefficient miss of the numerics (numerics document, section
   6).
 
-The flow at the head of the repository holds a fix for the top's misses
-(commit 9293272: a tie cell for each tie load, BUFx12f repeaters across the
+The flow at the head of the repository differs from run t06's (commit
+111f3cd) by a tie cell for each tie load, BUFx12f repeaters across the
 slices, M7 obstructed along the slices' whole west edges, a second round of
-routed repair for the clock delays still due). It has not yet been built to
-GDS or signed off, and the top's layout of run t06 comes from the flow of
-commit 111f3cd.
+routed repair for the clock delays still due (commit 9293272), and a west
+channel whose holes open M3 and M5 only within 1 um of a cell, with M3
+closed under the straps (commit 4580886). Two runs of it, neither signed
+off:
+
+- run t07 (runs/t07.rst): its second round of routed repair ran dispatch
+  nets down the west channel on M3 for up to 178 um (2.2 ns of slew,
+  -377.7 ps of setup, 54 shorts), through the openings that commit 4580886
+  then closed;
+- run t08 (runs/t08.rst): no wire runs down the channel on M3 any more, and
+  the flow's extraction reads setup +26.4 ps, hold +9.3 ps and the core
+  clock's registers within 37.2 ps at SS (50 ps aimed at). It ends with 45
+  routing violations on 6 nets from repeaters to the slices' west pin
+  buffers, each dropped through a slice's obstruction just east of the M7
+  obstruction at its west edge, and 31 slew pins, all inputs of crossing
+  repeaters (0.740 ns at worst in the flow's report). A trial stage that gave
+  only those nets new guides from FastRoute and routed them again made
+  more violations (393 halfway through its first pass) and was stopped; it
+  is not in the flow.
+
+The top's signed-off figures are therefore still run t06's.
