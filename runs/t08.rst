@@ -83,13 +83,29 @@ through. Both trials were stopped. The stage is not in the flow.
 
 The 6 nets run from repeaters in the channels between slices to pin
 buffers in the west channel, along a slice. The global routers put their
-run on M7 just east of the M7 obstruction at the slice's edge, over the
-slice, and the detailed router can only leave M7 there through the slice's
-obstruction. What the run shows points at the west pin buffers' drivers:
-with their repeaters in the west channel itself, or with the M7 obstruction
-reaching over the slice to the next gcell boundary, the wire along the
-slice would run on M7 inside the channel, where it can come down. Neither
-is in the flow yet.
+run on M7 just east of the M7 obstruction at the slice's edge (x = 4.632
+um), in the gcell from 4.56 to 5.13 um, whose lower layers all lie in the
+slice's obstruction, and the detailed router can leave M7 there only
+through that obstruction.
+
+This was judged at global route, on this run's clock tree database, with
+the route stage's obstructions and CUGR as the flow runs them, counting
+the nets that get a guide below M7 reaching a whole gcell over a slice
+(a scratch script outside the repository):
+
+=========================================  ========  ==========================================
+M7 obstruction over each slice's west edge  Overflow  Nets with a guide below M7 over a slice
+=========================================  ========  ==========================================
+to x0 + 0.6 um (4.632 um), as run t08       237       2: zone_repeater_497_net and 1779_net,
+                                                      the nets of the route stage's 10 violations
+to the next gcell boundary (5.13 um)        234       0
+=========================================  ========  ==========================================
+
+The flow now ends the obstruction on that boundary (route(gcell_um), in
+block_west_edge_m7). It has been run only to global routing so; the
+detailed route, the routed repair's rounds and sign-off on it are still to
+run. The slew of the crossing repeaters' inputs (31 pins) has no fix in the
+flow yet; its worst wires were routed on the second round's guides.
 
 .. figure:: t08_final.png
 

@@ -209,7 +209,14 @@ proc west_channel_pieces {inst x0 y0 y1} {
 # mostly over the slice, yet the global router gave it M4 to M6. With M7
 # obstructed beside the pins only, one wire still came up to M7 at the edge
 # just south of them, through the M5 and M6 strip (run t06: 6 violations at
-# one place), so the obstruction runs the slice's length.
+# one place), so the obstruction runs the slice's length. It ends on a gcell
+# boundary over the slice: ended 0.6 um in (x = 4.632 um), it left M7 room
+# in the gcell from 4.56 to 5.13 um, whose lower layers lie in the slice's
+# obstruction, and in run t08 CUGR and FastRoute both ran wires along the
+# slice on M7 there and dropped them through the obstruction to pin buffers
+# in the channel (45 violations on 6 nets). Ended at 5.13 um, CUGR at the
+# route stage gave no net a guide below M7 over a slice (2 before, the nets
+# of run t08's route-stage violations).
 proc block_west_edge_m7 {} {
   global route
   set block [ord::get_db_block]
@@ -217,10 +224,12 @@ proc block_west_edge_m7 {} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($route(west_m7_um) * $dbu)}]
   set pad [expr {round($route(west_strap_pad_um) * $dbu)}]
+  set gcell [expr {round($route(gcell_um) * $dbu)}]
   set m7 [$tech findLayer M7]
   set count 0
   foreach slice [slice_boxes] {
     lassign $slice inst x0 y0 x1 y1
+    set right [expr {(($x0 + $reach + $gcell - 1) / $gcell) * $gcell}]
     set left [expr {$x0 - $reach}]
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
@@ -235,7 +244,7 @@ proc block_west_edge_m7 {} {
         }
       }
     }
-    odb::dbObstruction_create $block $m7 $left $y0 [expr {$x0 + $reach}] $y1
+    odb::dbObstruction_create $block $m7 $left $y0 $right $y1
     incr count
   }
   puts "routing: M7 obstructed along $count slices' west edges"

@@ -226,9 +226,12 @@ set route(west_piece_min_um) 3.0
 # stacks, which stand in the straps' width.
 set route(west_strap_pad_um) 0.05
 # M7 is obstructed this far on each side of a slice's west edge along the
-# slice (one gcell of 0.57 um over the slice), up to the straps in the
-# channel (block_west_edge_m7).
+# slice, up to the straps in the channel, and over the slice on to the next
+# boundary of the global routers' gcells (block_west_edge_m7). The gcell is
+# the global routers' own on this top (GCELLGRID STEP 570 from 0 in the
+# route stage's log).
 set route(west_m7_um)     0.6
+set route(gcell_um)       0.57
 
 # -----------------------------------------------------------------------------
 # Routed repair
