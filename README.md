@@ -195,6 +195,8 @@ Since run t08 the M7 obstruction at each slice's west edge ends on the
 global routers' next gcell boundary over the slice (5.13 um, in place of
 4.632). At global route on run t08's clock tree database, CUGR then gave no
 net a guide below M7 over a slice, where it gave two before, the nets of
-t08's route-stage violations (runs/t08.rst, section 4). That flow has not
-been routed in detail or signed off. The top's signed-off figures are
+t08's route-stage violations (runs/t08.rst, section 4). Run t09 routed it
+to the route stage only (runs/t09.rst): 6 violations remain there, all on
+one such net, whose guide now crosses the slice's west edge on M4 to climb
+to M7 one gcell further east. That flow has not been signed off. The top's signed-off figures are
 therefore still run t06's.
