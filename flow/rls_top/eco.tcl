@@ -27,6 +27,37 @@ proc misses {} {
     [sta::max_slew_violation_count]]
 }
 
+# Repeaters whose wire across a slice has a load over eco(crossing_slew_ps)
+# become eco(crossing_master); the count changed
+proc upsize_crossings {} {
+  global eco
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || ![string match zone_repeater_*_net [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] ne $eco(crossing_master)
+        && $worst > $eco(crossing_slew_ps)} {
+      replace_cell [$driver getName] $eco(crossing_master)
+      incr count
+    }
+  }
+  return $count
+}
+
 proc drc_count {file} {
   if {![file exists $file]} {
     return 0
@@ -47,10 +78,22 @@ proc drc_count {file} {
 # setup and hold on extracted parasitics, with margins, and moves the new
 # cells into their zones. FastRoute gives the changed nets guides beside the
 # routed ones that the database holds, every signal net loses its wires,
-# and CUGR routes the top again. CUGR leaves a few clock delay nets without
-# guides after a repair (GRT-0076), and the round then routes on FastRoute's
-# guides. Wires kept on the unchanged nets did not serve: the detailed
-# router's first pass stood at 130,000 violations when it was stopped.
+# and CUGR routes the top again. Wires kept on the unchanged nets did not
+# serve: the detailed router's first pass stood at 130,000 violations when
+# it was stopped.
+#
+# CUGR takes the pins' access points that the last detailed route stored,
+# and those of cells that legalization moved no longer lie on their pins:
+# it left a clock delay net that way without guides (GRT-0076) in every
+# round of runs t07 and t08, and the rounds were routed on FastRoute's
+# guides, which ran 94 of the wires across the slices more than 20 um
+# east or west of their pins on M7, with up to 126 um of M4 at each end
+# (run t08's final database, against 2 such wires after the route stage's
+# CUGR on run t09). The access points are therefore computed again after
+# legalization; on run t09's routed database, with delay buffers added at
+# three taps and the cells legalized, CUGR then routed every net (GRT-0076
+# without it). FastRoute's guides stay as the fallback, and the round's
+# line in the log names the router that it used.
 set overflow ""
 set rerouted 0
 set violations [drc_count $build/route/drc.rpt]
@@ -77,6 +120,7 @@ for {set round 0} {$round <= $eco(rounds)} {incr round} {
     delay_ahead $inst $count clock_trim_$round
     puts "eco: $count delay buffers ahead of [$inst getName]"
   }
+  puts "eco: [upsize_crossings] repeaters across the slices changed to $eco(crossing_master)"
   repair_design -slew_margin $eco(slew_margin_pct)
   repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $eco(hold_margin_ps) -allow_setup_violations -skip_buffer_removal
@@ -84,6 +128,7 @@ for {set round 0} {$round <= $eco(rounds)} {incr round} {
   detailed_placement
   check_placement
   block_west_channel
+  pin_access -verbose 0
 
   tee -variable log [list global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt \
                          -congestion_iterations $eco(grt_rounds) -allow_congestion -verbose]

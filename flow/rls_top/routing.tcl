@@ -216,7 +216,9 @@ proc west_channel_pieces {inst x0 y0 y1} {
 # slice on M7 there and dropped them through the obstruction to pin buffers
 # in the channel (45 violations on 6 nets). Ended at 5.13 um, CUGR at the
 # route stage gave no net a guide below M7 over a slice (2 before, the nets
-# of run t08's route-stage violations).
+# of run t08's route-stage violations), but in run t09 one net still ran M4
+# across the edge to climb to M7 in the gcell from 5.13 to 5.70 um, so the
+# reach over the slice is now route(west_m7_um), 1.8 um (setup.tcl).
 proc block_west_edge_m7 {} {
   global route
   set block [ord::get_db_block]

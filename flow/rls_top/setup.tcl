@@ -229,8 +229,14 @@ set route(west_strap_pad_um) 0.05
 # slice, up to the straps in the channel, and over the slice on to the next
 # boundary of the global routers' gcells (block_west_edge_m7). The gcell is
 # the global routers' own on this top (GCELLGRID STEP 570 from 0 in the
-# route stage's log).
-set route(west_m7_um)     0.6
+# route stage's log). Over the slice the obstruction reaches 1.8 um, on to
+# 6.27 um: ended at 5.13 um (0.6 um), CUGR on run t09's clock tree database
+# still ran one net (zone_repeater_497_net, the route stage's 6 violations)
+# on M4 across slice_2's west edge through two gcells of the slice's
+# obstruction to climb to M7 in the third. Ended at 6.27 um, that shortcut
+# crosses four, and no net had a guide below M7 over a slice (overflow 254
+# against 246); 3.0 um gave the same.
+set route(west_m7_um)     1.8
 set route(gcell_um)       0.57
 
 # -----------------------------------------------------------------------------
@@ -249,5 +255,13 @@ set eco(hold_margin_ps)   21
 # which the clock tree stage's M5 estimate does not see, so a second round
 # places them.
 set eco(rounds)           2
+# The wires across the slices are dont_touch, and the repair does not size
+# their repeaters. Each round changes a repeater to the stronger master where
+# a load of its wire has more slew than this on the extracted layout: after
+# run t09's route stage the worst such load read 320.8 ps against the
+# sign-off's 320 ps with a BUFx12f, 313.2 ps with a BUFx16f (the wire
+# dominates), and each round routes the wires again.
+set eco(crossing_slew_ps) 280
+set eco(crossing_master)  BUFx16f_ASAP7_75t_L
 set eco(grt_rounds)       5
 
