@@ -58,6 +58,36 @@ proc upsize_crossings {} {
   return $count
 }
 
+# The route stage's guides of the wires across the slices, as a dict of net
+# name to {layer via_layer x0 y0 x1 y1 congested}, and the step that gives
+# them back to those nets after a round's global route; the count of nets
+proc crossing_guides {} {
+  set saved {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [string match zone_repeater_*_net [$net getName]]} {
+      dict set saved [$net getName] [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isCongested]
+      }]
+    }
+  }
+  return $saved
+}
+
+proc restore_crossing_guides {saved} {
+  set block [ord::get_db_block]
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+  }
+  return [dict size $saved]
+}
+
 proc drc_count {file} {
   if {![file exists $file]} {
     return 0
@@ -94,8 +124,18 @@ proc drc_count {file} {
 # three taps and the cells legalized, CUGR then routed every net (GRT-0076
 # without it). FastRoute's guides stay as the fallback, and the round's
 # line in the log names the router that it used.
+#
+# The wires across the slices take the route stage's guides in every round,
+# whichever router gave the others theirs. In the rounds, with the repair's
+# cells and the detailed router's access points, CUGR's overflow rose from
+# 254 to 621 and it too ran 93 of those wires more than 20 um off their
+# pins on M7 (run t10's first round: 123 slew pins, 0.818 ns at worst,
+# against 3 such wires and a worst repeater input of 0.323 ns after the
+# route stage). Those nets are dont_touch and keep their pins, but for the
+# repeaters that a round makes stronger.
 set overflow ""
 set rerouted 0
+set crossing_guides [crossing_guides]
 set violations [drc_count $build/route/drc.rpt]
 set report [open $out/rounds.rpt w]
 for {set round 0} {$round <= $eco(rounds)} {incr round} {
@@ -146,6 +186,7 @@ for {set round 0} {$round <= $eco(rounds)} {incr round} {
     set router cugr
   }
   puts "eco: round $round, global routing by $router, overflow [expr {$overflow eq "" ? "not reported" : $overflow}]"
+  puts "eco: round $round, [restore_crossing_guides $crossing_guides] wires across the slices on the route stage's guides"
   detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $route(drt_iterations) -verbose 1
   set violations [drc_count $out/drc_$round.rpt]
   filler_placement $kit(fill_cells)
