@@ -24,4 +24,4 @@ v02,all levels and revisions,make signoff from an empty build folder with --rele
 t07,top,final (two rounds of routed repair),-0.378,-0.530,0.005,0,54,4499,32816,flow of commit 9293272 with ff3c15f: a tie cell per tie load; BUFx12f crossing repeaters; M7 along the slices' whole west edges; route stage clean; second routed repair round ran dispatch nets down the west channel on M3 (2.2 ns slew; 54 shorts); 65 slew pins; core_clk spread 57.2 ps; not signed off
 t08,top,final (two rounds of routed repair),0.050,0.000,0.006,0,45,4454,32212,flow of commit 4580886: west channel holes 1 um round each cell and M3 closed under the straps; no wire down the channel on M3; 45 violations on 6 repeater-to-west-pin-buffer nets at the slices' west edges; 31 slew pins on crossing repeater inputs (0.740 ns); core_clk spread 37.2 ps; trial reroute of the 6 nets stopped; not signed off
 t09,top,route,0.020,0.000,-0.006,246,6,4223,29188,flow of commit f84d3d1: M7 obstructed at each slice's west edge to the next gcell boundary (5.13 um); 6 violations on one net whose guide crosses slice_2's west edge on M4 to climb to M7 one gcell further east; stages after routing not run; not signed off
-t10,top,final (two rounds of routed repair),0.004,0.000,0.008,0,0,4444,32041,flow of commits 1d5394c (route stage) and d706423 (routed repair): M7 obstructed 1.8 um over each slice's west edge; pin access computed again after legalization in each round; crossing repeaters with a load over 280 ps made BUFx16f; crossing wires on the route stage's guides in every round; route stage and both rounds routed with no violation; 16 slew pins on one scan enable net (0.329 ns); core_clk spread 61.2 ps
+t10,top,final (two rounds of routed repair),0.004,0.000,0.008,0,0,4444,32041,flow of commits 1d5394c (route stage) and da89361 (routed repair): M7 obstructed 1.8 um over each slice's west edge; pin access computed again after legalization in each round; crossing repeaters with a load over 280 ps made BUFx16f; crossing wires on the route stage's guides in every round; route stage and both rounds routed with no violation; 16 slew pins on one scan enable net (0.329 ns); core_clk spread 61.2 ps

@@ -17,8 +17,10 @@ the working checkout:
   to 23:55 UTC: floorplan to route;
 - the same commit, make top-final, from 23:55: a first routed repair,
   stopped in its second round at 01:20 (section 3);
-- commit d706423, make top-final, from 01:22: the routed repair again and
-  the final stage (section 4).
+- commit da89361, make top-final, from 01:22: the routed repair again and
+  the final stage (section 4). The checkout ran that commit's flow before
+  one figure in a comment of eco.tcl was corrected (0.321 to 0.323 ns);
+  nothing else differed.
 
 Commit 1d5394c changed three things on run t09's flow:
 
@@ -30,7 +32,7 @@ Commit 1d5394c changed three things on run t09's flow:
 - each round changes a crossing repeater to BUFx16f where a load of its
   wire has more than 280 ps of slew on the extracted layout.
 
-Commit d706423 gives the wires across the slices the route stage's guides
+Commit da89361 gives the wires across the slices the route stage's guides
 again after each round's global route.
 
 2 The route stage
@@ -97,12 +99,12 @@ round 1 (after the first round's route)      +53.0           +1.4           123 
 
 The wires across the slices are dont_touch and keep their pins, so the
 flow now gives them back the route stage's guides after every round's
-global route (commit d706423).
+global route (commit da89361).
 
 4 The routed repair on the route stage's crossing guides
 ========================================================
 
-make NUM_CORES=8 TOP_SLICE_STAGE=final top-final on commit d706423, from
+make NUM_CORES=8 TOP_SLICE_STAGE=final top-final on commit da89361, from
 01:22 to 03:38 UTC, from the route stage of section 2.
 
 =========================================  ==============  =============  =========  ====  ==========================
