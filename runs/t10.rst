@@ -165,3 +165,59 @@ arrive earliest.
 .. figure:: t10_final.png
 
    Run t10 after its routed repair (build/rls_top/final).
+
+5 A trial slew repair on the routed database (not in the flow)
+==============================================================
+
+A stage after the routed repair was tried on this run's database, from
+04:00 UTC, 4 threads (a scratch script; the stage was not committed): the
+routed repair's last SPEF read back, repair_design with a slew margin of
+5%, FastRoute's incremental guides for the changed nets, and the detailed
+router on the database with every other wire kept.
+
+- The repair's estimate left none of the 16 slew pins, with 3 new buffers;
+  68 signal nets had no wires before the detailed route.
+- The detailed router's first pass, over the whole top, stood at 0
+  violations at 10%, 296 at 80% and 451 at its end; its second pass stood
+  at 358 at 60% and 205 at 90%, when the trial was stopped at 05:05 UTC,
+  75 minutes after it began.
+
+The count rose as the first pass went through regions whose wires the
+repair had not changed, as in the trial reroute of run t08 (98 at 80% of
+its first pass); what the router found on them was not read, since the
+trial wrote no report before it was stopped. The trial is not in the flow,
+and the 16 slew pins stay open.
+
+6 Sign-off
+==========
+
+The top's sign-off on this run's final stage (signoff run
+signoff/rls_top.toml -j 4 --record, signoff 1.6d, 03:49 to 05:04 UTC, most
+of it drc on 261 windows), with the pending list of commit d22ffa0:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, grid, equiv, crossings, bench, placement,
+         parasitics, slack, corners, coverage, power, macros, constrained, clocks,
+         exceptions, sdc, lvs, ir, rtl, gatesim, mutants, drc, levels, goals: 27 checks
+   OPEN  electrical   fail slew/func/FF: 16 pins over; worst
+                      ingest/fifo/storage[6].entry_beat[91]$_DFF_P_/SE 0.3291 ns (at most 0.32)
+                      fail slew/shift/FF: the same 16 pins
+   FAIL  routing      fail pending/rules/*: nothing fails under the pending row
+                      rls_top:routing:rules/*: remove the row
+   SIGNOFF FAIL rls_top (not signed off): 27 passed; failed: routing; open: electrical;
+                not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures, recorded in runs/signoff.csv: setup +29.5 ps (pred_tready to
+result_output/pred_tdata[4] at SS), hold +7.8 ps, 214.5 mW at TT with the
+slices, 4,443.8 um2 of cells, 533,770 um of wire; static drop 0.337% on VDD
+and 0.339% on VSS (at most 0.8%); clock slew 25.4 ps at TT (at most 60);
+prediction port skew 34.0 ps at SS (at most 50).
+
+The routing rules pass with no violation: the routing check failed only on
+the pending row of run t06's 6 violations, which nothing fails under now.
+With that row removed and the slew row given this run's figures (this
+commit's signoff/pending), the routing and electrical checks were run
+again (--only routing,electrical, 05:05 to 05:13 UTC): routing PASS,
+electrical OPEN on the 16 pins, SIGNOFF PARTIAL. A full run on that pending
+list, which would read SIGNOFF OPEN if nothing else moved, was not made.

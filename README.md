@@ -16,21 +16,19 @@ The design is **not signed off** as a whole, and release 1.0 has not been
 made. The release run (run v02) built every level from a clean checkout
 with an empty build folder: the slice and its ECO revisions B and C are
 SIGNOFF PASS at the release bars in both modes, with the figures of runs
-s09, e03 and e04 to the last digit. The top that it built (run t06) gives
-every wire at the slices' west pins a buffer in the channel beside it and
-closes the west channel to wires along the strip. Its setup (+15.3 ps),
-hold (+10.4 ps), drc, lvs, levels, clocks, IR drop and equivalence pass at
-sign-off. It fails the release bars on slew at 32 pins (31 of them loads
-of one tie cell, 0.341 ns) and on 6 routing violations at one place on
-slice_0's west edge. Every miss stands in `signoff/pending` with its
-figure. Two later runs of the top's flow (t07, t08) give each tie load a
-tie cell of its own, and t08 brings the core clock's registers within
-37.2 ps, but both end with routing violations and slew misses of their own
-on wires that cross the slices, and neither was signed off (section
-Status). Flat timing of both levels passes
-(setup +3.9 ps, hold +5.1 ps) since the flat session takes the top's port
-references; before, it timed the top's ports against a register 154 ps
-later and missed setup by 5.7 ps (runs/t06.rst, section 3.3).
+s09, e03 and e04 to the last digit; its top (run t06) failed on slew and
+routing. The top's latest run, t10 (commits 1d5394c and da89361, built in
+the working checkout, not in a release run), routes with no violation and
+passes 27 sign-off checks, drc, lvs, setup (+29.5 ps) and hold (+7.8 ps)
+among them. One item stays open: 16 scan enable pins of one net at 0.329
+ns against 0.32 ns at FF, in `signoff/pending` with its figure. Its full
+sign-off run read SIGNOFF FAIL only because the pending list still held
+run t06's routing row, which nothing failed under; with the list of this
+commit, routing passes and electrical stands open (runs/t10.rst, section
+6). The top on revision C's views reads the same. The project's own checks
+pass on t10: flat timing of both levels (setup +3.9 ps, hold +7.4 ps),
+boundary skew (40.3 ps at worst), channels, summed IR drop and the
+history unit's proof.
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
@@ -45,20 +43,20 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +15.3 ps; flat timing of both levels +3.9 ps | s09 and v02, t06 sign-off and flat timing |
-| Hold, every mode and corner | no violation | slice +7.4 ps; top +10.4 ps; flat timing of both levels +5.1 ps at FF | s09 and v02, t06 sign-off and flat timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +29.5 ps; flat timing of both levels +3.9 ps | s09 and v02, t10 sign-off and flat timing |
+| Hold, every mode and corner | no violation | slice +7.4 ps; top +7.8 ps; flat timing of both levels +7.4 ps at FF | s09 and v02, t10 sign-off and flat timing |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
 | Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,537 routed | s09 |
-| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 31,776 routed | t06 |
+| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 32,041 routed | t10 |
 | SLVT share | at most 28% | slice 17.8% | s09 (flow/common/trim.tcl) |
 | Slice utilization, routed | 46% | 46.2% (140 x 168.48 um) | s08 |
 | Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t06 |
-| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.338% (VSS); 0.696% summed | s09, t06 sign-off, check-ir-levels |
-| Clock slew at typical | 60 ps (sign-off) | both levels pass | s09, t06 sign-off |
-| Slew, every corner | 0.32 ns | slice passes; top 0.341 ns at FF on 31 loads of one tie cell, 0.332 ns at SS on one wire across slice_1 | s09, t06 sign-off |
-| Power at TT, workload | no target | slice 46.0 mW; top 214.5 mW with the slices | s09, t06 sign-off |
+| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.339% (VSS); 0.696% summed | s09, t10 sign-off, check-ir-levels |
+| Clock slew at typical | 60 ps (sign-off) | both levels pass; top 25.4 ps | s09, t10 sign-off |
+| Slew, every corner | 0.32 ns | slice passes; top 0.329 ns at FF on 16 scan enable pins of one net | s09, t10 sign-off |
+| Power at TT, workload | no target | slice 46.0 mW; top 214.5 mW with the slices | s09, t10 sign-off |
 
 ## Test command
 
@@ -156,47 +154,34 @@ cases and bench runs at both levels, revisions B and C of the slice to GDS
 and SIGNOFF PASS (runs e03, e04 and v02), the build of every level from an
 empty folder (run v02).
 
-Open, each in `signoff/pending` where a sign-off run shows it (run t06,
+Open, each in `signoff/pending` where a sign-off run shows it (run t10,
 the same on revision C):
 
-- the top's slew: 31 loads of one tie cell in return_0's zone (0.341 ns at
-  FF; synthesis maps each constant to one tie cell) and one wire across
-  slice_1 (0.332 ns at SS);
-- the top's routing: 6 violations at one place on slice_0's west edge,
-  where one wire across slice_0 comes up to M7 through the flow's own M5
-  and M6 strip;
+- the top's slew: 16 scan enable pins of one net, net12045 (96 loads from
+  the routed repair's BUFx24), in the ingest FIFO and the history unit,
+  0.329 ns at FF in both modes. The routed repair's last route comes
+  after its last repair. A trial stage that repaired them on the routed
+  database and routed again with the other wires kept made routing
+  violations (451 after the detailed router's first pass) and was stopped;
+  it is not in the flow (runs/t10.rst, section 5);
 - the silent-coefficient miss of the numerics (numerics document, section
-  6).
+  6);
+- the top's core clock registers spread over 61.2 ps at SS in the flow's
+  extraction of run t10, against the 50 ps aimed at (37.2 ps in run t08);
+  no sign-off limit reads it, and the prediction port skew passes
+  (34.0 ps, at most 50).
 
-The flow at the head of the repository differs from run t06's (commit
-111f3cd) by a tie cell for each tie load, BUFx12f repeaters across the
-slices, M7 obstructed along the slices' whole west edges, a second round of
-routed repair for the clock delays still due (commit 9293272), and a west
-channel whose holes open M3 and M5 only within 1 um of a cell, with M3
-closed under the straps (commit 4580886). Two runs of it, neither signed
-off:
-
-- run t07 (runs/t07.rst): its second round of routed repair ran dispatch
-  nets down the west channel on M3 for up to 178 um (2.2 ns of slew,
-  -377.7 ps of setup, 54 shorts), through the openings that commit 4580886
-  then closed;
-- run t08 (runs/t08.rst): no wire runs down the channel on M3 any more, and
-  the flow's extraction reads setup +26.4 ps, hold +9.3 ps and the core
-  clock's registers within 37.2 ps at SS (50 ps aimed at). It ends with 45
-  routing violations on 6 nets from repeaters to the slices' west pin
-  buffers, each dropped through a slice's obstruction just east of the M7
-  obstruction at its west edge, and 31 slew pins, all inputs of crossing
-  repeaters (0.740 ns at worst in the flow's report). A trial stage that gave
-  only those nets new guides from FastRoute and routed them again made
-  more violations (393 halfway through its first pass) and was stopped; it
-  is not in the flow.
-
-Since run t08 the M7 obstruction at each slice's west edge ends on the
-global routers' next gcell boundary over the slice (5.13 um, in place of
-4.632). At global route on run t08's clock tree database, CUGR then gave no
-net a guide below M7 over a slice, where it gave two before, the nets of
-t08's route-stage violations (runs/t08.rst, section 4). Run t09 routed it
-to the route stage only (runs/t09.rst): 6 violations remain there, all on
-one such net, whose guide now crosses the slice's west edge on M4 to climb
-to M7 one gcell further east. That flow has not been signed off. The top's signed-off figures are
-therefore still run t06's.
+Run t10 (runs/t10.rst) is the first top run whose final layout has no
+routing violation (runs.csv: 2 to 54 in runs t02 to t08). Its flow differs from run t06's by a tie cell
+for each tie load, BUFx12f repeaters across the slices, M7 obstructed
+along the slices' whole west edges and 1.8 um over each slice, a west
+channel whose holes open M3 and M5 only within 1 um of a cell, two rounds
+of routed repair that compute pin access again after legalization, make
+crossing repeaters with a slow load BUFx16f and give the wires across the
+slices the route stage's guides in every round. Runs t07 to t09 (their
+records in runs/) led there: t07 ran dispatch nets down the west channel
+on M3, t08 dropped 6 repeater nets through the slices' obstruction at
+their west edges and detoured crossing wires, t09 showed one such net
+crossing the west edge on M4 to reach M7. The top's flow has not been
+through a release run since: the release run's top (section Sign-off) is
+run t06's.
