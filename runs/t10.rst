@@ -221,3 +221,29 @@ commit's signoff/pending), the routing and electrical checks were run
 again (--only routing,electrical, 05:05 to 05:13 UTC): routing PASS,
 electrical OPEN on the 16 pins, SIGNOFF PARTIAL. A full run on that pending
 list, which would read SIGNOFF OPEN if nothing else moved, was not made.
+
+The top on revision C's slice views (the final stage again on this run's
+routed database with revision C's views and GDS, and its timing views, by
+the recipe of flow/revisions.mk run by hand; then signoff run
+signoff/rls_top_c.toml -j 4, 04:14 to 05:32 UTC, without --record):
+
+.. code-block:: text
+
+   PASS  28 checks, frozen (against the base top), drc and lvs among them
+   OPEN  electrical   the same 16 scan enable pins, 0.3291 ns at FF in func and shift
+   FAIL  routing      fail pending/rules/*: nothing fails under the pending row
+                      rls_top_c:routing:rules/*: remove the row
+   FAIL  record       fail cell_area_um2: 4443.8, recorded as 4228.9 (within 84.6)
+   SIGNOFF FAIL rls_top_c (not signed off): 28 passed; failed: routing, record;
+                open: electrical; not applicable: antenna, rebuilt, faults
+
+Setup +29.5 ps, hold +7.8 ps and 214.6 mW with revision C's slices. The
+routing row is gone from this commit's pending list, as for the base top.
+The record check held run t06's figures for rls_top_c; two runs of the
+checks that give the figures, with --record and the new pending list
+(--only size, design, structure, slack, power, bench, exceptions,
+crossings, parasitics, constrained and record, 05:32 to 05:39 UTC; --only
+placement, routing, macros, grid and record, 05:40 to 05:51 UTC), passed
+every check that they ran, routing among them, and wrote this run's 14
+figures for rls_top_c to runs/signoff.csv. A whole run of revision C's top
+on this commit's pending list was not made.

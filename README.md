@@ -139,8 +139,9 @@ threshold swaps that follow resized 31 and 28 cells; no cell moved, against
 the goal of at most 1% (625 cells). Both revisions are SIGNOFF PASS with 30
 checks, frozen, equivalence with their patched RTL and the goals among them
 (setup +4.0 and +0.8 ps, hold +9.3 and +5.4 ps). The top on revision C's
-views keeps the base top's layout and is open on the base top's routing and
-electrical items (runs t06 and v02). The hand-off was collected by the
+views keeps the base top's layout; on run t10 it passes 28 checks, frozen,
+drc and lvs among them, and stands open on the base top's 16 slew pins
+(runs/t10.rst, section 6). The hand-off was collected by the
 release run on runs s09, e04 and t06 (64 files with the manifest); release
 1.0 has not been made.
 
