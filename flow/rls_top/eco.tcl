@@ -13,6 +13,15 @@ set out $build/eco
 file mkdir $out
 define_process_corner -ext_model_index 0 X
 
+# The repair splits every net of more than this many loads, the slice's
+# placement limit. Without a limit it chained the scan enable broadcast
+# through buffers of up to 99 loads each, and after the last route the
+# one of 95 loads (a BUFx24) reached 0.329 ns at FF on 16 pins (run t10),
+# past the round's 20% slew margin. The setting lives here rather than in
+# the top's setup, whose every change reruns the top from its floorplan.
+set eco_max_fanout 32
+set_max_fanout $eco_max_fanout [current_design]
+
 proc extract {spef} {
   global kit
   extract_parasitics -ext_model_file $kit(rcx_rules)
@@ -24,7 +33,7 @@ proc extract {spef} {
 
 proc misses {} {
   return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-    [sta::max_slew_violation_count]]
+    [sta::max_slew_violation_count] [sta::max_fanout_violation_count]]
 }
 
 # Repeaters whose wire across a slice has a load over eco(crossing_slew_ps)
@@ -140,15 +149,16 @@ set violations [drc_count $build/route/drc.rpt]
 set report [open $out/rounds.rpt w]
 for {set round 0} {$round <= $eco(rounds)} {incr round} {
   extract $out/round_$round.spef
-  lassign [misses] setup_misses hold_misses slew_misses
+  lassign [misses] setup_misses hold_misses slew_misses fanout_misses
   set trim [tap_trim]
   set delays [::tcl::mathop::+ 0 {*}[lmap entry $trim {lindex $entry 1}]]
-  set line [format "round %d: setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d, %d slew pins, %d DRC, %d clock delays due" \
-    $round [worst_slack -max] $setup_misses [worst_slack -min] $hold_misses $slew_misses $violations $delays]
+  set line [format "round %d: setup WNS %.1f ps on %d endpoints, hold WNS %.1f ps on %d, %d slew pins, %d nets over %d loads, %d DRC, %d clock delays due" \
+    $round [worst_slack -max] $setup_misses [worst_slack -min] $hold_misses $slew_misses $fanout_misses \
+    $eco_max_fanout $violations $delays]
   puts $report $line
   puts "eco: $line"
   report_clock_groups $out/clock_groups_$round.rpt
-  if {$round == $eco(rounds) || $setup_misses + $hold_misses + $slew_misses + $delays + $violations == 0} {
+  if {$round == $eco(rounds) || $setup_misses + $hold_misses + $slew_misses + $fanout_misses + $delays + $violations == 0} {
     break
   }
 
