@@ -52,39 +52,102 @@ estimates and again on the extracted layout, and a last pass delays early
 subtrees within a zone by one buffer at a time.
 
 The arrivals by region are listed below (late rising edge at the slow
-corner, from the extracted layout of the routed repair stage of run t06,
-the top built on the views of run s09, where a slice counts at its pin's
-arrival plus 311.6 ps). The slew is the worst at the region's clock pins.
+corner, from the extracted final layout of run t11, the top built on the
+views of run s09, where a slice counts at its pin's arrival plus
+311.6 ps). The slew is the worst at the region's clock pins.
 
 ===========================  =========  ========  ========  ========  ========
 Region                       Sinks      Least     Mean      Greatest  Slew
                                         (ps)      (ps)      (ps)      (ps)
 ===========================  =========  ========  ========  ========  ========
-slice feeds                  4          619.1     631.1     636.3     21.7
-north cap (core_clk)         1,086      631.1     637.9     644.3     23.6
-channel 0 (return_0)         497        615.0     619.5     623.3     29.7
-channel 1 (return_1)         497        627.0     635.5     657.0     28.4
-channel 2 (return_2)         497        606.4     610.5     615.5     27.9
-channel 3 (return_3)         497        620.3     623.3     627.1     26.8
-south cap                    348        631.9     645.0     656.0     20.2
-prediction port registers    132        598.9     601.9     605.4     22.4
-all core_clk registers       3,554      598.9     628.5     657.0     29.7
-north cap (srs_clk)          1,193      222.8     243.3     254.2     24.6
+slice feeds                  4          610.3     632.4     646.2     21.7
+north cap (core_clk)         1,086      636.1     644.9     664.2     24.5
+channel 0 (return_0)         497        629.3     633.8     637.8     33.0
+channel 1 (return_1)         497        624.1     628.6     633.5     33.8
+channel 2 (return_2)         497        612.0     617.5     622.5     30.5
+channel 3 (return_3)         497        613.7     616.2     618.8     26.9
+south cap                    348        599.1     612.6     626.8     20.3
+prediction port registers    132        586.4     589.5     592.4     21.1
+all core_clk registers       3,554      586.4     628.0     664.2     33.8
+north cap (srs_clk)          1,193      217.2     241.1     253.4     27.1
 ===========================  =========  ========  ========  ========  ========
 
 The clock tree stage's estimates put the regions far from the core_clk port
 up to 90 ps later than extraction did, so the routed repair stage delays the
 early taps again on the extracted arrivals before it routes the top once
-more. In run t06 the trunk beside the slices runs on M7, which the
-estimates (on M5) do not see, and the routed repair's second extraction
-still found 4 delays due that its one round does not place: the core_clk
-registers spread over 58.1 ps (32.7 ps in run t05). The prediction port
-registers' tap aims 20 ps ahead of the latest region and rounds its delay
-down, and they came out 26.6 ps ahead of the mean. Flat timing of run t06
-puts the worst skew at the slice boundary at 43.5 ps, within the 50 ps of
-the specification's timing budgets.
+more, in two rounds. In run t11 the second round's delays came out 13 to
+14 ps past their aim on the branches north of the core_clk port, and the
+last extraction still found 5 delays due that no round places: the
+core_clk registers spread over 77.8 ps, against the 50 ps aimed at (61.2
+ps in run t10). The prediction port registers' tap aims 20 ps ahead of
+the latest region and rounds its delay down, and they came out 38.5 ps
+ahead of the mean. The prediction port registers are within 39.0 ps of
+their mean at the slow corner in run t11's sign-off (at most 50), and flat
+timing puts the worst skew at the slice boundary at 43.6 ps (at the fast corner, between
+slice_0's result register and return_0), within the 50 ps of the
+specification's timing budgets.
 
-2 Resets
+2 Pins and port timing
+======================
+
+2.1 Pins
+--------
+
+Every signal pin is a shape on the strip's edge, placed by the floorplan in
+bit order along its edge. The pin order file of the hand-off
+(``rls_top.pins``, written by the flow from the final layout) gives the
+edge, layer and centre of each one.
+
+==========  =====  ==========================  ===============================================
+Edge        Layer  Span                        Pins
+==========  =====  ==========================  ===============================================
+north       M5     x = 38.6 to 109.5 um        srs_tdata[127:0], srs_tvalid, srs_tlast,
+                                               srs_tready
+south       M5     x = 5.4 to 100.4 um         pred_tdata[127:0], pred_tvalid, pred_tlast,
+                                               pred_tready
+west        M4     y = 440.7 to 448.3 um       scan_in[7:4], test_mode, scan_en, core_clk
+west        M4     y = 811.2 to 859.6 um       scan_in[3:0], core_rst_n, srs_rst_n, srs_clk
+west        M4     y = 12.4 to 596.1 um        scan_out[7:0], each beside the slice or
+                                               channel where its chain ends
+==========  =====  ==========================  ===============================================
+
+The supply pins are the top grid's M7 straps (section 6.1).
+
+2.2 Port timing budgets
+-----------------------
+
+A budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers, so the SoC's own delay on a port plus
+its clock skew to that mean must stay within it. Every input's minimum
+delay is 0, so hold is met with no credit from the driver outside. Outputs
+drive 5 fF in the block's timing, and inputs are driven by a BUFx4.
+
+==================================  =========  ========  ==================  =====================
+Ports                               Direction  Clock     Budget, functional  Budget, scan shift
+==================================  =========  ========  ==================  =====================
+srs_tdata, srs_tvalid, srs_tlast    in         srs_clk   560 ps              40% of the period
+srs_tready                          out        srs_clk   560 ps              40% of the period
+pred_tready                         in         core_clk  400 ps              40% of the period
+pred_tdata, pred_tvalid, pred_tlast out        core_clk  400 ps              40% of the period
+scan_in[1:0]                        in         srs_clk   40% of 1.25 ns      40% of the period
+scan_in[7:2]                        in         core_clk  40% of 1.0 ns       40% of the period
+scan_out[7:0]                       out        core_clk  40% of 1.0 ns       40% of the period
+scan_en, test_mode                  in         --        constant            constant
+core_rst_n                          in         both      one period of the   as functional
+                                                         capturing clock,
+                                                         no hold check
+srs_rst_n                           in         srs_clk   one srs_clk period, as functional
+                                                         no hold check
+==================================  =========  ========  ==================  =====================
+
+scan_en and test_mode are held by case analysis in both sign-off modes (0
+in functional mode, 1 in scan shift), so the SoC must settle them before
+the first edge of a mode; the flow, which leaves them free, bounds their
+paths at one scan period (10 ns). The resets are asynchronous: their assertion acts at once, and the bound
+covers their release into the synchronizers and, in test mode, the reset
+nets behind them.
+
+3 Resets
 ========
 
 Each clock domain has its own asynchronous active-low reset, which the block
@@ -108,7 +171,7 @@ section 6. After a core reset every state is back at its default
 configuration and history, so the SoC must write lambda and the thresholds
 again before it relies on the predictions.
 
-3 Neighbour rules
+4 Neighbour rules
 =================
 
 The block relies on two rules at its neighbours, because a reset of one side
@@ -121,7 +184,7 @@ can cut a packet.
 
 Both streams otherwise follow AXI4-Stream without exceptions.
 
-4 Scan
+5 Scan
 ======
 
 The design is full scan. In shift mode scan_en and test_mode are 1, both
@@ -145,9 +208,9 @@ Chain  Ports        Clock               Contents, in shift order                
 The top's own 4,737 scan flops are shared out evenly: the srs_clk flops to
 chains 0 and 1 and the core_clk flops, from north to south, to chains 2 to
 7. The lengths above were measured by the scan shift simulation on the
-routed top of run t06 (within the release run, run v02), which traces
-through the lockup latches; they are the lengths that runs t03 and t05
-measured. The longest chain sets the shift time at 4,907
+routed top of run t11 (``make top-scan-check``: Icarus shifted 4,942
+cycles and flushed 33 bits through every chain), which traces through the
+lockup latches; they are the lengths that runs t03, t05 and t06 measured. The longest chain sets the shift time at 4,907
 cycles, against 8,628 when chains 0 to 3 ran through all four slices and
 chains 4 to 7 held 1,183 to 1,187 flops. The 8 flops of the reset
 synchronizers have an asynchronous reset, which no ASAP7 scan flop has, and
@@ -162,7 +225,7 @@ synchronizer. The ASAP7 scan flop has an inverting output only, so the data
 inverts along a chain, and chains 0, 2 and 5 come out inverted at their
 scan_out.
 
-5 Physical view
+6 Physical view
 ===============
 
 The outline is 144.102 x 864.612 um (6:1), set at RTL freeze by four
@@ -177,7 +240,7 @@ a rail is shared by the slices' grids (1.2%) and the top's grid (0.8%),
 measured from the block's M7 supply pins, so the drop of the SoC grid comes
 on top of it.
 
-5.1 Power grid
+6.1 Power grid
 --------------
 
 The top grid has M1 and M2 rails, M5 straps at a 2.7 um pitch and M6
@@ -224,7 +287,7 @@ repeaters. Before the M6 pair over those rows the same estimate, on the
 placement of the clock tree stage, gave 0.85% (VDD) and 0.88% (VSS) there,
 and 0.59% on both rails with it.
 
-6 Hand-off views
+7 Hand-off views
 ================
 
 ``make handoff`` collects the views below into ``build/handoff``, for the
@@ -260,7 +323,7 @@ The slice's Liberty views require the dispatch inputs to arrive at least
 The kit's SRAM timing views are typical only and are derated by 10% at every
 corner, so timing that rests on them is an estimate.
 
-7 Revisions
+8 Revisions
 ===========
 
 The slice has three revisions with the same pins, outline, clock tree and
@@ -298,7 +361,7 @@ Revision C adds four registers to each slice. They join existing clock
 leaves and scan chains 2 and 3. The resized cells are threshold-flavour
 swaps of the same footprint, so no wire moved for them.
 
-8 Status
+9 Status
 ========
 
 The design is not signed off until the README says so. Until then each open

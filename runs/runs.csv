@@ -4,13 +4,13 @@ s02,slice,place,0.004,0.000,-0.011,,,8029,57937,outline 140 x 179 um; utilizatio
 s03,slice,route (stopped in detailed routing),-0.165,-4.071,-0.002,0,1068 (3rd iteration),8903,66461,outline 138.5 x 173 um; 47.2% at global route; setup misses are clock-gate enables from ports
 t01,top,place,0.021,0.000,-0.015,,,2763,21012,die 144 x 864 um; slices 140 x 175 um placed views; ideal clocks; SLVT 26.7% of the top's own cells
 s04,slice,final (GDS),-0.065,-5.091,-0.004,0,0,8890,66611,outline 140 x 175 um; 45.8% routed; misses are dispatch inputs (disp_valid to the port clock gate and hold-buffered disp_data)
-s05,slice,final (GDS) and sign-off,-0.054,-6.327,-0.001,0,0,8883,67604,dispatch port register on the main tree; 45.8% routed; sign-off: slack, electrical and record open, 24 checks pass
+s05,slice,final (GDS) and sign-off,-0.054,-6.327,-0.001,0,0,8883,67604,"dispatch port register on the main tree; 45.8% routed; sign-off: slack, electrical and record open, 24 checks pass"
 s06,slice,final (GDS) and sign-off,-0.013,-0.025,-0.007,0,0,8900,67769,dispatch min delay 100 ps and port flops under their pins; SRAM clock buffers; sign-off: 416 dispatch inputs without a port buffer; 32 slew pins in the queue; 2 lane setup and 3 reset-pin hold endpoints
 s07,slice,final (GDS) and sign-off,0.005,0.000,0.004,0,0,8970,68569,eco stage on s06: 416 port buffers and 384 hold buffers; full reroute; sign-off open only on 24 slew pins at FF on one 124-load net
-t02,top,final (GDS) and sign-off,-0.072,-0.204,-0.105,162,2,4104,32150,die 144.102 x 864.612 um on s07's views; CUGR routing without routed repair; sign-off: slew up to 4.9 ns on a split return stage, hold skew, port skew, 2 shorts, VSS island
+t02,top,final (GDS) and sign-off,-0.072,-0.204,-0.105,162,2,4104,32150,"die 144.102 x 864.612 um on s07's views; CUGR routing without routed repair; sign-off: slew up to 4.9 ns on a split return stage, hold skew, port skew, 2 shorts, VSS island"
 s08,slice,final (GDS) and sign-off,0.005,0.000,0.010,0,0,8548,62535,outline 140 x 168.48 um; fanout limit 32; scan chains restitched in leaf order after the tree (hold buffers 8109 to 1588); threshold swaps of 155 cells after extraction; sign-off open only on 1 clock pin at 80.7 ps at TT
 e01,slice revision B,final (GDS); sign-off not run,-0.001,-0.001,0.006,0,0,8571,62808,ECO 1 on s08: 281 cells added and 8 removed by the ECO stage; every signal net routed again; setup -0.8 ps on a lane path (flow extraction)
-e02,slice revision C,final (GDS) and sign-off,0.004,0.000,0.008,0,0,8579,62890,ECO 2 on e01: 80 cells and 4 registers added; every signal net routed again; 10 threshold swaps; sign-off 28 passed, open only the base's clock pin (90.2 ps) and record
+e02,slice revision C,final (GDS) and sign-off,0.004,0.000,0.008,0,0,8579,62890,"ECO 2 on e01: 80 cells and 4 registers added; every signal net routed again; 10 threshold swaps; sign-off 28 passed, open only the base's clock pin (90.2 ps) and record"
 s09,slice,final (GDS) and sign-off,0.004,0.000,0.007,0,0,8548,62537,routed repair of s08 moves the one far register clock pin to its nearest leaf; 37 threshold swaps incl. one launch register; SIGNOFF PASS (29 passed)
 e03,slice revision B,final (GDS) and sign-off,0.004,0.000,0.009,0,0,8571,62810,ECO 1 on s09: 281 cells added and 8 removed; every signal net routed again; 31 threshold swaps incl. one launch register; 0 moved; SIGNOFF PASS (30 passed)
 e04,slice revision C,final (GDS) and sign-off,0.001,0.000,0.005,0,0,8579,62892,ECO 2 on e03: 84 instances (4 registers) added and 2 removed; every signal net routed again; 28 threshold swaps incl. one launch register; 0 moved; SIGNOFF PASS (30 passed)
@@ -25,3 +25,4 @@ t07,top,final (two rounds of routed repair),-0.378,-0.530,0.005,0,54,4499,32816,
 t08,top,final (two rounds of routed repair),0.050,0.000,0.006,0,45,4454,32212,flow of commit 4580886: west channel holes 1 um round each cell and M3 closed under the straps; no wire down the channel on M3; 45 violations on 6 repeater-to-west-pin-buffer nets at the slices' west edges; 31 slew pins on crossing repeater inputs (0.740 ns); core_clk spread 37.2 ps; trial reroute of the 6 nets stopped; not signed off
 t09,top,route,0.020,0.000,-0.006,246,6,4223,29188,flow of commit f84d3d1: M7 obstructed at each slice's west edge to the next gcell boundary (5.13 um); 6 violations on one net whose guide crosses slice_2's west edge on M4 to climb to M7 one gcell further east; stages after routing not run; not signed off
 t10,top,final (two rounds of routed repair),0.004,0.000,0.008,0,0,4444,32041,flow of commits 1d5394c (route stage) and da89361 (routed repair): M7 obstructed 1.8 um over each slice's west edge; pin access computed again after legalization in each round; crossing repeaters with a load over 280 ps made BUFx16f; crossing wires on the route stage's guides in every round; route stage and both rounds routed with no violation; 16 slew pins on one scan enable net (0.329 ns); core_clk spread 61.2 ps
+t11,top,final (two rounds of routed repair),-0.000,-0.000,0.013,0,0,4464,32345,flow of commits 94c1d1b and fcb2a86: routed repair on run t10's route stage with a fanout limit of 32 (60 nets split in round 0); no slew pin at either later extraction; setup -0.4 ps in the flow's port reference (pred_tready); route and both rounds with no violation; core_clk spread 77.8 ps
