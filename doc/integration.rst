@@ -122,23 +122,23 @@ its clock skew to that mean must stay within it. Every input's minimum
 delay is 0, so hold is met with no credit from the driver outside. Outputs
 drive 5 fF in the block's timing, and inputs are driven by a BUFx4.
 
-==================================  =========  ========  ==================  =====================
-Ports                               Direction  Clock     Budget, functional  Budget, scan shift
-==================================  =========  ========  ==================  =====================
-srs_tdata, srs_tvalid, srs_tlast    in         srs_clk   560 ps              40% of the period
-srs_tready                          out        srs_clk   560 ps              40% of the period
-pred_tready                         in         core_clk  400 ps              40% of the period
-pred_tdata, pred_tvalid, pred_tlast out        core_clk  400 ps              40% of the period
-scan_in[1:0]                        in         srs_clk   40% of 1.25 ns      40% of the period
-scan_in[7:2]                        in         core_clk  40% of 1.0 ns       40% of the period
-scan_out[7:0]                       out        core_clk  40% of 1.0 ns       40% of the period
-scan_en, test_mode                  in         --        constant            constant
-core_rst_n                          in         both      one period of the   as functional
-                                                         capturing clock,
-                                                         no hold check
-srs_rst_n                           in         srs_clk   one srs_clk period, as functional
-                                                         no hold check
-==================================  =========  ========  ==================  =====================
+====================================  =========  ========  ====================  ==================
+Ports                                 Direction  Clock     Budget, functional    Budget, scan shift
+====================================  =========  ========  ====================  ==================
+srs_tdata, srs_tvalid, srs_tlast      in         srs_clk   560 ps                40% of 10 ns
+srs_tready                            out        srs_clk   560 ps                40% of 10 ns
+pred_tready                           in         core_clk  400 ps                40% of 10 ns
+pred_tdata, pred_tvalid, pred_tlast   out        core_clk  400 ps                40% of 10 ns
+scan_in[1:0]                          in         srs_clk   500 ps (40%)          40% of 10 ns
+scan_in[7:2]                          in         core_clk  400 ps (40%)          40% of 10 ns
+scan_out[7:0]                         out        core_clk  400 ps (40%)          40% of 10 ns
+scan_en, test_mode                    in         --        constant              constant
+core_rst_n                            in         both      one period of the     as functional
+                                                           capturing clock, no
+                                                           hold check
+srs_rst_n                             in         srs_clk   one srs_clk period,   as functional
+                                                           no hold check
+====================================  =========  ========  ====================  ==================
 
 scan_en and test_mode are held by case analysis in both sign-off modes (0
 in functional mode, 1 in scan shift), so the SoC must settle them before
@@ -287,6 +287,14 @@ repeaters. Before the M6 pair over those rows the same estimate, on the
 placement of the clock tree stage, gave 0.85% (VDD) and 0.88% (VSS) there,
 and 0.59% on both rails with it.
 
+On the final layout of run t11 the flow's estimate reads 0.40% (VDD) and
+0.42% (VSS) at its worst node, and the sign-off command, on the top
+bench's workload with 214.5 mW in all, 0.337% (VDD, at the history unit's
+odd SRAM) and 0.339% (VSS, at its even SRAM). With the slice's own drop
+(0.58% VDD, 0.61% VSS, run s09) and the top's drop at the slice's pins,
+the block's summed drop is 0.661% (VDD) and 0.696% (VSS) from its M7
+supply pins (check-ir-levels, run t11), against the 2% budget.
+
 7 Hand-off views
 ================
 
@@ -364,5 +372,29 @@ swaps of the same footprint, so no wire moved for them.
 9 Status
 ========
 
-The design is not signed off until the README says so. Until then each open
-item stands in signoff/pending with its figure.
+The README states what is signed off. Each item that a sign-off run still
+shows stands in signoff/pending with its figure. The known limitations and
+open items at the time of run t11 are listed below.
+
+=====================================  ======================================================
+Item                                   Figure and run
+=====================================  ======================================================
+release                                release 1.0 has not been made: no release run from a
+                                       clean checkout on the flow of run t11 (the last, run
+                                       v02, built the top of run t06)
+numerics with a silent coefficient     excess error 23.5 dB against 3 dB with one coefficient
+                                       held at zero (numerics document, section 6), in
+                                       signoff/pending
+core_clk spread at the top             77.8 ps at SS across the top's registers (run t11),
+                                       against the 50 ps aimed at; boundary skew 43.6 ps and
+                                       prediction port skew 39.0 ps, both within 50
+top hold margin                        +2.5 ps at FF (run t11 sign-off and flat timing), on a
+                                       scan input's path to the first flop of its chain
+slew margin at the top                 0.315 ns at SS against 0.32 (run t11), at the input of
+                                       a repeater across a slice
+SRAM timing                            the kit's SRAM views are typical only, derated by 10%
+                                       at every corner, so every figure through an SRAM is an
+                                       estimate
+antenna                                not judged: the sign-off command finds no antenna
+                                       rules for the kit (not applicable in every run)
+=====================================  ======================================================

@@ -69,7 +69,11 @@ round 2 (after the second round's route)   -0.4 (1)        +13.0          0     
   stage's. The detailed route ended with no violation (8,264 at the first
   pass, 0 at the seventh).
 - The last extraction reads no slew pin. One net stays over 32 loads in
-  both later rounds; it was not identified in this run.
+  both later rounds: net13112, the scan enable of 58 prediction port
+  registers in result_output, driven by the repair's wire13113 (a
+  BUFx16f), read afterwards on the final database. Round 1's repair
+  counted it (RSZ-0035: 1 fanout violation) and did not split it; why was
+  not traced. Its pins are within the slew limit.
 - Setup reads -0.4 ps on one endpoint in the flow's extraction:
   pred_tready to result_output/pred_tdata[7], whose input delay the
   flow counts from one register's clock (664.1 ps), where sign-off counts
@@ -194,3 +198,39 @@ hold (+3.9 ps, +7.4 ps) at 09:00. It was stopped at 09:16, in revision B's
 ECO stage and the top's route stage, when the machine had 1 GB of its
 47 GB free with both sign-off runs of this run going. It is not a release
 run, and its partial results are not recorded elsewhere.
+
+7 The top on revision C's views
+===============================
+
+The final stage again on this run's routed database, with revision C's
+slice views and GDS, and its three timing views (the recipe of
+flow/revisions.mk, run by hand, 4 threads, 09:00 to 09:15 UTC). Then
+signoff run signoff/rls_top_c.toml -j 4 --record, 10:16 to 11:38 UTC. A
+first run without --record (09:15 to 10:15) had passed 27 checks, frozen,
+lvs and routing among them, and was stopped in drc so that the recorded run
+could take its place; its record check would have compared run t10's
+figures.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, frozen, equiv, crossings,
+         bench, grid, parasitics, electrical, slack, corners, power, coverage,
+         constrained, clocks, exceptions, sdc, rtl, routing, macros, lvs, ir,
+         gatesim, mutants, drc, levels, goals: 30 checks
+   N/A   antenna, rebuilt, faults; record (14 figures written)
+   SIGNOFF PASS rls_top_c: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +36.5 ps and hold +2.5 ps, as on the base top, and 214.6 mW with
+revision C's slices. The frozen check compares it with the base top's
+layout, from which it differs in nothing but the slice's views and GDS.
+
+8 Hand-off
+==========
+
+make TOP_SLICE_STAGE=final top-handoff wrote the base top's three timing
+views (ending at 09:28 UTC, beside the sign-off runs), and make
+TOP_SLICE_STAGE=final handoff collected the base and revision C views of
+both levels from runs s09, e04 and this run, with the SPEF of each level's
+sign-off run (11:39 to 11:40 UTC): 64 files and their manifest in
+build/handoff. The hand-off folder is not committed; it rebuilds from the
+committed flow.

@@ -12,23 +12,22 @@ two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
 ![Routed slice, run s09](runs/s09_final.png)
 
-The design is **not signed off** as a whole, and release 1.0 has not been
-made. The release run (run v02) built every level from a clean checkout
-with an empty build folder: the slice and its ECO revisions B and C are
-SIGNOFF PASS at the release bars in both modes, with the figures of runs
-s09, e03 and e04 to the last digit; its top (run t06) failed on slew and
-routing. The top's latest run, t10 (commits 1d5394c and da89361, built in
-the working checkout, not in a release run), routes with no violation and
-passes 27 sign-off checks, drc, lvs, setup (+29.5 ps) and hold (+7.8 ps)
-among them. One item stays open: 16 scan enable pins of one net at 0.329
-ns against 0.32 ns at FF, in `signoff/pending` with its figure. Its full
-sign-off run read SIGNOFF FAIL only because the pending list still held
-run t06's routing row, which nothing failed under; with the list of this
-commit, routing passes and electrical stands open (runs/t10.rst, section
-6). The top on revision C's views reads the same. The project's own checks
-pass on t10: flat timing of both levels (setup +3.9 ps, hold +7.4 ps),
-boundary skew (40.3 ps at worst), channels, summed IR drop and the
-history unit's proof.
+The routed top of run t11 is in `runs/t11_final.png`.
+
+Every level is SIGNOFF PASS in the working checkout, and release 1.0 has
+not been made. The slice and its ECO revisions B and C are SIGNOFF PASS at
+the release bars in both modes (runs s09, e03 and e04), and the release run
+(run v02) built them from a clean checkout with an empty build folder to
+the same figures, to the last digit. The top, run t11 (commits 94c1d1b and
+fcb2a86, its routed repair and final stage built in the working checkout
+on run t10's route stage), is SIGNOFF PASS with 29 checks, drc, lvs and
+levels among them: setup +36.5 ps, hold +2.5 ps, no slew pin over the
+limit (runs/t11.rst). The top on revision C's views, with the same layout,
+is SIGNOFF PASS with 30 checks, frozen among them. The project's own checks pass on t11: flat timing of both
+levels (setup +3.9 ps, hold +2.5 ps), boundary skew (43.6 ps at worst),
+channels, summed IR drop, the top's scan shift and the history unit's
+proof. The top's flow of t11 has not been through a release run or a
+`make -j 3 signoff` from an empty build folder (section Sign-off).
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
@@ -43,20 +42,20 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +29.5 ps; flat timing of both levels +3.9 ps | s09 and v02, t10 sign-off and flat timing |
-| Hold, every mode and corner | no violation | slice +7.4 ps; top +7.8 ps; flat timing of both levels +7.4 ps at FF | s09 and v02, t10 sign-off and flat timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +36.5 ps; flat timing of both levels +3.9 ps | s09 and v02, t11 sign-off and flat timing |
+| Hold, every mode and corner | no violation | slice +7.4 ps; top +2.5 ps; flat timing of both levels +2.5 ps at FF | s09 and v02, t11 sign-off and flat timing |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
 | Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,537 routed | s09 |
-| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 32,041 routed | t10 |
+| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 32,345 routed | t11 |
 | SLVT share | at most 28% | slice 17.8% | s09 (flow/common/trim.tcl) |
 | Slice utilization, routed | 46% | 46.2% (140 x 168.48 um) | s08 |
-| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t06 |
-| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.339% (VSS); 0.696% summed | s09, t10 sign-off, check-ir-levels |
-| Clock slew at typical | 60 ps (sign-off) | both levels pass; top 25.4 ps | s09, t10 sign-off |
-| Slew, every corner | 0.32 ns | slice passes; top 0.329 ns at FF on 16 scan enable pins of one net | s09, t10 sign-off |
-| Power at TT, workload | no target | slice 46.0 mW; top 214.5 mW with the slices | s09, t10 sign-off |
+| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t11 (check-channels) |
+| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.339% (VSS); 0.661% (VDD) and 0.696% (VSS) summed | s09, t11 sign-off, check-ir-levels |
+| Clock slew at typical | 60 ps (sign-off) | both levels pass; top 24.9 ps | s09, t11 sign-off |
+| Slew, every corner | 0.32 ns | both levels pass; top 0.315 ns at worst (a repeater across a slice, at SS) | s09, t11 sign-off |
+| Power at TT, workload | no target | slice 46.0 mW; top 214.5 mW with the slices | s09, t11 sign-off |
 
 ## Test command
 
@@ -124,7 +123,8 @@ the release checkout stood outside the workspace that holds the locked
 limits; it passes in the working checkout and in CI (`make ci-lock`). The
 checkout was moved on once during the run, before any top stage had
 started, by one commit that changed only the top's routing scripts and settings (the
-record says when and what).
+record says when and what). The top's flow has changed since (runs t07 to
+t11), and no release run has been made on it.
 
 ## ECO revisions
 
@@ -139,11 +139,12 @@ threshold swaps that follow resized 31 and 28 cells; no cell moved, against
 the goal of at most 1% (625 cells). Both revisions are SIGNOFF PASS with 30
 checks, frozen, equivalence with their patched RTL and the goals among them
 (setup +4.0 and +0.8 ps, hold +9.3 and +5.4 ps). The top on revision C's
-views keeps the base top's layout; on run t10 it passes 28 checks, frozen,
-drc and lvs among them, and stands open on the base top's 16 slew pins
-(runs/t10.rst, section 6). The hand-off was collected by the
-release run on runs s09, e04 and t06 (64 files with the manifest); release
-1.0 has not been made.
+views keeps the base top's layout; on run t11 it is SIGNOFF PASS with 30
+checks, frozen (against the base top), drc and lvs among them (runs/t11.rst,
+section 7). The hand-off of runs s09, e04 and t11 was
+collected by `make handoff` in the working checkout, 11:39 to 11:40 UTC
+(64 files and their manifest; the release run v02 collected that of runs s09, e04 and
+t06); release 1.0 has not been made.
 
 ## Status
 
@@ -153,26 +154,37 @@ in CI, constraints by level and mode, scan at both levels, the slice to GDS
 and SIGNOFF PASS (runs s09 and v02), the ECO patches with their model rules,
 cases and bench runs at both levels, revisions B and C of the slice to GDS
 and SIGNOFF PASS (runs e03, e04 and v02), the build of every level from an
-empty folder (run v02).
+empty folder on the flow of run t06 (run v02).
 
-Open, each in `signoff/pending` where a sign-off run shows it (run t10,
-the same on revision C):
+Closed as well: the top to GDS and SIGNOFF PASS (run t11), and the top on
+revision C's views to SIGNOFF PASS (run t11), built in the working checkout.
 
-- the top's slew: 16 scan enable pins of one net, net12045 (96 loads from
-  the routed repair's BUFx24), in the ingest FIFO and the history unit,
-  0.329 ns at FF in both modes. The routed repair's last route comes
-  after its last repair. A trial stage that repaired them on the routed
-  database and routed again with the other wires kept made routing
-  violations (451 after the detailed router's first pass) and was stopped;
-  it is not in the flow (runs/t10.rst, section 5);
+Open:
+
+- release 1.0: the release run, `make -k -j 3 signoff SIGNOFF_ARGS="--release
+  -j 4"` from a clean checkout with an empty build folder, has not been
+  made on the flow of run t11 (about 6.5 hours, run v02). One started on
+  commit fcb2a86 was stopped after 2 h 51 min, with 1 GB of memory left
+  beside run t11's sign-off runs (runs/t11.rst, section 6). For the same reason
+  `make -j 3 signoff` from an empty build folder has not been run on this
+  flow; run t11's top reuses run t10's stages up to routing;
 - the silent-coefficient miss of the numerics (numerics document, section
-  6);
-- the top's core clock registers spread over 61.2 ps at SS in the flow's
-  extraction of run t10, against the 50 ps aimed at (37.2 ps in run t08);
-  no sign-off limit reads it, and the prediction port skew passes
-  (34.0 ps, at most 50).
+  6), in `signoff/pending`;
+- the top's core clock registers spread over 77.8 ps at SS in the flow's
+  extraction of run t11, against the 50 ps aimed at (61.2 ps in t10, 37.2
+  ps in t08): the routed repair's last clock delays came out 13 to 14 ps
+  past their aim on the branches north of the core_clk port, and 5 delays
+  are still due after its last round. No sign-off limit reads it; the
+  prediction port skew (39.0 ps, at most 50) and the boundary skew of
+  flat timing (43.6 ps, at most 50) pass;
+- hold margins are thin on the top: +2.5 ps at FF in sign-off and in flat
+  timing (a scan input's path to the first flop of its chain).
 
-Run t10 (runs/t10.rst) is the first top run whose final layout has no
+Run t11 (runs/t11.rst) differs from run t10 only in its routed repair,
+which now splits every net of more than 32 loads: in t10 the repair had
+chained the scan enable broadcast through buffers of up to 99 loads, and
+the one of 95 loads left 16 pins at 0.329 ns after the last route.
+Run t10 (runs/t10.rst) was the first top run whose final layout had no
 routing violation (runs.csv: 2 to 54 in runs t02 to t08). Its flow differs from run t06's by a tie cell
 for each tie load, BUFx12f repeaters across the slices, M7 obstructed
 along the slices' whole west edges and 1.8 um over each slice, a west
