@@ -379,9 +379,14 @@ open items at the time of run t11 are listed below.
 =====================================  ======================================================
 Item                                   Figure and run
 =====================================  ======================================================
-release                                release 1.0 has not been made: no release run from a
-                                       clean checkout on the flow of run t11 (the last, run
-                                       v02, built the top of run t06)
+release                                release 1.0 has not been made. Run v03, on the flow
+                                       of run t11, stopped when its rebuilt slice failed
+                                       setup by 1.4 ps at SS; the hand-off views come from
+                                       runs s09, e04 and t11
+rebuild                                the slice's clock tree stage gave three different
+                                       databases over six runs (run v03); it now removes no
+                                       buffer, and three runs gave one. No level has yet
+                                       been built end to end on that flow
 numerics with a silent coefficient     excess error 23.5 dB against 3 dB with one coefficient
                                        held at zero (numerics document, section 6), in
                                        signoff/pending

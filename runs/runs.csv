@@ -26,3 +26,6 @@ t08,top,final (two rounds of routed repair),0.050,0.000,0.006,0,45,4454,32212,fl
 t09,top,route,0.020,0.000,-0.006,246,6,4223,29188,flow of commit f84d3d1: M7 obstructed at each slice's west edge to the next gcell boundary (5.13 um); 6 violations on one net whose guide crosses slice_2's west edge on M4 to climb to M7 one gcell further east; stages after routing not run; not signed off
 t10,top,final (two rounds of routed repair),0.004,0.000,0.008,0,0,4444,32041,flow of commits 1d5394c (route stage) and da89361 (routed repair): M7 obstructed 1.8 um over each slice's west edge; pin access computed again after legalization in each round; crossing repeaters with a load over 280 ps made BUFx16f; crossing wires on the route stage's guides in every round; route stage and both rounds routed with no violation; 16 slew pins on one scan enable net (0.329 ns); core_clk spread 61.2 ps
 t11,top,final (two rounds of routed repair),-0.000,-0.000,0.013,0,0,4464,32345,flow of commits 94c1d1b and fcb2a86: routed repair on run t10's route stage with a fanout limit of 32 (60 nets split in round 0); no slew pin at either later extraction; setup -0.4 ps in the flow's port reference (pred_tready); route and both rounds with no violation; core_clk spread 77.8 ps
+v03,slice,final (GDS) and sign-off; release run stopped there,-0.001,-0.001,0.010,0,0,8548,62527,make -k -j 3 signoff with --release from a clean clone of 031575e; clock tree database unlike s09's in six repair buffers' slots and routing unlike s09's from it; threshold swaps left -1.4 ps; SIGNOFF FAIL rls_slice (slack); stopped at 15:38 before revision B and the top had ended; not a release
+v03t,slice,final (GDS) and sign-off,0.005,0.000,0.010,0,0,8548,62527,threshold swaps of flow/common/trim.tcl after v03 on v03's routed repair: each swap kept only if setup and hold stand; launch pass repeated; 42 swaps incl. four launch registers; SIGNOFF PASS (29 passed) without --release
+s09t,slice,final (GDS) and sign-off,0.005,0.000,0.007,0,0,8548,62537,the same threshold swaps on s09's routed repair in a copy of its build: 38 swaps; SIGNOFF PASS (28 passed; lock not applicable outside the workspace) without --release; setup +4.2 ps at sign-off against s09's +3.9

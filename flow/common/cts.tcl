@@ -14,7 +14,13 @@ estimate_parasitics -placement
 detailed_placement
 
 puts "cts: [sta::endpoint_violation_count min] hold and [sta::endpoint_violation_count max] setup endpoints violated before repair"
-repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp
+# No buffer is removed. At 8 threads, with removal, the stage's database
+# came out in three versions over six runs from one placed database (run
+# v03): the same cells, places and nets, but six new repair buffers in the
+# slots of removed ones in another order. The router follows that order,
+# and the routed slice's setup slack moved by 5 ps. Without removal,
+# three runs gave one database, with 21 more cells.
+repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp -skip_buffer_removal
 # Delay cells are kept from synthesis and repair by the kit's dont-use list,
 # and are freed here for hold where a block names them.
 if {[info exists cts(hold_cells)]} {

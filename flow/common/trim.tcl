@@ -62,47 +62,76 @@ proc slvt_share {} {
 
 set block_db [ord::get_db_block]
 set swapped [dict create]
-puts [format "trim: setup WNS %.1f ps, hold WNS %.1f ps before" [worst_slack -max] [worst_slack -min]]
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $margin_ps]
-  if {![llength $ends]} {
-    break
+
+# A swap stands only if it leaves the worst setup slack no worse and hold
+# no lower than before or than the margin: a faster flavour loads its
+# driver more, and in a rebuild of the slice (run v03) one round of swaps
+# taken together took setup from -1.6 to -7.6 ps.
+proc try_swap {inst master} {
+  global margin_ps
+  set old [$inst getMaster]
+  set setup [worst_slack -max]
+  set hold_floor [expr {min([worst_slack -min], $margin_ps)}]
+  $inst swapMaster $master
+  if {[worst_slack -max] < $setup - 0.05 || [worst_slack -min] < $hold_floor} {
+    $inst swapMaster $old
+    return 0
   }
-  set candidates [dict create]
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set name [get_full_name $pin]
-      # The database keeps the brackets of hierarchical names escaped.
-      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-      set inst [$block_db findInst [string map {[ \\[ ] \\]} $inst_name]]
-      if {$inst eq "NULL" || [[$inst getMaster] findMTerm CLK] ne "NULL" || ($keep_clock && [on_clock_net $inst])} {
-        continue
+  return 1
+}
+
+# Cells on the paths under the margin move one flavour faster a round
+# (RVT to LVT to SLVT) until no path is under it or no swap stands.
+proc swap_rounds {} {
+  global margin_ps block_db keep_clock swapped
+  set kept 0
+  for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin_ps]
+    if {![llength $ends]} {
+      break
+    }
+    set candidates [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set name [get_full_name $pin]
+        # The database keeps the brackets of hierarchical names escaped.
+        set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set inst [$block_db findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || [[$inst getMaster] findMTerm CLK] ne "NULL" || ($keep_clock && [on_clock_net $inst])} {
+          continue
+        }
+        dict set candidates [$inst getName] $inst
       }
-      dict set candidates [$inst getName] $inst
+    }
+    set count 0
+    set tried 0
+    dict for {name inst} $candidates {
+      set master [faster_master [$inst getMaster]]
+      if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
+        incr tried
+        if {[try_swap $inst $master]} {
+          dict set swapped $name 1
+          incr count
+        }
+      }
+    }
+    puts [format "trim: round %d, %d paths under %.1f ps, %d of %d swaps kept, setup WNS %.1f ps" \
+      $round [llength $ends] $margin_ps $count $tried [worst_slack -max]]
+    incr kept $count
+    if {$count == 0} {
+      break
     }
   }
-  set count 0
-  dict for {name inst} $candidates {
-    set master [faster_master [$inst getMaster]]
-    if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
-      $inst swapMaster $master
-      dict set swapped $name 1
-      incr count
-    }
-  }
-  puts [format "trim: round %d, %d paths under %.1f ps, %d cells swapped, setup WNS %.1f ps" \
-    $round [llength $ends] $margin_ps $count [worst_slack -max]]
-  if {$count == 0} {
-    break
-  }
+  return $kept
 }
 # -----------------------------------------------------------------------------
 # Launch registers
 # -----------------------------------------------------------------------------
 # Where a path under the margin has nothing left to swap, its launch
 # register goes one flavour faster for a shorter clock-to-output, and back
-# again if that takes hold on its own paths under the margin.
+# again if that takes hold on its own paths under the margin or leaves the
+# worst setup slack lower.
 proc launch_register {end} {
   global block_db
   foreach pin [[$end path] pins] {
@@ -127,7 +156,9 @@ proc register_hold_slack {inst} {
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
-if {[worst_slack -max] < $margin_ps} {
+proc launch_pass {} {
+  global margin_ps swapped
+  set kept 0
   foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin_ps] {
     set inst [launch_register $end]
     if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
@@ -138,15 +169,35 @@ if {[worst_slack -max] < $margin_ps} {
     if {$faster_one eq "NULL" || [$faster_one getWidth] != [$master getWidth]} {
       continue
     }
+    set setup [worst_slack -max]
     $inst swapMaster $faster_one
     set hold [register_hold_slack $inst]
-    if {$hold < $margin_ps} {
+    if {$hold < $margin_ps || [worst_slack -max] < $setup - 0.05} {
       $inst swapMaster $master
-      puts [format "trim: %s kept, hold %.1f ps when faster" [$inst getName] $hold]
+      puts [format "trim: %s kept, hold %.1f ps, setup WNS %.1f ps when faster" \
+        [$inst getName] $hold [worst_slack -max]]
       continue
     }
     dict set swapped [$inst getName] 1
+    incr kept
     puts [format "trim: launch register %s to %s, setup WNS %.1f ps" [$inst getName] [$faster_one getName] [worst_slack -max]]
+  }
+  return $kept
+}
+
+# A launch register's swap can bring another path of the same endpoint to
+# the top (run v03: the worst path's register was reached only once its
+# neighbour had been swapped), so the rounds and the launch pass alternate
+# until no path is under the margin or nothing more stands.
+puts [format "trim: setup WNS %.1f ps, hold WNS %.1f ps before" [worst_slack -max] [worst_slack -min]]
+for {set pass 0} {$pass < 5} {incr pass} {
+  set kept [swap_rounds]
+  if {[worst_slack -max] >= $margin_ps} {
+    break
+  }
+  incr kept [launch_pass]
+  if {$kept == 0 || [worst_slack -max] >= $margin_ps} {
+    break
   }
 }
 

@@ -14,20 +14,34 @@ two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
 The routed top of run t11 is in `runs/t11_final.png`.
 
-Every level is SIGNOFF PASS in the working checkout, and release 1.0 has
-not been made. The slice and its ECO revisions B and C are SIGNOFF PASS at
-the release bars in both modes (runs s09, e03 and e04), and the release run
-(run v02) built them from a clean checkout with an empty build folder to
-the same figures, to the last digit. The top, run t11 (commits 94c1d1b and
-fcb2a86, its routed repair and final stage built in the working checkout
-on run t10's route stage), is SIGNOFF PASS with 29 checks, drc, lvs and
-levels among them: setup +36.5 ps, hold +2.5 ps, no slew pin over the
-limit (runs/t11.rst). The top on revision C's views, with the same layout,
-is SIGNOFF PASS with 30 checks, frozen among them. The project's own checks pass on t11: flat timing of both
-levels (setup +3.9 ps, hold +2.5 ps), boundary skew (43.6 ps at worst),
-channels, summed IR drop, the top's scan shift and the history unit's
-proof. The top's flow of t11 has not been through a release run or a
-`make -j 3 signoff` from an empty build folder (section Sign-off).
+Every level is SIGNOFF PASS in the working checkout, on the flow of
+commit 031575e and earlier, and release 1.0 has not been made. The slice
+and its ECO revisions B and C are SIGNOFF PASS at the release bars in both
+modes (runs s09, e03 and e04), and the release run v02 built them from a
+clean checkout with an empty build folder to the same figures, to the last
+digit. The top, run t11 (commits 94c1d1b and fcb2a86, its routed repair
+and final stage built in the working checkout on run t10's route stage),
+is SIGNOFF PASS with 29 checks, drc, lvs and levels among them: setup
++36.5 ps, hold +2.5 ps, no slew pin over the limit (runs/t11.rst). The top
+on revision C's views, with the same layout, is SIGNOFF PASS with 30
+checks, frozen among them. The project's own checks pass on t11: flat
+timing of both levels (setup +3.9 ps, hold +2.5 ps), boundary skew (43.6 ps
+at worst), channels, summed IR drop, the top's scan shift and the history
+unit's proof.
+
+The release run v03 (runs/v03.rst), from a clean clone of commit 031575e,
+stopped on the slice: rebuilt, it failed sign-off by 1.4 ps of setup at SS
+on one endpoint. Its clock tree stage had put six repair buffers in other
+slots of the database than run s09's. The router follows that order, and
+the threshold swaps could not close what the new routing left. From a
+placed database, the clock tree stage at 8 threads gave three different
+databases over six runs. Without buffer removal in its setup repair, three
+runs gave one. The flow's clock tree stage now removes no buffer, and the
+threshold swaps keep only the swaps that leave setup and hold no worse.
+On v03's and on s09's routed repair these swaps give SIGNOFF PASS (setup
++4.5 and +4.2 ps, runs v03t and s09t, without --release). The levels in the working checkout were built
+before these two changes, and no level has been built end to end with
+them.
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
@@ -42,7 +56,7 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps; top WNS +36.5 ps; flat timing of both levels +3.9 ps | s09 and v02, t11 sign-off and flat timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps (rebuilt in v03: -1.4 ps; +4.5 ps with the new threshold swaps); top WNS +36.5 ps; flat timing of both levels +3.9 ps | s09 and v02, v03 and v03t, t11 sign-off and flat timing |
 | Hold, every mode and corner | no violation | slice +7.4 ps; top +2.5 ps; flat timing of both levels +2.5 ps at FF | s09 and v02, t11 sign-off and flat timing |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
@@ -124,7 +138,16 @@ limits; it passes in the working checkout and in CI (`make ci-lock`). The
 checkout was moved on once during the run, before any top stage had
 started, by one commit that changed only the top's routing scripts and settings (the
 record says when and what). The top's flow has changed since (runs t07 to
-t11), and no release run has been made on it.
+t11).
+
+The release run v03 (runs/v03.rst) was the same command from a clean clone
+of commit 031575e, beside the working checkout, so that the lock check
+applied. It was stopped after 3 h 13 min, once the slice's sign-off had
+failed: SIGNOFF FAIL rls_slice on setup (-1.4 ps at SS, one endpoint), with
+lock and record passing. The scan shift, SLVT share and four-state steps
+passed, and revision B and the top had not ended. The record gives the
+cause (section 3), the repeat tests (section 4) and the two changes that
+followed (section 5).
 
 ## ECO revisions
 
@@ -162,12 +185,16 @@ revision C's views to SIGNOFF PASS (run t11), built in the working checkout.
 Open:
 
 - release 1.0: the release run, `make -k -j 3 signoff SIGNOFF_ARGS="--release
-  -j 4"` from a clean checkout with an empty build folder, has not been
-  made on the flow of run t11 (about 6.5 hours, run v02). One started on
-  commit fcb2a86 was stopped after 2 h 51 min, with 1 GB of memory left
-  beside run t11's sign-off runs (runs/t11.rst, section 6). For the same reason
-  `make -j 3 signoff` from an empty build folder has not been run on this
-  flow; run t11's top reuses run t10's stages up to routing;
+  -j 4"` from a clean checkout with an empty build folder. Run v03, on
+  commit 031575e, stopped after its slice failed by 1.4 ps of setup
+  (runs/v03.rst). With the new clock tree stage (no buffer removal) and
+  the new threshold swaps, every level is built again from the slice's
+  clock tree, and
+  the records s09, e03, e04 and t11 are of the earlier flow. A release
+  run on this flow should take about 7.5 hours. `make -j 3 signoff` from an
+  empty build folder has not ended SIGNOFF PASS on this flow either;
+- the top's clock tree and routed repair stages, and the ECO stages, have
+  not been tested for repeats: only the slice's clock tree stage was;
 - the silent-coefficient miss of the numerics (numerics document, section
   6), in `signoff/pending`;
 - the top's core clock registers spread over 77.8 ps at SS in the flow's
