@@ -383,10 +383,12 @@ release                                release 1.0 has not been made. Run v03, o
                                        of run t11, stopped when its rebuilt slice failed
                                        setup by 1.4 ps at SS; the hand-off views come from
                                        runs s09, e04 and t11
-rebuild                                the slice's clock tree stage gave three different
-                                       databases over six runs (run v03); it now removes no
-                                       buffer, and three runs gave one. No level has yet
-                                       been built end to end on that flow
+rebuild                                the clock tree stages did not repeat (run v03): the
+                                       slice's gave three databases in six runs, the top's
+                                       four in four. The slice's now removes no buffer and
+                                       the top's mirrors no cell; then each repeated (three
+                                       and five runs). No level has yet been built end to
+                                       end on that flow
 numerics with a silent coefficient     excess error 23.5 dB against 3 dB with one coefficient
                                        held at zero (numerics document, section 6), in
                                        signoff/pending

@@ -117,6 +117,7 @@ unless said. The databases are compared by sha256.
   scratch runs, two of these with address randomization off): three
   different databases.
 - On one thread, given three ways:
+
   - set_thread_count 1 inside the stage, after the flow's 8: three runs,
     two databases, one of them s09's;
   - FLOW_CORES set to 1 inside the stage, ahead of the flow's thread
@@ -128,9 +129,9 @@ unless said. The databases are compared by sha256.
   session besides the thread count.
 - The permuted slots are those of six cells, ids 780 to 36495 in both
   pairs compared (s09 against v03, and s09 against one of the two runs
-  with FLOW_CORES set inside the stage). They hold the new repair buffers, whose own
-  numbering shows the same sequence of creation. The setup repair
-  removes buffers too, and a new cell takes a free slot.
+  with FLOW_CORES set inside the stage). They hold the new repair
+  buffers, whose own numbering shows the same sequence of creation. The
+  setup repair removes buffers too, and a new cell takes a free slot.
 - The stage with repair_timing -skip_buffer_removal, 8 threads, three runs
   side by side from clones at paths of three different lengths: one
   database, 61,362 cells against 61,341, with the same figures otherwise
@@ -140,20 +141,38 @@ unless said. The databases are compared by sha256.
 Every database differs only in those slots, and every report reads the
 same.
 
+The route stage was also run in full again on s09's clock tree database
+(from a clone whose clock tree stage had happened to write s09's database).
+Its database is s09's route stage's, byte for byte.
+
+The top's stages to the clock tree, from clones of commit 031575e with
+run s09's slice build, 8 threads:
+
+- Synthesis, floorplan, global and detailed placement gave one database
+  each in two runs.
+- The clock tree stage, four runs from one placed database, gave four
+  databases. One of them is run t10's, which t11 used. Each run's log
+  differs only in optimize_mirroring's count (13,706 to 13,708 cells
+  mirrored), and its database only in the orientation of those cells.
+- The same stage without optimize_mirroring, five runs: one database,
+  with setup WNS +69 ps against +71 ps and the same cells, area and hold.
+
 5 The changes
 =============
 
 - flow/common/cts.tcl: the slice's setup repair at the clock tree stage
   removes no buffer (-skip_buffer_removal).
+- flow/rls_top/cts.tcl: the top's clock tree stage runs no
+  optimize_mirroring after its last legalization.
 - flow/common/trim.tcl: each swap stands only if it leaves the worst
   setup slack no worse (by more than 0.05 ps) and hold no lower than
   before or than the margin. The launch pass checks setup as well as
   hold. The rounds and the launch pass take turns until no path is under
   the margin or nothing more stands (at most five turns).
 
-Both files are in their stages' stamps. The slice reruns from its clock
-tree stage, and the ECO revisions run their threshold swaps with the new
-script.
+Each file is in its stage's stamp. The slice reruns from its clock tree
+stage, the ECO revisions run their threshold swaps with the new script,
+and the top reruns from its clock tree stage.
 
 6 Trials of the new threshold swaps
 ===================================
@@ -219,8 +238,8 @@ res_credit to result_stage/credit_in, not the multiplier.
   off on the earlier flow (runs s09, e03, e04, t11). Built with this
   commit's flow, the slice differs from s09 from its clock tree on, and
   B, C and the top follow it. The next release run builds them all.
-- The top's clock tree and routed repair stages, and the ECO stages, were
-  not tested for repeats here.
+- Not tested for repeats here: the slice's routed repair, the ECO
+  stages, and the top's route, routed repair and final stages.
 - Duration: this run's slice took 2 h 30 min to its views, against
   2 h 04 min in run v02, since its detailed routing took 58 min, against
   50. The top's stages before routing took 4 min. Runs t10 and t11 put

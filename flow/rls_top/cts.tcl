@@ -20,7 +20,9 @@ repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp -skip_bu
 repair_timing -hold -hold_margin $cts(hold_margin_ps) -allow_setup_violations -skip_buffer_removal
 puts "cts: [move_off_slices] repair cells moved off the slices, [join_zones] joined their zones"
 detailed_placement
-optimize_mirroring
+# No mirroring here: from one placed database, optimize_mirroring at this
+# stage mirrored 13,706 to 13,708 cells, and four runs gave four databases
+# (run v03); without it, five runs gave one. It had won 0.5% of HPWL.
 check_placement
 
 report_zones cts

@@ -36,12 +36,14 @@ slots of the database than run s09's. The router follows that order, and
 the threshold swaps could not close what the new routing left. From a
 placed database, the clock tree stage at 8 threads gave three different
 databases over six runs. Without buffer removal in its setup repair, three
-runs gave one. The flow's clock tree stage now removes no buffer, and the
-threshold swaps keep only the swaps that leave setup and hold no worse.
-On v03's and on s09's routed repair these swaps give SIGNOFF PASS (setup
-+4.5 and +4.2 ps, runs v03t and s09t, without --release). The levels in the working checkout were built
-before these two changes, and no level has been built end to end with
-them.
+runs gave one. The top's clock tree stage gave four databases in four
+runs, from optimize_mirroring; without it, five runs gave one. The
+slice's clock tree stage now removes no buffer, the top's mirrors no cell,
+and the threshold swaps keep only the swaps that leave setup and hold no
+worse. On v03's and on s09's routed repair these swaps give SIGNOFF PASS
+(setup +4.5 and +4.2 ps, runs v03t and s09t, without --release). The
+levels in the working checkout were built before these changes, and no
+level has been built end to end with them.
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
@@ -188,13 +190,13 @@ Open:
   -j 4"` from a clean checkout with an empty build folder. Run v03, on
   commit 031575e, stopped after its slice failed by 1.4 ps of setup
   (runs/v03.rst). With the new clock tree stage (no buffer removal) and
-  the new threshold swaps, every level is built again from the slice's
-  clock tree, and
+  the new threshold swaps, every level is built again from its clock tree, and
   the records s09, e03, e04 and t11 are of the earlier flow. A release
   run on this flow should take about 7.5 hours. `make -j 3 signoff` from an
   empty build folder has not ended SIGNOFF PASS on this flow either;
-- the top's clock tree and routed repair stages, and the ECO stages, have
-  not been tested for repeats: only the slice's clock tree stage was;
+- not tested for repeats: the slice's routed repair, the ECO stages, and
+  the top's route, routed repair and final stages (runs/v03.rst, section
+  4 gives those that were);
 - the silent-coefficient miss of the numerics (numerics document, section
   6), in `signoff/pending`;
 - the top's core clock registers spread over 77.8 ps at SS in the flow's
