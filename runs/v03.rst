@@ -141,9 +141,11 @@ unless said. The databases are compared by sha256.
 Every database differs only in those slots, and every report reads the
 same.
 
-The route stage was also run in full again on s09's clock tree database
-(from a clone whose clock tree stage had happened to write s09's database).
-Its database is s09's route stage's, byte for byte.
+The route stage and the routed repair were also run in full again on
+s09's clock tree database (from a clone whose clock tree stage had
+happened to write s09's database). Both databases are s09's, byte for
+byte, and the new threshold swaps after them gave the trial's 38 swaps and
++5.2 ps again (section 6).
 
 The top's stages to the clock tree, from clones of commit 031575e with
 run s09's slice build, 8 threads:
@@ -238,8 +240,9 @@ res_credit to result_stage/credit_in, not the multiplier.
   off on the earlier flow (runs s09, e03, e04, t11). Built with this
   commit's flow, the slice differs from s09 from its clock tree on, and
   B, C and the top follow it. The next release run builds them all.
-- Not tested for repeats here: the slice's routed repair, the ECO
-  stages, and the top's route, routed repair and final stages.
+- Not tested for repeats here: the ECO stages, and the top's route,
+  routed repair and final stages. The slice's route stage and routed
+  repair were repeated once each.
 - Duration: this run's slice took 2 h 30 min to its views, against
   2 h 04 min in run v02, since its detailed routing took 58 min, against
   50. The top's stages before routing took 4 min. Runs t10 and t11 put
