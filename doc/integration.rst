@@ -387,8 +387,9 @@ rebuild                                the clock tree stages did not repeat (run
                                        slice's gave three databases in six runs, the top's
                                        four in four. The slice's now removes no buffer and
                                        the top's mirrors no cell; then each repeated (three
-                                       and five runs). No level has yet been built end to
-                                       end on that flow
+                                       and five runs). On that flow only the slice has
+                                       been built (run s10, from s09's placed database:
+                                       SIGNOFF PASS, setup +6.0 ps, hold +6.4 ps)
 numerics with a silent coefficient     excess error 23.5 dB against 3 dB with one coefficient
                                        held at zero (numerics document, section 6), in
                                        signoff/pending

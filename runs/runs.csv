@@ -29,3 +29,4 @@ t11,top,final (two rounds of routed repair),-0.000,-0.000,0.013,0,0,4464,32345,f
 v03,slice,final (GDS) and sign-off; release run stopped there,-0.001,-0.001,0.010,0,0,8548,62527,make -k -j 3 signoff with --release from a clean clone of 031575e; clock tree database unlike s09's in six repair buffers' slots and routing unlike s09's from it; threshold swaps left -1.4 ps; SIGNOFF FAIL rls_slice (slack); stopped at 15:38 before revision B and the top had ended; not a release
 v03t,slice,final (GDS) and sign-off,0.005,0.000,0.010,0,0,8548,62527,threshold swaps of flow/common/trim.tcl after v03 on v03's routed repair: each swap kept only if setup and hold stand; launch pass repeated; 42 swaps incl. four launch registers; SIGNOFF PASS (29 passed) without --release
 s09t,slice,final (GDS) and sign-off,0.005,0.000,0.007,0,0,8548,62537,the same threshold swaps on s09's routed repair in a copy of its build: 38 swaps; SIGNOFF PASS (28 passed; lock not applicable outside the workspace) without --release; setup +4.2 ps at sign-off against s09's +3.9
+s10,slice,final (GDS) and sign-off,0.006,0.000,0.006,0,0,8557,62655,flow of 91ed77c (clock tree stage without buffer removal; new threshold swaps) in a scratch clone from s09's placed database; 0 threshold swaps; SIGNOFF PASS (28 passed; lock not applicable outside the workspace) without --release; revisions B and C and the top not built on it

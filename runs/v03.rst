@@ -233,7 +233,46 @@ s09, swaps of this commit               +4.2         +7.4        45.96      62,5
 In both trials the worst setup path at sign-off is now the input
 res_credit to result_stage/credit_in, not the multiplier.
 
-7 What is still open
+7 The slice on this flow (run s10)
+==================================
+
+The slice was built on the new flow from run s09's placed database. This
+was a scratch clone of 91ed77c, whose clock tree script differs from the
+commit's in its comment only. The clock tree stage ran at 16:23 (one of
+the three runs of section 4), then routing, the routed repair, the final
+stage, the threshold swaps and the views (make slice-final slice-views, to
+18:15 UTC), then ``signoff run signoff/rls_slice.toml -j 4``, without
+--release:
+
+.. code-block:: text
+
+   trim: setup WNS 6.0 ps, hold WNS 6.4 ps before
+   trim: setup WNS 6.0 ps, hold WNS 6.4 ps after, 0 cells swapped, SLVT 17.5%
+
+   SIGNOFF PASS rls_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+=================================  ==========  ==========  =========  ======  =============
+Slice                              Setup (ps)  Hold (ps)   Power mW   Cells   Area (um2)
+=================================  ==========  ==========  =========  ======  =============
+s09 (signed off, earlier flow)     +3.9        +7.4        45.96      62,537  8,548.5
+s10 (this flow, sign-off)          +6.0        +6.4        45.96      62,655  8,556.6
+=================================  ==========  ==========  =========  ======  =============
+
+- Worst setup path: gen_lane[1].lane_unit/operand_a_im[4] to
+  partial_ii_high[20], at SS.
+- Worst hold path: queue/port_data[203] to queue/gen_entry[1].data[203],
+  at FF.
+- Routed utilization 46.2%, static drop 0.618%, clock slew 33.7 ps,
+  353,672 um of wire.
+- Track assignment had 30,936 vertical wires. The routed repair left
+  setup at -17 ps and hold at -21 ps, with 62,655 cells. The final stage
+  had +6.0 ps, so no swap was needed.
+
+Run s10 was not built from an empty folder, and the lock check had no lock
+outside the workspace. Revisions B and C and the top have not been built
+on it.
+
+8 What is still open
 ====================
 
 - Release 1.0. The slice, its revisions B and C and the top were signed

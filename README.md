@@ -42,8 +42,11 @@ slice's clock tree stage now removes no buffer, the top's mirrors no cell,
 and the threshold swaps keep only the swaps that leave setup and hold no
 worse. On v03's and on s09's routed repair these swaps give SIGNOFF PASS
 (setup +4.5 and +4.2 ps, runs v03t and s09t, without --release). The
-levels in the working checkout were built before these changes, and no
-level has been built end to end with them.
+levels in the working checkout were built before these changes. On the
+new flow, the slice alone was built from run s09's placed database in a
+scratch clone (run s10). It is SIGNOFF PASS without --release: setup
++6.0 ps, hold +6.4 ps, 62,655 cells, with no threshold swap needed.
+Revisions B and C and the top have not been built on it.
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
