@@ -158,6 +158,8 @@ run s09's slice build, 8 threads:
   mirrored), and its database only in the orientation of those cells.
 - The same stage without optimize_mirroring, five runs: one database,
   with setup WNS +69 ps against +71 ps and the same cells, area and hold.
+- The route stage, run again on run t10's clock tree database (a clone of
+  031575e), wrote t10's route database byte for byte.
 
 5 The changes
 =============
@@ -279,9 +281,9 @@ on it.
   off on the earlier flow (runs s09, e03, e04, t11). Built with this
   commit's flow, the slice differs from s09 from its clock tree on, and
   B, C and the top follow it. The next release run builds them all.
-- Not tested for repeats here: the ECO stages, and the top's route,
-  routed repair and final stages. The slice's route stage and routed
-  repair were repeated once each.
+- Not tested for repeats here: the ECO stages, and the top's routed
+  repair and final stages. The slice's route stage and routed repair and
+  the top's route stage were repeated once each.
 - Duration: this run's slice took 2 h 30 min to its views, against
   2 h 04 min in run v02, since its detailed routing took 58 min, against
   50. The top's stages before routing took 4 min. Runs t10 and t11 put

@@ -197,9 +197,8 @@ Open:
   the records s09, e03, e04 and t11 are of the earlier flow. A release
   run on this flow should take about 7.5 hours. `make -j 3 signoff` from an
   empty build folder has not ended SIGNOFF PASS on this flow either;
-- not tested for repeats: the ECO stages, and the top's route, routed
-  repair and final stages (runs/v03.rst, section 4 gives those that
-  were);
+- not tested for repeats: the ECO stages, and the top's routed repair
+  and final stages (runs/v03.rst, section 4 gives those that were);
 - the silent-coefficient miss of the numerics (numerics document, section
   6), in `signoff/pending`;
 - the top's core clock registers spread over 77.8 ps at SS in the flow's
