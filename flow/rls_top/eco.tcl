@@ -89,34 +89,12 @@ proc upsize_crossings {} {
   return $count
 }
 
-# The route stage's guides of the wires across the slices, as a dict of net
-# name to {layer via_layer x0 y0 x1 y1 congested}, and the step that gives
-# them back to those nets after a round's global route; the count of nets
+# The route stage's guides of the wires across the slices (net_guides in
+# routing.tcl), given back to those nets after each round's global route
 proc crossing_guides {} {
-  set saved {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch] && [string match zone_repeater_*_net [$net getName]]} {
-      dict set saved [$net getName] [lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-          [$guide isCongested]
-      }]
-    }
-  }
-  return $saved
-}
-
-proc restore_crossing_guides {saved} {
-  set block [ord::get_db_block]
-  dict for {name guides} $saved {
-    set net [$block findNet $name]
-    $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via x0 y0 x1 y1 congested
-      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
-  }
-  return [dict size $saved]
+  return [net_guides [lsearch -all -inline -not -exact [lmap net [[ord::get_db_block] getNets] {
+    expr {[$net isDoNotTouch] && [string match zone_repeater_*_net [$net getName]] ? $net : ""}
+  }] ""]]
 }
 
 proc drc_count {file} {
@@ -219,7 +197,8 @@ for {set round 0} {$round <= $eco(rounds)} {incr round} {
     set router cugr
   }
   puts "eco: round $round, global routing by $router, overflow [expr {$overflow eq "" ? "not reported" : $overflow}]"
-  puts "eco: round $round, [restore_crossing_guides $crossing_guides] wires across the slices on the route stage's guides"
+  puts "eco: round $round, [restore_guides $crossing_guides] wires across the slices on the route stage's guides"
+  puts "eco: round $round, [llength [slice_guide_nets]] nets with a guide inside a slice"
   detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $route(drt_iterations) -verbose 1
   set violations [drc_count $out/drc_$round.rpt]
   filler_placement $kit(fill_cells)

@@ -16,8 +16,21 @@ block_west_edge_m7
 set overflow [route_globally $build/route/congestion.rpt]
 puts "route: global routing by $route(global), overflow $overflow"
 report_stage global_route global_routing
+
+# Figures of the global route are those of CUGR's routes, read ahead of the
+# mend, which leaves FastRoute's routes in the router.
+if {$route(global) eq "cugr"} {
+  set mended [mend_slice_guides $build/route/congestion_mend.rpt]
+} else {
+  set mended [llength [slice_guide_nets]]
+  if {$mended} {
+    error "route: $mended nets with a guide inside a slice on FastRoute's guides"
+  }
+}
+puts "route: $mended nets with a guide inside a slice given FastRoute's guides"
 set figures [open $build/global_route/figures.txt a]
 puts $figures [format "grt_overflow    %d" $overflow]
+puts $figures [format "slice_guides    %d" $mended]
 close $figures
 
 # -----------------------------------------------------------------------------
@@ -36,6 +49,9 @@ if {[file exists $build/route/drc.rpt]} {
   set violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
+# After a mend, the router's routes, which these estimates read, are
+# FastRoute's for every net, while the database's guides are CUGR's for all
+# but the mended nets.
 report_stage route global_routing
 set figures [open $build/route/figures.txt a]
 puts $figures [format "grt_overflow    %d" $overflow]

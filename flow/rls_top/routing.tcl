@@ -302,12 +302,15 @@ proc block_west_channel {} {
   return $count
 }
 
-# Global routes by the router that route(global) names, with the overflow
-# read from its log
-proc route_globally {report} {
+# Global routes by the router that route(global) names, or by the one given,
+# with the overflow read from its log
+proc route_globally {report {router ""}} {
   global route
+  if {$router eq ""} {
+    set router $route(global)
+  }
   set_global_routing_layer_adjustment $route(min_layer)-$route(max_layer) $route(adjustment)
-  if {$route(global) eq "cugr"} {
+  if {$router eq "cugr"} {
     tee -variable log {global_route -use_cugr -allow_congestion -verbose}
   } else {
     block_slice_layers
@@ -323,3 +326,103 @@ proc route_globally {report} {
   return $overflow
 }
 
+# The guides of the nets given, as a dict of net name to {layer via_layer x0
+# y0 x1 y1 congested}, and the step that gives them back to those nets
+proc net_guides {nets} {
+  set saved {}
+  foreach net $nets {
+    dict set saved [$net getName] [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]
+    }]
+  }
+  return $saved
+}
+
+proc restore_guides {saved} {
+  set block [ord::get_db_block]
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+  }
+  return [dict size $saved]
+}
+
+# Signal nets with a guide below the top routing layer inside a slice,
+# beyond the gcell row or column that holds each of its edges, where the
+# slice's abstract obstructs every such layer. CUGR gave one such net in
+# the route stage of the release run on commit cfc2575 (the wire of
+# zone_repeater_497 came down from M7 through M6 to M4 2.8 um inside slice_2's
+# west edge), and the detailed router left 7 shorts with slice_2 there in
+# the route stage and in the routed repair's first round, since that round
+# gives the wires across the slices the route stage's guides.
+proc slice_guide_nets {} {
+  global route
+  set block [ord::get_db_block]
+  set gcell [expr {round($route(gcell_um) * [$block getDbUnitsPerMicron])}]
+  set top [[[ord::get_db_tech] findLayer $route(max_layer)] getRoutingLevel]
+  set inner [lmap slice [slice_boxes] {
+    lassign $slice inst x0 y0 x1 y1
+    list [expr {($x0 / $gcell + 1) * $gcell}] [expr {($y0 / $gcell + 1) * $gcell}] \
+         [expr {($x1 / $gcell) * $gcell}] [expr {($y1 / $gcell) * $gcell}]
+  }]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set inside 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] >= $top} {
+        continue
+      }
+      set box [$guide getBox]
+      foreach area $inner {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# After a global route by CUGR, the nets with a guide inside a slice take
+# FastRoute's guides, routed with every layer under the top closed over the
+# slices, and every other net keeps CUGR's. FastRoute routes the whole design
+# for it, with few congestion iterations: with 50 it took over 25 minutes at
+# the top, and an incremental route of those nets alone rerouted none (a
+# pin's disconnection and connection again did not mark its net). The
+# count of such nets; an error if any net still has a guide inside a slice.
+proc mend_slice_guides {report} {
+  global route
+  set bad [slice_guide_nets]
+  if {![llength $bad]} {
+    return 0
+  }
+  set names [lmap net $bad {$net getName}]
+  puts "route: [llength $bad] nets with a guide inside a slice after CUGR: [join $names {, }]"
+  set kept [net_guides [lsearch -all -inline -not -exact [lmap net [[ord::get_db_block] getNets] {
+    expr {[$net isSpecial] || [$net getName] in $names ? "" : $net}
+  }] ""]]
+  block_slice_layers
+  global_route -congestion_iterations $route(mend_iterations) -congestion_report_file $report \
+    -allow_congestion -verbose
+  restore_guides $kept
+  set still [slice_guide_nets]
+  if {[llength $still]} {
+    error "route: [llength $still] nets keep a guide inside a slice on FastRoute's guides: [join [lmap net $still {$net getName}] {, }]"
+  }
+  return [llength $bad]
+}

@@ -238,6 +238,9 @@ set route(west_strap_pad_um) 0.05
 # against 246); 3.0 um gave the same.
 set route(west_m7_um)     1.8
 set route(gcell_um)       0.57
+# FastRoute's congestion iterations when it gives its guides to the nets
+# that CUGR ran inside a slice (mend_slice_guides in routing.tcl)
+set route(mend_iterations) 5
 
 # -----------------------------------------------------------------------------
 # Routed repair
