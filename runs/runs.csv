@@ -30,3 +30,6 @@ v03,slice,final (GDS) and sign-off; release run stopped there,-0.001,-0.001,0.01
 v03t,slice,final (GDS) and sign-off,0.005,0.000,0.010,0,0,8548,62527,threshold swaps of flow/common/trim.tcl after v03 on v03's routed repair: each swap kept only if setup and hold stand; launch pass repeated; 42 swaps incl. four launch registers; SIGNOFF PASS (29 passed) without --release
 s09t,slice,final (GDS) and sign-off,0.005,0.000,0.007,0,0,8548,62537,the same threshold swaps on s09's routed repair in a copy of its build: 38 swaps; SIGNOFF PASS (28 passed; lock not applicable outside the workspace) without --release; setup +4.2 ps at sign-off against s09's +3.9
 s10,slice,final (GDS) and sign-off,0.006,0.000,0.006,0,0,8557,62655,flow of 91ed77c (clock tree stage without buffer removal; new threshold swaps) in a scratch clone from s09's placed database; 0 threshold swaps; SIGNOFF PASS (28 passed; lock not applicable outside the workspace) without --release; revisions B and C and the top not built on it
+v04,slice and revisions B and C,sign-off --release,0.008,0.000,0.008,,,8555,62627,"make -k -j 3 signoff with --release from a clean clone of cfc2575, beside the working checkout; SIGNOFF PASS rls_slice (29 checks, lock among them), rls_slice_b and rls_slice_c (30 each; setup +7.0 and +5.7 ps, hold +4.5 and +3.3 ps; 74 and 26 cells resized, none moved)"
+v04t,top,final (GDS) and sign-off --release,0.022,0.000,0.016,0,7,4495,32728,"release run v04's top on its slice views: SIGNOFF FAIL rls_top (27 passed; routing and lvs: 7 shorts of zone_repeater_497_net, whose route-stage guide CUGR ran down to M4 inside slice_2; electrical: slew 0.3356 ns at pin_buffer_23/A and 0.3206 ns at zone_tap_304/A at SS); core_clk spread 43.5 ps; own checks pass"
+g01,top,route (mend trial),0.013,0.000,-0.004,244,0,4230,29239,"route stage of commit 693e703 on run v04's top clock tree database in a scratch clone (8 threads): the one net with a guide inside a slice takes FastRoute's guides; detailed routing with 0 violations; routed repair not run"

@@ -48,6 +48,23 @@ scratch clone (run s10). It is SIGNOFF PASS without --release: setup
 +6.0 ps, hold +6.4 ps, 62,655 cells, with no threshold swap needed.
 Revisions B and C and the top have not been built on it.
 
+The release run v04 (runs/v04.rst), the same command from a clean clone
+of commit cfc2575 beside the working checkout, built every level from an
+empty build folder in 4 h 24 min. The slice and its revisions B and C are
+SIGNOFF PASS at the release bars with the lock check (29, 30 and 30
+checks; setup +8.1, +7.0 and +5.7 ps; hold +8.4, +4.5 and +3.3 ps). The
+top is SIGNOFF FAIL on two items: 7 shorts of one wire across slice_2,
+whose route-stage guide the global router (CUGR) ran down to M4 inside the
+slice, and slew at 2 pins on wires across the slices (0.3356 and 0.3206 ns
+at SS against 0.32). Its setup is +22.0 ps and hold +16.2 ps, the core
+clock's registers spread over 43.5 ps, and the project's own checks pass on
+it. The top on revision C had not ended its sign-off when the record was
+written. Commit 693e703 gives any such net FastRoute's guides in the route
+stage; on run v04's clock tree database the route stage then routed with 0
+violations (run g01). The routed repair and sign-off have not been run on
+that, and the two slew pins have no change yet. Release 1.0 has not been
+made.
+
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
 140 x 168.48 um, which gives 46.2% routed utilization against the 46% target
@@ -190,13 +207,14 @@ revision C's views to SIGNOFF PASS (run t11), built in the working checkout.
 Open:
 
 - release 1.0: the release run, `make -k -j 3 signoff SIGNOFF_ARGS="--release
-  -j 4"` from a clean checkout with an empty build folder. Run v03, on
-  commit 031575e, stopped after its slice failed by 1.4 ps of setup
-  (runs/v03.rst). With the new clock tree stage (no buffer removal) and
-  the new threshold swaps, every level is built again from its clock tree, and
-  the records s09, e03, e04 and t11 are of the earlier flow. A release
-  run on this flow should take about 7.5 hours. `make -j 3 signoff` from an
-  empty build folder has not ended SIGNOFF PASS on this flow either;
+  -j 4"` from a clean checkout with an empty build folder. Run v04, on
+  commit cfc2575, passed the slice and revisions B and C and failed the top
+  on the shorts of one wire across slice_2 and on slew at 2 pins of wires
+  across the slices (runs/v04.rst). The shorts' cause has a change
+  (commit 693e703, tried through the route stage only); the slew pins,
+  0.3356 ns on a 243 um wire from one BUFx16f and 0.3206 ns on a 176 um
+  one, have none. `make -j 3 signoff` from an empty build folder has not
+  ended SIGNOFF PASS at the top;
 - not tested for repeats: the ECO stages, and the top's routed repair
   and final stages (runs/v03.rst, section 4 gives those that were);
 - the silent-coefficient miss of the numerics (numerics document, section
@@ -205,11 +223,13 @@ Open:
   extraction of run t11, against the 50 ps aimed at (61.2 ps in t10, 37.2
   ps in t08): the routed repair's last clock delays came out 13 to 14 ps
   past their aim on the branches north of the core_clk port, and 5 delays
-  are still due after its last round. No sign-off limit reads it; the
+  are still due after its last round. Run v04's routed repair left 43.5 ps, on a top that
+  failed sign-off on other items (runs/v04.rst). No sign-off limit reads it; the
   prediction port skew (39.0 ps, at most 50) and the boundary skew of
   flat timing (43.6 ps, at most 50) pass;
 - hold margins are thin on the top: +2.5 ps at FF in sign-off and in flat
-  timing (a scan input's path to the first flop of its chain).
+  timing on run t11 (a scan input's path to the first flop of its chain);
+  +16.2 ps in sign-off and +8.3 ps in flat timing on run v04.
 
 Run t11 (runs/t11.rst) differs from run t10 only in its routed repair,
 which now splits every net of more than 32 loads: in t10 the repair had
