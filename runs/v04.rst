@@ -120,6 +120,11 @@ hold WNS (ps)               +8                -21                +8
 cells                       61,362            62,627             62,627
 ==========================  ================  =================  ==============
 
+The layout pictures of the routed slice and top, runs/v04_slice_final.png
+and runs/v04_top_final.png, were drawn by ``make STAGE=final
+slice-picture`` and ``make TOP_SLICE_STAGE=final STAGE=final top-picture``
+on copies of this run's final databases.
+
 4 The top
 =========
 
