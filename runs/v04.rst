@@ -17,11 +17,10 @@ this machine (15 cores, 47 GB, 16 GB of swap), signoff 1.6d:
 
    make -k -j 3 signoff SIGNOFF_ARGS="--release -j 4"
 
-It started at 19:49:17 UTC. Every build stage had ended by 00:12:59, the
-base top's sign-off at 00:56:29 and the own checks at 01:01:42. When
-this record was written (01:10 UTC), the sign-off run of the top on
-revision C (started 00:17) was in its drc check and the hand-off step had
-not run, so the run's last line and its total time are not in this record.
+It started at 19:49:17 UTC and ended at 01:15:22 UTC (5 h 26 min of wall
+clock, from /usr/bin/time). Its last line: ``signoff: FAIL in signoff-top
+signoff-top-c``. Every build stage had ended by 00:12:59; the two tops'
+sign-off runs, the own checks and the hand-off followed.
 
 Beside it ran only the probes of section 5, at a lower OOM priority, and
 the memory watcher of run v03, which lowers the priority of revision B's
@@ -38,8 +37,8 @@ repair ran with under 3 GB free. It held none.
    SIGNOFF PASS rls_slice_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF FAIL rls_top (not signed off): 27 passed; failed: routing, lvs, electrical;
                 not applicable: frozen, antenna, rebuilt, faults
-   rls_top_c: not ended at 01:10 (slack, corners, bench, constrained, clocks, sdc,
-              exceptions, power, macros, gatesim and mutants had passed)
+   SIGNOFF FAIL rls_top_c (not signed off): 28 passed; failed: routing, lvs, electrical;
+                not applicable: antenna, rebuilt, faults
 
 =================  ==========  ==========  =========  ========  ==========================
 Level              Setup (ps)  Hold (ps)   Power mW   Cells     Sign-off ended (UTC)
@@ -48,6 +47,7 @@ rls_slice          +8.1        +8.4        45.95      62,627    22:04:15
 rls_slice_b        +7.0        +4.5        45.96      62,900    23:09:30
 rls_slice_c        +5.7        +3.3        45.97      62,982    00:16:18
 rls_top            +22.0       +16.2       214.50     32,728    00:56:29
+rls_top_c          +22.0       +16.2       214.59     32,728    01:14:32
 =================  ==========  ==========  =========  ========  ==========================
 
 The slice and both revisions are SIGNOFF PASS at the release bars, with
@@ -57,7 +57,9 @@ the goal of at most 1% of the slice's cells.
 
 The top's lock, slack, record, levels, drc, grid and ir checks passed; it
 fails on 7 shorts of one wire (routing and lvs, section 4.1) and on slew at
-2 pins (electrical, section 4.2). Other figures: 4,495.3 um2, prediction
+2 pins (electrical, section 4.2). The top on revision C fails on the same
+three items of the same layout, and passes frozen (21 of 21 items) against
+the base top. Other figures: 4,495.3 um2, prediction
 port skew 19.3 ps, clock slew 24.3 ps at TT, static drop 0.339% (VSS).
 
 ==========================  ===========  ==================================================
@@ -74,7 +76,8 @@ own-checks-final            01:01:42     exit 0: flat timing (setup +8.1 ps, hol
                                          at FF), boundary skew (45.5 ps at worst), channels,
                                          summed IR (0.660% VDD, 0.698% VSS) and the
                                          forwarding proof pass
-signoff-top-c, handoff      --           not ended when this was written
+handoff-final               01:15:27     64 files with the checksum manifest, for the base
+                                         and for revision C
 ==========================  ===========  ==================================================
 
 3 Build stages

@@ -58,8 +58,8 @@ whose route-stage guide the global router (CUGR) ran down to M4 inside the
 slice, and slew at 2 pins on wires across the slices (0.3356 and 0.3206 ns
 at SS against 0.32). Its setup is +22.0 ps and hold +16.2 ps, the core
 clock's registers spread over 43.5 ps, and the project's own checks pass on
-it. The top on revision C had not ended its sign-off when the record was
-written. Commit 693e703 gives any such net FastRoute's guides in the route
+it. The top on revision C fails on the same items of the same layout; the
+run took 5 h 26 min and collected the hand-off. Commit 693e703 gives any such net FastRoute's guides in the route
 stage; on run v04's clock tree database the route stage then routed with 0
 violations (run g01). The routed repair and sign-off have not been run on
 that, and the two slew pins have no change yet. Release 1.0 has not been
