@@ -35,6 +35,7 @@ place_port_registers
 # Chains are stitched by location, so only once the cells have a place.
 stitch_scan_chains
 west_pin_buffers $place(pin_buffer)
+align_launch_repeaters
 join_zones
 protect_crossings
 

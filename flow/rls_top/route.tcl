@@ -10,6 +10,7 @@ load_stage cts
 # -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------
+set strap_pins [clear_crossing_pins]
 block_slice_edges
 block_west_channel
 block_west_edge_m7
@@ -31,6 +32,10 @@ puts "route: $mended nets with a guide inside a slice given FastRoute's guides"
 set figures [open $build/global_route/figures.txt a]
 puts $figures [format "grt_overflow    %d" $overflow]
 puts $figures [format "slice_guides    %d" $mended]
+lassign [crossing_detours] detours worst
+puts "route: [format {%d wires across the slices run over their half perimeter by more than %.0f um, the worst %s by %.1f um} $detours $route(detour_um) [lindex $worst 0] [lindex $worst 1]]"
+puts $figures [format "strap_pins      %d" $strap_pins]
+puts $figures [format "detours         %d" $detours]
 close $figures
 
 # -----------------------------------------------------------------------------

@@ -74,6 +74,24 @@ proc block_slice_edges {} {
   return $count
 }
 
+# The wires of the supply nets on a layer, vias left out
+proc supply_boxes {layer} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer} {
+          lappend boxes $sbox
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 # The west channel beside each slice is no way along the strip: in run t05
 # the router ran wires that cross a slice near its west edge about 177 um
 # down the channel on M3 (36 ohm/um in the kit's figures, against 12.5 on
@@ -137,19 +155,9 @@ proc west_channel_pieces {inst x0 y0 y1} {
 
   # The supply straps on M5 in the channel, with the via stacks under them
   set straps {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
-          continue
-        }
-        if {[$sbox xMin] < $x0 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
-          lappend straps [list [expr {[$sbox xMin] - $pad}] [expr {[$sbox xMax] + $pad}]]
-        }
-      }
+  foreach sbox [supply_boxes M5] {
+    if {[$sbox xMin] < $x0 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+      lappend straps [list [expr {[$sbox xMin] - $pad}] [expr {[$sbox xMax] + $pad}]]
     }
   }
 
@@ -425,4 +433,157 @@ proc mend_slice_guides {report} {
     error "route: [llength $still] nets keep a guide inside a slice on FastRoute's guides: [join [lmap net $still {$net getName}] {, }]"
   }
   return [llength $bad]
+}
+
+# -----------------------------------------------------------------------------
+# Wires across the slices and the M7 straps
+# -----------------------------------------------------------------------------
+# The protected wires across the slices (protect_crossings) and the repeaters
+# and taps at their ends, as {net inst iterm} for each such pin of a row cell
+proc crossing_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || ![string match zone_repeater_*_net [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match zone_repeater_* [$inst getName]] || [string match zone_tap_* [$inst getName]]} {
+        lappend pins [list $net $inst $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+# The x spans, in database units, that a wire's climb to M7 must keep clear
+# of: each pair of M7 supply straps along the strip, widened by
+# route(strap_clear_um) on each side.
+proc strap_spans {} {
+  global route floorplan
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set clear [expr {round($route(strap_clear_um) * $units)}]
+  set spans {}
+  foreach shape [supply_boxes $floorplan(supply_layer)] {
+    if {[$shape yMax] - [$shape yMin] >= ([$die yMax] - [$die yMin]) / 2} {
+      lappend spans [list [expr {[$shape xMin] - $clear}] [expr {[$shape xMax] + $clear}]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  if {![llength $merged]} {
+    error "routing: no $floorplan(supply_layer) strap along the strip"
+  }
+  return $merged
+}
+
+proc iterm_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# The shift that takes x out of the span that holds it, to the nearer side
+# and one step beyond it, or 0. The step is a site: legalization puts a cell
+# on a site, and with no step it put 429 of 1,448 moved pins back into their
+# span by 6 to 26 nm (run g02's route stage); with it, 55 of 710 moves on
+# g02's clock tree database stayed in a span, put back by legalization.
+proc strap_shift {x spans {step 0}} {
+  foreach span $spans {
+    lassign $span x0 x1
+    if {$x > $x0 && $x < $x1} {
+      return [expr {$x - $x0 <= $x1 - $x ? $x0 - $x - $step : $x1 - $x + $step}]
+    }
+  }
+  return 0
+}
+
+# A wire across a slice whose end stands under an M7 strap pair cannot climb
+# to M7 in its own gcell column, and CUGR ran such wires far along the
+# channels on M4 to an open column: in run v04, the release run on cfc2575,
+# zone_repeater_304_net (pins at x = 122.0 and 122.3 um, under the pair at
+# 121.07 to 122.25 um) took 141 um of M4 and 179 um of M7 for a 177 um hop,
+# and read 0.3206 ns of slew at its tap against 0.32; zone_repeater_416_net
+# (pins under the pair at 77.87 to 79.05 um) ran 260 um for 177. Each such
+# repeater and tap moves sideways out of the span, and the cells are
+# legalized again; the count of pins that still stand under a strap after
+# route(strap_passes) passes is the route stage's figure strap_pins.
+proc clear_crossing_pins {} {
+  global route
+  set spans [strap_spans]
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set moved 0
+  for {set pass 0} {$pass < $route(strap_passes)} {incr pass} {
+    set shifted 0
+    foreach pin [crossing_pins] {
+      lassign $pin net inst iterm
+      set shift [strap_shift [iterm_x $iterm] $spans $site]
+      if {$shift != 0 && ![$inst isFixed]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $shift}] $y
+        incr shifted
+      }
+    }
+    if {!$shifted} {
+      break
+    }
+    incr moved $shifted
+    detailed_placement
+  }
+  set left 0
+  foreach pin [crossing_pins] {
+    if {[strap_shift [iterm_x [lindex $pin 2]] $spans] != 0} {
+      incr left
+    }
+  }
+  check_placement
+  puts "routing: $moved moves of repeaters and taps off the $route(max_layer) straps, $left crossing pins still under a strap"
+  return $left
+}
+
+# The wires across the slices whose guides run longer than their pins' half
+# perimeter by more than route(detour_um): the count, and the worst as
+# {net excess_um}
+proc crossing_detours {} {
+  global route
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set gcell [expr {round($route(gcell_um) * $units)}]
+  set count 0
+  set worst [list "" 0.0]
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || ![string match zone_repeater_*_net [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy]) - $gcell}]
+    }
+    set excess [expr {($length - $hpwl) / double($units)}]
+    if {$excess > $route(detour_um)} {
+      incr count
+    }
+    if {$excess > [lindex $worst 1]} {
+      set worst [list [$net getName] $excess]
+    }
+  }
+  return [list $count $worst]
 }

@@ -160,6 +160,10 @@ set place(slew_margin_pct) 10
 # repeaters are BUFx12f.
 set place(repeater)       BUFx12f_ASAP7_75t_L
 set place(crossing_max_loads) 4
+# A launch repeater more than this far from the median x of its wire's
+# loads moves there once the west pins have their buffers
+# (align_launch_repeaters in zones.tcl).
+set place(align_um)       10.0
 set place(port_buffer)    BUFx4_ASAP7_75t_L
 set place(pin_buffer)     BUFx4_ASAP7_75t_L
 
@@ -241,6 +245,19 @@ set route(gcell_um)       0.57
 # FastRoute's congestion iterations when it gives its guides to the nets
 # that CUGR ran inside a slice (mend_slice_guides in routing.tcl)
 set route(mend_iterations) 5
+# The ends of the wires across the slices keep this far clear of each M7
+# strap pair, in up to route(strap_passes) passes of moves and legalization
+# (clear_crossing_pins in routing.tcl). Of the 749 such wires on the route
+# database of the mend's trial (run g01) whose routes were no shorter than
+# their pins' half perimeter, 191 ran over it by more than 5 um, and 182 of
+# those had a repeater or tap within 0.6 um of a pair, 166 within 0.3 um;
+# of the 599 within 5 um, 134 had one within 0.3 um.
+set route(strap_clear_um) 0.4
+set route(strap_passes)   3
+# A wire across the slices whose guides run longer than its pins' half
+# perimeter by more than this counts as a detour in the route stage's
+# figures.
+set route(detour_um)      20.0
 
 # -----------------------------------------------------------------------------
 # Routed repair

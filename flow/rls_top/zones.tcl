@@ -462,6 +462,66 @@ proc insert_zone_repeaters {master_name skip_nets} {
   return $count
 }
 
+# A launch repeater stands where global placement put it, between its
+# driver and the wire that it launches. Once the slices' west pins have
+# their buffers, the launch repeater of a wire across the slices moves to
+# the median x of that wire's loads, within its zone, where it was more than
+# place(align_um) away: the long run in the channel then lies on its input,
+# an ordinary net that the placement's repair buffers. In the release run on
+# commit cfc2575 (run v04), zone_repeater_1783 stood at x = 82 um beside
+# the reset driver of slice_2, and its wire ran 80 um of M4 along the
+# channel and 162 um of M7 up the west channel to its only load, the pin
+# buffer at x = 2.5 um (0.3356 ns of slew there against 0.32). A repeater
+# fed by the wire of another stays in line with that wire.
+proc align_launch_repeaters {} {
+  global place
+  set block [ord::get_db_block]
+  set reach [expr {round($place(align_um) * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match zone_repeater_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[string match zone_repeater_*_net [$input getName]] || [llength [$output getBTerms]]
+        || [llength [$output getITerms]] > $place(crossing_max_loads) + 1} {
+      continue
+    }
+    set xs {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    set xs [lsort -integer $xs]
+    set middle [expr {[llength $xs] / 2}]
+    set target [lindex $xs $middle]
+    if {[llength $xs] % 2 == 0} {
+      set target [expr {([lindex $xs $middle-1] + $target) / 2}]
+    }
+    set width [[$inst getMaster] getWidth]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      foreach box [[$group getRegion] getBoundaries] {
+        lassign [centre $inst] x y
+        if {$y >= [$box yMin] && $y <= [$box yMax]} {
+          set target [expr {min(max($target, [$box xMin] + $width / 2), [$box xMax] - $width / 2)}]
+        }
+      }
+    }
+    lassign [centre $inst] x y
+    if {abs($target - $x) > $reach} {
+      lassign [$inst getLocation] x0 y0
+      $inst setLocation [expr {$target - $width / 2}] $y0
+      incr count
+    }
+  }
+  puts "zones: $count launch repeaters moved to their wires' loads"
+  return $count
+}
+
 # -----------------------------------------------------------------------------
 # Buffers at the slices' west pins
 # -----------------------------------------------------------------------------
