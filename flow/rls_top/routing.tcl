@@ -491,16 +491,19 @@ proc iterm_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# The shift that takes x out of the span that holds it, to the nearer side
-# and one step beyond it, or 0. The step is a site: legalization puts a cell
-# on a site, and with no step it put 429 of 1,448 moved pins back into their
-# span by 6 to 26 nm (run g02's route stage); with it, 55 of 710 moves on
-# g02's clock tree database stayed in a span, put back by legalization.
-proc strap_shift {x spans {step 0}} {
+# The shift that takes x out of the span that holds it, to the nearer side,
+# or 0. Legalization puts the cell on a site, which leaves some pins a few nm
+# inside their span (429 of 1,448 moves in run g02's route stage, 6 to 26
+# nm). A further step of one site left 55 of 710 moves in a span in the
+# release run on commit 33bad63 (run v05), but the global route that followed
+# ran zone_repeater_497_net 208 um over its 207 um half perimeter, across
+# slice_2 and back along two channels on M4 (9 um over in g02), and run
+# g02's moves are the ones that went through the routed repair.
+proc strap_shift {x spans} {
   foreach span $spans {
     lassign $span x0 x1
     if {$x > $x0 && $x < $x1} {
-      return [expr {$x - $x0 <= $x1 - $x ? $x0 - $x - $step : $x1 - $x + $step}]
+      return [expr {$x - $x0 <= $x1 - $x ? $x0 - $x : $x1 - $x}]
     }
   }
   return 0
@@ -519,13 +522,12 @@ proc strap_shift {x spans {step 0}} {
 proc clear_crossing_pins {} {
   global route
   set spans [strap_spans]
-  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
   set moved 0
   for {set pass 0} {$pass < $route(strap_passes)} {incr pass} {
     set shifted 0
     foreach pin [crossing_pins] {
       lassign $pin net inst iterm
-      set shift [strap_shift [iterm_x $iterm] $spans $site]
+      set shift [strap_shift [iterm_x $iterm] $spans]
       if {$shift != 0 && ![$inst isFixed]} {
         lassign [$inst getLocation] x y
         $inst setLocation [expr {$x + $shift}] $y
