@@ -12,58 +12,44 @@ two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
 ![Routed slice, run s09](runs/s09_final.png)
 
-The routed top of run t11 is in `runs/t11_final.png`.
+The routed top of run t11 is in `runs/t11_final.png`, and that of run g02 (the current flow) in `runs/g02_top_final.png`.
 
-Every level is SIGNOFF PASS in the working checkout, on the flow of
-commit 031575e and earlier, and release 1.0 has not been made. The slice
-and its ECO revisions B and C are SIGNOFF PASS at the release bars in both
-modes (runs s09, e03 and e04), and the release run v02 built them from a
-clean checkout with an empty build folder to the same figures, to the last
-digit. The top, run t11 (commits 94c1d1b and fcb2a86, its routed repair
-and final stage built in the working checkout on run t10's route stage),
-is SIGNOFF PASS with 29 checks, drc, lvs and levels among them: setup
-+36.5 ps, hold +2.5 ps, no slew pin over the limit (runs/t11.rst). The top
-on revision C's views, with the same layout, is SIGNOFF PASS with 30
-checks, frozen among them. The project's own checks pass on t11: flat
-timing of both levels (setup +3.9 ps, hold +2.5 ps), boundary skew (43.6 ps
-at worst), channels, summed IR drop, the top's scan shift and the history
-unit's proof.
+Release 1.0 has not been made. Where each level stands, newest first:
 
-The release run v03 (runs/v03.rst), from a clean clone of commit 031575e,
-stopped on the slice: rebuilt, it failed sign-off by 1.4 ps of setup at SS
-on one endpoint. Its clock tree stage had put six repair buffers in other
-slots of the database than run s09's. The router follows that order, and
-the threshold swaps could not close what the new routing left. From a
-placed database, the clock tree stage at 8 threads gave three different
-databases over six runs. Without buffer removal in its setup repair, three
-runs gave one. The top's clock tree stage gave four databases in four
-runs, from optimize_mirroring; without it, five runs gave one. The
-slice's clock tree stage now removes no buffer, the top's mirrors no cell,
-and the threshold swaps keep only the swaps that leave setup and hold no
-worse. On v03's and on s09's routed repair these swaps give SIGNOFF PASS
-(setup +4.5 and +4.2 ps, runs v03t and s09t, without --release). The
-levels in the working checkout were built before these changes. On the
-new flow, the slice alone was built from run s09's placed database in a
-scratch clone (run s10). It is SIGNOFF PASS without --release: setup
-+6.0 ps, hold +6.4 ps, 62,655 cells, with no threshold swap needed.
-Revisions B and C and the top have not been built on it.
-
-The release run v04 (runs/v04.rst), the same command from a clean clone
-of commit cfc2575 beside the working checkout, built every level from an
-empty build folder in 4 h 24 min. The slice and its revisions B and C are
-SIGNOFF PASS at the release bars with the lock check (29, 30 and 30
-checks; setup +8.1, +7.0 and +5.7 ps; hold +8.4, +4.5 and +3.3 ps). The
-top is SIGNOFF FAIL on two items: 7 shorts of one wire across slice_2,
-whose route-stage guide the global router (CUGR) ran down to M4 inside the
-slice, and slew at 2 pins on wires across the slices (0.3356 and 0.3206 ns
-at SS against 0.32). Its setup is +22.0 ps and hold +16.2 ps, the core
-clock's registers spread over 43.5 ps, and the project's own checks pass on
-it. The top on revision C fails on the same items of the same layout; the
-run took 5 h 26 min and collected the hand-off. Commit 693e703 gives any such net FastRoute's guides in the route
-stage; on run v04's clock tree database the route stage then routed with 0
-violations (run g01). The routed repair and sign-off have not been run on
-that, and the two slew pins have no change yet. Release 1.0 has not been
-made.
+- Run g02 (runs/g02.rst): the top of the current flow (commit dca5d40),
+  built in a scratch clone on run v04's routed slice views, from global
+  placement through the route stage (0 violations), the routed repair
+  (0 DRC, no slew pin within its 20% margin) and the final stage. It is
+  SIGNOFF PASS at the release bars with 30 checks (`--release`, on v04's
+  slice run): setup +25.9 ps, hold +17.5 ps, 0 shorts, 0 DRC, worst slew
+  0.285 ns at SS against 0.32 (v04: 0.3356). The own checks pass on it
+  (flat timing setup +8.1 ps, hold +8.3 ps; boundary skew 46.9 ps; summed
+  IR 0.660% and 0.698%), and so does the top's scan shift. Its sign-off
+  on revision C's views was ended by the OOM killer after 18 checks and
+  not run again. g02 is a scratch-clone build on v04's slice views, not a
+  release run;
+- Run v05 (runs/v05.rst), the release run `make -k -j 3 signoff
+  SIGNOFF_ARGS="--release -j 4"` from a clean clone of commit 33bad63
+  with an empty build folder, had not ended when this was written. The
+  slice is SIGNOFF PASS at the release bars (29 checks, setup +8.1 ps,
+  hold +8.4 ps), and every slice database and view but the GDS has run
+  v04's sha256; the top's stages up to its clock tree have g02's. Its
+  route stage, with a one-site step in the moves off the M7 straps, ran
+  one wire 208 um over its half perimeter, and commit dca5d40 took that
+  step out.
+- Run v04 (runs/v04.rst), the same command on commit cfc2575: SIGNOFF PASS
+  for the slice and its revisions B and C at the release bars (29, 30 and
+  30 checks; setup +8.1, +7.0 and +5.7 ps; hold +8.4, +4.5 and +3.3 ps).
+  SIGNOFF FAIL for the top and the top on revision C on 7 shorts of one
+  wire (CUGR guided it inside slice_2; mended in the route stage by commit
+  693e703, run g01) and on slew at 2 pins (0.3356 and 0.3206 ns against
+  0.32; their causes, a wire end under an M7 strap pair and a launch
+  repeater 80 um from its load, are what commits 33bad63 and dca5d40
+  change, run g02).
+- The working checkout's levels were built on older flows and are
+  SIGNOFF PASS there: the slice and revisions B and C (runs s09, e03 and
+  e04), the top and the top on revision C (run t11, commit fcb2a86 and
+  earlier).
 
 The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
 clock-leaf order the slice's cell area fell, and its outline is now
@@ -90,7 +76,7 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 | Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t11 (check-channels) |
 | Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.339% (VSS); 0.661% (VDD) and 0.696% (VSS) summed | s09, t11 sign-off, check-ir-levels |
 | Clock slew at typical | 60 ps (sign-off) | both levels pass; top 24.9 ps | s09, t11 sign-off |
-| Slew, every corner | 0.32 ns | both levels pass; top 0.315 ns at worst (a repeater across a slice, at SS) | s09, t11 sign-off |
+| Slew, every corner | 0.32 ns | both levels pass; top 0.315 ns at worst (a repeater across a slice, at SS); 0.285 ns on the current flow | s09, t11 sign-off, g02 sign-off |
 | Power at TT, workload | no target | slice 46.0 mW; top 214.5 mW with the slices | s09, t11 sign-off |
 
 ## Test command
@@ -207,16 +193,23 @@ revision C's views to SIGNOFF PASS (run t11), built in the working checkout.
 Open:
 
 - release 1.0: the release run, `make -k -j 3 signoff SIGNOFF_ARGS="--release
-  -j 4"` from a clean checkout with an empty build folder. Run v04, on
-  commit cfc2575, passed the slice and revisions B and C and failed the top
-  on the shorts of one wire across slice_2 and on slew at 2 pins of wires
-  across the slices (runs/v04.rst). The shorts' cause has a change
-  (commit 693e703, tried through the route stage only); the slew pins,
-  0.3356 ns on a 243 um wire from one BUFx16f and 0.3206 ns on a 176 um
-  one, have none. `make -j 3 signoff` from an empty build folder has not
-  ended SIGNOFF PASS at the top;
-- not tested for repeats: the ECO stages, and the top's routed repair
-  and final stages (runs/v03.rst, section 4 gives those that were);
+  -j 4"` from a clean checkout with an empty build folder, ending with every
+  level and revision SIGNOFF PASS. Run v04 (commit cfc2575) failed the top
+  on 7 shorts and 2 slew pins; run v05 (commit 33bad63) had not ended when
+  this was written, and its route stage ran one wire across the slices 208
+  um over its half perimeter. The current flow (commit dca5d40) has not been
+  through a release run; its top was built and signed off in a scratch clone
+  on v04's slice views (run g02). `make -j 3 signoff` from an empty build
+  folder has not ended SIGNOFF PASS at the top;
+- the global router's routes of the wires beside the west channel depend on
+  the whole set of placement moves: zone_repeater_497_net ran 9 um over its
+  half perimeter in run g02 and 208 um over in run v05 after other moves
+  (runs/g02.rst, section 5). No stage of the flow catches such a detour
+  yet; the route stage only counts them (figure detours);
+- not tested for repeats: the ECO stages, and the top's route stage on the
+  current flow, routed repair and final stages (runs/v03.rst, section 4,
+  and runs/v05.rst, section 2, give those that were: the slice's stages
+  through its final database, and the top's through its clock tree);
 - the silent-coefficient miss of the numerics (numerics document, section
   6), in `signoff/pending`;
 - the top's core clock registers spread over 77.8 ps at SS in the flow's
@@ -246,6 +239,5 @@ slices the route stage's guides in every round. Runs t07 to t09 (their
 records in runs/) led there: t07 ran dispatch nets down the west channel
 on M3, t08 dropped 6 repeater nets through the slices' obstruction at
 their west edges and detoured crossing wires, t09 showed one such net
-crossing the west edge on M4 to reach M7. The top's flow has not been
-through a release run since: the release run's top (section Sign-off) is
-run t06's.
+crossing the west edge on M4 to reach M7. The top's flow has been
+through release runs v04 and v05 since (runs/v04.rst, runs/v05.rst).
