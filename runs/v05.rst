@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. v05.rst : release run on commit 33bad63 (record of its first 3 h 40 min)
+.. v05.rst : release run on commit 33bad63 (record of its first 4 h 33 min)
 .. ===========================================================================
 
 ==========================================================================
@@ -18,7 +18,7 @@ this machine (15 cores, 47 GB, 16 GB of swap), signoff 1.6d:
    make -k -j 3 signoff SIGNOFF_ARGS="--release -j 4"
 
 It started at 02:21:35 UTC on 28 December. This record was written while
-it ran, from its log and build folder up to 06:00 UTC; the run had not
+it ran, from its log and build folder up to 06:55 UTC; the run had not
 ended. Beside it ran the probes of run g02 (runs/g02.rst), the CI run of
 commit 33bad63 and the memory watcher of run v03, which lowers the
 priority of revision B's and C's branch. One of g02's stages was held for
@@ -26,7 +26,7 @@ priority of revision B's and C's branch. One of g02's stages was held for
 The top's route stage of this run was set to a lower priority (nice 5)
 from 04:57 UTC, while g02's routed repair ran.
 
-2 What it showed by 06:00 UTC
+2 What it showed by 06:55 UTC
 =============================
 
 ==========================  ===========  ==================================================
@@ -68,13 +68,37 @@ Commit dca5d40 takes the one-site step out of the moves, so that the
 flow's route stage is run g02's, whose top went through routed repair
 and sign-off (runs/g02.rst).
 
-Revision B's ECO change stage had run 1 h 43 min by 06:00 UTC (its whole
-branch took 1 h 13 min in v04), at the lower priority that the watcher
-gives that branch.
+The top's routed repair (05:06 to 06:35 UTC) ran its two rounds:
+
+.. code-block:: text
+
+   round 0: setup WNS 12.9 ps on 0 endpoints, hold WNS -6.4 ps on 51, 217 slew pins, 61 nets over 32 loads, 0 DRC, 9 clock delays due
+   round 1: setup WNS 11.5 ps on 0 endpoints, hold WNS -1.6 ps on 3, 19 slew pins, 1 nets over 32 loads, 0 DRC, 1 clock delays due
+   round 2: setup WNS 11.6 ps on 0 endpoints, hold WNS 13.4 ps on 0, 1 slew pins, 1 nets over 32 loads, 0 DRC, 5 clock delays due
+
+The top's GDS and hand-off views were written by 06:41 UTC. The top's
+scan shift (SCAN SHIFT PASS, 06:50 UTC) and SLVT share (VT SHARE PASS,
+06:46 UTC) passed. The top's sign-off run had not ended at 06:55 UTC, and
+its electrical check had failed, on that wire:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 484 s
+         fail slew/func/SS: 1 pins over; worst pin_buffer_39/A 0.3744 ns (at most 0.32)
+
+with the same pin at TT (0.3687 ns) and FF (0.366 ns) and in shift. Its
+routing, lvs, slack, grid, ir, power and lock checks, among 22 others,
+had passed by then.
+
+Revision B's branch ran at the lower priority that the watcher gives it:
+its patch to views took 2 h 34 min, 04:12 to 06:46 UTC (1 h 13 min in
+v04), its sign-off run had started, and revision C's ECO change had
+started by 06:55 UTC.
 
 3 Not recorded here
 ===================
 
-The run's end, its verdicts for revisions B and C, the top and the top
-on revision C, the own checks and the hand-off: the run had not ended
-when this record was written.
+The run's end and its verdicts for revisions B and C, the top (its
+electrical check had failed) and the top on revision C, the own checks
+and the hand-off: the run had not ended when this record was written. It
+was left running in its build folder.

@@ -35,8 +35,9 @@ Release 1.0 has not been made. Where each level stands, newest first:
   hold +8.4 ps), and every slice database and view but the GDS has run
   v04's sha256; the top's stages up to its clock tree have g02's. Its
   route stage, with a one-site step in the moves off the M7 straps, ran
-  one wire 208 um over its half perimeter, and commit dca5d40 took that
-  step out.
+  one wire 208 um over its half perimeter, and the top's sign-off run
+  failed electrical on that wire's load (pin_buffer_39/A, 0.3744 ns at
+  SS); commit dca5d40 took that step out.
 - Run v04 (runs/v04.rst), the same command on commit cfc2575: SIGNOFF PASS
   for the slice and its revisions B and C at the release bars (29, 30 and
   30 checks; setup +8.1, +7.0 and +5.7 ps; hold +8.4, +4.5 and +3.3 ps).
