@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. v05.rst : release run on commit 33bad63 (record of its first 4 h 33 min)
+.. v05.rst : release run on commit 33bad63 (record of its first 5 h)
 .. ===========================================================================
 
 ==========================================================================
@@ -89,6 +89,13 @@ its electrical check had failed, on that wire:
 with the same pin at TT (0.3687 ns) and FF (0.366 ns) and in shift. Its
 routing, lvs, slack, grid, ir, power and lock checks, among 22 others,
 had passed by then.
+
+Revision B: SIGNOFF PASS rls_slice_b at the release bars, 30 checks, at
+07:21 UTC (setup +7.0 ps, hold +4.5 ps, as in v04). Its ECO stage's
+database and its final database and views have v04's sha256: the ECO
+stage of revision B gave the same database in two runs. (Its synthesis
+netlist of the patched RTL differs in its bytes from v04's; the ECO stage
+reads it, and wrote the same database.)
 
 Revision B's branch ran at the lower priority that the watcher gives it:
 its patch to views took 2 h 34 min, 04:12 to 06:46 UTC (1 h 13 min in

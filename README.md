@@ -33,7 +33,8 @@ Release 1.0 has not been made. Where each level stands, newest first:
   with an empty build folder, had not ended when this was written. The
   slice is SIGNOFF PASS at the release bars (29 checks, setup +8.1 ps,
   hold +8.4 ps), and every slice database and view but the GDS has run
-  v04's sha256; the top's stages up to its clock tree have g02's. Its
+  v04's sha256, as have revision B's ECO and final databases (SIGNOFF
+  PASS, 30 checks); the top's stages up to its clock tree have g02's. Its
   route stage, with a one-site step in the moves off the M7 straps, ran
   one wire 208 um over its half perimeter, and the top's sign-off run
   failed electrical on that wire's load (pin_buffer_39/A, 0.3744 ns at
@@ -207,10 +208,11 @@ Open:
   half perimeter in run g02 and 208 um over in run v05 after other moves
   (runs/g02.rst, section 5). No stage of the flow catches such a detour
   yet; the route stage only counts them (figure detours);
-- not tested for repeats: the ECO stages, and the top's route stage on the
-  current flow, routed repair and final stages (runs/v03.rst, section 4,
-  and runs/v05.rst, section 2, give those that were: the slice's stages
-  through its final database, and the top's through its clock tree);
+- not tested for repeats: revision C's ECO stage, and the top's route
+  stage on the current flow, routed repair and final stages (runs/v03.rst,
+  section 4, and runs/v05.rst, section 2, give those that were: the
+  slice's stages through its final database, revision B's ECO stage, and
+  the top's stages through its clock tree);
 - the silent-coefficient miss of the numerics (numerics document, section
   6), in `signoff/pending`;
 - the top's core clock registers spread over 77.8 ps at SS in the flow's
