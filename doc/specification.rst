@@ -582,8 +582,10 @@ without clearing it.
 --------------------
 
 The clock tree, macros, pins and power grid stay frozen. Beyond an ECO's own
-cells, at most 1% of the slice's cells may move or resize, which is 686 of
-the 68,569 cells of the routed base slice (run s07). New flops join existing
+cells, at most 1% of the slice's cells may move or resize, which is 625 of
+the 62,535 cells of the routed base slice (run s08). The sign-off
+configurations split it into at most 125 moved and 500 resized cells, so that
+no mix of the two passes 1%. New flops join existing
 clock leaves and scan chains, and room is left near the write-back and result
 logic for the ECO cells. Each ECO is a script on the routed database of the
 revision before it, and it is proven equivalent to its patched RTL. Each

@@ -117,12 +117,16 @@ start  = "$start_build/final/rls_slice.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline"]
 reason = "ECO 1 only adds gates ahead of the write-back enable registers of the routed base slice, so its clock tree, pins and outline stay as routed"
 
-# 1% of the slice's cells may move or resize beyond the ECO's own: 625 is 1%
-# of the 62,535 cells of the routed base slice (run s08).
+# At most 1% of the slice's cells may move or resize beyond the ECO's own:
+# 625 of the 62,535 cells of the routed base slice (run s08). The two
+# bounds add up to 625, so no split of moved and resized cells passes 1%.
+# The ECO stage places its new cells in free sites and moves none, while
+# the threshold swaps after its route resize cells, so resizing takes
+# four fifths of the budget.
 [[goal]]
 figure = "cells_moved"
-max    = 625
+max    = 125
 
 [[goal]]
 figure = "cells_resized"
-max    = 625
+max    = 500

@@ -114,12 +114,16 @@ except = ["result_stage.word[162]$_DFFE_PP_", "sequencer.token_saturation$_DFFE_
           "sequencer.saturation_flag[0]$_SDFFE_PN0P_", "sequencer.saturation_flag[1]$_SDFFE_PN0P_"]
 reason = "ECO 2 adds the saturation flag registers and their gates to the routed revision B. Its clock tree, pins and outline stay as routed, and the new registers join existing clock leaves. The four new flag registers are the only new sinks of the tree, listed under except."
 
-# 1% of the slice's cells may move or resize beyond the ECO's own: 625 is 1%
-# of the 62,535 cells of the routed base slice (run s08).
+# At most 1% of the slice's cells may move or resize beyond the ECO's own:
+# 625 of the 62,535 cells of the routed base slice (run s08). The two
+# bounds add up to 625, so no split of moved and resized cells passes 1%.
+# The ECO stage places its new cells in free sites and moves none, while
+# the threshold swaps after its route resize cells, so resizing takes
+# four fifths of the budget.
 [[goal]]
 figure = "cells_moved"
-max    = 625
+max    = 125
 
 [[goal]]
 figure = "cells_resized"
-max    = 625
+max    = 500
