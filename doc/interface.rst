@@ -81,6 +81,7 @@ Type   Name           Length  Action
 1      SET_LAMBDA     1       sets lambda (unsigned Q1.15) and its reciprocal
 2      SET_THRESHOLD  1       sets the update threshold (unsigned, SNR units)
 3      RESET_MATRIX   1       sets P and W of the state to their initial values
+                              and keeps its history, lambda and threshold
 4      READ_CONFIG    1       reads the state's configuration back
 =====  =============  ======  ================================================
 
@@ -94,9 +95,13 @@ A header is accepted when its marker is 16'hA5C3, its type is 0 to 4, its
 length equals the length of that type, and tlast is set exactly on the
 packet's last beat. Otherwise the ingest drops every beat up to and
 including the next beat with tlast set, and adds one to the drop count
-(16 bits, saturating, cleared by a core reset). A dropped packet produces no
-result. A packet whose tlast comes early (a SAMPLE header with tlast) or
-late (a beat after the expected last one) is dropped whole in the same way.
+(16 bits, saturating, cleared by a core reset and kept through an srs reset).
+A dropped packet produces no result. A packet whose tlast comes early (a
+SAMPLE header with tlast) or late (a beat after the expected last one) is
+dropped whole in the same way. A malformed packet is counted once the beat
+that makes it malformed has reached the core side of the ingest, also when an
+srs reset then cuts the packet. A packet cut before that beat is dropped
+without counting.
 
 4 Result packets
 ================
@@ -211,7 +216,9 @@ behind the port is in reset. The FIFO pointers are not reset. They are zeroed
 only inside the handshake, which runs once both sides are out of reset, so a
 pointer synchronizer never sees a pointer jump. After a core reset
 ``srs_tready`` stays 0 until the history SRAMs and every slice have finished
-their sweep (at most 300 core_clk cycles after the handshake ends).
+their sweep. ``srs_tready`` is 1 again at most 300 core_clk cycles plus 16
+srs_clk cycles after a core reset ends, and at most 16 cycles of each clock
+after an srs reset alone ends.
 
 A reset alone has these effects on the other side.
 
@@ -220,11 +227,12 @@ Event                                  Behaviour
 =====================================  ==============================================================
 srs_rst_n alone                        the sender must share srs_rst_n and start again at a packet
                                        boundary; the core side drops a packet that it had only partly
-                                       received, without counting it
+                                       received, and counts it only if it was already malformed
+                                       (section 3)
 core_rst_n alone                       every request accepted but not yet answered is lost; when the
                                        handshake ends, the srs_clk side discards the remaining beats of
-                                       a packet that it had partly accepted, through its tlast, and then
-                                       accepts new packets
+                                       a packet that it had partly accepted, through its tlast, without
+                                       counting them, and then accepts new packets
 core_rst_n during a result packet      the packet is cut after its header; the precoder's stream receiver
                                        shares core_rst_n and discards an unfinished packet
 =====================================  ==============================================================
