@@ -230,12 +230,14 @@ core_clk   core_clk    1.000 ns      10 ns          30 ps        8 ps
 srs_clk    srs_clk     1.250 ns      10 ns          35 ps        8 ps
 =========  ==========  ============  =============  ===========  ==========
 
-Timing is signed off at the slow corner (SS, 0.63 V, 100 C) and the fast
-corner, with 5% on-chip variation on cells and nets. The only clock-domain
-crossings are the ingest FIFO's Gray pointers, its data words (qualified by
-the pointer synchronizers) and the reset handshakes. Every crossing goes
-through an ``rls_sync`` wrapper and is constrained by a maximum delay of one
-destination period, with hold not checked.
+The two clocks may have any ratio, and either may stop while both resets are
+high. Timing is signed off at the periods above, at the slow corner (SS,
+0.63 V, 100 C) and the fast corner, with 5% on-chip variation on cells and
+nets. The only clock-domain crossings are the ingest FIFO's Gray pointers,
+its data words (qualified by the pointer synchronizers) and the reset
+handshakes. Every crossing goes through an ``rls_sync`` wrapper and is
+constrained by a maximum delay of one destination period, with hold not
+checked.
 
 The block has two modes, listed below. Functional checks use func, and timing
 is signed off in both.
@@ -257,7 +259,8 @@ srs_rst_n), synchronized in its own domain by ``rls_reset_sync``. In test mode
 the port reset bypasses the synchronizer, so that the tester controls it.
 Every other flop has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. A synchronous reset must reach the flops behind clock
-gates, so the reset forces every clock gate's enable.
+gates, so the reset forces the enable of every clock gate in front of a reset
+flop.
 
 A reset of one domain alone also empties the ingest FIFO, by a four-phase
 handshake through ``rls_sync``. On srs_rst_n the srs_clk side stops at once.
@@ -479,12 +482,23 @@ The lanes' complex accumulate closes in one cycle.
 =============
 
 A slice must finish an update in at most 120 core cycles in steady state,
-and the block must refresh all 128 states within 3,900 cycles. The four
-slices work in parallel on 32 states each, so a round takes at most
-32 x 120 = 3,840 cycles, which leaves 60 cycles for the latency of the
-round's first dispatch and last result. The
-streams are not the limit. A round is 256 SRS beats (320 ns at 1.25 ns) and
-256 prediction beats (256 cycles), and it holds the dispatch bus for 128
+and the block must refresh all 128 states within 3,900 cycles. The 120
+cycles hold while consecutive operations of a slice belong to different
+states. Operations of one state alone take 218 cycles each, because the two
+slots interleave states. The four slices work in parallel on 32 states each,
+so a round takes at most 32 x 120 = 3,840 cycles. The target counts between
+the last predictions of consecutive rounds in steady state (section 12). A
+round into an idle block ends at most 3,636 cycles after its first request.
+
+The target holds for a round in ascending state order, or in any order in
+which every four consecutive SAMPLEs go to four different slices. Other
+orders are slower, because the dispatcher sends in request order and a state
+whose slice has no credit holds back the others. A new random order of the
+128 states each round takes 5,200 to 5,600 cycles a round, and states grouped
+by slice take 13,152.
+
+The streams are not the limit. A round is 256 SRS beats (320 ns at 1.25 ns)
+and 256 prediction beats (256 cycles), and it holds the dispatch bus for 128
 cycles.
 
 11 Test and late changes
