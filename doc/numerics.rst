@@ -32,6 +32,9 @@ lambda            unsigned Q1.15   valid range 16384 to 32768 (0.5 to 1.0)
 threshold         unsigned 16      compared with the SNR estimate
 ================  ===============  =============================================
 
+A lambda below 16384 is accepted, and its reciprocal saturates and is counted
+(section 3). Values above 32768 must not be sent.
+
 A complex value has a 16-bit real part in bits [15:0] and imaginary part in
 bits [31:16].
 
