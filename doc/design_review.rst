@@ -47,7 +47,7 @@ the reason for none, and the test or run that covers it.
        random valid bit becomes an operation without an output credit, and a
        65th result overwrites the output FIFO.
      - serious
-     - The reset forces every clock gate's enable.
+     - The reset forces the enable of every clock gate in front of a reset flop.
      - Four-state reset simulation (Icarus). Gate-level bench runs from
        random and all-ones starts. tb/rls_slice_tb.sv +case=random_start
    * - 3
