@@ -54,7 +54,9 @@ module rls_ingest_fifo (
   // Write side (srs_clk)
   // ==========================================================================
 
-  assign write_enable = write_valid & write_running & srs_rst_n;
+  // Decided from flops only. srs_rst_n asserts between edges and could shut
+  // a word's gate while the pointer still advances past it.
+  assign write_enable = write_valid & write_running;
 
   // Storage clocks are not forced on in reset, because a forced clock would
   // overwrite beats that the read side can still take before the flush.
@@ -80,9 +82,9 @@ module rls_ingest_fifo (
     assign beats[entry] = entry_beat;
   end
 
-  // Pointer held through reset, zeroed only inside the handshake
+  // Pointer not reset, zeroed only inside the handshake
   always_ff @(posedge srs_clk) begin
-    if (srs_rst_n && flush_request_sync) begin
+    if (flush_request_sync) begin
       write_pointer <= 4'd0;
       write_gray    <= 4'd0;
     end else if (write_enable) begin
