@@ -103,8 +103,8 @@ module rls_ingest (
     end
   end
 
-  // Both resets pull ready low at once through their synchronizers
-  assign srs_tready = ready & srs_rst_n & srs_core_rst_n;
+  // Flop outputs only, so that srs_tready changes at srs_clk edges alone
+  assign srs_tready = ready & srs_core_rst_n;
 
   rls_sync stream_enable_crossing (
     .clk      (srs_clk),

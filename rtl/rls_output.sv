@@ -142,15 +142,14 @@ module rls_output (
   // Port reset
   // ==========================================================================
 
-  // pred_tvalid and pred_tlast fall as soon as core_rst_n does, through a synchronizer of
-  // its own beside the port, because the unit itself enters reset a few
-  // cycles later at the end of the reset pipeline. Its test bypass is tied
-  // off, so core_rst_n has no combinational path to pred_tvalid in any mode.
-  rls_reset_sync port_reset (
-    .clk         (core_clk),
-    .async_rst_n (core_rst_n),
-    .test_mode   (1'b0),
-    .sync_rst_n  (port_rst_n)
+  // pred_tvalid and pred_tlast fall two core_clk edges after core_rst_n,
+  // through a synchronizer of their own beside the port, because the unit
+  // itself enters reset later at the end of the reset pipeline. It is an
+  // ordinary two-flop synchronizer, so the port changes only at clock edges.
+  rls_sync port_reset (
+    .clk      (core_clk),
+    .async_in (core_rst_n),
+    .sync_out (port_rst_n)
   );
 
   assign pred_tvalid = stream_valid & port_rst_n;

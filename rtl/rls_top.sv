@@ -85,12 +85,12 @@ module rls_top (
     .sync_rst_n  (srs_sync_rst_n)
   );
 
-  // Core reset seen on srs_clk, so srs_tready falls with the port
-  rls_reset_sync srs_core_reset (
-    .clk         (srs_clk),
-    .async_rst_n (core_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (srs_core_rst_n)
+  // Core reset as an ordinary srs_clk signal, not a reset synchronizer,
+  // because it gates srs_tready and must change only at srs_clk edges.
+  rls_sync srs_core_reset (
+    .clk      (srs_clk),
+    .async_in (core_rst_n),
+    .sync_out (srs_core_rst_n)
   );
 
   // The core reset runs down the strip as a pipeline, one stage beside each
