@@ -90,16 +90,21 @@ module rls_ingest (
       beat_valid  <= 1'b0;
       ready       <= 1'b0;
       packet_open <= 1'b0;
-      discard     <= 1'b0;
     end else begin
       beat_valid  <= srs_tvalid & srs_tready;
       ready       <= write_running & srs_core_rst_n & stream_enable_sync & (write_demand <= 5'd7);
       packet_open <= packet_open_next;
-      if (!write_running || !srs_core_rst_n) begin
-        discard <= packet_open_next;
-      end else if (beat_valid && beat_last) begin
-        discard <= 1'b0;
-      end
+    end
+  end
+
+  // Discard is not cleared by srs_rst_n, because a clear that reached it an
+  // edge before beat_valid and write_running would let a discarded beat into
+  // the FIFO. It reloads from the cleared packet state while writes are off.
+  always_ff @(posedge srs_clk) begin
+    if (!write_running || !srs_core_rst_n) begin
+      discard <= packet_open_next;
+    end else if (beat_valid && beat_last) begin
+      discard <= 1'b0;
     end
   end
 
