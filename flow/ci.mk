@@ -3,7 +3,7 @@
 # =============================================================================
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci-model ci-recip ci-recip-bad ci-xcheck ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
+.PHONY: ci-model ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
 
 # Reference model and unit bench
 ci-model:
@@ -27,6 +27,24 @@ ci-recip-bad: ci-recip
 # Four-state run of both levels
 ci-xcheck:
 	$(PYTHON) checks/xcheck.py --work $(CI_BUILD)/xcheck
+
+# Reach of the asynchronously asserted resets, both levels
+ci-reset-paths:
+	$(PYTHON) checks/reset_paths.py designs/rls_top.json designs/rls_slice.json --work $(CI_BUILD)/reset_paths
+
+# The bad design breaks the rule three times and keeps it three times. Each
+# break must be reported, and nothing else.
+RESET_PATHS_BAD := $(CHECKS_BAD)/reset_paths.log
+
+ci-reset-paths-bad:
+	$(call expect_fail,reset_paths,$(PYTHON) checks/reset_paths.py $(CHECK_CASES)/reset_paths_bad.json \
+	  --work $(CHECKS_BAD)/reset_paths,^FAIL  reset_paths_bad +sync_rst_n)
+	@for item in "flop that it does not reset: count.3:0." "output port: ready_out" \
+	  "clock gate whose flops it does not reset .word.: word_gate"; do \
+	  grep -q "^FAIL .*$$item" $(RESET_PATHS_BAD) || { echo "bad input reset_paths: '$$item' not reported"; exit 1; }; \
+	done
+	@test "$$(grep -c '^FAIL' $(RESET_PATHS_BAD))" = 3 || { \
+	  grep '^FAIL' $(RESET_PATHS_BAD); echo "bad input reset_paths: a path that keeps the rule was reported"; exit 1; }
 
 # Sign-off groups that need only the sources
 ci-lock:
