@@ -29,6 +29,22 @@ module rls_top_tb;
   // The edge at which core_rst_n falls is not judged, to avoid a race with it.
   localparam int ValidGraceCore = 1;
 
+  // The SRS sender decides each transfer from srs_tready as it stands this
+  // long before the rising edge, its part of the port's budget.
+  localparam real SenderSetupNs = 0.560;
+
+  // In the edge run core_rst_n falls this long before the edge that offers
+  // the data beat of the second packet.
+  localparam real EdgeCutNs      = 0.300;
+  localparam int  EdgePackets    = 4;
+
+  // srs_tready may still be high at this many rising edges of srs_clk after
+  // each reset falls (interface, section 6).
+  // NOTE: pending the stated edge of the mended ingest; 0 is the behaviour
+  // "in the same instant".
+  localparam int ReadyGraceSrs  = 0;
+  localparam int ReadyGraceCore = 0;
+
   // An ingest reset can flush the beats still held in the 8-beat ingest FIFO
   // and its pipeline, so only requests that ended within this many beats of
   // it may go unanswered.
@@ -196,7 +212,11 @@ module rls_top_tb;
   int     core_low_edges;
   bit     srs_low_before;
   bit     core_low_before;
+  int     srs_low_srs_edges;
+  int     core_low_srs_edges;
   longint since_core_release;
+  bit     sender_ready;
+  real    srs_rise_time;
 
   // ==========================================================================
   // Helpers
@@ -579,30 +599,52 @@ module rls_top_tb;
   endtask
 
   // srs_tready must be 0 while either reset is low. Each rising edge is
-  // judged against the reset levels at the falling edge before it, so a
-  // reset that falls close to the rising edge is not raced.
+  // judged by the srs_tready that the sender sampled for it, against the
+  // reset levels at the falling edge before it, so a reset that falls close
+  // to the rising edge is not raced. The grace counts the edges after each
+  // reset falls at which srs_tready may still be high.
   task automatic srs_monitor();
-    if (!checks_on || !srs_tready)
+    srs_low_srs_edges  = srs_low_before ? srs_low_srs_edges + 1 : 0;
+    core_low_srs_edges = core_low_before ? core_low_srs_edges + 1 : 0;
+    if (!checks_on || !sender_ready)
       return;
-    if (srs_low_before)
-      fail("srs_tready high while srs_rst_n is low");
-    if (core_low_before)
-      fail("srs_tready high while core_rst_n is low");
+    if (srs_low_srs_edges > ReadyGraceSrs)
+      fail($sformatf("srs_tready high at the %0d. srs_clk edge with srs_rst_n low", srs_low_srs_edges));
+    if (core_low_srs_edges > ReadyGraceCore)
+      fail($sformatf("srs_tready high at the %0d. srs_clk edge with core_rst_n low", core_low_srs_edges));
     if (core_rst_n && since_core_release < SweepHold)
       fail($sformatf("srs_tready high %0d core cycles after the core reset, before the sweep can end",
                      since_core_release));
   endtask
 
+  // srs_tready is timed to srs_clk like every signal of the stream, so it
+  // may change only at a rising edge.
+  always @(posedge srs_clk)
+    srs_rise_time = $realtime;
+
+  always @(srs_tready) begin
+    if (checks_on && $realtime > 0.0 && $realtime != srs_rise_time) begin
+      $display("MISMATCH srs_tready went to %b at %0.3f ns, %0.3f ns after a rising edge of srs_clk",
+               srs_tready, $realtime, $realtime - srs_rise_time);
+      note_error();
+    end
+  end
+
+  // The sender samples srs_tready SenderSetupNs before each rising edge and
+  // transfers the offered beat at the edge if it was high.
   initial begin : ingest_stream
     forever begin
       @(posedge srs_clk);
       srs_monitor();
-      if (srs_rst_n && sender_live && presenting && srs_tvalid && srs_tready)
+      if (srs_rst_n && sender_live && presenting && srs_tvalid && sender_ready)
         accept_beat();
       @(negedge srs_clk);
       srs_low_before  = !srs_rst_n;
       core_low_before = !core_rst_n;
       srs_drive();
+      if (srs_period_ns / 2.0 > SenderSetupNs)
+        #(srs_period_ns / 2.0 - SenderSetupNs);
+      sender_ready = srs_tready;
     end
   end
 
@@ -1077,6 +1119,50 @@ module rls_top_tb;
     run_case(case_name, cuts);
   endtask
 
+  // Sample n is for state n, with a data beat of D000 + n in every part.
+  task automatic push_edge_sample(input int n);
+    logic [5:0] tag;
+    tag = 6'(own_tag[n]);
+    own_tag[n] = (own_tag[n] + 1) % OwnTags;
+    tx_q.push_back('{last: 1'b0, data: make_header(Sample, tag, 16'(1000 + n), 7'(n)), origin: FromOwn});
+    tx_q.push_back('{last: 1'b1, data: {8{16'hD000 + 16'(n)}}, origin: FromOwn});
+  endtask
+
+  // SAMPLE packets back to back, and core_rst_n falls EdgeCutNs before the
+  // edge that offers the data beat of packet 2. The sender shares no reset
+  // with the core side and runs on. Every packet that it sends whole after
+  // srs_tready has returned must be answered.
+  task automatic cut_ready_edge();
+    logic [127:0] cut_beat;
+    int           waited;
+
+    match_mode = MatchOwn;
+    own_gen    = 1'b0;
+    ready_mode = ReadyAlways;
+    for (int n = 1; n <= EdgePackets; n++)
+      push_edge_sample(n);
+    cut_beat = {8{16'hD002}};
+
+    // first offer of the cut beat, seen just after the falling edge
+    waited = 0;
+    do begin
+      @(negedge srs_clk);
+      #(0.001);
+      waited++;
+      if (waited > IdleLimit)
+        fail("the data beat of packet 2 was never offered");
+    end while (!(presenting && srs_tlast && srs_tdata == cut_beat));
+    #(srs_period_ns / 2.0 - EdgeCutNs - 0.001);
+
+    $display("edge: core_rst_n falls %0.3f ns before the edge that offers the data beat of packet 2, core cycle %0d",
+             EdgeCutNs, core_cycle);
+    reset_core(CoreResetMin);
+    wait_reopen();
+    drain_own();
+    $display("edge: %0d own results checked, packets sent whole after srs_tready returned were answered",
+             own_received);
+  endtask
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -1163,6 +1249,10 @@ module rls_top_tb;
     core_low_edges     = 0;
     srs_low_before     = 1'b1;
     core_low_before    = 1'b1;
+    srs_low_srs_edges  = 0;
+    core_low_srs_edges = 0;
+    sender_ready       = 1'b0;
+    srs_rise_time      = 0.0;
     since_core_release = 0;
     beat_count         = 0;
     result_count       = 0;
@@ -1187,7 +1277,7 @@ module rls_top_tb;
         case_name = "same_state";
         stall     = 1;
       end
-      "reset_core", "reset_srs", "reset_both": begin
+      "reset_core", "reset_srs", "reset_both", "reset_edge": begin
         case_name  = "resync";
         reset_kind = test_name.substr(6, test_name.len() - 1);
       end
@@ -1243,7 +1333,10 @@ module rls_top_tb;
     end else if (reset_kind == "header") begin
       cut_samples(reset_count);
     end else begin
-      sweep_resets(reset_kind);
+      if (reset_kind == "core" || reset_kind == "edge")
+        cut_ready_edge();
+      if (reset_kind != "edge")
+        sweep_resets(reset_kind);
     end
 
     if (!failed)
