@@ -39,11 +39,12 @@ module rls_top_tb;
   localparam int  EdgePackets    = 4;
 
   // srs_tready may still be high at this many rising edges of srs_clk after
-  // each reset falls (interface, section 6).
-  // NOTE: pending the stated edge of the mended ingest; 0 is the behaviour
-  // "in the same instant".
-  localparam int ReadyGraceSrs  = 0;
-  localparam int ReadyGraceCore = 0;
+  // each reset falls, counting the edges whose falling edge before saw the
+  // reset low. srs_tready comes from srs_clk flops only: srs_rst_n clears
+  // them at its first edge, and core_rst_n reaches them through a two-flop
+  // synchronizer (interface, section 6).
+  localparam int ReadyGraceSrs  = 1;
+  localparam int ReadyGraceCore = 2;
 
   // An ingest reset can flush the beats still held in the 8-beat ingest FIFO
   // and its pipeline, so only requests that ended within this many beats of
@@ -203,6 +204,7 @@ module rls_top_tb;
   // own traffic matching
   own_t   own_q [States][$];
   int     own_received;
+  int     own_sent;
 
   // revision rules, judged on the headers alone
   int     skipped;
@@ -556,6 +558,7 @@ module rls_top_tb;
         entry.may_lose = 1'b0;
         entry.seq      = beats_sent;
         own_q[packet_head[6:0]].push_back(entry);
+        own_sent++;
       end
     end
   endtask
@@ -1135,6 +1138,7 @@ module rls_top_tb;
   task automatic cut_ready_edge();
     logic [127:0] cut_beat;
     int           waited;
+    int           whole;
 
     match_mode = MatchOwn;
     own_gen    = 1'b0;
@@ -1157,10 +1161,15 @@ module rls_top_tb;
     $display("edge: core_rst_n falls %0.3f ns before the edge that offers the data beat of packet 2, core cycle %0d",
              EdgeCutNs, core_cycle);
     reset_core(CoreResetMin);
+    whole = own_sent;
     wait_reopen();
+    wait_sent("sending the packets after the core reset");
+    whole = own_sent - whole;
+    if (whole == 0)
+      fail("no packet was sent whole after srs_tready returned");
     drain_own();
-    $display("edge: %0d own results checked, packets sent whole after srs_tready returned were answered",
-             own_received);
+    $display("edge: %0d of %0d packets sent whole after srs_tready returned, each answered",
+             whole, EdgePackets);
   endtask
 
   // ==========================================================================
@@ -1244,6 +1253,7 @@ module rls_top_tb;
     last_result        = 0;
     case_received      = 0;
     own_received       = 0;
+    own_sent           = 0;
     skipped            = 0;
     flagged            = 0;
     core_low_edges     = 0;
