@@ -454,8 +454,11 @@ def load_design(path, rtl):
 
 
 def build(top, files, boxes, rtl, work):
-    models = sorted(os.path.join(rtl, "models", name)
-                    for name in os.listdir(os.path.join(rtl, "models")) if name.endswith(".v"))
+    try:
+        models = sorted(os.path.join(rtl, "models", name)
+                        for name in os.listdir(os.path.join(rtl, "models")) if name.endswith(".v"))
+    except OSError as error:
+        return None, f"no SRAM models: {error}"
     output = os.path.join(work, f"{top}.json")
     log = os.path.join(work, f"{top}.yosys.log")
     environment = dict(os.environ)
@@ -475,6 +478,8 @@ def build(top, files, boxes, rtl, work):
                                     stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=300)
         except subprocess.TimeoutExpired:
             return None, f"Yosys timed out, see {log}"
+        except OSError as error:
+            return None, f"Yosys cannot be started: {error}"
     if result.returncode != 0 or not os.path.exists(output):
         return None, f"Yosys exit code {result.returncode}, see {log}"
     return output, None
@@ -497,7 +502,7 @@ def main():
         try:
             levels.append(load_design(path, arguments.rtl))
         except (OSError, KeyError, ValueError) as error:
-            print(f"FAIL  design    {path} cannot be read: {error}")
+            print(f"FAIL  {'design':<16} {path} cannot be read: {error}")
             print("RESET PATHS FAIL")
             return 1
     tops = [top for top, _ in levels]
@@ -539,13 +544,14 @@ def main():
                     continue
                 sources[bits[0]] = f"{netlist.outer.get(bits[0], name)} ({name})"
         synchronizers += len(sources)
+        # a reset reaching one bit of a block's input bus counts for every bit
         for port, reset_name in from_parent[top].items():
-            bit = next((b for b, source in netlist.driver.items() if source == ("port", port)), None)
-            if bit is None:
+            bits = [b for b, source in netlist.driver.items() if source == ("port", port)]
+            if not bits:
                 print(f"FAIL  {top:<16} input {port}, which {reset_name} reaches, is not in the netlist")
                 failures += 1
-                continue
-            sources[bit] = f"{port} (from {reset_name})"
+            for bit in bits:
+                sources[bit] = f"{port} (from {reset_name})"
 
         if not sources:
             parents = sorted(parent_of[top])
@@ -578,10 +584,10 @@ def main():
         failures += len(merged)
 
     if synchronizers == 0 and failures == 0:
-        print(f"FAIL  design    no {SYNCHRONIZER} in any level")
+        print(f"FAIL  {'design':<16} no {SYNCHRONIZER} in any level")
         failures += 1
     print("-" * 78)
-    plural = "finding" if failures == 1 else "findings"
+    plural = "miss" if failures == 1 else "misses"
     print("RESET PATHS PASS" if failures == 0 else f"RESET PATHS FAIL ({failures} {plural})")
     return 0 if failures == 0 else 1
 
