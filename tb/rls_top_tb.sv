@@ -25,9 +25,10 @@ module rls_top_tb;
   localparam int ErrorLimit     = 12;
   localparam int OwnTags        = 62;
 
-  // pred_tvalid is cleared at once by the output unit's reset synchronizer.
-  // The edge at which core_rst_n falls is not judged, to avoid a race with it.
-  localparam int ValidGraceCore = 1;
+  // pred_tvalid is cleared through the output unit's two-flop synchronizer of
+  // core_rst_n, so it may still be high at the first two core_clk edges with
+  // core_rst_n low.
+  localparam int ValidGraceCore = 2;
 
   // The SRS sender decides each transfer from srs_tready as it stands this
   // long before the rising edge, its part of the port's budget.
