@@ -32,7 +32,7 @@ module rls_top_tb;
 
   // The SRS sender decides each transfer from srs_tready as it stands this
   // long before the rising edge, its part of the port's budget.
-  localparam real SenderSetupNs = 0.560;
+  localparam real SenderSetupNs  = 0.560;
 
   // In the edge run core_rst_n falls this long before the edge that offers
   // the data beat of the second packet.
@@ -613,9 +613,9 @@ module rls_top_tb;
     if (!checks_on || !sender_ready)
       return;
     if (srs_low_srs_edges > ReadyGraceSrs)
-      fail($sformatf("srs_tready high at the %0d. srs_clk edge with srs_rst_n low", srs_low_srs_edges));
+      fail($sformatf("srs_tready high at srs_clk edge %0d with srs_rst_n low", srs_low_srs_edges));
     if (core_low_srs_edges > ReadyGraceCore)
-      fail($sformatf("srs_tready high at the %0d. srs_clk edge with core_rst_n low", core_low_srs_edges));
+      fail($sformatf("srs_tready high at srs_clk edge %0d with core_rst_n low", core_low_srs_edges));
     if (core_rst_n && since_core_release < SweepHold)
       fail($sformatf("srs_tready high %0d core cycles after the core reset, before the sweep can end",
                      since_core_release));
