@@ -108,14 +108,14 @@ if {[llength $lockup_latches] && $top_mode ne "shift"} {
 # -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
-# Each reset port reaches rls_reset_sync instances in functional mode and, in
+# Each reset port reaches rls_reset_sync and rls_sync instances in functional mode and, in
 # test mode, the reset nets behind them. Its paths are bounded to one period
 # of the clock that captures them, and it has no hold or removal check, since
 # no clock launches it.
 
 # core_rst_n into the core domain: one core_clk period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
-# core_rst_n also stops the ingest's srs_clk side: one srs_clk period.
+# core_rst_n also reaches the srs_clk side's synchronizer: one srs_clk period.
 set_max_delay $srs_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks srs_clk]
 # core_rst_n is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -183,7 +183,9 @@ the reason for none, and the test or run that covers it.
        reset, so beats are accepted while the logic behind the port is in
        reset.
      - serious
-     - core_rst_n also resets a synchronizer in the srs_clk domain, which
-       asserts at once and holds srs_tready low. The FIFO pointers are
-       zeroed only by the handshake, which runs after both resets end.
+     - srs_tready comes from srs_clk flops only, and core_rst_n reaches it
+       through a two-stage synchronizer, so it is 0 from the third srs_clk
+       edge. A beat taken at the first two edges enters the FIFO, which the
+       handshake empties, and the rest of its packet is discarded through
+       tlast.
      - tb/rls_top_tb.sv +test=reset_core, +test=reset_both

@@ -143,9 +143,11 @@ srs_rst_n                             in         srs_clk   one srs_clk period,  
 scan_en and test_mode are held by case analysis in both sign-off modes (0
 in functional mode, 1 in scan shift), so the SoC must settle them before
 the first edge of a mode; the flow, which leaves them free, bounds their
-paths at one scan period (10 ns). The resets are asynchronous: their assertion acts at once, and the bound
-covers their release into the synchronizers and, in test mode, the reset
-nets behind them.
+paths at one scan period (10 ns). The resets are asynchronous. Their paths
+into the reset synchronizers, and the paths of core_rst_n into the two-stage
+synchronizers of the srs_clk side and of the prediction port, are bounded at
+one period of the capturing clock, and in test mode the bound covers the
+reset nets behind them.
 
 3 Resets
 ========

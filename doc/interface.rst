@@ -209,12 +209,19 @@ srs_rst_n      16 srs_clk cycles                    clears the ingest's srs_clk 
 
 Either reset empties the ingest FIFO by a four-phase handshake between the
 two domains. While either side is in reset or in the handshake,
-``srs_tready`` is 0. core_rst_n also drives a reset synchronizer in the
-srs_clk domain, which asserts at once, so ``srs_tready`` falls in the same
-instant as the core side enters reset and no beat is accepted while the logic
-behind the port is in reset. The FIFO pointers are not reset. They are zeroed
-only inside the handshake, which runs once both sides are out of reset, so a
-pointer synchronizer never sees a pointer jump. After a core reset
+``srs_tready`` is 0. ``srs_tready`` comes from srs_clk flops only, so it
+changes only at an srs_clk edge. After srs_rst_n falls it is 0 from the
+second srs_clk edge. core_rst_n reaches the srs_clk side through a two-stage
+synchronizer, so ``srs_tready`` is 0 from the third srs_clk edge after
+core_rst_n falls, and a beat can still transfer at the first two edges (at
+the third as well when the fall arrives within the synchronizer's setup time
+of the first). Such a beat enters the FIFO, which the handshake empties, and
+the srs_clk side discards the rest of its packet through tlast. Likewise
+``pred_tvalid`` and ``pred_tlast`` are 0 from the third core_clk edge after
+core_rst_n falls. The FIFO pointers are not reset. The handshake zeroes both
+while the read side reads nothing, and the read side starts again only after
+the zeroed write pointer has crossed, so no sample of a pointer jump is used.
+After a core reset
 ``srs_tready`` stays 0 until the history SRAMs and every slice have finished
 their sweep. ``srs_tready`` is 1 again at most 300 core_clk cycles plus 16
 srs_clk cycles after a core reset ends, and at most 16 cycles of each clock

@@ -263,10 +263,16 @@ gates, so the reset forces the enable of every clock gate in front of a reset
 flop.
 
 A reset of one domain alone also empties the ingest FIFO, by a four-phase
-handshake through ``rls_sync``. On srs_rst_n the srs_clk side stops at once.
-core_rst_n also drives a reset synchronizer in the srs_clk domain that
-asserts at once, so srs_tready falls as the core side enters reset and no
-beat is accepted while the logic behind the port is in reset. The write side holds
+handshake through ``rls_sync``. On srs_rst_n the srs_clk side stops at the
+first srs_clk edge after the fall. That edge can still write the beat held in
+the port register into the FIFO and takes no new beat, and srs_tready is 0
+from the second edge. Every FIFO write is decided from flop outputs, so a
+reset close to an edge can delay a write by one edge but never split it.
+core_rst_n reaches the srs_clk side through a two-stage ``rls_sync``, so
+srs_tready, which comes from srs_clk flops only, is 0 from the third srs_clk
+edge after core_rst_n falls. A beat taken at the first two edges enters the
+FIFO, which the handshake empties, and the rest of its packet is discarded
+through tlast (Aldergrove-RLS interface, section 6). The write side holds
 its pointer until the read side has stopped and acknowledged, and only then
 are both pointers zeroed, so a synchronizer never samples a pointer that moves
 by more than one Gray step. srs_tready is low while either side is in reset or
@@ -276,7 +282,7 @@ Aldergrove-RLS interface, section 6.
 The minimum reset length of 16 cycles of the reset's own clock is set by the
 reset synchronizers (two stages), the registered copies of the core reset that
 reach the slices, and a margin for the receiving side to see the reset through
-its own synchronizer. The handshake itself runs after the resets end, and
+its own synchronizer. The handshake itself ends only after the resets end, and
 srs_tready stays low until it and the sweep are over, so its length adds to
 the recovery time and not to the minimum reset length.
 

@@ -133,8 +133,10 @@ The ports are checked against the limits below.
 =========================================================  ==============================
 Check                                                      Limit
 =========================================================  ==============================
-``srs_tready`` low after either reset falls                at the first ``srs_clk`` edge
-``pred_tvalid`` low after ``core_rst_n`` falls             from the first ``core_clk`` edge
+``srs_tready`` changes                                     at a rising ``srs_clk`` edge only
+``srs_tready`` low after ``srs_rst_n`` falls               from the second ``srs_clk`` edge
+``srs_tready`` low after ``core_rst_n`` falls              from the third ``srs_clk`` edge
+``pred_tvalid`` low after ``core_rst_n`` falls             from the third ``core_clk`` edge
 ``srs_tready`` low after ``core_rst_n`` rises              64 ``core_clk`` cycles at least
 ``srs_tready`` high again after the last reset ends        400 ``core_clk`` cycles at most
 ``pred_tvalid``, ``pred_tdata``, ``pred_tlast`` held       until the beat is taken
@@ -212,8 +214,12 @@ Run                                Checks                                       
                                    cycles with beats waiting, after at least 64 requests, then
                                    nothing lost
 ``+test=stall +seed=2``            same-state case with random gaps on both streams                  none
-``+test=reset_core +seed=3``       8 core resets of 16 cycles in mid-traffic, offsets 0 to 5.6 ns    1, 14, 17,
-                                   after a beat, two of them between the beats of a result packet    18
+``+test=reset_core +seed=3``       a core reset falling 300 ps before the edge that offers a data    1, 14, 17,
+                                   beat, with the sender sampling ``srs_tready`` 560 ps before each  18
+                                   edge and every packet sent whole afterwards answered
+                                   (``+test=reset_edge`` alone), then 8 core resets of 16 cycles in
+                                   mid-traffic, offsets 0 to 5.6 ns after a beat, two of them
+                                   between the beats of a result packet
 ``+test=reset_srs +seed=4``        8 ingest resets of 16 ``srs_clk`` cycles, offsets as above        1
 ``+test=reset_both +seed=5``       8 resets of both domains at their minimum lengths                 1, 14, 18
 ``+test=reset_header +seed=6``     6 ingest resets between a sample header and its data beat, each   5

@@ -45,3 +45,18 @@ The 46% target is met within its tolerance of 2 points, so the outline is
 kept. After the routed-repair stage (run s07) the routed utilization is
 46.2%, with 9,059 um2 of standard cells. The top strip is built around four slices of this outline with 8 um
 channels and the 4 um west channel.
+
+3 Changes after the freeze
+==========================
+
+The manifest was written again for a change to four files of the top
+(``rls_ingest.sv``, ``rls_ingest_fifo.sv``, ``rls_output.sv`` and
+``rls_top.sv``). Its reason is two failing tests. The reset-path check
+(``make ci-reset-paths``) found 15 places where an asynchronously asserted
+reset reached, through logic, the clock-gate enables and pointers of the
+ingest FIFO, the ingest's discard flag, ``srs_tready``, ``pred_tvalid`` and
+``pred_tlast``. The top testbench's core reset 300 ps before a data beat
+(``+test=reset_core``) lost a packet that the sender had sent whole after
+``srs_tready`` returned, in 30 of 30 seeds. Both pass on the changed RTL.
+The slice's files are unchanged, so the slice's layout stands and only the
+top is laid out again.

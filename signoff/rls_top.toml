@@ -88,7 +88,7 @@ reason = "FIFO words, read only after their write pointer has passed its synchro
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n", "srs_rst_n"]
-reason = "asynchronous reset ports into rls_reset_sync"
+reason = "asynchronous reset ports into rls_reset_sync, and core_rst_n into the rls_sync of the srs_clk side and of the prediction port"
 
 [[crossing]]
 scheme = "other"
