@@ -57,8 +57,8 @@ class FloatRls:
 class Run:
     """Fixed-point model and floating-point RLS on one synthetic state."""
 
-    def __init__(self, seed, lam=nm.LAMBDA_INIT, silent=None):
-        self.channel = gen_cases.Channel(seed)
+    def __init__(self, seed, lam=nm.LAMBDA_INIT, silent=None, amplitude=0.25, noise=0.02):
+        self.channel = gen_cases.Channel(seed, amplitude, noise)
         if silent is not None:
             self.channel.silent[0] = {silent}
         self.lam = lam
@@ -68,6 +68,7 @@ class Run:
         self.weights = nm.w_initial()
         self.reference = FloatRls(lam)
         self.history = ([(0, 0)] * 4, [(0, 0)] * 4)
+        self.quiet = False
         self.sample = self.channel.sample(0)
         self.saturations = 0
         self.asymmetric = 0
@@ -89,6 +90,8 @@ class Run:
         y_float = self.reference.update(to_complex(self.sample), to_complex(x), to_complex(z))
         self.history = (self.sample, s_prev)
         self.sample = self.channel.sample(0)
+        if self.quiet:
+            self.sample = [(0, 0)] * nm.OUTPUTS
         target = to_complex(self.sample)
         y_fixed = to_complex(y)
         difference = (y_fixed - y_float) * 32768
@@ -189,7 +192,60 @@ def test_silent_coefficient():
 
 
 # -----------------------------------------------------------------------------
-# (4) reciprocal accuracy over the 64 seed intervals
+# (4) tracking at low lambda, high SNR and after a silence
+# -----------------------------------------------------------------------------
+
+# Each case runs one state, its seed picked among the first four that fail.
+TRACKING_CASES = [
+    pytest.param(dict(seed=0, lam=16384, noise=0.04, updates=120, start=60),
+                 id="lambda_16384", marks=pytest.mark.xfail(strict=True, reason=(
+                     "19,717 LSB rms and 15.5 dB of excess error: M cannot hold the eigenvalue "
+                     "spread of P at a forgetting window of two updates, and sigma holds at "
+                     "EXP_MAX (Aldergrove-RLS numerics, section 6)"))),
+    pytest.param(dict(seed=3, lam=27853, noise=0.04, updates=120, start=60),
+                 id="lambda_27853", marks=pytest.mark.xfail(strict=True, reason=(
+                     "21,429 LSB rms and 20.8 dB of excess error: M loses definiteness and "
+                     "sigma holds at EXP_MAX (Aldergrove-RLS numerics, section 6)"))),
+    pytest.param(dict(seed=0, amplitude=0.5, noise=0.015, updates=900, start=200),
+                 id="snr_31db", marks=pytest.mark.xfail(strict=True, reason=(
+                     "14,913 LSB rms and 27.5 dB of excess error at 31 dB SNR: M loses "
+                     "definiteness and sigma holds at EXP_MAX (Aldergrove-RLS numerics, "
+                     "section 6)"))),
+    pytest.param(dict(seed=0, noise=0.04, quiet=300, updates=550, start=400),
+                 id="after_silence", marks=pytest.mark.xfail(strict=True, reason=(
+                     "19,029 LSB rms and 21.6 dB of excess error over the last 150 of 250 "
+                     "updates after 300 zero samples: P grows 430 times in the silence, the "
+                     "first samples after it leave a spread that M cannot hold, and sigma "
+                     "holds at EXP_MAX (Aldergrove-RLS numerics, section 6)"))),
+]
+
+
+@pytest.mark.parametrize("case", TRACKING_CASES)
+def test_tracking(case):
+    run = Run(case["seed"], lam=case.get("lam", nm.LAMBDA_INIT),
+              amplitude=case.get("amplitude", 0.25), noise=case["noise"])
+    quiet = case.get("quiet", 0)
+
+    # zero samples, then the channel
+    if quiet:
+        run.quiet = True
+        run.sample = [(0, 0)] * nm.OUTPUTS
+    for index in range(case["updates"]):
+        if index == quiet - 1:
+            run.quiet = False
+        run.step()
+
+    figures = run.figures(case["start"])
+    print(f"deviation rms {figures['rms']:.1f} LSB, max {figures['max']:.1f} LSB, "
+          f"excess error {figures['excess_db']:.2f} dB, {run.saturations} saturated, "
+          f"sigma {run.sigma}")
+    assert figures["rms"] <= DEVIATION_RMS_LSB
+    assert figures["max"] <= DEVIATION_MAX_LSB
+    assert figures["excess_db"] <= EXCESS_ERROR_DB
+
+
+# -----------------------------------------------------------------------------
+# (5) reciprocal accuracy over the 64 seed intervals
 # -----------------------------------------------------------------------------
 
 def test_recip_accuracy():
@@ -212,7 +268,7 @@ def test_recip_accuracy():
 
 
 # -----------------------------------------------------------------------------
-# (5) committed cases match a fresh run of the generator
+# (6) committed cases match a fresh run of the generator
 # -----------------------------------------------------------------------------
 
 def test_cases_up_to_date(tmp_path):
