@@ -158,31 +158,58 @@ normF(32113, 15) (the value (16718, 0)), threshold = 0 and the slice's
 saturation count is 0. SET_LAMBDA sets lambda and ilam = recip(normF(lambda,
 15)); it leaves M, sigma and W unchanged.
 
-6 Bounded forgetting
-====================
+6 Bounded forgetting and operating range
+========================================
 
-A coefficient that is never excited makes its diagonal entry of P grow by
-1/lambda an update while the other entries settle. Two bounds are applied:
-sigma is held at or below 2^(EXP_MAX+1), and every diagonal entry of M is at
-least DIAG_FLOOR at write-back. They keep the stored values finite, but they
-do not keep the active coefficients adapting. The active diagonal entries of M
-fall to the floor within about 200 updates, rounding of the rank-one update
-then makes M indefinite, and once sigma reaches its ceiling forgetting stops
-for every entry. In the model test with one coefficient held at zero, the
-prediction error of the active coefficients is 23.5 dB above floating-point
-RLS, against a limit of 3 dB. The same loss of definiteness appears without a
-silent coefficient when the per-part noise is below about 0.008 of full scale
-(SNR above about 27 dB at 0.25 amplitude).
+Two bounds keep the stored values finite. Sigma is held at or below
+2^(EXP_MAX+1), and every diagonal entry of M is at least DIAG_FLOOR at
+write-back. They do not keep a state tracking. With 16-bit M and one scale per
+state, the smallest eigenvalue of M comes within the rounding error of the
+rank-one update once the eigenvalue spread of P reaches several hundred at
+lambda 0.85 or a few thousand at 0.98. A short forgetting window, a high SNR,
+a coefficient that is never excited and a silent input each cause such a
+spread. Rounding then makes M indefinite, sigma rises to EXP_MAX and
+forgetting stops for every entry. From then on the saturation count rises on
+nearly every SAMPLE, the prediction error stays 13 to 41 dB above that of
+floating-point RLS, and only RESET_MATRIX brings the state back.
 
-Write-back rules that need no extra products (a cap on P's diagonal in P
-units, a correction of the rounding bias, diagonal loading) were tried in the
-model. A cap alone changes nothing, and the loading that restores definiteness
-(at least 2^-5 in P units an update) moves the predictions 120 to 270 LSB rms
-away from the specified recursion. A fix needs more resolution in M than the
-16-bit storage gives, for example a scale per row or a square-root form of the
-update. This is an open item of the design.
+The table below gives, for each lambda, the lowest per-part noise at which
+each of 16 states stayed within 16 LSB rms and 256 LSB peak of
+floating-point RLS over 3,000 SAMPLEs, with an excess prediction error below
+0.1 dB. Every state had four rotating coefficients of amplitude 0.25 (plus or
+minus 25%), all excited, and floating-point RLS started from P = 100 I and
+W = 0 with the same lambda and samples. The SNR is that of each real part,
+coefficient power over noise power, at amplitude 0.25.
 
-The operating range that the tests cover is therefore per-part noise of
-0.012 of full scale or more with every coefficient excited. Inside it, the
-predictions stay within 16 LSB rms and 256 LSB peak of floating-point RLS, and
-the excess prediction error is below 0.1 dB.
+======  =====  ==========  =========
+lambda  Value  Noise, min  SNR, max
+======  =====  ==========  =========
+32440   0.99   0.016       20.9 dB
+32113   0.98   0.014       22.0 dB
+31785   0.97   0.016       20.9 dB
+31130   0.95   0.022       18.1 dB
+29491   0.90   0.060        9.4 dB
+======  =====  ==========  =========
+
+At lambda 27853 and below, no tested noise from 0.004 to 0.06 holds. At 32768
+a state keeps tracking, with an excess error of at most 0.02 dB, but its
+predictions are 23 to 30 LSB rms from floating-point RLS. With one
+coefficient held at zero, the prediction error of the active coefficients is
+23.5 dB above floating-point RLS, against a limit of 3 dB.
+
+Every SAMPLE multiplies P by 1/lambda, also when its regressor is zero. A
+state that had tracked for 500 SAMPLEs stayed in range after up to 25 SAMPLEs
+of zero or near-zero input (per-part noise 0.002) at lambda 0.95, 150 at 0.98
+and 300 at 0.99. Right after a reset or RESET_MATRIX, 25 such SAMPLEs were
+harmless at lambda 0.98 and 50 were not always. A state is not updated
+between its SAMPLEs, so a SAMPLE should be sent only when the state's
+estimate carries signal. After more than 25 silent SAMPLEs in a row,
+RESET_MATRIX must be sent before the next SAMPLE with signal. RESET_MATRIX
+must also be sent to a state that has lost tracking, which a rising
+saturation count shows (in revision C, the flag of the state's results).
+
+A fix needs P in a factorized form within the same storage, for example
+P = U D U^H with U unit upper triangular and every entry of D in its own
+scalar format. Such an update keeps P definite by construction, but it takes
+eight reciprocals per update instead of one and a new slice schedule. This is
+an open item of the design.
