@@ -8,6 +8,7 @@ import cmath
 import math
 import os
 import random
+import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -779,6 +780,158 @@ def top_saturation_flag():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Tracking cases against floating-point RLS
+# -----------------------------------------------------------------------------
+
+# Rules of a measuring window: every coefficient against the tracking limits,
+# or the masked coefficients against the limit with one coefficient silent
+WINDOW_TRACKING = 0
+WINDOW_ACTIVE = 1
+ALL_COEFFICIENTS = 0xF
+
+
+# Written without numpy, so that the committed predictions do not depend on
+# the BLAS kernels of the machine that runs the generator.
+class FloatRls:
+    """Floating-point RLS from P = 100 I and W = 0, on values in full scale."""
+
+    def __init__(self, lam):
+        self.lam = lam / 32768
+        self.p = [[100.0 + 0j if row == col else 0j for col in range(nm.ORDER)]
+                  for row in range(nm.ORDER)]
+        self.w = [[0j] * nm.OUTPUTS for _ in range(nm.ORDER)]
+
+    def update(self, d, x, z):
+        order = range(nm.ORDER)
+        pi = [sum(self.p[i][j] * x[j] for j in order) for i in order]
+        gamma = self.lam + sum(x[j].conjugate() * pi[j] for j in order).real
+        gain = [value / gamma for value in pi]
+        error = [d[k] - sum(self.w[i][k].conjugate() * x[i] for i in order)
+                 for k in range(nm.OUTPUTS)]
+        for i in order:
+            for k in range(nm.OUTPUTS):
+                self.w[i][k] += gain[i] * error[k].conjugate()
+        p = [[(self.p[i][j] - gain[i] * pi[j].conjugate()) / self.lam for j in order]
+             for i in order]
+        self.p = [[(p[i][j] + p[j][i].conjugate()) / 2 for j in order] for i in order]
+        return [sum(self.w[i][k].conjugate() * z[i] for i in order) for k in range(nm.OUTPUTS)]
+
+
+def full_scale(values):
+    return [complex(re, im) / 32768 for re, im in values]
+
+
+class TrackingCase(TopCase):
+    """State 0 from reset, with the samples and lambda of a model tracking test."""
+
+    def __init__(self, seed, lam=nm.LAMBDA_INIT, amplitude=0.25, noise=0.02, silent=None):
+        super().__init__(seed)
+        self.channel = Channel(seed, amplitude, noise)
+        if silent is not None:
+            self.channel.silent[0] = {silent}
+        self.reference = FloatRls(lam)
+        self.predictions = []
+        self.windows = []
+        self.expected = None
+        if lam != nm.LAMBDA_INIT:
+            self.config(rm.SET_LAMBDA, 0, lam)
+            self.predictions.append(0)
+
+    # Each prediction line holds the floating-point prediction of a SAMPLE
+    # result, in LSB, and the next sample, which the last SAMPLE never sends.
+    def run(self, updates, quiet=0, change=None):
+        zero = [(0, 0)] * nm.OUTPUTS
+        sample = self.channel.sample(0)
+        if quiet:
+            sample = zero
+        previous = previous2 = zero
+        for index in range(updates):
+            if index == change:
+                del self.channel.paths[0]
+                self.channel.path(0)
+            self.sample(0, sample, snr=0)
+            x = full_scale(previous + previous2)
+            z = full_scale(sample + previous)
+            predicted = self.reference.update(full_scale(sample), x, z)
+            following = self.channel.sample(0)
+            if index + 1 < quiet:
+                following = zero
+            line = nm.pack_complex(following)
+            for part, value in enumerate(v for y in predicted for v in (y.real, y.imag)):
+                bits = struct.unpack(">Q", struct.pack(">d", value * 32768))[0]
+                line |= bits << (128 + 64 * part)
+            self.predictions.append(line)
+            previous, previous2 = sample, previous
+            sample = following
+
+    def window(self, start, stop, rule=WINDOW_TRACKING, mask=ALL_COEFFICIENTS):
+        self.windows.append((rule << 36) | (mask << 32) | (stop << 16) | start)
+
+    # The expected results stay those of the clean beats.
+    def corrupt(self, index):
+        self.expected = {revision: TopCase.results(self, revision) for revision in REVISION_SUFFIX}
+        tlast, data = self.beats[index]
+        self.beats[index] = (tlast, data ^ 1)
+
+    def results(self, revision="A"):
+        if self.expected is not None:
+            return self.expected[revision]
+        return super().results(revision)
+
+
+# The cases below repeat the model's tracking tests on the top.
+def top_tracking_lambda_16384():
+    case = TrackingCase(0, lam=16384, noise=0.04)
+    case.run(120)
+    case.window(60, 120)
+    return case
+
+
+def top_tracking_lambda_27853():
+    case = TrackingCase(3, lam=27853, noise=0.04)
+    case.run(120)
+    case.window(60, 120)
+    return case
+
+
+def top_tracking_snr_31db():
+    case = TrackingCase(0, amplitude=0.5, noise=0.015)
+    case.run(900)
+    case.window(200, 900)
+    return case
+
+
+def top_tracking_after_silence():
+    case = TrackingCase(0, noise=0.04)
+    case.run(550, quiet=300)
+    case.window(400, 550)
+    return case
+
+
+def top_tracking_silent_coefficient():
+    case = TrackingCase(20, silent=3)
+    case.run(4000, change=2000)
+    case.window(1000, 2000, WINDOW_ACTIVE, 0x7)
+    case.window(3000, 4000, WINDOW_ACTIVE, 0x7)
+    return case
+
+
+# Bad inputs of the tracking runs: a state inside the operating range, and
+# the lambda 16384 case with one bit of sample 30 changed on the stream.
+def top_tracking_in_range():
+    case = TrackingCase(0)
+    case.run(400)
+    case.window(200, 400)
+    return case
+
+
+def top_tracking_bad():
+    case = top_tracking_lambda_16384()
+    case.corrupt(1 + 2 * 30 + 1)
+    return case
+
+
 TOP_CASES = {
     "top_basic": top_basic,
     "top_workload": top_workload,
@@ -790,6 +943,13 @@ TOP_CASES = {
     "top_forward": top_forward,
     "top_update_skip": top_update_skip,
     "top_saturation_flag": top_saturation_flag,
+    "top_tracking_lambda_16384": top_tracking_lambda_16384,
+    "top_tracking_lambda_27853": top_tracking_lambda_27853,
+    "top_tracking_snr_31db": top_tracking_snr_31db,
+    "top_tracking_after_silence": top_tracking_after_silence,
+    "top_tracking_silent_coefficient": top_tracking_silent_coefficient,
+    "top_tracking_in_range": top_tracking_in_range,
+    "top_tracking_bad": top_tracking_bad,
 }
 
 
@@ -842,6 +1002,9 @@ def write_top_case(out, name, case):
     write(os.path.join(out, f"{name}.in.hex"), hex_lines(beats, 33))
     write(os.path.join(out, f"{name}.mask.hex"), hex_lines(case.masks, 1))
     write(os.path.join(out, f"{name}.count.hex"), hex_lines([len(beats), len(packets)], 8))
+    if isinstance(case, TrackingCase):
+        write(os.path.join(out, f"{name}.float.hex"), hex_lines(case.predictions, 160))
+        write(os.path.join(out, f"{name}.window.hex"), hex_lines(case.windows, 10))
     return len(beats), len(packets)
 
 
@@ -888,6 +1051,13 @@ top_NAME.b.out.hex     64       result packet of revision B
 top_NAME.c.out.hex     64       result packet of revision C
 top_NAME.mask.hex      1        1 compares header and data, 0 the header only
 top_NAME.count.hex     8        number of input beats, then of results
+top_NAME.float.hex     160      floating-point prediction of a SAMPLE result
+                                (four complex values as IEEE doubles in LSB,
+                                bits 639:128, real part of coefficient 0
+                                lowest) and the sample it predicts (127:0),
+                                zero for a configuration result
+top_NAME.window.hex    10       measuring window {rule[3:0], coefficient
+                                mask[3:0], end[15:0], start[15:0]}
 =====================  =======  ================================================
 
 Slice cases start from the slice's post-reset contents. Slice cases use
@@ -939,6 +1109,22 @@ reciprocal of a skipped update, each in a state of its own slice beside
 clean states of the same slice. The generator stops with an error if either
 case no longer reaches its rule in every slice in revision C.
 
+The tracking cases (``top_tracking_NAME``) repeat the model's tracking tests
+on the top. Each sends state 0 the samples of the model test of the same
+name from reset, with its seed, lambda, amplitude and noise, and SNR
+estimates of 0. A SET_LAMBDA request comes first where lambda is not the
+default. The ``float.hex`` file holds the predictions of floating-point RLS
+started from P = 100 I and W = 0, with the same lambda and samples, and the
+sample that each prediction is compared with. A window counts the state's
+SAMPLE results from 0 and covers those from its start up to, not including,
+its end, as the model test measures them. Rule 0 holds every coefficient to
+the tracking limits of the Aldergrove-RLS numerics, section 6, and rule 1
+holds the coefficients of the mask to the limit of that section with one
+coefficient held at zero. ``top_tracking_in_range`` stays inside the
+operating range, and ``top_tracking_bad`` is ``top_tracking_lambda_16384``
+with bit 0 of sample 30 changed on the stream but not in the expected
+results. These two are the bad inputs of the tracking runs.
+
 2 Cases
 =======
 
@@ -966,20 +1152,23 @@ CASE_NOTES = {
     "top_forward": "a configuration right after a sample of its state",
     "top_update_skip": "SNR above, at and below the threshold in every slice",
     "top_saturation_flag": "each kind of saturation in a state of its own slice",
+    "top_tracking_lambda_16384": "lambda 16384, 120 samples of state 0 with noise 0.04",
+    "top_tracking_lambda_27853": "lambda 27853, 120 samples of state 0 with noise 0.04",
+    "top_tracking_snr_31db": "900 samples of amplitude 0.5 with noise 0.015 (31 dB)",
+    "top_tracking_after_silence": "300 zero samples, then 250 with noise 0.04",
+    "top_tracking_silent_coefficient": "4,000 samples with coefficient 3 at zero",
+    "top_tracking_in_range": "400 samples inside the operating range",
+    "top_tracking_bad": "lambda 16384 case with a bit of sample 30 changed",
 }
 
 
 def readme(sizes):
-    lines = [README_HEAD]
-    lines.append("======================  ======  =======  "
-                 "==========================================================\n")
-    lines.append("Case                    Inputs  Results  Contents\n")
-    lines.append("======================  ======  =======  "
-                 "==========================================================\n")
+    width = max(len(name) for name in sizes)
+    rule = f"{'=' * width}  ======  =======  {'=' * 58}\n"
+    lines = [README_HEAD, rule, f"{'Case':<{width}}  Inputs  Results  Contents\n", rule]
     for name, (inputs, results) in sizes.items():
-        lines.append(f"{name:<22}  {inputs:>6}  {results:>7}  {CASE_NOTES[name]}\n")
-    lines.append("======================  ======  =======  "
-                 "==========================================================\n")
+        lines.append(f"{name:<{width}}  {inputs:>6}  {results:>7}  {CASE_NOTES[name]}\n")
+    lines.append(rule)
     lines.append("""
 Inputs are dispatch words for a slice case and SRS beats for a top case.
 
@@ -1090,7 +1279,7 @@ def main():
         trace_case(args.trace, args.revision)
         return
     for name, (inputs, results) in generate(args.out).items():
-        print(f"{name:<22} {inputs:6d} inputs {results:6d} results")
+        print(f"{name:<32} {inputs:6d} inputs {results:6d} results")
 
 
 if __name__ == "__main__":
