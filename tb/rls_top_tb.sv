@@ -24,6 +24,13 @@ module rls_top_tb;
   localparam int OutputEntries  = 64;
   localparam int ErrorLimit     = 12;
   localparam int OwnTags        = 62;
+  localparam int MaxWindows     = 4;
+
+  // Distance of the predictions from floating-point RLS (numerics, section 6)
+  localparam real TrackRmsLsb    = 16.0;
+  localparam real TrackPeakLsb   = 256.0;
+  localparam real TrackExcessDb  = 0.1;
+  localparam real ActiveExcessDb = 3.0;
 
   // pred_tvalid is cleared through the output unit's two-flop synchronizer of
   // core_rst_n, so it may still be high at the first two core_clk edges with
@@ -127,10 +134,13 @@ module rls_top_tb;
   logic [255:0] exp_pkts  [MaxResults];
   logic [3:0]   exp_mask  [MaxResults];
   logic [31:0]  counts    [2];
+  logic [639:0] predicted [MaxResults];
+  logic [39:0]  windows   [MaxWindows];
   int           next_same [MaxResults];
   int           first_of  [States];
   int           beat_count;
   int           result_count;
+  bit           tracking;
 
   // ==========================================================================
   // Bench state
@@ -210,6 +220,13 @@ module rls_top_tb;
   // revision rules, judged on the headers alone
   int     skipped;
   int     flagged;
+
+  // distance from floating-point RLS, per measuring window
+  int     window_count  [MaxWindows];
+  real    window_square [MaxWindows];
+  real    window_peak   [MaxWindows];
+  real    window_fixed  [MaxWindows];
+  real    window_float  [MaxWindows];
 
   // reset monitors
   int     core_low_edges;
@@ -314,6 +331,19 @@ module rls_top_tb;
     if (in_beats[beat_count - 1] == '1 || exp_pkts[result_count - 1] == '1 || exp_mask[result_count - 1] == '1)
       fail({"missing or short vector files ", base, ".*.hex"});
 
+    // floating-point predictions and measuring windows
+    if (tracking) begin
+      predicted[result_count - 1] = '1;
+      $readmemh({base, ".float.hex"}, predicted, 0, result_count - 1);
+      if (predicted[result_count - 1] == '1)
+        fail({"missing or short prediction file ", base, ".float.hex"});
+      for (int w = 0; w < MaxWindows; w++)
+        windows[w] = '0;
+      $readmemh({base, ".window.hex"}, windows);
+      if (windows[0][31:16] == '0)
+        fail({"no measuring window in ", base, ".window.hex"});
+    end
+
     // per-state chains of expected results
     for (int s = 0; s < States; s++) begin
       first_of[s] = -1;
@@ -355,6 +385,44 @@ module rls_top_tb;
       skipped++;
     if (header[34])
       flagged++;
+  endtask
+
+  function automatic int part(input logic [127:0] word, input int index);
+    logic signed [15:0] value;
+    value = word[16*index +: 16];
+    return int'(value);
+  endfunction
+
+  // Part 2j of a prediction is the real part of coefficient j, part 2j+1
+  // its imaginary part.
+  task automatic measure(input int index, input int number, input logic [127:0] data);
+    logic [639:0] line;
+    real          fixed;
+    real          reference;
+    real          target;
+    real          deviation;
+
+    line = predicted[index];
+    for (int w = 0; w < MaxWindows; w++) begin
+      if (windows[w][31:16] == '0 || number < int'(windows[w][15:0]) || number >= int'(windows[w][31:16]))
+        continue;
+      window_count[w]++;
+      for (int p = 0; p < 8; p++) begin
+        fixed     = real'(part(data, p));
+        reference = $bitstoreal(line[128 + 64*p +: 64]);
+        target    = real'(part(line[127:0], p));
+        deviation = fixed - reference;
+        window_square[w] += deviation * deviation;
+        if (deviation > window_peak[w])
+          window_peak[w] = deviation;
+        if (-deviation > window_peak[w])
+          window_peak[w] = -deviation;
+        if (windows[w][32 + p / 2]) begin
+          window_fixed[w] += (target - fixed) * (target - fixed);
+          window_float[w] += (target - reference) * (target - reference);
+        end
+      end
+    end
   endtask
 
   task automatic check_case_result(input logic [127:0] header, input logic [127:0] data);
@@ -404,6 +472,8 @@ module rls_top_tb;
     if (header[111:108] == 4'd8) begin
       round = sample_index[state];
       sample_index[state]++;
+      if (tracking)
+        measure(index, round, data);
       if (round < MaxRounds) begin
         round_states[round]++;
         if (core_cycle > round_last[round])
@@ -917,6 +987,53 @@ module rls_top_tb;
     $display("FIGURE refresh_cycles %0d", largest);
   endtask
 
+  // Rule 0 holds every coefficient to the tracking limits, rule 1 the
+  // coefficients of the mask to the limit with one coefficient silent.
+  task automatic report_tracking();
+    int    start;
+    int    stop;
+    int    missed;
+    int    measured;
+    real   rms;
+    real   excess;
+    bit    over;
+    string mark;
+
+    missed   = 0;
+    measured = 0;
+    for (int w = 0; w < MaxWindows && windows[w][31:16] != '0; w++) begin
+      start = int'(windows[w][15:0]);
+      stop  = int'(windows[w][31:16]);
+      if (window_count[w] != stop - start)
+        fail($sformatf("window %0d to %0d measured %0d predictions", start, stop, window_count[w]));
+      if (window_float[w] <= 0.0)
+        fail($sformatf("window %0d to %0d has no error of floating-point RLS", start, stop));
+      rms    = $sqrt(window_square[w] / (8.0 * real'(window_count[w])));
+      excess = 10.0 * $log10(window_fixed[w] / window_float[w]);
+      case (windows[w][39:36])
+        4'd0: begin
+          over = rms > TrackRmsLsb || window_peak[w] > TrackPeakLsb || excess > TrackExcessDb;
+          mark = over ? ", over" : "";
+          $display("tracking %0d to %0d: deviation rms %0.1f LSB, peak %0.1f LSB, excess error %0.2f dB (limits %0.0f LSB, %0.0f LSB, %0.1f dB)%s",
+                   start, stop, rms, window_peak[w], excess, TrackRmsLsb, TrackPeakLsb, TrackExcessDb, mark);
+        end
+        4'd1: begin
+          over = excess > ActiveExcessDb;
+          mark = over ? ", over" : "";
+          $display("tracking %0d to %0d, coefficients %b: deviation rms %0.1f LSB, peak %0.1f LSB, excess error %0.2f dB (limit %0.1f dB)%s",
+                   start, stop, windows[w][35:32], rms, window_peak[w], excess, ActiveExcessDb, mark);
+        end
+        default:
+          fail($sformatf("window %0d to %0d has unknown rule %0d", start, stop, windows[w][39:36]));
+      endcase
+      measured++;
+      if (over)
+        missed++;
+    end
+    if (missed > 0)
+      fail($sformatf("tracking lost in %0d of %0d windows", missed, measured));
+  endtask
+
   task automatic run_case(input string name, input int drops);
     int blocked;
     int accepted;
@@ -937,6 +1054,13 @@ module rls_top_tb;
     for (int r = 0; r < MaxRounds; r++) begin
       round_last[r]   = 0;
       round_states[r] = 0;
+    end
+    for (int w = 0; w < MaxWindows; w++) begin
+      window_count[w]  = 0;
+      window_square[w] = 0.0;
+      window_peak[w]   = 0.0;
+      window_fixed[w]  = 0.0;
+      window_float[w]  = 0.0;
     end
 
     ready_mode = (name == "fill") ? ReadyHold : (stall != 0) ? ReadyRandom : ReadyAlways;
@@ -981,6 +1105,8 @@ module rls_top_tb;
       $display("revision %s: %0d updates skipped, %0d results flagged", revision, skipped, flagged);
     if (name == "workload" && stall == 0)
       report_refresh();
+    if (tracking)
+      report_tracking();
   endtask
 
   // ==========================================================================
@@ -1267,6 +1393,7 @@ module rls_top_tb;
     since_core_release = 0;
     beat_count         = 0;
     result_count       = 0;
+    tracking           = 1'b0;
     for (int s = 0; s < States; s++) begin
       own_tag[s]      = 0;
       expect_ptr[s]   = -1;
@@ -1322,6 +1449,9 @@ module rls_top_tb;
       srs_period_ns = 1.25;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+
+    // a tracking case is also measured against floating-point RLS
+    tracking = case_name.len() > 9 && case_name.substr(0, 8) == "tracking_";
     srs_phase = real'(rand_range(0, 1000)) / 1000.0;
     clocks_on = 1'b1;
 
