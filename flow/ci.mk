@@ -3,7 +3,8 @@
 # =============================================================================
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci-model ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
+.PHONY: ci-model ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad \
+  ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
 
 # Reference model and unit bench
 ci-model:
@@ -45,6 +46,22 @@ ci-reset-paths-bad:
 	done
 	@test "$$(grep -c '^FAIL' $(RESET_PATHS_BAD))" = 3 || { \
 	  grep '^FAIL' $(RESET_PATHS_BAD); echo "bad input reset_paths: a path that keeps the rule was reported"; exit 1; }
+
+# Tracking runs of the top bench, outside the sign-off command's bench. Each
+# case is a listed miss, so a run must match the model bit for bit and then
+# fail on its distance from floating-point RLS. Any other end fails.
+TRACKING_CASES := lambda_16384 lambda_27853 snr_31db after_silence silent_coefficient
+
+ci-top-tracking:
+	$(PYTHON) checks/tracking_runs.py $(TRACKING_CASES) --work $(CI_BUILD)/tracking
+
+# A stream bit changed in sample 30 must fail bit for bit, and a state inside
+# the operating range must pass the limits. Neither may count as the miss.
+TRACKING_BAD := $(PYTHON) checks/tracking_runs.py --work $(CHECKS_BAD)/tracking
+
+ci-top-tracking-bad:
+	$(call expect_fail,tracking_bad,$(TRACKING_BAD) bad,^FAIL  bad .*not the listed miss: BENCH FAIL: [0-9]+ errors)
+	$(call expect_fail,tracking_in_range,$(TRACKING_BAD) in_range,^FAIL  in_range .*passed)
 
 # Sign-off groups that need only the sources
 ci-lock:
