@@ -238,6 +238,37 @@ check allows, so ``+test=forward`` is listed in the top's sign-off
 configuration as a second bench of the top. The command runs it for coverage
 and mutants, but not in its bench check or at a release.
 
+The tracking runs below send the tracking cases of ``tests/cases``, which
+repeat the model's tracking tests on state 0 from reset. Besides the bit-exact
+check, the testbench measures every prediction in the case's windows against
+floating-point RLS from P = 100 I and W = 0, and fails the run on a window
+outside the limits of the Aldergrove-RLS numerics, section 6. Each case is a
+listed miss, so the runs stand outside the sign-off command's bench, which
+passes a run only on ``BENCH PASS`` and allows 40 s for all runs together
+(these take about 45 s). ``make ci-top-tracking`` builds the testbench with
+Verilator and the kit's clock-gate model, and passes only when every run
+matched the model bit for bit and then failed on those limits. A run that
+passes, fails otherwise, crashes or takes over 300 s fails the target.
+``make ci-top-tracking-bad`` needs the target to fail on ``top_tracking_bad``
+(one stream bit of sample 30 changed, 12 mismatches) and on
+``top_tracking_in_range`` (12.3 LSB rms, 49.9 LSB peak, 0.01 dB). The figures
+of the runs, listed below, equal those of the model tests.
+
+=====================================  =====================================  ================  ============  ============  ============
+Run                                    Case                                   Window            Rms, LSB      Peak, LSB     Excess error
+=====================================  =====================================  ================  ============  ============  ============
+``+test=tracking_lambda_16384``        lambda 16384, noise 0.04, 120 samples  60 to 120         19,717.2      44,868.5      15.48 dB
+``+test=tracking_lambda_27853``        lambda 27853, noise 0.04, 120 samples  60 to 120         21,428.6      43,582.7      20.80 dB
+``+test=tracking_snr_31db``            amplitude 0.5, noise 0.015,            200 to 900        14,912.8      51,943.2      27.53 dB
+                                       900 samples
+``+test=tracking_after_silence``       300 zero samples, then 250 with        400 to 550        19,028.6      43,497.6      21.58 dB
+                                       noise 0.04
+``+test=tracking_silent_coefficient``  coefficient 3 at zero, 4,000 samples,  1000 to 2000      10,776.6      42,978.2      23.48 dB
+                                       new paths from sample 2,001            and 3000 to 4000  and 12,688.0  and 42,767.2  and 24.91 dB
+=====================================  =====================================  ================  ============  ============  ============
+
+The excess error of the last run is that of the active coefficients 0 to 2.
+
 In ``+test=reset_header`` the configuration of the cut state is read after
 every cut. It must still be the post-reset one, and the drop count must have
 risen by exactly one, for the data beat. The cut sample itself is not
