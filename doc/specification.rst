@@ -372,8 +372,15 @@ Every SRAM pin edge has at least 10 um of rows for its hold buffers. The macros 
 Slice utilization is the standard-cell area (taps, buffers and the clock tree
 included, fill and decap excluded) over the slice's core area less the SRAM
 footprints. It is measured on the routed slice by the project's floorplan
-check, and its target is 46%. The first outline is derived below from the
-synthesis estimate.
+check, and its target is 46% with a tolerance of 2 points. The first outline
+is derived below from the synthesis estimate.
+
+Timing repair, the clock tree and hold buffers add cell area after global
+placement: 7,997 um2 at global placement grew to 8,549 um2 at routing, by
+6.9% (run s10). The placed slice is therefore held to 46 / 1.069 = 43.0% at
+global placement and placement, with the tolerance scaled alike to 1.9
+points. The test command holds the placed slice to this figure, and ``make
+signoff`` holds the routed slice and its revisions to the target.
 
 ==========================================  ===============================
 Quantity                                    Value

@@ -93,6 +93,13 @@ def check_utilization(check, block, settings, stage, dbu):
             f"{um(free, dbu * dbu):.0f} um2 of core less SRAMs), target {target:.0f} +- {tolerance:.0f}")
     if stage in ("route", "final"):
         check.item("utilization", abs(percent - target) <= tolerance, text)
+    elif stage in ("global", "place"):
+        placed = float(settings["check(util_placed)"])
+        placed_tolerance = float(settings["check(util_placed_tolerance)"])
+        text = (f"{percent:.1f}% ({um(cell_area, dbu * dbu):.0f} um2 of cells over "
+                f"{um(free, dbu * dbu):.0f} um2 of core less SRAMs), placement figure "
+                f"{placed:.1f} +- {placed_tolerance:.1f} for {target:.0f} +- {tolerance:.0f} routed")
+        check.item("utilization", abs(percent - placed) <= placed_tolerance, text)
     else:
         check.item("utilization", None, text + " on the routed block")
 
@@ -436,7 +443,7 @@ def main():
         check.item("database", False, f"{path} missing")
         sys.exit(1)
 
-    settings = read_settings(block_name, ["design", "floorplan", "scan", "route"])
+    settings = read_settings(block_name, ["design", "floorplan", "scan", "route", "check"])
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()

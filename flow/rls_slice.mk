@@ -23,7 +23,7 @@ define stage_check
 endef
 
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-eco
-.PHONY: slice-final slice-views slice-views-place slice-check slice-picture ci-flow
+.PHONY: slice-final slice-views slice-views-place slice-check slice-picture ci-flow ci-flow-bad
 .PHONY: slice-hold-report slice-clock-report
 
 slice-synth:     $(SLICE_BUILD)/synth/$(SLICE).v
@@ -180,3 +180,13 @@ ci-flow: $(SLICE_BUILD)/global/$(SLICE).odb
 	  $(SLICE_ENV) $(OPENROAD) flow/common/ci_checks.tcl)
 	@grep "^ci:" $(SLICE_BUILD)/global/ci_checks.log
 	@$(SLICE_ENV) FLOW_STAGE=global $(OPENROAD) -python flow/check_floorplan.py
+
+# The floorplan check on the placed slice with a fifth of its logic removed
+# must fail on utilization.
+ci-flow-bad: ci-flow
+	@mkdir -p $(CHECKS_BAD)
+	@CHECK_DB=$(SLICE_BUILD)/global/$(SLICE).odb CHECK_BAD_DB=$(CHECKS_BAD)/util_low.odb \
+	  $(OPENROAD) $(CHECK_CASES)/util_low.tcl > $(CHECKS_BAD)/util_low_db.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_BAD)/util_low_db.log; echo "bad input util_low: no database made"; exit 1; }
+	$(call expect_fail,util_low,env $(SLICE_ENV) FLOW_STAGE=global FLOW_CHECK_DB=$(CHECKS_BAD)/util_low.odb \
+	  $(OPENROAD) -python flow/check_floorplan.py,^FAIL  utilization)

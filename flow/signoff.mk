@@ -8,12 +8,14 @@ SIGNOFF_ARGS   ?=
 
 SIGNOFF_STEPS := signoff-slice signoff-top slice-scan-check top-scan-final slice-vt-check \
                  top-vt-check xcheck-final own-checks-final signoff-slice-b signoff-slice-c \
-                 signoff-top-c slice-b-scan-check slice-c-scan-check handoff-final
+                 signoff-top-c slice-b-scan-check slice-c-scan-check slice-floor-check \
+                 slice-b-floor-check slice-c-floor-check handoff-final
 SIGNOFF_BUILDS := signoff-build-slice signoff-build-b signoff-build-c signoff-build-top \
                   signoff-build-top-c
 
 .PHONY: signoff signoff-build signoff-verdict handoff $(SIGNOFF_STEPS) $(SIGNOFF_BUILDS)
 .PHONY: slice-scan-check slice-vt-check top-vt-check slice-b-scan-check slice-c-scan-check
+.PHONY: slice-floor-check slice-b-floor-check slice-c-floor-check
 
 # make -j 3 signoff builds the slice, then the top on the routed slice's
 # views beside the ECO revisions, and runs each sign-off run and check as
@@ -40,9 +42,9 @@ signoff-build-top: signoff-build-slice
 signoff-build-top-c: signoff-build-top signoff-build-c
 	$(MAKE) TOP_SLICE_STAGE=final top-final-c top-views-c
 
-signoff-slice slice-scan-check slice-vt-check: signoff-build-slice
-signoff-slice-b slice-b-scan-check: signoff-build-b
-signoff-slice-c slice-c-scan-check: signoff-build-c
+signoff-slice slice-scan-check slice-vt-check slice-floor-check: signoff-build-slice
+signoff-slice-b slice-b-scan-check slice-b-floor-check: signoff-build-b
+signoff-slice-c slice-c-scan-check slice-c-floor-check: signoff-build-c
 signoff-top top-scan-final top-vt-check own-checks-final: signoff-build-top
 signoff-top-c: signoff-build-top-c
 handoff-final: signoff-build-top-c
@@ -104,6 +106,19 @@ slice-b-scan-check:
 slice-c-scan-check:
 	$(call signoff_step,$@,$(PYTHON) checks/scan_shift.py $(SLICE_C_BUILD)/final/$(SLICE).odb --top $(SLICE) \
 	  --chains 4 --work $(SLICE_C_BUILD)/scan_shift)
+
+# The routed slice and its revisions held to the floorplan and scan targets,
+# utilization among them.
+slice-floor-check:
+	$(call signoff_step,$@,env $(SLICE_ENV) FLOW_STAGE=final $(OPENROAD) -python flow/check_floorplan.py)
+
+slice-b-floor-check:
+	$(call signoff_step,$@,env $(SLICE_ENV) FLOW_BUILD=$(SLICE_B_BUILD) FLOW_STAGE=final \
+	  $(OPENROAD) -python flow/check_floorplan.py)
+
+slice-c-floor-check:
+	$(call signoff_step,$@,env $(SLICE_ENV) FLOW_BUILD=$(SLICE_C_BUILD) FLOW_STAGE=final \
+	  $(OPENROAD) -python flow/check_floorplan.py)
 
 slice-vt-check:
 	$(call signoff_step,$@,$(PYTHON) checks/vt_share.py $(SLICE_BUILD)/final/$(SLICE).odb)

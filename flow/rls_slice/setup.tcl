@@ -50,6 +50,14 @@ set floorplan(util_target)    46.0
 set floorplan(util_tolerance) 2.0
 
 # -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+# Utilization at global placement and placement that grows to the routed
+# target (specification, section 7)
+set check(util_placed)           43.0
+set check(util_placed_tolerance) 1.9
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 set scan(chains)          4

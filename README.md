@@ -86,9 +86,11 @@ fakeram views, so every figure that involves an SRAM is an estimate.
     make test
 
 It runs the reference model's tests, the scalar unit's bench, the four-state
-reset run, `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the slice through global placement with its constraint, supply and
-floorplan checks, and `signoff run --early` at both levels. `.ci/run` installs
+reset run, the reset-path check, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the slice through global
+placement with its constraint, supply and floorplan checks (utilization held
+to its placement figure among them), and `signoff run --early` at both
+levels. `.ci/run` installs
 what it needs and calls it.
 
 ## Tools
@@ -110,7 +112,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `eco/` | RTL patches of the two functional ECOs, applied to a copy of the RTL |
 | `flow/` | make fragments and the Tcl flow library, per block setup, floorplan, grid, scan and clock scripts |
-| `checks/` | the project's own checks: scan shift simulation, four-state run, SLVT share, flat timing and boundary skew, channels and aspect, summed IR drop, `checks/formal/` proof of the history forward select |
+| `checks/` | the project's own checks: scan shift simulation, four-state run, reset paths, SLVT share, flat timing and boundary skew, channels and aspect, summed IR drop, `checks/formal/` proof of the history forward select |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, numerics, slice schedule, verification, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
