@@ -550,6 +550,13 @@ def top_workload():
     return case
 
 
+def top_one_state():
+    case = TopCase(211)
+    for _ in range(24):
+        case.sample(0)
+    return case
+
+
 def top_even():
     case = TopCase(203)
     for _ in range(2):
@@ -935,6 +942,7 @@ def top_tracking_bad():
 TOP_CASES = {
     "top_basic": top_basic,
     "top_workload": top_workload,
+    "top_one_state": top_one_state,
     "top_even": top_even,
     "top_drop": top_drop,
     "top_same_state": top_same_state,
@@ -1144,6 +1152,7 @@ CASE_NOTES = {
     "slice_saturation_flag": "each kind of saturation in its own state, others clean",
     "top_basic": "configuration and samples on 16 states, reads of 0, 2, then all",
     "top_workload": "6 rounds of all 128 states in ascending order",
+    "top_one_state": "24 samples of state 0 back to back",
     "top_even": "even states only, reads of states 0 and 2 repeated",
     "top_drop": "bad packets among good ones, drop count read back",
     "top_same_state": "back-to-back samples of one state",
