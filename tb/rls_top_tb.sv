@@ -120,8 +120,10 @@ module rls_top_tb;
   string reset_kind;
   string start_kind;
   string revision;
+  string order_name;
   int    stall;
   int    seed;
+  int    start_seed;
   int    reset_count;
   real   period_ns;
   real   srs_period_ns;
@@ -211,6 +213,12 @@ module rls_top_tb;
   int     sample_index [States];
   longint round_last   [MaxRounds];
   int     round_states [MaxRounds];
+
+  // request order of a case's SAMPLEs
+  logic [128:0] ordered    [MaxBeats];
+  int           start_of   [MaxRounds][States];
+  int           round_size [MaxRounds];
+  longint       first_request;
 
   // own traffic matching
   own_t   own_q [States][$];
@@ -613,6 +621,8 @@ module rls_top_tb;
     beats_sent++;
     last_progress = core_cycle;
     beats_taken++;
+    if (!in_packet && beat.origin == FromCase && first_request < 0)
+      first_request = core_cycle;
     if (!in_packet) begin
       packet_head   = beat.data;
       packet_origin = beat.origin;
@@ -987,6 +997,126 @@ module rls_top_tb;
     $display("FIGURE refresh_cycles %0d", largest);
   endtask
 
+  // Round r holds the r-th SAMPLE of every state in the case. The rounds keep
+  // their sequence and each state its own, so the expected results still hold.
+  task automatic order_samples();
+    int seen [States];
+    int order [States];
+    int rounds;
+    int round;
+    int state;
+    int count;
+    int pick;
+    int held;
+    int next;
+    string line;
+
+    for (int s = 0; s < States; s++)
+      seen[s] = 0;
+    for (int r = 0; r < MaxRounds; r++) begin
+      round_size[r] = 0;
+      for (int s = 0; s < States; s++)
+        start_of[r][s] = -1;
+    end
+
+    // rounds of the case
+    rounds = 0;
+    for (int i = 0; i < beat_count; i += 2) begin
+      if (in_beats[i][127:112] != Marker || in_beats[i][111:108] != Sample || in_beats[i][128] ||
+          i + 1 >= beat_count || !in_beats[i + 1][128])
+        fail($sformatf("+order takes a case of SAMPLE packets only, beat %0d is not one", i));
+      state = int'(in_beats[i][6:0]);
+      round = seen[state];
+      seen[state]++;
+      if (round >= MaxRounds)
+        fail($sformatf("state %0d has more than %0d SAMPLEs", state, MaxRounds));
+      start_of[round][state] = i;
+      if (round >= rounds)
+        rounds = round + 1;
+    end
+
+    // states of each round in the chosen order
+    next = 0;
+    for (int r = 0; r < rounds; r++) begin
+      count = 0;
+      case (order_name)
+        "ascending", "random":
+          for (int s = 0; s < States; s++)
+            if (start_of[r][s] >= 0) begin
+              order[count] = s;
+              count++;
+            end
+        "slice":
+          for (int k = 0; k < States; k++) begin
+            state = 4 * (k % 32) + k / 32;
+            if (start_of[r][state] >= 0) begin
+              order[count] = state;
+              count++;
+            end
+          end
+        default:
+          fail({"unknown order ", order_name, ", expected ascending, random or slice"});
+      endcase
+      if (order_name == "random")
+        for (int k = count - 1; k > 0; k--) begin
+          pick        = rand_range(0, k);
+          held        = order[k];
+          order[k]    = order[pick];
+          order[pick] = held;
+        end
+      round_size[r] = count;
+      if (count > 1) begin
+        line = "";
+        for (int k = 0; k < count && k < 8; k++)
+          line = {line, $sformatf(" %0d", order[k])};
+        $display("order %s: round %0d of %0d states starts with states%s", order_name, r, count, line);
+      end
+      for (int k = 0; k < count; k++) begin
+        ordered[next]     = in_beats[start_of[r][order[k]]];
+        ordered[next + 1] = in_beats[start_of[r][order[k]] + 1];
+        next += 2;
+      end
+    end
+    for (int i = 0; i < beat_count; i++)
+      in_beats[i] = ordered[i];
+  endtask
+
+  // Round 0 enters an idle block. Steady rounds are counted as for the
+  // refresh figure, and a round of one state gives the cycles per operation.
+  task automatic report_order();
+    int     rounds;
+    int     first;
+    longint gap;
+    longint fastest;
+    longint slowest;
+    string  noun;
+
+    rounds = 0;
+    while (rounds < MaxRounds && round_size[rounds] > 0 && round_states[rounds] == round_size[rounds])
+      rounds++;
+    first = (rounds >= 5) ? 2 : 1;
+    if (rounds - first < 3)
+      fail($sformatf("%0d complete rounds, too few for the order figures", rounds));
+    $display("order %s, seed %0d: round 0 ends %0d cycles after its first request at core cycle %0d",
+             order_name, start_seed, round_last[0] - first_request, first_request);
+    fastest = round_last[first] - round_last[first - 1];
+    slowest = 0;
+    for (int r = 1; r < rounds; r++) begin
+      gap  = round_last[r] - round_last[r - 1];
+      noun = "states";
+      if (round_size[r] == 1)
+        noun = "state";
+      $display("order %s: round %0d of %0d %s, last prediction at core cycle %0d, %0d cycles after round %0d",
+               order_name, r, round_size[r], noun, round_last[r], gap, r - 1);
+      if (r >= first && gap < fastest)
+        fastest = gap;
+      if (r >= first && gap > slowest)
+        slowest = gap;
+    end
+    $display("order %s, seed %0d: steady rounds %0d to %0d take %0d to %0d cycles",
+             order_name, start_seed, first, rounds - 1, fastest, slowest);
+  endtask
+
   // Rule 0 holds every coefficient to the tracking limits, rule 1 the
   // coefficients of the mask to the limit with one coefficient silent.
   task automatic report_tracking();
@@ -1039,6 +1169,9 @@ module rls_top_tb;
     int accepted;
 
     load_case(name);
+    if (order_name != "")
+      order_samples();
+    first_request = -1;
     case_name     = name;
     match_mode    = MatchCase;
     drop_offset   = drops;
@@ -1107,6 +1240,8 @@ module rls_top_tb;
       report_refresh();
     if (tracking)
       report_tracking();
+    if (order_name != "")
+      report_order();
   endtask
 
   // ==========================================================================
@@ -1438,6 +1573,9 @@ module rls_top_tb;
       after_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    start_seed = seed;
+    if (!$value$plusargs("order=%s", order_name))
+      order_name = "";
     if (!$value$plusargs("revision=%s", revision))
       revision = "a";
     revision = revision.tolower();
