@@ -4,7 +4,7 @@
 CI_BUILD := $(BUILD)/ci
 
 .PHONY: ci-model ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad \
-  ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
+  top-orders ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
 
 # Reference model and unit bench
 ci-model:
@@ -62,6 +62,11 @@ TRACKING_BAD := $(PYTHON) checks/tracking_runs.py --work $(CHECKS_BAD)/tracking
 ci-top-tracking-bad:
 	$(call expect_fail,tracking_bad,$(TRACKING_BAD) bad,^FAIL  bad .*not the listed miss: BENCH FAIL: [0-9]+ errors)
 	$(call expect_fail,tracking_in_range,$(TRACKING_BAD) in_range,^FAIL  in_range .*passed)
+
+# Refresh cycles of the top bench by request order, a measurement outside
+# make test. It fails only when the build or a run fails.
+top-orders:
+	$(PYTHON) checks/order_runs.py --work $(BUILD)/orders
 
 # Sign-off groups that need only the sources
 ci-lock:

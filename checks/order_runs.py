@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# =============================================================================
+# order_runs.py : refresh cycles of the top bench by request order
+# =============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+from tracking_runs import BENCH, build, run
+
+RANDOM_SEEDS = range(1, 9)
+
+
+def runs():
+    yield "workload", "ascending", 1
+    for seed in RANDOM_SEEDS:
+        yield "workload", "random", seed
+    yield "workload", "slice", 1
+    yield "one_state", "ascending", 1
+
+
+# Every figure line must be there after BENCH PASS, or the run fails.
+def figures(log):
+    with open(log) as handle:
+        text = handle.read()
+    lines = text.splitlines()
+    failure = next((line for line in lines if line.startswith("BENCH FAIL")), None)
+    if failure or not any(line.startswith("BENCH PASS") for line in lines):
+        return None, failure or "no BENCH PASS"
+    idle = re.search(r"^order \w+, seed -?\d+: round 0 ends (\d+) cycles after its first request", text, re.M)
+    steady = re.search(r"^order \w+, seed -?\d+: steady rounds (\d+) to (\d+) take (\d+) to (\d+) cycles",
+                       text, re.M)
+    rounds = [int(gap) for gap in re.findall(r"^order \w+: round \d+ of \d+ states?, .*, (\d+) cycles after round",
+                                             text, re.M)]
+    if not idle or not steady or not rounds:
+        return None, "figure lines missing"
+    return (int(idle.group(1)), int(steady.group(3)), int(steady.group(4)), rounds), None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", default="build/orders")
+    parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--period-ns", default="1.0")
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.work, exist_ok=True)
+    fault = build(arguments.work, arguments.timeout)
+    if fault:
+        print(f"ORDER RUNS FAIL: Verilator {fault}, see {arguments.work}/build.log")
+        return 1
+
+    print(f"{'case':<10} {'order':<10} {'seed':>4}  {'round 0':>7}  {'steady':>13}  rounds 1 and on")
+    failed = 0
+    for case, order, seed in runs():
+        log = os.path.join(arguments.work, f"{case}_{order}_{seed}.log")
+        fault = run([os.path.join(arguments.work, "obj", f"V{BENCH}"), f"+test={case}", f"+order={order}",
+                     f"+seed={seed}", f"+period_ns={arguments.period_ns}"], log, arguments.timeout)
+        found, reason = (None, f"bench {fault}") if fault else figures(log)
+        if not found:
+            print(f"{case:<10} {order:<10} {seed:>4}  FAIL: {reason}, see {log}")
+            failed += 1
+            continue
+        idle, fastest, slowest, rounds = found
+        shown = " ".join(str(gap) for gap in rounds[:5]) + (" ..." if len(rounds) > 5 else "")
+        print(f"{case:<10} {order:<10} {seed:>4}  {idle:>7}  {fastest:>6} {slowest:>6}  {shown}")
+
+    print("ORDER RUNS FAIL" if failed else "ORDER RUNS DONE")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
