@@ -10,12 +10,14 @@ import sys
 
 from tracking_runs import BENCH, build, run
 
-RANDOM_SEEDS = range(1, 9)
+SEEDS = range(1, 9)
 
 
+# The seed also sets the phase of srs_clk against core_clk.
 def runs():
-    yield "workload", "ascending", 1
-    for seed in RANDOM_SEEDS:
+    for seed in SEEDS:
+        yield "workload", "ascending", seed
+    for seed in SEEDS:
         yield "workload", "random", seed
     yield "workload", "slice", 1
     yield "one_state", "ascending", 1

@@ -621,8 +621,6 @@ module rls_top_tb;
     beats_sent++;
     last_progress = core_cycle;
     beats_taken++;
-    if (!in_packet && beat.origin == FromCase && first_request < 0)
-      first_request = core_cycle;
     if (!in_packet) begin
       packet_head   = beat.data;
       packet_origin = beat.origin;
@@ -632,6 +630,8 @@ module rls_top_tb;
     if (beat.last) begin
       if (packet_origin == FromCase)
         req_count[packet_head[6:0]]++;
+      if (packet_origin == FromCase && first_request < 0)
+        first_request = core_cycle;
       if (packet_origin == FromOwn && packet_epoch == epoch) begin
         entry.kind     = packet_head[111:108];
         entry.tag      = packet_head[103:98];
@@ -1081,8 +1081,10 @@ module rls_top_tb;
       in_beats[i] = ordered[i];
   endtask
 
-  // Round 0 enters an idle block. Steady rounds are counted as for the
-  // refresh figure, and a round of one state gives the cycles per operation.
+  // Round 0 enters an idle block and is counted from the cycle in which the
+  // last beat of its first request is taken. Steady rounds are counted as for
+  // the refresh figure, and a round of one state gives the cycles per
+  // operation.
   task automatic report_order();
     int     rounds;
     int     first;
