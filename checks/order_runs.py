@@ -10,7 +10,8 @@ import sys
 
 from tracking_runs import BENCH, build, run
 
-SEEDS = range(1, 9)
+SEEDS = range(1, 41)
+FEW_SEEDS = range(1, 5)
 
 
 # The seed also sets the phase of srs_clk against core_clk.
@@ -19,8 +20,10 @@ def runs():
         yield "workload", "ascending", seed
     for seed in SEEDS:
         yield "workload", "random", seed
-    yield "workload", "slice", 1
-    yield "one_state", "ascending", 1
+    for seed in FEW_SEEDS:
+        yield "workload", "slice", seed
+    for seed in FEW_SEEDS:
+        yield "one_state", "ascending", seed
 
 
 # Every figure line must be there after BENCH PASS, or the run fails.
@@ -56,6 +59,7 @@ def main():
 
     print(f"{'case':<10} {'order':<10} {'seed':>4}  {'round 0':>7}  {'steady':>13}  rounds 1 and on")
     failed = 0
+    ranges = {}
     for case, order, seed in runs():
         log = os.path.join(arguments.work, f"{case}_{order}_{seed}.log")
         fault = run([os.path.join(arguments.work, "obj", f"V{BENCH}"), f"+test={case}", f"+order={order}",
@@ -66,9 +70,16 @@ def main():
             failed += 1
             continue
         idle, fastest, slowest, rounds = found
+        ranges.setdefault((case, order), []).append((idle, fastest, slowest))
         shown = " ".join(str(gap) for gap in rounds[:5]) + (" ..." if len(rounds) > 5 else "")
         print(f"{case:<10} {order:<10} {seed:>4}  {idle:>7}  {fastest:>6} {slowest:>6}  {shown}")
 
+    print("-" * 78)
+    for (case, order), figures_of in ranges.items():
+        idles = [idle for idle, _, _ in figures_of]
+        seeds = f"{len(figures_of)} seed{'s' if len(figures_of) > 1 else ''}"
+        print(f"{case} {order}, {seeds}: round 0 {min(idles)} to {max(idles)}, "
+              f"steady rounds {min(low for _, low, _ in figures_of)} to {max(high for _, _, high in figures_of)}")
     print("ORDER RUNS FAIL" if failed else "ORDER RUNS DONE")
     return 1 if failed else 0
 
