@@ -500,8 +500,9 @@ The target holds for a round in ascending state order, or in any order in
 which every four consecutive SAMPLEs go to four different slices. Other
 orders are slower, because the dispatcher sends in request order and a state
 whose slice has no credit holds back the others. A new random order of the
-128 states each round takes 5,200 to 5,600 cycles a round, and states grouped
-by slice take 13,152.
+128 states each round took 4,458 to 6,002 cycles a round, 5,255 on average,
+over 40 seeds (Refresh by request order, section 2), and states grouped by
+slice take 13,152.
 
 The streams are not the limit. A round is 256 SRS beats (320 ns at 1.25 ns)
 and 256 prediction beats (256 cycles), and it holds the dispatch bus for 128
