@@ -501,15 +501,17 @@ states. Operations of one state alone take 218 cycles each, because the two
 slots interleave states. The four slices work in parallel on 32 states each,
 so a round takes at most 32 x 120 = 3,840 cycles. The target counts between
 the last predictions of consecutive rounds in steady state (section 12). A
-round into an idle block ends at most 3,636 cycles after its first request.
+round in ascending order into an idle block ends at most 3,636 cycles after
+the last beat of its first request is taken (Refresh by request order,
+section 2).
 
 The target holds for a round in ascending state order, or in any order in
 which every four consecutive SAMPLEs go to four different slices. Other
 orders are slower, because the dispatcher sends in request order and a state
 whose slice has no credit holds back the others. A new random order of the
-128 states each round took 4,458 to 6,002 cycles a round, 5,255 on average,
-over 40 seeds (Refresh by request order, section 2), and states grouped by
-slice take 13,152.
+128 states each round takes 4,458 to 6,002 cycles a round, 5,255 on average
+over 40 seeds, and states grouped by slice take 13,152 (Refresh by request
+order, section 2).
 
 The streams are not the limit. A round is 256 SRS beats (320 ns at 1.25 ns)
 and 256 prediction beats (256 cycles), and it holds the dispatch bus for 128
