@@ -16,6 +16,21 @@ The routed top of run t11 is in `runs/t11_final.png`, and that of run g02 (the c
 
 Release 1.0 has not been made. Where each level stands, newest first:
 
+- Runs s10 and t12 (runs/s10.rst, runs/t12.rst), from an empty build
+  folder on a machine with no earlier build: the slice is SIGNOFF PASS at
+  the release bars (29 checks; setup +6.0 ps, hold +5.1 ps; utilization
+  46.2%), and so is revision B (30 checks, with the ECO goals of 125 moved
+  and 500 resized cells; setup +4.2 ps, hold +3.3 ps). The top of the
+  ingest reset mends was built to GDS on that slice (routed repair: setup
+  +51.8 ps, hold +11.1 ps, 0 DRC) and passes its scan shift and SLVT
+  share, but its sign-off run had not ended when this was written, and
+  neither revision C's nor the top on revision C's had;
+- The top's RTL changed after the runs below, for two ingest reset races
+  (runs/freeze.rst, section 3): the ingest FIFO decides each write from
+  flops only, and `srs_tready`, `pred_tvalid` and `pred_tlast` come from
+  flops only, with core_rst_n crossing through two-flop synchronizers. The
+  tops of runs g02, v05 and v04 are of the earlier RTL. The slice's RTL is
+  unchanged.
 - Run g02 (runs/g02.rst): the top of the current flow (commit dca5d40),
   built in a scratch clone on run v04's routed slice views, from global
   placement through the route stage (0 violations), the routed repair
@@ -53,10 +68,11 @@ Release 1.0 has not been made. Where each level stands, newest first:
   e04), the top and the top on revision C (run t11, commit fcb2a86 and
   earlier).
 
-The RTL is frozen (`runs/freeze.rst`). With the scan chains restitched in
-clock-leaf order the slice's cell area fell, and its outline is now
-140 x 168.48 um, which gives 46.2% routed utilization against the 46% target
-(runs s08 and s09). The strip is 144.102 x 864.612 um.
+The RTL is frozen (`runs/freeze.rst`), and the top's ingest and output
+files were changed once since, with their reason in that record. With the
+scan chains restitched in clock-leaf order the slice's cell area fell, and
+its outline is now 140 x 168.48 um, which gives 46.2% routed utilization
+against the 46% target (runs s08, s09 and s10). The strip is 144.102 x 864.612 um.
 
 ## Targets and measured results
 
@@ -74,7 +90,9 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 | Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,537 routed | s09 |
 | Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 32,345 routed | t11 |
 | SLVT share | at most 28% | slice 17.8% | s09 (flow/common/trim.tcl) |
-| Slice utilization, routed | 46% | 46.2% (140 x 168.48 um) | s08 |
+| Slice utilization, routed | 46% +- 2 | 46.2% (140 x 168.48 um; 45.7% at the route stage) | s08, s10 |
+| Slice utilization, placed (derived from the routed target) | 43.0% +- 1.9 | 42.7% at global placement, 43.0% at placement | s10 |
+| Predictions against floating-point RLS | within 16 LSB rms, 256 LSB peak, 0.1 dB excess error | met up to 22.0 dB SNR at lambda 0.98 (numerics document, section 6); missed at lambda 16384 (15.5 dB), 27853 (20.8 dB), 31 dB SNR (27.5 dB), after 300 zero samples (21.6 dB) and with a silent coefficient (23.5 dB against 3 dB) | model tests and `make ci-top-tracking` |
 | Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t11 (check-channels) |
 | Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.339% (VSS); 0.661% (VDD) and 0.696% (VSS) summed | s09, t11 sign-off, check-ir-levels |
 | Clock slew at typical | 60 ps (sign-off) | both levels pass; top 24.9 ps | s09, t11 sign-off |
@@ -127,8 +145,9 @@ reads is built, at every level and revision, with the scan shift simulation
 of every routed slice and of the top, the SLVT share, the four-state reset
 run, and the project's own checks across the levels (flat timing, boundary
 clock skew, channels and aspect, summed IR drop, the history unit's
-forwarding proof). Every step runs, and the target fails at the end if any
-failed. `make handoff` collects, for the base and for revision C, each
+forwarding proof), and the floorplan check of the routed slice and of
+revisions B and C, which holds their utilization to 46 +- 2%. Every step
+runs, and the target fails at the end if any failed. `make handoff` collects, for the base and for revision C, each
 level's GDS, DEF, LEF, Liberty at three corners, netlists with and without
 physical cells, the sign-off run's SPEF at three corners, SDC, pin order
 and a checksum manifest. The project's own checks measure only what the
@@ -171,7 +190,8 @@ of run s09. Revision B (update skip, run e03) added 281 cells and removed 8;
 revision C (saturation flag, run e04) added 80 cells and 4 registers to
 revision B and removed 2. Each stage routes every signal net again, and the
 threshold swaps that follow resized 31 and 28 cells; no cell moved, against
-the goal of at most 1% (625 cells). Both revisions are SIGNOFF PASS with 30
+the goal of at most 1% (625 cells), which the sign-off configurations split
+into at most 125 moved and 500 resized cells. Both revisions are SIGNOFF PASS with 30
 checks, frozen, equivalence with their patched RTL and the goals among them
 (setup +4.0 and +0.8 ps, hold +9.3 and +5.4 ps). The top on revision C's
 views keeps the base top's layout; on run t11 it is SIGNOFF PASS with 30
@@ -215,8 +235,24 @@ Open:
   section 4, and runs/v05.rst, section 2, give those that were: the
   slice's stages through its final database, revision B's ECO stage, and
   the top's stages through its clock tree);
-- the silent-coefficient miss of the numerics (numerics document, section
-  6), in `signoff/pending`;
+- tracking of floating-point RLS by the update arithmetic (numerics
+  document, section 6), five listed misses in `signoff/pending`, each a
+  strict expected failure of the model tests and of `make ci-top-tracking`:
+  lambda 16384 (19,717 LSB rms, 15.5 dB excess error), lambda 27853
+  (21,429 LSB rms, 20.8 dB), 31 dB SNR at lambda 0.98 (14,913 LSB rms,
+  27.5 dB), 300 zero samples from reset (19,029 LSB rms, 21.6 dB) and one
+  coefficient held at zero (23.5 dB against 3 dB), against 16 LSB rms and
+  0.1 dB. With 16-bit M and one scale per state, M loses definiteness
+  once P's eigenvalue spread reaches several hundred to a few thousand.
+  Six attempts within the fixed storage met not all cases; a factorized
+  P = U D U^H passed them in an emulation but needs eight reciprocals an
+  update and a new slice schedule. The numerics document states the range
+  that holds (up to 22.0 dB SNR at lambda 0.98, none at 0.85 or below) and
+  that RESET_MATRIX must be sent after more than 25 silent SAMPLEs;
+- a reset race found by reasoning and mended without a test of its own:
+  the srs reset cleared the ingest's discard flag, which an early clear
+  could let pass a discarded beat into the FIFO; the reset-path check does
+  not look at flops that the reset does reset;
 - the top's core clock registers spread over 77.8 ps at SS in the flow's
   extraction of run t11, against the 50 ps aimed at (61.2 ps in t10, 37.2
   ps in t08): the routed repair's last clock delays came out 13 to 14 ps
