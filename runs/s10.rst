@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. s10.rst : slice and revision B rebuilt from an empty build folder
+.. s10.rst : slice and revisions B and C from an empty build folder
 .. ===========================================================================
 
-==========================================================
-Run s10: the slice and revision B from an empty build folder
-==========================================================
+===================================================================
+Run s10: the slice and revisions B and C from an empty build folder
+===================================================================
 
 1 Run
 =====
@@ -41,12 +41,16 @@ xcheck-final                     22:46        X CHECK PASS
 signoff-slice-b                  01:50        SIGNOFF PASS rls_slice_b at the release bars, 30
                                               passed (goals among them); setup +4.2 ps, hold +3.3 ps
 slice-b-scan-check, floor check  01:52        SCAN SHIFT PASS, 0 misses
+signoff-slice-c                  02:14        SIGNOFF PASS rls_slice_c at the release bars, 30
+                                              passed (goals among them); setup +5.3 ps, hold +1.2 ps
+slice-c-scan-check, floor check  02:16        SCAN SHIFT PASS, 0 misses
 ===============================  ===========  =====================================================
 
 .. code-block:: text
 
    SIGNOFF PASS rls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS rls_slice_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rls_slice_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The slice's figures at sign-off: setup +6.0 ps at SS, hold +5.1 ps at FF,
 45.97 mW at TT, static IR drop 0.62%, 62,635 cells, 8,555 um2 of cells, 0
@@ -84,5 +88,4 @@ final stage.
 5 Not run or not ended
 ======================
 
-Revision C's sign-off run and scan shift were running when this was
-written. The picture of the final slice is ``runs/s10_final.png``.
+The picture of the final slice is ``runs/s10_final.png``.

@@ -2,9 +2,9 @@
 .. t12.rst : top of the ingest reset mends on run s10's slice
 .. ===========================================================================
 
-=========================================================
+=============================================================
 Run t12: the top of the ingest reset mends on run s10's slice
-=========================================================
+=============================================================
 
 1 Run
 =====

@@ -20,11 +20,12 @@ Release 1.0 has not been made. Where each level stands, newest first:
   folder on a machine with no earlier build: the slice is SIGNOFF PASS at
   the release bars (29 checks; setup +6.0 ps, hold +5.1 ps; utilization
   46.2%), and so is revision B (30 checks, with the ECO goals of 125 moved
-  and 500 resized cells; setup +4.2 ps, hold +3.3 ps). The top of the
+  and 500 resized cells; setup +4.2 ps, hold +3.3 ps), and so is revision C
+(30 checks; setup +5.3 ps, hold +1.2 ps). The top of the
   ingest reset mends was built to GDS on that slice (routed repair: setup
   +51.8 ps, hold +11.1 ps, 0 DRC) and passes its scan shift and SLVT
   share, but its sign-off run had not ended when this was written, and
-  neither revision C's nor the top on revision C's had;
+  neither had that of the top on revision C;
 - The top's RTL changed after the runs below, for two ingest reset races
   (runs/freeze.rst, section 3): the ingest FIFO decides each write from
   flops only, and `srs_tready`, `pred_tvalid` and `pred_tlast` come from
