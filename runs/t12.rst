@@ -36,8 +36,27 @@ and stopped at once:
 
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The own checks that read the top's sign-off run then failed for want of its
-parasitics (flat timing: sta exit code 1 in every session). The release
-sign-off run of the top (``--release -j 6``) was started again at 02:04 UTC
-and had not ended when this was written, so the top of the ingest reset
-mends is not signed off, and neither is the top on revision C.
+The release sign-off run (``--release -j 6``) was started again at 02:04
+UTC and ended at 02:54:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 420 s
+           fail slew/func/SS: 1 pins over; worst zone_repeater_905/A 0.3226 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst zone_repeater_905/A 0.3226 ns (at most 0.32)
+   FAIL  record       14 of 16 items passed, 0 s
+           fail excepted_endpoints: 654, recorded as 704 (within 0.02)
+           fail setup_slack_ns: 0.058004, recorded as 0.03651 (within 0.02)
+   SIGNOFF FAIL rls_top (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +58.0 ps at SS, hold +11.1 ps, 214.53 mW, 32,519 cells. The slew
+miss is the one pin that the routed repair's last round left within its
+20% margin, on a repeater of a wire across the slices; its cause was not
+read. The record check fails because the RTL change moved the figures
+that runs/signoff.csv holds from run t11 (the synchronizers' paths change
+the excepted endpoints), and the file must be renewed by a run with
+``--record`` of its own before a release run. The own checks that read
+the top's sign-off run (flat timing, summed IR drop) were not run on this
+sign-off run, and the sign-off run of the top on revision C had not ended
+when this was written. The top of the ingest reset mends is therefore not
+signed off.

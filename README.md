@@ -24,8 +24,13 @@ Release 1.0 has not been made. Where each level stands, newest first:
 (30 checks; setup +5.3 ps, hold +1.2 ps). The top of the
   ingest reset mends was built to GDS on that slice (routed repair: setup
   +51.8 ps, hold +11.1 ps, 0 DRC) and passes its scan shift and SLVT
-  share, but its sign-off run had not ended when this was written, and
-  neither had that of the top on revision C;
+  share. Its release sign-off run is SIGNOFF FAIL on 2 checks: slew of
+  0.3226 ns at one repeater across the slices (zone_repeater_905/A, at
+  most 0.32) and the record check, since the RTL change moved the figures
+  that runs/signoff.csv holds from run t11 (setup +58.0 ps against +36.5,
+  654 excepted endpoints against 704), which a run with `--record` of its
+  own must renew. The sign-off run of the top on revision C had not ended
+  when this was written;
 - The top's RTL changed after the runs below, for two ingest reset races
   (runs/freeze.rst, section 3): the ingest FIFO decides each write from
   flops only, and `srs_tready`, `pred_tvalid` and `pred_tlast` come from
