@@ -63,7 +63,7 @@ TOP_CONSTRAINTS = $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard constraints/rls_
 TOP_SIGNOFF_SDC := constraints/rls_top.func.sdc constraints/rls_top.shift.sdc
 
 .PHONY: top-picture top-views top-synth top-floorplan top-global top-place top-check
-.PHONY: top-cts top-route top-eco top-final top-handoff top-scan-check
+.PHONY: top-cts top-route top-eco top-patch top-final top-handoff top-scan-check
 
 top-views:     $(TOP_VIEW_FILES)
 top-synth:     $(TOP_BUILD)/synth/$(TOP).v
@@ -73,6 +73,7 @@ top-place:     $(TOP_BUILD)/place/$(TOP).odb
 top-cts:       $(TOP_BUILD)/cts/$(TOP).odb
 top-route:     $(TOP_BUILD)/route/$(TOP).odb
 top-eco:       $(TOP_BUILD)/eco/$(TOP).odb
+top-patch:     $(TOP_BUILD)/patch/$(TOP).odb
 top-final:     $(TOP_BUILD)/final/$(TOP).gds
 top-handoff:   $(TOP_BUILD)/handoff/$(TOP).lef
 
@@ -168,14 +169,26 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.sha256 | $(TOP_BUILD)/route
 	$(call run_logged,$(TOP) routed repair,$(@D)/eco.log,\
 	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/eco.tcl)
 
+# Slew pins that the routed repair left are mended by flavour swaps, which
+# keep every wire (patch.tcl): one session finds the swaps, one makes them.
+$(TOP_BUILD)/patch/inputs.sha256: $(TOP_BUILD)/eco/inputs.sha256 FORCE
+	$(call write_stamp,$(TOP) design,flow/$(TOP)/patch.tcl,$<)
+
+$(TOP_BUILD)/patch/$(TOP).odb: $(TOP_BUILD)/patch/inputs.sha256 | $(TOP_BUILD)/eco/$(TOP).odb
+	$(call run_logged,$(TOP) slew patch search,$(@D)/find.log,\
+	  $(TOP_ENV) FLOW_PATCH_STEP=find $(OPENROAD) flow/$(TOP)/patch.tcl)
+	@grep "^patch:" $(@D)/find.log
+	$(call run_logged,$(TOP) slew patch,$(@D)/apply.log,\
+	  $(TOP_ENV) FLOW_PATCH_STEP=apply $(OPENROAD) flow/$(TOP)/patch.tcl)
+
 # The top's GDS holds the slice's layout, so the slice's GDS is stamped too.
-$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/eco/inputs.sha256 $(TOP_GDS_DEPS) FORCE
+$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/patch/inputs.sha256 $(TOP_GDS_DEPS) FORCE
 	@test -n "$(TOP_SLICE_GDS)" || { echo "flow: the top's GDS needs the final slice (TOP_SLICE_STAGE=final)"; exit 1; }
 	@test -f $(TOP_SLICE_GDS) || { echo "flow: slice GDS $(TOP_SLICE_GDS) is missing"; exit 1; }
 	$(call write_stamp,$(TOP) design hardened route,\
 	  $(TOP_TCL) $(TOP_ZONES) flow/$(TOP)/clock_groups.tcl flow/$(TOP)/final.tcl $(TOP_SLICE_GDS),$<)
 
-$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/inputs.sha256 | $(TOP_BUILD)/eco/$(TOP).odb
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/inputs.sha256 | $(TOP_BUILD)/patch/$(TOP).odb
 	$(call run_logged,$(TOP) final,$(@D)/final.log,\
 	  $(TOP_ENV) $(OPENROAD) flow/$(TOP)/final.tcl)
 

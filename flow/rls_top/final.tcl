@@ -7,7 +7,7 @@ source flow/$block/clock_groups.tcl
 source flow/common/pins.tcl
 source flow/$block/ports.tcl
 set ::clock_tree_built 1
-load_stage eco
+load_stage patch
 
 set out $build/final
 file mkdir $out
