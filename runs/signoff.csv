@@ -42,15 +42,15 @@ rls_top,bench_refresh_cycles,3488
 rls_top,cell_area_um2,4464
 rls_top,core_area_um2,123934
 rls_top,die_area_um2,124592
-rls_top,excepted_endpoints,704
+rls_top,excepted_endpoints,654
 rls_top,exceptions,17
-rls_top,hold_slack_ns,0.002481
+rls_top,hold_slack_ns,0.011148
 rls_top,max_delays_ns,17.25
 rls_top,period_ns,1
 rls_top,power_mw,214.487
-rls_top,setup_slack_ns,0.03651
+rls_top,setup_slack_ns,0.058004
 rls_top,synth_cells,19438
-rls_top,timed_endpoints,24052
+rls_top,timed_endpoints,24056
 rls_top,wire_length_um,536289
 rls_top_c,bench_refresh_cycles,3488
 rls_top_c,cell_area_um2,4464
