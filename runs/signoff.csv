@@ -56,13 +56,13 @@ rls_top_c,bench_refresh_cycles,3488
 rls_top_c,cell_area_um2,4464
 rls_top_c,core_area_um2,123934
 rls_top_c,die_area_um2,124592
-rls_top_c,excepted_endpoints,704
+rls_top_c,excepted_endpoints,654
 rls_top_c,exceptions,17
-rls_top_c,hold_slack_ns,0.002481
+rls_top_c,hold_slack_ns,0.011148
 rls_top_c,max_delays_ns,17.25
 rls_top_c,period_ns,1
 rls_top_c,power_mw,214.579
-rls_top_c,setup_slack_ns,0.03651
+rls_top_c,setup_slack_ns,0.058004
 rls_top_c,synth_cells,19438
-rls_top_c,timed_endpoints,24052
+rls_top_c,timed_endpoints,24056
 rls_top_c,wire_length_um,536289
