@@ -125,10 +125,12 @@ set result [open $out.partial w]
 puts $result "stamp $::env(FLAT_STAMP)"
 puts $result "session $mode $corner"
 puts $result "gates [llength $gates]"
-foreach {check side} {setup max hold min} {
-  puts $result [format "%s_wns_ps %.3f" $check [worst_slack -$side]]
-  puts $result [format "%s_tns_ps %.3f" $check [total_negative_slack -$side]]
-  puts $result [format "%s_failing %d" $check [sta::endpoint_violation_count $side]]
+# The loop's variable is not named check: the slice's setup, sourced above,
+# holds its floorplan targets in an array of that name.
+foreach {kind side} {setup max hold min} {
+  puts $result [format "%s_wns_ps %.3f" $kind [worst_slack -$side]]
+  puts $result [format "%s_tns_ps %.3f" $kind [total_negative_slack -$side]]
+  puts $result [format "%s_failing %d" $kind [sta::endpoint_violation_count $side]]
 }
 puts $result "endpoints [sta::endpoint_count]"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
