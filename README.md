@@ -10,27 +10,33 @@ dispatcher, return chain and output unit with three 64x256 SRAMs, and four
 hardened `rls_slice` instances of 32 states each, with three 256x128 SRAMs and
 two complex multiply-accumulate lanes per slice. The process is ASAP7.
 
-![Routed slice, run s09](runs/s09_final.png)
+![Routed slice, run s10](runs/s10_final.png)
 
-The routed top of run t11 is in `runs/t11_final.png`, and that of run g02 (the current flow) in `runs/g02_top_final.png`.
+The routed top of run t13 is in `runs/t13_final.png` (a 144 x 865 um strip); earlier tops are in `runs/t11_final.png` and `runs/g02_top_final.png`.
 
 Release 1.0 has not been made. Where each level stands, newest first:
 
+- Run t13 (runs/t13.rst): run t12's routed top of the ingest reset mends,
+  on run s10's slice, through the new slew patch stage (one driver made
+  SLVT, no wire changed), the final stage and the views. At the release
+  bars the top is SIGNOFF PASS with 30 checks (setup +58.0 ps, hold +11.1
+  ps, worst slew 0.3184 ns at SS against 0.32, IR drop 0.338%, 214.5 mW),
+  and the top on revision C's slice is SIGNOFF PASS with 31 checks. The
+  slice and revisions B and C are SIGNOFF PASS at the release bars on run
+  s10 (29, 30 and 30 checks; setup +6.0, +4.2 and +5.3 ps; hold +5.1, +3.3
+  and +1.2 ps; utilization 46.2%). The own checks pass on t13's top (flat
+  timing of both levels setup +6.3 ps, hold +5.0 ps; boundary skew 41.8
+  ps; summed IR drop 0.665% and 0.702%), as do its scan shift and SLVT
+  share, and the hand-off was collected. Every level and revision
+  of the layout pass is thus signed off, in one clone and build folder;
+  no release run from an empty folder has been made of it (section Status).
 - Runs s10 and t12 (runs/s10.rst, runs/t12.rst), from an empty build
-  folder on a machine with no earlier build: the slice is SIGNOFF PASS at
-  the release bars (29 checks; setup +6.0 ps, hold +5.1 ps; utilization
-  46.2%), and so is revision B (30 checks, with the ECO goals of 125 moved
-  and 500 resized cells; setup +4.2 ps, hold +3.3 ps), and so is revision C
-(30 checks; setup +5.3 ps, hold +1.2 ps). The top of the
-  ingest reset mends was built to GDS on that slice (routed repair: setup
-  +51.8 ps, hold +11.1 ps, 0 DRC) and passes its scan shift and SLVT
-  share. Its release sign-off run is SIGNOFF FAIL on 2 checks: slew of
-  0.3226 ns at one repeater across the slices (zone_repeater_905/A, at
-  most 0.32) and the record check, since the RTL change moved the figures
-  that runs/signoff.csv holds from run t11 (setup +58.0 ps against +36.5,
-  654 excepted endpoints against 704), which a run with `--record` of its
-  own must renew. The sign-off run of the top on revision C had not ended
-  when this was written;
+  folder on a machine with no earlier build: the slice and both revisions
+  as above; the top of the ingest reset mends was built to GDS on that
+  slice and was SIGNOFF FAIL at the release bars on one slew pin
+  (zone_repeater_905/A, 0.3226 ns at SS), which run t13 mends, and on the
+  record check, which the RTL change had moved and a `--record` run
+  renewed;
 - The top's RTL changed after the runs below, for two ingest reset races
   (runs/freeze.rst, section 3): the ingest FIFO decides each write from
   flops only, and `srs_tready`, `pred_tvalid` and `pred_tlast` come from
@@ -88,22 +94,22 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +3.9 ps (rebuilt in v03: -1.4 ps; +4.5 ps with the new threshold swaps); top WNS +36.5 ps; flat timing of both levels +3.9 ps | s09 and v02, v03 and v03t, t11 sign-off and flat timing |
-| Hold, every mode and corner | no violation | slice +7.4 ps; top +2.5 ps; flat timing of both levels +2.5 ps at FF | s09 and v02, t11 sign-off and flat timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +6.0 ps; top WNS +58.0 ps; flat timing of both levels +6.3 ps | s10 sign-off, t13 sign-off and flat timing |
+| Hold, every mode and corner | no violation | slice +5.1 ps; top +11.1 ps; flat timing of both levels +5.0 ps at FF | s10 sign-off, t13 sign-off and flat timing |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
 | Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
-| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis, 62,537 routed | s09 |
-| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,438 after synthesis, 32,345 routed | t11 |
-| SLVT share | at most 28% | slice 17.8% | s09 (flow/common/trim.tcl) |
+| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis (sign-off's count), 62,635 routed | s10 |
+| Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,408 after synthesis, 32,519 routed | t12, t13 |
+| SLVT share | at most 28% | slice 17.5%; top with its slices 17.9% | s10, t13 (checks/vt_share.py) |
 | Slice utilization, routed | 46% +- 2 | 46.2% (140 x 168.48 um; 45.7% at the route stage) | s08, s10 |
 | Slice utilization, placed (derived from the routed target) | 43.0% +- 1.9 | 42.7% at global placement, 43.0% at placement | s10 |
 | Predictions against floating-point RLS | within 16 LSB rms, 256 LSB peak, 0.1 dB excess error | met up to 22.0 dB SNR at lambda 0.98 (numerics document, section 6); missed at lambda 16384 (15.5 dB), 27853 (20.8 dB), 31 dB SNR (27.5 dB), after 300 zero samples (21.6 dB) and with a silent coefficient (23.5 dB against 3 dB) | model tests and `make ci-top-tracking` |
-| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t11 (check-channels) |
-| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.61%; top 0.337% (VDD), 0.339% (VSS); 0.661% (VDD) and 0.696% (VSS) summed | s09, t11 sign-off, check-ir-levels |
-| Clock slew at typical | 60 ps (sign-off) | both levels pass; top 24.9 ps | s09, t11 sign-off |
-| Slew, every corner | 0.32 ns | both levels pass; top 0.315 ns at worst (a repeater across a slice, at SS); 0.285 ns on the current flow | s09, t11 sign-off, g02 sign-off |
-| Power at TT, workload | no target | slice 46.0 mW; top 214.5 mW with the slices | s09, t11 sign-off |
+| Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t11, t13 (check-channels) |
+| Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.62%; top 0.337% (VDD), 0.338% (VSS); 0.665% (VDD) and 0.702% (VSS) summed | s10, t13 sign-off, check-ir-levels |
+| Clock slew at typical | 60 ps (sign-off) | both levels pass; top 34.0 ps | s10, t13 sign-off |
+| Slew, every corner | 0.32 ns | both levels pass; top 0.3184 ns at worst (zone_repeater_905/A, a repeater across a slice, at SS, after the slew patch stage) | s10, t13 sign-off |
+| Power at TT, workload | no target | slice 46.0 mW; top 214.5 mW with the slices | s10, t13 sign-off |
 
 ## Test command
 
@@ -146,7 +152,11 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 `make -j 3 signoff` builds the slice to GDS and its views, then the ECO
 revisions B and C of the slice from its routed database (`flow/revisions.mk`)
 beside the top on the slice's views, then the top's GDS once more with
-revision C's slice. Each `signoff run` starts as soon as the layout that it
+revision C's slice (`flow/rls_top_c.mk`). The top's last layout stages are
+the routed repair, the slew patch (`flow/rls_top/patch.tcl`: a load pin
+still over the slew limit gets an SLVT driver of the same footprint, with
+no new wire, and the stage fails if that does not meet the limit) and the
+final stage. Each `signoff run` starts as soon as the layout that it
 reads is built, at every level and revision, with the scan shift simulation
 of every routed slice and of the top, the SLVT share, the four-state reset
 run, and the project's own checks across the levels (flat timing, boundary
@@ -199,13 +209,13 @@ threshold swaps that follow resized 31 and 28 cells; no cell moved, against
 the goal of at most 1% (625 cells), which the sign-off configurations split
 into at most 125 moved and 500 resized cells. Both revisions are SIGNOFF PASS with 30
 checks, frozen, equivalence with their patched RTL and the goals among them
-(setup +4.0 and +0.8 ps, hold +9.3 and +5.4 ps). The top on revision C's
-views keeps the base top's layout; on run t11 it is SIGNOFF PASS with 30
-checks, frozen (against the base top), drc and lvs among them (runs/t11.rst,
-section 7). The hand-off of runs s09, e04 and t11 was
-collected by `make handoff` in the working checkout, 11:39 to 11:40 UTC
-(64 files and their manifest; the release run v02 collected that of runs s09, e04 and
-t06); release 1.0 has not been made.
+(setup +4.0 and +0.8 ps, hold +9.3 and +5.4 ps, runs e03 and e04; on run
+s10 +4.2 and +5.3 ps, hold +3.3 and +1.2 ps). The top on revision C's
+views keeps the base top's layout; on run t13 it is SIGNOFF PASS at the
+release bars with 31 checks, frozen (against the base top), drc and lvs
+among them (runs/t13.rst, section 4). The hand-off of runs s10 and t13
+was collected by `make handoff-final` in the run's clone (64 files and
+their manifest); release 1.0 has not been made.
 
 ## Status
 
@@ -217,8 +227,12 @@ cases and bench runs at both levels, revisions B and C of the slice to GDS
 and SIGNOFF PASS (runs e03, e04 and v02), the build of every level from an
 empty folder on the flow of run t06 (run v02).
 
-Closed as well: the top to GDS and SIGNOFF PASS (run t11), and the top on
-revision C's views to SIGNOFF PASS (run t11), built in the working checkout.
+Closed as well, for the layout pass of the ingest reset mends: the slice
+and revisions B and C SIGNOFF PASS at the release bars (run s10), the top
+and the top on revision C's views SIGNOFF PASS at the release bars (run
+t13, on run t12's routed database with the slew patch stage), built in one
+clone from an empty build folder but for the patch stage and the stages
+after it (runs/t13.rst, section 1).
 
 Open:
 
@@ -227,10 +241,15 @@ Open:
   level and revision SIGNOFF PASS. Run v04 (commit cfc2575) failed the top
   on 7 shorts and 2 slew pins; run v05 (commit 33bad63) had not ended when
   this was written, and its route stage ran one wire across the slices 208
-  um over its half perimeter. The current flow (commit dca5d40) has not been
-  through a release run; its top was built and signed off in a scratch clone
-  on v04's slice views (run g02). `make -j 3 signoff` from an empty build
-  folder has not ended SIGNOFF PASS at the top;
+  um over its half perimeter. The current flow, with the slew patch stage,
+  has not been through a release run from an empty build folder: runs s10,
+  t12 and t13 took the levels there in one clone, with the patch stage
+  added after t12's routed repair. The patch stage mends a slew pin only
+  by a flavour swap of its driver, and fails where that is not enough;
+- the wire of zone_repeater_904_net runs on M7 21.8 um east of both of
+  its repeaters, with 21.8 um of M4 at its load (runs/t13.rst, section 2),
+  so its load reads 0.3184 ns at SS after the patch, 1.6 ps under the
+  limit; why the detailed router took that track was not read;
 - the global router's routes of the wires beside the west channel depend on
   the whole set of placement moves: zone_repeater_497_net ran 9 um over its
   half perimeter in run g02 and 208 um over in run v05 after other moves
@@ -267,9 +286,9 @@ Open:
   failed sign-off on other items (runs/v04.rst). No sign-off limit reads it; the
   prediction port skew (39.0 ps, at most 50) and the boundary skew of
   flat timing (43.6 ps, at most 50) pass;
-- hold margins are thin on the top: +2.5 ps at FF in sign-off and in flat
-  timing on run t11 (a scan input's path to the first flop of its chain);
-  +16.2 ps in sign-off and +8.3 ps in flat timing on run v04.
+- hold margins are thin: +5.0 ps at FF in flat timing of both levels and
+  +11.1 ps in the top's sign-off on run t13, +1.2 ps in revision C's
+  sign-off on run s10.
 
 Run t11 (runs/t11.rst) differs from run t10 only in its routed repair,
 which now splits every net of more than 32 loads: in t10 the repair had
