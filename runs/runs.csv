@@ -36,5 +36,5 @@ g01,top,route (mend trial),0.013,0.000,-0.004,244,0,4230,29239,"route stage of c
 g02,top,final (GDS) and sign-off --release (scratch clone),0.026,0.000,0.017,222,0,4508,32896,"top of commit dca5d40's flow on run v04's slice views, 8 threads: wire ends moved off the M7 strap pairs (1448 moves) and 7 launch repeaters moved to their loads; worst crossing detour 44.3 um; routed repair 0 DRC and 0 slew pins within its margin; worst slew 0.285 ns at SS; SIGNOFF PASS rls_top (30 checks with --release on v04's slice run; a first run paired v04's slice GDS with v05's slice run and failed levels and record); own checks and top scan shift pass; the top on revision C's sign-off run was ended by the OOM killer after 18 checks"
 v05,slice and revision B,sign-off --release (run not ended when recorded),0.008,0.000,0.008,,,8555,62627,"make -k -j 3 signoff with --release from a clean clone of 33bad63 beside the working checkout; SIGNOFF PASS rls_slice (29 checks) and rls_slice_b (30 checks; +7.0 ps setup, +4.5 ps hold); slice and revision B databases and views byte-identical to v04's; top route stage: CUGR overflow 253 and zone_repeater_497_net 208 um over its half perimeter (416 um routed); 0 DRC; its routed repair ended with 0 DRC and 1 slew pin within its margin, and the top's sign-off run failed electrical on that wire's load (pin_buffer_39/A 0.3744 ns at SS); the run had not ended when recorded"
 s10,slice and revisions B and C,sign-off --release,0.006,0.000,0.005,,0,8555,62635,"slice from an empty build folder at commit 64f8166, the clone moved on without changing slice inputs; SIGNOFF PASS rls_slice (29 checks), rls_slice_b and rls_slice_c (30 checks each); utilization 42.7% at global placement, 45.7% at the route stage, 46.2% final; did not repeat v05 (synthesis 56,967 cells in the flow's count, setup +6.0 against +8.1 ps)"
-t12,top,final (GDS) and sign-off --release,0.058,0.000,0.011,246,0,4480,32519,"top of the ingest reset mends on run s10's slice views, 8 threads: route stage CUGR overflow 246; routed repair round 2 setup +51.8 ps, hold +11.1 ps, 1 slew pin within its 20% margin, 0 DRC; scan shift and SLVT share pass; SIGNOFF FAIL rls_top (28 passed; electrical: zone_repeater_905/A 0.3226 ns at SS; record: setup slack and excepted endpoints moved from t11's by the RTL change); the top on revision C's sign-off had not ended when recorded"
+t12,top,final (GDS) and sign-off --release,0.058,0.000,0.011,246,0,4480,32519,"top of the ingest reset mends on run s10's slice views, 8 threads: route stage CUGR overflow 246; routed repair round 2 setup +51.8 ps, hold +11.1 ps, 1 slew pin over the limit (322.57 ps at SS), 0 DRC; scan shift and SLVT share pass; SIGNOFF FAIL rls_top (28 passed; electrical: zone_repeater_905/A 0.3226 ns at SS; record: setup slack and excepted endpoints moved from t11's by the RTL change); the top on revision C's sign-off had not ended when recorded"
 t13,top and top on revision C,patch (slew) to sign-off --release,0.058,0.000,0.011,246,0,4480,32519,"run t12's routed repair database through the new slew patch stage (zone_repeater_904 made SLVT: zone_repeater_905/A 322.57 to 318.38 ps at SS, no wire changed), final, views and revision C's final, 8 threads; record renewed by --record --only timing runs; SIGNOFF PASS rls_top (30 checks) and rls_top_c (31 checks) at the release bars; own checks pass (flat timing setup +6.3 ps, hold +5.0 ps; boundary skew 41.8 ps; summed IR 0.665% and 0.702%) after the flat timing check's variable clash was mended; scan shift and SLVT share pass; hand-off 64 files"

@@ -22,8 +22,8 @@ Stage                      Ended (UTC)  Result
 =========================  ===========  ==========================================================
 clock tree                 22:21
 route stage                23:16        CUGR overflow 246, setup +33 ps, hold -5 ps before repair
-routed repair              00:57        round 2: setup +51.8 ps, hold +11.1 ps, 1 slew pin within
-                                        its 20% margin, 0 DRC, 5 clock delays due
+routed repair              00:57        round 2: setup +51.8 ps, hold +11.1 ps, 1 slew pin over
+                                        the limit, 0 DRC, 5 clock delays due
 final stage                00:59        setup +35 ps, hold +11 ps, 32,519 cells, 4,480 um2
 top-scan-final             01:25        SCAN SHIFT PASS
 top-vt-check               01:25        VT SHARE PASS
@@ -50,9 +50,10 @@ UTC and ended at 02:54:
    SIGNOFF FAIL rls_top (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
 Setup +58.0 ps at SS, hold +11.1 ps, 214.53 mW, 32,519 cells. The slew
-miss is the one pin that the routed repair's last round left within its
-20% margin, on a repeater of a wire across the slices; its cause was not
-read. The record check fails because the RTL change moved the figures
+miss is the one pin that the routed repair's last round counted, on a
+repeater of a wire across the slices: the final stage's report read it
+over the limit too (322.57 ps at the slow corner), not within a margin as
+first written here. Its cause and mend are in runs/t13.rst. The record check fails because the RTL change moved the figures
 that runs/signoff.csv holds from run t11 (the synchronizers' paths change
 the excepted endpoints), and the file must be renewed by a run with
 ``--record`` of its own before a release run. The own checks that read
