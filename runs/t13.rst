@@ -181,3 +181,15 @@ s10, the top's from this run.
 ``make handoff-final`` (its sign-off prerequisites given as made), 05:08
 to 05:09 UTC: 64 files and their manifest in ``build/handoff``, for the
 base and for revision C.
+
+7 Repeat of the patch and final stages
+======================================
+
+The patch stage (both steps) and the final stage were run again, 05:16 to
+05:22 UTC, by their scripts at commit 24ae487 in a scratch build folder
+that held only a copy of t13's routed repair database, on the same slice
+views and GDS, 8 threads. Against t13's build folder: the swap list,
+patch.rpt, the patched and final databases, DEF, netlist and figures are
+byte-identical; the SPEF differs only in its ``*DATE`` line; the GDS
+differs in 1,350 bytes and KLayout's LayoutDiff reads both files as
+identical (226 cells, the same shapes). Signoff was not run on the repeat.

@@ -256,10 +256,11 @@ Open:
   (runs/g02.rst, section 5). No stage of the flow catches such a detour
   yet; the route stage only counts them (figure detours);
 - not tested for repeats: revision C's ECO stage, and the top's route
-  stage on the current flow, routed repair and final stages (runs/v03.rst,
-  section 4, and runs/v05.rst, section 2, give those that were: the
-  slice's stages through its final database, revision B's ECO stage, and
-  the top's stages through its clock tree);
+  stage on the current flow and routed repair (runs/v03.rst, section 4,
+  runs/v05.rst, section 2, and runs/t13.rst, section 7, give those that
+  were: the slice's stages through its final database, revision B's ECO
+  stage, the top's stages through its clock tree, and the top's patch and
+  final stages from one routed repair database);
 - tracking of floating-point RLS by the update arithmetic (numerics
   document, section 6), five listed misses in `signoff/pending`, each a
   strict expected failure of the model tests and of `make ci-top-tracking`:
