@@ -185,8 +185,8 @@ base and for revision C.
 7 Repeat of the patch and final stages
 ======================================
 
-The patch stage (both steps) and the final stage were run again, 05:16 to
-05:22 UTC, by their scripts at commit 24ae487 in a scratch build folder
+The patch stage (both steps) and the final stage were run again, 05:15 to
+05:23 UTC, by their scripts at commit 24ae487 in a scratch build folder
 that held only a copy of t13's routed repair database, on the same slice
 views and GDS, 8 threads. Against t13's build folder: the swap list,
 patch.rpt, the patched and final databases, DEF, netlist and figures are
