@@ -34,7 +34,7 @@ threads:
   the top's final stage and views on revision C.
 - ``signoff run signoff/rls_top.toml --record --only timing -j 4`` and the
   same for ``rls_top_c``, which renewed their timing figures in
-  runs/signoff.csv (commits of 03:44 and 03:55).
+  runs/signoff.csv (commits 90f8a33 and 46f88a5).
 - The release sign-off runs ``make -o signoff-slice TOP_SLICE_STAGE=final
   signoff-top SIGNOFF_ARGS="--release -j 6"`` from 03:44 and ``make -o
   signoff-slice-c TOP_SLICE_STAGE=final signoff-top-c
@@ -51,8 +51,9 @@ um south of it, across slice_1. Both stand at x = 76.84 um, but the
 wire's M7 run lies at x = 98.64 um, 21.8 um east, with 21.6 um of M6 at
 the driver's end and 21.8 um of M4 at the load's end (the wire read from
 t12's final database). The neighbouring wires of the same chain
-(zone_repeater_903_net, 905_net, 906_net, 907_net) have under 0.6 um off
-M7. Why the detailed router took a track that far east was not read.
+(zone_repeater_903_net, 905_net, 906_net, 907_net) have at most 3.6 um of
+wire on other layers than M7. Why the detailed router took a track that
+far east was not read.
 
 The slew at zone_repeater_905/A was measured in a scratch session on t12's
 final database and parasitics, at the slow corner, with one master changed
