@@ -113,9 +113,9 @@ comparing against the figures that the ``--record`` runs had written:
 .. code-block:: text
 
    rls_top, 03:44 to 04:40 UTC (excerpt)
-   PASS  electrical   13 of 13 items passed
-   PASS  slack        42 of 42 items passed
-   PASS  routing      6 of 6 items passed
+   PASS  electrical   13 of 13 items passed, 539 s
+   PASS  slack        42 of 42 items passed, 561 s
+   PASS  routing      6 of 6 items passed, 836 s
    PASS  drc          3 of 3 items passed, 3386 s
    PASS  record       16 of 16 items passed, 0 s
    figures: bench_refresh_cycles=3488 synth_cells=19408 die_area_um2=1.2459e+05 core_area_um2=1.2393e+05 cell_area_um2=4480.2 wire_length_um=5.3284e+05 power_mw=214.53 period_ns=1 setup_slack_ns=0.058004 hold_slack_ns=0.011148 timed_endpoints=24056 exceptions=17 excepted_endpoints=654 max_delays_ns=17.25
