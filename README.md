@@ -43,7 +43,8 @@ Release 1.0 has not been made. Where each level stands, newest first:
   flops only, with core_rst_n crossing through two-flop synchronizers. The
   tops of runs g02, v05 and v04 are of the earlier RTL. The slice's RTL is
   unchanged.
-- Run g02 (runs/g02.rst): the top of the current flow (commit dca5d40),
+- Run g02 (runs/g02.rst): the top of the flow of commit dca5d40 (the
+  current flow but for the slew patch stage),
   built in a scratch clone on run v04's routed slice views, from global
   placement through the route stage (0 violations), the routed repair
   (0 DRC, no slew pin within its 20% margin) and the final stage. It is
