@@ -201,8 +201,8 @@ while either reset is low.
 =============  ===================================  ==================================================
 Reset          Minimum low time                     Effect
 =============  ===================================  ==================================================
-core_rst_n     16 core_clk cycles                   clears the core side: history, dispatcher, slices,
-                                                    return chain and output FIFO; the slices and the
+core_rst_n     16 core_clk cycles and 2 srs_clk     clears the core side: history, dispatcher, slices,
+               cycles                               return chain and output FIFO; the slices and the
                                                     history SRAMs are swept to their initial contents
 srs_rst_n      16 srs_clk cycles                    clears the ingest's srs_clk side
 =============  ===================================  ==================================================

@@ -282,9 +282,15 @@ Aldergrove-RLS interface, section 6.
 The minimum reset length of 16 cycles of the reset's own clock is set by the
 reset synchronizers (two stages), the registered copies of the core reset that
 reach the slices, and a margin for the receiving side to see the reset through
-its own synchronizer. The handshake itself ends only after the resets end, and
-srs_tready stays low until it and the sweep are over, so its length adds to
-the recovery time and not to the minimum reset length.
+its own synchronizer. core_rst_n must in addition stay low for two srs_clk
+cycles, because the two-stage synchronizer that carries it into the srs_clk
+domain must sample the low level at least once. With srs_clk more than eight
+times slower than core_clk, this is the longer of the two lengths, and a
+shorter core reset would let ``srs_tready`` stay 1 past the edge that
+Aldergrove-RLS interface, section 6, gives for it. The handshake itself ends
+only after the resets end, and srs_tready stays low until it and the sweep are
+over, so its length adds to the recovery time and not to the minimum reset
+length.
 
 6 Ports
 =======
