@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+# =============================================================================
+# factored_study.py : tracking of P forms against floating-point RLS
+# =============================================================================
+
+import argparse
+import multiprocessing
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases
+import rls_factored as uf
+import rls_numerics as nm
+
+RMS_LSB = 16
+PEAK_LSB = 256
+EXCESS_DB = 0.1
+SILENT_EXCESS_DB = 3.0
+
+# name: lambda, amplitude, noise, samples, first measured, zero samples, silent coefficient
+CASES = {
+    "a_16384_n030": (16384, 0.25, 0.030, 120, 60, 0, None),
+    "a_16384_n054": (16384, 0.25, 0.054, 120, 60, 0, None),
+    "a_27853_n040": (27853, 0.25, 0.040, 120, 60, 0, None),
+    "a_24576_n040": (24576, 0.25, 0.040, 1000, 200, 0, None),
+    "b_snr31_n012": (32113, 0.50, 0.012, 900, 200, 0, None),
+    "b_32768_n012": (32768, 0.25, 0.012, 900, 200, 0, None),
+    "c_zero300": (32113, 0.25, 0.040, 550, 400, 300, None),
+    "c_zero1000": (32113, 0.25, 0.040, 1250, 1100, 1000, None),
+    "d_silent": (32113, 0.25, 0.020, 3000, 1500, 0, 3),
+}
+
+# Floating-point P of the silent coefficient grows to 1e28 and is no longer
+# positive definite in double precision, so the held forms skip those cases.
+HELD_CASES = [name for name in CASES if name not in ("c_zero1000", "d_silent")]
+
+
+def to_complex(values):
+    return np.array([complex(re, im) for re, im in values]) / 32768
+
+
+def limit(values, frac, bits=16):
+    scale = 2.0 ** frac
+    top = 2 ** (bits - 1) - 1
+    return (np.clip(np.round(values.real * scale), -top, top)
+            + 1j * np.clip(np.round(values.imag * scale), -top, top)) / scale
+
+
+def shared_exponent(values, bits=16):
+    largest = max(np.abs(values.real).max(), np.abs(values.imag).max())
+    if largest == 0:
+        return values
+    return limit(values, bits - 1 - (np.floor(np.log2(largest)) + 1), bits)
+
+
+# -----------------------------------------------------------------------------
+# Floating-point RLS, with the state optionally held in 16 bits after each update
+# -----------------------------------------------------------------------------
+
+class FloatRls:
+    def __init__(self, lam, form=None):
+        self.lam = lam / 32768
+        self.p = 100 * np.eye(nm.ORDER, dtype=complex)
+        self.w = np.zeros((nm.ORDER, nm.OUTPUTS), dtype=complex)
+        self.form = form
+
+    def hold(self):
+        if self.form == "direct":
+            self.p = shared_exponent(self.p)
+        elif self.form == "cholesky":
+            factor = np.tril(shared_exponent(np.linalg.cholesky(self.p)))
+            self.p = factor @ factor.conj().T
+        elif self.form in ("ud", "ud-w"):
+            lower = np.linalg.cholesky(self.p[::-1, ::-1])[::-1, ::-1]
+            diag = np.abs(np.diag(lower)) ** 2
+            unit = lower / np.diag(lower)
+            unit = np.triu(shared_exponent(np.triu(unit, 1)), 1) + np.eye(nm.ORDER)
+            mant = np.round(diag / 2.0 ** np.floor(np.log2(diag)) * 2 ** 14) / 2 ** 14
+            self.p = unit @ np.diag(mant * 2.0 ** np.floor(np.log2(diag))) @ unit.conj().T
+        self.p = (self.p + self.p.conj().T) / 2
+        if not self.form.endswith("-w"):
+            self.w = limit(self.w, 13)
+
+    def update(self, d, x, z):
+        pi = self.p @ x
+        gain = pi / (self.lam + np.vdot(x, pi).real)
+        error = d - self.w.conj().T @ x
+        self.w = self.w + np.outer(gain, error.conj())
+        self.p = (self.p - np.outer(gain, pi.conj())) / self.lam
+        self.p = (self.p + self.p.conj().T) / 2
+        self.largest_weight = max(getattr(self, "largest_weight", 0.0),
+                                  np.abs(self.w.real).max(), np.abs(self.w.imag).max())
+        if self.form is not None:
+            self.hold()
+        return self.w.conj().T @ z
+
+
+class Factored:
+    def __init__(self, lam):
+        self.lam = lam
+        self.ilam = nm.recip(nm.normF(lam, 15))[0]
+        self.u, self.dvec, self.eu, self.ew = uf.initial()
+        self.w = nm.w_initial()
+        self.saturated = 0
+
+    def update(self, d, x, z):
+        (self.u, self.dvec, self.eu, self.w, self.ew, y, sat_r,
+         sat_e) = uf.update(self.u, self.dvec, self.eu, self.w, self.ew, self.lam, self.ilam,
+                            d, x, z)
+        self.saturated += sat_r or sat_e
+        return y
+
+
+# -----------------------------------------------------------------------------
+# One state against floating-point RLS
+# -----------------------------------------------------------------------------
+
+def run(job):
+    name, seed, form = job
+    lam, amplitude, noise, samples, start, zeros, silent = CASES[name]
+    channel = gen_cases.Channel(seed, amplitude, noise)
+    if silent is not None:
+        channel.silent[0] = {silent}
+    reference = FloatRls(lam)
+    tested = Factored(lam) if form == "factored" else FloatRls(lam, form)
+    history = ([(0, 0)] * 4, [(0, 0)] * 4)
+    sample = [(0, 0)] * 4 if zeros else channel.sample(0)
+    deviation = []
+    tested_error = []
+    reference_error = []
+    for index in range(samples):
+        x = history[0] + history[1]
+        z = sample + history[0]
+        y_reference = reference.update(to_complex(sample), to_complex(x), to_complex(z))
+        if form == "factored":
+            y_tested = to_complex(tested.update(sample, x, z))
+        else:
+            y_tested = limit(tested.update(to_complex(sample), to_complex(x), to_complex(z)), 15)
+        history = (sample, history[0])
+        sample = [(0, 0)] * 4 if index < zeros - 1 else channel.sample(0)
+        target = to_complex(sample)
+        difference = (y_tested - y_reference) * 32768
+        deviation.append(np.concatenate([difference.real, difference.imag]))
+        tested_error.append(np.abs(target - y_tested) ** 2)
+        reference_error.append(np.abs(target - y_reference) ** 2)
+    coefficients = [c for c in range(nm.OUTPUTS) if c != silent]
+    deviation = np.array(deviation[start:])
+    if silent is not None:
+        deviation = deviation[:, coefficients + [c + nm.OUTPUTS for c in coefficients]]
+    excess = 10 * np.log10(np.array(tested_error[start:])[:, coefficients].mean()
+                           / np.array(reference_error[start:])[:, coefficients].mean())
+    rms = float(np.sqrt(np.mean(deviation ** 2)))
+    peak = float(np.abs(deviation).max())
+    if silent is None:
+        met = rms <= RMS_LSB and peak <= PEAK_LSB and excess <= EXCESS_DB
+    else:
+        met = excess <= SILENT_EXCESS_DB
+    saturated = tested.saturated if form == "factored" else 0
+    return name, seed, form, rms, peak, excess, saturated, reference.largest_weight, met
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--forms", default="direct,cholesky,ud,ud-w,factored")
+    parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--jobs", type=int, default=8)
+    arguments = parser.parse_args()
+
+    jobs = [(name, seed, form) for form in arguments.forms.split(",")
+            for name in (CASES if form == "factored" else HELD_CASES)
+            for seed in range(arguments.seeds)]
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        results = pool.map(run, jobs, chunksize=1)
+
+    print(f"{'form':9} {'case':14} {'seed':>4} {'rms':>9} {'peak':>9} {'excess dB':>10} "
+          f"{'saturated':>9} {'W float':>8}  verdict")
+    misses = 0
+    for name, seed, form, rms, peak, excess, saturated, weight, met in results:
+        misses += not met
+        print(f"{form:9} {name:14} {seed:4d} {rms:9.1f} {peak:9.0f} {excess:10.3f} "
+              f"{saturated:9d} {weight:8.2f}  {'met' if met else 'MISSED'}")
+    print(f"{misses} of {len(results)} runs missed the limits")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. model_factored_update.rst : forms of P held in 16 bits, tracking study
+.. ===========================================================================
+
+=============================================
+Model run: forms of P for tracking (open)
+=============================================
+
+1 Result
+========
+
+The update arithmetic of the RTL (Aldergrove-RLS numerics, section 3) stops
+tracking at short forgetting windows, at high SNR and after a silence, because
+M is held in 16 bits with one scale per state. This study holds the state of
+floating-point RLS in 16 bits in several forms after every update, and runs a
+first bit-exact version of a factored update (``model/rls_factored.py``). Its
+figures come from one run of the command below, 8 seeds per case, 12 worker
+processes, at the commit that adds this record::
+
+    python3 model/factored_study.py --jobs 12
+
+The factored update, with W under a per-state exponent as well, meets the
+limits in 70 of 72 runs. It misses once at lambda 16384 (17.4 LSB rms) and
+once after 1000 zero samples (49.8 LSB rms). The study also shows that no
+form of P meets case c while W stays in Q3.13. Neither the arithmetic of
+the RTL nor its reference model has been changed, so the listed misses in
+signoff/pending still stand.
+
+2 Cases
+=======
+
+Each case runs one state on rotating coefficients of amplitude A with
+complex Gaussian noise per part, against floating-point RLS that starts from
+P = 100 I and W = 0. The limits are 16 LSB rms, 256 LSB peak and 0.1 dB of
+excess error, and 3 dB of excess error on the active coefficients in case d.
+
+============  ======  ====  =====  =======  =========  ========================
+Case          lambda  A     Noise  Samples  Measured   Note
+============  ======  ====  =====  =======  =========  ========================
+a_16384_n030  16384   0.25  0.030  120      from 60
+a_16384_n054  16384   0.25  0.054  120      from 60
+a_27853_n040  27853   0.25  0.040  120      from 60
+a_24576_n040  24576   0.25  0.040  1000     from 200
+b_snr31_n012  32113   0.50  0.012  900      from 200   31 dB SNR
+b_32768_n012  32768   0.25  0.012  900      from 200
+c_zero300     32113   0.25  0.040  550      last 150   300 zero samples first
+c_zero1000    32113   0.25  0.040  1250     last 150   1000 zero samples first
+d_silent      32113   0.25  0.020  3000     from 1500  coefficient 3 always zero
+============  ======  ====  =====  =======  =========  ========================
+
+3 Forms held in 16 bits
+=======================
+
+In these forms the arithmetic stays in double precision and only the state is
+held after each update: P in the form named, each entry of W in Q3.13, and y
+in Q1.15. ``direct`` holds P with 16-bit parts and one exponent, ``cholesky``
+holds the triangular factor of P that way, ``ud`` holds the unit triangular U
+that way and each entry of D with a 15-bit mantissa, and ``ud-w`` is ``ud``
+with W in double precision. The table gives the runs that met the limits and
+the worst figures over the 8 seeds. The cases of the silent coefficient and
+of 1000 zero samples are not run in these forms, because floating-point P
+reaches 1e28 there and is no longer positive definite in double precision.
+
+========  ============  ====  =======  ======  =========
+Form      Case          Met   rms LSB  Peak    Excess dB
+========  ============  ====  =======  ======  =========
+direct    a_16384_n030  0/8   22102.6  47539   18.571
+direct    a_16384_n054  0/8   294.5    1740    0.042
+direct    c_zero300     1/8   655.1    4579    0.614
+cholesky  a_16384_n030  8/8   5.4      38      0.000
+cholesky  b_snr31_n012  8/8   7.3      28      0.002
+cholesky  c_zero300     5/8   209.2    1653    0.070
+ud        a_16384_n030  8/8   3.8      20      0.003
+ud        a_16384_n054  8/8   3.9      22      0.001
+ud        b_snr31_n012  8/8   7.2      33      0.001
+ud        b_32768_n012  8/8   11.7     49      0.005
+ud        c_zero300     5/8   209.0    1659    0.070
+ud-w      c_zero300     8/8   0.4      2       0.000
+========  ============  ====  =======  ======  =========
+
+Every other pair of form and case met the limits on all 8 seeds. A 16-bit P
+with one exponent cannot hold the spread of P at lambda 16384, and a factor
+of P in 16 bits can. In case c every form misses on
+seeds 3, 5 and 7 until W is taken out of Q3.13: right after the silence the
+weights of floating-point RLS reach 4.57, 8.51 and 6.40 (update 308), and
+14.27 after 1000 zero samples, against the Q3.13 limit of 4. The saturated
+weights of those few updates are then forgotten only at the rate lambda. At
+lambda 16384 they reach 3.96, just inside the limit.
+
+4 Factored update
+=================
+
+``model/rls_factored.py`` holds P = U D U^H, with the strict upper entries of
+U in 16-bit parts under one exponent per state and each entry of D in format
+F. The lower triangle of the two P SRAMs is then free and the diagonal slots
+hold D. W keeps its 16-bit parts under a second exponent per state, which is
+the Q3.13 of the RTL at its smallest. Both exponents follow the largest entry
+as read, with two guard bits for W and one for U. The update is Bierman's,
+with the partial gains normalized by alpha so that every lane pass has one
+scale: f = U^H x, then alpha_j = lambda + sum of d_l |f_l|^2, eight
+reciprocals, d' = d alpha_(j-1) / (alpha_j lambda) with the forgetting held
+once an entry reaches 2^17, and along each row i the chain u_ij' = u_ij - h_i
+conj(f_j), h_i = rho_j h_i + u_ij w_j from h_i = w_i, with k = h at the end.
+The partial gains share an exponent two bits above that of w. P stays
+positive definite whatever the rounding, because D is positive and U is unit
+triangular. f and the row chains take 112 lane products, against the 120
+slots that m, q, k and M' take in the present frame, but the update needs
+eight reciprocals instead of one, and each row chain waits on its previous
+step.
+
+=============  ====  =======  ======  =========  ===================
+Case           Met   rms LSB  Peak    Excess dB  Saturated updates
+=============  ====  =======  ======  =========  ===================
+a_16384_n030   8/8   14.7     97      0.001      1
+a_16384_n054   7/8   17.4     111     -0.000     3
+a_27853_n040   8/8   3.3      13      -0.000     0
+a_24576_n040   8/8   5.0      33      -0.002     0
+b_snr31_n012   8/8   9.5      42      0.001      1
+b_32768_n012   8/8   13.0     51      0.007      0
+c_zero300      8/8   4.5      20      -0.000     1
+c_zero1000     7/8   49.8     475     -0.000     1
+d_silent       8/8   3.8      14      -0.000     0
+=============  ====  =======  ======  =========  ===================
+
+The rms figures at lambda 16384 have little margin, and both misses follow a
+saturated update. Earlier runs of this study, with the rules changed one at
+a time in a scratch copy of the module, showed the trade-off behind them.
+With W in Q3.13, the worst rms figure at lambda 16384 was 17.6 LSB with two
+bits of headroom on the partial gains and 20.7 with three. With U
+renormalized to below 2^14 instead of 2^13, updates saturated on some seeds
+and missed by up to 343 LSB rms, and below 2^12 the worst was 28.4. With three guard bits on W,
+case c_zero1000 met on all 8 seeds and lambda 16384 on 12 of 16. The cap on
+D sets the first updates after a long silence. With the cap at 2^15, case
+c_zero1000 met on all 8 seeds, but lambda 16384 with noise 0.03 missed on 3
+of 8 (168.6 LSB rms), since D reaches about 1e4 there. At 2^16, c_zero1000
+missed on one seed by 23.7 LSB rms. Those scratch runs were not kept, and
+only the table above is of the committed module.
+
+5 Open
+======
+
+* Two runs of the factored update still miss. The exponents of h, U' and
+  W' are set from a fixed headroom or from the values as read, and need to
+  follow the values of the update itself, which the lane pipeline must
+  allow for.
+* The exponent of W is a change of the weight format, and the READ_CONFIG
+  data would carry the two exponents in place of sigma.
+* Fading coefficients (case b of the tracking misses) were not run here.
+* The factored update needs a new slice schedule, a scalar unit that
+  issues eight reciprocals a frame, and a review of that change as of the
+  plan. None of it exists yet.

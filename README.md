@@ -138,7 +138,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, SRAM and clock-gate wrappers, `rtl/models/` behavioural SRAM models |
 | `tb/` | slice and top testbenches, scalar unit bench |
-| `model/` | bit-exact reference model, case generator, model tests |
+| `model/` | bit-exact reference model, case generator, model tests, study of a factored update (`rls_factored.py`, `factored_study.py`) |
 | `tests/cases/` | generated test vectors (by `model/gen_cases.py` and `model/gen_recip_cases.py`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `eco/` | RTL patches of the two functional ECOs, applied to a copy of the RTL |
@@ -271,11 +271,17 @@ Open:
   coefficient held at zero (23.5 dB against 3 dB), against 16 LSB rms and
   0.1 dB. With 16-bit M and one scale per state, M loses definiteness
   once P's eigenvalue spread reaches several hundred to a few thousand.
-  Six attempts within the fixed storage met not all cases; a factorized
-  P = U D U^H passed them in an emulation but needs eight reciprocals an
-  update and a new slice schedule. The numerics document states the range
-  that holds (up to 22.0 dB SNR at lambda 0.98, none at 0.85 or below) and
-  that RESET_MATRIX must be sent after more than 25 silent SAMPLEs;
+  The numerics document states the range that holds (up to 22.0 dB SNR at
+  lambda 0.98, none at 0.85 or below) and that RESET_MATRIX must be sent
+  after more than 25 silent SAMPLEs. The mend is under way in the model
+  only (runs/model_factored_update.rst): P held as U D U^H with U under one
+  exponent per state and D per entry, and W under an exponent of its own,
+  since after a silence floating-point W reaches 8.5 against the Q3.13
+  limit of 4. That bit-exact study module (`model/rls_factored.py`) meets
+  the limits in 70 of 72 runs of the cases above, missing once at lambda
+  16384 (17.4 LSB rms) and once after 1000 zero samples (49.8 LSB rms). It
+  needs eight reciprocals an update, a new slice schedule and a review of
+  that change, and neither the RTL nor its reference model has it yet;
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
