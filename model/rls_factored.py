@@ -3,8 +3,11 @@
 # =============================================================================
 
 # P = U D U^H, with U unit upper triangular and D diagonal. The strict upper
-# entries of U are 16-bit parts that share one exponent eu per state (value
-# u x 2^(eu-15)), and each entry of D is a scalar in format F. The update is
+# entries of U are held as 32-bit parts under one storage exponent es per
+# state (value u x 2^(es-31)), the high halves in the upper blocks of the P
+# SRAMs and the low halves in the free lower blocks. The lanes read them as
+# 16-bit operands under the exponent eu that the largest entry sets. Each
+# entry of D is a scalar in format F, held in the diagonal slots. The update is
 # Bierman's, with the partial gains h normalized by alpha so that every lane
 # product of a pass has one scale. This module is not the arithmetic of the
 # RTL (that is rls_numerics.py); runs/model_factored_update.rst gives its
@@ -15,16 +18,15 @@
 from rls_numerics import (ORDER, OUTPUTS, cmul, cmul_conj_a, cmul_conj_b, fadd,
                           fmul, normF, recip, rnd, sat16)
 
-EU_MAX = 10
 D_EXP_MAX = 16
 D_EXP_MIN = -24
 D_INIT = (25600, 6)
 H_HEADROOM = 2
-U_TOP = 13
+U_STORE_TOP = 24
+U_LIMIT = (1 << 31) - 1
 INIT_SHIFT_MAX = 20
-W_TOP = 13
 W_EXP_MIN = 2
-W_EXP_MAX = 6
+W_EXP_MAX = 8
 
 
 # -----------------------------------------------------------------------------
@@ -78,22 +80,30 @@ def to_block(entries, exponent):
 
 
 def initial():
-    return [[(0, 0)] * ORDER for _ in range(ORDER)], [D_INIT] * ORDER, 0, W_EXP_MIN
+    return [[(0, 0)] * ORDER for _ in range(ORDER)], [D_INIT] * ORDER, 16, W_EXP_MIN
 
 
 # -----------------------------------------------------------------------------
 # One update
 # -----------------------------------------------------------------------------
 
-def update(u, dvec, eu, weights, wexp, lam, ilam, d, x, z):
-    """Return (u', d', eu', W', wexp', y, sat_r, sat_e)."""
+def update(stored, dvec, es, weights, wexp, lam, ilam, d, x, z):
+    """Return (U', d', es', W', wexp', y, sat_r, sat_e)."""
     sat_e = False
+
+    # 16-bit operands of U, the largest part in [2^14, 2^15)
+    largest = max((max(abs(stored[i][j][0]), abs(stored[i][j][1]))
+                   for i in range(ORDER) for j in range(i + 1, ORDER)), default=0)
+    cut = max(largest.bit_length() - 15, 0)
+    eu = es - 16 + cut
+    u = [[tuple(sat16(out_value(v, cut)) for v in stored[i][j]) if j > i else (0, 0)
+          for j in range(ORDER)] for i in range(ORDER)]
 
     # f = U^H x, each entry with its own exponent
     f = []
     for j in range(ORDER):
-        acc_re = x[j][0] << (15 - eu)
-        acc_im = x[j][1] << (15 - eu)
+        acc_re = shift_value(x[j][0], 15 - eu)
+        acc_im = shift_value(x[j][1], 15 - eu)
         for i in range(j):
             re, im = cmul_conj_a(u[i][j], x[i])
             acc_re += re
@@ -155,36 +165,44 @@ def update(u, dvec, eu, weights, wexp, lam, ilam, d, x, z):
     ef = max(exponents) + 1 if exponents else 0
     f_block = to_block(f, ef)
 
-    # exponent of U' from the largest entry as read
-    largest = max((max(abs(u[i][j][0]), abs(u[i][j][1]))
-                   for i in range(ORDER) for j in range(i + 1, ORDER)), default=0)
-    eu_next = 0 if largest == 0 else eu + largest.bit_length() - U_TOP
-    if eu_next > EU_MAX:
-        eu_next = EU_MAX
-        sat_e = True
-    eu_next = max(eu_next, 0)
+    # storage exponent of U', the largest part as read at bit 24
+    es_next = es if largest == 0 else es + largest.bit_length() - U_STORE_TOP
 
     # row chains: u' = u - h conj(f_j), h = rho_j h + u w_j, from h = w_i
     eh = ew + H_HEADROOM
     h = [tuple(out_value(v, H_HEADROOM) for v in w[i]) for i in range(ORDER)]
     u_next = [[(0, 0)] * ORDER for _ in range(ORDER)]
-    align = 15 + eu - eh - ef
-    init_shift = min(align, INIT_SHIFT_MAX)
-    product_shift = max(align - INIT_SHIFT_MAX, 0)
+    align = (es - 31) - (eh + ef - 30)
     for i in range(ORDER):
         for j in range(i + 1, ORDER):
             re, im = cmul_conj_b(h[i], f_block[j])
-            u_next[i][j], clipped = lane(u[i][j], init_shift, [(-re, -im)], product_shift,
-                                         init_shift + eu_next - eu)
-            sat_e |= clipped
+            parts = []
+            for value, product in zip(stored[i][j], (-re, -im)):
+                if align >= 0:
+                    acc = (value << align) + product
+                    value = out_value(acc, align + es_next - es)
+                else:
+                    acc = value + shift_value(product, align)
+                    value = out_value(acc, es_next - es)
+                sat_e |= abs(value) > U_LIMIT
+                parts.append(max(-U_LIMIT, min(U_LIMIT, value)))
+            u_next[i][j] = tuple(parts)
             term = tuple(shift_value(v, eu + ew - eh) for v in cmul(u[i][j], w[j]))
             h[i], clipped = lane((0, 0), 0, [(rho_lane[j] * h[i][0], rho_lane[j] * h[i][1]), term],
                                  0, 15)
             sat_e |= clipped
 
-    # exponent of W' from the largest entry as read
+    # exponent of W': up to three guard bits after growth, two at rest
     largest = max(max(abs(v[0]), abs(v[1])) for row in weights for v in row)
-    wexp_next = W_EXP_MIN if largest == 0 else max(W_EXP_MIN, wexp + largest.bit_length() - W_TOP)
+    length = largest.bit_length()
+    if largest == 0:
+        wexp_next = W_EXP_MIN
+    elif length >= 14:
+        wexp_next = wexp + length - 12
+    elif length <= 12:
+        wexp_next = max(W_EXP_MIN, wexp + length - 13)
+    else:
+        wexp_next = wexp
     if wexp_next > W_EXP_MAX:
         wexp_next = W_EXP_MAX
         sat_e = True
@@ -219,4 +237,4 @@ def update(u, dvec, eu, weights, wexp, lam, ilam, d, x, z):
             acc_re += re
             acc_im += im
         y.append((sat16(out_value(acc_re, 15 - wexp_next)), sat16(out_value(acc_im, 15 - wexp_next))))
-    return u_next, d_next, eu_next, weights_next, wexp_next, y, sat_r, sat_e
+    return u_next, d_next, es_next, weights_next, wexp_next, y, sat_r, sat_e

@@ -19,12 +19,15 @@ processes, at the commit that adds this record::
 
     python3 model/factored_study.py --jobs 12
 
-The factored update, with W under a per-state exponent as well, meets the
-limits in 70 of 72 runs. It misses once at lambda 16384 (17.4 LSB rms) and
-once after 1000 zero samples (49.8 LSB rms). The study also shows that no
-form of P meets case c while W stays in Q3.13. Neither the arithmetic of
-the RTL nor its reference model has been changed, so the listed misses in
-signoff/pending still stand.
+The factored update meets the limits in all 72 runs of 8 seeds, and in 142
+of 144 runs of a second run with 16 seeds (``--forms factored --seeds 16``).
+The two misses are at lambda 16384 with noise 0.054, where floating-point RLS
+predicts one part beyond full scale (1.10 and 1.17), which the 16-bit
+prediction cannot carry. Every form misses those two seeds by the same
+amount, also with all arithmetic in double precision. The study also shows
+that no form of P meets case c while W stays in Q3.13. Neither the
+arithmetic of the RTL nor its reference model has been changed, so the
+listed misses in signoff/pending still stand.
 
 2 Cases
 =======
@@ -90,61 +93,62 @@ lambda 16384 they reach 3.96, just inside the limit.
 4 Factored update
 =================
 
-``model/rls_factored.py`` holds P = U D U^H, with the strict upper entries of
-U in 16-bit parts under one exponent per state and each entry of D in format
-F. The lower triangle of the two P SRAMs is then free and the diagonal slots
-hold D. W keeps its 16-bit parts under a second exponent per state, which is
-the Q3.13 of the RTL at its smallest. Both exponents follow the largest entry
-as read, with two guard bits for W and one for U. The update is Bierman's,
-with the partial gains normalized by alpha so that every lane pass has one
-scale: f = U^H x, then alpha_j = lambda + sum of d_l |f_l|^2, eight
-reciprocals, d' = d alpha_(j-1) / (alpha_j lambda) with the forgetting held
-once an entry reaches 2^17, and along each row i the chain u_ij' = u_ij - h_i
-conj(f_j), h_i = rho_j h_i + u_ij w_j from h_i = w_i, with k = h at the end.
-The partial gains share an exponent two bits above that of w. P stays
-positive definite whatever the rounding, because D is positive and U is unit
+``model/rls_factored.py`` holds P = U D U^H, with U unit upper triangular
+and D diagonal. The strict upper entries of U are held as 32-bit parts under
+one storage exponent per state, the high halves in the upper blocks of the
+two P SRAMs and the low halves in their lower blocks, which the Hermitian
+form no longer needs. The lanes read U as 16-bit operands under the exponent
+that the largest entry sets. Each entry of D is a scalar in format F, held in
+the diagonal slots. W keeps its 16-bit parts under a second exponent per
+state, which is the Q3.13 of the RTL at its smallest, with three guard bits
+after it grows and two at rest. The update is Bierman's, with the partial
+gains normalized by alpha so that every lane pass has one scale: f = U^H x,
+then alpha_j = lambda + sum of d_l |f_l|^2, eight reciprocals, d' = d
+alpha_(j-1) / (alpha_j lambda) with the forgetting held once an entry
+reaches 2^17, and along each row i the chain u_ij' = u_ij - h_i conj(f_j),
+h_i = rho_j h_i + u_ij w_j from h_i = w_i, with k = h at the end. The
+partial gains share an exponent two bits above that of w. P stays positive
+definite whatever the rounding, because D is positive and U is unit
 triangular. f and the row chains take 112 lane products, against the 120
 slots that m, q, k and M' take in the present frame, but the update needs
-eight reciprocals instead of one, and each row chain waits on its previous
-step.
+eight reciprocals instead of one, each row chain waits on its previous step,
+and the U update adds a 32-bit addend to a lane whose accumulator has 36
+bits.
 
 =============  ====  =======  ======  =========  ===================
 Case           Met   rms LSB  Peak    Excess dB  Saturated updates
 =============  ====  =======  ======  =========  ===================
-a_16384_n030   8/8   14.7     97      0.001      1
-a_16384_n054   7/8   17.4     111     -0.000     3
-a_27853_n040   8/8   3.3      13      -0.000     0
-a_24576_n040   8/8   5.0      33      -0.002     0
-b_snr31_n012   8/8   9.5      42      0.001      1
-b_32768_n012   8/8   13.0     51      0.007      0
-c_zero300      8/8   4.5      20      -0.000     1
-c_zero1000     7/8   49.8     475     -0.000     1
-d_silent       8/8   3.8      14      -0.000     0
+a_16384_n030   8/8   11.5     58      0.000      0
+a_16384_n054   8/8   12.1     59      -0.000     0
+a_27853_n040   8/8   2.6      12      -0.001     0
+a_24576_n040   8/8   4.7      34      -0.001     0
+b_snr31_n012   8/8   7.6      26      0.001      0
+b_32768_n012   8/8   13.2     53      0.006      0
+c_zero300      8/8   4.0      14      -0.000     0
+c_zero1000     8/8   3.9      14      -0.000     0
+d_silent       8/8   3.6      14      0.000      0
 =============  ====  =======  ======  =========  ===================
 
-The rms figures at lambda 16384 have little margin, and both misses follow a
-saturated update. Earlier runs of this study, with the rules changed one at
-a time in a scratch copy of the module, showed the trade-off behind them.
-With W in Q3.13, the worst rms figure at lambda 16384 was 17.6 LSB with two
-bits of headroom on the partial gains and 20.7 with three. With U
-renormalized to below 2^14 instead of 2^13, updates saturated on some seeds
-and missed by up to 343 LSB rms, and below 2^12 the worst was 28.4. With three guard bits on W,
-case c_zero1000 met on all 8 seeds and lambda 16384 on 12 of 16. The cap on
-D sets the first updates after a long silence. With the cap at 2^15, case
-c_zero1000 met on all 8 seeds, but lambda 16384 with noise 0.03 missed on 3
-of 8 (168.6 LSB rms), since D reaches about 1e4 there. At 2^16, c_zero1000
-missed on one seed by 23.7 LSB rms. Those scratch runs were not kept, and
-only the table above is of the committed module.
+The formats were chosen in scratch runs of this study that changed one rule
+at a time. With U held in 16 bits under an exponent set from the largest
+entry as read, the worst rms figure at lambda 16384 was 17.4 LSB with U kept
+below 2^13, and with U kept below 2^14 an update that grew it past its range
+clipped it and missed by up to 343 LSB rms. In that form, a cap on D at 2^15
+made lambda 16384 with noise 0.03 miss on 3 of 8 seeds (168.6 LSB rms),
+since D reaches about 1e4 there, and a cap at 2^16 let 1000 zero samples
+miss on one seed. With U held in 32 bits and three guard bits on W at rest,
+case c met on every seed but lambda 32768 missed by 23.9 LSB rms. Those
+scratch runs were not kept, and only the tables above are of the committed
+module.
 
 5 Open
 ======
 
-* Two runs of the factored update still miss. The exponents of h, U' and
-  W' are set from a fixed headroom or from the values as read, and need to
-  follow the values of the update itself, which the lane pipeline must
-  allow for.
+* The limits compare the 16-bit prediction with floating-point RLS that
+  is not limited to full scale (two seeds at lambda 16384).
+* The margin at lambda 32768 is 13.2 to 14.0 LSB rms against 16.
 * The exponent of W is a change of the weight format, and the READ_CONFIG
-  data would carry the two exponents in place of sigma.
+  data would carry the exponents in place of sigma.
 * Fading coefficients (case b of the tracking misses) were not run here.
 * The factored update needs a new slice schedule, a scalar unit that
   issues eight reciprocals a frame, and a review of that change as of the

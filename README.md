@@ -274,14 +274,16 @@ Open:
   The numerics document states the range that holds (up to 22.0 dB SNR at
   lambda 0.98, none at 0.85 or below) and that RESET_MATRIX must be sent
   after more than 25 silent SAMPLEs. The mend is under way in the model
-  only (runs/model_factored_update.rst): P held as U D U^H with U under one
-  exponent per state and D per entry, and W under an exponent of its own,
-  since after a silence floating-point W reaches 8.5 against the Q3.13
-  limit of 4. That bit-exact study module (`model/rls_factored.py`) meets
-  the limits in 70 of 72 runs of the cases above, missing once at lambda
-  16384 (17.4 LSB rms) and once after 1000 zero samples (49.8 LSB rms). It
-  needs eight reciprocals an update, a new slice schedule and a review of
-  that change, and neither the RTL nor its reference model has it yet;
+  only (runs/model_factored_update.rst): P held as U D U^H, with U in
+  32-bit parts that use the lower blocks of the P SRAMs and D per entry,
+  and W under an exponent of its own, since after a silence
+  floating-point W reaches 8.5 against the Q3.13 limit of 4. That
+  bit-exact study module (`model/rls_factored.py`) meets the limits in all
+  72 runs of the cases above over 8 seeds, and in 142 of 144 over 16
+  seeds, the two misses being predictions of floating-point RLS beyond
+  full scale. It needs eight reciprocals an update, a new slice schedule
+  and a review of that change, and neither the RTL nor its reference
+  model has it yet;
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
