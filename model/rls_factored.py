@@ -5,15 +5,13 @@
 # P = U D U^H, with U unit upper triangular and D diagonal. The strict upper
 # entries of U are held as 32-bit parts under one storage exponent es per
 # state (value u x 2^(es-31)), the high halves in the upper blocks of the P
-# SRAMs and the low halves in the free lower blocks. The lanes read them as
-# 16-bit operands under the exponent eu that the largest entry sets. Each
-# entry of D is a scalar in format F, held in the diagonal slots. The update is
+# SRAMs and the low halves in the lower blocks. The lanes read them as 16-bit
+# operands under the exponent eu that the largest entry sets. Each entry of D
+# is a scalar in format F, held in the diagonal slots, and W has 16-bit parts
+# under an exponent wexp per state (wexp = 2 is Q3.13). The update is
 # Bierman's, with the partial gains h normalized by alpha so that every lane
-# product of a pass has one scale. This module is not the arithmetic of the
-# RTL (that is rls_numerics.py); runs/model_factored_update.rst gives its
-# figures and the misses that remain. W has 16-bit parts under one exponent
-# wexp per state as well (value w x 2^(wexp-15)); wexp = 2 is the Q3.13 of
-# the RTL.
+# product of a pass has one scale. This is a study of the tracking mend and
+# not the arithmetic of the RTL, which rls_numerics.py models.
 
 from rls_numerics import (ORDER, OUTPUTS, cmul, cmul_conj_a, cmul_conj_b, fadd,
                           fmul, normF, recip, rnd, sat16)
