@@ -4,6 +4,8 @@
 # =============================================================================
 
 import argparse
+import cmath
+import math
 import multiprocessing
 import os
 import sys
@@ -21,18 +23,43 @@ PEAK_LSB = 256
 EXCESS_DB = 0.1
 SILENT_EXCESS_DB = 3.0
 
-# name: lambda, amplitude, noise, samples, first measured, zero samples, silent coefficient
+# name: lambda, amplitude, noise, samples, first measured, quiet samples,
+# silent coefficient, noise of the quiet samples, fading period
 CASES = {
-    "a_16384_n030": (16384, 0.25, 0.030, 120, 60, 0, None),
-    "a_16384_n054": (16384, 0.25, 0.054, 120, 60, 0, None),
-    "a_27853_n040": (27853, 0.25, 0.040, 120, 60, 0, None),
-    "a_24576_n040": (24576, 0.25, 0.040, 1000, 200, 0, None),
-    "b_snr31_n012": (32113, 0.50, 0.012, 900, 200, 0, None),
-    "b_32768_n012": (32768, 0.25, 0.012, 900, 200, 0, None),
-    "c_zero300": (32113, 0.25, 0.040, 550, 400, 300, None),
-    "c_zero1000": (32113, 0.25, 0.040, 1250, 1100, 1000, None),
-    "d_silent": (32113, 0.25, 0.020, 3000, 1500, 0, 3),
+    "a_16384_n030": (16384, 0.25, 0.030, 120, 60, 0, None, 0.0, 0),
+    "a_16384_n054": (16384, 0.25, 0.054, 120, 60, 0, None, 0.0, 0),
+    "a_16384_n060": (16384, 0.25, 0.060, 120, 60, 0, None, 0.0, 0),
+    "a_27853_n040": (27853, 0.25, 0.040, 120, 60, 0, None, 0.0, 0),
+    "a_24576_n040": (24576, 0.25, 0.040, 1000, 200, 0, None, 0.0, 0),
+    "b_snr31_n012": (32113, 0.50, 0.012, 900, 200, 0, None, 0.0, 0),
+    "b_fading_n012": (32113, 0.50, 0.012, 900, 200, 0, None, 0.0, 300),
+    "b_32768_n012": (32768, 0.25, 0.012, 900, 200, 0, None, 0.0, 0),
+    "c_zero300": (32113, 0.25, 0.040, 550, 400, 300, None, 0.0, 0),
+    "c_zero1000": (32113, 0.25, 0.040, 1250, 1100, 1000, None, 0.0, 0),
+    "c_quiet300_n002": (32113, 0.25, 0.040, 550, 400, 300, None, 0.002, 0),
+    "d_silent": (32113, 0.25, 0.020, 3000, 1500, 0, 3, 0.0, 0),
 }
+
+
+# Each coefficient's amplitude follows |cos| over the fading period, from its
+# own phase, so it passes through deep fades.
+class FadingChannel(gen_cases.Channel):
+    def __init__(self, seed, amplitude, noise, period):
+        super().__init__(seed, amplitude, noise)
+        self.period = period
+        self.fade = [self.rng.uniform(0, math.pi) for _ in range(nm.OUTPUTS)]
+
+    def value(self, state):
+        paths = self.path(state)
+        step = self.time[state]
+        self.time[state] += 1
+        values = []
+        for index, (amplitude, phase, rate) in enumerate(paths):
+            envelope = abs(math.cos(math.pi * step / self.period + self.fade[index]))
+            noise = complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+            values.append(amplitude * envelope * cmath.exp(1j * (phase + rate * step)) + noise)
+        return values
+
 
 # Floating-point P of the silent coefficient grows to 1e28 and is no longer
 # positive definite in double precision, so the held forms skip those cases.
@@ -121,14 +148,18 @@ class Factored:
 
 def run(job):
     name, seed, form = job
-    lam, amplitude, noise, samples, start, zeros, silent = CASES[name]
-    channel = gen_cases.Channel(seed, amplitude, noise)
+    lam, amplitude, noise, samples, start, zeros, silent, quiet_noise, period = CASES[name]
+    if period:
+        channel = FadingChannel(seed, amplitude, noise, period)
+    else:
+        channel = gen_cases.Channel(seed, amplitude, noise)
+    quiet = gen_cases.Channel(seed + 1000, 0.0, quiet_noise)
     if silent is not None:
         channel.silent[0] = {silent}
     reference = FloatRls(lam)
     tested = Factored(lam) if form == "factored" else FloatRls(lam, form)
     history = ([(0, 0)] * 4, [(0, 0)] * 4)
-    sample = [(0, 0)] * 4 if zeros else channel.sample(0)
+    sample = quiet.sample(0) if zeros else channel.sample(0)
     deviation = []
     tested_error = []
     reference_error = []
@@ -141,7 +172,7 @@ def run(job):
         else:
             y_tested = limit(tested.update(to_complex(sample), to_complex(x), to_complex(z)), 15)
         history = (sample, history[0])
-        sample = [(0, 0)] * 4 if index < zeros - 1 else channel.sample(0)
+        sample = quiet.sample(0) if index < zeros - 1 else channel.sample(0)
         target = to_complex(sample)
         difference = (y_tested - y_reference) * 32768
         deviation.append(np.concatenate([difference.real, difference.imag]))

@@ -15,19 +15,24 @@ M is held in 16 bits with one scale per state. This study holds the state of
 floating-point RLS in 16 bits in several forms after every update, and runs a
 first bit-exact version of a factored update (``model/rls_factored.py``). Its
 figures come from one run of the command below, 8 seeds per case, 12 worker
-processes, at the commit that adds this record::
+processes, at the commit that last changes this record::
 
     python3 model/factored_study.py --jobs 12
 
-The factored update meets the limits in all 72 runs of 8 seeds, and in 142
-of 144 runs of a second run with 16 seeds (``--forms factored --seeds 16``).
-The two misses are at lambda 16384 with noise 0.054, where floating-point RLS
-predicts one part beyond full scale (1.10 and 1.17), which the 16-bit
-prediction cannot carry. Every form misses those two seeds by the same
-amount, also with all arithmetic in double precision. The study also shows
-that no form of P meets case c while W stays in Q3.13. Neither the
-arithmetic of the RTL nor its reference model has been changed, so the
-listed misses in signoff/pending still stand.
+The factored update meets the limits in 92 of 96 runs of 8 seeds. It misses
+4 of the 8 runs with 300 samples of near-silence (noise 0.002) before the
+signal, by up to 43.2 LSB rms, and meets every other case on every seed,
+among them 1000 zero samples, lambda 16384 with noise up to 0.06 and fading
+coefficients. A second run, ``--forms factored --seeds 16`` at commit
+464ee05, before the cases of noise 0.06, fading and near-silence were added,
+met 142 of 144 runs, and its two misses are at lambda 16384 with noise
+0.054, where floating-point RLS predicts one part beyond full scale (1.10
+and 1.17), which the 16-bit prediction cannot carry. Every form misses
+those two seeds by the same amount, also with all arithmetic in double
+precision. The study also shows that no form of P meets the case of 300 zero
+samples while W stays in Q3.13. Neither the arithmetic of the RTL nor its
+reference model has been changed, so the listed misses in signoff/pending
+still stand.
 
 2 Cases
 =======
@@ -37,19 +42,27 @@ complex Gaussian noise per part, against floating-point RLS that starts from
 P = 100 I and W = 0. The limits are 16 LSB rms, 256 LSB peak and 0.1 dB of
 excess error, and 3 dB of excess error on the active coefficients in case d.
 
-============  ======  ====  =====  =======  =========  ========================
+============  ======  ====  =====  =======  =========  ===============================
 Case          lambda  A     Noise  Samples  Measured   Note
-============  ======  ====  =====  =======  =========  ========================
+============  ======  ====  =====  =======  =========  ===============================
 a_16384_n030  16384   0.25  0.030  120      from 60
 a_16384_n054  16384   0.25  0.054  120      from 60
+a_16384_n060  16384   0.25  0.060  120      from 60
 a_27853_n040  27853   0.25  0.040  120      from 60
 a_24576_n040  24576   0.25  0.040  1000     from 200
 b_snr31_n012  32113   0.50  0.012  900      from 200   31 dB SNR
+b_fading      32113   0.50  0.012  900      from 200   fading, period 300
 b_32768_n012  32768   0.25  0.012  900      from 200
 c_zero300     32113   0.25  0.040  550      last 150   300 zero samples first
 c_zero1000    32113   0.25  0.040  1250     last 150   1000 zero samples first
+c_quiet300    32113   0.25  0.040  550      last 150   300 samples of noise 0.002 first
 d_silent      32113   0.25  0.020  3000     from 1500  coefficient 3 always zero
-============  ======  ====  =====  =======  =========  ========================
+============  ======  ====  =====  =======  =========  ===============================
+
+The study names the fading and near-silence cases b_fading_n012 and
+c_quiet300_n002. In the fading case each coefficient's amplitude follows
+the magnitude of a cosine of period 300 samples from its own phase, so it
+passes through deep fades.
 
 3 Forms held in 16 bits
 =======================
@@ -69,6 +82,7 @@ Form      Case          Met   rms LSB  Peak    Excess dB
 ========  ============  ====  =======  ======  =========
 direct    a_16384_n030  0/8   22102.6  47539   18.571
 direct    a_16384_n054  0/8   294.5    1740    0.042
+direct    a_16384_n060  0/8   275.1    2497    0.017
 direct    c_zero300     1/8   655.1    4579    0.614
 cholesky  a_16384_n030  8/8   5.4      38      0.000
 cholesky  b_snr31_n012  8/8   7.3      28      0.002
@@ -120,12 +134,15 @@ Case           Met   rms LSB  Peak    Excess dB  Saturated updates
 =============  ====  =======  ======  =========  ===================
 a_16384_n030   8/8   11.5     58      0.000      0
 a_16384_n054   8/8   12.1     59      -0.000     0
+a_16384_n060   8/8   13.2     98      -0.000     0
 a_27853_n040   8/8   2.6      12      -0.001     0
 a_24576_n040   8/8   4.7      34      -0.001     0
 b_snr31_n012   8/8   7.6      26      0.001      0
+b_fading       8/8   5.7      21      -0.000     0
 b_32768_n012   8/8   13.2     53      0.006      0
 c_zero300      8/8   4.0      14      -0.000     0
 c_zero1000     8/8   3.9      14      -0.000     0
+c_quiet300     4/8   43.2     270     0.002      0
 d_silent       8/8   3.6      14      0.000      0
 =============  ====  =======  ======  =========  ===================
 
@@ -144,12 +161,19 @@ module.
 5 Open
 ======
 
+* Near-silence before the signal misses on 4 of 8 seeds. The Cholesky and
+  UD forms held in 16 bits meet it (at most 4.0 LSB rms), so the cause is
+  in the factored arithmetic, and the headroom of the partial gains sets
+  it. Their exponent, and those of U' and W', are set from a fixed headroom
+  or from the values as read, and need to follow the values of the update
+  itself, which the lane pipeline must allow for.
 * The limits compare the 16-bit prediction with floating-point RLS that
   is not limited to full scale (two seeds at lambda 16384).
-* The margin at lambda 32768 is 13.2 to 14.0 LSB rms against 16.
+* The margin at lambda 32768 is 13.2 LSB rms against 16.
 * The exponent of W is a change of the weight format, and the READ_CONFIG
   data would carry the exponents in place of sigma.
-* Fading coefficients (case b of the tracking misses) were not run here.
+* The fading of the study is its own model of fading, not that of the top
+  testbench's tracking runs, which were not run on this arithmetic.
 * The factored update needs a new slice schedule, a scalar unit that
   issues eight reciprocals a frame, and a review of that change as of the
   plan. None of it exists yet.

@@ -265,25 +265,25 @@ Open:
 - tracking of floating-point RLS by the update arithmetic (numerics
   document, section 6), five listed misses in `signoff/pending`, each a
   strict expected failure of the model tests and of `make ci-top-tracking`:
-  lambda 16384 (19,717 LSB rms, 15.5 dB excess error), lambda 27853
-  (21,429 LSB rms, 20.8 dB), 31 dB SNR at lambda 0.98 (14,913 LSB rms,
-  27.5 dB), 300 zero samples from reset (19,029 LSB rms, 21.6 dB) and one
-  coefficient held at zero (23.5 dB against 3 dB), against 16 LSB rms and
-  0.1 dB. With 16-bit M and one scale per state, M loses definiteness
-  once P's eigenvalue spread reaches several hundred to a few thousand.
-  The numerics document states the range that holds (up to 22.0 dB SNR at
-  lambda 0.98, none at 0.85 or below) and that RESET_MATRIX must be sent
-  after more than 25 silent SAMPLEs. The mend is under way in the model
-  only (runs/model_factored_update.rst): P held as U D U^H, with U in
-  32-bit parts that use the lower blocks of the P SRAMs and D per entry,
-  and W under an exponent of its own, since after a silence
-  floating-point W reaches 8.5 against the Q3.13 limit of 4. That
-  bit-exact study module (`model/rls_factored.py`) meets the limits in all
-  72 runs of the cases above over 8 seeds, and in 142 of 144 over 16
-  seeds, the two misses being predictions of floating-point RLS beyond
-  full scale. It needs eight reciprocals an update, a new slice schedule
-  and a review of that change, and neither the RTL nor its reference
-  model has it yet;
+  lambda 16384 (19,717 LSB rms, 15.5 dB excess error), lambda 27853 (21,429
+  LSB rms, 20.8 dB), 31 dB SNR at lambda 0.98 (14,913 LSB rms, 27.5 dB), 300
+  zero samples from reset (19,029 LSB rms, 21.6 dB) and one coefficient held
+  at zero (23.5 dB against 3 dB), against 16 LSB rms and 0.1 dB. With 16-bit
+  M and one scale per state, M loses definiteness once P's eigenvalue spread
+  reaches several hundred to a few thousand. The numerics document states
+  the range that holds (up to 22.0 dB SNR at lambda 0.98, none at 0.85 or
+  below) and that RESET_MATRIX must be sent after more than 25 silent
+  SAMPLEs. The mend is under way in the model only
+  (runs/model_factored_update.rst): P held as U D U^H, with U in 32-bit
+  parts that use the lower blocks of the P SRAMs and D per entry, and W
+  under an exponent of its own, since after a silence floating-point W
+  reaches 8.5 against the Q3.13 limit of 4. That bit-exact study module
+  (`model/rls_factored.py`) meets the limits in 92 of 96 runs of the cases
+  above and of fading, noise 0.06 and near-silence over 8 seeds. It misses 4
+  runs that follow 300 samples of near-silence (up to 43.2 LSB rms), which
+  the scale of its partial gains sets. It needs eight reciprocals an update,
+  a new slice schedule and a review of that change, and neither the RTL nor
+  its reference model has it yet;
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
