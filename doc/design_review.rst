@@ -12,7 +12,9 @@ the slice boundary and the corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case were
 kept. Rows 1 to 12 come from that review and rows 13 to 18 from a second
 review of the revised specification. Every fix is in the specification, the
-Aldergrove-RLS interface or the Aldergrove-RLS numerics document.
+Aldergrove-RLS interface or the Aldergrove-RLS numerics document. Rows 19 to
+26 come from a review of the factored update under study (section 2) and
+are open.
 
 1 Findings
 ==========
@@ -189,3 +191,107 @@ the reason for none, and the test or run that covers it.
        handshake empties, and the rest of its packet is discarded through
        tlast.
      - tb/rls_top_tb.sv +test=reset_core, +test=reset_both
+
+2 Factored update under study
+=============================
+
+The factored update of the tracking study (runs/model_factored_update.rst,
+``model/rls_factored.py`` at commit d85f023) was reviewed against the
+requirements and the plan in the same way, before any schedule or RTL of
+it exists. The review ran its own cases on the model at 4 seeds each, and a
+list scheduler of the update's operations. The change is not adopted, so
+no fix is in the design yet, and each finding is covered only by the study
+that must answer it. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 19
+     - Eight reciprocals an update on today's reciprocal unit, which is not
+       pipelined and takes 14 cycles from start to result. They need 112
+       cycles of every frame. The best schedule found fills the 120-cycle
+       budget exactly, and only with two more scalar multipliers and a
+       7-cycle lane dependency. The scalar chain needs 40 fmul, 8 serial
+       fadd and 32 real products an update, against 3 products today.
+     - serious
+     - Open. A reciprocal unit that takes an operand every cycle, with its
+       10-cycle latency, leaves the lanes as the limit (105 cycles). A
+       scalar unit with its own multiplier, and a frame table written
+       before the RTL.
+     - Frame table, not yet written
+   * - 20
+     - A quiet spell after 500 samples of signal. The alignment of the U
+       update grows as x falls, and the sum needs 39 to 50 bits against the
+       lane's 36. Wrapped at 36 bits, 4 of 4 seeds miss by 394 to 758 LSB
+       rms with no saturation reported.
+     - serious
+     - Open. Limit the addend shift so that the sum fits 36 bits, and move
+       the rest of the alignment to a right shift of the product.
+     - runs/model_factored_update.rst, once the rule is in the model
+   * - 21
+     - Short windows at high SNR. Lambda 24576 with noise 0.004 misses on 2
+       of 4 seeds (up to 43.2 LSB rms), lambda 19661 with noise 0.004 on 4
+       of 4 (up to 169.4), lambda 16385 with noise 0.004 to 0.01 on 4 of 4
+       (up to 285), and a SET_LAMBDA from 32113 to 16385 in mid-stream on 2
+       of 4. The held 16-bit UD and Cholesky forms meet these cases, so the
+       fixed headroom of the partial gains and the cap on D are the cause,
+       as for near-silence.
+     - serious
+     - Open. Set the exponent of the partial gains from the values of the
+       chain itself, revisit the cap on D, and add these cases to the
+       study.
+     - runs/model_factored_update.rst, once the cases are added
+   * - 22
+     - The saturation flag of revision C. No source of it fires in any run,
+       also in runs that depart by hundreds of LSB. The reciprocal can't
+       saturate for lambda 16384 or above, the hold on D fires in normal
+       operation, and a clip of W' is not counted.
+     - moderate
+     - Open. Define the flag's sources for the factored form, and state
+       that the count no longer shows a lost state.
+     - None yet
+   * - 23
+     - Revisions B and C. The study model has no write-back enable, so a
+       skipped update has no bit-exact reference. y must then use the old
+       W and its old exponent.
+     - moderate
+     - Open. Add the write-back enable to the model.
+     - None yet
+   * - 24
+     - Lambda 16385 with noise 0.004, seed 0, update 9. The output shift of
+       U' is -1, which today's lane turns into saturation.
+     - minor
+     - Open. Limit the exponent step so that the shift is never negative,
+       or give the output stage a one-bit left shift.
+     - None yet
+   * - 25
+     - The f pass needs the largest stored entry of U before its first
+       product. Reading it first costs about 10 cycles, which the frame of
+       finding 19 does not have.
+     - minor
+     - Open. Store the operand shift per state with the two exponents. The
+       three fields fit the 24 bits that sigma frees in the configuration
+       bank.
+     - None yet
+   * - 26
+     - READ_CONFIG after a skipped update. The exponents that would replace
+       sigma stay the same on about 98% of written-back updates, so equal
+       readbacks before and after no longer show a skip.
+     - minor
+     - Open. Redefine those bits in the interface document and check a
+       skip through the next prediction.
+     - None yet
+
+The review found no fault in the storage layout, which fits the two P SRAMs
+with every word written whole, in the fields of the configuration bank, in
+the width of the partial-gain sums (at most 31 bits), or in these cases: a
+step change of the channel, Rayleigh fading, RESET_MATRIX in mid-stream,
+SET_LAMBDA from 16385 to 32768, x equal to zero with d nonzero, and lambda 0.9 to
+0.98 at low noise. It did not write a frame table, change any RTL, or
+estimate timing and area.

@@ -117,7 +117,7 @@ the diagonal slots. W keeps its 16-bit parts under a second exponent per
 state, which is the Q3.13 of the RTL at its smallest, with three guard bits
 after it grows and two at rest. The update is Bierman's, with the partial
 gains normalized by alpha so that every lane pass has one scale: f = U^H x,
-then alpha_j = lambda + sum of d_l |f_l|^2, eight reciprocals, d' = d
+then alpha_j = lambda + sum of ``d_l |f_l|^2``, eight reciprocals, d' = d
 alpha_(j-1) / (alpha_j lambda) with the forgetting held once an entry
 reaches 2^17, and along each row i the chain u_ij' = u_ij - h_i conj(f_j),
 h_i = rho_j h_i + u_ij w_j from h_i = w_i, with k = h at the end. The
@@ -174,6 +174,10 @@ module.
   data would carry the exponents in place of sigma.
 * The fading of the study is its own model of fading, not that of the top
   testbench's tracking runs, which were not run on this arithmetic.
-* The factored update needs a new slice schedule, a scalar unit that
-  issues eight reciprocals a frame, and a review of that change as of the
-  plan. None of it exists yet.
+* A review of the factored update as of the plan (Aldergrove-RLS design
+  review, rows 19 to 26) found three serious faults: eight reciprocals an
+  update do not fit the frame on today's unpipelined reciprocal unit, the
+  U update's sum exceeds the lane's 36 bits after a quiet spell, and short
+  windows at high SNR (lambda 16385 to 24576 with noise 0.004 to 0.01)
+  miss by up to 285 LSB rms. No schedule or RTL of the factored update
+  exists yet.

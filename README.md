@@ -281,9 +281,11 @@ Open:
   (`model/rls_factored.py`) meets the limits in 92 of 96 runs of the cases
   above and of fading, noise 0.06 and near-silence over 8 seeds. It misses 4
   runs that follow 300 samples of near-silence (up to 43.2 LSB rms), which
-  the scale of its partial gains sets. It needs eight reciprocals an update,
-  a new slice schedule and a review of that change, and neither the RTL nor
-  its reference model has it yet;
+  the scale of its partial gains sets. It needs eight reciprocals an update
+  and a new slice schedule, and a review of it (design review, rows 19 to
+  26) found three serious faults still open, among them misses of up to
+  285 LSB rms at short windows and high SNR. Neither the RTL nor its
+  reference model has it yet;
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
