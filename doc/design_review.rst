@@ -231,9 +231,12 @@ that must answer it. The findings are listed below.
        lane's 36. Wrapped at 36 bits, 4 of 4 seeds miss by 394 to 758 LSB
        rms with no saturation reported.
      - serious
-     - Open. Limit the addend shift so that the sum fits 36 bits, and move
-       the rest of the alignment to a right shift of the product.
-     - runs/model_factored_update.rst, once the rule is in the model
+     - Open in the design. In the study module, U' takes the accumulator's
+       lsb three bits below that of its own storage exponent, the product
+       is aligned by a right shift, the addend and the product are each
+       limited to 2^34, and every lane sum is checked against 36 bits.
+     - runs/model_factored_update.rst, case c_spell300_n002 and the probe
+       of extreme input
    * - 21
      - Short windows at high SNR. Lambda 24576 with noise 0.004 misses on 2
        of 4 seeds (up to 43.2 LSB rms), lambda 19661 with noise 0.004 on 4
@@ -243,41 +246,49 @@ that must answer it. The findings are listed below.
        fixed headroom of the partial gains and the cap on D are the cause,
        as for near-silence.
      - serious
-     - Open. Set the exponent of the partial gains from the values of the
-       chain itself, revisit the cap on D, and add these cases to the
-       study.
-     - runs/model_factored_update.rst, once the cases are added
+     - Open in the design. In the study module, the partial gains are
+       complex floats summed by a floating adder, and D is held at 2^41
+       instead of 2^17, since floating-point D exceeds 2^17 in these cases.
+     - runs/model_factored_update.rst, cases e_16385_n004 to
+       e_switch_n010
    * - 22
      - The saturation flag of revision C. No source of it fires in any run,
        also in runs that depart by hundreds of LSB. The reciprocal can't
        saturate for lambda 16384 or above, the hold on D fires in normal
        operation, and a clip of W' is not counted.
      - moderate
-     - Open. Define the flag's sources for the factored form, and state
-       that the count no longer shows a lost state.
-     - None yet
+     - Open in the design. In the study module, the flag's sources are a
+       saturated reciprocal, a clipped part or term of U' or W', a storage
+       exponent out of range, the W exponent at its ceiling and an entry of
+       D at its floor. The hold of D at its ceiling is not a source. No run
+       of the study's cases sets one, and the probe of extreme input does.
+     - runs/model_factored_update.rst, section 5
    * - 23
      - Revisions B and C. The study model has no write-back enable, so a
        skipped update has no bit-exact reference. y must then use the old
        W and its old exponent.
      - moderate
-     - Open. Add the write-back enable to the model.
-     - None yet
+     - Open in the design. The study module takes the write-back enable,
+       and with it low keeps the state and forms y from the stored W and
+       its exponent.
+     - No test yet
    * - 24
      - Lambda 16385 with noise 0.004, seed 0, update 9. The output shift of
        U' is -1, which today's lane turns into saturation.
      - minor
-     - Open. Limit the exponent step so that the shift is never negative,
-       or give the output stage a one-bit left shift.
-     - None yet
+     - Open in the design. In the study module, the accumulator's lsb is
+       set from the new storage exponent, so every write-back pass rounds
+       by exactly three bits.
+     - runs/model_factored_update.rst, every case
    * - 25
      - The f pass needs the largest stored entry of U before its first
        product. Reading it first costs about 10 cycles, which the frame of
        finding 19 does not have.
      - minor
-     - Open. Store the operand shift per state with the two exponents. The
-       three fields fit the 24 bits that sigma frees in the configuration
-       bank.
+     - Open in the design. The study module keeps the bit lengths of the
+       largest stored parts of U and W with es and the W exponent (8, 5, 5
+       and 5 bits), which fit the 24 bits that sigma frees, and reads every
+       entry of U normalized on its own.
      - None yet
    * - 26
      - READ_CONFIG after a skipped update. The exponents that would replace

@@ -23,22 +23,49 @@ PEAK_LSB = 256
 EXCESS_DB = 0.1
 SILENT_EXCESS_DB = 3.0
 
-# name: lambda, amplitude, noise, samples, first measured, quiet samples,
-# silent coefficient, noise of the quiet samples, fading period
+# Each case: lambda, amplitude, noise, samples, first measured sample, and
+# optionally a quiet spell (first sample, length, noise), a silent
+# coefficient, a fading period and a SET_LAMBDA (sample, new lambda).
+def case(lam, amplitude, noise, samples, start, quiet=None, silent=None, period=0,
+         switch=None, factored_reference=False):
+    return dict(lam=lam, amplitude=amplitude, noise=noise, samples=samples, start=start,
+                quiet=quiet, silent=silent, period=period, switch=switch,
+                factored_reference=factored_reference)
+
+
 CASES = {
-    "a_16384_n030": (16384, 0.25, 0.030, 120, 60, 0, None, 0.0, 0),
-    "a_16384_n054": (16384, 0.25, 0.054, 120, 60, 0, None, 0.0, 0),
-    "a_16384_n060": (16384, 0.25, 0.060, 120, 60, 0, None, 0.0, 0),
-    "a_27853_n040": (27853, 0.25, 0.040, 120, 60, 0, None, 0.0, 0),
-    "a_24576_n040": (24576, 0.25, 0.040, 1000, 200, 0, None, 0.0, 0),
-    "b_snr31_n012": (32113, 0.50, 0.012, 900, 200, 0, None, 0.0, 0),
-    "b_fading_n012": (32113, 0.50, 0.012, 900, 200, 0, None, 0.0, 300),
-    "b_32768_n012": (32768, 0.25, 0.012, 900, 200, 0, None, 0.0, 0),
-    "c_zero300": (32113, 0.25, 0.040, 550, 400, 300, None, 0.0, 0),
-    "c_zero1000": (32113, 0.25, 0.040, 1250, 1100, 1000, None, 0.0, 0),
-    "c_quiet300_n002": (32113, 0.25, 0.040, 550, 400, 300, None, 0.002, 0),
-    "d_silent": (32113, 0.25, 0.020, 3000, 1500, 0, 3, 0.0, 0),
+    "a_16384_n030": case(16384, 0.25, 0.030, 120, 60),
+    "a_16384_n054": case(16384, 0.25, 0.054, 120, 60),
+    "a_16384_n060": case(16384, 0.25, 0.060, 120, 60),
+    "a_27853_n040": case(27853, 0.25, 0.040, 120, 60),
+    "a_24576_n040": case(24576, 0.25, 0.040, 1000, 200),
+    "b_snr31_n012": case(32113, 0.50, 0.012, 900, 200),
+    "b_fading_n012": case(32113, 0.50, 0.012, 900, 200, period=300),
+    "b_32768_n012": case(32768, 0.25, 0.012, 900, 200),
+    "c_zero300": case(32113, 0.25, 0.040, 550, 400, quiet=(0, 300, 0.0)),
+    "c_zero1000": case(32113, 0.25, 0.040, 1250, 1100, quiet=(0, 1000, 0.0)),
+    "c_quiet300_n002": case(32113, 0.25, 0.040, 550, 400, quiet=(0, 300, 0.002)),
+    "c_spell300_n002": case(32113, 0.25, 0.040, 1100, 950, quiet=(500, 300, 0.002)),
+    "d_silent": case(32113, 0.25, 0.020, 3000, 1500, silent=3),
+    "e_24576_n004": case(24576, 0.25, 0.004, 600, 200),
+    "e_19661_n004": case(19661, 0.25, 0.004, 300, 100),
+    "e_16385_n004": case(16385, 0.25, 0.004, 300, 100),
+    "e_16385_n010": case(16385, 0.25, 0.010, 300, 100),
+    "e_switch_n010": case(32113, 0.25, 0.010, 700, 500, switch=(400, 16385)),
+    "c_zero3000": case(32113, 0.25, 0.040, 3250, 3100, quiet=(0, 3000, 0.0),
+                       factored_reference=True),
 }
+
+# The grid of the operating range: lambda from 0.5 to 1.0, per-part noise
+# from 0.012, amplitude 0.25 and 0.5.
+GRID_LAMBDAS = (16384, 19661, 24576, 27853, 31130, 32113, 32768)
+GRID_NOISES = (0.012, 0.02, 0.04)
+GRID_AMPLITUDES = (0.25, 0.5)
+for grid_lambda in GRID_LAMBDAS:
+    for grid_amplitude in GRID_AMPLITUDES:
+        for grid_noise in GRID_NOISES:
+            name = f"g_{grid_lambda}_a{int(grid_amplitude * 100):02d}_n{int(grid_noise * 1000):03d}"
+            CASES[name] = case(grid_lambda, grid_amplitude, grid_noise, 900, 200)
 
 
 # Each coefficient's amplitude follows |cos| over the fading period, from its
@@ -63,7 +90,8 @@ class FadingChannel(gen_cases.Channel):
 
 # Floating-point P of the silent coefficient grows to 1e28 and is no longer
 # positive definite in double precision, so the held forms skip those cases.
-HELD_CASES = [name for name in CASES if name not in ("c_zero1000", "d_silent")]
+HELD_CASES = [name for name in CASES
+              if name not in ("c_zero1000", "c_zero3000", "d_silent")]
 
 
 def to_complex(values):
@@ -75,6 +103,13 @@ def limit(values, frac, bits=16):
     top = 2 ** (bits - 1) - 1
     return (np.clip(np.round(values.real * scale), -top, top)
             + 1j * np.clip(np.round(values.imag * scale), -top, top)) / scale
+
+
+# A prediction is compared with floating-point RLS limited to the full scale
+# of the 16-bit output, which is the closest value that the output can carry.
+def full_scale(values):
+    top = 32767 / 32768
+    return np.clip(values.real, -1, top) + 1j * np.clip(values.imag, -1, top)
 
 
 def shared_exponent(values, bits=16):
@@ -126,18 +161,53 @@ class FloatRls:
         return self.w.conj().T @ z
 
 
-class Factored:
+# Floating-point RLS in the UD-factored form (Bierman's update) in double
+# precision. In exact arithmetic it is the same recursion as FloatRls. After
+# a long silence P grows beyond 1e20, where the conventional form loses
+# positive definiteness in double precision and this form does not, so the
+# cases of such silences use this one as the reference.
+class FloatBierman:
     def __init__(self, lam):
-        self.lam = lam
-        self.ilam = nm.recip(nm.normF(lam, 15))[0]
-        self.u, self.dvec, self.eu, self.ew = uf.initial()
-        self.w = nm.w_initial()
-        self.saturated = 0
+        self.lam = lam / 32768
+        self.u = np.eye(nm.ORDER, dtype=complex)
+        self.dvec = np.full(nm.ORDER, 100.0)
+        self.w = np.zeros((nm.ORDER, nm.OUTPUTS), dtype=complex)
+        self.largest_weight = 0.0
 
     def update(self, d, x, z):
-        (self.u, self.dvec, self.eu, self.w, self.ew, y, sat_r,
-         sat_e) = uf.update(self.u, self.dvec, self.eu, self.w, self.ew, self.lam, self.ilam,
-                            d, x, z)
+        f = self.u.conj().T @ x
+        v = self.dvec * f
+        alpha = self.lam
+        gain = np.zeros(nm.ORDER, dtype=complex)
+        u_next = self.u.copy()
+        d_next = self.dvec.copy()
+        for j in range(nm.ORDER):
+            alpha_next = alpha + (v[j] * f[j].conjugate()).real
+            d_next[j] = self.dvec[j] * alpha / (alpha_next * self.lam)
+            u_next[:j, j] = self.u[:j, j] - gain[:j] * f[j].conjugate() / alpha
+            gain[:j] += self.u[:j, j] * v[j]
+            gain[j] = v[j]
+            alpha = alpha_next
+        self.u, self.dvec = u_next, d_next
+        error = d - self.w.conj().T @ x
+        self.w = self.w + np.outer(gain / alpha, error.conj())
+        self.largest_weight = max(self.largest_weight, np.abs(self.w.real).max(),
+                                  np.abs(self.w.imag).max())
+        return self.w.conj().T @ z
+
+
+class Factored:
+    def __init__(self, lam):
+        self.set_lambda(lam)
+        self.state = uf.initial()
+        self.saturated = 0
+
+    def set_lambda(self, lam):
+        self.lam = lam
+        self.ilam = nm.recip(nm.normF(lam, 15))[0]
+
+    def update(self, d, x, z):
+        self.state, y, sat_r, sat_e = uf.update(self.state, self.lam, self.ilam, d, x, z)
         self.saturated += sat_r or sat_e
         return y
 
@@ -148,22 +218,36 @@ class Factored:
 
 def run(job):
     name, seed, form = job
-    lam, amplitude, noise, samples, start, zeros, silent, quiet_noise, period = CASES[name]
-    if period:
-        channel = FadingChannel(seed, amplitude, noise, period)
+    spec = CASES[name]
+    lam, silent = spec["lam"], spec["silent"]
+    if spec["period"]:
+        channel = FadingChannel(seed, spec["amplitude"], spec["noise"], spec["period"])
     else:
-        channel = gen_cases.Channel(seed, amplitude, noise)
+        channel = gen_cases.Channel(seed, spec["amplitude"], spec["noise"])
+    quiet_start, quiet_length, quiet_noise = spec["quiet"] or (0, 0, 0.0)
     quiet = gen_cases.Channel(seed + 1000, 0.0, quiet_noise)
     if silent is not None:
         channel.silent[0] = {silent}
-    reference = FloatRls(lam)
+    reference = FloatBierman(lam) if spec["factored_reference"] else FloatRls(lam)
     tested = Factored(lam) if form == "factored" else FloatRls(lam, form)
+
+    def next_sample(index):
+        if quiet_start <= index < quiet_start + quiet_length:
+            return quiet.sample(0)
+        return channel.sample(0)
+
     history = ([(0, 0)] * 4, [(0, 0)] * 4)
-    sample = quiet.sample(0) if zeros else channel.sample(0)
+    sample = next_sample(0)
     deviation = []
     tested_error = []
     reference_error = []
-    for index in range(samples):
+    for index in range(spec["samples"]):
+        if spec["switch"] and index == spec["switch"][0]:
+            reference.lam = spec["switch"][1] / 32768
+            if form == "factored":
+                tested.set_lambda(spec["switch"][1])
+            else:
+                tested.lam = spec["switch"][1] / 32768
         x = history[0] + history[1]
         z = sample + history[0]
         y_reference = reference.update(to_complex(sample), to_complex(x), to_complex(z))
@@ -172,12 +256,13 @@ def run(job):
         else:
             y_tested = limit(tested.update(to_complex(sample), to_complex(x), to_complex(z)), 15)
         history = (sample, history[0])
-        sample = quiet.sample(0) if index < zeros - 1 else channel.sample(0)
+        sample = next_sample(index + 1)
         target = to_complex(sample)
-        difference = (y_tested - y_reference) * 32768
+        difference = (y_tested - full_scale(y_reference)) * 32768
         deviation.append(np.concatenate([difference.real, difference.imag]))
         tested_error.append(np.abs(target - y_tested) ** 2)
         reference_error.append(np.abs(target - y_reference) ** 2)
+    start = spec["start"]
     coefficients = [c for c in range(nm.OUTPUTS) if c != silent]
     deviation = np.array(deviation[start:])
     if silent is not None:

@@ -5,30 +5,46 @@
 # P = U D U^H, with U unit upper triangular and D diagonal. The strict upper
 # entries of U are held as 32-bit parts under one storage exponent es per
 # state (value u x 2^(es-31)), the high halves in the upper blocks of the P
-# SRAMs and the low halves in the lower blocks. The lanes read them as 16-bit
-# operands under the exponent eu that the largest entry sets. Each entry of D
-# is a scalar in format F, held in the diagonal slots, and W has 16-bit parts
-# under an exponent wexp per state (wexp = 2 is Q3.13). The update is
-# Bierman's, with the partial gains h normalized by alpha so that every lane
-# product of a pass has one scale. This is a study of the tracking mend and
-# not the arithmetic of the RTL, which rls_numerics.py models.
+# SRAMs and the low halves in the lower blocks. The lanes read each entry
+# normalized to 16-bit parts with an exponent of its own. The bit length of
+# the largest stored part is kept with es, and sets the lsb of the f pass
+# and the renormalization of the next write-back. Each entry of
+# D is a scalar in format F, held in the diagonal slots, and W has 16-bit
+# parts under an exponent wexp per state (wexp = 2 is Q3.13).
+#
+# Every vector that the update forms (f, the products D f, the partial gains,
+# the error) is a complex float: two 16-bit mantissas and one exponent per
+# entry, normalized at the lane's output. The update is Bierman's with
+# unnormalized partial gains b, which a floating adder sums along each row
+# of U. This is a study of the tracking mend and not the arithmetic of the
+# RTL, which rls_numerics.py models.
 
-from rls_numerics import (ORDER, OUTPUTS, cmul, cmul_conj_a, cmul_conj_b, fadd,
-                          fmul, normF, recip, rnd, sat16)
+from rls_numerics import (ORDER, OUTPUTS, cmul, cmul_conj_a, cmul_conj_b, fadd, fmul,
+                          normF, recip, rnd, sat16)
 
-D_EXP_MAX = 16
+D_EXP_MAX = 40
 D_EXP_MIN = -24
 D_INIT = (25600, 6)
-H_HEADROOM = 2
-U_STORE_TOP = 24
+ES_INIT = 8
+ES_MIN = -128
+ES_MAX = 127
+U_TOP = 24
 U_LIMIT = (1 << 31) - 1
-INIT_SHIFT_MAX = 20
-W_EXP_MIN = 2
-W_EXP_MAX = 8
+GUARD = 3
+CHAIN_GUARD = 2
+LANE_LIMIT = 1 << 35
+TERM_LIMIT = (1 << 34) - 1
+X_SHIFT_MAX = 19
+W_EXP_MIN = -4
+W_EXP_MAX = 14
+
+
+class LaneOverflow(Exception):
+    """A lane sum left the 36-bit accumulator, which the arithmetic must exclude."""
 
 
 # -----------------------------------------------------------------------------
-# Lane operation and formats
+# Shifts, the lane sum and the complex float
 # -----------------------------------------------------------------------------
 
 def shift_value(value, amount):
@@ -39,104 +55,155 @@ def out_value(value, amount):
     return rnd(value, amount) if amount >= 1 else value << -amount
 
 
-# One complex multiply-accumulate pass: the addend is aligned by init_shift,
-# every product is shifted right by product_shift (floor), and the sum is
-# rounded by out_shift and limited to 16 bits.
-def lane(addend, init_shift, products, product_shift, out_shift):
-    parts = []
+# Terms are (re, im, lsb), each integer meaning value x 2^lsb. Each is aligned
+# to the accumulator's lsb, exactly by a left shift or by a right shift
+# (floor), and the sum must fit the lane's 36-bit accumulator.
+def lane_sum(terms, acc_lsb):
+    total = [0, 0]
+    for re, im, lsb in terms:
+        total[0] += shift_value(re, lsb - acc_lsb)
+        total[1] += shift_value(im, lsb - acc_lsb)
+    if max(abs(total[0]), abs(total[1])) >= LANE_LIMIT:
+        raise LaneOverflow(f"lane sum {total} at lsb {acc_lsb}")
+    return total
+
+
+# Addend and product of a write-back pass, each aligned term limited to
+# TERM_LIMIT, so that the sum fits the accumulator also when the exponent
+# of the result is held at its ceiling.
+def lane_update(addend, product, acc_lsb):
     clipped = False
-    for part in (0, 1):
-        acc = shift_value(addend[part], init_shift)
-        for product in products:
-            acc += product[part] >> product_shift
-        value = out_value(acc, out_shift)
-        clipped |= value != sat16(value)
-        parts.append(sat16(value))
-    return tuple(parts), clipped
+    terms = []
+    for re, im, lsb in (addend, product) if product else (addend,):
+        parts = []
+        for value in (re, im):
+            value = shift_value(value, lsb - acc_lsb)
+            clipped |= abs(value) > TERM_LIMIT
+            parts.append(max(-TERM_LIMIT, min(TERM_LIMIT, value)))
+        terms.append(tuple(parts) + (acc_lsb,))
+    return lane_sum(terms, acc_lsb), clipped
 
 
-# Complex value times 2^-frac as two mantissas and one exponent e, so that
-# the value is mant x 2^(e-14) with the larger part in [2^14, 2^15).
-def cnorm(re, im, frac):
+# Complex float: ((re, im), e), value (re, im) x 2^(e-14), the larger part in
+# [2^14, 2^15); zero is ((0, 0), None).
+ZERO_C = ((0, 0), None)
+
+
+def cnorm(re, im, lsb):
     largest = max(abs(re), abs(im))
     if largest == 0:
-        return (0, 0), None
+        return ZERO_C
     shift = largest.bit_length() - 15
     parts = tuple(max(-32767, min(32767, out_value(v, shift))) for v in (re, im))
-    return parts, largest.bit_length() - 1 - frac
+    return parts, largest.bit_length() - 1 + lsb
 
 
-# Complex F values to one block exponent: value = b x 2^(exponent-15)
-def to_block(entries, exponent):
-    block = []
-    for parts, e in entries:
-        if e is None:
-            block.append((0, 0))
-        else:
-            block.append(tuple(sat16(out_value(v, exponent - 1 - e)) for v in parts))
-    return block
+def c_conj(value):
+    (re, im), e = value
+    return (re, -im), e
 
 
+# Scalar F times complex float
+def c_scale(scalar, value):
+    (re, im), e = value
+    if e is None or scalar[0] == 0:
+        return ZERO_C
+    return cnorm(scalar[0] * re, scalar[0] * im, scalar[1] + e - 28)
+
+
+# Floating add: both aligned to the larger exponent with CHAIN_GUARD guard
+# bits, the smaller by a right shift (floor), then normalized.
+def c_add(a, b):
+    if a[1] is None:
+        return b
+    if b[1] is None:
+        return a
+    top = max(a[1], b[1])
+    acc = [0, 0]
+    for (parts, e) in (a, b):
+        for index in (0, 1):
+            acc[index] += shift_value(parts[index] << CHAIN_GUARD, e - top)
+    return cnorm(acc[0], acc[1], top - 14 - CHAIN_GUARD)
+
+
+def energy(value):
+    (re, im), e = value
+    if e is None:
+        return (0, 0)
+    return normF(re * re + im * im, 28 - 2 * e)
+
+
+def largest_part(rows):
+    return max((max(abs(v[0]), abs(v[1])) for row in rows for v in row if v is not None),
+               default=0)
+
+
+# -----------------------------------------------------------------------------
+# State
+# -----------------------------------------------------------------------------
+
+# (U, D, es, ul, W, wl, wexp): U strict upper 32-bit parts, D list of F, es
+# the storage exponent, ul the bit length of the largest stored part of U, W
+# rows of 16-bit parts, wl the bit length of its largest part and wexp its
+# exponent.
 def initial():
-    return [[(0, 0)] * ORDER for _ in range(ORDER)], [D_INIT] * ORDER, 16, W_EXP_MIN
+    upper = [[(0, 0)] * ORDER for _ in range(ORDER)]
+    weights = [[(0, 0)] * OUTPUTS for _ in range(ORDER)]
+    return upper, [D_INIT] * ORDER, ES_INIT, 0, weights, 0, W_EXP_MIN
+
+
+def p_value(state):
+    """P = U D U^H as complex floats, for tests and studies."""
+    upper, dvec, es = state[:3]
+    unit = [[complex(1) if i == j else
+             complex(*upper[i][j]) * 2.0 ** (es - 31) if j > i else 0j
+             for j in range(ORDER)] for i in range(ORDER)]
+    diag = [m * 2.0 ** (e - 14) for m, e in dvec]
+    return [[sum(unit[i][k] * diag[k] * unit[j][k].conjugate() for k in range(ORDER))
+             for j in range(ORDER)] for i in range(ORDER)]
 
 
 # -----------------------------------------------------------------------------
 # One update
 # -----------------------------------------------------------------------------
 
-def update(stored, dvec, es, weights, wexp, lam, ilam, d, x, z):
-    """Return (U', d', es', W', wexp', y, sat_r, sat_e)."""
+def update(state, lam, ilam, d, x, z, write_back=True):
+    """Return (state', y, sat_r, sat_e)."""
+    upper, dvec, es, ul, weights, wl, wexp = state
     sat_e = False
 
-    # 16-bit operands of U, the largest part in [2^14, 2^15)
-    largest = max((max(abs(stored[i][j][0]), abs(stored[i][j][1]))
-                   for i in range(ORDER) for j in range(i + 1, ORDER)), default=0)
-    cut = max(largest.bit_length() - 15, 0)
-    eu = es - 16 + cut
-    u = [[tuple(sat16(out_value(v, cut)) for v in stored[i][j]) if j > i else (0, 0)
+    # U read as lane operands, each entry normalized to a complex float; the
+    # f pass accumulates at the lsb of the largest entry as a 16-bit operand.
+    u = [[cnorm(*upper[i][j], es - 31) if j > i else ZERO_C
           for j in range(ORDER)] for i in range(ORDER)]
+    eu = es - 16 + max(ul - 15, 0)
 
-    # f = U^H x, each entry with its own exponent
+    # f = U^H x; |u| < 2^eu, so the sum of eight terms is below 2^(eu+5)
+    acc_lsb = max(min(eu - 30, -15), -15 - X_SHIFT_MAX, max(eu + 1, 0) + 4 - 35)
     f = []
     for j in range(ORDER):
-        acc_re = shift_value(x[j][0], 15 - eu)
-        acc_im = shift_value(x[j][1], 15 - eu)
+        terms = [(x[j][0], x[j][1], -15)]
         for i in range(j):
-            re, im = cmul_conj_a(u[i][j], x[i])
-            acc_re += re
-            acc_im += im
-        f.append(cnorm(acc_re, acc_im, 30 - eu))
+            parts, e = u[i][j]
+            if e is not None:
+                terms.append(cmul_conj_a(parts, x[i]) + (e - 29,))
+        f.append(cnorm(*lane_sum(terms, acc_lsb), acc_lsb))
 
-    # alpha_j = lambda + sum of d_l |f_l|^2 for l <= j
+    # alpha_j = lambda + sum of d_l |f_l|^2 for l < j, eight reciprocals
     alpha = [normF(lam, 15)]
     for j in range(ORDER):
-        parts, e = f[j]
-        if e is None:
-            alpha.append(alpha[-1])
-            continue
-        energy = normF(parts[0] * parts[0] + parts[1] * parts[1], 28)
-        energy = (energy[0], energy[1] + 2 * e)
-        alpha.append(fadd(alpha[-1], fmul(dvec[j], energy)))
-
-    # eight reciprocals, rho_j = alpha_(j-1) / alpha_j
+        alpha.append(fadd(alpha[-1], fmul(dvec[j], energy(f[j]))))
     sat_r = False
     inverse = []
     for j in range(1, ORDER + 1):
         value, saturated = recip(alpha[j])
         sat_r |= saturated
         inverse.append(value)
-    rho = [fmul(alpha[j], inverse[j]) for j in range(ORDER)]
-    rho_lane = []
-    for mant, exp in rho:
-        shift = -(exp + 1)
-        value = 0 if mant == 0 else out_value(mant, shift)
-        rho_lane.append(min(value, 32767))
 
-    # d' = d rho / lambda; forgetting is held for an entry at D_EXP_MAX
+    # d' = d alpha_j / (alpha_(j+1) lambda); forgetting is held at D_EXP_MAX
     d_next = []
     for j in range(ORDER):
-        held = fmul(dvec[j], rho[j])
+        held = fmul(fmul(dvec[j], alpha[j]), inverse[j])
         forgot = fmul(held, ilam)
         if forgot[1] > D_EXP_MAX:
             value = held if held[1] <= D_EXP_MAX else ((1 << 15) - 1, D_EXP_MAX)
@@ -147,92 +214,107 @@ def update(stored, dvec, es, weights, wexp, lam, ilam, d, x, z):
             value = forgot
         d_next.append(value)
 
-    # w = d f / alpha and f, each to one block exponent
-    w_entries = []
-    for j in range(ORDER):
-        scale = fmul(dvec[j], inverse[j])
-        parts, e = f[j]
-        if e is None or scale[0] == 0:
-            w_entries.append(((0, 0), None))
-        else:
-            w_entries.append(cnorm(scale[0] * parts[0], scale[0] * parts[1], 28 - scale[1] - e))
-    exponents = [e for _, e in w_entries if e is not None]
-    ew = max(exponents) + 1 if exponents else 0
-    w = to_block(w_entries, ew)
-    exponents = [e for _, e in f if e is not None]
-    ef = max(exponents) + 1 if exponents else 0
-    f_block = to_block(f, ef)
+    # partial gains: b_i = v_i, then b_i += u_ij v_j along row i, v = D f
+    v = [c_scale(dvec[j], f[j]) for j in range(ORDER)]
+    taps = [[None] * ORDER for _ in range(ORDER)]
+    gains = []
+    for i in range(ORDER):
+        b = v[i]
+        for j in range(i + 1, ORDER):
+            taps[i][j] = b
+            (vre, vim), ev = v[j]
+            parts, e = u[i][j]
+            if ev is not None and e is not None:
+                re, im = cmul(parts, (vre, vim))
+                b = c_add(b, cnorm(re, im, e + ev - 28))
+        gains.append(b)
 
-    # storage exponent of U', the largest part as read at bit 24
-    es_next = es if largest == 0 else es + largest.bit_length() - U_STORE_TOP
-
-    # row chains: u' = u - h conj(f_j), h = rho_j h + u w_j, from h = w_i
-    eh = ew + H_HEADROOM
-    h = [tuple(out_value(v, H_HEADROOM) for v in w[i]) for i in range(ORDER)]
-    u_next = [[(0, 0)] * ORDER for _ in range(ORDER)]
-    align = (es - 31) - (eh + ef - 30)
+    # U' = U - b conj(f_j) / alpha_j. es' puts the largest stored part at bit
+    # U_TOP and is raised further if the products' bound needs it.
+    g = [None] + [c_scale(inverse[j - 1], c_conj(f[j])) for j in range(1, ORDER)]
+    es_next = es + ul - U_TOP if ul else es
     for i in range(ORDER):
         for j in range(i + 1, ORDER):
-            re, im = cmul_conj_b(h[i], f_block[j])
+            if taps[i][j][1] is not None and g[j][1] is not None:
+                es_next = max(es_next, taps[i][j][1] + g[j][1] + 4)
+    if not ES_MIN <= es_next <= ES_MAX:
+        es_next = max(ES_MIN, min(ES_MAX, es_next))
+        sat_e = True
+    acc_lsb = es_next - 31 - GUARD
+    upper_next = [[(0, 0)] * ORDER for _ in range(ORDER)]
+    for i in range(ORDER):
+        for j in range(i + 1, ORDER):
+            (bre, bim), eb = taps[i][j]
+            (gre, gim), eg = g[j]
+            product = None
+            if eb is not None and eg is not None:
+                re, im = cmul((bre, bim), (gre, gim))
+                product = (-re, -im, eb + eg - 28)
+            acc, clipped = lane_update(upper[i][j] + (es - 31,), product, acc_lsb)
+            sat_e |= clipped
             parts = []
-            for value, product in zip(stored[i][j], (-re, -im)):
-                if align >= 0:
-                    acc = (value << align) + product
-                    value = out_value(acc, align + es_next - es)
-                else:
-                    acc = value + shift_value(product, align)
-                    value = out_value(acc, es_next - es)
+            for value in acc:
+                value = rnd(value, GUARD)
                 sat_e |= abs(value) > U_LIMIT
                 parts.append(max(-U_LIMIT, min(U_LIMIT, value)))
-            u_next[i][j] = tuple(parts)
-            term = tuple(shift_value(v, eu + ew - eh) for v in cmul(u[i][j], w[j]))
-            h[i], clipped = lane((0, 0), 0, [(rho_lane[j] * h[i][0], rho_lane[j] * h[i][1]), term],
-                                 0, 15)
-            sat_e |= clipped
+            upper_next[i][j] = tuple(parts)
+    ul_next = largest_part(upper_next).bit_length()
 
-    # exponent of W': up to three guard bits after growth, two at rest
-    largest = max(max(abs(v[0]), abs(v[1])) for row in weights for v in row)
-    length = largest.bit_length()
-    if largest == 0:
-        wexp_next = W_EXP_MIN
-    elif length >= 14:
-        wexp_next = wexp + length - 12
-    elif length <= 12:
-        wexp_next = max(W_EXP_MIN, wexp + length - 13)
-    else:
-        wexp_next = wexp
+    # error e = d - W^H x as complex floats
+    acc_lsb = wexp - 30
+    e = []
+    for col in range(OUTPUTS):
+        terms = [(d[col][0], d[col][1], -15)]
+        for i in range(ORDER):
+            re, im = cmul_conj_a(weights[i][col], x[i])
+            terms.append((-re, -im, wexp - 30))
+        e.append(cnorm(*lane_sum(terms, acc_lsb), acc_lsb))
+
+    # W' = W + k e^H with the gain k = b / alpha_8. The exponent of W' is the
+    # least that holds the bound |W| + |k| |e| on every part.
+    gain = [c_scale(inverse[ORDER - 1], b) for b in gains]
+    top = wl + wexp - 15 if wl else None
+    gain_exps = [ek for _, ek in gain if ek is not None]
+    error_exps = [ee for _, ee in e if ee is not None]
+    if gain_exps and error_exps:
+        increment = max(gain_exps) + max(error_exps) + 3
+        top = increment if top is None else max(top, increment)
+    wexp_next = W_EXP_MIN if top is None else max(W_EXP_MIN, top + 1)
     if wexp_next > W_EXP_MAX:
         wexp_next = W_EXP_MAX
         sat_e = True
-
-    # error, weights with the gain k = h, prediction
-    e = []
-    for col in range(OUTPUTS):
-        acc_re = d[col][0] << (15 - wexp)
-        acc_im = d[col][1] << (15 - wexp)
-        for i in range(ORDER):
-            re, im = cmul_conj_a(weights[i][col], x[i])
-            acc_re -= re
-            acc_im -= im
-        e.append((sat16(out_value(acc_re, 16 - wexp)), sat16(out_value(acc_im, 16 - wexp))))
-    align = 14 + wexp - eh
-    init_shift = min(align, INIT_SHIFT_MAX)
-    product_shift = max(align - INIT_SHIFT_MAX, 0)
+    acc_lsb = wexp_next - 15 - GUARD
     weights_next = []
     for i in range(ORDER):
         row = []
+        (kre, kim), ek = gain[i]
         for col in range(OUTPUTS):
-            value, _ = lane(weights[i][col], init_shift, [cmul_conj_b(h[i], e[col])],
-                            product_shift, init_shift + wexp_next - wexp)
-            row.append(value)
+            (ere, eim), ee = e[col]
+            product = None
+            if ek is not None and ee is not None:
+                product = cmul_conj_b((kre, kim), (ere, eim)) + (ek + ee - 28,)
+            acc, clipped = lane_update(weights[i][col] + (wexp - 15,), product, acc_lsb)
+            sat_e |= clipped
+            parts = []
+            for value in acc:
+                value = rnd(value, GUARD)
+                sat_e |= value != sat16(value)
+                parts.append(sat16(value))
+            row.append(tuple(parts))
         weights_next.append(row)
+
+    if write_back:
+        state_next = (upper_next, d_next, es_next, ul_next, weights_next,
+                      largest_part(weights_next).bit_length(), wexp_next)
+    else:
+        state_next = state
+    stored_weights, stored_wexp = state_next[4], state_next[6]
+
+    # prediction from W as stored
     y = []
     for col in range(OUTPUTS):
-        acc_re = 0
-        acc_im = 0
-        for i in range(ORDER):
-            re, im = cmul_conj_a(weights_next[i][col], z[i])
-            acc_re += re
-            acc_im += im
-        y.append((sat16(out_value(acc_re, 15 - wexp_next)), sat16(out_value(acc_im, 15 - wexp_next))))
-    return u_next, d_next, es_next, weights_next, wexp_next, y, sat_r, sat_e
+        terms = [cmul_conj_a(stored_weights[i][col], z[i]) + (stored_wexp - 30,)
+                 for i in range(ORDER)]
+        acc = lane_sum(terms, stored_wexp - 30)
+        y.append(tuple(sat16(out_value(value, 15 - stored_wexp)) for value in acc))
+    return state_next, y, sat_r, sat_e

@@ -13,56 +13,67 @@ The update arithmetic of the RTL (Aldergrove-RLS numerics, section 3) stops
 tracking at short forgetting windows, at high SNR and after a silence, because
 M is held in 16 bits with one scale per state. This study holds the state of
 floating-point RLS in 16 bits in several forms after every update, and runs a
-first bit-exact version of a factored update (``model/rls_factored.py``). Its
-figures come from one run of the command below, 8 seeds per case, 12 worker
-processes, at the commit that last changes this record::
+bit-exact factored update (``model/rls_factored.py``) that keeps P as
+U D U^H in the same storage. The factored update meets the limits in every
+run of the command below, 976 of 976 (61 cases, 16 seeds each), with no
+saturated update, at the commit that last changes this record::
 
-    python3 model/factored_study.py --jobs 12
+    python3 model/factored_study.py --forms factored --seeds 16 --jobs 14
 
-The factored update meets the limits in 92 of 96 runs of 8 seeds. It misses
-4 of the 8 runs with 300 samples of near-silence (noise 0.002) before the
-signal, by up to 43.2 LSB rms, and meets every other case on every seed,
-among them 1000 zero samples, lambda 16384 with noise up to 0.06 and fading
-coefficients. A second run, ``--forms factored --seeds 16`` at commit
-464ee05, before the cases of noise 0.06, fading and near-silence were added,
-met 142 of 144 runs, and its two misses are at lambda 16384 with noise
-0.054, where floating-point RLS predicts one part beyond full scale (1.10
-and 1.17), which the 16-bit prediction cannot carry. Every form misses
-those two seeds by the same amount, also with all arithmetic in double
-precision. The study also shows that no form of P meets the case of 300 zero
-samples while W stays in Q3.13. Neither the arithmetic of the RTL nor its
-reference model has been changed, so the listed misses in signoff/pending
-still stand.
+Neither the arithmetic of the RTL nor its reference model has been changed,
+so the listed misses in signoff/pending still stand. The factored update
+has no schedule or RTL yet.
 
 2 Cases
 =======
 
-Each case runs one state on rotating coefficients of amplitude A with
-complex Gaussian noise per part, against floating-point RLS that starts from
-P = 100 I and W = 0. The limits are 16 LSB rms, 256 LSB peak and 0.1 dB of
-excess error, and 3 dB of excess error on the active coefficients in case d.
+Each case runs one state on rotating coefficients of amplitude A (each
+coefficient drawn within plus or minus 25% of A) with complex Gaussian noise
+per part, against floating-point RLS that starts from P = 100 I and W = 0
+with the same lambda and samples. The limits are 16 LSB rms, 256 LSB peak
+and 0.1 dB of excess error, and 3 dB of excess error on the active
+coefficients in case d. The prediction is compared with floating-point RLS
+limited to the full scale of the 16-bit output, and the excess error with
+floating-point RLS as it is. The named cases are listed below.
 
-============  ======  ====  =====  =======  =========  ===============================
-Case          lambda  A     Noise  Samples  Measured   Note
-============  ======  ====  =====  =======  =========  ===============================
-a_16384_n030  16384   0.25  0.030  120      from 60
-a_16384_n054  16384   0.25  0.054  120      from 60
-a_16384_n060  16384   0.25  0.060  120      from 60
-a_27853_n040  27853   0.25  0.040  120      from 60
-a_24576_n040  24576   0.25  0.040  1000     from 200
-b_snr31_n012  32113   0.50  0.012  900      from 200   31 dB SNR
-b_fading      32113   0.50  0.012  900      from 200   fading, period 300
-b_32768_n012  32768   0.25  0.012  900      from 200
-c_zero300     32113   0.25  0.040  550      last 150   300 zero samples first
-c_zero1000    32113   0.25  0.040  1250     last 150   1000 zero samples first
-c_quiet300    32113   0.25  0.040  550      last 150   300 samples of noise 0.002 first
-d_silent      32113   0.25  0.020  3000     from 1500  coefficient 3 always zero
-============  ======  ====  =====  =======  =========  ===============================
+=================  ======  ====  =====  =======  =========  =================================
+Case               lambda  A     Noise  Samples  Measured   Note
+=================  ======  ====  =====  =======  =========  =================================
+a_16384_n030       16384   0.25  0.030  120      from 60
+a_16384_n054       16384   0.25  0.054  120      from 60
+a_16384_n060       16384   0.25  0.060  120      from 60
+a_27853_n040       27853   0.25  0.040  120      from 60
+a_24576_n040       24576   0.25  0.040  1000     from 200
+b_snr31_n012       32113   0.50  0.012  900      from 200   31 dB SNR
+b_fading_n012      32113   0.50  0.012  900      from 200   fading, period 300
+b_32768_n012       32768   0.25  0.012  900      from 200
+c_zero300          32113   0.25  0.040  550      last 150   300 zero samples first
+c_zero1000         32113   0.25  0.040  1250     last 150   1000 zero samples first
+c_zero3000         32113   0.25  0.040  3250     last 150   3000 zero samples first
+c_quiet300_n002    32113   0.25  0.040  550      last 150   300 samples of noise 0.002 first
+c_spell300_n002    32113   0.25  0.040  1100     last 150   noise 0.002 for samples 500 to 799
+d_silent           32113   0.25  0.020  3000     from 1500  coefficient 3 always zero
+e_24576_n004       24576   0.25  0.004  600      from 200
+e_19661_n004       19661   0.25  0.004  300      from 100
+e_16385_n004       16385   0.25  0.004  300      from 100
+e_16385_n010       16385   0.25  0.010  300      from 100
+e_switch_n010      32113   0.25  0.010  700      from 500   SET_LAMBDA 16385 at sample 400
+=================  ======  ====  =====  =======  =========  =================================
 
-The study names the fading and near-silence cases b_fading_n012 and
-c_quiet300_n002. In the fading case each coefficient's amplitude follows
-the magnitude of a cosine of period 300 samples from its own phase, so it
-passes through deep fades.
+The grid cases, named g_<lambda>_a<A>_n<noise>, cover lambda 16384, 19661,
+24576, 27853, 31130, 32113 and 32768, A of 0.25 and 0.5 and noise of 0.012,
+0.02 and 0.04, each with 900 samples measured from sample 200. In the fading
+case each coefficient's amplitude follows the magnitude of a cosine of
+period 300 samples from its own phase, so it passes through deep fades.
+
+After 3000 zero samples P reaches about 1e28. The conventional form of
+floating-point RLS then loses positive definiteness in double precision and
+departs from itself by 461 LSB, so that case takes floating-point RLS in the
+UD-factored form (Bierman's update) in double precision as its reference,
+which is the same recursion in exact arithmetic. On seed 0 of that case it
+agreed with the conventional recursion computed in 60-digit arithmetic
+(mpmath) within 1e-11 LSB, and on the 1000-zero case with the conventional
+form in double precision within 0.001 LSB.
 
 3 Forms held in 16 bits
 =======================
@@ -73,9 +84,11 @@ in Q1.15. ``direct`` holds P with 16-bit parts and one exponent, ``cholesky``
 holds the triangular factor of P that way, ``ud`` holds the unit triangular U
 that way and each entry of D with a 15-bit mantissa, and ``ud-w`` is ``ud``
 with W in double precision. The table gives the runs that met the limits and
-the worst figures over the 8 seeds. The cases of the silent coefficient and
-of 1000 zero samples are not run in these forms, because floating-point P
-reaches 1e28 there and is no longer positive definite in double precision.
+the worst figures over 8 seeds, from one run of ``python3
+model/factored_study.py --jobs 12`` at commit d85f023, whose case list then
+held the first ten cases of section 2 with held forms. The cases of the
+silent coefficient and of 1000 or more zero samples are not run in these
+forms, because floating-point P grows beyond 1e20 there.
 
 ========  ============  ====  =======  ======  =========
 Form      Case          Met   rms LSB  Peak    Excess dB
@@ -109,75 +122,141 @@ lambda 16384 they reach 3.96, just inside the limit.
 
 ``model/rls_factored.py`` holds P = U D U^H, with U unit upper triangular
 and D diagonal. The strict upper entries of U are held as 32-bit parts under
-one storage exponent per state, the high halves in the upper blocks of the
+one storage exponent es per state, the high halves in the upper blocks of the
 two P SRAMs and the low halves in their lower blocks, which the Hermitian
-form no longer needs. The lanes read U as 16-bit operands under the exponent
-that the largest entry sets. Each entry of D is a scalar in format F, held in
-the diagonal slots. W keeps its 16-bit parts under a second exponent per
-state, which is the Q3.13 of the RTL at its smallest, with three guard bits
-after it grows and two at rest. The update is Bierman's, with the partial
-gains normalized by alpha so that every lane pass has one scale: f = U^H x,
-then alpha_j = lambda + sum of ``d_l |f_l|^2``, eight reciprocals, d' = d
-alpha_(j-1) / (alpha_j lambda) with the forgetting held once an entry
-reaches 2^17, and along each row i the chain u_ij' = u_ij - h_i conj(f_j),
-h_i = rho_j h_i + u_ij w_j from h_i = w_i, with k = h at the end. The
-partial gains share an exponent two bits above that of w. P stays positive
-definite whatever the rounding, because D is positive and U is unit
-triangular. f and the row chains take 112 lane products, against the 120
-slots that m, q, k and M' take in the present frame, but the update needs
-eight reciprocals instead of one, each row chain waits on its previous step,
-and the U update adds a 32-bit addend to a lane whose accumulator has 36
-bits.
+form no longer needs. Each entry of D is a scalar in format F, held in the
+diagonal slots. W keeps its 16-bit parts under an exponent of its own per
+state. Beside es and the W exponent, the state keeps the bit lengths of the
+largest stored parts of U and of W. P stays positive definite whatever the
+rounding, because D is positive and U is unit triangular.
 
-=============  ====  =======  ======  =========  ===================
-Case           Met   rms LSB  Peak    Excess dB  Saturated updates
-=============  ====  =======  ======  =========  ===================
-a_16384_n030   8/8   11.5     58      0.000      0
-a_16384_n054   8/8   12.1     59      -0.000     0
-a_16384_n060   8/8   13.2     98      -0.000     0
-a_27853_n040   8/8   2.6      12      -0.001     0
-a_24576_n040   8/8   4.7      34      -0.001     0
-b_snr31_n012   8/8   7.6      26      0.001      0
-b_fading       8/8   5.7      21      -0.000     0
-b_32768_n012   8/8   13.2     53      0.006      0
-c_zero300      8/8   4.0      14      -0.000     0
-c_zero1000     8/8   3.9      14      -0.000     0
-c_quiet300     4/8   43.2     270     0.002      0
-d_silent       8/8   3.6      14      0.000      0
-=============  ====  =======  ======  =========  ===================
+The update is Bierman's. f = U^H x, alpha_0 = lambda and alpha_(j+1) =
+alpha_j + d_j |f_j|^2, eight reciprocals of alpha_1 to alpha_8, d' = d
+alpha_j / (alpha_(j+1) lambda), and along each row i of U the unnormalized
+partial gain b_i starts at d_i f_i and adds u_ij d_j f_j column by column.
+U' takes u_ij - b_i conj(f_j) / alpha_j, with b_i as it stood before column
+j, and the gain is k = b / alpha_8. Every vector that the update forms (f,
+d f, the partial gains, the error e) is a complex float with 16-bit parts and
+one exponent per entry, normalized at the lane's output, and each entry of U
+is read as such a float. The partial gains are summed by a floating adder,
+whose step needs no multiplier, so the lanes form the products u_ij d_j f_j
+apart from the chain.
 
-The formats were chosen in scratch runs of this study that changed one rule
-at a time. With U held in 16 bits under an exponent set from the largest
-entry as read, the worst rms figure at lambda 16384 was 17.4 LSB with U kept
-below 2^13, and with U kept below 2^14 an update that grew it past its range
-clipped it and missed by up to 343 LSB rms. In that form, a cap on D at 2^15
-made lambda 16384 with noise 0.03 miss on 3 of 8 seeds (168.6 LSB rms),
-since D reaches about 1e4 there, and a cap at 2^16 let 1000 zero samples
-miss on one seed. With U held in 32 bits and three guard bits on W at rest,
-case c met on every seed but lambda 32768 missed by 23.9 LSB rms. Those
-scratch runs were not kept, and only the tables above are of the committed
-module.
+The exponents follow the values of the update itself. The storage exponent of
+U' puts the largest stored part at bit 24 and is raised before the write-back
+pass when the bound on the products needs it. The exponent of W' is the least
+that holds the bound on the largest part of W plus that of the largest
+product k conj(e). Every write-back pass therefore rounds by exactly its
+three guard bits. A right shift of the product (floor) aligns it to the
+accumulator, the addend and the product are each limited to 2^34, and every
+lane sum fits the 36-bit accumulator, which the model checks on every sum.
+D is held at 2^41 at most by holding its forgetting, and at 2^-24 at least.
+
+The rules were found by changing one at a time in scratch copies of the
+module, on the cases that the previous form missed.
+
+==========================  ===================================================
+Rule                        Effect on the cases that missed
+==========================  ===================================================
+Floating partial gains      near-silence met on every seed (was 4 of 8)
+D held at 2^41, was 2^17    lambda 16385 to 19661 with noise 0.004 to 0.01 met
+                            (up to 178 LSB rms before); floating-point D
+                            there legitimately exceeds 2^17
+W exponent from the bound   lambda 32768 with A 0.5 met (27.2 LSB rms before)
+U read entry by entry       lambda 16384 with A 0.5 met on every seed (one of
+                            16 at 19.7 LSB rms before)
+==========================  ===================================================
+
+Rounding the scalar format instead of truncating it, an exact reciprocal and
+32-bit U operands changed no verdict. The worst figures over 16 seeds are
+listed below.
+
+=================  =====  =======  =====  =========  =========
+Case               Met    rms LSB  Peak   Excess dB  Saturated
+=================  =====  =======  =====  =========  =========
+a_16384_n030       16/16      7.2     53      0.003          0
+a_16384_n054       16/16      7.7     46      0.000          0
+a_16384_n060       16/16      8.4     53      0.002          0
+a_24576_n040       16/16      2.9     17     -0.001          0
+a_27853_n040       16/16      1.5      6     -0.000          0
+b_32768_n012       16/16      6.4     26      0.009          0
+b_fading_n012      16/16      2.7     11     -0.001          0
+b_snr31_n012       16/16      4.2     15      0.001          0
+c_quiet300_n002    16/16      2.4      9     -0.000          0
+c_spell300_n002    16/16      2.5      9     -0.000          0
+c_zero1000         16/16      2.4     11     -0.000          0
+c_zero300          16/16      2.3      9     -0.000          0
+c_zero3000         16/16      2.3     11     -0.000          0
+d_silent           16/16      2.0      8      0.001          0
+e_16385_n004       16/16      5.8     41      0.008          0
+e_16385_n010       16/16      6.0     36      0.002          0
+e_19661_n004       16/16      4.2     27      0.005          0
+e_24576_n004       16/16      2.2     13      0.002          0
+e_switch_n010      16/16      6.3     49      0.004          0
+g_16384_a25_n012   16/16      6.6     58      0.001          0
+g_16384_a25_n020   16/16      6.9     87      0.001          0
+g_16384_a25_n040   16/16      7.5     65     -0.000          0
+g_16384_a50_n012   16/16     11.9    106      0.002          0
+g_16384_a50_n020   16/16     12.1     87      0.002          0
+g_16384_a50_n040   16/16     13.6    104      0.001          0
+g_19661_a25_n012   16/16      4.2     30      0.000          0
+g_19661_a25_n020   16/16      4.8     39     -0.000          0
+g_19661_a25_n040   16/16      5.0     33     -0.000          0
+g_19661_a50_n012   16/16      8.0     72      0.001          0
+g_19661_a50_n020   16/16      8.5     64     -0.000          0
+g_19661_a50_n040   16/16      9.2     85     -0.000          0
+g_24576_a25_n012   16/16      2.2     14     -0.001          0
+g_24576_a25_n020   16/16      2.5     16     -0.001          0
+g_24576_a25_n040   16/16      2.8     17     -0.001          0
+g_24576_a50_n012   16/16      4.0     31     -0.000          0
+g_24576_a50_n020   16/16      4.6     28     -0.001          0
+g_24576_a50_n040   16/16      5.1     36     -0.001          0
+g_27853_a25_n012   16/16      1.4      7     -0.000          0
+g_27853_a25_n020   16/16      1.4      8     -0.001          0
+g_27853_a25_n040   16/16      1.5     10     -0.001          0
+g_27853_a50_n012   16/16      2.6     14     -0.000          0
+g_27853_a50_n020   16/16      2.5     17     -0.000          0
+g_27853_a50_n040   16/16      2.7     13     -0.001          0
+g_31130_a25_n012   16/16      1.2      5     -0.000          0
+g_31130_a25_n020   16/16      1.3      5     -0.001          0
+g_31130_a25_n040   16/16      1.6      9     -0.001          0
+g_31130_a50_n012   16/16      2.3      9     -0.001          0
+g_31130_a50_n020   16/16      2.4     10     -0.000          0
+g_31130_a50_n040   16/16      2.7     11     -0.001          0
+g_32113_a25_n012   16/16      2.0      8      0.001          0
+g_32113_a25_n020   16/16      2.2      8      0.001          0
+g_32113_a25_n040   16/16      2.7     11      0.000          0
+g_32113_a50_n012   16/16      4.2     15      0.001          0
+g_32113_a50_n020   16/16      3.8     17      0.001          0
+g_32113_a50_n040   16/16      4.3     18      0.000          0
+g_32768_a25_n012   16/16      6.4     26      0.009          0
+g_32768_a25_n020   16/16      7.1     28      0.010          0
+g_32768_a25_n040   16/16      8.8     39      0.010          0
+g_32768_a50_n012   16/16     13.7     55      0.007          0
+g_32768_a50_n020   16/16     13.7     55      0.007          0
+g_32768_a50_n040   16/16     13.8     57      0.008          0
+=================  =====  =======  =====  =========  =========
 
 5 Open
 ======
 
-* Near-silence before the signal misses on 4 of 8 seeds. The Cholesky and
-  UD forms held in 16 bits meet it (at most 4.0 LSB rms), so the cause is
-  in the factored arithmetic, and the headroom of the partial gains sets
-  it. Their exponent, and those of U' and W', are set from a fixed headroom
-  or from the values as read, and need to follow the values of the update
-  itself, which the lane pipeline must allow for.
-* The limits compare the 16-bit prediction with floating-point RLS that
-  is not limited to full scale (two seeds at lambda 16384).
-* The margin at lambda 32768 is 13.2 LSB rms against 16.
-* The exponent of W is a change of the weight format, and the READ_CONFIG
-  data would carry the exponents in place of sigma.
+* Full-scale coefficients. With A of 0.75 and 0.9 (8 seeds, noise 0.012),
+  lambda 16384 met on 4 and 1 seeds (up to 20.9 LSB rms) and lambda 32768
+  on 3 and 2 (up to 36.1). Lambda 24576 and 32113 met on every seed. With
+  the arithmetic in double precision and only U, D and W held in their
+  16-bit storage, lambda 32768 with A 0.9 still reaches 18.8 LSB rms, and
+  with W in double precision 3.4, so W's 16-bit parts set that limit. At
+  lambda 16384 with A 0.9 the held form reaches 27.0 LSB rms also with W in
+  double precision. These runs were made by scratch scripts and are not in
+  the study's case list.
+* A probe of 28 states with 2000 samples of extreme input (full-scale
+  constants, rank-one and full-scale random samples, at lambda 16384 to
+  32768) found no lane sum beyond 36 bits once the addend and product were
+  limited. Up to 2791 updates of a state saturated there, and floating-point
+  RLS in double precision overflowed in 5 of the 28 states, so recovery
+  from such input was not judged.
 * The fading of the study is its own model of fading, not that of the top
   testbench's tracking runs, which were not run on this arithmetic.
-* A review of the factored update as of the plan (Aldergrove-RLS design
-  review, rows 19 to 26) found three serious faults: eight reciprocals an
-  update do not fit the frame on today's unpipelined reciprocal unit, the
-  U update's sum exceeds the lane's 36 bits after a quiet spell, and short
-  windows at high SNR (lambda 16385 to 24576 with noise 0.004 to 0.01)
-  miss by up to 285 LSB rms. No schedule or RTL of the factored update
-  exists yet.
+* The exponents of U and W change the weight format, and the READ_CONFIG
+  data would carry them in place of sigma.
+* No frame table, scalar unit or RTL of the factored update exists yet.

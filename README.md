@@ -275,17 +275,16 @@ Open:
   below) and that RESET_MATRIX must be sent after more than 25 silent
   SAMPLEs. The mend is under way in the model only
   (runs/model_factored_update.rst): P held as U D U^H, with U in 32-bit
-  parts that use the lower blocks of the P SRAMs and D per entry, and W
-  under an exponent of its own, since after a silence floating-point W
-  reaches 8.5 against the Q3.13 limit of 4. That bit-exact study module
-  (`model/rls_factored.py`) meets the limits in 92 of 96 runs of the cases
-  above and of fading, noise 0.06 and near-silence over 8 seeds. It misses 4
-  runs that follow 300 samples of near-silence (up to 43.2 LSB rms), which
-  the scale of its partial gains sets. It needs eight reciprocals an update
-  and a new slice schedule, and a review of it (design review, rows 19 to
-  26) found three serious faults still open, among them misses of up to
-  285 LSB rms at short windows and high SNR. Neither the RTL nor its
-  reference model has it yet;
+  parts that use the lower blocks of the P SRAMs, D per entry and W under
+  an exponent of its own, every intermediate vector a complex float and
+  every exponent set from the update's own values. That bit-exact study
+  module (`model/rls_factored.py`) meets the limits in 976 of 976 runs (61
+  cases over 16 seeds, among them lambda 16384 to 32768 with A up to 0.5,
+  3000 zero samples, near-silence and a silent coefficient). With A of 0.75
+  to 0.9 it misses at lambda 16384 and 32768 (up to 36.1 LSB rms), where
+  W's 16-bit parts set the limit. It needs eight reciprocals an update and
+  a new slice schedule, and has no frame table or RTL yet. Neither the RTL
+  nor its reference model has it yet;
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
