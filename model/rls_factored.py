@@ -20,7 +20,7 @@
 # RTL, which rls_numerics.py models.
 
 from rls_numerics import (ORDER, OUTPUTS, cmul, cmul_conj_a, cmul_conj_b, fadd, fmul,
-                          normF, recip, rnd, sat16)
+                          normF, pack_complex, recip, rnd, sat16, to_signed, unpack_complex)
 
 D_EXP_MAX = 40
 D_EXP_MIN = -24
@@ -161,6 +161,58 @@ def p_value(state):
     diag = [m * 2.0 ** (e - 14) for m, e in dvec]
     return [[sum(unit[i][k] * diag[k] * unit[j][k].conjugate() for k in range(ORDER))
              for j in range(ORDER)] for i in range(ORDER)]
+
+
+# -----------------------------------------------------------------------------
+# Storage
+# -----------------------------------------------------------------------------
+
+# Block (I, J) is one 128-bit word of 2x2 slots, as the P blocks of today's
+# layout. An upper block holds the high halves of its U entries and its
+# mirror block (J, I) the low halves, slot (a, b) of the mirror holding
+# entry (2J+b, 2I+a). A diagonal block holds D of its two rows in slots
+# (0,0) and (1,1), mantissa in bits [15:0] and exponent in [23:16], and the
+# high and low halves of U(2I, 2I+1) in slots (0,1) and (1,0).
+def block_words(state):
+    upper, dvec = state[0], state[1]
+    high = [[(v[0] >> 16, v[1] >> 16) for v in row] for row in upper]
+    low = [[(v[0] & 0xFFFF, v[1] & 0xFFFF) for v in row] for row in upper]
+    words = [[0] * 4 for _ in range(4)]
+    for block_row in range(4):
+        for block_col in range(4):
+            row, col = 2 * block_row, 2 * block_col
+            if block_row < block_col:
+                slots = [high[row][col], high[row][col + 1], high[row + 1][col],
+                         high[row + 1][col + 1]]
+            elif block_row > block_col:
+                slots = [low[col][row], low[col + 1][row], low[col][row + 1],
+                         low[col + 1][row + 1]]
+            else:
+                slots = [(dvec[row][0], dvec[row][1] & 0xFF), high[row][row + 1],
+                         low[row][row + 1], (dvec[row + 1][0], dvec[row + 1][1] & 0xFF)]
+            words[block_row][block_col] = pack_complex(slots)
+    return words
+
+
+def from_block_words(words):
+    upper = [[(0, 0)] * ORDER for _ in range(ORDER)]
+    dvec = [None] * ORDER
+    for block_row in range(4):
+        for block_col in range(block_row, 4):
+            row, col = 2 * block_row, 2 * block_col
+            high = unpack_complex(words[block_row][block_col])
+            low = [tuple(part & 0xFFFF for part in slot)
+                   for slot in unpack_complex(words[block_col][block_row])]
+            if block_row == block_col:
+                for index, slot in ((row, high[0]), (row + 1, high[3])):
+                    dvec[index] = (slot[0] & 0xFFFF, to_signed(slot[1], 8))
+                upper[row][row + 1] = tuple((h << 16) | l for h, l in zip(high[1], low[2]))
+                continue
+            for a in (0, 1):
+                for b in (0, 1):
+                    upper[row + a][col + b] = tuple((h << 16) | l for h, l in
+                                                    zip(high[2 * a + b], low[2 * b + a]))
+    return upper, dvec
 
 
 # -----------------------------------------------------------------------------

@@ -119,3 +119,22 @@ def test_extreme_input_fits_lanes(lam):
         history = (sample, history[0])
         assert uf.ES_MIN <= state[2] <= uf.ES_MAX
         assert uf.W_EXP_MIN <= state[6] <= uf.W_EXP_MAX
+
+
+# -----------------------------------------------------------------------------
+# Storage
+# -----------------------------------------------------------------------------
+
+def test_block_words_round_trip():
+    rng = random.Random(7)
+    lam = 20000
+    ilam = nm.recip(nm.normF(lam, 15))[0]
+    state = uf.initial()
+    for _ in range(30):
+        x = random_sample(rng, nm.ORDER, 20000)
+        state, _, _, _ = uf.update(state, lam, ilam, x[:4], x, x)
+        upper, dvec = uf.from_block_words(uf.block_words(state))
+        assert dvec == state[1]
+        assert all(upper[i][j] == state[0][i][j]
+                   for i in range(nm.ORDER) for j in range(i + 1, nm.ORDER))
+        assert all(word < 1 << 128 for row in uf.block_words(state) for word in row)
