@@ -3,7 +3,7 @@
 # =============================================================================
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci-model ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad \
+.PHONY: ci-model ci-schedule ci-schedule-bad ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad \
   top-orders ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
 
 # Reference model and unit bench
@@ -19,6 +19,18 @@ ci-recip:
 	@tail -n 20 $(CI_BUILD)/recip/run.log | grep -q "^BENCH PASS"
 
 # The bound check must fail when the bound is set below the unit's 9 cycles.
+# Frame table of the factored update, and its checker on a broken table
+ci-schedule:
+	@mkdir -p $(CI_BUILD)
+	$(PYTHON) model/factored_schedule.py > $(CI_BUILD)/schedule.log
+	@tail -n 1 $(CI_BUILD)/schedule.log
+
+ci-schedule-bad:
+	@mkdir -p $(CI_BUILD)
+	@if $(PYTHON) model/factored_schedule.py --bad > $(CI_BUILD)/schedule-bad.log 2>&1; then \
+	  echo "ci-schedule-bad: the checker passed a broken table"; exit 1; fi
+	@grep "^FAIL" $(CI_BUILD)/schedule-bad.log
+
 ci-recip-bad: ci-recip
 	$(CI_BUILD)/recip/obj/Vrls_recip_tb +recip_bound=8 > $(CI_BUILD)/recip/bad.log 2>&1 || true
 	@if tail -n 20 $(CI_BUILD)/recip/bad.log | grep -q "^BENCH PASS"; then \
