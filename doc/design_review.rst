@@ -220,11 +220,11 @@ that must answer it. The findings are listed below.
        7-cycle lane dependency. The scalar chain needs 40 fmul, 8 serial
        fadd and 32 real products an update, against 3 products today.
      - serious
-     - Open. A reciprocal unit that takes an operand every cycle, with its
-       10-cycle latency, leaves the lanes as the limit (105 cycles). A
-       scalar unit with its own multiplier, and a frame table written
-       before the RTL.
-     - Frame table, not yet written
+     - Open in the design. The frame table of the study takes a
+       reciprocal of one operand a cycle, a scalar unit with its own two
+       multipliers and a floating adder for the partial gains, and fits a
+       frame of 97 cycles with the lanes as the limit.
+     - runs/model_factored_schedule.rst, ``make ci-schedule``
    * - 20
      - A quiet spell after 500 samples of signal. The alignment of the U
        update grows as x falls, and the sum needs 39 to 50 bits against the
@@ -288,8 +288,9 @@ that must answer it. The findings are listed below.
      - Open in the design. The study module keeps the bit lengths of the
        largest stored parts of U and W with es and the W exponent (8, 5, 5
        and 5 bits), which fit the 24 bits that sigma frees, and reads every
-       entry of U normalized on its own.
-     - None yet
+       entry of U normalized on its own. The frame table reads them in
+       its first cycle, two cycles before the f pass needs them.
+     - runs/model_factored_schedule.rst
    * - 26
      - READ_CONFIG after a skipped update. The exponents that would replace
        sigma stay the same on about 98% of written-back updates, so equal
