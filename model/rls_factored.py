@@ -55,33 +55,30 @@ def out_value(value, amount):
     return rnd(value, amount) if amount >= 1 else value << -amount
 
 
-# Terms are (re, im, lsb), each integer meaning value x 2^lsb. Each is aligned
-# to the accumulator's lsb, exactly by a left shift or by a right shift
-# (floor), and the sum must fit the lane's 36-bit accumulator.
-def lane_sum(terms, acc_lsb):
-    total = [0, 0]
-    for re, im, lsb in terms:
-        total[0] += shift_value(re, lsb - acc_lsb)
-        total[1] += shift_value(im, lsb - acc_lsb)
-    if max(abs(total[0]), abs(total[1])) >= LANE_LIMIT:
-        raise LaneOverflow(f"lane sum {total} at lsb {acc_lsb}")
-    return total
+# One lane pass: the addend and every product aligned to the accumulator's
+# lsb, exactly by a left shift or by a right shift (floor), and summed. A
+# product is (a, b, form, negate, shift) with form PLAIN (a b), CONJ_A
+# (conj(a) b) or CONJ_B (a conj(b)), negated before it is shifted. With limit
+# set, every aligned term is held within TERM_LIMIT and the return value
+# says whether one was. The sum must fit the lane's 36-bit accumulator.
+PLAIN, CONJ_A, CONJ_B = 0, 1, 2
+PRODUCT_FORMS = (cmul, cmul_conj_a, cmul_conj_b)
 
 
-# Addend and product of a write-back pass, each aligned term limited to
-# TERM_LIMIT, so that the sum fits the accumulator also when the exponent
-# of the result is held at its ceiling.
-def lane_update(addend, product, acc_lsb):
+def lane_pass(addend, addend_shift, products, limit=False):
+    terms = [tuple(shift_value(part, addend_shift) for part in addend)]
+    for a, b, form, negate, shift in products:
+        product = PRODUCT_FORMS[form](a, b)
+        terms.append(tuple(shift_value(-part if negate else part, shift) for part in product))
     clipped = False
-    terms = []
-    for re, im, lsb in (addend, product) if product else (addend,):
-        parts = []
-        for value in (re, im):
-            value = shift_value(value, lsb - acc_lsb)
-            clipped |= abs(value) > TERM_LIMIT
-            parts.append(max(-TERM_LIMIT, min(TERM_LIMIT, value)))
-        terms.append(tuple(parts) + (acc_lsb,))
-    return lane_sum(terms, acc_lsb), clipped
+    if limit:
+        clipped = any(abs(part) > TERM_LIMIT for term in terms for part in term)
+        terms = [tuple(max(-TERM_LIMIT, min(TERM_LIMIT, part)) for part in term)
+                 for term in terms]
+    total = [sum(term[0] for term in terms), sum(term[1] for term in terms)]
+    if max(abs(total[0]), abs(total[1])) >= LANE_LIMIT:
+        raise LaneOverflow(f"lane sum {total}")
+    return total, clipped
 
 
 # Complex float: ((re, im), e), value (re, im) x 2^(e-14), the larger part in
@@ -234,12 +231,10 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     acc_lsb = max(min(eu - 30, -15), -15 - X_SHIFT_MAX, max(eu + 1, 0) + 4 - 35)
     f = []
     for j in range(ORDER):
-        terms = [(x[j][0], x[j][1], -15)]
-        for i in range(j):
-            parts, e = u[i][j]
-            if e is not None:
-                terms.append(cmul_conj_a(parts, x[i]) + (e - 29,))
-        f.append(cnorm(*lane_sum(terms, acc_lsb), acc_lsb))
+        products = [(u[i][j][0], x[i], CONJ_A, False, u[i][j][1] - 29 - acc_lsb)
+                    for i in range(j) if u[i][j][1] is not None]
+        total, _ = lane_pass(x[j], -15 - acc_lsb, products)
+        f.append(cnorm(*total, acc_lsb))
 
     # alpha_j = lambda + sum of d_l |f_l|^2 for l < j, eight reciprocals
     alpha = [normF(lam, 15)]
@@ -274,11 +269,10 @@ def update(state, lam, ilam, d, x, z, write_back=True):
         b = v[i]
         for j in range(i + 1, ORDER):
             taps[i][j] = b
-            (vre, vim), ev = v[j]
-            parts, e = u[i][j]
+            (parts, e), (vparts, ev) = u[i][j], v[j]
             if ev is not None and e is not None:
-                re, im = cmul(parts, (vre, vim))
-                b = c_add(b, cnorm(re, im, e + ev - 28))
+                total, _ = lane_pass((0, 0), 0, [(parts, vparts, PLAIN, False, 0)])
+                b = c_add(b, cnorm(*total, e + ev - 28))
         gains.append(b)
 
     # U' = U - b conj(f_j) / alpha_j. es' puts the largest stored part at bit
@@ -296,13 +290,11 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     upper_next = [[(0, 0)] * ORDER for _ in range(ORDER)]
     for i in range(ORDER):
         for j in range(i + 1, ORDER):
-            (bre, bim), eb = taps[i][j]
-            (gre, gim), eg = g[j]
-            product = None
+            (bparts, eb), (gparts, eg) = taps[i][j], g[j]
+            products = []
             if eb is not None and eg is not None:
-                re, im = cmul((bre, bim), (gre, gim))
-                product = (-re, -im, eb + eg - 28)
-            acc, clipped = lane_update(upper[i][j] + (es - 31,), product, acc_lsb)
+                products.append((bparts, gparts, PLAIN, True, eb + eg - 28 - acc_lsb))
+            acc, clipped = lane_pass(upper[i][j], es - 31 - acc_lsb, products, limit=True)
             sat_e |= clipped
             parts = []
             for value in acc:
@@ -316,11 +308,9 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     acc_lsb = wexp - 30
     e = []
     for col in range(OUTPUTS):
-        terms = [(d[col][0], d[col][1], -15)]
-        for i in range(ORDER):
-            re, im = cmul_conj_a(weights[i][col], x[i])
-            terms.append((-re, -im, wexp - 30))
-        e.append(cnorm(*lane_sum(terms, acc_lsb), acc_lsb))
+        products = [(weights[i][col], x[i], CONJ_A, True, 0) for i in range(ORDER)]
+        total, _ = lane_pass(d[col], -15 - acc_lsb, products)
+        e.append(cnorm(*total, acc_lsb))
 
     # W' = W + k e^H with the gain k = b / alpha_8. The exponent of W' is the
     # least that holds the bound |W| + |k| |e| on every part.
@@ -341,11 +331,11 @@ def update(state, lam, ilam, d, x, z, write_back=True):
         row = []
         (kre, kim), ek = gain[i]
         for col in range(OUTPUTS):
-            (ere, eim), ee = e[col]
-            product = None
+            (eparts, ee) = e[col]
+            products = []
             if ek is not None and ee is not None:
-                product = cmul_conj_b((kre, kim), (ere, eim)) + (ek + ee - 28,)
-            acc, clipped = lane_update(weights[i][col] + (wexp - 15,), product, acc_lsb)
+                products.append(((kre, kim), eparts, CONJ_B, False, ek + ee - 28 - acc_lsb))
+            acc, clipped = lane_pass(weights[i][col], wexp - 15 - acc_lsb, products, limit=True)
             sat_e |= clipped
             parts = []
             for value in acc:
@@ -365,8 +355,7 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     # prediction from W as stored
     y = []
     for col in range(OUTPUTS):
-        terms = [cmul_conj_a(stored_weights[i][col], z[i]) + (stored_wexp - 30,)
-                 for i in range(ORDER)]
-        acc = lane_sum(terms, stored_wexp - 30)
+        products = [(stored_weights[i][col], z[i], CONJ_A, False, 0) for i in range(ORDER)]
+        acc, _ = lane_pass((0, 0), 0, products)
         y.append(tuple(sat16(out_value(value, 15 - stored_wexp)) for value in acc))
     return state_next, y, sat_r, sat_e

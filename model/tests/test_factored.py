@@ -89,7 +89,7 @@ def test_skipped_update_keeps_state():
 
 def test_lane_check_fails_on_overflow():
     with pytest.raises(uf.LaneOverflow):
-        uf.lane_sum([(1 << 20, 0, 0)], -15)
+        uf.lane_pass((1 << 20, 0), 15, [])
 
 
 # Extreme input: full-scale constants and random samples, silences and tiny
