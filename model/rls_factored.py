@@ -20,7 +20,7 @@
 # RTL, which rls_numerics.py models.
 
 from rls_numerics import (ORDER, OUTPUTS, cmul, cmul_conj_a, cmul_conj_b, fadd, fmul,
-                          normF, pack_complex, recip, rnd, sat16, to_signed, unpack_complex)
+                          normF, pack_complex, recip, rnd, to_signed, unpack_complex)
 
 D_EXP_MAX = 40
 D_EXP_MIN = -24
@@ -79,6 +79,14 @@ def lane_pass(addend, addend_shift, products, limit=False):
     if max(abs(total[0]), abs(total[1])) >= LANE_LIMIT:
         raise LaneOverflow(f"lane sum {total}")
     return total, clipped
+
+
+# Result of a fixed-point pass: each part rounded by shift and limited to
+# [low, high]; the second value says whether a part was limited.
+def lane_round(total, shift, low, high):
+    parts = tuple(rnd(value, shift) for value in total)
+    limited = tuple(max(low, min(high, value)) for value in parts)
+    return limited, limited != parts
 
 
 # Complex float: ((re, im), e), value (re, im) x 2^(e-14), the larger part in
@@ -295,13 +303,8 @@ def update(state, lam, ilam, d, x, z, write_back=True):
             if eb is not None and eg is not None:
                 products.append((bparts, gparts, PLAIN, True, eb + eg - 28 - acc_lsb))
             acc, clipped = lane_pass(upper[i][j], es - 31 - acc_lsb, products, limit=True)
-            sat_e |= clipped
-            parts = []
-            for value in acc:
-                value = rnd(value, GUARD)
-                sat_e |= abs(value) > U_LIMIT
-                parts.append(max(-U_LIMIT, min(U_LIMIT, value)))
-            upper_next[i][j] = tuple(parts)
+            upper_next[i][j], limited = lane_round(acc, GUARD, -U_LIMIT, U_LIMIT)
+            sat_e |= clipped or limited
     ul_next = largest_part(upper_next).bit_length()
 
     # error e = d - W^H x as complex floats
@@ -336,13 +339,9 @@ def update(state, lam, ilam, d, x, z, write_back=True):
             if ek is not None and ee is not None:
                 products.append(((kre, kim), eparts, CONJ_B, False, ek + ee - 28 - acc_lsb))
             acc, clipped = lane_pass(weights[i][col], wexp - 15 - acc_lsb, products, limit=True)
-            sat_e |= clipped
-            parts = []
-            for value in acc:
-                value = rnd(value, GUARD)
-                sat_e |= value != sat16(value)
-                parts.append(sat16(value))
-            row.append(tuple(parts))
+            value, limited = lane_round(acc, GUARD, -32768, 32767)
+            sat_e |= clipped or limited
+            row.append(value)
         weights_next.append(row)
 
     if write_back:
@@ -357,5 +356,5 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     for col in range(OUTPUTS):
         products = [(stored_weights[i][col], z[i], CONJ_A, False, 0) for i in range(ORDER)]
         acc, _ = lane_pass((0, 0), 0, products)
-        y.append(tuple(sat16(out_value(value, 15 - stored_wexp)) for value in acc))
+        y.append(lane_round(acc, 15 - stored_wexp, -32768, 32767)[0])
     return state_next, y, sat_r, sat_e
