@@ -168,7 +168,17 @@ U read entry by entry       lambda 16384 with A 0.5 met on every seed (one of
 ==========================  ===================================================
 
 Rounding the scalar format instead of truncating it, an exact reciprocal and
-32-bit U operands changed no verdict. The worst figures over 16 seeds are
+32-bit U operands changed no verdict. Rounding the aligned product of a
+write-back pass before the sum, instead of the floor, made lambda 32768 miss
+by up to 87.7 LSB rms with A 0.5, because the floor followed by the
+rounding of the sum is already the exactly rounded sum, and a second
+rounding biases W at a window that never forgets.
+
+The accuracy, silent-coefficient and tracking cases of the model tests
+(model/tests/test_model.py), run through a scratch adapter that replaces
+the update with this module's, all met their limits, the four tracking
+cases and the silent coefficient among them, which fail today as strict
+expected failures. The 100,000-update run was cut to 20,000 updates there. The worst figures over 16 seeds are
 listed below.
 
 =================  =====  =======  =====  =========  =========
