@@ -169,6 +169,43 @@ def p_value(state):
 
 
 # -----------------------------------------------------------------------------
+# Scalar rules
+# -----------------------------------------------------------------------------
+
+# d' is forgot, or held when forgot is above D_EXP_MAX (the largest value at
+# D_EXP_MAX when held is above it too), or the floor when forgot is below
+# D_EXP_MIN. The second value says whether the floor was taken.
+def d_select(held, forgot):
+    if forgot[1] > D_EXP_MAX:
+        return (held if held[1] <= D_EXP_MAX else ((1 << 15) - 1, D_EXP_MAX)), False
+    if forgot[0] != 0 and forgot[1] < D_EXP_MIN:
+        return (1 << 14, D_EXP_MIN), True
+    return forgot, False
+
+
+# es' puts the largest stored part of U at bit U_TOP and is raised to hold
+# the bound 2^(e_b + e_g + 4) of every product of the U' pass, whose
+# exponent sums are given. The second value says whether es' was limited.
+def storage_exponent(es, ul, pair_exponents):
+    es_next = es + ul - U_TOP if ul else es
+    if pair_exponents:
+        es_next = max(es_next, max(pair_exponents) + 4)
+    limited = max(ES_MIN, min(ES_MAX, es_next))
+    return limited, limited != es_next
+
+
+# The least exponent of W' that holds |W| + |k| |e| on every part, from the
+# bit length and exponent of W and the exponents of k and e.
+def weight_exponent(wl, wexp, gain_exponents, error_exponents):
+    top = wl + wexp - 15 if wl else None
+    if gain_exponents and error_exponents:
+        increment = max(gain_exponents) + max(error_exponents) + 3
+        top = increment if top is None else max(top, increment)
+    wexp_next = W_EXP_MIN if top is None else max(W_EXP_MIN, top + 1)
+    return min(wexp_next, W_EXP_MAX), wexp_next > W_EXP_MAX
+
+
+# -----------------------------------------------------------------------------
 # Storage
 # -----------------------------------------------------------------------------
 
@@ -259,14 +296,8 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     d_next = []
     for j in range(ORDER):
         held = fmul(fmul(dvec[j], alpha[j]), inverse[j])
-        forgot = fmul(held, ilam)
-        if forgot[1] > D_EXP_MAX:
-            value = held if held[1] <= D_EXP_MAX else ((1 << 15) - 1, D_EXP_MAX)
-        elif forgot[0] != 0 and forgot[1] < D_EXP_MIN:
-            value = (1 << 14, D_EXP_MIN)
-            sat_e = True
-        else:
-            value = forgot
+        value, floored = d_select(held, fmul(held, ilam))
+        sat_e |= floored
         d_next.append(value)
 
     # partial gains: b_i = v_i, then b_i += u_ij v_j along row i, v = D f
@@ -286,14 +317,10 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     # U' = U - b conj(f_j) / alpha_j. es' puts the largest stored part at bit
     # U_TOP and is raised further if the products' bound needs it.
     g = [None] + [c_scale(inverse[j - 1], c_conj(f[j])) for j in range(1, ORDER)]
-    es_next = es + ul - U_TOP if ul else es
-    for i in range(ORDER):
-        for j in range(i + 1, ORDER):
-            if taps[i][j][1] is not None and g[j][1] is not None:
-                es_next = max(es_next, taps[i][j][1] + g[j][1] + 4)
-    if not ES_MIN <= es_next <= ES_MAX:
-        es_next = max(ES_MIN, min(ES_MAX, es_next))
-        sat_e = True
+    pairs = [taps[i][j][1] + g[j][1] for i in range(ORDER) for j in range(i + 1, ORDER)
+             if taps[i][j][1] is not None and g[j][1] is not None]
+    es_next, limited = storage_exponent(es, ul, pairs)
+    sat_e |= limited
     acc_lsb = es_next - 31 - GUARD
     upper_next = [[(0, 0)] * ORDER for _ in range(ORDER)]
     for i in range(ORDER):
@@ -318,16 +345,9 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     # W' = W + k e^H with the gain k = b / alpha_8. The exponent of W' is the
     # least that holds the bound |W| + |k| |e| on every part.
     gain = [c_scale(inverse[ORDER - 1], b) for b in gains]
-    top = wl + wexp - 15 if wl else None
-    gain_exps = [ek for _, ek in gain if ek is not None]
-    error_exps = [ee for _, ee in e if ee is not None]
-    if gain_exps and error_exps:
-        increment = max(gain_exps) + max(error_exps) + 3
-        top = increment if top is None else max(top, increment)
-    wexp_next = W_EXP_MIN if top is None else max(W_EXP_MIN, top + 1)
-    if wexp_next > W_EXP_MAX:
-        wexp_next = W_EXP_MAX
-        sat_e = True
+    wexp_next, limited = weight_exponent(wl, wexp, [ek for _, ek in gain if ek is not None],
+                                         [ee for _, ee in e if ee is not None])
+    sat_e |= limited
     acc_lsb = wexp_next - 15 - GUARD
     weights_next = []
     for i in range(ORDER):
