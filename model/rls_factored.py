@@ -27,7 +27,7 @@ D_EXP_MIN = -24
 D_INIT = (25600, 6)
 ES_INIT = 8
 ES_MIN = -128
-ES_MAX = 127
+ES_MAX = 32
 U_TOP = 24
 U_LIMIT = (1 << 31) - 1
 GUARD = 3
@@ -41,6 +41,21 @@ W_EXP_MAX = 14
 
 class LaneOverflow(Exception):
     """A lane sum left the 36-bit accumulator, which the arithmetic must exclude."""
+
+
+class ExponentRange(Exception):
+    """An exponent left its field, which the bounds on the state must exclude."""
+
+
+# Exponent fields: 8 bits for format F, 10 bits for a complex float
+F_EXP_LIMITS = (-128, 127)
+C_EXP_LIMITS = (-512, 511)
+
+
+def in_range(exponent, limits):
+    if not limits[0] <= exponent <= limits[1]:
+        raise ExponentRange(f"exponent {exponent} outside {limits}")
+    return exponent
 
 
 # -----------------------------------------------------------------------------
@@ -100,7 +115,7 @@ def cnorm(re, im, lsb):
         return ZERO_C
     shift = largest.bit_length() - 15
     parts = tuple(max(-32767, min(32767, out_value(v, shift))) for v in (re, im))
-    return parts, largest.bit_length() - 1 + lsb
+    return parts, in_range(largest.bit_length() - 1 + lsb, C_EXP_LIMITS)
 
 
 def c_conj(value):
@@ -135,7 +150,9 @@ def energy(value):
     (re, im), e = value
     if e is None:
         return (0, 0)
-    return normF(re * re + im * im, 28 - 2 * e)
+    value = normF(re * re + im * im, 28 - 2 * e)
+    in_range(value[1], F_EXP_LIMITS)
+    return value
 
 
 def largest_part(rows):
@@ -285,6 +302,7 @@ def update(state, lam, ilam, d, x, z, write_back=True):
     alpha = [normF(lam, 15)]
     for j in range(ORDER):
         alpha.append(fadd(alpha[-1], fmul(dvec[j], energy(f[j]))))
+        in_range(alpha[-1][1], F_EXP_LIMITS)
     sat_r = False
     inverse = []
     for j in range(1, ORDER + 1):

@@ -138,3 +138,8 @@ def test_block_words_round_trip():
         assert all(upper[i][j] == state[0][i][j]
                    for i in range(nm.ORDER) for j in range(i + 1, nm.ORDER))
         assert all(word < 1 << 128 for row in uf.block_words(state) for word in row)
+
+
+def test_exponent_check_fails_out_of_range():
+    with pytest.raises(uf.ExponentRange):
+        uf.cnorm(1 << 20, 0, uf.C_EXP_LIMITS[1])
