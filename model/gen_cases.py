@@ -1208,6 +1208,9 @@ recip.count.hex                                    update
 float_*.hex        ``model/gen_float_cases.py``    pipelined reciprocal, complex-float
                                                    normalizer, adder and scaler of the
                                                    factored update
+scalar_*.hex       ``model/gen_scalar_cases.py``   scalar unit of the factored update
+                                                   (fmul, fadd, the select of d' and
+                                                   the exponents of U' and W')
 =================  ==============================  ===================================
 """)
     return "".join(lines)
