@@ -1211,6 +1211,8 @@ float_*.hex        ``model/gen_float_cases.py``    pipelined reciprocal, complex
 scalar_*.hex       ``model/gen_scalar_cases.py``   scalar unit of the factored update
                                                    (fmul, fadd, the select of d' and
                                                    the exponents of U' and W')
+lane_*.hex         ``model/gen_lane_cases.py``     lane of the factored update (issues
+                                                   and the results of their passes)
 =================  ==============================  ===================================
 """)
     return "".join(lines)

@@ -1,0 +1,514 @@
+// ============================================================================
+// rls_update_lane.sv : multiply-accumulate lane of the factored update
+// ============================================================================
+
+module rls_update_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               gate_force,
+  input  logic               scan_en,
+
+  input  logic               issue_valid,
+  input  logic               issue_first,
+  input  logic               issue_last,
+  input  logic signed [15:0] issue_a_re,
+  input  logic signed [15:0] issue_a_im,
+  input  logic signed [15:0] issue_b_re,
+  input  logic signed [15:0] issue_b_im,
+  input  logic        [1:0]  issue_form,
+  input  logic               issue_negate,
+  input  logic               issue_product_enable,
+  input  logic signed [7:0]  issue_product_shift,
+  input  logic signed [31:0] issue_addend_re,
+  input  logic signed [31:0] issue_addend_im,
+  input  logic signed [7:0]  issue_addend_shift,
+  input  logic               issue_limit,
+  input  logic               issue_normalize,
+  input  logic signed [9:0]  issue_lsb,
+  input  logic        [4:0]  issue_round_shift,
+  input  logic               issue_wide,
+  input  logic        [7:0]  issue_tag,
+
+  output logic               result_valid,
+  output logic               result_float,
+  output logic signed [15:0] result_re,
+  output logic signed [15:0] result_im,
+  output logic signed [9:0]  result_exp,
+  output logic               result_zero,
+  output logic signed [31:0] result_fixed_re,
+  output logic signed [31:0] result_fixed_im,
+  output logic               result_held,
+  output logic               result_limited,
+  output logic        [7:0]  result_tag
+);
+
+  localparam int                 FLOAT_LATENCY = 7;
+  localparam int                 FIXED_LATENCY = 7;
+
+  localparam logic        [1:0]  FORM_CONJ_A   = 2'd1;
+  localparam logic        [1:0]  FORM_CONJ_B   = 2'd2;
+
+  localparam logic signed [35:0] TERM_LIMIT    = 36'sh3_ffff_ffff;
+  localparam logic signed [36:0] WIDE_LIMIT    = 37'sh0_7fff_ffff;
+  localparam logic signed [36:0] NARROW_HIGH   = 37'sd32767;
+  localparam logic signed [36:0] NARROW_LOW    = -37'sd32768;
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+
+  // Left shifts are positive. The magnitude is clamped to 63, which still
+  // shifts every bit out in both directions.
+  function automatic logic [5:0] shift_amount(input logic signed [7:0] shift);
+    logic [7:0] magnitude;
+    magnitude = shift[7] ? 8'(-shift) : 8'(shift);
+    return (magnitude > 8'd63) ? 6'd63 : magnitude[5:0];
+  endfunction
+
+  // Aligned term, mod 2^36 without the limit. With the limit a term outside
+  // +/-(2^34 - 1) is held, -2^34 included. Bit k of the value reaches bit 34
+  // under a left shift of 34 - k or more, so every bit in that reach must
+  // equal the sign.
+  function automatic logic [36:0] align(input logic signed [32:0] value, input logic left,
+                                        input logic [5:0] amount, input logic limit);
+    logic signed [35:0] shifted;
+    logic        [32:0] reach;
+    logic               outside;
+    logic               lowest;
+    for (int k = 0; k < 33; k++) begin
+      reach[k] = left && amount >= 6'(34 - k);
+    end
+    shifted = left ? (36'(value) <<< amount) : 36'(value >>> amount);
+    outside = |((value ^ {33{value[32]}}) & reach);
+    lowest  = value[32] && !outside && !(|(value & ~reach));
+    if (limit && (outside || lowest)) begin
+      return {1'b1, value[32] ? -TERM_LIMIT : TERM_LIMIT};
+    end
+    return {1'b0, shifted};
+  endfunction
+
+  // Symmetric limit of the wide results, so U' never holds -2^31
+  function automatic logic [32:0] limit_fixed(input logic signed [36:0] value, input logic wide);
+    logic signed [36:0] high;
+    logic signed [36:0] low;
+    high = wide ? WIDE_LIMIT : NARROW_HIGH;
+    low  = wide ? -WIDE_LIMIT : NARROW_LOW;
+    if (value > high) begin
+      return {1'b1, high[31:0]};
+    end else if (value < low) begin
+      return {1'b1, low[31:0]};
+    end
+    return {1'b0, value[31:0]};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Lane clock
+  // --------------------------------------------------------------------------
+
+  logic lane_clk;
+  logic lane_active;
+  logic valid_operand;
+  logic valid_partial;
+  logic valid_product;
+  logic valid_aligned;
+  logic valid_sum;
+  logic valid_rounded;
+
+  assign lane_active = issue_valid | valid_operand | valid_partial | valid_product | valid_aligned
+                     | valid_sum | valid_rounded | result_valid;
+
+  rls_clock_gate lane_gate (
+    .clk       (clk),
+    .enable    (lane_active),
+    .force_on  (gate_force),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Operand registers
+  // --------------------------------------------------------------------------
+
+  // Term signs in the order a_re b_re, a_im b_im, a_re b_im, a_im b_re
+  logic [3:0] form_signs;
+  logic [3:0] issue_signs;
+
+  always_comb begin
+    case (issue_form)
+      FORM_CONJ_A: form_signs = 4'b0001;
+      FORM_CONJ_B: form_signs = 4'b0010;
+      default:     form_signs = 4'b0100;
+    endcase
+  end
+
+  assign issue_signs = form_signs ^ {4{issue_negate}};
+
+  logic signed [15:0] operand_a_re;
+  logic signed [15:0] operand_a_im;
+  logic signed [15:0] operand_b_re;
+  logic signed [15:0] operand_b_im;
+  logic        [3:0]  operand_signs;
+  logic signed [7:0]  operand_product_shift;
+  logic signed [31:0] operand_addend_re;
+  logic signed [31:0] operand_addend_im;
+  logic signed [7:0]  operand_addend_shift;
+  logic               operand_first;
+  logic               operand_last;
+  logic               operand_limit;
+  logic               operand_normalize;
+  logic signed [9:0]  operand_lsb;
+  logic        [4:0]  operand_round_shift;
+  logic               operand_wide;
+  logic        [7:0]  operand_tag;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      valid_operand <= 1'b0;
+    end else begin
+      valid_operand <= issue_valid;
+    end
+  end
+
+  // The addend is taken from the first issue of a pass and the output fields
+  // from the last. An issue without a product zeroes operand a, so its term
+  // is exactly zero.
+  always_ff @(posedge lane_clk) begin
+    operand_a_re          <= issue_product_enable ? issue_a_re : 16'sd0;
+    operand_a_im          <= issue_product_enable ? issue_a_im : 16'sd0;
+    operand_b_re          <= issue_b_re;
+    operand_b_im          <= issue_b_im;
+    operand_signs         <= issue_signs;
+    operand_product_shift <= issue_product_shift;
+    operand_addend_re     <= issue_addend_re;
+    operand_addend_im     <= issue_addend_im;
+    operand_addend_shift  <= issue_addend_shift;
+    operand_first         <= issue_first;
+    operand_last          <= issue_last;
+    operand_limit         <= issue_limit;
+    operand_normalize     <= issue_normalize;
+    operand_lsb           <= issue_lsb;
+    operand_round_shift   <= issue_round_shift;
+    operand_wide          <= issue_wide;
+    operand_tag           <= issue_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Multiply, first stage
+  // --------------------------------------------------------------------------
+
+  // Each 16x16 product is split on its second operand into a low byte
+  // (unsigned) and a high byte (signed). Both shifts are decoded here.
+  logic signed [8:0] b_re_low;
+  logic signed [8:0] b_im_low;
+  logic signed [7:0] b_re_high;
+  logic signed [7:0] b_im_high;
+
+  assign b_re_low  = {1'b0, operand_b_re[7:0]};
+  assign b_im_low  = {1'b0, operand_b_im[7:0]};
+  assign b_re_high = operand_b_re[15:8];
+  assign b_im_high = operand_b_im[15:8];
+
+  logic signed [24:0] partial_rr_low;
+  logic signed [23:0] partial_rr_high;
+  logic signed [24:0] partial_ii_low;
+  logic signed [23:0] partial_ii_high;
+  logic signed [24:0] partial_ri_low;
+  logic signed [23:0] partial_ri_high;
+  logic signed [24:0] partial_ir_low;
+  logic signed [23:0] partial_ir_high;
+  logic        [3:0]  partial_signs;
+  logic               partial_product_left;
+  logic        [5:0]  partial_product_amount;
+  logic signed [31:0] partial_addend_re;
+  logic signed [31:0] partial_addend_im;
+  logic               partial_addend_left;
+  logic        [5:0]  partial_addend_amount;
+  logic               partial_first;
+  logic               partial_last;
+  logic               partial_limit;
+  logic               partial_normalize;
+  logic signed [9:0]  partial_lsb;
+  logic        [4:0]  partial_round_shift;
+  logic               partial_wide;
+  logic        [7:0]  partial_tag;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      valid_partial <= 1'b0;
+    end else begin
+      valid_partial <= valid_operand;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    partial_rr_low         <= operand_a_re * b_re_low;
+    partial_rr_high        <= operand_a_re * b_re_high;
+    partial_ii_low         <= operand_a_im * b_im_low;
+    partial_ii_high        <= operand_a_im * b_im_high;
+    partial_ri_low         <= operand_a_re * b_im_low;
+    partial_ri_high        <= operand_a_re * b_im_high;
+    partial_ir_low         <= operand_a_im * b_re_low;
+    partial_ir_high        <= operand_a_im * b_re_high;
+    partial_signs          <= operand_signs;
+    partial_product_left   <= !operand_product_shift[7];
+    partial_product_amount <= shift_amount(operand_product_shift);
+    partial_addend_re      <= operand_addend_re;
+    partial_addend_im      <= operand_addend_im;
+    partial_addend_left    <= !operand_addend_shift[7];
+    partial_addend_amount  <= shift_amount(operand_addend_shift);
+    partial_first          <= operand_first;
+    partial_last           <= operand_last;
+    partial_limit          <= operand_limit;
+    partial_normalize      <= operand_normalize;
+    partial_lsb            <= operand_lsb;
+    partial_round_shift    <= operand_round_shift;
+    partial_wide           <= operand_wide;
+    partial_tag            <= operand_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Multiply, second stage
+  // --------------------------------------------------------------------------
+
+  // A negated term is its partials inverted, plus one for each partial.
+  function automatic logic [32:0] term(input logic signed [24:0] low, input logic signed [23:0] high,
+                                       input logic negate);
+    logic [32:0] low_wide;
+    logic [32:0] high_wide;
+    low_wide  = 33'(low);
+    high_wide = 33'(high) <<< 8;
+    return (low_wide ^ {33{negate}}) + (high_wide ^ {33{negate}}) + {31'd0, negate, 1'b0};
+  endfunction
+
+  logic [32:0] term_rr;
+  logic [32:0] term_ii;
+  logic [32:0] term_ri;
+  logic [32:0] term_ir;
+
+  assign term_rr = term(partial_rr_low, partial_rr_high, partial_signs[3]);
+  assign term_ii = term(partial_ii_low, partial_ii_high, partial_signs[2]);
+  assign term_ri = term(partial_ri_low, partial_ri_high, partial_signs[1]);
+  assign term_ir = term(partial_ir_low, partial_ir_high, partial_signs[0]);
+
+  // The addend has no multiply, so it is aligned a stage ahead of the product.
+  logic [36:0] addend_term_re;
+  logic [36:0] addend_term_im;
+
+  assign addend_term_re = align(33'(partial_addend_re), partial_addend_left, partial_addend_amount,
+                                partial_limit);
+  assign addend_term_im = align(33'(partial_addend_im), partial_addend_left, partial_addend_amount,
+                                partial_limit);
+
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
+  logic               product_left;
+  logic        [5:0]  product_amount;
+  logic signed [35:0] product_addend_re;
+  logic signed [35:0] product_addend_im;
+  logic               product_addend_held;
+  logic               product_first;
+  logic               product_last;
+  logic               product_limit;
+  logic               product_normalize;
+  logic signed [9:0]  product_lsb;
+  logic        [4:0]  product_round_shift;
+  logic               product_wide;
+  logic        [7:0]  product_tag;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      valid_product <= 1'b0;
+    end else begin
+      valid_product <= valid_partial;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    product_re          <= signed'(term_rr + term_ii);
+    product_im          <= signed'(term_ri + term_ir);
+    product_left        <= partial_product_left;
+    product_amount      <= partial_product_amount;
+    product_addend_re   <= addend_term_re[35:0];
+    product_addend_im   <= addend_term_im[35:0];
+    product_addend_held <= addend_term_re[36] | addend_term_im[36];
+    product_first       <= partial_first;
+    product_last        <= partial_last;
+    product_limit       <= partial_limit;
+    product_normalize   <= partial_normalize;
+    product_lsb         <= partial_lsb;
+    product_round_shift <= partial_round_shift;
+    product_wide        <= partial_wide;
+    product_tag         <= partial_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Product alignment
+  // --------------------------------------------------------------------------
+
+  logic [36:0] product_term_re;
+  logic [36:0] product_term_im;
+
+  assign product_term_re = align(product_re, product_left, product_amount, product_limit);
+  assign product_term_im = align(product_im, product_left, product_amount, product_limit);
+
+  logic signed [35:0] aligned_re;
+  logic signed [35:0] aligned_im;
+  logic               aligned_held;
+  logic signed [35:0] aligned_addend_re;
+  logic signed [35:0] aligned_addend_im;
+  logic               aligned_addend_held;
+  logic               aligned_first;
+  logic               aligned_last;
+  logic               aligned_normalize;
+  logic signed [9:0]  aligned_lsb;
+  logic        [4:0]  aligned_round_shift;
+  logic               aligned_wide;
+  logic        [7:0]  aligned_tag;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      valid_aligned <= 1'b0;
+    end else begin
+      valid_aligned <= valid_product;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    aligned_re          <= product_term_re[35:0];
+    aligned_im          <= product_term_im[35:0];
+    aligned_held        <= product_term_re[36] | product_term_im[36];
+    aligned_addend_re   <= product_addend_re;
+    aligned_addend_im   <= product_addend_im;
+    aligned_addend_held <= product_addend_held;
+    aligned_first       <= product_first;
+    aligned_last        <= product_last;
+    aligned_normalize   <= product_normalize;
+    aligned_lsb         <= product_lsb;
+    aligned_round_shift <= product_round_shift;
+    aligned_wide        <= product_wide;
+    aligned_tag         <= product_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulate
+  // --------------------------------------------------------------------------
+
+  // The accumulator wraps at 36 bits. Every pass of the update ends inside
+  // +/-(2^35 - 1), so its sum is exact even where a partial sum wraps.
+  logic signed [35:0] accumulator_re;
+  logic signed [35:0] accumulator_im;
+  logic               sum_held;
+  logic               sum_last;
+  logic               sum_normalize;
+  logic signed [9:0]  sum_lsb;
+  logic        [4:0]  sum_round_shift;
+  logic               sum_wide;
+  logic        [7:0]  sum_tag;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      valid_sum <= 1'b0;
+    end else begin
+      valid_sum <= valid_aligned;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (valid_aligned) begin
+      accumulator_re <= (aligned_first ? aligned_addend_re : accumulator_re) + aligned_re;
+      accumulator_im <= (aligned_first ? aligned_addend_im : accumulator_im) + aligned_im;
+      sum_held       <= (aligned_first ? aligned_addend_held : sum_held) | aligned_held;
+    end
+    sum_last        <= aligned_last;
+    sum_normalize   <= aligned_normalize;
+    sum_lsb         <= aligned_lsb;
+    sum_round_shift <= aligned_round_shift;
+    sum_wide        <= aligned_wide;
+    sum_tag         <= aligned_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Normalized output
+  // --------------------------------------------------------------------------
+
+  logic norm_valid;
+
+  assign norm_valid = valid_sum && sum_last && sum_normalize;
+
+  rls_cfloat_norm norm (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .gate_force   (gate_force),
+    .scan_en      (scan_en),
+    .in_valid     (norm_valid),
+    .in_re        (37'(accumulator_re)),
+    .in_im        (37'(accumulator_im)),
+    .in_lsb       (sum_lsb),
+    .result_valid (),
+    .result_re    (result_re),
+    .result_im    (result_im),
+    .result_exp   (result_exp),
+    .result_zero  (result_zero)
+  );
+
+  // --------------------------------------------------------------------------
+  // Fixed output, round
+  // --------------------------------------------------------------------------
+
+  logic signed [36:0] round_bias;
+  logic signed [36:0] rounded_re;
+  logic signed [36:0] rounded_im;
+  logic        [4:0]  rounded_shift;
+  logic               rounded_wide;
+  logic               rounded_float;
+  logic               rounded_held;
+  logic        [7:0]  rounded_tag;
+
+  assign round_bias = (sum_round_shift != 5'd0) ? (37'sd1 <<< (sum_round_shift - 5'd1)) : 37'sd0;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      valid_rounded <= 1'b0;
+    end else begin
+      valid_rounded <= valid_sum && sum_last;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    rounded_re    <= 37'(accumulator_re) + round_bias;
+    rounded_im    <= 37'(accumulator_im) + round_bias;
+    rounded_shift <= sum_round_shift;
+    rounded_wide  <= sum_wide;
+    rounded_float <= sum_normalize;
+    rounded_held  <= sum_held;
+    rounded_tag   <= sum_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Fixed output, shift and limit
+  // --------------------------------------------------------------------------
+
+  logic [32:0] limited_re;
+  logic [32:0] limited_im;
+
+  assign limited_re = limit_fixed(rounded_re >>> rounded_shift, rounded_wide);
+  assign limited_im = limit_fixed(rounded_im >>> rounded_shift, rounded_wide);
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= valid_rounded;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    result_float    <= rounded_float;
+    result_fixed_re <= limited_re[31:0];
+    result_fixed_im <= limited_im[31:0];
+    result_limited  <= !rounded_float && (limited_re[32] || limited_im[32]);
+    result_held     <= rounded_held;
+    result_tag      <= rounded_tag;
+  end
+
+endmodule

@@ -136,7 +136,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, SRAM and clock-gate wrappers, `rtl/models/` behavioural SRAM models; the arithmetic units of the factored update (`rls_recip_pipeline`, `rls_cfloat_*`, `rls_scalar_unit` in `rtl/factored/`), each with its own bench and not yet in the slice |
+| `rtl/` | SystemVerilog of both levels, SRAM and clock-gate wrappers, `rtl/models/` behavioural SRAM models; the arithmetic units of the factored update (`rls_recip_pipeline`, `rls_cfloat_*`, `rls_scalar_unit`, `rls_update_lane` in `rtl/factored/`), each with its own bench and not yet in the slice |
 | `tb/` | slice and top testbenches, unit benches |
 | `model/` | bit-exact reference model, case generator, model tests, study of a factored update (`rls_factored.py`, `factored_study.py`) and its frame table (`factored_schedule.py`) |
 | `tests/cases/` | generated test vectors (by `model/gen_cases.py` and the unit generators `model/gen_*_cases.py`) |
