@@ -286,6 +286,13 @@ script with every lane latency, the floating adder and the reciprocal each
 one cycle slower, all at once, also found a table of 97 cycles that met
 every check. Any change of a latency needs the script to be run again.
 
+Unit RTL written after this table, in ``rtl/factored/`` with benches of its
+own, has latencies at or below those assumed: the reciprocal 5, the lane 7
+cycles from the last issue of a pass to a normalized or fixed result, the
+floating adder and the scaler 3, fmul and fadd 2 and the d' select 1. The
+script was not run again with those figures, and the lane's timing at
+1.0 GHz is not yet known.
+
 7 Not checked
 =============
 
