@@ -282,9 +282,12 @@ Open:
   cases over 16 seeds, among them lambda 16384 to 32768 with A up to 0.5,
   3000 zero samples, near-silence and a silent coefficient). With A of 0.75
   to 0.9 it misses at lambda 16384 and 32768 (up to 36.1 LSB rms), where
-  W's 16-bit parts set the limit. It needs eight reciprocals an update and
-  a new slice schedule, and has no frame table or RTL yet. Neither the RTL
-  nor its reference model has it yet;
+  W's 16-bit parts set the limit. Its frame table
+  (runs/model_factored_schedule.rst) fits one update in 97 cycles on two
+  lanes, and its arithmetic units (`rtl/factored/`) are bit-exact with it
+  on their own benches. The slice's sequencer, vector file and storage
+  of it are not written, so neither the slice RTL nor its reference model
+  has it yet;
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
