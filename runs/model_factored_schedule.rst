@@ -287,11 +287,19 @@ one cycle slower, all at once, also found a table of 97 cycles that met
 every check. Any change of a latency needs the script to be run again.
 
 Unit RTL written after this table, in ``rtl/factored/`` with benches of its
-own, has latencies at or below those assumed: the reciprocal 5, the lane 7
-cycles from the last issue of a pass to a normalized or fixed result, the
-floating adder and the scaler 3, fmul and fadd 2 and the d' select 1. The
-script was not run again with those figures, and the lane's timing at
-1.0 GHz is not yet known.
+own, has these latencies: the reciprocal 5, the floating adder and the
+scaler 3, fmul and fadd 2, the d' select 1, and the lane 7 cycles from the
+last issue at its ports to a normalized or fixed result. The lane gives
+both kinds of result at one latency, because with 10 and 9 a normalized
+pass followed by a fixed one (steps 21 to 22, 28 to 29 and 53 to 54) would
+return two results in one cycle. Today's 9 cycles count three in front of
+the lane (address, SRAM read, operand select), so counted the same way the
+new lane's results are due 10 cycles after their step, which meets the
+normalized figure of the table and misses the fixed one by a cycle unless
+the operands reach the lane in two. The script was not run again with
+these figures. A scratch synthesis of the lane at 1000 ps on the slow
+corner, unplaced, gave 17,018 cells (13,322 for today's lane by the same
+script) and 198 ps of slack on its worst stage.
 
 7 Not checked
 =============
