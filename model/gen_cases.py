@@ -1041,7 +1041,7 @@ files differ from a fresh run.
 1 File formats
 ==============
 
-Every ``.hex`` file holds one word a line in fixed-width hexadecimal, most
+Every ``.hex`` file of a case holds one word a line in fixed-width hexadecimal, most
 significant digit first, with no comments or blank lines, so it can be read
 with ``$readmemh``. The files of a case are listed below.
 
