@@ -181,7 +181,9 @@ each of 16 states stayed within 16 LSB rms and 256 LSB peak of
 floating-point RLS over 3,000 SAMPLEs, with an excess prediction error below
 0.1 dB. Every state had four rotating coefficients of amplitude 0.25 (plus or
 minus 25%), all excited, and floating-point RLS started from P = 100 I and
-W = 0 with the same lambda and samples. The SNR is that of each real part,
+W = 0 with the same lambda and samples. Its predictions are saturated to the
+range of y (each part limited to -1 and 1 - 2^-15) before either figure is
+taken. The SNR is that of each real part,
 coefficient power over noise power, at amplitude 0.25.
 
 ======  =====  ==========  =========

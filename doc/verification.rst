@@ -241,7 +241,8 @@ and mutants, but not in its bench check or at a release.
 The tracking runs below send the tracking cases of ``tests/cases``, which
 repeat the model's tracking tests on state 0 from reset. Besides the bit-exact
 check, the testbench measures every prediction in the case's windows against
-floating-point RLS from P = 100 I and W = 0, and fails the run on a window
+floating-point RLS from P = 100 I and W = 0, saturated to the range of a
+prediction part as numerics section 6 asks, and fails the run on a window
 outside the limits of the Aldergrove-RLS numerics, section 6. Each case is a
 listed miss, so the runs stand outside the sign-off command's bench, which
 passes a run only on ``BENCH PASS`` and allows 40 s for all runs together

@@ -105,8 +105,8 @@ def limit(values, frac, bits=16):
             + 1j * np.clip(np.round(values.imag * scale), -top, top)) / scale
 
 
-# A prediction is compared with floating-point RLS limited to the full scale
-# of the 16-bit output, which is the closest value that the output can carry.
+# The predictions of floating-point RLS are saturated to the range of y before
+# the deviation and the excess error are taken (numerics section 6).
 def full_scale(values):
     top = 32767 / 32768
     return np.clip(values.real, -1, top) + 1j * np.clip(values.imag, -1, top)
@@ -250,7 +250,7 @@ def run(job):
                 tested.lam = spec["switch"][1] / 32768
         x = history[0] + history[1]
         z = sample + history[0]
-        y_reference = reference.update(to_complex(sample), to_complex(x), to_complex(z))
+        y_reference = full_scale(reference.update(to_complex(sample), to_complex(x), to_complex(z)))
         if form == "factored":
             y_tested = to_complex(tested.update(sample, x, z))
         else:
@@ -258,7 +258,7 @@ def run(job):
         history = (sample, history[0])
         sample = next_sample(index + 1)
         target = to_complex(sample)
-        difference = (y_tested - full_scale(y_reference)) * 32768
+        difference = (y_tested - y_reference) * 32768
         deviation.append(np.concatenate([difference.real, difference.imag]))
         tested_error.append(np.abs(target - y_tested) ** 2)
         reference_error.append(np.abs(target - y_reference) ** 2)

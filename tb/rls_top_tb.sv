@@ -417,7 +417,13 @@ module rls_top_tb;
       window_count[w]++;
       for (int p = 0; p < 8; p++) begin
         fixed     = real'(part(data, p));
+        // saturated to the range of a prediction part, as numerics section 6
+        // compares them
         reference = $bitstoreal(line[128 + 64*p +: 64]);
+        if (reference > 32767.0)
+          reference = 32767.0;
+        if (reference < -32768.0)
+          reference = -32768.0;
         target    = real'(part(line[127:0], p));
         deviation = fixed - reference;
         window_square[w] += deviation * deviation;

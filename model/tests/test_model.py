@@ -38,6 +38,13 @@ def to_complex(values):
     return np.array([complex(re, im) for re, im in values]) / 32768
 
 
+# Floating-point predictions are saturated to the range of y before the
+# figures of numerics section 6 are taken.
+def full_scale(values):
+    top = 32767 / 32768
+    return np.clip(values.real, -1, top) + 1j * np.clip(values.imag, -1, top)
+
+
 class FloatRls:
     def __init__(self, lam):
         self.lam = lam / 32768
@@ -87,7 +94,8 @@ class Run:
             self.saturations += 1
         if check_hermitian and not hermitian(self.matrix):
             self.asymmetric += 1
-        y_float = self.reference.update(to_complex(self.sample), to_complex(x), to_complex(z))
+        y_float = full_scale(self.reference.update(to_complex(self.sample), to_complex(x),
+                                                   to_complex(z)))
         self.history = (self.sample, s_prev)
         self.sample = self.channel.sample(0)
         if self.quiet:
