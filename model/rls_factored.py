@@ -278,8 +278,9 @@ def from_block_words(words):
 # One update
 # -----------------------------------------------------------------------------
 
-def update(state, lam, ilam, d, x, z, write_back=True):
-    """Return (state', y, sat_r, sat_e)."""
+def update(state, lam, ilam, d, x, z, write_back=True, trace=None):
+    """Return (state', y, sat_r, sat_e). A dict given as trace receives the
+    intermediate vectors by name."""
     upper, dvec, es, ul, weights, wl, wexp = state
     sat_e = False
 
@@ -382,6 +383,10 @@ def update(state, lam, ilam, d, x, z, write_back=True):
             row.append(value)
         weights_next.append(row)
 
+    if trace is not None:
+        trace.update(u=u, f=f, alpha=alpha, inverse=inverse, d_next=d_next, v=v, taps=taps,
+                     gains=gains, g=g, es_next=es_next, upper_next=upper_next, e=e, k=gain,
+                     wexp_next=wexp_next, weights_next=weights_next)
     if write_back:
         state_next = (upper_next, d_next, es_next, ul_next, weights_next,
                       largest_part(weights_next).bit_length(), wexp_next)
