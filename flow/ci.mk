@@ -3,7 +3,7 @@
 # =============================================================================
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci-model ci-schedule ci-schedule-bad ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad \
+.PHONY: ci-model ci-schedule ci-schedule-bad ci-engine-table ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad \
   top-orders ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
 
 # Reference model and unit bench
@@ -24,6 +24,13 @@ ci-schedule:
 	@mkdir -p $(CI_BUILD)
 	$(PYTHON) model/factored_schedule.py > $(CI_BUILD)/schedule.log
 	@tail -n 1 $(CI_BUILD)/schedule.log
+
+# The engine's control table must match a fresh run of its generator.
+ci-engine-table:
+	@mkdir -p $(CI_BUILD)
+	$(PYTHON) model/gen_engine_table.py --out $(CI_BUILD)/rls_factored_table_pkg.sv
+	@cmp -s rtl/factored/rls_factored_table_pkg.sv $(CI_BUILD)/rls_factored_table_pkg.sv || { \
+	  echo "ci-engine-table: rtl/factored/rls_factored_table_pkg.sv differs from a fresh run of model/gen_engine_table.py"; exit 1; }
 
 ci-schedule-bad:
 	@mkdir -p $(CI_BUILD)

@@ -14,10 +14,14 @@ LANES = ("lane0", "lane1")
 
 # Issue to result, in cycles. A lane result is usable by an issue
 # `latency` cycles after its own issue.
+# Every unit takes its operands from registers through an operand register
+# and writes its result to a register, which adds two cycles to the unit's
+# own latency. The lane is 7 cycles from its ports, behind a stage that
+# picks the word parts and normalizes U and one that registers the issue.
 LATENCY = {
-    "f": 11, "t": 11, "e": 10, "u_next": 9, "w_next": 9, "y": 9,
-    "energy": 3, "cscale": 3, "fmul": 2, "fadd": 2, "cadd": 3, "recip": 10,
-    "exponent": 1, "es_next": 1, "wexp_next": 2, "hold": 1, "u_track": 1, "w_track": 1,
+    "f": 11, "t": 11, "e": 11, "u_next": 11, "w_next": 11, "y": 11,
+    "energy": 5, "cscale": 5, "fmul": 4, "fadd": 4, "cadd": 5, "recip": 7,
+    "exponent": 1, "es_next": 3, "wexp_next": 3, "hold": 3, "u_track": 1, "w_track": 1,
     "config_read": 2, "config_write": 1, "enable": 1, "result": 1,
     "read": 2, "write": 1,
 }
@@ -36,11 +40,16 @@ SRAMS = ("p_left", "p_right", "weights")
 READ_WORDS = 2
 WRITE_WORDS = 2
 READ_EARLY = 2
+
+# A word read in cycle r is in its read register from r + READ_LEAD, where
+# a lane issue of that cycle or later takes it.
+READ_LEAD = 2
 WRITE_SLIP = 2
 
-# A write is issued two cycles after its last datum is usable, one cycle
-# to assemble the word in the write register and one for the SRAM.
-WRITE_GAP = 2
+# A write is issued in the cycle in which its last datum is usable, from
+# the write register that collected the data. The register is held from
+# its first datum.
+WRITE_GAP = 0
 
 # Units whose results accumulate inside the unit, so one frame may hold the
 # work of one slot only.
@@ -496,8 +505,8 @@ class Scheduler:
         # reads as late as the first use allows, earlier on a busy port
         for read in sorted(job.reads, key=lambda r: min(u.cycle for u in r.uses)):
             memory, word = read.word
-            need = min(min(u.cycle for u in read.uses) + 1, high)
-            last = max(u.cycle for u in read.uses) + 2
+            need = min(min(u.cycle for u in read.uses) - READ_LEAD, high)
+            last = max(u.cycle for u in read.uses)
             floor = max(low, need - READ_EARLY)
             if read.version == "new":
                 write = [w for w in writers[read.word].writes if w.word == read.word][0]
@@ -506,10 +515,10 @@ class Scheduler:
                 if not self.free(claims, memory, cycle):
                     continue
                 if not all(self.free(claims, "buffer." + memory, c, READ_WORDS)
-                           for c in range(cycle + 1, last + 1)):
+                           for c in range(cycle + READ_LEAD, last + 1)):
                     continue
                 claims[(memory, cycle % self.length)] += 1
-                for c in range(cycle + 1, last + 1):
+                for c in range(cycle + READ_LEAD, last + 1):
                     claims[("buffer." + memory, c % self.length)] += 1
                 read.cycle = cycle
                 break
@@ -520,14 +529,15 @@ class Scheduler:
         for write in job.writes:
             memory, word = write.word
             earliest = max(self.ready(d) for d in write.deps) + WRITE_GAP
+            first = min(self.ready(d) for d in write.deps if self.update.events[d].unit == "lane")
             for cycle in range(earliest, min(earliest + WRITE_SLIP, limit(write, self.length) + 1)):
                 if not self.free(claims, memory, cycle):
                     continue
                 if not all(self.free(claims, "wbuf." + memory, c, WRITE_WORDS)
-                           for c in range(earliest - 1, cycle + 1)):
+                           for c in range(first, cycle + 1)):
                     continue
                 claims[(memory, cycle % self.length)] += 1
-                for c in range(earliest - 1, cycle + 1):
+                for c in range(first, cycle + 1):
                     claims[("wbuf." + memory, c % self.length)] += 1
                 write.cycle = cycle
                 break
@@ -666,7 +676,7 @@ def check(rows, length):
     live = defaultdict(list)
     for row in rows:
         for memory, word, version in row["words"]:
-            served = [r for r in reads[(memory, word)] if r["cycle"] <= row["cycle"] + 1]
+            served = [r for r in reads[(memory, word)] if r["cycle"] <= row["cycle"] - READ_LEAD]
             if not served:
                 errors.append("%s at %d: no read of %s" % (row["name"], row["cycle"], word))
                 continue
@@ -676,11 +686,11 @@ def check(rows, length):
             if got != version:
                 errors.append("%s at %d reads %s %s, needs %s"
                               % (row["name"], row["cycle"], got, word, version))
-            live[read["name"]].append(row["cycle"] + 2)
+            live[read["name"]].append(row["cycle"])
     occupancy = Counter()
     for name, uses in live.items():
         read = by_name[name]
-        for cycle in range(read["cycle"] + 1, max(uses) + 1):
+        for cycle in range(read["cycle"] + READ_LEAD, max(uses) + 1):
             occupancy[(read["unit"], fold(cycle))] += 1
     for (memory, cycle), count in sorted(occupancy.items()):
         if count > READ_WORDS:
@@ -693,7 +703,9 @@ def check(rows, length):
             ready = max(by_name[d]["cycle"] + by_name[d]["latency"] for d in write["deps"])
             if write["cycle"] < ready + WRITE_GAP:
                 errors.append("%s at %d, data ready at %d" % (write["name"], write["cycle"], ready))
-            for cycle in range(ready + 1, write["cycle"] + 1):
+            first = min(by_name[d]["cycle"] + by_name[d]["latency"] for d in write["deps"]
+                        if by_name[d]["kind"] == "lane")
+            for cycle in range(first, write["cycle"] + 1):
                 pending[(write["unit"], fold(cycle))] += 1
     for (memory, cycle), count in sorted(pending.items()):
         if count > WRITE_WORDS:
@@ -847,7 +859,7 @@ def critical_path(rows, end):
                 before = by_name["%s.%d" % (row["name"].split(".")[0], index - 1)]
                 found.append((before, before["cycle"] + 1))
         for memory, word, version in row["words"]:
-            served = [r for r in reads[(memory, word)] if r["cycle"] <= row["cycle"] + 1]
+            served = [r for r in reads[(memory, word)] if r["cycle"] <= row["cycle"] - READ_LEAD]
             read = max(served, key=lambda r: r["cycle"])
             if version == "new":
                 found.append((read, read["cycle"] - 1))

@@ -2,7 +2,9 @@
 // rls_update_lane.sv : multiply-accumulate lane of the factored update
 // ============================================================================
 
-module rls_update_lane (
+module rls_update_lane #(
+  parameter int TAG_WIDTH = 8
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               gate_force,
@@ -27,7 +29,7 @@ module rls_update_lane (
   input  logic signed [9:0]  issue_lsb,
   input  logic        [4:0]  issue_round_shift,
   input  logic               issue_wide,
-  input  logic        [7:0]  issue_tag,
+  input  logic [TAG_WIDTH-1:0]  issue_tag,
 
   output logic               result_valid,
   output logic               result_float,
@@ -39,7 +41,7 @@ module rls_update_lane (
   output logic signed [31:0] result_fixed_im,
   output logic               result_held,
   output logic               result_limited,
-  output logic        [7:0]  result_tag
+  output logic [TAG_WIDTH-1:0]  result_tag
 );
 
   localparam int                 FLOAT_LATENCY = 7;
@@ -159,7 +161,7 @@ module rls_update_lane (
   logic signed [9:0]  operand_lsb;
   logic        [4:0]  operand_round_shift;
   logic               operand_wide;
-  logic        [7:0]  operand_tag;
+  logic [TAG_WIDTH-1:0]  operand_tag;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -230,7 +232,7 @@ module rls_update_lane (
   logic signed [9:0]  partial_lsb;
   logic        [4:0]  partial_round_shift;
   logic               partial_wide;
-  logic        [7:0]  partial_tag;
+  logic [TAG_WIDTH-1:0]  partial_tag;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -313,7 +315,7 @@ module rls_update_lane (
   logic signed [9:0]  product_lsb;
   logic        [4:0]  product_round_shift;
   logic               product_wide;
-  logic        [7:0]  product_tag;
+  logic [TAG_WIDTH-1:0]  product_tag;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -363,7 +365,7 @@ module rls_update_lane (
   logic signed [9:0]  aligned_lsb;
   logic        [4:0]  aligned_round_shift;
   logic               aligned_wide;
-  logic        [7:0]  aligned_tag;
+  logic [TAG_WIDTH-1:0]  aligned_tag;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -403,7 +405,7 @@ module rls_update_lane (
   logic signed [9:0]  sum_lsb;
   logic        [4:0]  sum_round_shift;
   logic               sum_wide;
-  logic        [7:0]  sum_tag;
+  logic [TAG_WIDTH-1:0]  sum_tag;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -462,7 +464,7 @@ module rls_update_lane (
   logic               rounded_wide;
   logic               rounded_float;
   logic               rounded_held;
-  logic        [7:0]  rounded_tag;
+  logic [TAG_WIDTH-1:0]  rounded_tag;
 
   assign round_bias = (sum_round_shift != 5'd0) ? (37'sd1 <<< (sum_round_shift - 5'd1)) : 37'sd0;
 
