@@ -20,7 +20,7 @@ help:
 # The CI test command: sources first, then the slice through global
 # placement and the early sign-off runs of both levels.
 test:
-	$(MAKE) -j 4 ci-model ci-schedule ci-schedule-bad ci-engine-table ci-float-units-bad ci-scalar-bad ci-lane-bad ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad ci-lock ci-freeze ci-freeze-bad formal-history formal-history-bad ci-slice-function ci-top-function
+	$(MAKE) -j 4 ci-model ci-schedule ci-schedule-bad ci-engine-table ci-engine-bad ci-float-units-bad ci-scalar-bad ci-lane-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad ci-lock ci-freeze ci-freeze-bad formal-history formal-history-bad ci-slice-function ci-top-function
 	$(MAKE) ci-slice-early ci-top-early ci-flow-bad
 
 FORCE:

@@ -2,12 +2,17 @@
   "top": "rls_slice",
   "files": [
     "rtl/rls_slice_pkg.sv",
+    "rtl/rls_cfloat_pkg.sv",
+    "rtl/rls_factored_table_pkg.sv",
     "rtl/rls_clock_gate.sv",
     "rtl/rls_sram_256x128.sv",
-    "rtl/rls_recip.sv",
-    "rtl/rls_lane.sv",
-    "rtl/rls_memory_port.sv",
-    "rtl/rls_vector_file.sv",
+    "rtl/rls_cfloat_norm.sv",
+    "rtl/rls_cfloat_add.sv",
+    "rtl/rls_cfloat_scale.sv",
+    "rtl/rls_recip_pipeline.sv",
+    "rtl/rls_scalar_unit.sv",
+    "rtl/rls_update_lane.sv",
+    "rtl/rls_factored_engine.sv",
     "rtl/rls_input_queue.sv",
     "rtl/rls_config_bank.sv",
     "rtl/rls_result_stage.sv",

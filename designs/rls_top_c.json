@@ -2,12 +2,17 @@
   "top": "rls_top",
   "files": [
     "build/rls_slice_c/rtl/rls_slice_pkg.sv",
+    "build/rls_slice_c/rtl/rls_cfloat_pkg.sv",
+    "build/rls_slice_c/rtl/rls_factored_table_pkg.sv",
     "build/rls_slice_c/rtl/rls_clock_gate.sv",
     "build/rls_slice_c/rtl/rls_sram_256x128.sv",
-    "build/rls_slice_c/rtl/rls_recip.sv",
-    "build/rls_slice_c/rtl/rls_lane.sv",
-    "build/rls_slice_c/rtl/rls_memory_port.sv",
-    "build/rls_slice_c/rtl/rls_vector_file.sv",
+    "build/rls_slice_c/rtl/rls_cfloat_norm.sv",
+    "build/rls_slice_c/rtl/rls_cfloat_add.sv",
+    "build/rls_slice_c/rtl/rls_cfloat_scale.sv",
+    "build/rls_slice_c/rtl/rls_recip_pipeline.sv",
+    "build/rls_slice_c/rtl/rls_scalar_unit.sv",
+    "build/rls_slice_c/rtl/rls_update_lane.sv",
+    "build/rls_slice_c/rtl/rls_factored_engine.sv",
     "build/rls_slice_c/rtl/rls_input_queue.sv",
     "build/rls_slice_c/rtl/rls_config_bank.sv",
     "build/rls_slice_c/rtl/rls_result_stage.sv",

@@ -3,7 +3,7 @@
 # =============================================================================
 --- a/rtl/rls_sequencer.sv
 +++ b/rtl/rls_sequencer.sv
-@@ -240,7 +240,7 @@
+@@ -230,7 +230,7 @@
        writeback_enable <= '0;
        below_threshold  <= '0;
      end else if (threshold_step) begin

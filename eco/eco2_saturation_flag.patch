@@ -32,16 +32,16 @@
  endmodule
 --- a/rtl/rls_sequencer.sv
 +++ b/rtl/rls_sequencer.sv
-@@ -62,7 +62,7 @@
-   output logic [127:0]       data_word,
-   input  logic [127:0]       prediction,
+@@ -52,7 +52,7 @@
+   input  logic [79:0]        config_read_data,
+ 
    output logic               result_push,
 -  output logic [161:0]       result_word,
 +  output logic [162:0]       result_word,
    input  logic               result_full,
    input  logic               result_send
  );
-@@ -415,6 +415,24 @@
+@@ -319,6 +319,24 @@
    end
  
    // --------------------------------------------------------------------------
@@ -63,10 +63,10 @@
 +  end
 +
 +  // --------------------------------------------------------------------------
-   // Reciprocal unit
+   // Configuration result data
    // --------------------------------------------------------------------------
  
-@@ -453,6 +471,7 @@
+@@ -342,6 +360,7 @@
    logic       token_updated;
    logic       token_below;
    logic       token_sample;
@@ -74,10 +74,10 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -470,10 +489,11 @@
+@@ -359,10 +378,11 @@
  
    always_ff @(posedge clk) begin
-     if (frame_end && slot_valid[second_slot]) begin
+     if (frame_last && slot_valid[second_slot]) begin
 -      token_entry   <= second_entry;
 -      token_sample  <= second_kind == KIND_SAMPLE;
 -      token_updated <= writeback_enable[second_slot];
@@ -90,7 +90,7 @@
      end
    end
  
-@@ -482,6 +502,7 @@
+@@ -371,6 +391,7 @@
    assign release_entry = token_entry;
  
    assign result_word = {
@@ -100,12 +100,12 @@
      token_sample ? entry_snr[token_entry] : 16'd0,
 --- a/rtl/rls_slice.sv
 +++ b/rtl/rls_slice.sv
-@@ -149,7 +149,7 @@
-   logic [127:0]       data_word;
-   logic [127:0]       prediction;
-   logic               result_push;
--  logic [161:0]       result_word;
-+  logic [162:0]       result_word;
-   logic               result_full;
-   logic               result_send;
+@@ -126,7 +126,7 @@
+   logic [79:0]   config_read_data;
+ 
+   logic          result_push;
+-  logic [161:0]  result_word;
++  logic [162:0]  result_word;
+   logic          result_full;
+   logic          result_send;
  

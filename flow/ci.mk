@@ -3,22 +3,13 @@
 # =============================================================================
 CI_BUILD := $(BUILD)/ci
 
-.PHONY: ci-model ci-schedule ci-schedule-bad ci-engine-table ci-recip ci-recip-bad ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad \
+.PHONY: ci-model ci-schedule ci-schedule-bad ci-engine-table ci-xcheck ci-reset-paths ci-reset-paths-bad ci-top-tracking ci-top-tracking-bad \
   top-orders ci-lock ci-slice-function ci-top-function ci-slice-early ci-top-early
 
 # Reference model and unit bench
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
 
-ci-recip:
-	@mkdir -p $(CI_BUILD)/recip
-	verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module rls_recip_tb \
-	  -Mdir $(CI_BUILD)/recip/obj rtl/rls_recip.sv tb/rls_recip_tb.sv > $(CI_BUILD)/recip/build.log 2>&1 \
-	  || { tail -20 $(CI_BUILD)/recip/build.log; exit 1; }
-	$(CI_BUILD)/recip/obj/Vrls_recip_tb | tee $(CI_BUILD)/recip/run.log | tail -n 2
-	@tail -n 20 $(CI_BUILD)/recip/run.log | grep -q "^BENCH PASS"
-
-# The bound check must fail when the bound is set below the unit's 9 cycles.
 # Frame table of the factored update, and its checker on a broken table
 ci-schedule:
 	@mkdir -p $(CI_BUILD)
@@ -29,20 +20,14 @@ ci-schedule:
 ci-engine-table:
 	@mkdir -p $(CI_BUILD)
 	$(PYTHON) model/gen_engine_table.py --out $(CI_BUILD)/rls_factored_table_pkg.sv
-	@cmp -s rtl/factored/rls_factored_table_pkg.sv $(CI_BUILD)/rls_factored_table_pkg.sv || { \
-	  echo "ci-engine-table: rtl/factored/rls_factored_table_pkg.sv differs from a fresh run of model/gen_engine_table.py"; exit 1; }
+	@cmp -s rtl/rls_factored_table_pkg.sv $(CI_BUILD)/rls_factored_table_pkg.sv || { \
+	  echo "ci-engine-table: rtl/rls_factored_table_pkg.sv differs from a fresh run of model/gen_engine_table.py"; exit 1; }
 
 ci-schedule-bad:
 	@mkdir -p $(CI_BUILD)
 	@if $(PYTHON) model/factored_schedule.py --bad > $(CI_BUILD)/schedule-bad.log 2>&1; then \
 	  echo "ci-schedule-bad: the checker passed a broken table"; exit 1; fi
 	@grep "^FAIL" $(CI_BUILD)/schedule-bad.log
-
-ci-recip-bad: ci-recip
-	$(CI_BUILD)/recip/obj/Vrls_recip_tb +recip_bound=8 > $(CI_BUILD)/recip/bad.log 2>&1 || true
-	@if tail -n 20 $(CI_BUILD)/recip/bad.log | grep -q "^BENCH PASS"; then \
-	  echo "ci-recip-bad: the bench passed with a bound of 8"; exit 1; fi
-	@tail -n 20 $(CI_BUILD)/recip/bad.log | grep "^BENCH FAIL"
 
 # Four-state run of both levels
 ci-xcheck:

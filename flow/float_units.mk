@@ -2,8 +2,8 @@
 # float_units.mk : bench of the factored update's arithmetic units
 # =============================================================================
 FLOAT_BUILD := $(BUILD)/ci/float_units
-FLOAT_RTL   := rtl/rls_clock_gate.sv rtl/factored/rls_cfloat_pkg.sv rtl/factored/rls_recip_pipeline.sv rtl/factored/rls_cfloat_norm.sv \
-  rtl/factored/rls_cfloat_add.sv rtl/factored/rls_cfloat_scale.sv
+FLOAT_RTL   := rtl/rls_clock_gate.sv rtl/rls_cfloat_pkg.sv rtl/rls_recip_pipeline.sv rtl/rls_cfloat_norm.sv \
+  rtl/rls_cfloat_add.sv rtl/rls_cfloat_scale.sv
 FLOAT_ICG   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 FLOAT_BENCH := $(FLOAT_RTL) $(FLOAT_ICG) tb/rls_float_units_tb.sv
 

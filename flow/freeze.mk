@@ -27,7 +27,7 @@ ci-freeze:
 ci-freeze-bad:
 	@rm -rf $(BUILD)/freeze_bad && mkdir -p $(BUILD)/freeze_bad
 	@cp -r rtl runs Makefile flow $(BUILD)/freeze_bad/
-	@echo "// changed" >> $(BUILD)/freeze_bad/rtl/rls_lane.sv
+	@echo "// changed" >> $(BUILD)/freeze_bad/rtl/rls_sequencer.sv
 	@if $(MAKE) --no-print-directory -C $(BUILD)/freeze_bad ci-freeze > $(BUILD)/freeze_bad/check.log 2>&1; then \
 	  echo "freeze: the check passed on a changed file"; exit 1; fi
 	@grep -q "the RTL differs" $(BUILD)/freeze_bad/check.log || { cat $(BUILD)/freeze_bad/check.log; exit 1; }

@@ -2,7 +2,7 @@
 # lane.mk : bench of the factored update's lane
 # =============================================================================
 LANE_BUILD := $(BUILD)/ci/lane
-LANE_RTL   := rtl/rls_clock_gate.sv rtl/factored/rls_cfloat_pkg.sv rtl/factored/rls_cfloat_norm.sv rtl/factored/rls_update_lane.sv
+LANE_RTL   := rtl/rls_clock_gate.sv rtl/rls_cfloat_pkg.sv rtl/rls_cfloat_norm.sv rtl/rls_update_lane.sv
 LANE_ICG   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LANE_CASES := lane_issues.hex lane_results.hex lane_count.hex
 

@@ -3,7 +3,7 @@
 # =============================================================================
 SCALAR_BUILD := $(BUILD)/ci/scalar
 SCALAR_ICG   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SCALAR_BENCH := rtl/rls_clock_gate.sv rtl/factored/rls_scalar_unit.sv $(SCALAR_ICG) tb/rls_scalar_unit_tb.sv
+SCALAR_BENCH := rtl/rls_clock_gate.sv rtl/rls_scalar_unit.sv $(SCALAR_ICG) tb/rls_scalar_unit_tb.sv
 
 SCALAR_CASES := scalar_fmul.hex scalar_fadd.hex scalar_select.hex scalar_storage.hex \
   scalar_weight.hex scalar_count.hex

@@ -25,8 +25,8 @@ module rls_input_queue (
   output logic [2:0][5:0]  entry_tag,
   output logic [2:0][15:0] entry_snr,
 
-  input  logic [1:0]       operand_entry,
-  output logic [383:0]     operand_data
+  input  logic [1:0][1:0]  operand_entry,
+  output logic [1:0][383:0] operand_data
 );
 
   // --------------------------------------------------------------------------
@@ -120,12 +120,15 @@ module rls_input_queue (
     assign entry_snr[e]   = entry_data[e][415:400];
   end
 
-  always_comb begin
-    case (operand_entry)
-      2'd0:    operand_data = entry_data[0][383:0];
-      2'd1:    operand_data = entry_data[1][383:0];
-      default: operand_data = entry_data[2][383:0];
-    endcase
+  // Operands of the ph1 and ph2 operations
+  for (genvar half = 0; half < 2; half++) begin : gen_operand
+    always_comb begin
+      case (operand_entry[half])
+        2'd0:    operand_data[half] = entry_data[0][383:0];
+        2'd1:    operand_data[half] = entry_data[1][383:0];
+        default: operand_data[half] = entry_data[2][383:0];
+      endcase
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -1,9 +1,10 @@
 // ============================================================================
-// rls_sequencer.sv : two-slot frame schedule and slice control
+// rls_sequencer.sv : two-slot frames and slice control
 // ============================================================================
 
 module rls_sequencer
   import rls_slice_pkg::*;
+  import rls_factored_table_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
@@ -20,21 +21,29 @@ module rls_sequencer
   input  logic [2:0][5:0]    entry_tag,
   input  logic [2:0][15:0]   entry_snr,
 
-  output logic               instr_valid,
-  output logic [2:0]         instr_segment,
-  output logic [4:0]         instr_count,
-  output logic               instr_slot,
-  output logic [1:0]         instr_entry,
-  output logic [1:0]         instr_memory,
+  output logic               frame_start,
+  input  logic               frame_idle,
+  input  logic               frame_last,
+  output logic               start_valid,
+  output logic [2:0]         start_kind,
+  output logic [4:0]         start_state,
+  output logic [1:0][1:0]    operand_entry,
+  output logic [15:0]        ph1_value,
+  output logic               ph1_writeback,
+
+  input  logic               engine_config_valid,
+  input  logic [7:0]         engine_es,
+  input  logic [4:0]         engine_ul,
+  input  logic [4:0]         engine_wexp,
+  input  logic [4:0]         engine_wl,
+  input  logic [15:0]        engine_ilam_mant,
+  input  logic [7:0]         engine_ilam_exp,
+  input  logic               sat_recip,
+  input  logic               sat_exp,
+  input  logic [127:0]       prediction,
 
   output logic               sweep_valid,
   output logic [7:0]         sweep_address,
-  output logic               read_valid,
-  output logic [1:0]         read_memory,
-  output logic [7:0]         read_address,
-  output logic [4:0]         write_state,
-  output logic               write_enable,
-  output logic               write_initial,
 
   output logic               config_write,
   output logic [4:0]         config_write_state,
@@ -42,30 +51,16 @@ module rls_sequencer
   output logic [4:0]         config_read_state,
   input  logic [79:0]        config_read_data,
 
-  output logic               recip_start,
-  output logic               recip_mode,
-  output logic [15:0]        recip_sigma_mant,
-  output logic [7:0]         recip_sigma_exp,
-  output logic [15:0]        recip_lambda,
-  output logic [15:0]        recip_ilam_mant,
-  output logic [7:0]         recip_ilam_exp,
-  output logic [3:0]         recip_shift,
-  input  logic [1:0][3:0]    slot_shift,
-  input  logic [15:0]        sigma_next_mant,
-  input  logic [7:0]         sigma_next_exp,
-  input  logic [15:0]        ilam_next_mant,
-  input  logic [7:0]         ilam_next_exp,
-  input  logic               sat_recip,
-  input  logic               sat_exp,
-
-  output logic               data_write,
-  output logic [127:0]       data_word,
-  input  logic [127:0]       prediction,
   output logic               result_push,
   output logic [161:0]       result_word,
   input  logic               result_full,
   input  logic               result_send
 );
+
+  localparam int STEP_CONFIG_MERGE  = CONFIG_WRITE_CYCLE - 1;
+  localparam int STEP_CONFIG_WRITE  = CONFIG_WRITE_CYCLE;
+  localparam int STEP_RESULT_READ   = CONFIG_WRITE_CYCLE + 1;
+  localparam int STEP_RESULT_DATA   = CONFIG_WRITE_CYCLE + 2;
 
   // --------------------------------------------------------------------------
   // Phase and frame step
@@ -74,32 +69,25 @@ module rls_sequencer
   typedef enum logic [1:0] {
     PHASE_SWEEP,
     PHASE_CREDIT,
-    PHASE_IDLE,
     PHASE_RUN
   } phase_t;
 
   phase_t     phase;
   logic [7:0] sweep_count;
   logic [6:0] step;
-  logic       frame_start;
-  logic       frame_end;
+  logic       running;
 
-  // Slot parity selects the slot in the first half of its update (ph1); the
-  // other slot runs the second half (ph2) in the same frame.
-  logic       parity;
+  // The slot in the first half of its update (ph1) in the current frame; the
+  // other slot runs the second half (ph2).
   logic       first_slot;
   logic       second_slot;
 
-  assign first_slot  = parity;
-  assign second_slot = ~parity;
-  assign frame_end   = phase == PHASE_RUN && step == 7'(FRAME_STEPS - 1);
+  assign second_slot = ~first_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase       <= PHASE_SWEEP;
       sweep_count <= '0;
-      step        <= '0;
-      parity      <= 1'b0;
     end else begin
       case (phase)
         PHASE_SWEEP: begin
@@ -111,23 +99,27 @@ module rls_sequencer
         PHASE_CREDIT: begin
           sweep_count <= sweep_count + 8'd1;
           if (sweep_count == 8'd4) begin
-            phase <= PHASE_IDLE;
-          end
-        end
-        PHASE_IDLE: begin
-          if (frame_start) begin
             phase <= PHASE_RUN;
-            step  <= '0;
           end
         end
-        default: begin
-          step <= step + 7'd1;
-          if (frame_end) begin
-            phase  <= PHASE_IDLE;
-            parity <= ~parity;
-          end
-        end
+        default: ;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running    <= 1'b0;
+      step       <= '0;
+      first_slot <= 1'b0;
+    end else if (frame_start) begin
+      running    <= 1'b1;
+      step       <= '0;
+      first_slot <= ~first_slot;
+    end else if (frame_last) begin
+      running <= 1'b0;
+    end else if (running) begin
+      step <= step + 7'd1;
     end
   end
 
@@ -151,7 +143,6 @@ module rls_sequencer
   logic [1:0]      results_owed;
   logic            room;
 
-  // A state already in the second-half slot is held until its write-back ends.
   always_comb begin
     case (head_entry)
       2'd0:    head_state = entry_state[0][6:2];
@@ -160,68 +151,67 @@ module rls_sequencer
     endcase
   end
 
-  assign head_admit  = head_valid && !(slot_valid[second_slot] && head_state == slot_state[second_slot]);
-  assign room        = results_owed < 2'd2;
+  // The ph1 operation of the last frame moves to ph2 with the next frame, so
+  // a request for its state is held until that write-back has ended.
+  assign head_admit = head_valid && !(slot_valid[first_slot] && head_state == slot_state[first_slot]);
+  assign room       = results_owed < 2'd2;
 
-  // A frame with a second-half operation leaves one result at its end.
+  // A frame starts one cycle after the last, once the retired result counts.
   always_comb begin
-    if (phase != PHASE_IDLE) begin
-      frame_start = 1'b0;
-    end else if (slot_valid[second_slot]) begin
-      frame_start = room;
-    end else begin
-      frame_start = head_admit;
+    frame_start = 1'b0;
+    if (phase == PHASE_RUN && frame_idle && !frame_last) begin
+      frame_start = slot_valid[first_slot] ? room : head_admit;
     end
   end
 
-  assign head_pop = frame_start && head_admit;
+  assign head_pop    = frame_start && head_admit;
+  assign start_valid = head_admit;
+  assign start_kind  = entry_kind[head_entry];
+  assign start_state = head_state;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-    end else if (head_pop) begin
-      slot_valid[first_slot] <= 1'b1;
-    end else if (frame_end) begin
-      slot_valid[second_slot] <= 1'b0;
+    end else if (frame_start) begin
+      slot_valid[second_slot] <= head_admit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_pop) begin
-      slot_entry[first_slot] <= head_entry;
-      slot_kind[first_slot]  <= entry_kind[head_entry];
-      slot_state[first_slot] <= head_state;
+      slot_entry[second_slot] <= head_entry;
+      slot_kind[second_slot]  <= entry_kind[head_entry];
+      slot_state[second_slot] <= head_state;
     end
   end
 
   logic [2:0]  first_kind;
   logic [2:0]  second_kind;
-  logic [4:0]  first_state;
   logic [4:0]  second_state;
   logic [1:0]  first_entry;
   logic [1:0]  second_entry;
-  logic [15:0] first_value;
   logic [31:0] second_value;
   logic        first_active;
   logic        second_active;
 
   assign first_kind    = slot_kind[first_slot];
   assign second_kind   = slot_kind[second_slot];
-  assign first_state   = slot_state[first_slot];
   assign second_state  = slot_state[second_slot];
   assign first_entry   = slot_entry[first_slot];
   assign second_entry  = slot_entry[second_slot];
   assign second_value  = entry_value[second_entry];
+  assign first_active  = running && slot_valid[first_slot];
+  assign second_active = running && slot_valid[second_slot];
+
+  assign operand_entry = {second_entry, first_entry};
 
   always_comb begin
     case (first_entry)
-      2'd0:    first_value = entry_value[0][15:0];
-      2'd1:    first_value = entry_value[1][15:0];
-      default: first_value = entry_value[2][15:0];
+      2'd0:    ph1_value = entry_value[0][15:0];
+      2'd1:    ph1_value = entry_value[1][15:0];
+      default: ph1_value = entry_value[2][15:0];
     endcase
   end
-  assign first_active  = phase == PHASE_RUN && slot_valid[first_slot];
-  assign second_active = phase == PHASE_RUN && slot_valid[second_slot];
 
   // --------------------------------------------------------------------------
   // Write-back enable and threshold flag
@@ -232,7 +222,7 @@ module rls_sequencer
   logic       snr_below_threshold;
   logic       threshold_step;
 
-  assign threshold_step      = first_active && step == 7'(STEP_THRESHOLD);
+  assign threshold_step      = first_active && step == 7'd0;
   assign snr_below_threshold = entry_snr[first_entry] < config_read_data[55:40];
 
   always_ff @(posedge clk) begin
@@ -245,106 +235,7 @@ module rls_sequencer
     end
   end
 
-  assign write_state   = second_state;
-  assign write_enable  = writeback_enable[second_slot];
-  assign write_initial = second_kind == KIND_RESET_MATRIX;
-
-  // --------------------------------------------------------------------------
-  // Lane instruction issue
-  // --------------------------------------------------------------------------
-
-  logic [2:0] segment;
-  logic [4:0] count;
-  logic       segment_second;
-  logic       issue_valid;
-  logic       issue_slot;
-  logic [2:0] issue_kind;
-  logic [3:0] issue_block;
-
-  always_comb begin
-    if (step < 7'(STEP_PROJECT)) begin
-      segment = SEG_GAIN;
-      count   = 5'(step - 7'(STEP_GAIN));
-    end else if (step < 7'(STEP_ERROR)) begin
-      segment = SEG_PROJECT;
-      count   = 5'(step - 7'(STEP_PROJECT));
-    end else if (step < 7'(STEP_ENERGY)) begin
-      segment = SEG_ERROR;
-      count   = 5'(step - 7'(STEP_ERROR));
-    end else if (step < 7'(STEP_WEIGHT)) begin
-      segment = SEG_ENERGY;
-      count   = 5'(step - 7'(STEP_ENERGY));
-    end else if (step < 7'(STEP_MATRIX)) begin
-      segment = SEG_WEIGHT;
-      count   = 5'(step - 7'(STEP_WEIGHT));
-    end else if (step < 7'(STEP_PREDICT)) begin
-      segment = SEG_MATRIX;
-      count   = 5'(step - 7'(STEP_MATRIX));
-    end else begin
-      segment = SEG_PREDICT;
-      count   = 5'(step - 7'(STEP_PREDICT));
-    end
-  end
-
-  assign segment_second = segment == SEG_GAIN || segment == SEG_WEIGHT || segment == SEG_MATRIX || segment == SEG_PREDICT;
-  assign issue_slot     = segment_second ? second_slot : first_slot;
-  assign issue_kind     = slot_kind[issue_slot];
-  assign issue_block    = matrix_block(count[4:1]);
-
-  // A matrix reset borrows the write slots of the second half.
-  always_comb begin
-    issue_valid = phase == PHASE_RUN && slot_valid[issue_slot];
-    if (issue_kind != KIND_SAMPLE) begin
-      issue_valid = issue_valid && issue_kind == KIND_RESET_MATRIX && (segment == SEG_WEIGHT || segment == SEG_MATRIX);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      instr_valid <= 1'b0;
-    end else begin
-      instr_valid <= issue_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    instr_segment <= segment;
-    instr_count   <= count;
-    instr_slot    <= issue_slot;
-    instr_entry   <= slot_entry[issue_slot];
-    instr_memory  <= read_memory;
-  end
-
-  // SRAM read of the instruction, presented in the same cycle as it
-  always_comb begin
-    read_valid   = 1'b0;
-    read_memory  = 2'd2;
-    read_address = {second_state, count[2:0]};
-    case (segment)
-      SEG_PROJECT: begin
-        read_valid   = issue_valid && !count[0];
-        read_memory  = {1'b0, count[2]};
-        read_address = {first_state, count[4:3], count[1]};
-      end
-      SEG_ERROR: begin
-        read_valid   = issue_valid;
-        read_address = {first_state, count[2:0]};
-      end
-      SEG_WEIGHT: begin
-        read_valid   = issue_valid && !count[0];
-        read_address = {second_state, count[3:1]};
-      end
-      SEG_MATRIX: begin
-        read_valid   = issue_valid && !count[0];
-        read_memory  = {1'b0, issue_block[1]};
-        read_address = {second_state, issue_block[3:2], issue_block[0]};
-      end
-      SEG_PREDICT: begin
-        read_valid   = issue_valid;
-      end
-      default: ;
-    endcase
-  end
+  assign ph1_writeback = writeback_enable[first_slot];
 
   // --------------------------------------------------------------------------
   // Configuration bank
@@ -355,22 +246,32 @@ module rls_sequencer
   logic        count_saturation;
   logic [79:0] merged;
 
-  assign config_read_state = (step == 7'(STEP_CONFIG_READ) || step == 7'(STEP_RESULT_READ)) ? second_state : first_state;
-  assign config_step       = second_active && step == 7'(STEP_CONFIG_WRITE);
+  always_comb begin
+    if (frame_start) begin
+      config_read_state = head_state;
+    end else if (step == 7'(STEP_CONFIG_MERGE) || step == 7'(STEP_RESULT_READ)) begin
+      config_read_state = second_state;
+    end else begin
+      config_read_state = slot_state[first_slot];
+    end
+  end
 
-  // Word: lambda [15:0], ilam [39:16], threshold [55:40], sigma [79:56]
+  assign config_step = second_active && step == 7'(STEP_CONFIG_WRITE);
+
+  // Word: lambda [15:0], ilam [39:16], threshold [55:40], es [63:56],
+  // ul [68:64], wexp [73:69], wl [78:74]
   always_comb begin
     merged       = config_read_data;
     config_write = 1'b0;
     if (config_step) begin
       case (second_kind)
         KIND_SAMPLE: begin
-          merged[79:56] = {sigma_next_exp, sigma_next_mant};
-          config_write  = write_enable;
+          merged[78:56] = {engine_wl, engine_wexp, engine_ul, engine_es};
+          config_write  = writeback_enable[second_slot];
         end
         KIND_SET_LAMBDA: begin
           merged[15:0]  = second_value[15:0];
-          merged[39:16] = {ilam_next_exp, ilam_next_mant};
+          merged[39:16] = {engine_ilam_exp, engine_ilam_mant};
           config_write  = 1'b1;
         end
         KIND_SET_THRESHOLD: begin
@@ -378,8 +279,8 @@ module rls_sequencer
           config_write  = 1'b1;
         end
         KIND_RESET_MATRIX: begin
-          merged[79:56] = {SIGMA_EXP_INITIAL, SIGMA_MANT_INITIAL};
-          config_write  = write_enable;
+          merged[78:56] = STATE_FIELDS_INITIAL;
+          config_write  = writeback_enable[second_slot];
         end
         default: ;
       endcase
@@ -390,7 +291,10 @@ module rls_sequencer
   end
 
   assign config_write_state = sweep_valid ? sweep_count[7:3] : second_state;
-  assign config_write_data  = sweep_valid ? {SIGMA_EXP_INITIAL, SIGMA_MANT_INITIAL, 16'd0, ILAM_EXP_DEFAULT, ILAM_MANT_DEFAULT, LAMBDA_DEFAULT} : merged;
+  assign config_write_data  = sweep_valid ? CONFIG_INITIAL : merged;
+
+  logic unused_engine_config;
+  assign unused_engine_config = &{1'b0, engine_config_valid};
 
   // --------------------------------------------------------------------------
   // Saturation count
@@ -415,31 +319,16 @@ module rls_sequencer
   end
 
   // --------------------------------------------------------------------------
-  // Reciprocal unit
-  // --------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recip_start <= 1'b0;
-    end else begin
-      recip_start <= first_active && step == 7'(STEP_RECIP_START - 1) && (first_kind == KIND_SAMPLE || first_kind == KIND_SET_LAMBDA);
-    end
-  end
-
-  assign recip_mode       = first_kind == KIND_SET_LAMBDA;
-  assign recip_lambda     = recip_mode ? first_value : config_read_data[15:0];
-  assign recip_ilam_mant  = config_read_data[31:16];
-  assign recip_ilam_exp   = config_read_data[39:32];
-  assign recip_sigma_mant = config_read_data[71:56];
-  assign recip_sigma_exp  = config_read_data[79:72];
-  assign recip_shift      = slot_shift[first_slot];
-
-  // --------------------------------------------------------------------------
   // Configuration result data
   // --------------------------------------------------------------------------
 
-  assign data_write = second_active && step == 7'(STEP_RESULT_WRITE) && second_kind != KIND_SAMPLE;
-  assign data_word  = {16'd0, second_value[31:16], sat_count, config_read_data};
+  logic [127:0] data_word;
+
+  always_ff @(posedge clk) begin
+    if (second_active && step == 7'(STEP_RESULT_DATA)) begin
+      data_word <= {16'd0, second_value[31:16], sat_count, config_read_data};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Retire
@@ -448,7 +337,7 @@ module rls_sequencer
   // The token waits for the last prediction entries to land and, if need be,
   // for the result stage to empty.
   logic       token_active;
-  logic [3:0] token_delay;
+  logic [4:0] token_delay;
   logic [1:0] token_entry;
   logic       token_updated;
   logic       token_below;
@@ -458,18 +347,18 @@ module rls_sequencer
     if (!rst_n) begin
       token_active <= 1'b0;
       token_delay  <= '0;
-    end else if (frame_end && slot_valid[second_slot]) begin
+    end else if (frame_last && slot_valid[second_slot]) begin
       token_active <= 1'b1;
       token_delay  <= '0;
     end else if (result_push) begin
       token_active <= 1'b0;
-    end else if (token_active && token_delay != 4'(RETIRE_DELAY)) begin
-      token_delay <= token_delay + 4'd1;
+    end else if (token_active && token_delay != 5'(RESULT_DELAY - 1)) begin
+      token_delay <= token_delay + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (frame_end && slot_valid[second_slot]) begin
+    if (frame_last && slot_valid[second_slot]) begin
       token_entry   <= second_entry;
       token_sample  <= second_kind == KIND_SAMPLE;
       token_updated <= writeback_enable[second_slot];
@@ -477,7 +366,7 @@ module rls_sequencer
     end
   end
 
-  assign result_push   = token_active && token_delay == 4'(RETIRE_DELAY) && !result_full;
+  assign result_push   = token_active && token_delay == 5'(RESULT_DELAY - 1) && !result_full;
   assign release_valid = result_push;
   assign release_entry = token_entry;
 
@@ -488,15 +377,15 @@ module rls_sequencer
     entry_tag[token_entry],
     entry_state[token_entry],
     entry_kind[token_entry],
-    prediction
+    token_sample ? prediction : data_word
   };
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       results_owed <= '0;
-    end else if (frame_end && slot_valid[second_slot] && !result_send) begin
+    end else if (frame_last && slot_valid[second_slot] && !result_send) begin
       results_owed <= results_owed + 2'd1;
-    end else if (result_send && !(frame_end && slot_valid[second_slot])) begin
+    end else if (result_send && !(frame_last && slot_valid[second_slot])) begin
       results_owed <= results_owed - 2'd1;
     end
   end

@@ -24,9 +24,9 @@ module rls_slice
   output logic [3:0]   scan_out
 );
 
-  // The schedule maps the update onto exactly two lanes.
+  // The frame table maps the update onto exactly two lanes.
   if (LANES != 2) begin : gen_lanes_unsupported
-    $error("rls_slice: LANES = %0d is not supported, the schedule needs LANES = 2", LANES);
+    $error("rls_slice: LANES = %0d is not supported, the frame table needs LANES = 2", LANES);
   end
 
   // Scan chains are stitched by the flow.
@@ -55,32 +55,19 @@ module rls_slice
   // Input queue
   // --------------------------------------------------------------------------
 
-  logic             head_valid;
-  logic [1:0]       head_entry;
-  logic             head_pop;
-  logic             release_valid;
-  logic [1:0]       release_entry;
-  logic             credit_grant;
-  logic [2:0][31:0] entry_value;
-  logic [2:0][2:0]  entry_kind;
-  logic [2:0][6:0]  entry_state;
-  logic [2:0][5:0]  entry_tag;
-  logic [2:0][15:0] entry_snr;
-  logic [383:0]     operand_data;
-
-  logic             instr_valid;
-  logic [2:0]       instr_segment;
-  logic [4:0]       instr_count;
-  logic             instr_slot;
-  logic [1:0]       instr_entry;
-  logic [1:0]       instr_memory;
-
-  logic             operand_valid;
-  logic [2:0]       operand_segment;
-  logic [4:0]       operand_count;
-  logic             operand_slot;
-  logic [1:0]       operand_entry;
-  logic [1:0]       operand_memory;
+  logic                  head_valid;
+  logic [1:0]            head_entry;
+  logic                  head_pop;
+  logic                  release_valid;
+  logic [1:0]            release_entry;
+  logic                  credit_grant;
+  logic [2:0][31:0]      entry_value;
+  logic [2:0][2:0]       entry_kind;
+  logic [2:0][6:0]       entry_state;
+  logic [2:0][5:0]       entry_tag;
+  logic [2:0][15:0]      entry_snr;
+  logic [1:0][1:0]       operand_entry;
+  logic [1:0][383:0]     operand_data;
 
   rls_input_queue queue (
     .clk           (core_clk),
@@ -109,140 +96,85 @@ module rls_slice
   // Sequencer
   // --------------------------------------------------------------------------
 
-  logic               sweep_valid;
-  logic [7:0]         sweep_address;
-  logic               read_valid;
-  logic [1:0]         read_memory;
-  logic [7:0]         read_address;
-  logic [4:0]         write_state;
-  logic               write_enable;
-  logic               write_initial;
+  logic          frame_start;
+  logic          frame_idle;
+  logic          frame_last;
+  logic          start_valid;
+  logic [2:0]    start_kind;
+  logic [4:0]    start_state;
+  logic [15:0]   ph1_value;
+  logic          ph1_writeback;
 
-  logic               config_write;
-  logic [4:0]         config_write_state;
-  logic [79:0]        config_write_data;
-  logic [4:0]         config_read_state;
-  logic [79:0]        config_read_data;
+  logic          engine_config_valid;
+  logic [7:0]    engine_es;
+  logic [4:0]    engine_ul;
+  logic [4:0]    engine_wexp;
+  logic [4:0]    engine_wl;
+  logic [15:0]   engine_ilam_mant;
+  logic [7:0]    engine_ilam_exp;
+  logic          sat_recip;
+  logic          sat_exp;
+  logic          engine_result_valid;
+  logic [127:0]  prediction;
 
-  logic               recip_start;
-  logic               recip_mode;
-  logic [15:0]        recip_sigma_mant;
-  logic [7:0]         recip_sigma_exp;
-  logic [15:0]        recip_lambda;
-  logic [15:0]        recip_ilam_mant;
-  logic [7:0]         recip_ilam_exp;
-  logic [3:0]         recip_shift;
-  logic               recip_busy;
-  logic               recip_done;
-  logic [15:0]        scale_mant;
-  logic signed [7:0]  scale_exp;
-  logic [15:0]        sigma_next_mant;
-  logic signed [7:0]  sigma_next_exp;
-  logic [15:0]        ilam_next_mant;
-  logic signed [7:0]  ilam_next_exp;
-  logic               sat_recip;
-  logic               sat_exp;
+  logic          sweep_valid;
+  logic [7:0]    sweep_address;
+  logic          config_write;
+  logic [4:0]    config_write_state;
+  logic [79:0]   config_write_data;
+  logic [4:0]    config_read_state;
+  logic [79:0]   config_read_data;
 
-  logic [1:0][3:0]    slot_shift;
-  logic signed [36:0] energy;
-  logic               data_write;
-  logic [127:0]       data_word;
-  logic [127:0]       prediction;
-  logic               result_push;
-  logic [161:0]       result_word;
-  logic               result_full;
-  logic               result_send;
+  logic          result_push;
+  logic [161:0]  result_word;
+  logic          result_full;
+  logic          result_send;
 
   rls_sequencer sequencer (
-    .clk                (core_clk),
-    .rst_n              (local_rst_n),
-    .head_valid         (head_valid),
-    .head_entry         (head_entry),
-    .head_pop           (head_pop),
-    .release_valid      (release_valid),
-    .release_entry      (release_entry),
-    .credit_grant       (credit_grant),
-    .entry_value        (entry_value),
-    .entry_kind         (entry_kind),
-    .entry_state        (entry_state),
-    .entry_tag          (entry_tag),
-    .entry_snr          (entry_snr),
-    .instr_valid        (instr_valid),
-    .instr_segment      (instr_segment),
-    .instr_count        (instr_count),
-    .instr_slot         (instr_slot),
-    .instr_entry        (instr_entry),
-    .instr_memory       (instr_memory),
-    .sweep_valid        (sweep_valid),
-    .sweep_address      (sweep_address),
-    .read_valid         (read_valid),
-    .read_memory        (read_memory),
-    .read_address       (read_address),
-    .write_state        (write_state),
-    .write_enable       (write_enable),
-    .write_initial      (write_initial),
-    .config_write       (config_write),
-    .config_write_state (config_write_state),
-    .config_write_data  (config_write_data),
-    .config_read_state  (config_read_state),
-    .config_read_data   (config_read_data),
-    .recip_start        (recip_start),
-    .recip_mode         (recip_mode),
-    .recip_sigma_mant   (recip_sigma_mant),
-    .recip_sigma_exp    (recip_sigma_exp),
-    .recip_lambda       (recip_lambda),
-    .recip_ilam_mant    (recip_ilam_mant),
-    .recip_ilam_exp     (recip_ilam_exp),
-    .recip_shift        (recip_shift),
-    .slot_shift         (slot_shift),
-    .sigma_next_mant    (sigma_next_mant),
-    .sigma_next_exp     (sigma_next_exp),
-    .ilam_next_mant     (ilam_next_mant),
-    .ilam_next_exp      (ilam_next_exp),
-    .sat_recip          (sat_recip),
-    .sat_exp            (sat_exp),
-    .data_write         (data_write),
-    .data_word          (data_word),
-    .prediction         (prediction),
-    .result_push        (result_push),
-    .result_word        (result_word),
-    .result_full        (result_full),
-    .result_send        (result_send)
+    .clk                 (core_clk),
+    .rst_n               (local_rst_n),
+    .head_valid          (head_valid),
+    .head_entry          (head_entry),
+    .head_pop            (head_pop),
+    .release_valid       (release_valid),
+    .release_entry       (release_entry),
+    .credit_grant        (credit_grant),
+    .entry_value         (entry_value),
+    .entry_kind          (entry_kind),
+    .entry_state         (entry_state),
+    .entry_tag           (entry_tag),
+    .entry_snr           (entry_snr),
+    .frame_start         (frame_start),
+    .frame_idle          (frame_idle),
+    .frame_last          (frame_last),
+    .start_valid         (start_valid),
+    .start_kind          (start_kind),
+    .start_state         (start_state),
+    .operand_entry       (operand_entry),
+    .ph1_value           (ph1_value),
+    .ph1_writeback       (ph1_writeback),
+    .engine_config_valid (engine_config_valid),
+    .engine_es           (engine_es),
+    .engine_ul           (engine_ul),
+    .engine_wexp         (engine_wexp),
+    .engine_wl           (engine_wl),
+    .engine_ilam_mant    (engine_ilam_mant),
+    .engine_ilam_exp     (engine_ilam_exp),
+    .sat_recip           (sat_recip),
+    .sat_exp             (sat_exp),
+    .prediction          (prediction),
+    .sweep_valid         (sweep_valid),
+    .sweep_address       (sweep_address),
+    .config_write        (config_write),
+    .config_write_state  (config_write_state),
+    .config_write_data   (config_write_data),
+    .config_read_state   (config_read_state),
+    .config_read_data    (config_read_data),
+    .result_push         (result_push),
+    .result_word         (result_word),
+    .result_full         (result_full),
+    .result_send         (result_send)
   );
-
-  // --------------------------------------------------------------------------
-  // Instruction pipe to operand select
-  // --------------------------------------------------------------------------
-
-  logic             fetch_valid;
-  logic [2:0]       fetch_segment;
-  logic [4:0]       fetch_count;
-  logic             fetch_slot;
-  logic [1:0]       fetch_entry;
-  logic [1:0]       fetch_memory;
-
-  always_ff @(posedge core_clk) begin
-    if (!local_rst_n) begin
-      fetch_valid   <= 1'b0;
-      operand_valid <= 1'b0;
-    end else begin
-      fetch_valid   <= instr_valid;
-      operand_valid <= fetch_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    fetch_segment   <= instr_segment;
-    fetch_count     <= instr_count;
-    fetch_slot      <= instr_slot;
-    fetch_entry     <= instr_entry;
-    fetch_memory    <= instr_memory;
-    operand_segment <= fetch_segment;
-    operand_count   <= fetch_count;
-    operand_slot    <= fetch_slot;
-    operand_entry   <= fetch_entry;
-    operand_memory  <= fetch_memory;
-  end
 
   // --------------------------------------------------------------------------
   // Configuration bank
@@ -260,79 +192,85 @@ module rls_slice
   );
 
   // --------------------------------------------------------------------------
-  // Reciprocal unit
+  // Update engine
   // --------------------------------------------------------------------------
 
-  rls_recip recip (
-    .core_clk        (core_clk),
-    .rst_n           (local_rst_n),
-    .start           (recip_start),
-    .mode            (recip_mode),
-    .q               (energy),
-    .sigma_mant      (recip_sigma_mant),
-    .sigma_exp       (recip_sigma_exp),
-    .lambda          (recip_lambda),
-    .ilam_mant       (recip_ilam_mant),
-    .ilam_exp        (recip_ilam_exp),
-    .shift           (recip_shift),
-    .busy            (recip_busy),
-    .done            (recip_done),
-    .g_mant          (scale_mant),
-    .g_exp           (scale_exp),
-    .sigma_next_mant (sigma_next_mant),
-    .sigma_next_exp  (sigma_next_exp),
-    .ilam_next_mant  (ilam_next_mant),
-    .ilam_next_exp   (ilam_next_exp),
-    .sat_recip       (sat_recip),
-    .sat_exp         (sat_exp)
+  logic [2:0]        engine_enable;
+  logic [2:0]        engine_write;
+  logic [2:0][7:0]   engine_address;
+  logic [2:0][127:0] engine_write_data;
+  logic [2:0][127:0] sram_read_data;
+
+  rls_factored_engine engine (
+    .clk              (core_clk),
+    .rst_n            (local_rst_n),
+    .gate_force       (gate_force),
+    .scan_en          (scan_en),
+    .frame_start      (frame_start),
+    .frame_last       (frame_last),
+    .frame_idle       (frame_idle),
+    .start_valid      (start_valid),
+    .start_kind       (start_kind),
+    .start_state      (start_state),
+    .ph1_operand      (operand_data[0]),
+    .ph1_value        (ph1_value),
+    .ph2_operand      (operand_data[1]),
+    .ph1_config       (config_read_data),
+    .ph1_writeback    (ph1_writeback),
+    .p_left_enable    (engine_enable[0]),
+    .p_left_write     (engine_write[0]),
+    .p_left_address   (engine_address[0]),
+    .p_left_wdata     (engine_write_data[0]),
+    .p_left_rdata     (sram_read_data[0]),
+    .p_right_enable   (engine_enable[1]),
+    .p_right_write    (engine_write[1]),
+    .p_right_address  (engine_address[1]),
+    .p_right_wdata    (engine_write_data[1]),
+    .p_right_rdata    (sram_read_data[1]),
+    .weights_enable   (engine_enable[2]),
+    .weights_write    (engine_write[2]),
+    .weights_address  (engine_address[2]),
+    .weights_wdata    (engine_write_data[2]),
+    .weights_rdata    (sram_read_data[2]),
+    .config_valid     (engine_config_valid),
+    .config_es        (engine_es),
+    .config_ul        (engine_ul),
+    .config_wexp      (engine_wexp),
+    .config_wl        (engine_wl),
+    .config_ilam_mant (engine_ilam_mant),
+    .config_ilam_exp  (engine_ilam_exp),
+    .config_sat_r     (sat_recip),
+    .config_sat_e     (sat_exp),
+    .result_valid     (engine_result_valid),
+    .result_y         (prediction)
   );
 
-  // The schedule reads the scalar results at fixed steps.
-  logic unused_recip;
-  assign unused_recip = &{1'b0, recip_busy, recip_done};
+  // The sequencer reads the prediction at its own retire step.
+  logic unused_result;
+  assign unused_result = &{1'b0, engine_result_valid};
 
   // --------------------------------------------------------------------------
   // Memories
   // --------------------------------------------------------------------------
 
+  // After reset the sweep writes the initial words of all 32 states.
   logic [2:0]        sram_enable;
   logic [2:0]        sram_write;
   logic [2:0][7:0]   sram_address;
   logic [2:0][127:0] sram_write_data;
-  logic [2:0][127:0] sram_read_data;
-  logic [127:0]      memory_word;
+  logic [2:0]        sweep_diagonal;
 
-  logic [1:0]        result_valid;
-  logic [1:0][2:0]   result_segment;
-  logic [1:0][4:0]   result_count;
-  logic [1:0]        result_slot;
-  logic [1:0][31:0]  result;
-  logic [1:0]        sum_valid;
-  logic [1:0][35:0]  sum;
+  assign sweep_diagonal[0] = sweep_address[2:1] == {1'b0, sweep_address[0]};
+  assign sweep_diagonal[1] = sweep_address[2:1] == {1'b1, sweep_address[0]};
+  assign sweep_diagonal[2] = 1'b0;
 
-  rls_memory_port memory_port (
-    .clk              (core_clk),
-    .rst_n            (local_rst_n),
-    .sweep_valid      (sweep_valid),
-    .sweep_address    (sweep_address),
-    .read_valid       (read_valid),
-    .read_memory      (read_memory),
-    .read_address     (read_address),
-    .operand_memory   (operand_memory),
-    .memory_word      (memory_word),
-    .result_valid     (result_valid[0]),
-    .result_segment   (result_segment[0]),
-    .result_count     (result_count[0]),
-    .result           (result),
-    .write_state      (write_state),
-    .writeback_enable (write_enable),
-    .write_initial    (write_initial),
-    .sram_enable      (sram_enable),
-    .sram_write       (sram_write),
-    .sram_address     (sram_address),
-    .sram_write_data  (sram_write_data),
-    .sram_read_data   (sram_read_data)
-  );
+  for (genvar memory = 0; memory < 3; memory++) begin : gen_memory
+    assign sram_enable[memory]     = sweep_valid || engine_enable[memory];
+    assign sram_write[memory]      = sweep_valid || engine_write[memory];
+    assign sram_address[memory]    = sweep_valid ? sweep_address : engine_address[memory];
+    assign sram_write_data[memory] = sweep_valid ? (sweep_diagonal[memory] ? BLOCK_DIAG_INITIAL : '0)
+                                                 : engine_write_data[memory];
+  end
 
   rls_sram_256x128 p_left (
     .clk        (core_clk),
@@ -360,74 +298,6 @@ module rls_slice
     .write_data (sram_write_data[2]),
     .read_data  (sram_read_data[2])
   );
-
-  // --------------------------------------------------------------------------
-  // Vectors
-  // --------------------------------------------------------------------------
-
-  logic [255:0]      filtered;
-  logic [127:0]      error;
-  logic signed [3:0] shift;
-  logic [255:0]      gain;
-
-  rls_vector_file vectors (
-    .clk            (core_clk),
-    .instr_valid    (operand_valid),
-    .instr_segment  (operand_segment),
-    .instr_count    (operand_count),
-    .instr_slot     (operand_slot),
-    .memory_word    (memory_word),
-    .result_valid   (result_valid),
-    .result_segment (result_segment),
-    .result_count   (result_count),
-    .result_slot    (result_slot),
-    .result         (result),
-    .sum_valid      (sum_valid),
-    .sum            (sum),
-    .data_write     (data_write),
-    .data_word      (data_word),
-    .filtered       (filtered),
-    .error          (error),
-    .shift          (shift),
-    .gain           (gain),
-    .slot_shift     (slot_shift),
-    .energy         (energy),
-    .prediction     (prediction)
-  );
-
-  // --------------------------------------------------------------------------
-  // Lanes
-  // --------------------------------------------------------------------------
-
-  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
-    rls_lane #(
-      .LANE (lane)
-    ) lane_unit (
-      .clk            (core_clk),
-      .rst_n          (local_rst_n),
-      .gate_force     (gate_force),
-      .scan_en        (scan_en),
-      .instr_valid    (operand_valid),
-      .instr_segment  (operand_segment),
-      .instr_count    (operand_count),
-      .instr_slot     (operand_slot),
-      .memory_word    (memory_word),
-      .operand_data   (operand_data),
-      .filtered       (filtered),
-      .error          (error),
-      .gain           (gain),
-      .scale_mant     (scale_mant),
-      .scale_exp      (scale_exp),
-      .shift          (shift),
-      .sum_valid      (sum_valid[lane]),
-      .sum            (sum[lane]),
-      .result_valid   (result_valid[lane]),
-      .result_segment (result_segment[lane]),
-      .result_count   (result_count[lane]),
-      .result_slot    (result_slot[lane]),
-      .result         (result[lane])
-    );
-  end
 
   // --------------------------------------------------------------------------
   // Result stage

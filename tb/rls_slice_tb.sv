@@ -107,8 +107,8 @@ module rls_slice_tb;
   // Revision rules, judged on the results alone
   int          skipped;
   int          flagged;
-  bit          sigma_known [States];
-  logic [23:0] sigma_seen  [States];
+  bit          fields_known [States];
+  logic [23:0] fields_seen  [States];
 
   // ==========================================================================
   // Helpers
@@ -200,8 +200,8 @@ module rls_slice_tb;
   // ==========================================================================
 
   // A SAMPLE is written back unless it is below its threshold, the flag is
-  // set only in SAMPLE results of revision C, and sigma as read back does not
-  // move across updates that were skipped.
+  // set only in SAMPLE results of revision C, and es, ul, wexp and wl as read
+  // back do not move across updates that were skipped.
   task automatic check_revision_rules(input logic [ResultBits-1:0] got);
     int state;
 
@@ -216,7 +216,7 @@ module rls_slice_tb;
         errors++;
       end
       if (got[161])
-        sigma_known[state] = 1'b0;
+        fields_known[state] = 1'b0;
       else
         skipped++;
       if (got[162])
@@ -226,13 +226,13 @@ module rls_slice_tb;
         $display("RULE flags set in a configuration result (cycle %0d)", cycle);
         errors++;
       end
-      if (sigma_known[state] && got[130:128] != 3'd3 && got[79:56] != sigma_seen[state]) begin
-        $display("RULE sigma of state %0d moved from %h to %h across skipped updates (cycle %0d)",
-                 state, sigma_seen[state], got[79:56], cycle);
+      if (fields_known[state] && got[130:128] != 3'd3 && got[79:56] != fields_seen[state]) begin
+        $display("RULE es, ul, wexp and wl of state %0d moved from %h to %h across skipped updates (cycle %0d)",
+                 state, fields_seen[state], got[79:56], cycle);
         errors++;
       end
-      sigma_known[state] = 1'b1;
-      sigma_seen[state]  = got[79:56];
+      fields_known[state] = 1'b1;
+      fields_seen[state]  = got[79:56];
     end
   endtask
 
@@ -389,7 +389,7 @@ module rls_slice_tb;
     reset_edges = 0;
     for (int s = 0; s < States; s++) begin
       expect_ptr[s]  = -1;
-      sigma_known[s] = 1'b0;
+      fields_known[s] = 1'b0;
     end
   endtask
 

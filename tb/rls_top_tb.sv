@@ -549,7 +549,7 @@ module rls_top_tb;
       note_error();
     end
     if (header[111:108] == 4'd12 && expect_defaults &&
-        data[95:0] != {16'd0, 8'd8, 16'd25600, 16'd0, 8'd0, 16'd16718, 16'd32113}) begin
+        data[95:0] != {16'd0, 1'b0, 5'd0, 5'b11100, 5'd0, 8'd8, 16'd0, 8'd0, 16'd16718, 16'd32113}) begin
       $display("MISMATCH configuration of state %0d is not the post-reset one at core cycle %0d", state, core_cycle);
       show_packet("got", header, data);
       note_error();

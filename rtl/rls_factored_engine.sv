@@ -145,14 +145,17 @@ module rls_factored_engine
     return operand[32*index +: 32];
   endfunction
 
-  function automatic logic [15:0] normf_lambda(input logic [15:0] value, output logic signed [9:0] exp);
+  function automatic fvalue_t normf_lambda(input logic [15:0] value);
     logic [4:0] length;
+    fvalue_t    result;
     length = bit_length5({16'd0, value});
-    exp    = 10'(signed'({1'b0, length})) - 10'sd16;
+    result.exp = (length == 5'd0) ? 10'sd0 : 10'(signed'({1'b0, length})) - 10'sd16;
     if (length == 5'd16) begin
-      return {1'b0, value[15:1]};
+      result.mant = {1'b0, value[15:1]};
+    end else begin
+      result.mant = 16'(value << (5'd15 - length));
     end
-    return 16'(value << (5'd15 - length));
+    return result;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -249,7 +252,7 @@ module rls_factored_engine
 
   fvalue_t           alpha_initial;
 
-  assign alpha_initial.mant = normf_lambda(lambda, alpha_initial.exp);
+  assign alpha_initial = normf_lambda(lambda);
 
   // --------------------------------------------------------------------------
   // Sample vectors
@@ -277,9 +280,9 @@ module rls_factored_engine
   logic [2:0][127:0] sram_wdata;
   logic [2:0][127:0] sram_rdata;
 
-  logic [2:0][READ_BUFFERS-1:0][127:0]           read_buffer;
-  logic [2:0][WRITE_BUFFERS-1:0][3:0][31:0]       write_buffer;
-  logic [1:0][7:0][25:0]                          d_next;
+  logic [127:0] read_buffer  [3*READ_BUFFERS];
+  logic [2:0][WRITE_BUFFERS-1:0][3:0][31:0] write_buffer;
+  logic [25:0]  d_next       [16];
 
   // A diagonal block holds D of its two rows in parts 0 and 3.
   function automatic logic is_diagonal(input int memory, input logic [2:0] word);
@@ -292,6 +295,27 @@ module rls_factored_engine
   function automatic logic [31:0] d_word(input logic [25:0] value);
     return {8'd0, value[7:0], value[25:10]};
   endfunction
+
+  // Entry (i, j), i < j, of the 28 strict upper entries, row by row
+  function automatic logic [4:0] upper_index(input logic [2:0] row, input logic [2:0] column);
+    logic [4:0] base;
+    case (row)
+      3'd0:    base = 5'd0;
+      3'd1:    base = 5'd7;
+      3'd2:    base = 5'd13;
+      3'd3:    base = 5'd18;
+      3'd4:    base = 5'd22;
+      3'd5:    base = 5'd25;
+      default: base = 5'd27;
+    endcase
+    return base + 5'(column) - 5'(row) - 5'd1;
+  endfunction
+
+  function automatic logic [5:0] tap_index(input logic slot, input logic [2:0] row,
+                                           input logic [2:0] column);
+    return (slot ? 6'd28 : 6'd0) + 6'(upper_index(row, column));
+  endfunction
+
 
   logic [2:0]      fetch_valid;
   logic [2:0]      fetch_ph1;
@@ -324,11 +348,10 @@ module rls_factored_engine
           sram_wdata[memory] = {D_INIT, 64'd0, D_INIT};
         end
       end else begin
-        sram_wdata[memory] = {write_buffer[memory][buffer][3], write_buffer[memory][buffer][2],
-                              write_buffer[memory][buffer][1], write_buffer[memory][buffer][0]};
+        sram_wdata[memory] = write_buffer[memory][buffer];
         if (memory < 2 && is_diagonal(memory, word)) begin
-          sram_wdata[memory][31:0]   = d_word(d_next[ph2_slot][{word[2:1], 1'b0}]);
-          sram_wdata[memory][127:96] = d_word(d_next[ph2_slot][{word[2:1], 1'b1}]);
+          sram_wdata[memory][31:0]   = d_word(d_next[{ph2_slot, word[2:1], 1'b0}]);
+          sram_wdata[memory][127:96] = d_word(d_next[{ph2_slot, word[2:1], 1'b1}]);
         end
       end
     end
@@ -346,8 +369,13 @@ module rls_factored_engine
       fetch_ph1[memory]    <= !half;
       fetch_buffer[memory] <= ctl.sram_rbuf[memory];
       fetch_word[memory]   <= word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int memory = 0; memory < 3; memory++) begin
       if (fetch_valid[memory]) begin
-        read_buffer[memory][fetch_buffer[memory]] <= sram_rdata[memory];
+        read_buffer[memory * READ_BUFFERS + 32'(fetch_buffer[memory])] <= sram_rdata[memory];
       end
     end
   end
@@ -367,10 +395,10 @@ module rls_factored_engine
   assign sram_rdata      = {weights_rdata, p_right_rdata, p_left_rdata};
 
   // D of the ph1 state, from the diagonal blocks as they are read
-  fvalue_t [7:0] d_value;
+  fvalue_t d_value [8];
 
-  for (genvar memory = 0; memory < 2; memory++) begin : gen_d_capture
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int memory = 0; memory < 2; memory++) begin
       if (fetch_valid[memory] && fetch_ph1[memory] && is_diagonal(memory, fetch_word[memory])) begin
         d_value[{fetch_word[memory][2:1], 1'b0}] <=
           '{mant: sram_rdata[memory][15:0], exp: 10'(signed'(sram_rdata[memory][23:16]))};
@@ -385,23 +413,23 @@ module rls_factored_engine
   // --------------------------------------------------------------------------
 
   // ph1 only
-  cfloat_t [7:0]      f;
-  cfloat_t [7:0]      v;
-  cfloat_t [7:0][7:0] t;
-  cfloat_t [7:0]      gain;
-  fvalue_t [7:0]      energy;
-  fvalue_t [7:0]      a;
-  fvalue_t [8:0]      alpha;
-  fvalue_t [7:0]      dm0;
-  fvalue_t [7:0]      dm1;
-  fvalue_t [7:0]      dm2;
-  fvalue_t [7:0]      inv;
+  cfloat_t f      [8];
+  cfloat_t v      [8];
+  cfloat_t t      [28];
+  cfloat_t gain   [8];
+  fvalue_t energy [8];
+  fvalue_t a      [8];
+  fvalue_t alpha  [9];
+  fvalue_t dm0    [8];
+  fvalue_t dm1    [8];
+  fvalue_t dm2    [8];
+  fvalue_t inv    [8];
 
-  // carried into ph2
-  cfloat_t [1:0][7:0][7:0] tap;
-  cfloat_t [1:0][7:0]      g;
-  cfloat_t [1:0][7:0]      k;
-  cfloat_t [1:0][3:0]      e;
+  // carried into ph2, indexed by slot first
+  cfloat_t tap    [56];
+  cfloat_t g      [16];
+  cfloat_t k      [16];
+  cfloat_t e      [8];
   logic    [1:0][7:0]      es_next;
   logic    [1:0][4:0]      wexp_next;
   logic    [1:0]           sat_r;
@@ -436,6 +464,7 @@ module rls_factored_engine
     logic       memory_mirror;
     logic [127:0] upper_word;
     logic [127:0] mirror_word;
+    logic [127:0] weight_word;
     logic [31:0]  high_part;
     logic [31:0]  low_part;
     logic [31:0]  weight_part;
@@ -451,9 +480,10 @@ module rls_factored_engine
     assign block_column  = column[2:1];
     assign memory_upper  = block_column[1];
     assign memory_mirror = block_row[1];
-    assign upper_word    = read_buffer[memory_upper][ctl.lane_rbuf_a[lane]];
-    assign mirror_word   = read_buffer[memory_mirror][ctl.lane_rbuf_b[lane]];
-    assign weight_part   = read_buffer[2][ctl.lane_rbuf_a[lane]][32*column[1:0] +: 32];
+    assign upper_word    = read_buffer[(memory_upper ? READ_BUFFERS : 0) + 32'(ctl.lane_rbuf_a[lane])];
+    assign mirror_word   = read_buffer[(memory_mirror ? READ_BUFFERS : 0) + 32'(ctl.lane_rbuf_b[lane])];
+    assign weight_word   = read_buffer[2 * READ_BUFFERS + 32'(ctl.lane_rbuf_a[lane])];
+    assign weight_part   = weight_word[32*column[1:0] +: 32];
 
     // Entry (i, j) of U: high halves in the upper block, low halves in the
     // mirror block, or both in the diagonal block for j = i + 1 = 2I + 1.
@@ -570,10 +600,10 @@ module rls_factored_engine
     logic signed [9:0]  acc_w;
     logic signed [9:0]  wexp_stored;
 
-    assign tap_value   = tap[stage_c.slot][stage_c.row][stage_c.column];
-    assign g_value     = g[stage_c.slot][stage_c.column];
-    assign k_value     = k[stage_c.slot][stage_c.row];
-    assign e_value     = e[stage_c.slot][stage_c.column[1:0]];
+    assign tap_value   = tap[tap_index(stage_c.slot, stage_c.row, stage_c.column)];
+    assign g_value     = g[{stage_c.slot, stage_c.column}];
+    assign k_value     = k[{stage_c.slot, stage_c.row}];
+    assign e_value     = e[{stage_c.slot, stage_c.column[1:0]}];
     assign v_value     = v[stage_c.column];
     assign x_value     = stage_c.sample;
     assign x_addend    = stage_c.addend;
@@ -790,7 +820,7 @@ module rls_factored_engine
   end
 
   fvalue_t lambda_f;
-  assign lambda_f.mant = normf_lambda(ph1_value, lambda_f.exp);
+  assign lambda_f = normf_lambda(ph1_value);
 
   always_ff @(posedge clk) begin
     op_slot      <= ph1_slot;
@@ -807,12 +837,12 @@ module rls_factored_engine
 
     case (ctl.fmul_op)
       FMUL_A:   begin fmul_a <= d_value[ctl.fmul_j]; fmul_b <= energy[ctl.fmul_j]; end
-      FMUL_DM0: begin fmul_a <= d_value[ctl.fmul_j]; fmul_b <= alpha[ctl.fmul_j]; end
+      FMUL_DM0: begin fmul_a <= d_value[ctl.fmul_j]; fmul_b <= alpha[4'(ctl.fmul_j)]; end
       FMUL_DM1: begin fmul_a <= dm0[ctl.fmul_j];     fmul_b <= inv[ctl.fmul_j];   end
       default:  begin fmul_a <= dm1[ctl.fmul_j];     fmul_b <= ilam;              end
     endcase
 
-    fadd_a <= (ctl.fadd_j == 3'd0) ? alpha_initial : alpha[ctl.fadd_j];
+    fadd_a <= (ctl.fadd_j == 3'd0) ? alpha_initial : alpha[4'(ctl.fadd_j)];
     fadd_b <= a[ctl.fadd_j];
 
     recip_operand <= slot_sample[ph1_slot] ? alpha[4'(ctl.recip_j) + 4'd1] : lambda_f;
@@ -838,11 +868,11 @@ module rls_factored_engine
       end
     endcase
 
-    cadd_a <= tap[ph1_slot][ctl.cadd_i][ctl.cadd_j];
-    cadd_b <= t[ctl.cadd_i][ctl.cadd_j];
+    cadd_a <= tap[tap_index(ph1_slot, ctl.cadd_i, ctl.cadd_j)];
+    cadd_b <= t[upper_index(ctl.cadd_i, ctl.cadd_j)];
 
-    pair_tap <= tap[ph1_slot][ctl.pair_i][ctl.pair_j];
-    pair_g   <= g[ph1_slot][ctl.pair_j];
+    pair_tap <= tap[tap_index(ph1_slot, ctl.pair_i, ctl.pair_j)];
+    pair_g   <= g[{ph1_slot, ctl.pair_j}];
 
     storage_es  <= slot_es[ph1_slot];
     storage_ul  <= slot_ul[ph1_slot];
@@ -1066,29 +1096,17 @@ module rls_factored_engine
       logic [2:0] row;
       logic [2:0] column;
       logic       slot;
-      logic [1:0] buffer_a;
-      logic [1:0] buffer_b;
-      logic [31:0] high;
-      logic [31:0] low;
-      {pass, row, column, slot, buffer_a, buffer_b} = lane_result_tag[lane];
-      high = {lane_fixed_im[lane][31:16], lane_fixed_re[lane][31:16]};
-      low  = {lane_fixed_im[lane][15:0], lane_fixed_re[lane][15:0]};
+      pass   = lane_result_tag[lane][13:11];
+      row    = lane_result_tag[lane][10:8];
+      column = lane_result_tag[lane][7:5];
+      slot   = lane_result_tag[lane][4];
       if (lane_result_valid[lane]) begin
         case (pass)
           PASS_F: f[column] <= lane_float[lane];
-          PASS_T: t[row][column] <= lane_float[lane];
-          PASS_E: e[slot][column[1:0]] <= lane_float[lane];
-          PASS_U: begin
-            if (row[2:1] == column[2:1]) begin
-              write_buffer[column[2]][buffer_a][1] <= high;
-              write_buffer[column[2]][buffer_a][2] <= low;
-            end else begin
-              write_buffer[column[2]][buffer_a][{row[0], column[0]}] <= high;
-              write_buffer[row[2]][buffer_b][{column[0], row[0]}]    <= low;
-            end
-          end
-          PASS_W: write_buffer[2][buffer_a][column[1:0]] <= low;
-          default: y[column[1:0]] <= low;
+          PASS_T: t[upper_index(row, column)] <= lane_float[lane];
+          PASS_E: e[{slot, column[1:0]}] <= lane_float[lane];
+          PASS_Y: y[column[1:0]] <= {lane_fixed_im[lane][15:0], lane_fixed_re[lane][15:0]};
+          default: ;
         endcase
       end
     end
@@ -1109,7 +1127,7 @@ module rls_factored_engine
       alpha[0] <= alpha_initial;
     end
     if (select_result_valid) begin
-      d_next[select_result_tag[3]][select_result_tag[2:0]] <= {select_result.mant, select_result.exp};
+      d_next[select_result_tag[3:0]] <= {select_result.mant, select_result.exp};
     end
     if (storage_result_valid) begin
       es_next[storage_result_tag[0]] <= es_result;
@@ -1133,19 +1151,76 @@ module rls_factored_engine
           if (scale_done_j == 3'd7) begin
             gain[7] <= scale_result;
           end else begin
-            tap[scale_done_slot][scale_done_j][scale_done_j + 3'd1] <= scale_result;
+            tap[tap_index(scale_done_slot, scale_done_j, scale_done_j + 3'd1)] <= scale_result;
           end
         end
-        SCALE_G: g[scale_done_slot][scale_done_j] <= scale_result;
-        default: k[scale_done_slot][scale_done_j] <= scale_result;
+        SCALE_G: g[{scale_done_slot, scale_done_j}] <= scale_result;
+        default: k[{scale_done_slot, scale_done_j}] <= scale_result;
       endcase
     end
     if (cadd_result_valid) begin
       if (cadd_line[CADD_DELAY-1][2:0] == 3'd7) begin
         gain[cadd_line[CADD_DELAY-1][5:3]] <= cadd_result;
       end else begin
-        tap[cadd_line[CADD_DELAY-1][6]][cadd_line[CADD_DELAY-1][5:3]][cadd_line[CADD_DELAY-1][2:0] + 3'd1]
-          <= cadd_result;
+        tap[tap_index(cadd_line[CADD_DELAY-1][6], cadd_line[CADD_DELAY-1][5:3],
+                      cadd_line[CADD_DELAY-1][2:0] + 3'd1)] <= cadd_result;
+      end
+    end
+  end
+
+  // Write words: U' high halves go to the upper block (or slot 1 of a
+  // diagonal block), low halves to the mirror block (or slot 2), W' to its row.
+  logic [1:0]      store_valid_a;
+  logic [1:0]      store_valid_b;
+  logic [1:0][1:0] store_memory_a;
+  logic [1:0][1:0] store_memory_b;
+  logic [1:0][1:0] store_buffer_a;
+  logic [1:0][1:0] store_buffer_b;
+  logic [1:0][1:0] store_position_a;
+  logic [1:0][1:0] store_position_b;
+  logic [1:0][31:0] store_data_a;
+  logic [1:0][31:0] store_data_b;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_store
+    logic [2:0] pass;
+    logic [2:0] row;
+    logic [2:0] column;
+    logic       diagonal;
+
+    assign pass     = lane_result_tag[lane][13:11];
+    assign row      = lane_result_tag[lane][10:8];
+    assign column   = lane_result_tag[lane][7:5];
+    assign diagonal = row[2:1] == column[2:1];
+
+    assign store_valid_a[lane]    = lane_result_valid[lane] && (pass == PASS_U || pass == PASS_W);
+    assign store_valid_b[lane]    = lane_result_valid[lane] && pass == PASS_U;
+    assign store_memory_a[lane]   = (pass == PASS_W) ? 2'd2 : {1'b0, column[2]};
+    assign store_memory_b[lane]   = diagonal ? {1'b0, column[2]} : {1'b0, row[2]};
+    assign store_buffer_a[lane]   = lane_result_tag[lane][3:2];
+    assign store_buffer_b[lane]   = diagonal ? lane_result_tag[lane][3:2] : lane_result_tag[lane][1:0];
+    assign store_position_a[lane] = (pass == PASS_W) ? column[1:0] : diagonal ? 2'd1 : {row[0], column[0]};
+    assign store_position_b[lane] = diagonal ? 2'd2 : {column[0], row[0]};
+    assign store_data_a[lane]     = (pass == PASS_W)
+                                    ? {lane_fixed_im[lane][15:0], lane_fixed_re[lane][15:0]}
+                                    : {lane_fixed_im[lane][31:16], lane_fixed_re[lane][31:16]};
+    assign store_data_b[lane]     = {lane_fixed_im[lane][15:0], lane_fixed_re[lane][15:0]};
+  end
+
+  for (genvar memory = 0; memory < 3; memory++) begin : gen_write_memory
+    for (genvar buffer = 0; buffer < WRITE_BUFFERS; buffer++) begin : gen_write_buffer
+      for (genvar position = 0; position < 4; position++) begin : gen_write_position
+        always_ff @(posedge clk) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            if (store_valid_a[lane] && store_memory_a[lane] == 2'(memory)
+                && store_buffer_a[lane] == 2'(buffer) && store_position_a[lane] == 2'(position)) begin
+              write_buffer[memory][buffer][position] <= store_data_a[lane];
+            end
+            if (store_valid_b[lane] && store_memory_b[lane] == 2'(memory)
+                && store_buffer_b[lane] == 2'(buffer) && store_position_b[lane] == 2'(position)) begin
+              write_buffer[memory][buffer][position] <= store_data_b[lane];
+            end
+          end
+        end
       end
     end
   end
