@@ -13,8 +13,7 @@ design's own hazards. Only faults that could be shown with a failing case were
 kept. Rows 1 to 12 come from that review and rows 13 to 18 from a second
 review of the revised specification. Every fix is in the specification, the
 Aldergrove-RLS interface or the Aldergrove-RLS numerics document. Rows 19 to
-26 come from a review of the factored update under study (section 2) and
-are open.
+26 come from a review of the factored update (section 2).
 
 1 Findings
 ==========
@@ -192,16 +191,16 @@ the reason for none, and the test or run that covers it.
        tlast.
      - tb/rls_top_tb.sv +test=reset_core, +test=reset_both
 
-2 Factored update under study
-=============================
+2 Factored update
+=================
 
 The factored update of the tracking study (runs/model_factored_update.rst,
 ``model/rls_factored.py`` at commit d85f023) was reviewed against the
 requirements and the plan in the same way, before any schedule or RTL of
-it exists. The review ran its own cases on the model at 4 seeds each, and a
-list scheduler of the update's operations. The change is not adopted, so
-no fix is in the design yet, and each finding is covered only by the study
-that must answer it. The findings are listed below.
+it existed. The review ran its own cases on the model at 4 seeds each, and
+a list scheduler of the update's operations. The slice now implements the
+factored update, and the findings are listed below with the fix in the
+design.
 
 .. list-table::
    :header-rows: 1
@@ -220,23 +219,25 @@ that must answer it. The findings are listed below.
        7-cycle lane dependency. The scalar chain needs 40 fmul, 8 serial
        fadd and 32 real products an update, against 3 products today.
      - serious
-     - Open in the design. The frame table of the study takes a
-       reciprocal of one operand a cycle, a scalar unit with its own two
-       multipliers and a floating adder for the partial gains, and fits a
-       frame of 97 cycles with the lanes as the limit.
-     - runs/model_factored_schedule.rst, ``make ci-schedule``
+     - Fixed. The slice's update engine has a reciprocal unit that takes
+       one operand a cycle (5 cycles), a scalar unit with its own
+       multiplier and adder, and a floating adder for the partial gains.
+       Its frame is 99 cycles and a start cycle, with the lanes as the
+       limit.
+     - runs/model_factored_schedule.rst, ``make ci-schedule``, the slice
+       testbench's workload run (``FIGURE update_cycles 100``)
    * - 20
      - A quiet spell after 500 samples of signal. The alignment of the U
        update grows as x falls, and the sum needs 39 to 50 bits against the
        lane's 36. Wrapped at 36 bits, 4 of 4 seeds miss by 394 to 758 LSB
        rms with no saturation reported.
      - serious
-     - Open in the design. In the study module, U' takes the accumulator's
-       lsb three bits below that of its own storage exponent, the product
-       is aligned by a right shift, the addend and the product are each
-       limited to 2^34, and every lane sum is checked against 36 bits.
-     - runs/model_factored_update.rst, case c_spell300_n002 and the probe
-       of extreme input
+     - Fixed. U' takes the accumulator's lsb three bits below that of its
+       own storage exponent, the product is aligned by a right shift, and
+       the addend and the product are each limited to 2^34. The reference
+       model checks every lane sum against 36 bits.
+     - runs/model_factored_update.rst, case c_spell300_n002, the model
+       tests' extreme input, the engine testbench (``make ci-engine``)
    * - 21
      - Short windows at high SNR. Lambda 24576 with noise 0.004 misses on 2
        of 4 seeds (up to 43.2 LSB rms), lambda 19661 with noise 0.004 on 4
@@ -246,59 +247,61 @@ that must answer it. The findings are listed below.
        fixed headroom of the partial gains and the cap on D are the cause,
        as for near-silence.
      - serious
-     - Open in the design. In the study module, the partial gains are
-       complex floats summed by a floating adder, and D is held at 2^41
-       instead of 2^17, since floating-point D exceeds 2^17 in these cases.
+     - Fixed. The partial gains are complex floats summed by a floating
+       adder, and D is held at 2^41 instead of 2^17, since floating-point
+       D exceeds 2^17 in these cases.
      - runs/model_factored_update.rst, cases e_16385_n004 to
-       e_switch_n010
+       e_switch_n010, the top testbench's tracking runs
    * - 22
      - The saturation flag of revision C. No source of it fires in any run,
        also in runs that depart by hundreds of LSB. The reciprocal can't
        saturate for lambda 16384 or above, the hold on D fires in normal
        operation, and a clip of W' is not counted.
      - moderate
-     - Open in the design. In the study module, the flag's sources are a
-       saturated reciprocal, a clipped part or term of U' or W', a storage
-       exponent out of range, the W exponent at its ceiling and an entry of
-       D at its floor. The hold of D at its ceiling is not a source. No run
-       of the study's cases sets one, and the probe of extreme input does.
-     - runs/model_factored_update.rst, section 5
+     - Fixed. The flag's sources are a saturated reciprocal, a clipped
+       part or term of U' or W', a storage exponent out of range, the W
+       exponent at its ceiling and an entry of D at its floor. The hold of
+       D at its ceiling is not a source. No run of the study's cases sets
+       one, and extreme input does.
+     - runs/model_factored_update.rst, section 5, the engine testbench
+       (36 updates with sat_e), revision C's saturation flag runs
    * - 23
      - Revisions B and C. The study model has no write-back enable, so a
        skipped update has no bit-exact reference. y must then use the old
        W and its old exponent.
      - moderate
-     - Open in the design. The study module takes the write-back enable,
-       and with it low keeps the state and forms y from the stored W and
-       its exponent.
-     - No test yet
+     - Fixed. With the write-back enable low, the state is kept and y is
+       formed from the stored W and its exponent.
+     - The engine testbench (96 SAMPLEs without write-back), the update
+       skip runs of revisions B and C
    * - 24
      - Lambda 16385 with noise 0.004, seed 0, update 9. The output shift of
        U' is -1, which today's lane turns into saturation.
      - minor
-     - Open in the design. In the study module, the accumulator's lsb is
-       set from the new storage exponent, so every write-back pass rounds
-       by exactly three bits.
-     - runs/model_factored_update.rst, every case
+     - Fixed. The accumulator's lsb is set from the new storage exponent,
+       so every write-back pass rounds by exactly three bits.
+     - runs/model_factored_update.rst, every case, the engine testbench
    * - 25
      - The f pass needs the largest stored entry of U before its first
        product. Reading it first costs about 10 cycles, which the frame of
        finding 19 does not have.
      - minor
-     - Open in the design. The study module keeps the bit lengths of the
-       largest stored parts of U and W with es and the W exponent (8, 5, 5
-       and 5 bits), which fit the 24 bits that sigma frees, and reads every
-       entry of U normalized on its own. The frame table reads them in
-       its first cycle, two cycles before the f pass needs them.
-     - runs/model_factored_schedule.rst
+     - Fixed. The configuration word keeps the bit lengths of the largest
+       stored parts of U and W with es and the W exponent (8, 5, 5 and 5
+       bits), in the 24 bits that sigma held, and every entry of U is read
+       normalized on its own. The engine takes them in frame cycle 0, two
+       cycles before the f pass needs them.
+     - runs/model_factored_schedule.rst, the engine testbench
    * - 26
      - READ_CONFIG after a skipped update. The exponents that would replace
        sigma stay the same on about 98% of written-back updates, so equal
        readbacks before and after no longer show a skip.
      - minor
-     - Open. Redefine those bits in the interface document and check a
-       skip through the next prediction.
-     - None yet
+     - Fixed. The interface document defines those bits, and a skip is
+       checked through the predictions that follow it, which the slice
+       and top testbenches compare bit for bit. The slice testbench also
+       checks that the fields do not move across skipped updates.
+     - The update skip runs of revisions B and C
 
 The review found no fault in the storage layout, which fits the two P SRAMs
 with every word written whole, in the fields of the configuration bank, in
@@ -306,4 +309,5 @@ the width of the partial-gain sums (at most 31 bits), or in these cases: a
 step change of the channel, Rayleigh fading, RESET_MATRIX in mid-stream,
 SET_LAMBDA from 16385 to 32768, x equal to zero with d nonzero, and lambda 0.9 to
 0.98 at low noise. It did not write a frame table, change any RTL, or
-estimate timing and area.
+estimate timing and area; the area of the engine is in
+runs/engine_area.rst.

@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. engine_area.rst : synthesis area of the slice on the factored update
+.. ===========================================================================
+
+=====================================================
+Run record: area of the slice on the factored update
+=====================================================
+
+1 Result
+========
+
+The slice on the factored update synthesizes to 167,671 cells, against the
+specification's estimate of 26,000 and ceiling of 52,000 cells a slice, and
+against the sign-off command's size bar of 1.5 times the ceiling (78,000).
+The slice before the change had 56,964 cells by the same count (run s10).
+The figure comes from the flow's own synthesis, ``make slice-synth`` at the
+commit that brings the engine into the slice (``cells after synthesis:
+167671``, ``build/rls_slice/synth/stat.rpt``), at 1000 ps on the slow corner.
+Its cell area is 19,796 um2 without the three SRAMs (23,924 um2 with them).
+
+No layout run of this slice has been made. The size check of the sign-off
+command would fail on it at every level and revision.
+
+2 Where the cells are
+=====================
+
+The table below gives the cells of each module, from the same report. The
+engine's own logic holds its value registers, their selects and the
+control table.
+
+==============================  ======  =============================================
+Module                          Cells   Content
+==============================  ======  =============================================
+rls_factored_engine (own)       96,589  11,936 flops of values, buffers and stages,
+                                        their read and write selects, control table
+rls_update_lane (2)             30,372  complex multiply, two aligners, accumulator,
+                                        rounding
+rls_cfloat_norm (4)             6,480   normalizers of the lanes and of the U entries
+rls_cfloat_scale                6,768   scaler and energy
+rls_recip_pipeline              5,135   reciprocal, one operand a cycle
+rls_scalar_unit                 3,093   fmul, fadd, d' select, es' and wexp'
+rls_cfloat_add                  2,318   floating adder of the partial gains
+rls_config_bank                 7,856   32 configuration words
+rls_input_queue                 5,891   three dispatch entries
+rls_sequencer, result, slice    3,076   frames, retire, result stage, memory select
+==============================  ======  =============================================
+
+The value registers are the cost that the update itself brings. The engine
+holds, for each of its two slots, the 28 taps of the partial gains, g, k, e
+and d' (the state that ph1 hands to ph2), and for the ph1 slot f, v, t and
+the scalar chain. A probe of the engine after coarse synthesis (Yosys
+``synth -run :fine``, then ``memory_map``) counted about 39,000 two-input
+selects, of which the taps alone take 13,500 (56 entries of 43 bits, four
+read ports and two write ports). ABC maps a select to about two cells.
+
+3 What would reduce it
+======================
+
+Three changes were measured or estimated. None brings the slice near the
+ceiling.
+
+* Selects written as one-hot AND-OR terms instead of array reads. On a
+  register file of 56 entries of 43 bits with three read ports, a scratch
+  synthesis gave 12,212 cells against 18,193 for the array form, 33% less.
+* Taps formed again in ph2 instead of held. This removes the tap registers
+  and their selects (about 2,400 flops and 13,500 selects) and adds 28 lane
+  issues and 28 floating adds to ph2. The frame table was not run with it.
+  The estimated frame is 113 cycles.
+* Pair exponents kept as a maximum per column, which removes one read port
+  of the taps and of g.
+
+With all three, the engine's own logic would still hold about 9,000 flops.
+The arithmetic units (the two lanes, the normalizers, the scaler, the
+reciprocal, the scalar unit and the floating adder) take 54,166 cells, and
+the queue, configuration bank, sequencer and result stage 16,800. With the
+flops these come to about 80,000 cells before any select, so the slice
+cannot meet the sign-off bar with two lanes. Two lanes are
+needed for 181 lane issues within the 120-cycle update. The factored update
+therefore does not fit the cell budget of the specification at its stated
+throughput.
+
+4 Not checked
+=============
+
+No timing, placement, routing or power of this slice was run beyond global
+placement in the flow's own checks. The estimates of section 3 other than
+the one-hot selects were not synthesized.

@@ -8,13 +8,30 @@ AXI4-Stream at 800 MHz, and predictions leave on a second 128-bit stream at the
 1.0 GHz core clock. The top level `rls_top` holds the ingest, history,
 dispatcher, return chain and output unit with three 64x256 SRAMs, and four
 hardened `rls_slice` instances of 32 states each, with three 256x128 SRAMs and
-two complex multiply-accumulate lanes per slice. The process is ASAP7.
+two complex multiply-accumulate lanes per slice. Each slice holds P of every
+state in factored form, P = U D U^H, and updates it in a frame of 100 cycles.
+The process is ASAP7.
 
 ![Routed slice, run s10](runs/s10_final.png)
 
 The routed top of run t13 is in `runs/t13_final.png` (a 144 x 865 um strip); earlier tops are in `runs/t11_final.png` and `runs/g02_top_final.png`.
 
 Release 1.0 has not been made. Where each level stands, newest first:
+
+- The slice's update arithmetic is now the factored update (numerics
+  document, sections 3 and 6; slice schedule document): the reference model,
+  the slice RTL of the base and of revisions B and C, the ECO patches and the
+  documents were changed together. The slice and top testbenches pass at
+  every level and revision, bit for bit, and the top's tracking runs of
+  lambda 16384 and 27853, 31 dB SNR, 300 zero samples and a silent
+  coefficient meet the limits of numerics section 6. No layout run of this
+  RTL exists. Its slice synthesizes to 167,671 cells, against the
+  specification's ceiling of 52,000 and the sign-off command's size bar of
+  78,000, and the engine's value registers take most of the increase
+  (runs/engine_area.rst). The slice outline was grown to 192 x 278.1 um so
+  that the flow's checks through placement run; the top's floorplan has not
+  been changed for it. Every run below is of the RTL before this change
+  (commit 2a63c7b).
 
 - Run t13 (runs/t13.rst): run t12's routed top of the ingest reset mends,
   on run s10's slice, through the new slew patch stage (one driver made
@@ -91,21 +108,24 @@ against the 46% target (runs s08, s09 and s10). The strip is 144.102 x 864.612 u
 
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`
 and described in `runs/*.rst`. The SRAM figures rest on the typical-only
-fakeram views, so every figure that involves an SRAM is an estimate.
+fakeram views, so every figure that involves an SRAM is an estimate. The
+figures of runs s10, t02, t11 and t13 (timing, hold, slew, IR drop, power,
+utilization, SLVT share, channels) are of the layout of the RTL before the
+factored update; the RTL now in the tree has no layout yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +6.0 ps; top WNS +58.0 ps; flat timing of both levels +6.3 ps | s10 sign-off, t13 sign-off and flat timing |
 | Hold, every mode and corner | no violation | slice +5.1 ps; top +11.1 ps; flat timing of both levels +5.0 ps at FF | s10 sign-off, t13 sign-off and flat timing |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
-| Update cycles per slice | at most 120 | 109 | signoff bench, slice workload |
-| Refresh of 128 states | at most 3,900 cycles | 3,488 | signoff bench, top workload |
-| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 56,964 after synthesis (sign-off's count), 62,635 routed | s10 |
+| Update cycles per slice | at most 120 | 100 | slice testbench, workload run (`FIGURE update_cycles 100`) |
+| Refresh of 128 states | at most 3,900 cycles | 3,200 | top testbench, workload run (`FIGURE refresh_cycles 3200`) |
+| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 167,671 after synthesis, missed (the RTL before the factored update: 56,964, run s10) | runs/engine_area.rst |
 | Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,408 after synthesis, 32,519 routed | t12, t13 |
 | SLVT share | at most 28% | slice 17.5%; top with its slices 17.9% | s10, t13 (checks/vt_share.py) |
 | Slice utilization, routed | 46% +- 2 | 46.2% (140 x 168.48 um; 45.7% at the route stage) | s08, s10 |
 | Slice utilization, placed (derived from the routed target) | 43.0% +- 1.9 | 42.7% at global placement, 43.0% at placement | s10 |
-| Predictions against floating-point RLS | within 16 LSB rms, 256 LSB peak, 0.1 dB excess error | met up to 22.0 dB SNR at lambda 0.98 (numerics document, section 6); missed at lambda 16384 (15.5 dB), 27853 (20.8 dB), 31 dB SNR (27.5 dB), after 300 zero samples (21.6 dB) and with a silent coefficient (23.5 dB against 3 dB) | model tests and `make ci-top-tracking` |
+| Predictions against floating-point RLS | within 16 LSB rms, 256 LSB peak, 0.1 dB excess error | met in every tracking case (lambda 16384 and 27853, 31 dB SNR, after 300 zero samples, within 3 dB with a silent coefficient) and over the range of numerics section 6 | model tests, `make ci-top-tracking`, `model/factored_study.py` |
 | Strip aspect, channels | 6:1, channels at most 10 um | 144.102 x 864.612 um, 6.0:1, channels of 9.936 um | t11, t13 (check-channels) |
 | Static IR drop | 1.2% in the slice, 0.8% in the top | slice 0.62%; top 0.337% (VDD), 0.338% (VSS); 0.665% (VDD) and 0.702% (VSS) summed | s10, t13 sign-off, check-ir-levels |
 | Clock slew at typical | 60 ps (sign-off) | both levels pass; top 34.0 ps | s10, t13 sign-off |
@@ -116,7 +136,9 @@ fakeram views, so every figure that involves an SRAM is an estimate.
 
     make test
 
-It runs the reference model's tests, the scalar unit's bench, the four-state
+It runs the reference model's tests, the frame table and its checker, the
+engine's control table against its generator, the benches of the update
+engine and of its arithmetic units, the four-state
 reset run, the reset-path check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the slice through global
 placement with its constraint, supply and floorplan checks (utilization held
@@ -136,7 +158,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, SRAM and clock-gate wrappers, `rtl/models/` behavioural SRAM models; the arithmetic units of the factored update (`rls_recip_pipeline`, `rls_cfloat_*`, `rls_scalar_unit`, `rls_update_lane` in `rtl/factored/`), each with its own bench and not yet in the slice |
+| `rtl/` | SystemVerilog of both levels, SRAM and clock-gate wrappers, `rtl/models/` behavioural SRAM models; the slice's update engine (`rls_factored_engine`, its generated control table `rls_factored_table_pkg`) and arithmetic units (`rls_update_lane`, `rls_recip_pipeline`, `rls_cfloat_*`, `rls_scalar_unit`) |
 | `tb/` | slice and top testbenches, unit benches |
 | `model/` | bit-exact reference model, case generator, model tests, study of a factored update (`rls_factored.py`, `factored_study.py`) and its frame table (`factored_schedule.py`) |
 | `tests/cases/` | generated test vectors (by `model/gen_cases.py` and the unit generators `model/gen_*_cases.py`) |
@@ -220,6 +242,9 @@ their manifest); release 1.0 has not been made.
 
 ## Status
 
+The items below that name a layout run are of the RTL before the factored
+update (commit 2a63c7b).
+
 Closed: specification and review table, bit-exact model, full RTL of both
 levels (frozen), both testbenches, coverage and mutant checks at both levels
 in CI, constraints by level and mode, scan at both levels, the slice to GDS
@@ -262,32 +287,16 @@ Open:
   were: the slice's stages through its final database, revision B's ECO
   stage, the top's stages through its clock tree, and the top's patch and
   final stages from one routed repair database);
-- tracking of floating-point RLS by the update arithmetic (numerics
-  document, section 6), five listed misses in `signoff/pending`, each a
-  strict expected failure of the model tests and of `make ci-top-tracking`:
-  lambda 16384 (19,717 LSB rms, 15.5 dB excess error), lambda 27853 (21,429
-  LSB rms, 20.8 dB), 31 dB SNR at lambda 0.98 (14,913 LSB rms, 27.5 dB), 300
-  zero samples from reset (19,029 LSB rms, 21.6 dB) and one coefficient held
-  at zero (23.5 dB against 3 dB), against 16 LSB rms and 0.1 dB. With 16-bit
-  M and one scale per state, M loses definiteness once P's eigenvalue spread
-  reaches several hundred to a few thousand. The numerics document states
-  the range that holds (up to 22.0 dB SNR at lambda 0.98, none at 0.85 or
-  below) and that RESET_MATRIX must be sent after more than 25 silent
-  SAMPLEs. The mend is under way in the model only
-  (runs/model_factored_update.rst): P held as U D U^H, with U in 32-bit
-  parts that use the lower blocks of the P SRAMs, D per entry and W under
-  an exponent of its own, every intermediate vector a complex float and
-  every exponent set from the update's own values. That bit-exact study
-  module (`model/rls_factored.py`) meets the limits in 976 of 976 runs (61
-  cases over 16 seeds, among them lambda 16384 to 32768 with A up to 0.5,
-  3000 zero samples, near-silence and a silent coefficient). With A of 0.75
-  to 0.9 it misses at lambda 16384 and 32768 (up to 36.1 LSB rms), where
-  W's 16-bit parts set the limit. Its frame table
-  (runs/model_factored_schedule.rst) fits one update in 97 cycles on two
-  lanes, and its arithmetic units (`rtl/factored/`) are bit-exact with it
-  on their own benches. The slice's sequencer, vector file and storage
-  of it are not written, so neither the slice RTL nor its reference model
-  has it yet;
+- the cell budget and layout of the slice on the factored update: it
+  synthesizes to 167,671 cells against the ceiling of 52,000 and the
+  sign-off size bar of 78,000 (runs/engine_area.rst), so no level can be
+  SIGNOFF PASS on it as it stands. The record estimates that the arithmetic
+  units, the configuration bank, the queue and the value flops alone come
+  to about 80,000 cells with two lanes. Neither level has been laid out on
+  it, and the top's floorplan still assumes the 140 x 168.48 um slice;
+- the coefficient amplitude: with 0.75 to 0.9 of full scale the factored
+  update misses at lambda 16384 and 32768 (up to 36.1 LSB rms), where W's
+  16-bit parts set the limit (runs/model_factored_update.rst);
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
