@@ -1,5 +1,5 @@
 # =============================================================================
-# rls_factored.py : UD-factored update arithmetic, study version
+# rls_factored.py : UD-factored RLS update arithmetic
 # =============================================================================
 
 # P = U D U^H, with U unit upper triangular and D diagonal. The strict upper
@@ -16,8 +16,7 @@
 # the error) is a complex float: two 16-bit mantissas and one exponent per
 # entry, normalized at the lane's output. The update is Bierman's with
 # unnormalized partial gains b, which a floating adder sums along each row
-# of U. This is a study of the tracking mend and not the arithmetic of the
-# RTL, which rls_numerics.py models.
+# of U.
 
 from rls_numerics import (ORDER, OUTPUTS, cmul, cmul_conj_a, cmul_conj_b, fadd, fmul,
                           normF, pack_complex, recip, rnd, to_signed, unpack_complex)
