@@ -13,6 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import rls_factored as uf
 import rls_model as rm
 import rls_numerics as nm
 
@@ -205,13 +206,13 @@ def slice_saturation():
             case.sample(local)
     case.config(rm.READ_CONFIG, 1)
 
-    # sigma above EXP_MAX
+    # forgetting of D held at D_EXP_MAX, reached after 34 zero samples
     case.config(rm.SET_LAMBDA, 5, 16384)
-    for _ in range(24):
+    for _ in range(40):
         case.sample(5, zero)
     case.config(rm.READ_CONFIG, 5)
 
-    # sigma below EXP_MIN
+    # D at its floor D_EXP_MIN, reached after 30 zero samples
     case.config(rm.SET_LAMBDA, 6, 65535)
     for _ in range(36):
         case.sample(6, zero)
@@ -220,80 +221,60 @@ def slice_saturation():
     return case
 
 
-def uniform(rng, amplitude, count=4):
-    return [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
-            for _ in range(count)]
+# Constant full-scale samples at lambda 0.5 excite one direction only, so D
+# of the others reaches D_EXP_MAX and U grows until es' is limited at ES_MAX.
+CONSTANT_ALIGNED = [(32767, 0)] * 4
+CONSTANT_MIXED = [(32767, 0), (32767, 0), (0, 32767), (-32768, 0)]
 
 
 def slice_corner():
     case = SliceCase(106)
 
-    # gain left shift: near-silent samples at lambda close to 0.5
-    case.config(rm.SET_LAMBDA, 3, 16384)
-    case.config(rm.SET_LAMBDA, 9, 16500)
-    rng = random.Random(3)
-    for index in range(40):
-        amplitude = 40 if index % 4 == 0 else 2
-        for local in (3, 9):
-            case.sample(local, uniform(rng, amplitude))
-    case.config(rm.READ_CONFIG, 3)
-
-    # diagonal floor: one coefficient held at zero
-    case.config(rm.SET_LAMBDA, 4, 29000)
-    rng = random.Random(5)
-    for index in range(60):
-        case.sample(4, uniform(rng, 12000, 3) + [(0, 0)])
+    # State 2 limits the W exponent and W' after 32 updates and U' after 142.
+    # State 1 limits es' after 164 updates and a U' term and part after 219.
+    case.config(rm.SET_LAMBDA, 2, 16384)
+    case.config(rm.SET_LAMBDA, 1, 16384)
+    for index in range(230):
+        if index < 150:
+            case.sample(2, CONSTANT_MIXED)
+        case.sample(1, CONSTANT_ALIGNED)
         if index % 3 == 0:
-            case.sample(6, uniform(rng, 30000))
-    case.config(rm.READ_CONFIG, 4)
-
-    # sh = -1 and M' at its lower limit: full-scale white samples, short memory
-    streams = {1: (20000, 32767, random.Random(1)),
-               2: (20000, 3000, random.Random(4)),
-               5: (16384, 3000, random.Random(6))}
-    for local, (lam, _, _) in streams.items():
-        case.config(rm.SET_LAMBDA, local, lam)
-    for _ in range(30):
-        for local, (_, amplitude, rng) in streams.items():
-            case.sample(local, uniform(rng, amplitude))
+            case.sample(6)
     case.config(rm.READ_CONFIG, 1)
+    case.config(rm.READ_CONFIG, 2)
     return case
 
 
-def tilted(rng, amplitude):
-    values = uniform(rng, amplitude)
-    re, im = values[3]
-    values[1] = (-im, re)
-    return values
+# Coefficient 0 of the second sample of a state, after a first sample of
+# (RENORM_FIRST, 0, 0, 0), that puts the largest part of W' at -4096
+# (wl = 13, wexp = 4)
+RENORM_FIRST = 12000
+RENORM_TUNE = -25720
 
-
-# Offset on coefficient 1 of the tuning sample that puts an imaginary part of
-# M' at -(2^13 - 16) while every part of M' stays below 2^13
-RENORM_TUNE = 128
+CONSTANT_SKEWED = [(20000, -12000)] * 4
 
 
 def slice_renorm():
     case = SliceCase(107)
-    rng = random.Random(1)
+    zero = [(0, 0)] * 4
 
-    # Samples with s1 = i s3 never excite (e1 + i e3) or (e5 + i e7), so M
-    # tends to rank two with |M(1,3)| and |M(5,7)| close to the diagonal.
+    # A constant sample at lambda 0.5 grows U until, after 45 updates, the
+    # products of the U' pass need es' above the largest stored part.
+    case.config(rm.SET_LAMBDA, 9, 16384)
+    for index in range(48):
+        case.sample(9, CONSTANT_SKEWED)
+        if index % 4 == 0:
+            case.sample(10)
+    case.config(rm.READ_CONFIG, 9)
+
+    # largest part of W' a negative power of two, then read by the next update
     target = 12
-    neighbour = 13
-    steady = [tilted(rng, 16000) for _ in range(40)]
-    tune = tilted(rng, 16000)
-    tail = [tilted(rng, 16000) for _ in range(2)]
-    tune[1] = (tune[1][0] + RENORM_TUNE, tune[1][1])
-    for values in steady + [tune] + tail:
-        case.sample(target, values)
-        case.sample(neighbour)
-
-    # the next update reads that M', then sigma shows its sh
-    case.sample(target, tilted(rng, 16000))
+    case.sample(target, [(RENORM_FIRST, 0)] + zero[1:])
+    case.sample(target, [(RENORM_TUNE, 0)] + zero[1:])
     case.config(rm.READ_CONFIG, target)
-    for _ in range(2):
-        case.sample(target, tilted(rng, 16000))
-        case.sample(neighbour)
+    for _ in range(3):
+        case.sample(target)
+        case.sample(13)
     case.config(rm.READ_CONFIG, target)
     return case
 
@@ -312,7 +293,7 @@ def slice_update_skip():
                                                 rng.randrange(THRESHOLD))))
     case.config(rm.READ_CONFIG, 0)
 
-    # every sample of a state skipped from reset, so sigma stays initial and y is 0
+    # every sample of a state skipped from reset, so the state stays initial and y is 0
     case.config(rm.SET_THRESHOLD, 12, 0xFFFF)
     for _ in range(4):
         case.sample(12, snr=0xFFFE)
@@ -366,14 +347,21 @@ def slice_update_skip():
     return case
 
 
+# A 1 LSB sample after a silence makes the next gain so large that a
+# full-scale error takes W beyond the range of its exponent.
+TINY = [(1, 0), (0, 0), (0, 0), (0, 0)]
+FULL_SCALE = [(32767, -32768)] * 4
+
+
 def slice_saturation_flag():
     case = SliceCase(109)
     zero = [(0, 0)] * 4
 
-    # State 1 saturates the reciprocal in every update, and states 2 and 5
-    # the exponent at EXP_MAX and EXP_MIN after 16 and 32 updates. State 3
-    # saturates the reciprocal with every update skipped. States 4 and 6 never
-    # saturate.
+    # State 1 saturates the reciprocal in every update. State 2 limits the W
+    # exponent when a full-scale sample follows a 1 LSB sample after a
+    # silence at lambda 0.5, and state 5 holds D at its floor after 30 updates.
+    # State 3 saturates the reciprocal with every update skipped. States 4
+    # and 6 never saturate.
     case.config(rm.SET_LAMBDA, 1, 12000)
     case.config(rm.SET_LAMBDA, 2, 16384)
     case.config(rm.SET_LAMBDA, 3, 12000)
@@ -381,12 +369,11 @@ def slice_saturation_flag():
     case.config(rm.SET_LAMBDA, 5, 65535)
 
     # Rounds of 3 to 7 samples move every state between the two slots.
-    for index in range(36):
+    for index in range(40):
         if index < 12:
             case.sample(1, zero)
             case.sample(4)
-        if index < 20:
-            case.sample(2, zero)
+        case.sample(2, zero if index < 36 else TINY if index == 36 else FULL_SCALE)
         if index % 6 == 0:
             case.sample(3, zero, snr=0)
         case.sample(5, zero)
@@ -433,51 +420,123 @@ REVISION_SUFFIX = {"A": "", "B": ".b", "C": ".c"}
 # Corner coverage
 # -----------------------------------------------------------------------------
 
-def gain_left_shift(trace):
-    return trace["g"][1] > 14 and any(value != (0, 0) for value in trace["m"])
+# The limits of one update are found again from its trace with the rules of
+# rls_factored, together with conditions that no flag shows.
+def scalar_corners(trace):
+    reached = set()
+    _, dvec, es, ul, _, wl, wexp = trace["before"]
+    alpha, inverse = trace["alpha"], trace["inverse"]
+    if any(nm.recip(value)[1] for value in alpha[1:]):
+        reached.add("reciprocal saturated")
+    for j in range(nm.ORDER):
+        held = nm.fmul(nm.fmul(dvec[j], alpha[j]), inverse[j])
+        forgot = nm.fmul(held, trace["ilam"])
+        if uf.d_select(held, forgot)[1]:
+            reached.add("d' at D_EXP_MIN")
+        if forgot[1] > uf.D_EXP_MAX:
+            reached.add("d' held at D_EXP_MAX")
+        if held[1] > uf.D_EXP_MAX:
+            reached.add("d' held above D_EXP_MAX")
+
+    # storage exponent of U'
+    taps, g = trace["taps"], trace["g"]
+    pairs = [taps[i][j][1] + g[j][1] for i in range(nm.ORDER) for j in range(i + 1, nm.ORDER)
+             if taps[i][j][1] is not None and g[j][1] is not None]
+    es_next, limited = uf.storage_exponent(es, ul, pairs)
+    if limited:
+        reached.add("es' limited at ES_MAX" if es_next == uf.ES_MAX else "es' limited at ES_MIN")
+    if pairs and max(pairs) + 4 > (es + ul - uf.U_TOP if ul else es):
+        reached.add("es' raised by the product bound")
+
+    # exponent of W'
+    wexp_next, limited = uf.weight_exponent(wl, wexp, [ek for _, ek in trace["k"] if ek is not None],
+                                            [ee for _, ee in trace["e"] if ee is not None])
+    if limited:
+        reached.add("wexp' limited at W_EXP_MAX")
+    if wexp_next < wexp:
+        reached.add("wexp' lowered")
+    return reached
 
 
-# An imaginary part of M' at -(2^L - 16), L the bit length of the largest
-# part, for L = 7 to 14: a magnitude 16 higher would change the next sh.
-def sixteen_below(trace):
-    matrix = trace["M'"]
-    length = max(max(abs(re), abs(im)) for row in matrix for re, im in row).bit_length()
-    if not 7 <= length <= 14:
-        return False
-    return any(matrix[i][j][1] == 16 - (1 << length)
-               for i in range(nm.ORDER) for j in range(nm.ORDER) if i != j)
+def pass_corners(trace):
+    reached = set()
+    upper, _, es, _, weights, _, wexp = trace["before"]
+    taps, g, es_next = trace["taps"], trace["g"], trace["es_next"]
+
+    # U' pass
+    lsb = es_next - 31 - uf.GUARD
+    for i in range(nm.ORDER):
+        for j in range(i + 1, nm.ORDER):
+            (tap, tap_exp), (gain, gain_exp) = taps[i][j], g[j]
+            products = []
+            if tap_exp is not None and gain_exp is not None:
+                products.append((tap, gain, uf.PLAIN, True, tap_exp + gain_exp - 28 - lsb))
+            total, clipped = uf.lane_pass(upper[i][j], es - 31 - lsb, products, limit=True)
+            if clipped:
+                reached.add("U' term limited at 2^34")
+            if uf.lane_round(total, uf.GUARD, -uf.U_LIMIT, uf.U_LIMIT)[1]:
+                reached.add("U' part limited at 2^31 - 1")
+
+    # W' pass
+    lsb = trace["wexp_next"] - 15 - uf.GUARD
+    for i in range(nm.ORDER):
+        gain, gain_exp = trace["k"][i]
+        for col in range(nm.OUTPUTS):
+            error, error_exp = trace["e"][col]
+            products = []
+            if gain_exp is not None and error_exp is not None:
+                products.append((gain, error, uf.CONJ_B, False, gain_exp + error_exp - 28 - lsb))
+            total, clipped = uf.lane_pass(weights[i][col], wexp - 15 - lsb, products, limit=True)
+            if clipped:
+                reached.add("W' term limited at 2^34")
+            if uf.lane_round(total, uf.GUARD, -32768, 32767)[1]:
+                reached.add("W' part limited to 16 bits")
+
+    # A negative power of two is one bit longer than the next smaller
+    # magnitude, which a one's complement magnitude would miss.
+    parts = [part for row in trace["weights_next"] for value in row for part in value]
+    largest = max(abs(part) for part in parts)
+    if largest and largest & (largest - 1) == 0 and -largest in parts:
+        reached.add("largest W' part a negative power of two")
+    return reached
 
 
-# Numerics corners, each tested on the trace of one update
-CORNERS = {
-    "gain left shift": gain_left_shift,
-    "diagonal floor": lambda trace: trace["floored"] > 0,
-    "sh = -1": lambda trace: trace["sh"] == -1,
-    "M' imaginary part limited at -32767": lambda trace: trace["clipped_im"] > 0,
-    "M' imaginary part 16 below a power of two": sixteen_below,
+def reached_corners(trace):
+    return scalar_corners(trace) | pass_corners(trace)
+
+
+# Conditions of the arithmetic that a case must reach, and the case that does
+CORNER_CASES = {
+    "slice_saturation": ("reciprocal saturated", "d' at D_EXP_MIN", "d' held at D_EXP_MAX"),
+    "slice_corner": ("es' limited at ES_MAX", "wexp' limited at W_EXP_MAX", "U' term limited at 2^34",
+                     "U' part limited at 2^31 - 1", "W' term limited at 2^34",
+                     "W' part limited to 16 bits"),
+    "slice_renorm": ("es' raised by the product bound", "wexp' lowered",
+                     "largest W' part a negative power of two"),
 }
 
-CORNER_CASES = {
-    "slice_corner": ("gain left shift", "diagonal floor", "sh = -1", "M' imaginary part limited at -32767"),
-    "slice_renorm": ("M' imaginary part 16 below a power of two",),
+# Conditions that no stimulus reaches, and why
+UNREACHED = {
+    "d' held above D_EXP_MAX": "held is d alpha_j / alpha_(j+1) rounded down, never above d",
+    "es' limited at ES_MIN": "every stored part of U would have to fall below 2^-136",
 }
 
 
 def corner_counts(words):
     model = rm.SliceModel()
-    counts = dict.fromkeys(CORNERS, 0)
+    counts = {}
     for word in words:
         model.execute(word)
         if model.last_trace is None:
             continue
-        for name, reached in CORNERS.items():
-            counts[name] += bool(reached(model.last_trace))
+        for name in reached_corners(model.last_trace):
+            counts[name] = counts.get(name, 0) + 1
     return counts
 
 
 def check_corners(name, words):
     counts = corner_counts(words)
-    missed = [corner for corner in CORNER_CASES[name] if counts[corner] == 0]
+    missed = [corner for corner in CORNER_CASES[name] if corner not in counts]
     if missed:
         raise SystemExit(f"{name} reaches no update with: {', '.join(missed)}")
     return counts
@@ -753,20 +812,20 @@ def top_saturation_flag():
     zero = [(0, 0)] * 4
 
     # One saturating state a slice: state 1 saturates the reciprocal in every
-    # update, states 2 and 7 the exponent at EXP_MAX and EXP_MIN after 16 and
-    # 32 updates, and state 4 the reciprocal with every update skipped.
-    # States 0, 3, 5 and 6 never saturate.
+    # update, state 2 limits the W exponent as in slice_saturation_flag, state
+    # 7 holds D at its floor after 30 updates, and state 4 saturates the
+    # reciprocal with every update skipped. States 0, 3, 5 and 6 never
+    # saturate.
     case.config(rm.SET_LAMBDA, 1, 12000)
     case.config(rm.SET_LAMBDA, 2, 16384)
     case.config(rm.SET_LAMBDA, 4, 12000)
     case.config(rm.SET_THRESHOLD, 4, 0xFFFF)
     case.config(rm.SET_LAMBDA, 7, 65535)
     clean = (0, 5, 6, 3)
-    for index in range(36):
+    for index in range(40):
         if index < 12:
             case.sample(1, zero)
-        if index < 20:
-            case.sample(2, zero)
+        case.sample(2, zero if index < 36 else TINY if index == 36 else FULL_SCALE)
         if index % 6 == 0:
             case.sample(4, zero, snr=0)
         case.sample(7, zero)
@@ -1024,8 +1083,8 @@ Test vector sets
 ================
 
 Every file in this directory is generated by ``model/gen_cases.py`` from the
-bit-exact reference model (``model/rls_model.py`` and
-``model/rls_numerics.py``), except the unit vectors of section 4 and the
+bit-exact reference model (``model/rls_model.py``, ``model/rls_factored.py``
+and ``model/rls_numerics.py``), except the unit vectors of section 4 and the
 folder ``checks``, which holds the hand-written bad inputs of the project's
 own checks. The generator uses fixed seeds, so a run gives
 identical files. To regenerate them after a model change, run the following
@@ -1081,17 +1140,21 @@ they depend on the earlier history and on the drop and saturation counts.
 Sample data come from a synthetic channel. For every state, four complex
 coefficients follow rotating phasors of about 0.25 full scale, with noise of
 0.02 rms in each part, and the SNR estimates lie around a threshold of 1000.
-``slice_corner`` instead sends uniformly distributed samples, chosen so that
-updates reach the saturating left shift of the gain, the diagonal floor,
-sh = -1 and an imaginary part of M' limited at -32767. ``slice_renorm``
-sends samples with coefficient 1 equal to i times coefficient 3, which leave
-two directions of M unexcited, so that the imaginary parts of M(1,3) and
-M(5,7) approach the diagonal entries in magnitude. One sample is then offset
-so that M(5,7) has an imaginary part of -8176 while every part of M stays
-below 8192, and the next update's sh depends on the low bits of that
-negative part. The generator stops with an error if any of these corners is
-no longer reached.
+Three slice cases drive the update to the limits of its arithmetic
+(Aldergrove-RLS numerics, section 3) with samples of their own.
+``slice_saturation`` sets lambda below 0.5, at 0.5 and above 1.0, the last
+two with zero samples. ``slice_corner`` sends constant full-scale samples at
+lambda 0.5, which excite one direction only, so D of the others reaches
+D_EXP_MAX and U and W grow to their limits. ``slice_renorm`` sends a
+constant sample that makes U grow faster than its storage exponent follows,
+and a state's second sample tuned so that the largest part of W' is -4096.
+Each condition below is reached by at least one update of its case, and the
+generator stops with an error when one is no longer reached.
 
+{corners}
+No stimulus reaches the conditions below.
+
+{unreached}
 The drop count of a configuration result is the number of packets that were
 dropped ahead of the request in stream order. ``top_drop`` keeps at least 12
 samples between its configuration requests and its bad packets.
@@ -1099,13 +1162,14 @@ samples between its configuration requests and its bad packets.
 Every slice case has the expected results of each revision of the slice.
 Revision A is the base. In revision B a SAMPLE whose SNR estimate is below
 its state's threshold is not written back, and in revision C the spare result
-bit also marks a SAMPLE whose update saturated the reciprocal or the scale
-exponent. ``slice_update_skip`` sends SNR estimates above, at and below the
-threshold in the same rounds, a state whose every sample is skipped, and a
-trained state that is skipped for a run of samples and then updated again,
-with configuration reads around them. ``slice_saturation_flag`` saturates
-the reciprocal, the exponent at EXP_MAX and at EXP_MIN, and the reciprocal of
-a skipped update, each in its own state, between states that never saturate.
+bit also marks a SAMPLE whose update saturated the reciprocal or limited a
+value of the state. ``slice_update_skip`` sends SNR estimates above, at and
+below the threshold in the same rounds, a state whose every sample is
+skipped, and a trained state that is skipped for a run of samples and then
+updated again, with configuration reads around them.
+``slice_saturation_flag`` saturates the reciprocal, limits the W exponent,
+holds D at its floor and saturates the reciprocal of a skipped update, each
+in its own state, between states that never saturate.
 
 Every top case also has the expected packets of each revision, in which the
 slice's bits 160 to 162 appear as bits 32 to 34 of the result header.
@@ -1113,10 +1177,11 @@ slice's bits 160 to 162 appear as bits 32 to 34 of the result header.
 estimates above, at and below the threshold, a state of each slice skipped
 from reset, a trained state skipped for a run of samples, and a threshold
 written right behind a sample of its state. ``top_saturation_flag``
-saturates the reciprocal, the exponent at EXP_MAX and at EXP_MIN, and the
-reciprocal of a skipped update, each in a state of its own slice beside
-clean states of the same slice. The generator stops with an error if either
-case no longer reaches its rule in every slice in revision C.
+saturates the reciprocal, limits the W exponent, holds D at its floor and
+saturates the reciprocal of a skipped update, each in a state of its own
+slice beside clean states of the same slice. The generator stops with an
+error if either case no longer reaches its rule in every slice in
+revision C.
 
 The tracking cases (``top_tracking_NAME``) repeat the model's tracking tests
 on the top. Each sends state 0 the samples of the model test of the same
@@ -1129,10 +1194,12 @@ SAMPLE results from 0 and covers those from its start up to, not including,
 its end, as the model test measures them. Rule 0 holds every coefficient to
 the tracking limits of the Aldergrove-RLS numerics, section 6, and rule 1
 holds the coefficients of the mask to the limit of that section with one
-coefficient held at zero. ``top_tracking_in_range`` stays inside the
-operating range, and ``top_tracking_bad`` is ``top_tracking_lambda_16384``
-with bit 0 of sample 30 changed on the stream but not in the expected
-results. These two are the bad inputs of the tracking runs.
+coefficient held at zero. Every tracking case lies inside the operating
+range of that section, and the model meets the limits of every window.
+``top_tracking_in_range`` is a further state of 400 samples at the default
+lambda. ``top_tracking_bad`` is ``top_tracking_lambda_16384`` with bit 0 of
+sample 30 changed on the stream but not in the expected results, the bad
+input of the tracking runs.
 
 2 Cases
 =======
@@ -1146,9 +1213,9 @@ CASE_NOTES = {
     "slice_workload": "32 states x 5 rounds of samples in ascending order",
     "slice_same_state": "runs of 2 to 4 back-to-back samples of one state",
     "slice_config_inflight": "configuration of a state right after its sample",
-    "slice_saturation": "lambda below range, sigma clamped at EXP_MAX and EXP_MIN",
-    "slice_corner": "gain left shift, diagonal floor, sh = -1, M' at -32767",
-    "slice_renorm": "sh set by an imaginary part 16 below a power of two",
+    "slice_saturation": "lambda below range, D held at D_EXP_MAX and at its floor",
+    "slice_corner": "es' and wexp' limited, U' and W' terms and parts limited",
+    "slice_renorm": "es' raised by the product bound, W' largest part -4096",
     "slice_update_skip": "SNR above, at and below the threshold, skipped runs",
     "slice_saturation_flag": "each kind of saturation in its own state, others clean",
     "top_basic": "configuration and samples on 16 states, reads of 0, 2, then all",
@@ -1172,10 +1239,29 @@ CASE_NOTES = {
 }
 
 
+def table(heading, rows):
+    width = max(len(text) for text, _ in rows + [heading])
+    second = max(len(text) for _, text in rows + [heading])
+    rule = f"{'=' * width}  {'=' * second}\n"
+    lines = [rule, f"{heading[0]:<{width}}  {heading[1]}\n", rule]
+    lines += [f"{first:<{width}}  {text}\n" for first, text in rows]
+    return "".join(lines + [rule])
+
+
+def corner_table():
+    rows = [(corner, f"``{name}``") for name, corners in CORNER_CASES.items() for corner in corners]
+    return table(("Condition", "Case"), rows)
+
+
+def unreached_table():
+    return table(("Condition", "Reason"), list(UNREACHED.items()))
+
+
 def readme(sizes):
     width = max(len(name) for name in sizes)
     rule = f"{'=' * width}  ======  =======  {'=' * 58}\n"
-    lines = [README_HEAD, rule, f"{'Case':<{width}}  Inputs  Results  Contents\n", rule]
+    lines = [README_HEAD.replace("{corners}", corner_table()).replace("{unreached}", unreached_table()),
+             rule, f"{'Case':<{width}}  Inputs  Results  Contents\n", rule]
     for name, (inputs, results) in sizes.items():
         lines.append(f"{name:<{width}}  {inputs:>6}  {results:>7}  {CASE_NOTES[name]}\n")
     lines.append(rule)
@@ -1185,9 +1271,10 @@ Inputs are dispatch words for a slice case and SRS beats for a top case.
 3 Trace
 =======
 
-The generator prints the intermediate values of every update of a case (mx,
-sh, m, q, qF, t, gamma, r, g, k, e, W', the upper blocks of M', sigma' and
-y) and writes nothing. ``--revision`` picks the revision, A by default:
+The generator prints the intermediate values of every update of a case (f,
+alpha, the reciprocals, d', the partial gains, g, es', the P words of U'
+and D', e, k, wexp', W' and y) and writes nothing. ``--revision`` picks the
+revision, A by default:
 
 .. code-block:: sh
 
@@ -1203,8 +1290,8 @@ compare the committed files with a fresh run.
 =================  ==============================  ===================================
 Files              Generator                       Units
 =================  ==============================  ===================================
-recip.hex,         ``model/gen_recip_cases.py``    reciprocal unit of the present
-recip.count.hex                                    update
+recip.hex,         ``model/gen_recip_cases.py``    reciprocal unit ``rls_recip``
+recip.count.hex
 float_*.hex        ``model/gen_float_cases.py``    pipelined reciprocal, complex-float
                                                    normalizer, adder and scaler of the
                                                    factored update
@@ -1247,29 +1334,34 @@ def format_vector(values):
     return " ".join(f"{re:6d}{im:+6d}j" for re, im in values)
 
 
+def format_floats(values):
+    return " ".join("0" if exponent is None else f"{re:6d}{im:+6d}j e{exponent}"
+                    for (re, im), exponent in values)
+
+
 def print_trace(index, word, result, trace):
     op = rm.decode_dispatch(word)
     print(f"update {index}: state {op['state']} tag {op['tag']} snr {op['snr']}")
-    print(f"  mx     {trace['mx']}")
-    print(f"  sh     {trace['sh']}")
-    print(f"  m      {format_vector(trace['m'])}")
-    print(f"  q      {trace['q']}")
-    print(f"  qF     {format_f(trace['qF'])}")
-    print(f"  t      {format_f(trace['t'])}")
-    print(f"  gamma  {format_f(trace['gamma'])}")
-    print(f"  r      {format_f(trace['r'])}  sat_r {int(trace['sat_r'])}")
-    print(f"  g      {format_f(trace['g'])}")
-    print(f"  k      {format_vector(trace['k'])}")
-    print(f"  e      {format_vector(trace['e'])}")
-    for row, weights in enumerate(trace["W'"]):
-        print(f"  W'[{row}]  {format_vector(weights)}")
-    blocks = nm.m_to_blocks(trace["M'"])
+    print(f"  f      {format_floats(trace['f'])}")
+    for j, value in enumerate(trace["alpha"]):
+        print(f"  alpha{j} {format_f(value)}")
+    for j, value in enumerate(trace["inverse"]):
+        print(f"  inv{j}   {format_f(value)}")
+    for j, value in enumerate(trace["d_next"]):
+        print(f"  d'{j}    {format_f(value)}")
+    print(f"  b      {format_floats(trace['gains'])}")
+    print(f"  g      {format_floats(trace['g'][1:])}")
+    print(f"  es'    {trace['es_next']}")
+    words = uf.block_words((trace["upper_next"], trace["d_next"]))
     for block_row in range(4):
-        for block_col in range(block_row, 4):
-            print(f"  M'({block_row},{block_col}) {blocks[block_row][block_col]:032x}")
-    sigma = format_f(trace["sigma'"])
-    print(f"  sigma' {sigma}  sat_e {int(trace['sat_e'])}")
-    print(f"  written {int(trace['written'])}")
+        for block_col in range(4):
+            print(f"  P'({block_row},{block_col}) {words[block_row][block_col]:032x}")
+    print(f"  e      {format_floats(trace['e'])}")
+    print(f"  k      {format_floats(trace['k'])}")
+    print(f"  wexp'  {trace['wexp_next']}")
+    for row, weights in enumerate(trace["weights_next"]):
+        print(f"  W'[{row}]  {format_vector(weights)}")
+    print(f"  sat_r {int(trace['sat_r'])}  sat_e {int(trace['sat_e'])}  written {int(trace['written'])}")
     print(f"  y      {format_vector(trace['y'])}")
     print(f"  result {result:041x}")
 

@@ -2,6 +2,7 @@
 # rls_model.py : slice and top models of the RLS predictor
 # =============================================================================
 
+import rls_factored as uf
 import rls_numerics as nm
 
 SAMPLE = 0
@@ -78,16 +79,19 @@ def result_header(result):
             | (fields["snr"] << 16) | fields["state"])
 
 
-def config_data(lam, ilam, threshold, sigma, saturation_count, drop_count):
+# The exponents es and wexp are signed, 8 and 5 bits wide.
+def config_data(lam, ilam, threshold, stored, saturation_count, drop_count):
+    es, ul, wl, wexp = stored[2], stored[3], stored[5], stored[6]
     return ((lam & 0xFFFF) | (ilam[0] << 16) | ((ilam[1] & 0xFF) << 32) | (threshold << 40)
-            | (sigma[0] << 56) | ((sigma[1] & 0xFF) << 72) | (saturation_count << 80)
-            | (drop_count << 96))
+            | ((es & 0xFF) << 56) | (ul << 64) | ((wexp & 0x1F) << 69) | (wl << 74)
+            | (saturation_count << 80) | (drop_count << 96))
 
 
 # -----------------------------------------------------------------------------
 # Slice: 32 local states, dispatch word in, result word out
 # -----------------------------------------------------------------------------
 
+# stored holds (U, D, es, ul, W, wl, wexp) as rls_factored keeps them.
 class StateRegs:
     def __init__(self):
         self.lam = nm.LAMBDA_INIT
@@ -96,9 +100,7 @@ class StateRegs:
         self.reset_matrix()
 
     def reset_matrix(self):
-        self.matrix = nm.m_initial()
-        self.sigma = nm.SIGMA_INIT
-        self.weights = nm.w_initial()
+        self.stored = uf.initial()
 
 
 class SliceModel:
@@ -128,12 +130,12 @@ class SliceModel:
             x = s_prev + s_prev2
             z = s_now + s_prev
             write_back = nm.writes_back(self.revision, op["snr"], regs.threshold)
-            (regs.matrix, regs.sigma, regs.weights, y, sat_r, sat_e,
-             trace) = nm.update(regs.matrix, regs.sigma, regs.weights, regs.lam, regs.ilam,
-                                s_now, x, z, write_back=write_back)
+            trace = {"before": regs.stored}
+            regs.stored, y, sat_r, sat_e = uf.update(regs.stored, regs.lam, regs.ilam, s_now, x, z,
+                                                     write_back=write_back, trace=trace)
             if sat_r or sat_e:
                 self.count_saturation()
-            trace["written"] = write_back
+            trace.update(ilam=regs.ilam, sat_r=sat_r, sat_e=sat_e, y=y, written=write_back)
             self.last_trace = trace
             below = int(nm.below_threshold(op["snr"], regs.threshold))
             flag = int(nm.saturation_flag(self.revision, sat_r, sat_e))
@@ -151,7 +153,7 @@ class SliceModel:
             regs.threshold = value
         elif kind == RESET_MATRIX:
             regs.reset_matrix()
-        data = config_data(regs.lam, regs.ilam, regs.threshold, regs.sigma,
+        data = config_data(regs.lam, regs.ilam, regs.threshold, regs.stored,
                            self.saturation_count, field(op["data0"], 31, 16))
         return result_word(data, kind, op["state"], op["tag"])
 

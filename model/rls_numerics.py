@@ -1,20 +1,13 @@
 # =============================================================================
-# rls_numerics.py : bit-exact formats and RLS update arithmetic
+# rls_numerics.py : bit-exact formats, scalar arithmetic and revision rules
 # =============================================================================
 
 ORDER = 8
 OUTPUTS = 4
 
-EXP_MAX = 24
-EXP_MIN = -24
-DIAG_FLOOR = 64
-M_LIMIT = 32767
-
 ZERO_F = (0, 0)
 RECIP_SATURATED = (1 << 14, 1)
 
-M_INIT_DIAG = 8192
-SIGMA_INIT = (25600, 8)
 LAMBDA_INIT = 32113
 
 # Revision A is the base, B adds the update skip, C the saturation flag
@@ -31,11 +24,6 @@ def rnd(value, shift):
 
 def sat16(value):
     return -32768 if value < -32768 else 32767 if value > 32767 else value
-
-
-# M' is limited symmetrically, so the conjugate of every entry is a 16-bit value.
-def sat_matrix(value):
-    return -M_LIMIT if value < -M_LIMIT else M_LIMIT if value > M_LIMIT else value
 
 
 def to_signed(value, bits):
@@ -119,12 +107,8 @@ def cmul_conj_b(a, b):
     return (a[0] * b[0] + a[1] * b[1], a[1] * b[0] - a[0] * b[1])
 
 
-def conj(a):
-    return (a[0], -a[1])
-
-
 # -----------------------------------------------------------------------------
-# Packing of complex vectors, M blocks and W rows
+# Packing of complex vectors
 # -----------------------------------------------------------------------------
 
 def pack_complex(values):
@@ -140,175 +124,6 @@ def unpack_complex(word, count=4):
         part = word >> (32 * index)
         values.append((to_signed(part, 16), to_signed(part >> 16, 16)))
     return values
-
-
-def m_block_word(matrix, block_row, block_col):
-    row = 2 * block_row
-    col = 2 * block_col
-    return pack_complex([matrix[row][col], matrix[row][col + 1],
-                         matrix[row + 1][col], matrix[row + 1][col + 1]])
-
-
-def m_from_blocks(blocks):
-    matrix = [[None] * ORDER for _ in range(ORDER)]
-    for block_row in range(4):
-        for block_col in range(4):
-            entries = unpack_complex(blocks[block_row][block_col])
-            row = 2 * block_row
-            col = 2 * block_col
-            matrix[row][col] = entries[0]
-            matrix[row][col + 1] = entries[1]
-            matrix[row + 1][col] = entries[2]
-            matrix[row + 1][col + 1] = entries[3]
-    return matrix
-
-
-def m_to_blocks(matrix):
-    return [[m_block_word(matrix, block_row, block_col) for block_col in range(4)]
-            for block_row in range(4)]
-
-
-def m_initial():
-    return [[(M_INIT_DIAG if row == col else 0, 0) for col in range(ORDER)]
-            for row in range(ORDER)]
-
-
-def w_initial():
-    return [[(0, 0)] * OUTPUTS for _ in range(ORDER)]
-
-
-# -----------------------------------------------------------------------------
-# One RLS update (numerics section 3, steps 1 to 11)
-# -----------------------------------------------------------------------------
-
-def update(matrix, sigma, weights, lam, ilam, d, x, z, write_back=True):
-    """Return (matrix', sigma', weights', y, sat_r, sat_e, trace)."""
-
-    # renormalization shift
-    mx = 0
-    for row in matrix:
-        for re, im in row:
-            mx = max(mx, abs(re), abs(im))
-    if mx >= 1 << 14:
-        sh = -1
-    elif mx == 0:
-        sh = 0
-    else:
-        sh = min(14 - mx.bit_length(), 7)
-
-    # m = M x
-    m = []
-    for i in range(ORDER):
-        acc_re = 0
-        acc_im = 0
-        for j in range(ORDER):
-            re, im = cmul(matrix[i][j], x[j])
-            acc_re += re
-            acc_im += im
-        m.append((sat16(rnd(acc_re, 17)), sat16(rnd(acc_im, 17))))
-
-    # q = x^H m and the scalar chain
-    q = sum(cmul_conj_a(x[j], m[j])[0] for j in range(ORDER))
-    q_f = normF(max(q, 0), 28)
-    t = fmul(sigma, q_f)
-    gamma = fadd(normF(lam, 15), t)
-    r, sat_r = recip(gamma)
-    g = fmul(sigma, r)
-
-    # gain k = g m
-    k = []
-    shift = 14 - g[1]
-    for re, im in m:
-        if g[0] == 0:
-            k.append((0, 0))
-            continue
-        parts = []
-        for value in (g[0] * re, g[0] * im):
-            if shift >= 1:
-                parts.append(sat16(rnd(value, shift)))
-            else:
-                parts.append(sat16(value << -shift))
-        k.append(tuple(parts))
-
-    # a priori error
-    e = []
-    for j in range(OUTPUTS):
-        acc_re = d[j][0] << 13
-        acc_im = d[j][1] << 13
-        for i in range(ORDER):
-            re, im = cmul_conj_a(weights[i][j], x[i])
-            acc_re -= re
-            acc_im -= im
-        e.append((sat16(rnd(acc_re, 14)), sat16(rnd(acc_im, 14))))
-
-    # weights
-    weights_next = []
-    for i in range(ORDER):
-        row = []
-        for j in range(OUTPUTS):
-            re, im = cmul_conj_b(k[i], e[j])
-            row.append((sat16(rnd((weights[i][j][0] << 14) + re, 14)),
-                        sat16(rnd((weights[i][j][1] << 14) + im, 14))))
-        weights_next.append(row)
-
-    # matrix, upper entries computed, lower entries mirrored
-    matrix_next = [[None] * ORDER for _ in range(ORDER)]
-    n = 11 - sh
-    clipped_re = 0
-    clipped_im = 0
-    floored = 0
-    for i in range(ORDER):
-        for j in range(i, ORDER):
-            re, im = cmul_conj_b(k[i], m[j])
-            raw_re = rnd((matrix[i][j][0] << 11) - re, n)
-            raw_im = rnd((matrix[i][j][1] << 11) - im, n)
-            new_re = sat_matrix(raw_re)
-            new_im = sat_matrix(raw_im)
-            clipped_re += raw_re < -M_LIMIT
-            if i == j:
-                floored += new_re < DIAG_FLOOR
-                matrix_next[i][i] = (max(new_re, DIAG_FLOOR), 0)
-            else:
-                clipped_im += raw_im < -M_LIMIT
-                matrix_next[i][j] = (new_re, new_im)
-                matrix_next[j][i] = (new_re, -new_im)
-
-    # scale
-    sigma_next = fmul(sigma, ilam)
-    sat_e = False
-    if sigma_next[0] != 0:
-        exponent = sigma_next[1] - sh
-        if exponent > EXP_MAX:
-            sigma_next = ((1 << 15) - 1, EXP_MAX)
-            sat_e = True
-        elif exponent < EXP_MIN:
-            sigma_next = (1 << 14, EXP_MIN)
-            sat_e = True
-        else:
-            sigma_next = (sigma_next[0], exponent)
-
-    # write-back and prediction
-    if write_back:
-        stored_matrix, stored_sigma, stored_weights = matrix_next, sigma_next, weights_next
-    else:
-        stored_matrix, stored_sigma, stored_weights = matrix, sigma, weights
-    y = []
-    for j in range(OUTPUTS):
-        acc_re = 0
-        acc_im = 0
-        for i in range(ORDER):
-            re, im = cmul_conj_a(stored_weights[i][j], z[i])
-            acc_re += re
-            acc_im += im
-        y.append((sat16(rnd(acc_re, 13)), sat16(rnd(acc_im, 13))))
-
-    trace = {
-        "mx": mx, "sh": sh, "m": m, "q": q, "qF": q_f, "t": t, "gamma": gamma,
-        "r": r, "sat_r": sat_r, "g": g, "k": k, "e": e, "W'": weights_next,
-        "M'": matrix_next, "clipped_re": clipped_re, "clipped_im": clipped_im, "floored": floored,
-        "sigma'": sigma_next, "sat_e": sat_e, "y": y,
-    }
-    return stored_matrix, stored_sigma, stored_weights, y, sat_r, sat_e, trace
 
 
 # -----------------------------------------------------------------------------

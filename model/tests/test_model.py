@@ -15,6 +15,7 @@ ROOT = os.path.dirname(MODEL_DIR)
 sys.path.insert(0, MODEL_DIR)
 
 import gen_cases
+import rls_factored as uf
 import rls_numerics as nm
 
 # Prediction accuracy against floating point, in LSB of Q1.15 per real part
@@ -70,30 +71,23 @@ class Run:
             self.channel.silent[0] = {silent}
         self.lam = lam
         self.ilam = nm.recip(nm.normF(lam, 15))[0]
-        self.matrix = nm.m_initial()
-        self.sigma = nm.SIGMA_INIT
-        self.weights = nm.w_initial()
+        self.state = uf.initial()
         self.reference = FloatRls(lam)
         self.history = ([(0, 0)] * 4, [(0, 0)] * 4)
         self.quiet = False
         self.sample = self.channel.sample(0)
         self.saturations = 0
-        self.asymmetric = 0
         self.deviation = []
         self.fixed_error = []
         self.float_error = []
 
-    def step(self, check_hermitian=False):
+    def step(self):
         s_prev, s_prev2 = self.history
         x = s_prev + s_prev2
         z = self.sample + s_prev
-        (self.matrix, self.sigma, self.weights, y, sat_r, sat_e,
-         _) = nm.update(self.matrix, self.sigma, self.weights, self.lam, self.ilam,
-                        self.sample, x, z)
+        self.state, y, sat_r, sat_e = uf.update(self.state, self.lam, self.ilam, self.sample, x, z)
         if sat_r or sat_e:
             self.saturations += 1
-        if check_hermitian and not hermitian(self.matrix):
-            self.asymmetric += 1
         y_float = full_scale(self.reference.update(to_complex(self.sample), to_complex(x),
                                                    to_complex(z)))
         self.history = (self.sample, s_prev)
@@ -120,19 +114,20 @@ class Run:
         }
 
 
-def hermitian(matrix):
-    for i in range(nm.ORDER):
-        if matrix[i][i][1] != 0:
-            return False
-        for j in range(i + 1, nm.ORDER):
-            if matrix[j][i] != nm.conj(matrix[i][j]):
-                return False
-    return True
-
-
-def blocks_hermitian(blocks):
-    matrix = nm.m_from_blocks(blocks)
-    return hermitian(matrix)
+# D positive and within its bounds, the exponents within their ranges, and
+# the P words giving back U and D
+def state_sound(state):
+    upper, dvec, es, ul, weights, wl, wexp = state
+    if not all(1 << 14 <= mant < 1 << 15 and uf.D_EXP_MIN <= exp <= uf.D_EXP_MAX
+               for mant, exp in dvec):
+        return False
+    if not (uf.ES_MIN <= es <= uf.ES_MAX and uf.W_EXP_MIN <= wexp <= uf.W_EXP_MAX):
+        return False
+    if (ul, wl) != (uf.largest_part(upper).bit_length(), uf.largest_part(weights).bit_length()):
+        return False
+    stored_upper, stored_d = uf.from_block_words(uf.block_words(state))
+    return stored_d == dvec and all(stored_upper[i][j] == upper[i][j]
+                                    for i in range(nm.ORDER) for j in range(i + 1, nm.ORDER))
 
 
 # -----------------------------------------------------------------------------
@@ -154,33 +149,31 @@ def test_prediction_accuracy():
 
 
 # -----------------------------------------------------------------------------
-# (2) long run at lambda 0.98: exact symmetry and accuracy
+# (2) long run at lambda 0.98: sound state and accuracy
 # -----------------------------------------------------------------------------
 
-def test_long_run_hermitian():
+def test_long_run():
     run = Run(10)
-    for _ in range(100000):
-        run.step(check_hermitian=True)
+    unsound = 0
+    for index in range(100000):
+        run.step()
+        if index % 1000 == 999:
+            unsound += not state_sound(run.state)
     figures = run.figures(WARM_UP)
-    print(f"100000 updates: {run.asymmetric} asymmetric, {run.saturations} saturated, "
+    print(f"100000 updates: {unsound} of 100 checks unsound, {run.saturations} saturated, "
           f"deviation rms {figures['rms']:.2f} LSB, max {figures['max']:.1f} LSB, "
           f"excess error {figures['excess_db']:.4f} dB")
-    assert run.asymmetric == 0
-    assert blocks_hermitian(nm.m_to_blocks(run.matrix))
+    assert unsound == 0
+    assert run.saturations == 0
     assert figures["rms"] <= DEVIATION_RMS_LSB
     assert figures["max"] <= DEVIATION_MAX_LSB
     assert figures["excess_db"] <= EXCESS_ERROR_DB
 
 
 # -----------------------------------------------------------------------------
-# (3) bounded forgetting with one coefficient held at zero
+# (3) one coefficient held at zero
 # -----------------------------------------------------------------------------
 
-@pytest.mark.xfail(strict=True, reason=(
-    "the silent diagonal of P grows by 1/lambda an update and sets the scale of M, so the "
-    "active diagonal falls to DIAG_FLOOR within 200 updates and rounding makes M indefinite, "
-    "sigma holds at EXP_MAX from about update 560 and forgetting stops "
-    "(Aldergrove-RLS numerics, section 6)"))
 def test_silent_coefficient():
     run = Run(20, silent=3)
     for index in range(4000):
@@ -193,43 +186,27 @@ def test_silent_coefficient():
     after = run.figures(3000, 4000, active)
     for label, figures in (("before", before), ("after", after)):
         print(f"{label} the change: active error {figures['fixed_db']:.2f} dB, "
-              f"floating point {figures['float_db']:.2f} dB")
-    print(f"{run.saturations} saturated updates, sigma {run.sigma}")
+              f"floating point {figures['float_db']:.2f} dB, excess {figures['excess_db']:.2f} dB")
     assert before["excess_db"] <= SILENT_EXCESS_DB
     assert after["excess_db"] <= SILENT_EXCESS_DB
+    assert run.saturations == 0
 
 
 # -----------------------------------------------------------------------------
 # (4) tracking at low lambda, high SNR and after a silence
 # -----------------------------------------------------------------------------
 
-# Each case runs one state, its seed picked among the first four that fail.
-TRACKING_CASES = [
-    pytest.param(dict(seed=0, lam=16384, noise=0.04, updates=120, start=60),
-                 id="lambda_16384", marks=pytest.mark.xfail(strict=True, reason=(
-                     "19,717 LSB rms and 15.5 dB of excess error: M cannot hold the eigenvalue "
-                     "spread of P at a forgetting window of two updates, and sigma holds at "
-                     "EXP_MAX (Aldergrove-RLS numerics, section 6)"))),
-    pytest.param(dict(seed=3, lam=27853, noise=0.04, updates=120, start=60),
-                 id="lambda_27853", marks=pytest.mark.xfail(strict=True, reason=(
-                     "21,429 LSB rms and 20.8 dB of excess error: M loses definiteness and "
-                     "sigma holds at EXP_MAX (Aldergrove-RLS numerics, section 6)"))),
-    pytest.param(dict(seed=0, amplitude=0.5, noise=0.015, updates=900, start=200),
-                 id="snr_31db", marks=pytest.mark.xfail(strict=True, reason=(
-                     "14,913 LSB rms and 27.5 dB of excess error at 31 dB SNR: M loses "
-                     "definiteness and sigma holds at EXP_MAX (Aldergrove-RLS numerics, "
-                     "section 6)"))),
-    pytest.param(dict(seed=0, noise=0.04, quiet=300, updates=550, start=400),
-                 id="after_silence", marks=pytest.mark.xfail(strict=True, reason=(
-                     "19,029 LSB rms and 21.6 dB of excess error over the last 150 of 250 "
-                     "updates after 300 zero samples: P grows 430 times in the silence, the "
-                     "first samples after it leave a spread that M cannot hold, and sigma "
-                     "holds at EXP_MAX (Aldergrove-RLS numerics, section 6)"))),
-]
+TRACKING_CASES = {
+    "lambda_16384": dict(seed=0, lam=16384, noise=0.04, updates=120, start=60),
+    "lambda_27853": dict(seed=3, lam=27853, noise=0.04, updates=120, start=60),
+    "snr_31db": dict(seed=0, amplitude=0.5, noise=0.015, updates=900, start=200),
+    "after_silence": dict(seed=0, noise=0.04, quiet=300, updates=550, start=400),
+}
 
 
-@pytest.mark.parametrize("case", TRACKING_CASES)
-def test_tracking(case):
+@pytest.mark.parametrize("name", TRACKING_CASES)
+def test_tracking(name):
+    case = TRACKING_CASES[name]
     run = Run(case["seed"], lam=case.get("lam", nm.LAMBDA_INIT),
               amplitude=case.get("amplitude", 0.25), noise=case["noise"])
     quiet = case.get("quiet", 0)
@@ -245,11 +222,11 @@ def test_tracking(case):
 
     figures = run.figures(case["start"])
     print(f"deviation rms {figures['rms']:.1f} LSB, max {figures['max']:.1f} LSB, "
-          f"excess error {figures['excess_db']:.2f} dB, {run.saturations} saturated, "
-          f"sigma {run.sigma}")
+          f"excess error {figures['excess_db']:.2f} dB, {run.saturations} saturated")
     assert figures["rms"] <= DEVIATION_RMS_LSB
     assert figures["max"] <= DEVIATION_MAX_LSB
     assert figures["excess_db"] <= EXCESS_ERROR_DB
+    assert run.saturations == 0
 
 
 # -----------------------------------------------------------------------------

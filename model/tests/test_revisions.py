@@ -11,6 +11,7 @@ MODEL_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, MODEL_DIR)
 
 import gen_cases
+import rls_factored as uf
 import rls_model as rm
 import rls_numerics as nm
 
@@ -32,11 +33,8 @@ def trained_state(revision, samples=8):
     return model, case
 
 
-def stored(regs):
-    return ([row[:] for row in regs.matrix], regs.sigma, [row[:] for row in regs.weights])
-
-
-def prediction(weights, z):
+def prediction(stored, z):
+    weights, wexp = stored[4], stored[6]
     values = []
     for j in range(nm.OUTPUTS):
         acc_re = 0
@@ -45,8 +43,14 @@ def prediction(weights, z):
             re, im = nm.cmul_conj_a(weights[i][j], z[i])
             acc_re += re
             acc_im += im
-        values.append((nm.sat16(nm.rnd(acc_re, 13)), nm.sat16(nm.rnd(acc_im, 13))))
+        values.append((nm.sat16(nm.rnd(acc_re, 15 - wexp)), nm.sat16(nm.rnd(acc_im, 15 - wexp))))
     return nm.pack_complex(values)
+
+
+# es, ul, wexp and wl as a configuration result returns them
+def exponents(data):
+    return (nm.to_signed(rm.field(data, 63, 56), 8), rm.field(data, 68, 64),
+            nm.to_signed(rm.field(data, 73, 69), 5), rm.field(data, 78, 74))
 
 
 # -----------------------------------------------------------------------------
@@ -83,16 +87,16 @@ def test_skip_keeps_state_and_predicts_from_stored_weights(revision):
     model, case = trained_state(revision)
     regs = model.states[0]
     regs.threshold = gen_cases.THRESHOLD
-    before = stored(regs)
+    before = regs.stored
     count = len(case.words)
     case.sample(0, snr=gen_cases.THRESHOLD - 1)
     word = case.words[count]
     result = rm.decode_result(model.execute(word))
-    assert stored(regs) == before
+    assert regs.stored == before
     assert (result["below"], result["updated"]) == (1, 0)
     op = rm.decode_dispatch(word)
     z = nm.unpack_complex(op["data0"]) + nm.unpack_complex(op["data1"])
-    assert result["data"] == prediction(before[2], z)
+    assert result["data"] == prediction(before, z)
     assert result["data"] != 0
 
 
@@ -112,7 +116,7 @@ def test_next_update_starts_from_unchanged_state(revision):
     expected = rm.decode_result(reference.execute(written))
     assert last["updated"] == 1
     assert last["data"] == expected["data"]
-    assert stored(model.states[0]) == stored(reference.states[0])
+    assert model.states[0].stored == reference.states[0].stored
 
 
 def test_revisions_agree_without_skips():
@@ -129,8 +133,9 @@ def test_every_sample_of_a_state_skipped():
     case.config(rm.READ_CONFIG, 3)
     results = [rm.decode_result(word) for word in case.results("B")]
     assert all(result["updated"] == 0 and result["data"] == 0 for result in results[1:6])
-    sigma = (rm.field(results[-1]["data"], 71, 56), rm.field(results[-1]["data"], 79, 72))
-    assert sigma == nm.SIGMA_INIT
+    es, ul, wl, wexp = [uf.initial()[index] for index in (2, 3, 5, 6)]
+    assert exponents(results[-1]["data"]) == (es, ul, wexp, wl)
+    assert rm.field(results[-1]["data"], 79, 79) == 0
 
 
 def test_matrix_reset_ignores_threshold():
@@ -140,8 +145,7 @@ def test_matrix_reset_ignores_threshold():
     case.config(rm.RESET_MATRIX, 0)
     for word in case.words[start:]:
         model.execute(word)
-    regs = model.states[0]
-    assert (regs.matrix, regs.sigma, regs.weights) == (nm.m_initial(), nm.SIGMA_INIT, nm.w_initial())
+    assert model.states[0].stored == uf.initial()
 
 
 # -----------------------------------------------------------------------------
@@ -169,6 +173,8 @@ def test_flag_marks_exactly_the_saturated_updates():
     assert sum(flag for flag, _, _ in rows) <= count
 
 
+# The reciprocal, the W exponent and the floor of D each saturate updates
+# of their own state.
 def test_flag_covers_each_kind():
     model = rm.SliceModel("C")
     kinds = set()
@@ -176,10 +182,8 @@ def test_flag_covers_each_kind():
         result = rm.decode_result(model.execute(word))
         trace = model.last_trace
         if trace is not None and result["saturation"]:
-            kinds.add((bool(trace["sat_r"]), bool(trace["sat_e"]), trace["sigma'"][1]))
-    assert (True, False) in {kind[:2] for kind in kinds}
-    assert (False, True, nm.EXP_MAX) in kinds
-    assert (False, True, nm.EXP_MIN) in kinds
+            kinds |= gen_cases.reached_corners(trace)
+    assert {"reciprocal saturated", "wexp' limited at W_EXP_MAX", "d' at D_EXP_MIN"} <= kinds
 
 
 def test_flag_only_in_revision_c():

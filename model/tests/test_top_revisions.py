@@ -103,13 +103,7 @@ def test_flag_only_on_saturating_states():
     assert any(bit(header, FLAG_BIT) and not bit(header, UPDATED_BIT) for header, _ in packets)
 
 
-# The tracking cases outside the operating range saturate on nearly every SAMPLE.
-FLAGGED_CASES = {"top_saturation_flag", "top_tracking_lambda_16384", "top_tracking_lambda_27853",
-                 "top_tracking_snr_31db", "top_tracking_after_silence",
-                 "top_tracking_silent_coefficient", "top_tracking_bad"}
-
-
-@pytest.mark.parametrize("name", [name for name in gen_cases.TOP_CASES if name not in FLAGGED_CASES])
+@pytest.mark.parametrize("name", [name for name in gen_cases.TOP_CASES if name != "top_saturation_flag"])
 def test_other_top_cases_carry_no_flag(name):
     packets = gen_cases.TOP_CASES[name]().results("C")
     assert not any(bit(header, FLAG_BIT) for header, _ in packets)
