@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# tracking_runs.py : listed-miss tracking runs of the top bench
+# tracking_runs.py : tracking runs of the top bench
 # =============================================================================
 
 import argparse
@@ -40,21 +40,24 @@ def build(work, timeout):
     return run(command, os.path.join(work, "build.log"), timeout)
 
 
-# A run is a listed miss when every result matched the model bit for bit and
-# the bench then failed on the distance from floating-point RLS alone.
+# A run passes only on BENCH PASS, after every result matched the model bit
+# for bit and every window of the case met its limits.
 def judge(name, log):
     with open(log) as handle:
         lines = handle.read().splitlines()
     failures = [line for line in lines if line.startswith("BENCH FAIL")]
     matched = any(re.match(rf"case {name}: \d+ results matched", line) for line in lines)
     figures = [line for line in lines if line.startswith("tracking ")]
-    if any(line.startswith("BENCH PASS") for line in lines):
-        return False, "passed: the listed miss is met and must leave the pending list", figures
-    if (len(failures) == 1 and failures[0].startswith("BENCH FAIL: tracking lost") and matched
-            and not any(line.startswith("MISMATCH") for line in lines)):
-        return True, "listed miss: " + failures[0][len("BENCH FAIL: "):].split(" (test")[0], figures
-    reason = failures[0] if failures else "no BENCH PASS or BENCH FAIL line"
-    return False, f"not the listed miss: {reason}", figures
+    if failures:
+        return False, failures[0].split(" (test")[0], figures
+    if not any(line.startswith("BENCH PASS") for line in lines):
+        return False, "no BENCH PASS or BENCH FAIL line", figures
+    if not matched or not figures:
+        return False, "BENCH PASS without the matched results or the tracking figures", figures
+    over = [line for line in figures if line.endswith(", over")]
+    if over:
+        return False, f"BENCH PASS with {len(over)} windows over the limits", figures
+    return True, "BENCH PASS, every window within the limits", figures
 
 
 def main():
@@ -87,10 +90,10 @@ def main():
         if fault:
             check.item(case, False, f"bench {fault}, see {log}")
             continue
-        listed, text, figures = judge(name, log)
+        passed, text, figures = judge(name, log)
         for line in figures:
             check.note(f"{case}: {line}")
-        check.item(case, listed, f"{text} ({seconds:.0f} s)")
+        check.item(case, passed, f"{text} ({seconds:.0f} s)")
 
     print("-" * 78)
     plural = "miss" if check.misses == 1 else "misses"
