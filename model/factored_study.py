@@ -56,6 +56,35 @@ CASES = {
                        factored_reference=True),
 }
 
+# Zero samples after 200 or 500 samples of signal, each spell long enough for
+# every entry of D to reach D_EXP_MAX, and long runs near lambda 1.0
+CASES.update({
+    "c_gap300_16384": case(16384, 0.25, 0.040, 1000, 900, quiet=(200, 300, 0.0),
+                           factored_reference=True),
+    "c_gap500_19661": case(19661, 0.25, 0.040, 1450, 1300, quiet=(500, 500, 0.0),
+                           factored_reference=True),
+    "c_gap1000_24576": case(24576, 0.25, 0.040, 1950, 1800, quiet=(500, 1000, 0.0),
+                            factored_reference=True),
+    "c_gap3000": case(32113, 0.25, 0.040, 3950, 3800, quiet=(500, 3000, 0.0),
+                      factored_reference=True),
+    "h_gap20000_32700": case(32700, 0.25, 0.040, 20950, 20800, quiet=(500, 20000, 0.0),
+                             factored_reference=True),
+    "h_32600_a50": case(32600, 0.50, 0.012, 20000, 18000),
+    "h_32700_a50": case(32700, 0.50, 0.012, 20000, 18000),
+})
+
+# Known limits, outside the operating range: full-scale coefficients, and
+# long runs at lambda above 32700. --limits runs these alone.
+LIMIT_CASES = {
+    "x_16384_a75": case(16384, 0.75, 0.012, 900, 200),
+    "x_16384_a90": case(16384, 0.90, 0.012, 900, 200),
+    "x_32768_a75": case(32768, 0.75, 0.012, 900, 200),
+    "x_32768_a90": case(32768, 0.90, 0.012, 900, 200),
+    "x_32735_a50": case(32735, 0.50, 0.012, 8000, 6000),
+    "x_32768_a25": case(32768, 0.25, 0.012, 8000, 6000),
+    "x_32768_a50": case(32768, 0.50, 0.012, 8000, 6000),
+}
+
 # The grid of the operating range: lambda from 0.5 to 1.0, per-part noise
 # from 0.012, amplitude 0.25 and 0.5.
 GRID_LAMBDAS = (16384, 19661, 24576, 27853, 31130, 32113, 32768)
@@ -88,10 +117,11 @@ class FadingChannel(gen_cases.Channel):
         return values
 
 
-# Floating-point P of the silent coefficient grows to 1e28 and is no longer
-# positive definite in double precision, so the held forms skip those cases.
-HELD_CASES = [name for name in CASES
-              if name not in ("c_zero1000", "c_zero3000", "d_silent")]
+# Floating-point P of the silent coefficient and of the long silences grows
+# beyond 1e20 and is no longer positive definite in double precision, so the
+# held forms skip those cases, and the long runs as well.
+HELD_CASES = [name for name in CASES if name not in ("c_zero1000", "c_zero3000", "d_silent")
+              and not name.startswith(("c_gap", "h_"))]
 
 
 def to_complex(values):
@@ -218,7 +248,7 @@ class Factored:
 
 def run(job):
     name, seed, form = job
-    spec = CASES[name]
+    spec = CASES[name] if name in CASES else LIMIT_CASES[name]
     lam, silent = spec["lam"], spec["silent"]
     if spec["period"]:
         channel = FadingChannel(seed, spec["amplitude"], spec["noise"], spec["period"])
@@ -284,20 +314,22 @@ def main():
     parser.add_argument("--forms", default="direct,cholesky,ud,ud-w,factored")
     parser.add_argument("--seeds", type=int, default=8)
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--limits", action="store_true", help="run the known limits alone")
     arguments = parser.parse_args()
 
     jobs = [(name, seed, form) for form in arguments.forms.split(",")
-            for name in (CASES if form == "factored" else HELD_CASES)
+            for name in (LIMIT_CASES if arguments.limits else CASES if form == "factored"
+                         else HELD_CASES)
             for seed in range(arguments.seeds)]
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = pool.map(run, jobs, chunksize=1)
 
-    print(f"{'form':9} {'case':14} {'seed':>4} {'rms':>9} {'peak':>9} {'excess dB':>10} "
+    print(f"{'form':9} {'case':16} {'seed':>4} {'rms':>9} {'peak':>9} {'excess dB':>10} "
           f"{'saturated':>9} {'W float':>8}  verdict")
     misses = 0
     for name, seed, form, rms, peak, excess, saturated, weight, met in results:
         misses += not met
-        print(f"{form:9} {name:14} {seed:4d} {rms:9.1f} {peak:9.0f} {excess:10.3f} "
+        print(f"{form:9} {name:16} {seed:4d} {rms:9.1f} {peak:9.0f} {excess:10.3f} "
               f"{saturated:9d} {weight:8.2f}  {'met' if met else 'MISSED'}")
     print(f"{misses} of {len(results)} runs missed the limits")
 

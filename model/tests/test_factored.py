@@ -17,7 +17,7 @@ import rls_factored as uf
 import rls_numerics as nm
 
 SEEDS = (0, 1)
-NAMED_CASES = [name for name in fs.CASES if not name.startswith("g_")]
+NAMED_CASES = [name for name in fs.CASES if not name.startswith(("g_", "h_"))]
 
 
 def random_sample(rng, count, scale=12000):
