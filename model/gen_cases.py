@@ -1290,8 +1290,6 @@ compare the committed files with a fresh run.
 =================  ==============================  ===================================
 Files              Generator                       Units
 =================  ==============================  ===================================
-recip.hex,         ``model/gen_recip_cases.py``    reciprocal unit ``rls_recip``
-recip.count.hex
 float_*.hex        ``model/gen_float_cases.py``    pipelined reciprocal, complex-float
                                                    normalizer, adder and scaler of the
                                                    factored update
@@ -1300,6 +1298,9 @@ scalar_*.hex       ``model/gen_scalar_cases.py``   scalar unit of the factored u
                                                    the exponents of U' and W')
 lane_*.hex         ``model/gen_lane_cases.py``     lane of the factored update (issues
                                                    and the results of their passes)
+engine_*.hex       ``model/gen_engine_cases.py``   update engine of the slice
+                                                   (operations, expected results and
+                                                   memory contents)
 =================  ==============================  ===================================
 """)
     return "".join(lines)
