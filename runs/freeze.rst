@@ -11,9 +11,9 @@ RTL freeze of the base revision
 
 The RTL of both levels and the two SRAM models are frozen as of the commit
 that adds this record. The manifest ``runs/rtl_freeze.sha256`` holds the
-sha256 of the 24 files, and ``make ci-freeze`` compares the tree with it in
+sha256 of the 29 files, and ``make ci-freeze`` compares the tree with it in
 the test command. The check was seen to fail on a copy of the tree with one
-line added to ``rtl/rls_lane.sv`` (``make ci-freeze-bad``, also in the test
+line added to ``rtl/rls_sequencer.sv`` (``make ci-freeze-bad``, also in the test
 command).
 
 A later change to a frozen file needs a reason from a report, a review or a
@@ -60,3 +60,15 @@ ingest FIFO, the ingest's discard flag, ``srs_tready``, ``pred_tvalid`` and
 ``srs_tready`` returned, in 30 of 30 seeds. Both pass on the changed RTL.
 The slice's files are unchanged, so the slice's layout stands and only the
 top is laid out again.
+
+The manifest was written again for the slice's change to the factored
+update. Its reason is the model tests and the top testbench's tracking runs
+of lambda 16384 and 27853, 31 dB SNR, 300 zero samples and a silent
+coefficient, which failed on the update of 16-bit M with one scale per
+state (Aldergrove-RLS design review, section 2, and
+runs/model_factored_update.rst). They pass on the changed RTL and model.
+The slice's sequencer, queue, package and top file changed, the lanes,
+reciprocal, vector file and memory port were replaced by the update engine
+and its units, and the ECO patches were rebased on the new sequencer. The
+top's files are unchanged. No layout of the changed slice exists
+(runs/engine_area.rst).
