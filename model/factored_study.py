@@ -57,7 +57,8 @@ CASES = {
 }
 
 # Zero samples after 200 or 500 samples of signal, each spell long enough for
-# every entry of D to reach D_EXP_MAX, and long runs near lambda 1.0
+# every entry of D to reach D_EXP_MAX, the silent coefficient at both ends of
+# the range, and long runs near lambda 1.0
 CASES.update({
     "c_gap300_16384": case(16384, 0.25, 0.040, 1000, 900, quiet=(200, 300, 0.0),
                            factored_reference=True),
@@ -69,6 +70,8 @@ CASES.update({
                       factored_reference=True),
     "h_gap20000_32700": case(32700, 0.25, 0.040, 20950, 20800, quiet=(500, 20000, 0.0),
                              factored_reference=True),
+    "d_silent_16384": case(16384, 0.50, 0.012, 400, 200, silent=3, factored_reference=True),
+    "d_silent_32700": case(32700, 0.50, 0.012, 3000, 1500, silent=3, factored_reference=True),
     "h_32600_a50": case(32600, 0.50, 0.012, 20000, 18000),
     "h_32700_a50": case(32700, 0.50, 0.012, 20000, 18000),
 })
@@ -120,8 +123,8 @@ class FadingChannel(gen_cases.Channel):
 # Floating-point P of the silent coefficient and of the long silences grows
 # beyond 1e20 and is no longer positive definite in double precision, so the
 # held forms skip those cases, and the long runs as well.
-HELD_CASES = [name for name in CASES if name not in ("c_zero1000", "c_zero3000", "d_silent")
-              and not name.startswith(("c_gap", "h_"))]
+HELD_CASES = [name for name in CASES if name not in ("c_zero1000", "c_zero3000")
+              and not name.startswith(("c_gap", "d_silent", "h_"))]
 
 
 def to_complex(values):
