@@ -117,8 +117,8 @@ Bits         Field             Meaning
 111:108      type              request type + 8 (8 = prediction)
 107:104      length            2
 103:98       tag               the request's tag
-34           saturation        update saturated the reciprocal or the scale
-                               exponent (revision C), else 0
+34           saturation        update saturated a reciprocal or limited a
+                               value of the state (revision C), else 0
 33           updated           write-back of the update took place
 32           below_threshold   SNR estimate below the state's threshold
 31:16        snr               the request's SNR estimate (SAMPLE), else 0
@@ -127,21 +127,31 @@ Bits         Field             Meaning
 
 For a SAMPLE, the data beat is the prediction y of the next sample, four
 complex coefficients in Q1.15. For every configuration request, the data beat
-is the state's configuration after the request has acted:
+is the state's configuration after the request has acted. Bits 79:0 are the
+state's word of the slice's configuration bank, and the exponents and bit
+lengths in it are those of the Aldergrove-RLS numerics, sections 3 and 5.
 
-===========  ============================================================
+===========  ==================================================================
 Bits         Field
-===========  ============================================================
+===========  ==================================================================
 15:0         lambda, unsigned Q1.15
-31:16        reciprocal of lambda, mantissa
-39:32        reciprocal of lambda, exponent (signed)
+31:16        reciprocal of lambda (ilam), mantissa
+39:32        reciprocal of lambda (ilam), exponent (signed)
 55:40        threshold
-71:56        P scale sigma, mantissa
-79:72        P scale sigma, exponent (signed)
+63:56        es, storage exponent of U (signed, -128 to 32)
+68:64        ul, bit length of the largest stored part of U (0 to 31)
+73:69        wexp, exponent of W (signed, -4 to 14)
+78:74        wl, bit length of the largest part of W (0 to 16)
+79           0
 95:80        saturation count of the state's slice (16 bits, saturating)
 111:96       ingest drop count at the time the request left the dispatcher
 127:112      0
-===========  ============================================================
+===========  ==================================================================
+
+After a core reset, bits 95:0 of every state's configuration read are
+0x0000_038008_0000_00_414E_7D71, grouped by field from bit 95 down. These
+are lambda 32113, ilam (16718, 0), threshold 0, es 8, ul 0, wexp -4, wl 0
+and a saturation count of 0.
 
 The flags of a result header are defined for SAMPLE results and are 0 for
 configuration results. ``below_threshold`` is 1 when the SNR estimate is less
@@ -155,13 +165,16 @@ Revision  ``updated``                                     ``saturation``
 ========  ==============================================  ============================================
 A         1                                               0
 B         the inverse of ``below_threshold``              0
-C         the inverse of ``below_threshold``              1 when the update saturated the reciprocal or
-                                                          the scale exponent, written back or not
+C         the inverse of ``below_threshold``              1 when the update saturated a reciprocal or
+                                                          limited a value of the state, written back
+                                                          or not
 ========  ==============================================  ============================================
 
 A threshold of 0 never skips an update. In revisions B and C a skipped
-update leaves M, W and sigma as they were, so a configuration read returns
-the same sigma before and after it. The saturation count is the same in
+update leaves U, D, W and their exponents as they were, so a configuration
+read returns the same bits 79:56 before and after it. A written update
+often leaves those bits unchanged as well, so only the next prediction
+shows whether an update was written. The saturation count is the same in
 every revision, and a read does not clear it or the flag.
 
 5 Ordering
