@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--work", default="build/ci/tracking")
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--period-ns", default="1.0")
+    parser.add_argument("--logs", help="judge the bench logs in this folder instead of running")
     arguments = parser.parse_args()
 
     print("=" * 78)
@@ -74,7 +75,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     check = Check(width=20)
 
-    fault = build(arguments.work, arguments.timeout)
+    fault = None if arguments.logs else build(arguments.work, arguments.timeout)
     if fault:
         check.item("build", False, f"Verilator {fault}, see {arguments.work}/build.log")
         print("TRACKING RUNS FAIL (build)")
@@ -82,10 +83,14 @@ def main():
 
     for case in arguments.cases:
         name = f"tracking_{case}"
-        log = os.path.join(arguments.work, f"{name}.log")
+        log = os.path.join(arguments.logs or arguments.work, f"{name}.log")
         started = time.monotonic()
-        fault = run([os.path.join(arguments.work, "obj", f"V{BENCH}"), f"+test={name}",
-                     f"+period_ns={arguments.period_ns}"], log, arguments.timeout)
+        fault = None
+        if not arguments.logs:
+            fault = run([os.path.join(arguments.work, "obj", f"V{BENCH}"), f"+test={name}",
+                         f"+period_ns={arguments.period_ns}"], log, arguments.timeout)
+        elif not os.path.isfile(log):
+            fault = "log missing"
         seconds = time.monotonic() - started
         if fault:
             check.item(case, False, f"bench {fault}, see {log}")

@@ -51,21 +51,21 @@ ci-reset-paths-bad:
 	@test "$$(grep -c '^FAIL' $(RESET_PATHS_BAD))" = 3 || { \
 	  grep '^FAIL' $(RESET_PATHS_BAD); echo "bad input reset_paths: a path that keeps the rule was reported"; exit 1; }
 
-# Tracking runs of the top bench, outside the sign-off command's bench. Each
-# case is a listed miss, so a run must match the model bit for bit and then
-# fail on its distance from floating-point RLS. Any other end fails.
-TRACKING_CASES := lambda_16384 lambda_27853 snr_31db after_silence silent_coefficient
+# Tracking runs of the top bench, outside the sign-off command's bench. A run
+# passes only when it matches the model bit for bit and every window of its
+# case meets the limits of numerics section 6.
+TRACKING_CASES := lambda_16384 lambda_27853 snr_31db after_silence silent_coefficient in_range
 
 ci-top-tracking:
 	$(PYTHON) checks/tracking_runs.py $(TRACKING_CASES) --work $(CI_BUILD)/tracking
 
-# A stream bit changed in sample 30 must fail bit for bit, and a state inside
-# the operating range must pass the limits. Neither may count as the miss.
+# A stream bit changed in sample 30 must fail bit for bit, and a bench log
+# that passed with one window over the limits must fail on that window.
 TRACKING_BAD := $(PYTHON) checks/tracking_runs.py --work $(CHECKS_BAD)/tracking
 
 ci-top-tracking-bad:
-	$(call expect_fail,tracking_bad,$(TRACKING_BAD) bad,^FAIL  bad .*not the listed miss: BENCH FAIL: [0-9]+ errors)
-	$(call expect_fail,tracking_in_range,$(TRACKING_BAD) in_range,^FAIL  in_range .*passed)
+	$(call expect_fail,tracking_bad,$(TRACKING_BAD) bad,^FAIL  bad +BENCH FAIL: [0-9]+ errors)
+	$(call expect_fail,tracking_over,$(TRACKING_BAD) over --logs $(CHECK_CASES)/tracking_logs,^FAIL  over +BENCH PASS with 1 windows over the limits)
 
 # Refresh cycles of the top bench by request order, a measurement outside
 # make test. It fails only when the build or a run fails.
