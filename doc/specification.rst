@@ -33,7 +33,8 @@ Level      Module       Instances       Estimated cells  Contents
 =========  ===========  ==============  ===============  ==========================================
 top        rls_top      1               12,000 own       ingest, history, dispatcher, return chain,
                                                          output unit, 3 SRAMs
-slice      rls_slice    4, hardened     26,000 each      32 states, 3 SRAMs, lanes, reciprocal,
+slice      rls_slice    4, hardened     26,000 each      32 states, 3 SRAMs, update engine (two
+                                                         lanes, reciprocal, scalar units),
                                                          sequencer
 =========  ===========  ==============  ===============  ==========================================
 
@@ -100,77 +101,102 @@ dropped through its tlast and counted (Aldergrove-RLS interface, section 3).
 The slice holds 32 states and works on two of them at a time. Its units are
 listed below.
 
-==============================  =============================================================
-Unit                            Function
-==============================  =============================================================
-input queue                     three 416-bit dispatch entries: two interleave slots and one
-                                waiting entry, so that a freed slot restarts at once
-configuration bank              for each local state: lambda, its reciprocal, the threshold
-                                and the scale sigma of P
-sequencer ``rls_sequencer``     interleaves the two slots so that one state's reciprocal
-                                overlaps the other's matrix work, and holds an operation of
-                                a state that is already in a slot until its write-back ends
-lanes ``rls_lane`` x LANES      one complex multiply-accumulate each, with pipelined 16x16
-                                products and an accumulate loop that closes in one cycle
-reciprocal ``rls_recip``        seed table and one Newton step on the normalized gamma.
-                                Its done pulse, with r and g = sigma x r, comes at most 10
-                                cycles after the cycle in which gamma is registered
-                                (section 9). It also runs the scalar products of the update.
-write-back enable               one register per slot that gates every write of the update
-                                (P words, W words and sigma)
-result stage                    one 163-bit result word per operation, sent against two
-                                credits from the return stage
-==============================  =============================================================
+======================================  ==========================================================
+Unit                                    Function
+======================================  ==========================================================
+input queue                             three 416-bit dispatch entries: two interleave slots and
+                                        one waiting entry, so that a freed slot restarts at once
+configuration bank                      one 80-bit word for each local state: lambda, its
+                                        reciprocal ilam, the threshold, and the exponents and bit
+                                        lengths of U and W (es, ul, wexp, wl)
+sequencer ``rls_sequencer``             starts each frame, in which one slot runs the first half
+                                        of its update (ph1) and the other slot the second half
+                                        (ph2). It holds an operation of the state that enters ph2
+                                        until that write-back ends, reads and writes the
+                                        configuration bank and retires the results.
+update engine ``rls_factored_engine``   two-slot datapath of the update, driven in every frame
+                                        cycle by its control table (``rls_factored_table_pkg``)
+lanes ``rls_update_lane`` x 2           one complex multiply-accumulate each, with pipelined 16x16
+                                        products, a 36-bit accumulate loop that closes in one
+                                        cycle, and a normalized or rounded output 7 cycles after
+                                        the issue
+reciprocal ``rls_recip_pipeline``       seed table and one Newton step in format F, one operand a
+                                        cycle, result 5 cycles after the operand. It saturates for
+                                        an operand below its range.
+scalar unit ``rls_scalar_unit``         fmul and fadd in format F (2 cycles each), the select of
+                                        d' and the exponents es' and wexp' (1 cycle each)
+scaler ``rls_cfloat_scale``             a format F value times a complex float, and the energy of
+                                        a complex float (3 cycles)
+floating adder ``rls_cfloat_add``       complex-float sums of the partial gains (3 cycles)
+normalizers ``rls_cfloat_norm``         one in each lane for its sums and two in the engine for
+                                        the entries of U as read (2 cycles)
+write-back enable                       one register per slot that gates every U', D' and W' write
+                                        and the configuration write of a SAMPLE
+result stage                            one 163-bit result word per operation, sent against two
+                                        credits from the return stage
+======================================  ==========================================================
 
-P is held as sigma M, with a scale sigma per state (16-bit mantissa and 8-bit
-exponent) and 16-bit entries M. The 1/lambda scaling of the recursion then
-moves into sigma, so that every lane cycle is one complex multiply-accumulate.
-Three real products an update (sigma times x^H m before gamma, sigma times
-1/gamma before k, and sigma times 1/lambda for the new scale) run on the
-reciprocal unit's multiplier. M is renormalized by a shift during write-back,
-so every word is still written whole (Aldergrove-RLS numerics, section 3).
+P is held in factored form, P = U D U^H, with U unit upper triangular and D
+diagonal. The 28 strict upper entries of U have 32-bit complex parts under a
+storage exponent es of the state, and each entry of D is a scalar in format
+F. W keeps 16-bit parts under an exponent wexp of the state. The
+configuration word also holds the bit lengths ul and wl of the largest
+stored parts of U and W, so the f pass takes the lsb of its accumulator
+from the configuration word and needs no search over U first. D is
+positive and U is unit triangular, so P stays positive definite whatever the
+rounding, and no symmetric half has to be written. The arithmetic of the
+update is defined bit for bit in Aldergrove-RLS numerics, section 3.
 
-P is Hermitian, so only the ten 2x2 blocks on and above the diagonal are
-computed, and each off-diagonal block is also written as its conjugate
-transpose. In a diagonal block three entries are computed and the fourth is
-written as the conjugate, with the imaginary parts of the diagonal written as
-zero, so rounding never breaks the symmetry. The complex multiply-accumulate
-steps (CMACs) of one update are counted below.
+The update is Bierman's form of the recursion. The lanes run it in six
+passes of one complex product an issue, and the issues of one update are
+counted below.
 
-=========================================  =====
-Step                                       CMACs
-=========================================  =====
-m = M x                                       64
-gamma = lambda + sigma x^H m                   8
-k = (sigma / gamma) m                          8
-e = d - W^H x                                 32
-W' = W + k e^H                                32
-M' = M - k m^H, ten upper blocks              36
-y = W'^H [s(t); s(t-1)]                       32
-total                                        212
-=========================================  =====
+=====  =================================================  ============
+Pass   Work                                               Lane issues
+=====  =================================================  ============
+f      f = U^H x                                                    29
+t      t_ij = u_ij v_j with v = D f, one product for              28
+       each strict upper entry of U
+e      e = d - W^H x                                                32
+U'     U' = U - b g, entry by entry, with the partial               28
+       gains b and g = conj(f) / alpha
+W'     W' = W + k e^H                                               32
+y      y = W'^H [s(t); s(t-1)]                                      32
+total                                                              181
+=====  =================================================  ============
 
-The lane count LANES sets the slice's size. The update time at each
-accepted value is derived below from the 212 CMACs, with the refresh of a
-slice's 32 states against the refresh target of section 10.
+The scalar work of an update runs beside the lanes: eight reciprocals of
+alpha_1 to alpha_8, 32 fmul and 8 fadd in the scalar unit, 31 scaler
+operations (the energies, v, g and k) and 28 floating adds of the partial
+gains. All of it falls in the ph1 half of the update, beside the lane
+passes, and the lanes alone set the length of the frame.
 
-=====  ===========  =====================  ================================
-LANES  Lane cycles  Update time, cycles    32 updates, cycles
-=====  ===========  =====================  ================================
-1      212          at most 240            7,680, misses the target
-2      106          at most 120            3,840
-3      71           to be measured         to be measured
-=====  ===========  =====================  ================================
+The lane count LANES sets the slice's size. The update time at each value
+is derived below from the 181 lane issues, with the refresh of a slice's 32
+states against the refresh target of section 10.
 
-LANES = 2 is planned, 3 is also accepted, and one lane misses the refresh
-target. At two lanes, 14 of the 120 cycles
-are left for pipeline fill, bubbles and the scalar products. The
+=====  ===========  ======================  ==================================
+LANES  Lane cycles  Update time, cycles     32 updates, cycles
+=====  ===========  ======================  ==================================
+1      181          at least 181            at least 5,792, misses the target
+2      91           100 (frame of 99 and a  3,200
+                    start cycle)
+3      61           not accepted            not accepted
+=====  ===========  ======================  ==================================
+
+LANES = 2 is the only accepted value. One lane misses the refresh target,
+and the frame table maps the update onto exactly two lanes, so elaboration
+stops with an error for any other value. At two lanes the issues fill 181
+of the 196 lane slots of the frame's 98 issue cycles, and the other 15 are
+lost to the units' pipeline latencies between the passes. A frame and its
+start cycle take 100 cycles, against the 120 of section 10. The
 cycle-by-cycle schedule of both slots is given in the Aldergrove-RLS slice
-schedule document.
+schedule.
 
 The prediction y is computed from W as read back from the weight SRAM after
-the write-back step, without forwarding. With the write-back suppressed, y
-therefore uses the stored weights, which are the weights before the sample.
+the write-back step, without forwarding, with wexp as written back. With the
+write-back suppressed, y therefore uses the stored weights and exponent,
+which are those before the sample.
 
 4 Memories
 ==========
@@ -186,12 +212,19 @@ Instance                   Macro            Level  Words      Contents and addre
 history_even, history_odd  fakeram7_64x256  top    64 x 256   one state a word (s(t-1), s(t-2)). State bit 0
                                                               selects the SRAM, bits 6:1 the address.
 output_fifo                fakeram7_64x256  top    64 x 256   one result an entry (header and data)
-p_left, p_right            fakeram_256x128  slice  256 x 128  M by 2x2 blocks, 8 words a state in each.
-                                                              p_left holds block columns 0 and 1, p_right
-                                                              block columns 2 and 3.
+p_left, p_right            fakeram_256x128  slice  256 x 128  U and D by 2x2 blocks, 8 words a state in
+                                                              each. p_left holds block columns 0 and 1,
+                                                              p_right block columns 2 and 3.
 weights                    fakeram_256x128  slice  256 x 128  W, 8 words a state, one row of W a word
 =========================  ===============  =====  =========  ===============================================
 
+Block (I, J) holds rows 2I and 2I+1 and columns 2J and 2J+1 of the state's
+8x8 array. An upper block (I < J) holds the high halves of its four entries
+of U, and its mirror block (J, I) holds their low halves. A diagonal block
+holds D of its two rows in its first and last parts and the entry
+U(2I, 2I+1), high and low halves, in its two middle parts. An off-diagonal
+block of U' is therefore written twice, the high halves to the upper block
+and the low halves to its mirror, and every word is still written whole.
 The bit-level layout of the matrix and weight words is given in
 Aldergrove-RLS numerics, section 4. The macro views are those of the ASAP7
 kit, with the figures below.
@@ -211,11 +244,16 @@ the constraints derate the macros by 10% at every corner, and timing figures
 that rest on them are estimates.
 
 At power-up every memory holds unknown data. After core_rst_n is released,
-each slice writes the initial M, sigma and W into all 32 states, and the
-history SRAMs are cleared. The three slice SRAMs are swept in parallel at 8
-words a state, which takes 32 x 8 = 256 cycles, and the history SRAMs take 64
-cycles. srs_tready stays low until the sweep ends (Aldergrove-RLS interface,
-section 6).
+each slice writes the initial contents of all 32 states, and the history
+SRAMs are cleared. The slice writes D = (25600, 6), the value 100, into
+the two D parts of every diagonal block and zeros everywhere else in its
+three SRAMs, so that U = I, P = 100 I and W = 0. The configuration word of
+each state is written with lambda 32113, ilam (16718, 0), threshold 0,
+es 8, ul 0, wexp -4 and wl 0 (Aldergrove-RLS numerics, section 5). The
+three slice SRAMs and the configuration bank are swept in parallel at 8
+words a state, which takes 32 x 8 = 256 cycles, and the history SRAMs take
+64 cycles. srs_tready stays low until the sweep ends (Aldergrove-RLS
+interface, section 6).
 
 5 Clocks, resets and modes
 ==========================
@@ -252,7 +290,9 @@ shift  1        1          both clock ports carry the 100 MHz scan clock, and ev
 
 The design is full scan. Clock gates (``rls_clock_gate`` around the kit's
 integrated clock gate, test enable on scan_en) are instantiated in the RTL on
-the configuration bank, the input queue, the lanes and the ingest FIFO.
+the configuration bank, the input queue, the lanes, the reciprocal, the
+scalar unit, the scaler, the floating adder, the normalizers and the ingest
+FIFO.
 
 Each domain has an asynchronous active-low reset port (core_rst_n,
 srs_rst_n), synchronized in its own domain by ``rls_reset_sync``. In test mode
@@ -332,7 +372,10 @@ north to south, with y measured from the south edge, as built for run t02
 on the RTL freeze's slice outline of 140 x 175 um. With the scan chains
 restitched in clock-leaf order the slice's outline became 140 x 168.48 um
 at the same 46% routed utilization (run s08). The strip keeps its size,
-and the slices' origins follow when the top is built on that slice.
+and the slices' origins follow when the top is built on that slice. These
+regions are those of the slice before the factored update. The slice on the
+factored update is placed in a 192 x 278.1 um outline by the flow's checks
+(runs/engine_area.rst), and no strip has been planned for it.
 
 =============  ===============  ===============  ===================================================
 Region         Size (um)        Origin x, y      Contents
@@ -491,33 +534,33 @@ pred_t*             in and out    core_clk  400 ps
 The precoder is adjacent, which is why the prediction ports get the smaller
 delay. LVT cells are used freely, and SLVT cells are limited to 28% of the
 cells. Two latencies are fixed by the two-state interleave and can't be
-pipelined away. The reciprocal unit asserts done, with the reciprocal r and,
-for a sample, the gain g = sigma x r on its outputs, at most 10 cycles after
-the cycle in which gamma is registered as the seed multiplier's operand (the
-fifth cycle after start, in which gamma is formed from q, sigma and lambda).
-The lanes' complex accumulate closes in one cycle.
+pipelined away. The reciprocal returns its result at most 10 cycles after
+the cycle in which its operand is applied. ``rls_recip_pipeline`` takes 5,
+and the frame table is built on that latency. The lanes' complex accumulate
+closes in one cycle.
 
 10 Throughput
 =============
 
 A slice must finish an update in at most 120 core cycles in steady state,
-and the block must refresh all 128 states within 3,900 cycles. The 120
-cycles hold while consecutive operations of a slice belong to different
-states. Operations of one state alone take 218 cycles each, because the two
-slots interleave states. The four slices work in parallel on 32 states each,
-so a round takes at most 32 x 120 = 3,840 cycles. The target counts between
-the last predictions of consecutive rounds in steady state (section 12). A
-round in ascending order into an idle block ends at most 3,636 cycles after
-the last beat of its first request is taken (Refresh by request order,
-section 2).
+and the block must refresh all 128 states within 3,900 cycles. A slice
+completes one update a frame, 100 cycles with its start cycle (section 3),
+while consecutive operations of the slice belong to different states.
+Operations of one state alone take 200 cycles each, a ph1 and a ph2 frame,
+because an operation of the state that enters ph2 is held until that
+write-back ends. The four slices work in parallel on 32 states each, so a
+round takes 32 x 100 = 3,200 cycles. The target counts between the last
+predictions of consecutive rounds in steady state (section 12). A round in
+ascending order into an idle block ends at most 3,339 cycles after the last
+beat of its first request is taken (``make top-orders``, 40 seeds).
 
 The target holds for a round in ascending state order, or in any order in
 which every four consecutive SAMPLEs go to four different slices. Other
 orders are slower, because the dispatcher sends in request order and a state
-whose slice has no credit holds back the others. A new random order of the
-128 states each round takes 4,458 to 6,002 cycles a round, 5,255 on average
-over 40 seeds, and states grouped by slice take 13,152 (Refresh by request
-order, section 2).
+whose slice has no credit holds back the others. In the same runs a new
+random order of the 128 states each round took 4,098 to 5,516 cycles a
+round, 4,830 on average over 40 seeds, and states grouped by slice took
+12,072.
 
 The streams are not the limit. A round is 256 SRS beats (320 ns at 1.25 ns)
 and 256 prediction beats (256 cycles), and it holds the dispatch bus for 128
@@ -563,16 +606,16 @@ and each ECO changes only the logic listed below. The names are those of
        the threshold, with the prediction still issued.
      - The SNR compare (``snr_below_threshold``) drives the flag register
        ``below_threshold`` of each slot. The write-back enable is a register
-       per slot (``writeback_enable``) that gates every write of P, W and
-       sigma and drives ``updated``. y is read from the weight SRAM after the
-       write-back step.
+       per slot (``writeback_enable``) that gates every write of U', D' and
+       W' and the configuration write of es', ul', wexp' and wl', and drives
+       ``updated``. y is read from the weight SRAM after the write-back step.
      - The below-threshold term joins the input of ``writeback_enable[0]``
        and ``writeback_enable[1]``. No register is added.
    * - 2, saturation flag. The spare result-header bit is set when the
-       reciprocal or the shared exponent saturates.
-     - The reciprocal and exponent saturation signals drive the per-slice
-       saturation count. The spare bit is tied low and listed as a constant
-       output.
+       update saturates (section 11.2).
+     - The engine's saturation signals (``sat_recip`` for the reciprocal,
+       ``sat_exp`` for every other source) drive the per-slice saturation
+       count. The spare bit is tied low and listed as a constant output.
      - One flag register per slot (``saturation_flag[1:0]``), its copy in the
        retire token (``token_saturation``) and bit 162 of the result stage's
        ``word`` register, which drives the spare bit. Four registers in all.
@@ -582,30 +625,38 @@ and each ECO changes only the logic listed below. The names are those of
 
 In revisions B and C, a SAMPLE whose SNR estimate is below its state's
 threshold (unsigned compare) is not written back. The update is still
-computed and the prediction is still issued, from the stored weights, which
-are the weights before the sample. M, W and sigma keep their values, and the
-result carries ``below_threshold`` = 1 and ``updated`` = 0. The top writes
-the history of every accepted sample, skipped or not, so the next sample of
-the state updates the unchanged M, W and sigma with the regressor of its own
-two previous samples.
+computed and the prediction is still issued, from the stored weights and
+wexp, which are those before the sample. U, D, W, es, ul, wexp and wl keep
+their values, and the result carries ``below_threshold`` = 1 and
+``updated`` = 0. The top writes the history of every accepted sample,
+skipped or not, so the next sample of the state updates the unchanged state
+with the regressor of its own two previous samples.
 
 A threshold of 0 never skips, because no estimate is below it. The threshold
 is 0 after a core reset, so revision B behaves as revision A until a
 threshold is set. A threshold of 65535 skips every sample except one whose
 estimate is 65535. RESET_MATRIX is written whatever the threshold. A
 configuration read returns the same fields as in revision A: the threshold as
-last set and sigma as last written back, so skipped updates leave the sigma
-that is read back unchanged.
+last set and es, ul, wexp and wl as last written back, so skipped updates
+leave those fields unchanged in the read-back.
 
 11.2 Saturation flag
 --------------------
 
 In revision C, bit 162 of the result word (``saturation``, bit 34 of the
-result header) is 1 in the result of a SAMPLE whose update saturated the
-reciprocal or the scale exponent, and 0 in every other result. The flag
-covers that result only. A slot's flag is cleared when the slot starts an
-operation and set when the operation's saturations are counted, so it never
-carries over to a later result, and no read clears it.
+result header) is 1 in the result of a SAMPLE whose update saturated, and 0
+in every other result. An update saturates on any of the sources below:
+
+* a saturated reciprocal,
+* a clipped part or term of U' or W',
+* es' out of range,
+* wexp' at its ceiling,
+* an entry of D at its floor.
+
+These are the sources of sat_r and sat_e in Aldergrove-RLS numerics,
+section 3. The flag covers that result only. A slot's flag is cleared when
+the slot starts an operation and set when the operation's saturations are
+counted, so it never carries over to a later result, and no read clears it.
 
 The flag marks exactly the SAMPLEs that the saturation count counts. That
 includes a skipped update whose arithmetic saturated, which carries
@@ -619,7 +670,8 @@ without clearing it.
 
 The clock tree, macros, pins and power grid stay frozen. Beyond an ECO's own
 cells, at most 1% of the slice's cells may move or resize, which is 625 of
-the 62,535 cells of the routed base slice (run s08). The sign-off
+the 62,535 cells of the routed base slice (run s08, before the factored
+update; the slice on the factored update has no layout yet). The sign-off
 configurations split it into at most 125 moved and 500 resized cells, so that
 no mix of the two passes 1%. New flops join existing
 clock leaves and scan chains, and room is left near the write-back and result
@@ -646,6 +698,7 @@ Figure                    Bench run        Meaning                              
                                            least three steady rounds, with pred_tready high
 ========================  ===============  ======================================================  ===========
 
-The model's bound on the fixed-point prediction error against floating-point
-RLS is to be measured. The top bench's workload run also gives the activity
-for the power figures.
+The predictions are also held to the limits of Aldergrove-RLS numerics,
+section 6, against floating-point RLS, by the model tests and by the top
+testbench's tracking runs. The top testbench's workload run also gives the
+activity for the power figures.

@@ -14,7 +14,8 @@ two streams. The expected results come from the bit-exact reference model as
 vector files in ``tests/cases``. Both testbenches are built with Verilator
 (``--binary --timing``), take their run from plusargs, and end every run with
 ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that stops making
-progress.
+progress. The slice's update engine and its arithmetic units also have
+testbenches of their own (sections 1.1 and 1.2).
 
 1 Slice testbench
 =================
@@ -54,42 +55,145 @@ and every case has the expected results of each. ``+revision=b`` or
 ``+revision=c`` makes the testbench read ``slice_NAME.b.out.hex`` or
 ``slice_NAME.c.out.hex`` in place of ``slice_NAME.out.hex``, and it then
 also checks the rules below on every result, independently of the vector
-files. Without the plusarg the testbench runs revision A exactly as before.
+files. Without the plusarg the testbench runs revision A and checks none of
+these rules.
 
-==============================================  ===============================================
-Rule of revisions B and C                       Failure reported
-==============================================  ===============================================
-``updated`` inverse of ``below_threshold``      ``RULE updated ... with below_threshold ...``
-the saturation flag only in revision C          ``RULE saturation flag set in revision b``
-no flag in a configuration result               ``RULE flags set in a configuration result``
-sigma unchanged across skipped updates          ``RULE sigma of state ... moved ...``
-==============================================  ===============================================
+================================================  ===========================================================
+Rule of revisions B and C                         Failure reported
+================================================  ===========================================================
+``updated`` inverse of ``below_threshold``        ``RULE updated ... with below_threshold ...``
+the saturation flag only in revision C            ``RULE saturation flag set in revision b``
+no flag in a configuration result                 ``RULE flags set in a configuration result``
+es, ul, wexp and wl unchanged across skipped      ``RULE es, ul, wexp and wl of state ... moved ...``
+updates
+================================================  ===========================================================
 
-The sigma rule compares each configuration result with the previous one of
-its state when every SAMPLE between them was skipped. A RESET_MATRIX result
-is exempt.
+The last rule compares bits 79:56 of each configuration result, which carry
+es, ul, wexp and wl, with those of the previous configuration result of its
+state when every SAMPLE between them was skipped. A RESET_MATRIX result is
+exempt.
 
-1.1 Reciprocal unit testbench
------------------------------
+1.1 Update engine testbench
+---------------------------
 
-The reciprocal unit has a testbench of its own (``tb/rls_recip_tb.sv``, run
-by ``make ci-recip``). It applies the vectors of ``tests/cases/recip.hex``,
-written by ``model/gen_recip_cases.py``, with random values on every input
-outside the start cycle, and compares every output at done and while it is
-held. A reset is also applied in every cycle of an operation, from the start
-cycle on.
+The update engine has a testbench of its own (``tb/rls_factored_engine_tb.sv``,
+run by ``make ci-engine``). It stands in for the sequencer, the
+configuration bank and the three SRAMs, and drives ``rls_factored_engine``
+with the operations of ``tests/cases/engine_operations.hex``. Each line
+gives an operation, the idle cycles before its frame, whether an empty
+frame goes ahead of it, and the engine's expected outputs for it. The
+contents of the SRAMs and of the 32 configuration words before and after
+the run are in ``engine_start.hex`` and ``engine_final.hex``. All four files
+are written by ``model/gen_engine_cases.py`` from the reference model, and
+the target first checks that the committed files equal a fresh run of the
+generator. Most states carry a synthetic channel, and three states have
+scripts of their own: a silence at lambda 16384 followed by samples of one
+LSB and of full scale, the extreme input of the model tests, and lambda
+below its range.
 
-On every operation the testbench checks the reciprocal bound of the
-Aldergrove-RLS specification, section 9. It takes the cycle in which gamma is
-registered from the unit's step counter (step 5), checks that the seed
-multiplier's operand register then holds that gamma, and fails the run if
-done comes later than the bound. ``+recip_bound=N`` replaces the bound for a
-run on a wrong value. The unit takes 14 cycles from start to done and 9 from
-gamma to done. With ``+recip_bound=8`` every one of the 23,826 operations is
-reported and the run ends with ``BENCH FAIL``.
+The testbench drives random values on every input outside the cycles in
+which the engine reads it (operands, configuration word, write-back enable,
+start fields), and its SRAM models return random data except in the cycle
+after a read. It checks the rules below.
 
-The slice testbench sees only the slice's ports, where neither event is
-visible, so it has no reciprocal latency check.
+==================================================  ==================================================
+Rule                                                Failure reported
+==================================================  ==================================================
+every SRAM write belongs to a RESET_MATRIX or a     the operation and the SRAM word, or the cycle and
+SAMPLE with write-back of that state in flight      address of an unowned write
+a RESET_MATRIX writes all 24 words of its state     the mask of the words left unwritten
+no SRAM write and no valid output in reset          the cycle and the output
+``frame_idle`` high from the last frame cycle on    the cycle and the frame cycle
+``config_valid`` once in the ph2 frame of every     the operation, with its received and expected
+SAMPLE, SET_LAMBDA and RESET_MATRIX, never for      fields
+another kind, with es, ul, wexp, wl, ilam, sat_r
+and sat_e as expected
+``result_valid`` once for every operation, in       the operation, with a late or missing result
+order, within 99 cycles after its ph2 frame
+y of every SAMPLE and the configuration word read   the operation, with received and expected value
+by every READ_CONFIG as expected
+SRAM contents and configuration words after the     the word, with received and expected value
+run equal ``engine_final.hex``
+==================================================  ==================================================
+
+The run of ``make ci-engine`` prints the counts below and ends with
+``BENCH PASS``.
+
+================================  ==================================================================
+Item                              Count
+================================  ==================================================================
+operations                        1,030: 878 SAMPLE (96 without write-back), 38 SET_LAMBDA,
+                                  22 SET_THRESHOLD, 19 RESET_MATRIX, 73 READ_CONFIG
+frames of 99 cycles               1,120, of which 90 empty and 753 back to back
+``config_valid``                  935, all in frame cycle 92
+results                           1,030, all 10 cycles after their ph2 frame
+saturations                       sat_r in 3 operations, sat_e in 36
+================================  ==================================================================
+
+``make ci-engine-bad`` runs the same testbench with ``+corrupt=300``, which
+flips bit 0 of the expected prediction of operation 300, a SAMPLE. The run
+must end with ``BENCH FAIL: 1 errors``, with operation 300 as the only
+failure reported. The engine's control table is checked separately by
+``make ci-engine-table``, which compares ``rtl/rls_factored_table_pkg.sv``
+with a fresh run of ``model/gen_engine_table.py``.
+
+1.2 Unit testbenches
+--------------------
+
+The arithmetic units of the engine have testbenches of their own, listed
+below, with vectors from ``model/gen_float_cases.py``,
+``model/gen_scalar_cases.py`` and ``model/gen_lane_cases.py``. Each make
+target first checks that the committed vectors equal a fresh run of their
+generator. Every testbench drives random values on every input that the
+unit must ignore, checks each result for its order, its latency (exactly
+the unit's own) and its value against the vectors, and then applies a reset
+in each cycle of an operation in flight, after which no result may appear.
+
+==================  ============================  ============================================  =====================
+Target              Testbench                     Units                                         Simulators
+==================  ============================  ============================================  =====================
+``ci-float-units``  ``tb/rls_float_units_tb.sv``  ``rls_recip_pipeline``, ``rls_cfloat_norm``,  Verilator and Icarus
+                                                  ``rls_cfloat_add``, ``rls_cfloat_scale``
+``ci-scalar``       ``tb/rls_scalar_unit_tb.sv``  ``rls_scalar_unit`` in five streams: fmul,    Verilator and Icarus
+                                                  fadd, select of d', es' and wexp'
+``ci-lane``         ``tb/rls_update_lane_tb.sv``  ``rls_update_lane`` with its normalizer       Verilator
+==================  ============================  ============================================  =====================
+
+The lane testbench runs its issues twice, back to back and with idle gaps,
+and also checks that the accumulator holds the model's exact sum in the
+cycle after the last issue of a pass. The runs print the figures below.
+
+=================  =================================  =======  ====================================
+Unit or stream     Vectors                            Latency  Flagged or zero results
+=================  =================================  =======  ====================================
+reciprocal         21,569                             5        137 saturated
+normalizer         6,616                              2        4 zero
+floating adder     6,804                              3        73 zero
+scaler             5,674                              3        103 zero
+fmul               2,002                              2        208 zero
+fadd               1,220                              2        30 zero
+select of d'       840                                1        69 floored
+es'                2,972 lines, 156 results           1        21 limited
+wexp'              1,009 lines, 185 results           1        38 limited
+lane               2,408 issues in 1,175 passes,      7        122 limited, 150 held, in each run
+                   back to back and with gaps
+=================  =================================  =======  ====================================
+
+Each target has a bad run, which flips bit 0 of one expected result with
+``+corrupt=N`` and must end with ``BENCH FAIL``. The failures it must
+report, and no others, are listed below.
+
+========================  ==========================================================
+Target                    Failures required
+========================  ==========================================================
+``ci-float-units-bad``    vector 1,000, once in each of the four units
+``ci-scalar-bad``         result 100, once in each of the five streams
+``ci-lane-bad``           pass 100, once in each of the two runs
+========================  ==========================================================
+
+``make test`` runs ``ci-engine-bad``, ``ci-float-units-bad``,
+``ci-scalar-bad`` and ``ci-lane-bad``, and each of them runs its good target
+first.
 
 2 Top testbench
 ===============
@@ -160,41 +264,44 @@ Run                                                   Checks                    
 ``+case=same_state``                                  runs of 2 to 4 samples of one state             16
 ``+case=config_inflight``                             configuration right after a sample of the       none
                                                       same state, then another sample
-``+case=saturation``                                  reciprocal and scale saturation, count          4
-                                                      read back
+``+case=saturation``                                  lambda below range (reciprocal saturated), D    4, 22
+                                                      held at D_EXP_MAX and at its floor, count read
+                                                      back
 ``+case=workload +stall=1 +seed=2``                   random and long result-credit stalls            3
 ``+case=same_state +stall=1 +seed=3``                 same-state hold under credit stalls             3
 ``+case=config_inflight +start=random +seed=4``       random inputs before and during reset           2
 ``+case=workload +reset_at=70 +after=basic +seed=5``  reset with results in flight, then a case       2
                                                       from the start
-``+case=corner``                                      gain left-shift saturation, diagonal floor,     11
-                                                      sh = -1, clipped mirror of M'
-``+case=renorm``                                      an M part near -8192 decides the shift          none
+``+case=corner``                                      es' and wexp' limited, U' and W' terms and      20, 22
+                                                      parts limited
+``+case=renorm``                                      es' raised by the product bound, largest part   24
+                                                      of W' at -4096
 ====================================================  ==============================================  ==========
 
 Revisions B and C run the same eleven runs with ``+revision=b`` or
 ``+revision=c`` added (design descriptions ``rls_slice_b`` and
 ``rls_slice_c``), and each adds the run listed below. Under revision B,
 ``basic``, ``same_state`` and ``config_inflight`` skip 15, 35 and 8 updates,
-and under revision C ``saturation`` and ``corner`` flag 15 and 70 results.
+and under revision C ``saturation`` and ``corner`` flag 14 and 165 results.
 
-==========================================================================  ==============================================  =======
+==========================================================================  ==============================================  =========
 Run                                                                         Checks                                          Finding
-==========================================================================  ==============================================  =======
-``+case=update_skip +revision=b``                                           SNR above, at and below the threshold in the    4
+==========================================================================  ==============================================  =========
+``+case=update_skip +revision=b``                                           SNR above, at and below the threshold in the    4, 23, 26
                                                                             same rounds, a state skipped from reset, a
                                                                             trained state skipped for 4 samples and then
                                                                             updated, back-to-back samples of one state
                                                                             across the threshold, thresholds 1 and 65535,
                                                                             a threshold changed right behind a sample,
                                                                             RESET_MATRIX at threshold 65535
-``+case=saturation_flag +after=update_skip +stall=1 +seed=7 +revision=c``   reciprocal saturation, exponent at EXP_MAX      4
-                                                                            and EXP_MIN, and a saturated skipped update,
-                                                                            each in its own state between clean ones, a
-                                                                            flagged update followed in its slot by a
-                                                                            clean one that runs alone, all under credit
-                                                                            stalls, then ``update_skip`` after a reset
-==========================================================================  ==============================================  =======
+``+case=saturation_flag +after=update_skip +stall=1 +seed=7 +revision=c``   reciprocal saturation, wexp' at its ceiling,    4, 22
+                                                                            D at its floor, and a saturated skipped
+                                                                            update, each in its own state between clean
+                                                                            ones, a flagged update followed in its slot
+                                                                            by a clean one that runs alone, all under
+                                                                            credit stalls, then ``update_skip`` after a
+                                                                            reset
+==========================================================================  ==============================================  =========
 
 The runs of the top testbench are listed below. The finding numbers refer
 to the table of the Aldergrove-RLS design review.
@@ -242,33 +349,46 @@ The tracking runs below send the tracking cases of ``tests/cases``, which
 repeat the model's tracking tests on state 0 from reset. Besides the bit-exact
 check, the testbench measures every prediction in the case's windows against
 floating-point RLS from P = 100 I and W = 0, saturated to the range of a
-prediction part as numerics section 6 asks, and fails the run on a window
-outside the limits of the Aldergrove-RLS numerics, section 6. Each case is a
-listed miss, so the runs stand outside the sign-off command's bench, which
-passes a run only on ``BENCH PASS`` and allows 40 s for all runs together
-(these take about 45 s). ``make ci-top-tracking`` builds the testbench with
-Verilator and the kit's clock-gate model, and passes only when every run
-matched the model bit for bit and then failed on those limits. A run that
-passes, fails otherwise, crashes or takes over 300 s fails the target.
-``make ci-top-tracking-bad`` needs the target to fail on ``top_tracking_bad``
-(one stream bit of sample 30 changed, 12 mismatches) and on
-``top_tracking_in_range`` (12.3 LSB rms, 49.9 LSB peak, 0.01 dB). The figures
-of the runs, listed below, equal those of the model tests.
+prediction part, and fails the run on a window outside the limits of the
+Aldergrove-RLS numerics, section 6. The six runs take about 60 s together,
+more than the 40 s that the sign-off command allows for all runs of a
+bench, so they stand outside its bench. ``make ci-top-tracking``
+(``checks/tracking_runs.py``) builds the testbench with Verilator and the
+kit's clock-gate model and passes only when every run ends with ``BENCH
+PASS``, with every result matched bit for bit and every window within its
+limits. A run that fails, crashes, prints no tracking figures or takes over
+300 s fails the target. Every run passes, with the figures listed below.
 
-=====================================  =====================================  ================  ============  ============  ============
-Run                                    Case                                   Window            Rms, LSB      Peak, LSB     Excess error
-=====================================  =====================================  ================  ============  ============  ============
-``+test=tracking_lambda_16384``        lambda 16384, noise 0.04, 120 samples  60 to 120         19,717.2      44,868.5      15.48 dB
-``+test=tracking_lambda_27853``        lambda 27853, noise 0.04, 120 samples  60 to 120         21,428.6      43,582.7      20.80 dB
-``+test=tracking_snr_31db``            amplitude 0.5, noise 0.015,            200 to 900        14,912.8      51,943.2      27.53 dB
+=====================================  =====================================  ================  ==========  ==========  ============
+Run                                    Case                                   Window            Rms, LSB    Peak, LSB   Excess error
+=====================================  =====================================  ================  ==========  ==========  ============
+``+test=tracking_lambda_16384``        lambda 16384, noise 0.04, 120 samples  60 to 120         6.2         27.1        -0.00 dB
+``+test=tracking_lambda_27853``        lambda 27853, noise 0.04, 120 samples  60 to 120         1.2         5.3         -0.00 dB
+``+test=tracking_snr_31db``            amplitude 0.5, noise 0.015,            200 to 900        2.8         11.4        0.00 dB
                                        900 samples
-``+test=tracking_after_silence``       300 zero samples, then 250 with        400 to 550        19,028.6      43,497.6      21.58 dB
+``+test=tracking_after_silence``       300 zero samples, then 250 with        400 to 550        1.6         7.2         -0.00 dB
                                        noise 0.04
-``+test=tracking_silent_coefficient``  coefficient 3 at zero, 4,000 samples,  1000 to 2000      10,776.6      42,978.2      23.48 dB
-                                       new paths from sample 2,001            and 3000 to 4000  and 12,688.0  and 42,767.2  and 24.91 dB
-=====================================  =====================================  ================  ============  ============  ============
+``+test=tracking_silent_coefficient``  coefficient 3 at zero, 4,000 samples,  1000 to 2000      1.5         7.5         -0.00 dB
+                                       new paths from sample 2,001            and 3000 to 4000  and 1.5     and 6.1     and -0.00 dB
+``+test=tracking_in_range``            default lambda, 400 samples inside     200 to 400        1.4         6.6         0.00 dB
+                                       the operating range
+=====================================  =====================================  ================  ==========  ==========  ============
 
-The excess error of the last run is that of the active coefficients 0 to 2.
+The figures of the silent-coefficient run are those of the active
+coefficients 0 to 2, which numerics section 6 holds to a limit of their
+own. ``make ci-top-tracking-bad`` runs the check on two bad inputs, and
+each must fail on the item listed below.
+
+=================================================  ===================================================
+Bad input                                          Expected failure
+=================================================  ===================================================
+``top_tracking_bad``, the lambda 16384 case with   item ``bad``, "BENCH FAIL: 12 errors"
+bit 0 of sample 30 changed on the stream only
+``tracking_over.log`` in                           item ``over``, "BENCH PASS with 1 windows over
+``tests/cases/checks/tracking_logs``, a bench log  the limits"
+that passed with one window over the limits,
+judged with ``--logs``
+=================================================  ===================================================
 
 In ``+test=reset_header`` the configuration of the cut state is read after
 every cut. It must still be the post-reset one, and the drop count must have
@@ -293,8 +413,8 @@ Run                                                     Checks
                                                         from reset, a trained state skipped for 4 samples and then
                                                         updated, a threshold written right behind a sample of its state,
                                                         RESET_MATRIX at threshold 65535
-``+test=saturation_flag +stall=1 +seed=8 +revision=c``  26 flagged predictions, in all four slices: the reciprocal
-                                                        (state 1), the exponent at EXP_MAX (state 2) and at EXP_MIN
+``+test=saturation_flag +stall=1 +seed=8 +revision=c``  32 flagged predictions, in all four slices: the reciprocal
+                                                        (state 1), wexp' at its ceiling (state 2), D at its floor
                                                         (state 7) and a skipped update's reciprocal (state 4), each
                                                         beside clean states of its slice, under stalls on both streams
 ======================================================  ==================================================================
@@ -303,75 +423,81 @@ Run                                                     Checks
 ==================
 
 The figures below were printed by the workload runs on the RTL in
-Verilator 5.046, with no stalls from either testbench.
+Verilator 5.046, with no stalls from either testbench. ``update_cycles``
+comes from the slice testbench's run ``+case=workload`` and
+``refresh_cycles`` from the top testbench's run ``+test=workload``.
 
 =====================  =========  =======  ==============================================
 Figure                 Measured   Limit    Definition
 =====================  =========  =======  ==============================================
-``update_cycles``      109        120      core cycles per completed update, over the
+``update_cycles``      100        120      core cycles per completed update, over the
                                            sample results from the 20% to the 90% point
                                            of the run (111 updates), rounded up
-``refresh_cycles``     3,488      3,900    core cycles between the last predictions of two
+``refresh_cycles``     3,200      3,900    core cycles between the last predictions of two
                                            consecutive rounds of 128 states, the largest
                                            over rounds 2 to 5
 =====================  =========  =======  ==============================================
 
-All 11 slice runs and all 13 top runs passed on the RTL. Together they take
-about 1 s for the slice and 11 s for the top. Gate-level runs were not run.
+Both figures equal the frame of the Aldergrove-RLS slice schedule, 100 cycles
+an update and 32 x 100 cycles a round. Every run of section 3 passed on the
+RTL: 11 slice runs of revision A, 12 slice runs of each of revisions B and
+C, 13 top runs of revision A and 15 top runs of revision C. One set of slice
+runs takes about 2 s and one set of top runs about 18 s. Gate-level runs
+were not run.
 
 5 Coverage and mutants
 ======================
 
-The sign-off command's coverage and mutant checks pass at both levels. The
-survivors of its default draw are listed below with the reason each changes no
-output. Each was also run in lockstep against the unchanged slice under random
-traffic (3 seeds of 1.5 million cycles, every output compared in every
-cycle), with no difference. Mutants known to be caught differed within 600
-cycles in the same harness.
+The sign-off command's coverage and mutant checks pass at every level and
+revision. The figures below come from ``signoff run signoff/NAME.toml --only
+design,bench,coverage,mutants`` (signoff 1.6d) on the RTL of commit 4499d52,
+with the default draw of 30 mutants and 20 control mutants.
 
-=======  ==============================================  =====================================================
-Mutant   Change                                          Reason it changes no output
-=======  ==============================================  =====================================================
-slice    rls_recip, zero test of q stuck at 0            with q <= 0 the product term is exactly 0 and its
-23                                                       exponent (sigma's, at least -24, less 56) never
-                                                         exceeds lambda's
-slice    sequencer, threshold step condition inverted    the last write of the slot's flags reads the slot's
-93                                                       own threshold, which cannot change while the state
-                                                         is held in the slot
-slice    memory port, SRAM enable stuck on               the extra reads repeat the last address and feed no
-107                                                      output
-top 4    lane 1, accumulator updated when not valid      every accumulation starts with a first-product flag
-                                                         that discards the accumulator
-=======  ==============================================  =====================================================
+=============  =======  ========  ===============  ===================
+Design         Lines    Branches  Mutants caught   Control mutants
+                                                   caught
+=============  =======  ========  ===============  ===================
+rls_slice      99.1%    98.9%     29 of 30         16 of 20
+rls_slice_b    99.1%    98.9%     29 of 30         16 of 20
+rls_slice_c    99.1%    98.9%     29 of 30         18 of 20
+rls_top        97.6%    96.7%     27 of 30         16 of 20
+rls_top_c      99.0%    98.3%     27 of 30         17 of 20
+=============  =======  ========  ===============  ===================
 
-Revisions B and C pass both checks on the same draw, with 29 of 30 and 18 of
-20 mutants caught, and with the same three survivors as revision A, for the
-reasons given above. Their coverage is 99.2% of lines and 99.4% of branches.
-One mutant of revision C falls on the ECO logic, the set condition of
-``saturation_flag`` inverted, and it is caught. Eight more mutants of the ECO
-logic were written by hand and run with the runs of their revision: the
-below-threshold term inverted and removed, the flag's clear dropped or moved
-to the other slot, its set and the token's copy taken from the wrong slot,
-the flag set by SET_LAMBDA as well, and the spare bit taken ahead of the
-result register. Each fails at least one run. The last one shows only when a
-result waits in the result stage across a frame, so the seed of the stalled
-run of revision C was chosen to reach it, as 11 of 12 seeds tried do.
+The survivors are listed below. Why each one changes no output has not been
+worked out.
 
-On revision C the top passes both checks with the slice's patched RTL, at
-99.3% of lines and 98.5% of branches, with 29 of 30 and 20 of 20 mutants
-caught and top mutant 4 as the one survivor. No mutant of that draw falls on
-the ECO logic. Seven more were written by hand and run with all 15 runs of
-revision C: the header's flag bit tied low, bit 162 dropped at the output
-FIFO's write, on a return stage's north path and in its local buffer, the
-flag taken from ``updated``, the slice's flag never cleared, and the
-below-threshold term removed. Each fails at least one run. The first five
-fail only ``saturation_flag``, because revision A holds the spare bit low and
-no other case sets it.
+============================  ===================================================================
+Mutant                        Change
+============================  ===================================================================
+slice 30 (A, B, C)            ``slot_kind[0]`` bit 2 stuck at 0 in the SAMPLE test of
+                              ``slot_sample``
+slice 92 (A, B), 93 (C)       load condition of ``slot_writeback`` inverted
+slice 93 (A, B), 94 (C)       lane 0 updates ``accumulator_im`` in cycles without a valid term
+slice 100 (A, B)              update condition of the scalar unit's ``pair_top`` stuck at 1
+slice 109 (A, B)              ``ph1_sample`` stuck at 1 in ``cadd_valid``
+top 0 (A, C)                  one bit of the addend's shift amount stuck at 1 in the reach test
+                              of lane 1 in slice 2
+top 6 (A, C)                  bit 35 of the leading-one term inverted in the bit length of the
+                              scaler's product in slice 0
+top 26 (A, C)                 ``product_limit`` of lane 1 in slice 0 stuck at 0
+top 91 (A, C)                 ``result_valid`` term of an entry normalizer's clock-gate enable
+                              inverted
+top 96 (A, C)                 case value of the fmul result stuck at 1, which writes ``dm1``
+top 100 (A)                   ``es_valid`` stuck at 0 in the clear of the scalar unit's
+                              ``pair_any``
+top 107 (A, C)                reciprocal result valid stuck at 1 in the write of
+                              ``ilam_next_exp``
+============================  ===================================================================
+
+One mutant of the draw of revision C falls on the ECO logic, the set
+condition of ``saturation_flag`` inverted (slice 90), and it is caught by
+``+case=basic``. No mutant of the top's draws falls on the ECO logic.
 
 The history unit's forward select (``forward`` in ``rls_history.sv``) is
 not measured by coverage. Verilator counts both arms of that 256-bit select
-as covered on every evaluation, so the top's figures (98.2% of lines and
-97.0% of branches) are the same with or without ``+test=forward``. That run
+as covered on every evaluation, so the top's figures (97.6% of lines and
+96.7% of branches) are the same with or without ``+test=forward``. That run
 gives the forwarding timing at the ports and checks every result against the
 model, but the testbench cannot tell whether the select was taken.
 
@@ -567,8 +693,10 @@ Run                 Bad input                                       Expected ite
 
 The checks last ran within the release run (run v02), on the routed slice
 of run s09 and the routed top of run t06, both built again from an empty
-build folder, with both levels' final netlists and SPEFs. Their results
-are listed below (runs/t06.rst).
+build folder, with both levels' final netlists and SPEFs. Those layouts are
+of the slice RTL before the factored update (commit 2a63c7b). No layout of
+the present slice exists, so none of the results below is of it. The
+results are listed below (runs/t06.rst).
 
 =========================  ===================================================================
 Check                      Result (runs s09 and t06)
@@ -601,11 +729,11 @@ The history unit's forward select never serves a sample (section 5), so tying
 it off changes no result, and no check in the project confirms that
 ``+test=forward`` reaches it.
 
-The ECO revisions were built on the routed slice and signed off (runs e03
-and e04), with equivalence, the rtl check and the frozen-layout check
-passing at the slice. The top on revision C keeps the base top's layout.
-The sign-off command's frozen check refuses a start database equal to the
-final one ("frozen.start is the final layout itself"), so the top's
-revision C configuration names the base top's final DEF as its start, the
-same layout written by the same final stage; the check then compares every
-item and passes 21 of 21 (on the layouts of runs t04, t05 and t06, signoff 1.6d).
+No layout of the slice on the factored update exists, so neither ECO has
+been applied to a routed database of it, and neither equivalence nor the
+frozen-layout check has been run on it. The ECO patches apply to the
+present RTL, and revisions B and C pass their runs of section 3. The
+sign-off command's frozen check refuses a start database equal to the final
+one ("frozen.start is the final layout itself"), so the top's revision C
+configuration names the base top's final DEF as its start, the same layout
+written by the same final stage.

@@ -1,5 +1,5 @@
 // ============================================================================
-// rls_config_bank.sv : per-state lambda, reciprocal, threshold and scale
+// rls_config_bank.sv : per-state lambda, reciprocal, threshold, exponents
 // ============================================================================
 
 module rls_config_bank (
@@ -15,7 +15,8 @@ module rls_config_bank (
   output logic [79:0] read_data
 );
 
-  // Word: lambda [15:0], ilam [39:16], threshold [55:40], sigma [79:56]
+  // Word: lambda [15:0], ilam [39:16], threshold [55:40], es [63:56],
+  // ul [68:64], wexp [73:69], wl [78:74]
   logic [79:0] bank [32];
 
   for (genvar s = 0; s < 32; s++) begin : gen_state

@@ -397,14 +397,16 @@ module rls_factored_engine
   // D of the ph1 state, from the diagonal blocks as they are read
   fvalue_t d_value [8];
 
+  // Icarus takes no part select after a variable index, so both P SRAMs
+  // are written out.
   always_ff @(posedge clk) begin
-    for (int memory = 0; memory < 2; memory++) begin
-      if (fetch_valid[memory] && fetch_ph1[memory] && is_diagonal(memory, fetch_word[memory])) begin
-        d_value[{fetch_word[memory][2:1], 1'b0}] <=
-          '{mant: sram_rdata[memory][15:0], exp: 10'(signed'(sram_rdata[memory][23:16]))};
-        d_value[{fetch_word[memory][2:1], 1'b1}] <=
-          '{mant: sram_rdata[memory][111:96], exp: 10'(signed'(sram_rdata[memory][119:112]))};
-      end
+    if (fetch_valid[0] && fetch_ph1[0] && is_diagonal(0, fetch_word[0])) begin
+      d_value[{fetch_word[0][2:1], 1'b0}] <= {sram_rdata[0][15:0], 10'(signed'(sram_rdata[0][23:16]))};
+      d_value[{fetch_word[0][2:1], 1'b1}] <= {sram_rdata[0][111:96], 10'(signed'(sram_rdata[0][119:112]))};
+    end
+    if (fetch_valid[1] && fetch_ph1[1] && is_diagonal(1, fetch_word[1])) begin
+      d_value[{fetch_word[1][2:1], 1'b0}] <= {sram_rdata[1][15:0], 10'(signed'(sram_rdata[1][23:16]))};
+      d_value[{fetch_word[1][2:1], 1'b1}] <= {sram_rdata[1][111:96], 10'(signed'(sram_rdata[1][119:112]))};
     end
   end
 
@@ -451,6 +453,13 @@ module rls_factored_engine
   logic [1:0]                 lane_flagged;
   logic [1:0]                 lane_limited;
   logic [1:0][TAG_WIDTH-1:0]  lane_result_tag;
+
+  // Lane results by field, for the loops of the write-back
+  logic [2:0]  result_pass   [2];
+  logic [2:0]  result_row    [2];
+  logic [2:0]  result_column [2];
+  logic        result_slot   [2];
+  logic [31:0] result_low    [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     logic [2:0] pass;
@@ -820,6 +829,9 @@ module rls_factored_engine
   end
 
   fvalue_t lambda_f;
+  cfloat_t f_pick;
+
+  assign f_pick = f[ctl.scale_j];
   assign lambda_f = normf_lambda(ph1_value);
 
   always_ff @(posedge clk) begin
@@ -859,8 +871,7 @@ module rls_factored_engine
       end
       SCALE_G: begin
         scale_scalar <= inv[3'(ctl.scale_j - 3'd1)];
-        scale_value  <= '{re: f[ctl.scale_j].re, im: -f[ctl.scale_j].im,
-                          exp: f[ctl.scale_j].exp, zero: f[ctl.scale_j].zero};
+        scale_value  <= {f_pick.re, 16'(-f_pick.im), f_pick.exp, f_pick.zero};
       end
       default: begin
         scale_scalar <= inv[7];
@@ -1096,16 +1107,16 @@ module rls_factored_engine
       logic [2:0] row;
       logic [2:0] column;
       logic       slot;
-      pass   = lane_result_tag[lane][13:11];
-      row    = lane_result_tag[lane][10:8];
-      column = lane_result_tag[lane][7:5];
-      slot   = lane_result_tag[lane][4];
+      pass   = result_pass[lane];
+      row    = result_row[lane];
+      column = result_column[lane];
+      slot   = result_slot[lane];
       if (lane_result_valid[lane]) begin
         case (pass)
           PASS_F: f[column] <= lane_float[lane];
           PASS_T: t[upper_index(row, column)] <= lane_float[lane];
           PASS_E: e[{slot, column[1:0]}] <= lane_float[lane];
-          PASS_Y: y[column[1:0]] <= {lane_fixed_im[lane][15:0], lane_fixed_re[lane][15:0]};
+          PASS_Y: y[column[1:0]] <= result_low[lane];
           default: ;
         endcase
       end
@@ -1145,7 +1156,7 @@ module rls_factored_engine
     end
     if (scale_result_valid) begin
       case (scale_done_op)
-        SCALE_ENERGY: energy[scale_done_j] <= '{mant: scale_result.re, exp: scale_result.exp};
+        SCALE_ENERGY: energy[scale_done_j] <= {scale_result.re, scale_result.exp};
         SCALE_V: begin
           v[scale_done_j] <= scale_result;
           if (scale_done_j == 3'd7) begin
@@ -1191,6 +1202,12 @@ module rls_factored_engine
     assign row      = lane_result_tag[lane][10:8];
     assign column   = lane_result_tag[lane][7:5];
     assign diagonal = row[2:1] == column[2:1];
+
+    assign result_pass[lane]   = pass;
+    assign result_row[lane]    = row;
+    assign result_column[lane] = column;
+    assign result_slot[lane]   = lane_result_tag[lane][4];
+    assign result_low[lane]    = {lane_fixed_im[lane][15:0], lane_fixed_re[lane][15:0]};
 
     assign store_valid_a[lane]    = lane_result_valid[lane] && (pass == PASS_U || pass == PASS_W);
     assign store_valid_b[lane]    = lane_result_valid[lane] && pass == PASS_U;
@@ -1245,10 +1262,9 @@ module rls_factored_engine
         sat_e[weight_result_tag[0]] <= 1'b1;
       end
       for (int lane = 0; lane < 2; lane++) begin
-        if (lane_result_valid[lane] && (lane_result_tag[lane][13:11] == PASS_U
-                                        || lane_result_tag[lane][13:11] == PASS_W)) begin
+        if (lane_result_valid[lane] && (result_pass[lane] == PASS_U || result_pass[lane] == PASS_W)) begin
           if (lane_flagged[lane] || lane_limited[lane]) begin
-            sat_e[lane_result_tag[lane][4]] <= 1'b1;
+            sat_e[result_slot[lane]] <= 1'b1;
           end
         end
       end

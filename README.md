@@ -23,8 +23,9 @@ Release 1.0 has not been made. Where each level stands, newest first:
   the slice RTL of the base and of revisions B and C, the ECO patches and the
   documents were changed together. The slice and top testbenches pass at
   every level and revision, bit for bit, and the top's tracking runs of
-  lambda 16384 and 27853, 31 dB SNR, 300 zero samples and a silent
-  coefficient meet the limits of numerics section 6. No layout run of this
+  lambda 16384 and 27853, 31 dB SNR, 300 zero samples, a silent
+  coefficient and a case inside the range meet the limits of numerics
+  section 6. No layout run of this
   RTL exists. Its slice synthesizes to 167,671 cells, against the
   specification's ceiling of 52,000 and the sign-off command's size bar of
   78,000, and the engine's value registers take most of the increase
@@ -294,9 +295,13 @@ Open:
   units, the configuration bank, the queue and the value flops alone come
   to about 80,000 cells with two lanes. Neither level has been laid out on
   it, and the top's floorplan still assumes the 140 x 168.48 um slice;
-- the coefficient amplitude: with 0.75 to 0.9 of full scale the factored
-  update misses at lambda 16384 and 32768 (up to 36.1 LSB rms), where W's
-  16-bit parts set the limit (runs/model_factored_update.rst);
+- the operating range of the factored update (numerics document, section
+  6): with coefficient amplitudes of 0.75 to 0.9 of full scale it misses at
+  lambda 16384 and 32768 (up to 36.1 LSB rms), where W's 16-bit parts set
+  the limit, and above lambda 32700 long runs drift past 16 LSB rms (up to
+  37.0 LSB rms after 8,000 SAMPLEs at 32768, excess error below 0.04 dB),
+  so lambda 32701 to 32768 is covered only over the first 900 SAMPLEs after
+  a reset or RESET_MATRIX (`model/factored_study.py --limits`);
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
