@@ -552,7 +552,7 @@ write-back ends. The four slices work in parallel on 32 states each, so a
 round takes 32 x 100 = 3,200 cycles. The target counts between the last
 predictions of consecutive rounds in steady state (section 12). A round in
 ascending order into an idle block ends at most 3,339 cycles after the last
-beat of its first request is taken (``make top-orders``, 40 seeds).
+beat of its first request is taken (``make top-orders``, 40 seeds, runs/orders.rst).
 
 The target holds for a round in ascending state order, or in any order in
 which every four consecutive SAMPLEs go to four different slices. Other

@@ -9,13 +9,14 @@ Refresh by request order
 1 Runs
 ======
 
-The top testbench was run on the frozen RTL of commit 9fbc4c5 (revision A,
-the project's behavioural SRAM models) with Verilator 5.046, core_clk at
-1.0 ns, srs_clk at 1.25 ns and pred_tready high, by the command below.
+The top testbench was run on the RTL of commit 4888e28 (the slice on the
+factored update, revision A, the project's behavioural SRAM models) with
+Verilator 5.046, core_clk at 1.0 ns, srs_clk at 1.25 ns and pred_tready
+high, by the command below.
 
 .. code-block:: sh
 
-   make top-orders BUILD=/var/cache/aldergrove/b_orders
+   make top-orders
 
 The target builds the bench as the tracking runs do and runs
 ``+test=workload +order=ORDER +seed=N`` and ``+test=one_state
@@ -32,74 +33,43 @@ Each run prints the cycles from the cycle in which the last beat of the
 first request is taken to the last prediction of round 0, which enters an
 idle block after reset, and the cycles between the last predictions of
 consecutive rounds. The steady rounds are rounds 2 to 5, as for the
-refresh figure. The 88 runs took 90 s after a 20 s build and all ended with
-BENCH PASS.
+refresh figure. All 88 runs ended with BENCH PASS. The summary lines were:
 
 .. code-block:: text
 
-   workload   ascending     6     3636    3488   3488  3488 3488 3488 3488 3488
-   workload   random       34     5143    4458   5566  4999 5566 4458 5508 5125
-   workload   random       32     4979    4767   6002  5273 4767 5330 6002 5232
-   workload ascending, 40 seeds: round 0 3634 to 3636, steady rounds 3488 to 3488
-   workload random, 40 seeds: round 0 4867 to 6311, steady rounds 4458 to 6002
-   workload slice, 4 seeds: round 0 13488 to 13488, steady rounds 13152 to 13152
-   one_state ascending, 4 seeds: round 0 248 to 248, steady rounds 218 to 218
+   workload ascending, 40 seeds: round 0 3337 to 3339, steady rounds 3200 to 3200
+   workload random, 40 seeds: round 0 4471 to 5807, steady rounds 4098 to 5516
+   workload slice, 4 seeds: round 0 12381 to 12381, steady rounds 12072 to 12072
+   one_state ascending, 4 seeds: round 0 230 to 230, steady rounds 200 to 200
    ORDER RUNS DONE
 
 2 Figures
 =========
 
-The figures of each order are given below in core cycles, with the first
-eight random seeds on their own rows.
+The figures of each order are given below in core cycles.
 
 =========  ===========  ==========  ================  ===============================
 Order      Seeds        Round 0     Steady rounds     Rounds 1 to 5
 =========  ===========  ==========  ================  ===============================
-ascending  1 to 40      3,634 (29)  3,488             3,488 each
-                        3,635 (9)
-                        3,636 (2)
-random     1            5,464       5,041 to 5,641    5,117 5,041 5,641 5,371 5,203
-random     2            5,185       5,001 to 5,656    5,540 5,001 5,205 5,656 5,604
-random     3            5,644       4,988 to 5,489    5,684 5,489 5,459 4,988 5,030
-random     4            5,564       5,002 to 5,568    5,245 5,568 5,002 5,147 5,157
-random     5            5,503       5,404 to 5,798    5,041 5,798 5,679 5,460 5,404
-random     6            4,955       5,036 to 5,273    5,345 5,273 5,036 5,207 5,253
-random     7            5,736       5,073 to 5,725    5,327 5,725 5,201 5,073 5,547
-random     8            5,291       5,096 to 5,566    5,676 5,127 5,566 5,096 5,356
-random     1 to 40      4,867 to    4,458 to 6,002    round 1 4,727 to 5,899
-                        6,311       (mean 5,255)
-by slice   1 to 4       13,488      13,152            13,152 each
-one state  1 to 4       248         218               218 each (rounds 1 to 23)
+ascending  1 to 40      3,337 (29)  3,200             3,200 each
+                        3,338 (9)
+                        3,339 (2)
+random     1 to 8       --          4,583 to 5,330
+random     1 to 40      4,471 to    4,098 to 5,516    round 1 4,340 to 5,422
+                        5,807       (mean 4,830)
+by slice   1 to 4       12,381      12,072            12,072 each
+one state  1 to 4       230         200               200 each (rounds 1 to 23)
 =========  ===========  ==========  ================  ===============================
 
-The figures of the specification, section 10, compare with the measurement
-as follows.
-
-=================================================  ==============  ================  =====
-Statement                                          Stated          Measured          Holds
-=================================================  ==============  ================  =====
-round into an idle block, ascending order          at most 3,636   3,634 to 3,636    yes
-steady round, ascending order                      at most 3,900   3,488             yes
-new random order each round                        5,200 to 5,600  4,458 to 6,002    no
-states grouped by slice                            13,152          13,152            yes
-operations of one state alone                      218 each        218               yes
-=================================================  ==============  ================  =====
-
-The random order's range widens with the number of seeds. Seeds 1 to 8 alone
-give 4,988 to 5,798, and seeds 1 to 40 give 4,458 to 6,002 with a mean of
-5,255, so the specification now gives the range of the 40 seeds. Counted
-from the cycle in which the header beat of the first request is taken, a
-round into an idle block in ascending order takes one or two cycles more
-(3,635 or 3,637 over seeds 1 to 100, with the bench of commit ea44c5f).
+Every figure follows from the slice's frame of 100 cycles: a steady round in
+ascending order is 32 x 100 cycles, operations of one state alone take two
+frames each, and a round grouped by slice keeps one slice busy at a time.
+The specification, section 10, gives these figures.
 
 3 Not measured
 ==============
 
 Of the orders in which every four consecutive SAMPLEs go to four different
-slices, only the ascending order was run. The 120 cycles an update with
-consecutive operations of different states were not measured here, because
-that is the slice bench's figure. A round into an idle block was measured
-in every order, but only the ascending order is held to 3,636 cycles
-(random 4,867 to 6,311, grouped 13,488). Every run was on the RTL, in
+slices, only the ascending order was run. Every run was on the RTL, in
 revision A, with pred_tready high and no stalls, and no netlist was
 simulated.
