@@ -374,7 +374,7 @@ restitched in clock-leaf order the slice's outline became 140 x 168.48 um
 at the same 46% routed utilization (run s08). The strip keeps its size,
 and the slices' origins follow when the top is built on that slice. These
 regions are those of the slice before the factored update. The slice on the
-factored update is placed in a 192 x 278.1 um outline by the flow's checks
+factored update is placed in a 192 x 290.52 um outline by the flow's checks
 (runs/engine_area.rst), and no strip has been planned for it.
 
 =============  ===============  ===============  ===================================================

@@ -79,9 +79,34 @@ needed for 181 lane issues within the 120-cycle update. The factored update
 therefore does not fit the cell budget of the specification at its stated
 throughput.
 
-4 Not checked
+4 Placement
+===========
+
+The flow's stages through placement were run on the slice at commit 0494a2e
+with the outline 192 x 290.52 um (``make slice-place``, 8 threads). The
+first try, with timing-driven global placement at 192 x 278.1 um, spent 51
+minutes in global placement and ended at 45.1% utilization, over the
+placement figure of 43.0 +- 1.9. Timing-driven placement and the placement
+stage's timing repair were then turned off in the slice's settings, and the
+larger outline gives the figures below (floorplan check on each stage).
+
+=================  ============  =============  ==========================
+Stage              Utilization   Cells          Setup WNS at SS (ideal
+                                                clocks, no timing repair)
+=================  ============  =============  ==========================
+global placement   42.6%         167,610        not meaningful before the
+                                                electrical repair
+placement          44.1%         171,063        -688.7 ps
+=================  ============  =============  ==========================
+
+The worst paths run from the lane issue stage's registered table fields
+through the select of a tap (56 entries, with its index decoded in the same
+cycle and buffered to every bit) into the lane's operand register, 1,625 ps
+against 936 ps. The select must move into the issue stages ahead of it
+before the slice can close timing.
+
+5 Not checked
 =============
 
-No timing, placement, routing or power of this slice was run beyond global
-placement in the flow's own checks. The estimates of section 3 other than
-the one-hot selects were not synthesized.
+No clock tree, routing, power or sign-off of this slice was run. The
+estimates of section 3 other than the one-hot selects were not synthesized.

@@ -29,7 +29,7 @@ set synth(dont_use)       {DFFHQx4*}
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set floorplan(die_um)         {192.0 278.1}
+set floorplan(die_um)         {192.0 290.52}
 set floorplan(core_margin_um) 1.08
 set floorplan(halo_um)        1.0
 set floorplan(pin_rows_um)    10.0
@@ -70,8 +70,12 @@ set scan(leaf_strip_um)   12.0
 # Placement
 # -----------------------------------------------------------------------------
 set place(density)        0.60
-set place(timing_driven)  1
-set place(repair_timing)  1
+# Timing-driven global placement and the placement stage's timing repair
+# are off: on the slice of the factored update (166,000 cells) the first
+# alone took 51 minutes, and that slice is not laid out until its area is
+# brought down.
+set place(timing_driven)  0
+set place(repair_timing)  0
 set place(setup_margin)   0.0
 set place(slew_margin_pct) 10
 set place(max_fanout)     32

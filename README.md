@@ -29,7 +29,7 @@ Release 1.0 has not been made. Where each level stands, newest first:
   RTL exists. Its slice synthesizes to 167,671 cells, against the
   specification's ceiling of 52,000 and the sign-off command's size bar of
   78,000, and the engine's value registers take most of the increase
-  (runs/engine_area.rst). The slice outline was grown to 192 x 278.1 um so
+  (runs/engine_area.rst). The slice outline was grown to 192 x 290.52 um so
   that the flow's checks through placement run; the top's floorplan has not
   been changed for it. Every run below is of the RTL before this change
   (commit 2a63c7b).
