@@ -234,7 +234,10 @@ The outline is 144.102 x 864.612 um (6:1), set at RTL freeze by four
 slices of 140 x 175 um with 8 um channels and the 4 um west channel (RTL
 freeze record). The slice now measures 140 x 168.48 um (run s08), and the
 26 um that this frees go to the channels between the slices, which are
-9.9 um wide, and to the south cap. SRS pins are on the north edge, prediction pins on the south edge,
+9.9 um wide, and to the south cap. These figures are of the layout before
+the slice's factored update. That slice needs an outline of about 192 x
+290.52 um, and the strip has not been planned for it, so the outline and
+pins of this section may change. SRS pins are on the north edge, prediction pins on the south edge,
 and clocks, resets and scan pins on the west edge, each interface in bit
 order along its edge. The block uses M1 to M7, and its supply pins are its
 M7 straps, so the SoC grid connects from M8 up. The static drop budget of 2%
@@ -344,11 +347,13 @@ Revision  Change (Aldergrove-RLS specification, section 11)
 ========  ============================================================
 A         base, as frozen
 B         A with ECO 1, update skip: a sample whose header SNR is below
-          its state's threshold leaves M, sigma and W as they were and
-          still returns its prediction from the stored weights
+          its state's threshold leaves U, D, W and their exponents as
+          they were and still returns its prediction from the stored
+          weights
 C         B with ECO 2, saturation flag: res_data[162], the prediction
           header's spare bit, is set in a result whose update saturated
-          the reciprocal or the shared exponent
+          the reciprocal, limited a part of U' or W', held es' or wexp'
+          at a limit or put an entry of D at its floor
 ========  ============================================================
 
 Each revision was built from the routed database of the one before it and
