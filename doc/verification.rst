@@ -450,8 +450,9 @@ were not run.
 
 The sign-off command's coverage and mutant checks pass at every level and
 revision. The figures below come from ``signoff run signoff/NAME.toml --only
-design,bench,coverage,mutants`` on the RTL of commit 0494a2e, with the
-default draw of 30 mutants and 20 control mutants.
+design,bench,coverage,mutants`` on the RTL of commit 6b6b91c (one-hot value
+selects) with the test vectors of the commit that last changes this table,
+with the default draw of 30 mutants and 20 control mutants.
 
 =============  =======  ========  ===============  ===================
 Design         Lines    Branches  Mutants caught   Control mutants
@@ -460,9 +461,12 @@ Design         Lines    Branches  Mutants caught   Control mutants
 rls_slice      99.1%    98.9%     29 of 30         16 of 20
 rls_slice_b    99.1%    98.9%     29 of 30         16 of 20
 rls_slice_c    99.1%    98.9%     29 of 30         17 of 20
-rls_top        97.6%    96.7%     27 of 30         15 of 20
-rls_top_c      99.0%    98.3%     27 of 30         16 of 20
+rls_top        99.1%    98.5%     28 of 30         17 of 20
+rls_top_c      99.3%    98.7%     28 of 30         17 of 20
 =============  =======  ========  ===============  ===================
+
+At the top on revision C, the top's own bench alone catches 27 of 30 of
+the draw, which is the figure that binds at a release (85% asked).
 
 The survivors are listed below. Each is a weakness of the testbenches until
 a test catches it. Why each one changes no output has not been worked out.
@@ -470,7 +474,7 @@ a test catches it. Why each one changes no output has not been worked out.
 ============================  ===================================================================
 Mutant                        Change
 ============================  ===================================================================
-slice 30 (A, B, C)            ``slot_kind[0]`` bit 2 stuck at 0 in the SAMPLE test of
+slice 31 (A, B, C)            ``slot_kind[0]`` bit 2 stuck at 0 in the SAMPLE test of
                               ``slot_sample``
 slice 92 (A, B), 93 (C)       load condition of ``slot_writeback`` inverted
 slice 93 (A, B), 94 (C)       lane 0 updates ``accumulator_im`` in cycles without a valid term
@@ -478,14 +482,10 @@ slice 99 (A, B)               update condition of the scalar unit's ``pair_top``
 slice 108 (A, B), 109 (C)     ``ph1_sample`` stuck at 1 in ``cadd_valid``
 top 0 (A, C)                  one bit of the addend's shift amount stuck at 1 in the reach test
                               of lane 1 in slice 2
-top 6 (A, C)                  bit 35 of the leading-one term inverted in the bit length of the
-                              scaler's product in slice 0
-top 26 (A, C)                 ``product_limit`` of lane 1 in slice 0 stuck at 0
+top 12 (A, C)                 one bit of the row number 50 inverted in the control table's
+                              next-row decode of slice 1
 top 91 (A, C)                 ``result_valid`` term of an entry normalizer's clock-gate enable
                               inverted
-top 96 (A, C)                 case value of the fmul result stuck at 1, which writes ``dm1``
-top 100 (A)                   ``es_valid`` stuck at 0 in the clear of the scalar unit's
-                              ``pair_any``
 top 106 (A, C)                reciprocal result valid stuck at 1 in the write of
                               ``ilam_next_exp``
 top 110 (A, C)                ``pass == PASS_U || pass == PASS_W`` stuck at 1 in

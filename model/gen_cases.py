@@ -595,6 +595,23 @@ def top_basic():
     case.config(rm.READ_CONFIG, 0)
     case.config(rm.READ_CONFIG, 2)
 
+    # Constant samples at lambda 0.5 in every slice: skewed ones grow U until
+    # the products of the U' pass need es' above the largest stored part,
+    # mixed ones limit W and U', aligned ones limit es' at ES_MAX.
+    for state in range(16, 28):
+        case.config(rm.SET_LAMBDA, state, 16384)
+    for index in range(230):
+        for state in range(16, 20):
+            if index < 48:
+                case.sample(state, CONSTANT_SKEWED)
+        for state in range(20, 24):
+            if index < 150:
+                case.sample(state, CONSTANT_MIXED)
+        for state in range(24, 28):
+            case.sample(state, CONSTANT_ALIGNED)
+    for state in range(16, 28):
+        case.config(rm.READ_CONFIG, state)
+
     # every state of every slice, most still at their post-reset values
     for state in range(rm.STATES):
         case.config(rm.READ_CONFIG, state)
@@ -1218,7 +1235,7 @@ CASE_NOTES = {
     "slice_renorm": "es' raised by the product bound, W' largest part -4096",
     "slice_update_skip": "SNR above, at and below the threshold, skipped runs",
     "slice_saturation_flag": "each kind of saturation in its own state, others clean",
-    "top_basic": "configuration and samples on 16 states, reads of 0, 2, then all",
+    "top_basic": "configuration and samples on 16 states, reads of 0, 2, constant samples at lambda 0.5 on states 16 to 27 up to the U', W and es' limits, then reads of all",
     "top_workload": "6 rounds of all 128 states in ascending order",
     "top_one_state": "24 samples of state 0 back to back",
     "top_even": "even states only, reads of states 0 and 2 repeated",

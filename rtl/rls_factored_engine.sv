@@ -176,6 +176,18 @@ module rls_factored_engine
   assign next_running = frame_start || (running && !frame_last);
   assign next_cycle   = frame_start ? 7'd0 : cycle + 7'd1;
 
+  // The tap and t selects of the floating adder and the exponent maximum
+  // are decoded a cycle ahead, with the table row.
+  frame_control_t next_row;
+  logic           next_ph1_slot;
+  logic [55:0]    cadd_tap_hot;
+  logic [27:0]    cadd_t_hot;
+  logic [55:0]    pair_tap_hot;
+  logic [15:0]    pair_g_hot;
+
+  assign next_row      = frame_control(next_cycle);
+  assign next_ph1_slot = frame_start ? ~ph1_slot : ph1_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running  <= 1'b0;
@@ -185,7 +197,11 @@ module rls_factored_engine
     end else begin
       running <= next_running;
       cycle   <= next_cycle;
-      ctl     <= next_running ? frame_control(next_cycle) : '0;
+      ctl     <= next_running ? next_row : '0;
+      cadd_tap_hot <= 56'(1) << tap_index(next_ph1_slot, next_row.cadd_i, next_row.cadd_j);
+      cadd_t_hot   <= 28'(1) << upper_index(next_row.cadd_i, next_row.cadd_j);
+      pair_tap_hot <= 56'(1) << tap_index(next_ph1_slot, next_row.pair_i, next_row.pair_j);
+      pair_g_hot   <= 16'(1) << {next_ph1_slot, next_row.pair_j};
       if (frame_start) begin
         ph1_slot <= ~ph1_slot;
       end
@@ -609,11 +625,51 @@ module rls_factored_engine
     logic signed [9:0]  acc_w;
     logic signed [9:0]  wexp_stored;
 
-    assign tap_value   = tap[tap_index(stage_c.slot, stage_c.row, stage_c.column)];
-    assign g_value     = g[{stage_c.slot, stage_c.column}];
-    assign k_value     = k[{stage_c.slot, stage_c.row}];
-    assign e_value     = e[{stage_c.slot, stage_c.column[1:0]}];
-    assign v_value     = v[stage_c.column];
+    // The value selects take a cycle of their own ahead of the issue stage:
+    // one-hot selects are registered from stage A and the values from B, so
+    // no decoded index fans out across the value registers in stage D.
+    logic [55:0] tap_hot;
+    logic [15:0] g_hot;
+    logic [15:0] k_hot;
+    logic [7:0]  e_hot;
+    logic [7:0]  v_hot;
+
+    always_ff @(posedge clk) begin
+      tap_hot <= 56'(1) << tap_index(stage_a.slot, stage_a.row, stage_a.column);
+      g_hot   <= 16'(1) << {stage_a.slot, stage_a.column};
+      k_hot   <= 16'(1) << {stage_a.slot, stage_a.row};
+      e_hot   <= 8'(1) << {stage_a.slot, stage_a.column[1:0]};
+      v_hot   <= 8'(1) << stage_a.column;
+    end
+
+    always_ff @(posedge clk) begin
+      cfloat_t tap_pick;
+      cfloat_t g_pick;
+      cfloat_t k_pick;
+      cfloat_t e_pick;
+      cfloat_t v_pick;
+      tap_pick = '0;
+      g_pick   = '0;
+      k_pick   = '0;
+      e_pick   = '0;
+      v_pick   = '0;
+      for (int index = 0; index < 56; index++) begin
+        tap_pick = tap_pick | (tap[index] & {$bits(cfloat_t){tap_hot[index]}});
+      end
+      for (int index = 0; index < 16; index++) begin
+        g_pick = g_pick | (g[index] & {$bits(cfloat_t){g_hot[index]}});
+        k_pick = k_pick | (k[index] & {$bits(cfloat_t){k_hot[index]}});
+      end
+      for (int index = 0; index < 8; index++) begin
+        e_pick = e_pick | (e[index] & {$bits(cfloat_t){e_hot[index]}});
+        v_pick = v_pick | (v[index] & {$bits(cfloat_t){v_hot[index]}});
+      end
+      tap_value <= tap_pick;
+      g_value   <= g_pick;
+      k_value   <= k_pick;
+      e_value   <= e_pick;
+      v_value   <= v_pick;
+    end
     assign x_value     = stage_c.sample;
     assign x_addend    = stage_c.addend;
     assign z_value     = stage_c.sample;
@@ -830,6 +886,27 @@ module rls_factored_engine
 
   fvalue_t lambda_f;
   cfloat_t f_pick;
+  cfloat_t cadd_tap_pick;
+  cfloat_t cadd_t_pick;
+  cfloat_t pair_tap_pick;
+  cfloat_t pair_g_pick;
+
+  always_comb begin
+    cadd_tap_pick = '0;
+    cadd_t_pick   = '0;
+    pair_tap_pick = '0;
+    pair_g_pick   = '0;
+    for (int index = 0; index < 56; index++) begin
+      cadd_tap_pick = cadd_tap_pick | (tap[index] & {$bits(cfloat_t){cadd_tap_hot[index]}});
+      pair_tap_pick = pair_tap_pick | (tap[index] & {$bits(cfloat_t){pair_tap_hot[index]}});
+    end
+    for (int index = 0; index < 28; index++) begin
+      cadd_t_pick = cadd_t_pick | (t[index] & {$bits(cfloat_t){cadd_t_hot[index]}});
+    end
+    for (int index = 0; index < 16; index++) begin
+      pair_g_pick = pair_g_pick | (g[index] & {$bits(cfloat_t){pair_g_hot[index]}});
+    end
+  end
 
   assign f_pick = f[ctl.scale_j];
   assign lambda_f = normf_lambda(ph1_value);
@@ -879,11 +956,10 @@ module rls_factored_engine
       end
     endcase
 
-    cadd_a <= tap[tap_index(ph1_slot, ctl.cadd_i, ctl.cadd_j)];
-    cadd_b <= t[upper_index(ctl.cadd_i, ctl.cadd_j)];
-
-    pair_tap <= tap[tap_index(ph1_slot, ctl.pair_i, ctl.pair_j)];
-    pair_g   <= g[{ph1_slot, ctl.pair_j}];
+    cadd_a   <= cadd_tap_pick;
+    cadd_b   <= cadd_t_pick;
+    pair_tap <= pair_tap_pick;
+    pair_g   <= pair_g_pick;
 
     storage_es  <= slot_es[ph1_slot];
     storage_ul  <= slot_ul[ph1_slot];

@@ -26,7 +26,7 @@ Release 1.0 has not been made. Where each level stands, newest first:
   lambda 16384 and 27853, 31 dB SNR, 300 zero samples, a silent
   coefficient and a case inside the range meet the limits of numerics
   section 6. No layout run of this
-  RTL exists. Its slice synthesizes to 167,671 cells, against the
+  RTL exists. Its slice synthesizes to 155,285 cells, against the
   specification's ceiling of 52,000 and the sign-off command's size bar of
   78,000, and the engine's value registers take most of the increase
   (runs/engine_area.rst). The slice outline was grown to 192 x 290.52 um so
@@ -121,7 +121,7 @@ factored update; the RTL now in the tree has no layout yet.
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
 | Update cycles per slice | at most 120 | 100 | slice testbench, workload run (`FIGURE update_cycles 100`) |
 | Refresh of 128 states | at most 3,900 cycles | 3,200 | top testbench, workload run (`FIGURE refresh_cycles 3200`) |
-| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 167,671 after synthesis, missed (the RTL before the factored update: 56,964, run s10) | runs/engine_area.rst |
+| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 155,285 after synthesis, missed (the RTL before the factored update: 56,964, run s10) | runs/engine_area.rst |
 | Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,408 after synthesis, 32,519 routed | t12, t13 |
 | SLVT share | at most 28% | slice 17.5%; top with its slices 17.9% | s10, t13 (checks/vt_share.py) |
 | Slice utilization, routed | 46% +- 2 | 46.2% (140 x 168.48 um; 45.7% at the route stage) | s08, s10 |
@@ -289,7 +289,7 @@ Open:
   stage, the top's stages through its clock tree, and the top's patch and
   final stages from one routed repair database);
 - the cell budget and layout of the slice on the factored update: it
-  synthesizes to 167,671 cells against the ceiling of 52,000 and the
+  synthesizes to 155,285 cells against the ceiling of 52,000 and the
   sign-off size bar of 78,000 (runs/engine_area.rst), so no level can be
   SIGNOFF PASS on it as it stands. The record estimates that the arithmetic
   units, the configuration bank, the queue and the value flops alone come
