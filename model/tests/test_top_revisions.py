@@ -103,7 +103,17 @@ def test_flag_only_on_saturating_states():
     assert any(bit(header, FLAG_BIT) and not bit(header, UPDATED_BIT) for header, _ in packets)
 
 
-@pytest.mark.parametrize("name", [name for name in gen_cases.TOP_CASES if name != "top_saturation_flag"])
+# top_basic drives states 16 to 27 to the limits of es', U' and W on purpose,
+# so its flags must sit on those states alone.
+def test_basic_flags_only_on_its_limit_states():
+    packets = predictions(gen_cases.TOP_CASES["top_basic"]().results("C"))
+    flagged_states = {rm.field(header, 6, 0) for header, _ in packets if bit(header, FLAG_BIT)}
+    assert flagged_states
+    assert flagged_states <= set(range(16, 28))
+
+
+@pytest.mark.parametrize("name", [name for name in gen_cases.TOP_CASES
+                                  if name not in ("top_saturation_flag", "top_basic")])
 def test_other_top_cases_carry_no_flag(name):
     packets = gen_cases.TOP_CASES[name]().results("C")
     assert not any(bit(header, FLAG_BIT) for header, _ in packets)
