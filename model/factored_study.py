@@ -156,6 +156,10 @@ def shared_exponent(values, bits=16):
 # Floating-point RLS, with the state optionally held in 16 bits after each update
 # -----------------------------------------------------------------------------
 
+# ud-w30 holds U as ud does and each part of W in 30 bits under one exponent,
+# and predicts with W rounded to 16-bit parts: U's 16-bit parts free the
+# half of the P SRAMs that now holds the low halves of U, which is room for
+# 14 more bits of every part of W.
 class FloatRls:
     def __init__(self, lam, form=None):
         self.lam = lam / 32768
@@ -169,7 +173,7 @@ class FloatRls:
         elif self.form == "cholesky":
             factor = np.tril(shared_exponent(np.linalg.cholesky(self.p)))
             self.p = factor @ factor.conj().T
-        elif self.form in ("ud", "ud-w"):
+        elif self.form in ("ud", "ud-w", "ud-w30"):
             lower = np.linalg.cholesky(self.p[::-1, ::-1])[::-1, ::-1]
             diag = np.abs(np.diag(lower)) ** 2
             unit = lower / np.diag(lower)
@@ -177,7 +181,9 @@ class FloatRls:
             mant = np.round(diag / 2.0 ** np.floor(np.log2(diag)) * 2 ** 14) / 2 ** 14
             self.p = unit @ np.diag(mant * 2.0 ** np.floor(np.log2(diag))) @ unit.conj().T
         self.p = (self.p + self.p.conj().T) / 2
-        if not self.form.endswith("-w"):
+        if self.form == "ud-w30":
+            self.w = shared_exponent(self.w, 30)
+        elif not self.form.endswith("-w"):
             self.w = limit(self.w, 13)
 
     def update(self, d, x, z):
@@ -191,6 +197,8 @@ class FloatRls:
                                   np.abs(self.w.real).max(), np.abs(self.w.imag).max())
         if self.form is not None:
             self.hold()
+        if self.form == "ud-w30":
+            return shared_exponent(self.w, 16).conj().T @ z
         return self.w.conj().T @ z
 
 

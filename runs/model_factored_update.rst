@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =============================================
-Model run: forms of P for tracking (open)
+Model run: forms of P for tracking
 =============================================
 
 1 Result
@@ -16,13 +16,13 @@ floating-point RLS in 16 bits in several forms after every update, and runs a
 bit-exact factored update (``model/rls_factored.py``) that keeps P as
 U D U^H in the same storage. The factored update meets the limits in every
 run of the command below, 976 of 976 (61 cases, 16 seeds each), with no
-saturated update, at the commit that last changes this record::
+saturated update, at commit d290445::
 
     python3 model/factored_study.py --forms factored --seeds 16 --jobs 14
 
-Neither the arithmetic of the RTL nor its reference model has been changed,
-so the listed misses in signoff/pending still stand. The factored update
-has no schedule or RTL yet.
+When this study ran, neither the RTL nor its reference model had been
+changed. The factored update has since become both the reference model's
+update and the slice's (numerics section 3).
 
 2 Cases
 =======
@@ -267,6 +267,37 @@ g_32768_a50_n040   16/16     13.8     57      0.008          0
   from such input was not judged.
 * The fading of the study is its own model of fading, not that of the top
   testbench's tracking runs, which were not run on this arithmetic.
-* The exponents of U and W change the weight format, and the READ_CONFIG
-  data would carry them in place of sigma.
-* No frame table, scalar unit or RTL of the factored update exists yet.
+* The long runs above lambda 32700 and the full-scale coefficients stay
+  outside the operating range of numerics section 6. Section 6 below gives
+  a storage split that met them in held form.
+
+6 Probe: U in 16 bits, W in 30 bits
+===================================
+
+The factored update keeps U in 32-bit parts, the low halves in the half of
+the P SRAMs that the Hermitian form no longer needs. The held form ``ud``
+keeps U in 16-bit parts under one exponent and met every core case except
+where W's 16-bit parts limit it. With U in 16-bit parts, the low half is
+free for 14 more bits of each of W's 64 parts (28 entries x 32 bits = 896
+bits = 64 x 14). The held form ``ud-w30`` holds U as ``ud`` does, each part
+of W in 30 bits under one exponent, and predicts with W rounded to 16-bit
+parts. Two runs were made at the commit that adds the form::
+
+    python3 model/factored_study.py --forms ud-w30 --limits --seeds 4 --jobs 6
+    python3 model/factored_study.py --forms ud,ud-w30 --seeds 2 --jobs 6
+
+The first reported 0 of 28 runs missed: every limit case of section 5 met on
+4 seeds, the worst being 10.6 LSB rms and 131 LSB peak (A 0.9 and 0.75 at
+lambda 16384) and 0.8 LSB rms over the last 2,000 of 8,000 SAMPLEs at
+lambda 32768 with A 0.5, where the factored update reaches 37.0. The second
+reported 3 of 232 runs missed, all three in form ``ud`` (g_16384_a25_n040
+783 LSB peak, g_32768_a50_n020 and g_32768_a50_n040 at 16.5 and 18.0 LSB
+rms); ``ud-w30`` met all 116 of its runs of the held cases (the core and
+grid cases without the long silences, the silent coefficient and the long
+runs, which held forms skip).
+
+A held form keeps the arithmetic in double precision, so this shows only
+that the storage can hold a state that tracks over the whole range. The
+bit-exact factored update, its frame table and the RTL were not changed to
+this split; the U' and W' passes, the storage words and the lane operands
+would all change with it.

@@ -301,7 +301,11 @@ Open:
   the limit, and above lambda 32700 long runs drift past 16 LSB rms (up to
   37.0 LSB rms after 8,000 SAMPLEs at 32768, excess error below 0.04 dB),
   so lambda 32701 to 32768 is covered only over the first 900 SAMPLEs after
-  a reset or RESET_MATRIX (`model/factored_study.py --limits`);
+  a reset or RESET_MATRIX (`model/factored_study.py --limits`). A held-form
+  probe with U in 16-bit parts and W in 30-bit parts, in the room that U's
+  low halves take now, met every limit case and every held case
+  (runs/model_factored_update.rst, section 6); the bit-exact update and the
+  RTL have not been changed to it;
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
