@@ -53,48 +53,51 @@ module rls_cfloat_norm
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1: bit length of the larger part
+  // Stage 1: bit length of the larger part, and normalize
   // ---------------------------------------------------------------------------
 
   // The bit length of the larger magnitude is that of the two magnitudes
-  // ORed, so no comparison is needed.
+  // ORed, so no comparison is needed. Shifting left by 37 - length puts the
+  // leading bit at bit 36, and bits [37:21] are then the value scaled to
+  // 2^(16 - length), floored. That is the right shift of the rounding, or
+  // the exact left shift of a short value.
   logic        [36:0] magnitude_re;
   logic        [36:0] magnitude_im;
-  logic signed [36:0] value_re;
-  logic signed [36:0] value_im;
+  logic         [5:0] length;
+  logic         [5:0] shift;
+  logic signed [37:0] normalized_re;
+  logic signed [37:0] normalized_im;
+
+  assign magnitude_re  = in_re[36] ? 37'(-in_re) : in_re;
+  assign magnitude_im  = in_im[36] ? 37'(-in_im) : in_im;
+  assign length        = 6'(bit_length(64'(magnitude_re | magnitude_im)));
+  assign shift         = 6'd37 - length;
+  assign normalized_re = 38'(in_re) <<< shift;
+  assign normalized_im = 38'(in_im) <<< shift;
+
+  logic signed [16:0] value_re;
+  logic signed [16:0] value_im;
   logic         [5:0] value_length;
   logic signed  [9:0] value_lsb;
 
-  assign magnitude_re = in_re[36] ? 37'(-in_re) : in_re;
-  assign magnitude_im = in_im[36] ? 37'(-in_im) : in_im;
-
   always_ff @(posedge unit_clk) begin
-    value_re     <= in_re;
-    value_im     <= in_im;
-    value_length <= 6'(bit_length(64'(magnitude_re | magnitude_im)));
+    value_re     <= normalized_re[37:21];
+    value_im     <= normalized_im[37:21];
+    value_length <= length;
     value_lsb    <= in_lsb;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: normalize, round and clip
+  // Stage 2: round and clip
   // ---------------------------------------------------------------------------
 
-  // Shifting left by 37 - length puts the leading bit at bit 36, and bits
-  // [37:21] are then the value scaled to 2^(16 - length), floored. That is
-  // the right shift of the rounding, or the exact left shift of a short value.
-  logic         [5:0] shift;
-  logic signed [37:0] normalized_re;
-  logic signed [37:0] normalized_im;
-  logic               zero;
+  logic zero;
 
-  assign shift         = 6'd37 - value_length;
-  assign normalized_re = 38'(value_re) <<< shift;
-  assign normalized_im = 38'(value_im) <<< shift;
-  assign zero          = (value_length == '0);
+  assign zero = (value_length == '0);
 
   always_ff @(posedge unit_clk) begin
-    result_re   <= round_clip(normalized_re[37:21]);
-    result_im   <= round_clip(normalized_im[37:21]);
+    result_re   <= round_clip(value_re);
+    result_im   <= round_clip(value_im);
     result_exp  <= zero ? 10'sd0 : value_lsb + 10'(value_length) - 10'sd1;
     result_zero <= zero;
   end

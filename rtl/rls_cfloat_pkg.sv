@@ -23,16 +23,14 @@ package rls_cfloat_pkg;
   endfunction
 
   // Round half up from the 17-bit top of the normalized value, then clip
-  // to +/-32767.
+  // to +/-32767. Only a top of 2^16 - 1 or -2^16 rounds to 2^15 in 16 bits.
   function automatic logic [15:0] round_clip(input logic signed [16:0] top);
-    logic signed [17:0] rounded;
-    rounded = (18'(top) + 18'sd1) >>> 1;
-    if (rounded > 18'sd32767) begin
-      return 16'sh7fff;
-    end else if (rounded < -18'sd32767) begin
-      return 16'sh8001;
+    logic [15:0] rounded;
+    rounded = top[16:1] + 16'(top[0]);
+    if (rounded == 16'h8000) begin
+      return top[16] ? 16'h8001 : 16'h7fff;
     end
-    return rounded[15:0];
+    return rounded;
   endfunction
 
 endpackage
