@@ -44,11 +44,11 @@ module rls_recip_pipeline (
   logic unit_clk;
   logic unit_active;
   logic seed_valid;
-  logic product_valid;
   logic residual_valid;
   logic refine_valid;
+  logic refined_valid;
 
-  assign unit_active = operand_valid | seed_valid | product_valid | residual_valid | refine_valid | result_valid;
+  assign unit_active = operand_valid | seed_valid | residual_valid | refine_valid | refined_valid | result_valid;
 
   rls_clock_gate unit_gate (
     .clk       (clk),
@@ -61,16 +61,16 @@ module rls_recip_pipeline (
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       seed_valid     <= 1'b0;
-      product_valid  <= 1'b0;
       residual_valid <= 1'b0;
       refine_valid   <= 1'b0;
+      refined_valid  <= 1'b0;
       result_valid   <= 1'b0;
     end else begin
       seed_valid     <= operand_valid;
-      product_valid  <= seed_valid;
-      residual_valid <= product_valid;
+      residual_valid <= seed_valid;
       refine_valid   <= residual_valid;
-      result_valid   <= refine_valid;
+      refined_valid  <= refine_valid;
+      result_valid   <= refined_valid;
     end
   end
 
@@ -93,92 +93,76 @@ module rls_recip_pipeline (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: mant x seed by seed bytes
-  // ---------------------------------------------------------------------------
-
-  logic        [22:0] product_low;
-  logic        [21:0] product_high;
-  logic        [14:0] product_seed;
-  logic signed  [7:0] product_exp;
-  logic signed  [7:0] product_exp_negated;
-  logic               product_saturated;
-
-  always_ff @(posedge unit_clk) begin
-    product_low         <= seed_mant * seed[7:0];
-    product_high        <= seed_mant * seed[14:8];
-    product_seed        <= seed;
-    product_exp         <= seed_exp;
-    product_exp_negated <= -seed_exp;
-    product_saturated   <= seed_saturated;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 3: residual 2^30 - mant x seed
+  // Stage 2: residual 2^30 - mant x seed
   // ---------------------------------------------------------------------------
 
   // The product lies in (0, 2^30), so its negation modulo 2^30 is the
-  // residual. The two inverted partials plus 2 give it in one carry-save sum.
+  // residual.
   logic        [29:0] residual;
   logic        [14:0] residual_seed;
   logic signed  [7:0] residual_exp;
-  logic signed  [7:0] residual_exp_negated;
   logic               residual_saturated;
 
   always_ff @(posedge unit_clk) begin
-    residual             <= ~30'(product_low) + ~(30'(product_high) << 8) + 30'd2;
-    residual_seed        <= product_seed;
-    residual_exp         <= product_exp;
-    residual_exp_negated <= product_exp_negated;
-    residual_saturated   <= product_saturated;
+    residual           <= 30'(-(seed_mant * seed));
+    residual_seed      <= seed;
+    residual_exp       <= seed_exp;
+    residual_saturated <= seed_saturated;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: seed x residual by residual bytes
+  // Stage 3: seed x residual by residual halves
   // ---------------------------------------------------------------------------
 
-  logic        [22:0] refine_byte0;
-  logic        [22:0] refine_byte1;
-  logic        [22:0] refine_byte2;
-  logic        [20:0] refine_byte3;
+  logic        [29:0] refine_low;
+  logic        [29:0] refine_high;
   logic signed  [7:0] refine_exp;
-  logic signed  [7:0] refine_exp_negated;
   logic               refine_saturated;
 
   always_ff @(posedge unit_clk) begin
-    refine_byte0       <= residual_seed * residual[7:0];
-    refine_byte1       <= residual_seed * residual[15:8];
-    refine_byte2       <= residual_seed * residual[23:16];
-    refine_byte3       <= residual_seed * residual[29:24];
-    refine_exp         <= residual_exp;
-    refine_exp_negated <= residual_exp_negated;
-    refine_saturated   <= residual_saturated;
+    refine_low       <= residual_seed * residual[14:0];
+    refine_high      <= residual_seed * residual[29:15];
+    refine_exp       <= residual_exp;
+    refine_saturated <= residual_saturated;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 5: refined value, normalized
+  // Stage 4: refined value, seed x residual >> 29
+  // ---------------------------------------------------------------------------
+
+  // The low 15 bits of the low half meet no other term, so they carry
+  // nothing into the sum.
+  logic [30:0] refine_total;
+  logic [15:0] refined;
+  logic signed  [7:0] refined_exp;
+  logic               refined_saturated;
+
+  assign refine_total = 31'(refine_low[29:15]) + 31'(refine_high);
+
+  always_ff @(posedge unit_clk) begin
+    refined           <= refine_total[29:14];
+    refined_exp       <= refine_exp;
+    refined_saturated <= refine_saturated;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: normalize
   // ---------------------------------------------------------------------------
 
   // A refined value of 16 bits is shifted down by one, which raises the
   // exponent from -1 - exp to -exp.
-  logic [44:0] refine_total;
-  logic [15:0] refined;
-
-  assign refine_total = 45'(refine_byte0) + (45'(refine_byte1) << 8) + (45'(refine_byte2) << 16)
-                      + (45'(refine_byte3) << 24);
-  assign refined      = refine_total[44:29];
-
   always_ff @(posedge unit_clk) begin
-    if (refine_saturated) begin
+    if (refined_saturated) begin
       result_mant <= 16'h4000;
       result_exp  <= 8'sd1;
     end else if (refined[15]) begin
       result_mant <= {1'b0, refined[15:1]};
-      result_exp  <= refine_exp_negated;
+      result_exp  <= -refined_exp;
     end else begin
       result_mant <= {1'b0, refined[14:0]};
-      result_exp  <= ~refine_exp;
+      result_exp  <= ~refined_exp;
     end
-    result_saturated <= refine_saturated;
+    result_saturated <= refined_saturated;
   end
 
 endmodule
