@@ -112,21 +112,15 @@ module rls_cfloat_add
   // Stage 2: sum and its bit length
   // ---------------------------------------------------------------------------
 
-  // The negated sum is formed beside the sum, as both inverted addends plus
-  // 2, so the magnitude needs no carry chain after the sum's own.
   logic signed [18:0] sum_re_next;
   logic signed [18:0] sum_im_next;
-  logic        [18:0] negated_re;
-  logic        [18:0] negated_im;
   logic        [18:0] magnitude_re;
   logic        [18:0] magnitude_im;
 
   assign sum_re_next  = (19'(aligned_high_re) <<< CHAIN_GUARD) + 19'(aligned_low_re);
   assign sum_im_next  = (19'(aligned_high_im) <<< CHAIN_GUARD) + 19'(aligned_low_im);
-  assign negated_re   = ~(19'(aligned_high_re) <<< CHAIN_GUARD) + ~19'(aligned_low_re) + 19'd2;
-  assign negated_im   = ~(19'(aligned_high_im) <<< CHAIN_GUARD) + ~19'(aligned_low_im) + 19'd2;
-  assign magnitude_re = sum_re_next[18] ? negated_re : sum_re_next;
-  assign magnitude_im = sum_im_next[18] ? negated_im : sum_im_next;
+  assign magnitude_re = sum_re_next[18] ? 19'(-sum_re_next) : sum_re_next;
+  assign magnitude_im = sum_im_next[18] ? 19'(-sum_im_next) : sum_im_next;
 
   logic signed [18:0] sum_re;
   logic signed [18:0] sum_im;
