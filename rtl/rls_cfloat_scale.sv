@@ -108,10 +108,9 @@ module rls_cfloat_scale
   // Stage 2: products and their bit length
   // ---------------------------------------------------------------------------
 
-  // Each negated product is formed beside the product from the inverted
-  // partials plus 2. The energy is the four partials summed, never negative.
-  // Its terms are paired low with low and high with high, so that synthesis
-  // can't reuse the product sums and chain two carry paths.
+  // The energy is the four partials summed, never negative. Its terms are
+  // paired low with low and high with high, so that synthesis can't reuse
+  // the product sums and chain two carry paths.
   logic signed [32:0] term_re_low;
   logic signed [32:0] term_re_high;
   logic signed [32:0] term_im_low;
@@ -131,8 +130,8 @@ module rls_cfloat_scale
   assign term_im_high    = 33'(partial_im_high) <<< 8;
   assign product_re_next = term_re_low + term_re_high;
   assign product_im_next = term_im_low + term_im_high;
-  assign negated_re      = ~term_re_low + ~term_re_high + 33'd2;
-  assign negated_im      = ~term_im_low + ~term_im_high + 33'd2;
+  assign negated_re      = 33'(-product_re_next);
+  assign negated_im      = 33'(-product_im_next);
   assign energy_next     = (term_re_low + term_im_low) + (term_re_high + term_im_high);
 
   assign magnitude_re = product_re_next[32] ? negated_re : product_re_next;
