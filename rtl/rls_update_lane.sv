@@ -70,23 +70,35 @@ module rls_update_lane #(
   // Aligned term, mod 2^36 without the limit. With the limit a term outside
   // +/-(2^34 - 1) is held, -2^34 included. Bit k of the value reaches bit 34
   // under a left shift of 34 - k or more, so every bit in that reach must
-  // equal the sign.
+  // equal the sign. A left shift runs through the right shifter on the
+  // bit-reversed value, so both directions share one shifter.
   function automatic logic [36:0] align(input logic signed [32:0] value, input logic left,
                                         input logic [5:0] amount, input logic limit);
-    logic signed [35:0] shifted;
+    logic signed [35:0] extended;
+    logic signed [36:0] source;
+    logic        [35:0] shifted;
+    logic        [35:0] aligned;
     logic        [32:0] reach;
     logic               outside;
     logic               lowest;
     for (int k = 0; k < 33; k++) begin
       reach[k] = left && amount >= 6'(34 - k);
     end
-    shifted = left ? (36'(value) <<< amount) : 36'(value >>> amount);
+    extended = 36'(value);
+    source[36] = !left && value[32];
+    for (int k = 0; k < 36; k++) begin
+      source[k] = left ? extended[35 - k] : extended[k];
+    end
+    shifted = 36'(source >>> amount);
+    for (int k = 0; k < 36; k++) begin
+      aligned[k] = left ? shifted[35 - k] : shifted[k];
+    end
     outside = |((value ^ {33{value[32]}}) & reach);
     lowest  = value[32] && !outside && !(|(value & ~reach));
     if (limit && (outside || lowest)) begin
       return {1'b1, value[32] ? -TERM_LIMIT : TERM_LIMIT};
     end
-    return {1'b0, shifted};
+    return {1'b0, aligned};
   endfunction
 
   // Symmetric limit of the wide results, so U' never holds -2^31
@@ -131,25 +143,37 @@ module rls_update_lane #(
   // Operand registers
   // --------------------------------------------------------------------------
 
-  // Term signs in the order a_re b_re, a_im b_im, a_re b_im, a_im b_re
-  logic [3:0] form_signs;
-  logic [3:0] issue_signs;
+  // Three products give the complex product (Gauss), k1 = b_re (a_re + a_im)
+  // with k2 = a_re (b_re - b_im) and k3 = a_im (b_re + b_im), real part
+  // k1 - k3 and imaginary part k1 - k2. For a times the conjugate of b the
+  // two sums of b trade places, so a_re and a_im are swapped instead, and the
+  // conjugate of a times b is the conjugate of that product. The pre-adds
+  // need no signs and are placed ahead of the operand registers, because
+  // they do not fit in front of the multipliers. Each is kept as two byte
+  // sums, and the carry between them adds one row to the multiplier, so
+  // that the issue paths stay short.
+  logic               conjugate;
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_im_inverse;
 
-  always_comb begin
-    case (issue_form)
-      FORM_CONJ_A: form_signs = 4'b0001;
-      FORM_CONJ_B: form_signs = 4'b0010;
-      default:     form_signs = 4'b0100;
-    endcase
-  end
+  assign conjugate    = issue_form == FORM_CONJ_A || issue_form == FORM_CONJ_B;
+  assign a_re         = issue_product_enable ? issue_a_re : 16'sd0;
+  assign a_im         = issue_product_enable ? issue_a_im : 16'sd0;
+  assign b_im_inverse = ~issue_b_im;
 
-  assign issue_signs = form_signs ^ {4{issue_negate}};
-
-  logic signed [15:0] operand_a_re;
-  logic signed [15:0] operand_a_im;
   logic signed [15:0] operand_b_re;
-  logic signed [15:0] operand_b_im;
-  logic        [3:0]  operand_signs;
+  logic signed [8:0]  operand_sum_a_high;
+  logic        [8:0]  operand_sum_a_low;
+  logic signed [15:0] operand_a_difference;
+  logic signed [8:0]  operand_difference_b_high;
+  logic        [8:0]  operand_difference_b_low;
+  logic signed [15:0] operand_a_sum;
+  logic signed [8:0]  operand_sum_b_high;
+  logic        [8:0]  operand_sum_b_low;
+  logic               operand_swap;
+  logic               operand_negate_re;
+  logic               operand_negate_im;
   logic signed [7:0]  operand_product_shift;
   logic signed [31:0] operand_addend_re;
   logic signed [31:0] operand_addend_im;
@@ -175,50 +199,57 @@ module rls_update_lane #(
   // from the last. An issue without a product zeroes operand a, so its term
   // is exactly zero.
   always_ff @(posedge lane_clk) begin
-    operand_a_re          <= issue_product_enable ? issue_a_re : 16'sd0;
-    operand_a_im          <= issue_product_enable ? issue_a_im : 16'sd0;
-    operand_b_re          <= issue_b_re;
-    operand_b_im          <= issue_b_im;
-    operand_signs         <= issue_signs;
-    operand_product_shift <= issue_product_shift;
-    operand_addend_re     <= issue_addend_re;
-    operand_addend_im     <= issue_addend_im;
-    operand_addend_shift  <= issue_addend_shift;
-    operand_first         <= issue_first;
-    operand_last          <= issue_last;
-    operand_limit         <= issue_limit;
-    operand_normalize     <= issue_normalize;
-    operand_lsb           <= issue_lsb;
-    operand_round_shift   <= issue_round_shift;
-    operand_wide          <= issue_wide;
-    operand_tag           <= issue_tag;
+    operand_b_re              <= issue_b_re;
+    operand_sum_a_high        <= 9'(signed'(a_re[15:8])) + 9'(signed'(a_im[15:8]));
+    operand_sum_a_low         <= 9'(a_re[7:0]) + 9'(a_im[7:0]);
+    operand_a_difference      <= conjugate ? a_im : a_re;
+    operand_difference_b_high <= 9'(signed'(issue_b_re[15:8])) + 9'(signed'(b_im_inverse[15:8]));
+    operand_difference_b_low  <= 9'(issue_b_re[7:0]) + 9'(b_im_inverse[7:0]) + 9'd1;
+    operand_a_sum             <= conjugate ? a_re : a_im;
+    operand_sum_b_high        <= 9'(signed'(issue_b_re[15:8])) + 9'(signed'(issue_b_im[15:8]));
+    operand_sum_b_low         <= 9'(issue_b_re[7:0]) + 9'(issue_b_im[7:0]);
+    operand_swap              <= conjugate;
+    operand_negate_re         <= issue_negate;
+    operand_negate_im         <= issue_negate ^ (issue_form == FORM_CONJ_A);
+    operand_product_shift     <= issue_product_shift;
+    operand_addend_re         <= issue_addend_re;
+    operand_addend_im         <= issue_addend_im;
+    operand_addend_shift      <= issue_addend_shift;
+    operand_first             <= issue_first;
+    operand_last              <= issue_last;
+    operand_limit             <= issue_limit;
+    operand_normalize         <= issue_normalize;
+    operand_lsb               <= issue_lsb;
+    operand_round_shift       <= issue_round_shift;
+    operand_wide              <= issue_wide;
+    operand_tag               <= issue_tag;
   end
 
   // --------------------------------------------------------------------------
   // Multiply, first stage
   // --------------------------------------------------------------------------
 
-  // Each 16x16 product is split on its second operand into a low byte
-  // (unsigned) and a high byte (signed). Both shifts are decoded here.
-  logic signed [8:0] b_re_low;
-  logic signed [8:0] b_im_low;
-  logic signed [7:0] b_re_high;
-  logic signed [7:0] b_im_high;
+  // Pre-adds without their middle carry, and the rows that the carries add
+  logic signed [16:0] sum_a;
+  logic signed [16:0] difference_b;
+  logic signed [16:0] sum_b;
+  logic signed [23:0] sum_a_row;
+  logic signed [23:0] difference_b_row;
+  logic signed [23:0] sum_b_row;
 
-  assign b_re_low  = {1'b0, operand_b_re[7:0]};
-  assign b_im_low  = {1'b0, operand_b_im[7:0]};
-  assign b_re_high = operand_b_re[15:8];
-  assign b_im_high = operand_b_im[15:8];
+  assign sum_a            = {operand_sum_a_high, operand_sum_a_low[7:0]};
+  assign difference_b     = {operand_difference_b_high, operand_difference_b_low[7:0]};
+  assign sum_b            = {operand_sum_b_high, operand_sum_b_low[7:0]};
+  assign sum_a_row        = operand_sum_a_low[8] ? {operand_b_re, 8'd0} : 24'sd0;
+  assign difference_b_row = operand_difference_b_low[8] ? {operand_a_difference, 8'd0} : 24'sd0;
+  assign sum_b_row        = operand_sum_b_low[8] ? {operand_a_sum, 8'd0} : 24'sd0;
 
-  logic signed [24:0] partial_rr_low;
-  logic signed [23:0] partial_rr_high;
-  logic signed [24:0] partial_ii_low;
-  logic signed [23:0] partial_ii_high;
-  logic signed [24:0] partial_ri_low;
-  logic signed [23:0] partial_ri_high;
-  logic signed [24:0] partial_ir_low;
-  logic signed [23:0] partial_ir_high;
-  logic        [3:0]  partial_signs;
+  logic signed [32:0] partial_k1;
+  logic signed [32:0] partial_k2;
+  logic signed [32:0] partial_k3;
+  logic               partial_swap;
+  logic               partial_negate_re;
+  logic               partial_negate_im;
   logic               partial_product_left;
   logic        [5:0]  partial_product_amount;
   logic signed [31:0] partial_addend_re;
@@ -243,15 +274,12 @@ module rls_update_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    partial_rr_low         <= operand_a_re * b_re_low;
-    partial_rr_high        <= operand_a_re * b_re_high;
-    partial_ii_low         <= operand_a_im * b_im_low;
-    partial_ii_high        <= operand_a_im * b_im_high;
-    partial_ri_low         <= operand_a_re * b_im_low;
-    partial_ri_high        <= operand_a_re * b_im_high;
-    partial_ir_low         <= operand_a_im * b_re_low;
-    partial_ir_high        <= operand_a_im * b_re_high;
-    partial_signs          <= operand_signs;
+    partial_k1             <= operand_b_re * sum_a + 33'(sum_a_row);
+    partial_k2             <= operand_a_difference * difference_b + 33'(difference_b_row);
+    partial_k3             <= operand_a_sum * sum_b + 33'(sum_b_row);
+    partial_swap           <= operand_swap;
+    partial_negate_re      <= operand_negate_re;
+    partial_negate_im      <= operand_negate_im;
     partial_product_left   <= !operand_product_shift[7];
     partial_product_amount <= shift_amount(operand_product_shift);
     partial_addend_re      <= operand_addend_re;
@@ -272,25 +300,17 @@ module rls_update_lane #(
   // Multiply, second stage
   // --------------------------------------------------------------------------
 
-  // A negated term is its partials inverted, plus one for each partial.
-  function automatic logic [32:0] term(input logic signed [24:0] low, input logic signed [23:0] high,
-                                       input logic negate);
-    logic [32:0] low_wide;
-    logic [32:0] high_wide;
-    low_wide  = 33'(low);
-    high_wide = 33'(high) <<< 8;
-    return (low_wide ^ {33{negate}}) + (high_wide ^ {33{negate}}) + {31'd0, negate, 1'b0};
-  endfunction
+  // A part k1 - k is k1 plus k inverted plus one, and the negated part is
+  // k1 inverted plus k plus one.
+  logic [32:0] subtrahend_re;
+  logic [32:0] subtrahend_im;
+  logic [32:0] term_re;
+  logic [32:0] term_im;
 
-  logic [32:0] term_rr;
-  logic [32:0] term_ii;
-  logic [32:0] term_ri;
-  logic [32:0] term_ir;
-
-  assign term_rr = term(partial_rr_low, partial_rr_high, partial_signs[3]);
-  assign term_ii = term(partial_ii_low, partial_ii_high, partial_signs[2]);
-  assign term_ri = term(partial_ri_low, partial_ri_high, partial_signs[1]);
-  assign term_ir = term(partial_ir_low, partial_ir_high, partial_signs[0]);
+  assign subtrahend_re = partial_swap ? partial_k2 : partial_k3;
+  assign subtrahend_im = partial_swap ? partial_k3 : partial_k2;
+  assign term_re       = partial_k1 ^ {33{partial_negate_re}};
+  assign term_im       = partial_k1 ^ {33{partial_negate_im}};
 
   // The addend has no multiply, so it is aligned a stage ahead of the product.
   logic [36:0] addend_term_re;
@@ -326,8 +346,8 @@ module rls_update_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    product_re          <= signed'(term_rr + term_ii);
-    product_im          <= signed'(term_ri + term_ir);
+    product_re          <= signed'(term_re + (subtrahend_re ^ {33{!partial_negate_re}}) + 33'd1);
+    product_im          <= signed'(term_im + (subtrahend_im ^ {33{!partial_negate_im}}) + 33'd1);
     product_left        <= partial_product_left;
     product_amount      <= partial_product_amount;
     product_addend_re   <= addend_term_re[35:0];
@@ -415,12 +435,26 @@ module rls_update_lane #(
     end
   end
 
+  // The accumulator has a clock gate of its own, so that it holds over the
+  // gaps of a pass without a load enable. The gate is not forced on in reset,
+  // because the accumulator has no reset and is loaded only by an issue.
+  logic accumulator_clk;
+
+  rls_clock_gate accumulator_gate (
+    .clk       (clk),
+    .enable    (valid_aligned),
+    .force_on  (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    accumulator_re <= (aligned_first ? aligned_addend_re : accumulator_re) + aligned_re;
+    accumulator_im <= (aligned_first ? aligned_addend_im : accumulator_im) + aligned_im;
+    sum_held       <= (aligned_first ? aligned_addend_held : sum_held) | aligned_held;
+  end
+
   always_ff @(posedge lane_clk) begin
-    if (valid_aligned) begin
-      accumulator_re <= (aligned_first ? aligned_addend_re : accumulator_re) + aligned_re;
-      accumulator_im <= (aligned_first ? aligned_addend_im : accumulator_im) + aligned_im;
-      sum_held       <= (aligned_first ? aligned_addend_held : sum_held) | aligned_held;
-    end
     sum_last        <= aligned_last;
     sum_normalize   <= aligned_normalize;
     sum_lsb         <= aligned_lsb;
@@ -454,19 +488,18 @@ module rls_update_lane #(
   );
 
   // --------------------------------------------------------------------------
-  // Fixed output, round
+  // Fixed output, shift
   // --------------------------------------------------------------------------
 
-  logic signed [36:0] round_bias;
+  // The sum is shifted first, one bit wider, and the last bit shifted out is
+  // added in the next stage. This rounds exactly as adding half an LSB before
+  // the shift, with an incrementer in place of an adder.
   logic signed [36:0] rounded_re;
   logic signed [36:0] rounded_im;
-  logic        [4:0]  rounded_shift;
   logic               rounded_wide;
   logic               rounded_float;
   logic               rounded_held;
   logic [TAG_WIDTH-1:0]  rounded_tag;
-
-  assign round_bias = (sum_round_shift != 5'd0) ? (37'sd1 <<< (sum_round_shift - 5'd1)) : 37'sd0;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -477,9 +510,8 @@ module rls_update_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    rounded_re    <= 37'(accumulator_re) + round_bias;
-    rounded_im    <= 37'(accumulator_im) + round_bias;
-    rounded_shift <= sum_round_shift;
+    rounded_re    <= signed'({accumulator_re, 1'b0}) >>> sum_round_shift;
+    rounded_im    <= signed'({accumulator_im, 1'b0}) >>> sum_round_shift;
     rounded_wide  <= sum_wide;
     rounded_float <= sum_normalize;
     rounded_held  <= sum_held;
@@ -487,14 +519,18 @@ module rls_update_lane #(
   end
 
   // --------------------------------------------------------------------------
-  // Fixed output, shift and limit
+  // Fixed output, round and limit
   // --------------------------------------------------------------------------
 
-  logic [32:0] limited_re;
-  logic [32:0] limited_im;
+  logic signed [35:0] quotient_re;
+  logic signed [35:0] quotient_im;
+  logic [32:0]        limited_re;
+  logic [32:0]        limited_im;
 
-  assign limited_re = limit_fixed(rounded_re >>> rounded_shift, rounded_wide);
-  assign limited_im = limit_fixed(rounded_im >>> rounded_shift, rounded_wide);
+  assign quotient_re = rounded_re[36:1];
+  assign quotient_im = rounded_im[36:1];
+  assign limited_re  = limit_fixed(37'(quotient_re) + 37'(rounded_re[0]), rounded_wide);
+  assign limited_im  = limit_fixed(37'(quotient_im) + 37'(rounded_im[0]), rounded_wide);
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
