@@ -54,6 +54,7 @@ module rls_update_lane #(
   localparam logic signed [36:0] WIDE_LIMIT    = 37'sh0_7fff_ffff;
   localparam logic signed [36:0] NARROW_HIGH   = 37'sd32767;
   localparam logic signed [36:0] NARROW_LOW    = -37'sd32768;
+  localparam logic        [32:0] BOOTH_OFFSET  = 33'h1_5556_0000;
 
   // --------------------------------------------------------------------------
   // Helpers
@@ -101,6 +102,32 @@ module rls_update_lane #(
     return {1'b0, aligned};
   endfunction
 
+  // Radix-4 Booth product, exact mod 2^33. Each row is flipped in its sign
+  // bit in place of a sign extension, and the rows' offsets of -2^17 are
+  // summed into one constant.
+  function automatic logic [32:0] booth_product(input logic signed [16:0] multiplicand,
+                                                input logic signed [15:0] multiplier,
+                                                input logic [32:0] addend);
+    logic [16:0] digits;
+    logic [32:0] sum;
+    logic        negative;
+    logic        single;
+    logic        double;
+    logic [17:0] selected;
+    logic [17:0] row;
+    digits = {multiplier, 1'b0};
+    sum    = addend + BOOTH_OFFSET;
+    for (int j = 0; j < 8; j++) begin
+      negative = digits[2 * j + 2];
+      single   = digits[2 * j + 1] ^ digits[2 * j];
+      double   = (digits[2 * j + 2] ^ digits[2 * j + 1]) & !single;
+      selected = ({18{single}} & 18'(multiplicand)) | ({18{double}} & {multiplicand, 1'b0});
+      row      = selected ^ {18{negative}};
+      sum      = sum + (33'({!row[17], row[16:0]}) << (2 * j)) + (33'(negative) << (2 * j));
+    end
+    return sum;
+  endfunction
+
   // Symmetric limit of the wide results, so U' never holds -2^31
   function automatic logic [32:0] limit_fixed(input logic signed [36:0] value, input logic wide);
     logic signed [36:0] high;
@@ -143,15 +170,16 @@ module rls_update_lane #(
   // Operand registers
   // --------------------------------------------------------------------------
 
-  // Three products give the complex product (Gauss), k1 = b_re (a_re + a_im)
-  // with k2 = a_re (b_re - b_im) and k3 = a_im (b_re + b_im), real part
-  // k1 - k3 and imaginary part k1 - k2. For a times the conjugate of b the
-  // two sums of b trade places, so a_re and a_im are swapped instead, and the
-  // conjugate of a times b is the conjugate of that product. The pre-adds
-  // need no signs and are placed ahead of the operand registers, because
-  // they do not fit in front of the multipliers. Each is kept as two byte
-  // sums, and the carry between them adds one row to the multiplier, so
-  // that the issue paths stay short.
+  // The complex product takes three real products: k1 = b_re (a_re + a_im),
+  // k2 = a_re (b_re - b_im) and k3 = a_im (b_re + b_im), with real part
+  // k1 - k3 and imaginary part k1 - k2. For a times the conjugate of b, the
+  // two sums of b trade places, so a_re and a_im are swapped in k2 and k3,
+  // and k2 and k3 in the parts. The conjugate of a times b is taken as the
+  // conjugate of that product.
+  //
+  // The pre-adds do not fit in front of the multipliers, so they are placed
+  // ahead of the operand registers as byte sums. The carry between the bytes
+  // adds one row to each multiplier, which keeps the issue paths short.
   logic               conjugate;
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
@@ -274,9 +302,9 @@ module rls_update_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    partial_k1             <= operand_b_re * sum_a + 33'(sum_a_row);
-    partial_k2             <= operand_a_difference * difference_b + 33'(difference_b_row);
-    partial_k3             <= operand_a_sum * sum_b + 33'(sum_b_row);
+    partial_k1             <= booth_product(sum_a, operand_b_re, 33'(sum_a_row));
+    partial_k2             <= booth_product(difference_b, operand_a_difference, 33'(difference_b_row));
+    partial_k3             <= booth_product(sum_b, operand_a_sum, 33'(sum_b_row));
     partial_swap           <= operand_swap;
     partial_negate_re      <= operand_negate_re;
     partial_negate_im      <= operand_negate_im;
