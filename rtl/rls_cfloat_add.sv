@@ -139,20 +139,22 @@ module rls_cfloat_add
   // ---------------------------------------------------------------------------
 
   // The sum's lsb is top - 14 - CHAIN_GUARD, so the exponent is
-  // top - 17 + length.
+  // top - 17 + length. Shifting left by 19 - length puts the leading bit at
+  // bit 18, and bits [19:3] are rounded. The window below the 20-bit shifted
+  // sum is zero.
   logic         [4:0] shift;
-  logic signed [19:0] normalized_re;
-  logic signed [19:0] normalized_im;
+  logic        [19:0] step16_re;
+  logic        [19:0] step16_im;
   logic               zero;
 
-  assign shift         = 5'd19 - sum_length;
-  assign normalized_re = 20'(sum_re) <<< shift;
-  assign normalized_im = 20'(sum_im) <<< shift;
-  assign zero          = (sum_length == '0);
+  assign shift     = 5'd19 - sum_length;
+  assign step16_re = shift[4] ? {sum_re[3:0], 16'd0} : 20'(sum_re);
+  assign step16_im = shift[4] ? {sum_im[3:0], 16'd0} : 20'(sum_im);
+  assign zero      = (sum_length == '0);
 
   always_ff @(posedge unit_clk) begin
-    result_re   <= round_clip(normalized_re[19:3]);
-    result_im   <= round_clip(normalized_im[19:3]);
+    result_re   <= round_clip(shift_top({step16_re, 12'd0}, shift[3:0]));
+    result_im   <= round_clip(shift_top({step16_im, 12'd0}, shift[3:0]));
     result_exp  <= zero ? 10'sd0 : sum_top + 10'(sum_length) - 10'sd17;
     result_zero <= zero;
   end

@@ -60,20 +60,28 @@ module rls_cfloat_norm
   // ORed, so no comparison is needed. Shifting left by 37 - length puts the
   // leading bit at bit 36, and bits [37:21] are then the value scaled to
   // 2^(16 - length), floored. That is the right shift of the rounding, or
-  // the exact left shift of a short value.
+  // the exact left shift of a short value. The shift takes its largest step
+  // first, and each step keeps only the bits that can still reach [37:21].
   logic        [36:0] magnitude_re;
   logic        [36:0] magnitude_im;
   logic         [5:0] length;
   logic         [5:0] shift;
-  logic signed [37:0] normalized_re;
-  logic signed [37:0] normalized_im;
 
-  assign magnitude_re  = in_re[36] ? 37'(-in_re) : in_re;
-  assign magnitude_im  = in_im[36] ? 37'(-in_im) : in_im;
-  assign length        = 6'(bit_length(64'(magnitude_re | magnitude_im)));
-  assign shift         = 6'd37 - length;
-  assign normalized_re = 38'(in_re) <<< shift;
-  assign normalized_im = 38'(in_im) <<< shift;
+  assign magnitude_re = in_re[36] ? 37'(-in_re) : in_re;
+  assign magnitude_im = in_im[36] ? 37'(-in_im) : in_im;
+  assign length       = 6'(bit_length(64'(magnitude_re | magnitude_im)));
+  assign shift        = 6'd37 - length;
+
+  // Bits [37:0], then [37:6] of the value shifted by 32 and 16
+  logic [37:0] step32_re;
+  logic [37:0] step32_im;
+  logic [31:0] step16_re;
+  logic [31:0] step16_im;
+
+  assign step32_re = shift[5] ? {in_re[5:0], 32'd0} : 38'(in_re);
+  assign step32_im = shift[5] ? {in_im[5:0], 32'd0} : 38'(in_im);
+  assign step16_re = shift[4] ? {step32_re[21:0], 10'd0} : step32_re[37:6];
+  assign step16_im = shift[4] ? {step32_im[21:0], 10'd0} : step32_im[37:6];
 
   logic signed [16:0] value_re;
   logic signed [16:0] value_im;
@@ -81,8 +89,8 @@ module rls_cfloat_norm
   logic signed  [9:0] value_lsb;
 
   always_ff @(posedge unit_clk) begin
-    value_re     <= normalized_re[37:21];
-    value_im     <= normalized_im[37:21];
+    value_re     <= shift_top(step16_re, shift[3:0]);
+    value_im     <= shift_top(step16_im, shift[3:0]);
     value_length <= length;
     value_lsb    <= in_lsb;
   end

@@ -22,6 +22,19 @@ package rls_cfloat_pkg;
     return length;
   endfunction
 
+  // Top 17 bits of a 32-bit window shifted left by 0 to 15. The largest
+  // step comes first, and each step keeps only the bits that can still
+  // reach the top.
+  function automatic logic [16:0] shift_top(input logic [31:0] window, input logic [3:0] shift);
+    logic [23:0] step8;
+    logic [19:0] step4;
+    logic [17:0] step2;
+    step8 = shift[3] ? window[23:0] : window[31:8];
+    step4 = shift[2] ? step8[19:0] : step8[23:4];
+    step2 = shift[1] ? step4[17:0] : step4[19:2];
+    return shift[0] ? step2[16:0] : step2[17:1];
+  endfunction
+
   // Round half up from the 17-bit top of the normalized value, then clip
   // to +/-32767. Only a top of 2^16 - 1 or -2^16 rounds to 2^15 in 16 bits.
   function automatic logic [15:0] round_clip(input logic signed [16:0] top);
