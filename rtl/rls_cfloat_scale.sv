@@ -34,10 +34,10 @@ module rls_cfloat_scale
 
   logic unit_clk;
   logic unit_active;
-  logic partial_valid;
+  logic raw_valid;
   logic product_valid;
 
-  assign unit_active = in_valid | partial_valid | product_valid | result_valid;
+  assign unit_active = in_valid | raw_valid | product_valid | result_valid;
 
   rls_clock_gate unit_gate (
     .clk       (clk),
@@ -49,12 +49,12 @@ module rls_cfloat_scale
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      partial_valid <= 1'b0;
+      raw_valid     <= 1'b0;
       product_valid <= 1'b0;
       result_valid  <= 1'b0;
     end else begin
-      partial_valid <= in_valid;
-      product_valid <= partial_valid;
+      raw_valid     <= in_valid;
+      product_valid <= raw_valid;
       result_valid  <= product_valid;
     end
   end
@@ -79,16 +79,16 @@ module rls_cfloat_scale
   assign multiplicand_im = in_energy ? 17'(live_im) : 17'(scalar_mant);
   assign base            = in_energy ? (value_exp <<< 1) - 10'sd29 : scalar_exp + value_exp - 10'sd29;
 
-  logic signed [32:0] partial_re;
-  logic signed [32:0] partial_im;
-  logic signed  [9:0] partial_base;
-  logic               partial_energy;
+  logic signed [32:0] raw_re;
+  logic signed [32:0] raw_im;
+  logic signed  [9:0] raw_base;
+  logic               raw_energy;
 
   always_ff @(posedge unit_clk) begin
-    partial_re     <= multiplicand_re * live_re;
-    partial_im     <= multiplicand_im * live_im;
-    partial_base   <= base;
-    partial_energy <= in_energy;
+    raw_re     <= multiplicand_re * live_re;
+    raw_im     <= multiplicand_im * live_im;
+    raw_base   <= base;
+    raw_energy <= in_energy;
   end
 
   // ---------------------------------------------------------------------------
@@ -101,10 +101,10 @@ module rls_cfloat_scale
   logic        [32:0] magnitude_im;
   logic        [32:0] magnitude;
 
-  assign energy_next  = partial_re + partial_im;
-  assign magnitude_re = partial_re[32] ? 33'(-partial_re) : partial_re;
-  assign magnitude_im = partial_im[32] ? 33'(-partial_im) : partial_im;
-  assign magnitude    = partial_energy ? energy_next : (magnitude_re | magnitude_im);
+  assign energy_next  = raw_re + raw_im;
+  assign magnitude_re = raw_re[32] ? 33'(-raw_re) : raw_re;
+  assign magnitude_im = raw_im[32] ? 33'(-raw_im) : raw_im;
+  assign magnitude    = raw_energy ? energy_next : (magnitude_re | magnitude_im);
 
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
@@ -113,11 +113,11 @@ module rls_cfloat_scale
   logic               product_energy;
 
   always_ff @(posedge unit_clk) begin
-    product_re     <= partial_energy ? energy_next : partial_re;
-    product_im     <= partial_im;
+    product_re     <= raw_energy ? energy_next : raw_re;
+    product_im     <= raw_im;
     product_length <= 6'(bit_length(64'(magnitude)));
-    product_base   <= partial_base;
-    product_energy <= partial_energy;
+    product_base   <= raw_base;
+    product_energy <= raw_energy;
   end
 
   // ---------------------------------------------------------------------------
