@@ -34,10 +34,10 @@ module rls_cfloat_scale
 
   logic unit_clk;
   logic unit_active;
-  logic raw_valid;
+  logic partial_valid;
   logic product_valid;
 
-  assign unit_active = in_valid | raw_valid | product_valid | result_valid;
+  assign unit_active = in_valid | partial_valid | product_valid | result_valid;
 
   rls_clock_gate unit_gate (
     .clk       (clk),
@@ -49,62 +49,94 @@ module rls_cfloat_scale
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      raw_valid     <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
       result_valid  <= 1'b0;
     end else begin
-      raw_valid     <= in_valid;
-      product_valid <= raw_valid;
+      partial_valid <= in_valid;
+      product_valid <= partial_valid;
       result_valid  <= product_valid;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1: products
+  // Stage 1: partial products
   // ---------------------------------------------------------------------------
 
   // Both multipliers take a part of the value as their second operand. The
   // first operand is the scalar, or in energy mode the same part, so the
-  // products are re^2 and im^2. The result exponent is base plus the
-  // product's bit length.
+  // products are re^2 and im^2. Each product is split on the part into a
+  // low byte (unsigned) and a high byte (signed). The result exponent is
+  // base plus the product's bit length.
   logic signed [15:0] live_re;
   logic signed [15:0] live_im;
   logic signed [16:0] multiplicand_re;
   logic signed [16:0] multiplicand_im;
+  logic signed  [8:0] re_low;
+  logic signed  [7:0] re_high;
+  logic signed  [8:0] im_low;
+  logic signed  [7:0] im_high;
   logic signed  [9:0] base;
 
   assign live_re         = value_zero ? 16'sd0 : value_re;
   assign live_im         = value_zero ? 16'sd0 : value_im;
   assign multiplicand_re = in_energy ? 17'(live_re) : 17'(scalar_mant);
   assign multiplicand_im = in_energy ? 17'(live_im) : 17'(scalar_mant);
+  assign re_low          = 9'(live_re[7:0]);
+  assign re_high         = live_re[15:8];
+  assign im_low          = 9'(live_im[7:0]);
+  assign im_high         = live_im[15:8];
   assign base            = in_energy ? (value_exp <<< 1) - 10'sd29 : scalar_exp + value_exp - 10'sd29;
 
-  logic signed [32:0] raw_re;
-  logic signed [32:0] raw_im;
-  logic signed  [9:0] raw_base;
-  logic               raw_energy;
+  logic signed [25:0] partial_re_low;
+  logic signed [24:0] partial_re_high;
+  logic signed [25:0] partial_im_low;
+  logic signed [24:0] partial_im_high;
+  logic signed  [9:0] partial_base;
+  logic               partial_energy;
 
   always_ff @(posedge unit_clk) begin
-    raw_re     <= multiplicand_re * live_re;
-    raw_im     <= multiplicand_im * live_im;
-    raw_base   <= base;
-    raw_energy <= in_energy;
+    partial_re_low  <= multiplicand_re * re_low;
+    partial_re_high <= multiplicand_re * re_high;
+    partial_im_low  <= multiplicand_im * im_low;
+    partial_im_high <= multiplicand_im * im_high;
+    partial_base    <= base;
+    partial_energy  <= in_energy;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: energy and the bit length
+  // Stage 2: products and their bit length
   // ---------------------------------------------------------------------------
 
-  // The energy is the two squares summed, never negative.
+  // The energy is the four partials summed, never negative. Its terms are
+  // paired low with low and high with high, so that synthesis can't reuse
+  // the product sums and chain two carry paths.
+  logic signed [32:0] term_re_low;
+  logic signed [32:0] term_re_high;
+  logic signed [32:0] term_im_low;
+  logic signed [32:0] term_im_high;
+  logic signed [32:0] product_re_next;
+  logic signed [32:0] product_im_next;
+  logic        [32:0] negated_re;
+  logic        [32:0] negated_im;
   logic        [32:0] energy_next;
   logic        [32:0] magnitude_re;
   logic        [32:0] magnitude_im;
   logic        [32:0] magnitude;
 
-  assign energy_next  = raw_re + raw_im;
-  assign magnitude_re = raw_re[32] ? 33'(-raw_re) : raw_re;
-  assign magnitude_im = raw_im[32] ? 33'(-raw_im) : raw_im;
-  assign magnitude    = raw_energy ? energy_next : (magnitude_re | magnitude_im);
+  assign term_re_low     = 33'(partial_re_low);
+  assign term_re_high    = 33'(partial_re_high) <<< 8;
+  assign term_im_low     = 33'(partial_im_low);
+  assign term_im_high    = 33'(partial_im_high) <<< 8;
+  assign product_re_next = term_re_low + term_re_high;
+  assign product_im_next = term_im_low + term_im_high;
+  assign negated_re      = 33'(-product_re_next);
+  assign negated_im      = 33'(-product_im_next);
+  assign energy_next     = (term_re_low + term_im_low) + (term_re_high + term_im_high);
+
+  assign magnitude_re = product_re_next[32] ? negated_re : product_re_next;
+  assign magnitude_im = product_im_next[32] ? negated_im : product_im_next;
+  assign magnitude    = partial_energy ? energy_next : (magnitude_re | magnitude_im);
 
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
@@ -113,11 +145,11 @@ module rls_cfloat_scale
   logic               product_energy;
 
   always_ff @(posedge unit_clk) begin
-    product_re     <= raw_energy ? energy_next : raw_re;
-    product_im     <= raw_im;
+    product_re     <= partial_energy ? energy_next : product_re_next;
+    product_im     <= product_im_next;
     product_length <= 6'(bit_length(64'(magnitude)));
-    product_base   <= raw_base;
-    product_energy <= raw_energy;
+    product_base   <= partial_base;
+    product_energy <= partial_energy;
   end
 
   // ---------------------------------------------------------------------------
