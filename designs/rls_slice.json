@@ -5,6 +5,7 @@
     "rtl/rls_cfloat_pkg.sv",
     "rtl/rls_factored_table_pkg.sv",
     "rtl/rls_clock_gate.sv",
+    "rtl/rls_value_register.sv",
     "rtl/rls_sram_256x128.sv",
     "rtl/rls_cfloat_norm.sv",
     "rtl/rls_cfloat_add.sv",

@@ -5,6 +5,7 @@
     "build/rls_slice_c/rtl/rls_cfloat_pkg.sv",
     "build/rls_slice_c/rtl/rls_factored_table_pkg.sv",
     "build/rls_slice_c/rtl/rls_clock_gate.sv",
+    "build/rls_slice_c/rtl/rls_value_register.sv",
     "build/rls_slice_c/rtl/rls_sram_256x128.sv",
     "build/rls_slice_c/rtl/rls_cfloat_norm.sv",
     "build/rls_slice_c/rtl/rls_cfloat_add.sv",

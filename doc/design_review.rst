@@ -222,10 +222,9 @@ design.
      - Fixed. The slice's update engine has a reciprocal unit that takes
        one operand a cycle (5 cycles), a scalar unit with its own
        multiplier and adder, and a floating adder for the partial gains.
-       Its frame is 99 cycles and a start cycle, with the lanes as the
-       limit.
+       Its frame is 106 cycles and a start cycle.
      - runs/model_factored_schedule.rst, ``make ci-schedule``, the slice
-       testbench's workload run (``FIGURE update_cycles 100``)
+       testbench's workload run (``FIGURE update_cycles 107``)
    * - 20
      - A quiet spell after 500 samples of signal. The alignment of the U
        update grows as x falls, and the sum needs 39 to 50 bits against the

@@ -236,7 +236,7 @@ freeze record). The slice now measures 140 x 168.48 um (run s08), and the
 26 um that this frees go to the channels between the slices, which are
 9.9 um wide, and to the south cap. These figures are of the layout before
 the slice's factored update. That slice needs an outline of about 192 x
-290.52 um, and the strip has not been planned for it, so the outline and
+234.9 um, and the strip has not been planned for it, so the outline and
 pins of this section may change. SRS pins are on the north edge, prediction pins on the south edge,
 and clocks, resets and scan pins on the west edge, each interface in bit
 order along its edge. The block uses M1 to M7, and its supply pins are its

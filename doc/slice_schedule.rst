@@ -6,14 +6,15 @@
 Aldergrove-RLS slice schedule
 ===================================
 
-The slice runs its update as a fixed frame of 99 cycles, 98 issue cycles and
-one boundary cycle, followed by a start cycle in which the sequencer decides
-the next frame. Two slots take part in every frame. The slot in its first
-half (ph1) reads U and D, forms f = U^H x, the scalar chain (energies, the
-eight partial sums alpha, their reciprocals, d' and the gains g), the
-partial gains and their taps, k and e, and the exponents es' and wexp'. The
-slot in its second half (ph2) writes back U', D' and W' and forms the
-prediction y. At the end of the frame the ph1 slot moves to ph2, the ph2
+The slice runs its update as a fixed frame of 106 cycles, 105 issue cycles
+and one boundary cycle, followed by a start cycle in which the sequencer
+decides the next frame. Two slots take part in every frame. The slot in its
+first half (ph1) reads U and D, forms f = U^H x, the scalar chain (energies,
+the eight partial sums alpha, their reciprocals, d' and the gains g), the
+partial gains and their taps, k and e, and the exponents es' and wexp', and
+writes back U' and D'. The slot in its second half (ph2) writes back W' and
+forms the prediction y. Only k, e and the slot's exponents and flags pass
+from ph1 to ph2. At the end of the frame the ph1 slot moves to ph2, the ph2
 operation retires, and the next operation in dispatch order enters ph1. The
 arithmetic is that of the Aldergrove-RLS numerics, sections 3 and 4.
 
@@ -31,34 +32,32 @@ segments of a frame are listed below, in frame cycles.
 =======  ====  ======  ======  ==================================================
 Cycles   Half  Pass    Issues  Work
 =======  ====  ======  ======  ==================================================
-2-18     ph1   f       29      f = U^H x, block columns 0 to 3 (one cycle of
-                               U' at 3)
-19-41    ph1   t       28      t = u v, one product for each strict upper entry,
-                               with W' words 0 and 1 and U' blocks (0,0),
-                               (0,1) and (3,3) between them
-42-57    ph1   e       32      e0 and e1 in 42 to 49, e2 and e3 in 50 to 57
-58-69    ph2   W'      24      words 2 to 7
-70-80    ph2   U'      21      blocks (0,2), (0,3), (1,2), (1,3), (2,3), (1,1)
-82-97    ph2   y       32      y0 and y1 in 82 to 89, y2 and y3 in 90 to 97
-98                     0       boundary cycle
+2-18     ph1   f       29      f = U^H x, block columns 0 to 3
+20-42    ph1   t       28      t = u v, one product for each strict upper entry,
+                               with W' words 0 and 1 (ph2) in 21-22 and 27-28
+43-58    ph1   e       32      e0 and e1 in 43 to 50, e2 and e3 in 51 to 58
+59-70    ph2   W'      24      words 2 to 7
+75-88    ph1   U'      28      every block
+89-104   ph2   y       32      y0 and y1 in 89 to 96, y2 and y3 in 97 to 104
+105                    0       boundary cycle
 =======  ====  ======  ======  ==================================================
 
-The lanes carry 181 issues a frame, 92.3% of the 196 issue slots. The
+The lanes carry 181 issues a frame, 86.2% of the 210 issue slots. The
 scalar units are listed below with their operations and busy share of the
-99 cycles.
+106 cycles.
 
 =====================  ===  =====  ======  ====================================
 Unit                   Ops  Occ.   Cycles  Work
 =====================  ===  =====  ======  ====================================
-fmul                   32   32%    2-65    d energy, d alpha, held and forgot
+fmul                   32   30%    2-65    d energy, d alpha, held and forgot
 fadd                   8    8%     22-50   alpha1 to alpha8
 reciprocal             8    8%     26-54   inv0 to inv7
-scaler and energy      31   31%    13-68   energy, v, g and k
-floating adder         28   28%    30-63   partial gains
-exponent maximum       28   28%    38-71   es' bound, one tap a cycle
-d' select              8    8%     43-69   d' from held, forgot and the limits
-es' and wexp'          2    2%     72-73   limits and sat_e
-configuration write    1    1%     92      es', ul', wexp', wl' of the ph2 slot
+scaler and energy      31   29%    13-70   energy, v, g and k
+floating adder         28   26%    31-65   partial gains
+exponent maximum       28   26%    38-71   es' bound, one tap a cycle
+d' select              8    8%     44-69   d' from held, forgot and the limits
+es' and wexp'          2    2%     72-75   limits and sat_e
+configuration write    1    1%     82      es', ul', wexp', wl' of the ph2 slot
 =====================  ===  =====  ======  ====================================
 
 2 Engine pipeline
@@ -94,8 +93,9 @@ slot at the write. An off-diagonal block of U' is written twice, the high
 halves to the upper block and the low halves to its mirror.
 
 The P SRAMs are busy in 32 cycles of the frame and the weights SRAM in 48.
-The last W' write (word 7 in cycle 80) precedes the y pass's first read of
-that word (cycle 87), so y is formed from the stored W' without forwarding.
+The last W' write (word 7 in cycle 81) precedes the y pass's first read of
+that word (cycle 94), so y is formed from the stored W' without forwarding.
+The U' and D' writes of a slot end in cycle 100 of its ph1 frame.
 
 4 Configuration events
 ======================
@@ -110,18 +110,19 @@ start cycle            ph1   read of the state that enters ph1
 0                      ph1   the word reaches the engine (lambda, ilam, es,
                              ul, wexp, wl) and the threshold compare
 1                      ph1   write-back enable registered
-91                     ph2   read of the ph2 state for the merge
-92                     ph2   write (SAMPLE: es', ul', wexp', wl'; SET_LAMBDA:
+81                     ph2   read of the ph2 state for the merge
+82                     ph2   write (SAMPLE: es', ul', wexp', wl'; SET_LAMBDA:
                              lambda and ilam; SET_THRESHOLD: threshold;
                              RESET_MATRIX: the initial fields) and the
                              saturation count
-93                     ph2   read of the ph2 state for the result data
-94                     ph2   configuration result data registered
+83                     ph2   read of the ph2 state for the result data
+84                     ph2   configuration result data registered
 =====================  ====  ================================================
 
 The prediction is complete 10 cycles after the boundary cycle of the ph2
-frame, when the result is pushed. The write-back enable of the ph2 slot
-gates every U', D' and W' write and the configuration write of a SAMPLE.
+frame, when the result is pushed. The write-back enable of a slot, read in
+its ph1 frame, gates its U', D' and W' writes and the configuration write of
+a SAMPLE.
 
 5 Operations
 ============
@@ -133,15 +134,16 @@ dispatch order. The work of each kind is listed below.
 ==============  ================================  ===============================
 Kind            ph1                               ph2
 ==============  ================================  ===============================
-SAMPLE          reads, f, scalar chain, t,        U', D', W' written, y, result
-                partial gains, e, k, es', wexp'   data y
-SET_LAMBDA      reciprocal of lambda in the       lambda and ilam written at 92,
+SAMPLE          reads, f, scalar chain, t,        W' written, y, result data y
+                partial gains, e, k, es',
+                wexp', U' and D' written
+SET_LAMBDA      reciprocal of lambda in the       lambda and ilam written at 82,
                 cycle of inv0                     result data from the
                                                   configuration
-SET_THRESHOLD   none                              threshold written at 92
-RESET_MATRIX    none                              initial U, D and W words in the
-                                                  write cycles of U', D' and W',
-                                                  initial fields written at 92
+SET_THRESHOLD   none                              threshold written at 82
+RESET_MATRIX    initial U and D words in the      initial W words in the write
+                write cycles of U' and D'         cycles of W', initial fields
+                                                  written at 82
 READ_CONFIG     none                              result data from the
                                                   configuration
 ==============  ================================  ===============================
@@ -158,7 +160,7 @@ below.
   slot's frame runs with an empty ph1. The held operation enters ph1 one frame
   later, after the other operation's write-back has ended. This applies to
   configuration operations too. The frame table relies on this rule: the
-  next update of a state reads its words at least seven cycles after the
+  next update of a state reads its words at least 23 cycles after the
   last write of the previous one.
 * A frame with a ph2 operation starts only while fewer than two results are
   owed (results retired or in flight and not yet sent). The result stage holds
@@ -184,10 +186,10 @@ cycle.
 8 Update time
 =============
 
-A frame and its start cycle take 100 cycles, and in steady state every frame
-completes one update. The update time is therefore 100 cycles, against the
-specification's 120, and a round of 32 states takes 32 x 100 = 3,200 cycles
+A frame and its start cycle take 107 cycles, and in steady state every frame
+completes one update. The update time is therefore 107 cycles, against the
+specification's 120, and a round of 32 states takes 32 x 107 = 3,424 cycles
 per slice, within the 3,900-cycle refresh target. The slice workload run of
 the slice testbench (32 states, 5 rounds) measured ``FIGURE update_cycles
-100``. The frame table maps the update onto exactly two lanes, and
+107``. The frame table maps the update onto exactly two lanes, and
 elaboration stops with an error for any other value of LANES.

@@ -169,7 +169,8 @@ The scalar work of an update runs beside the lanes: eight reciprocals of
 alpha_1 to alpha_8, 32 fmul and 8 fadd in the scalar unit, 31 scaler
 operations (the energies, v, g and k) and 28 floating adds of the partial
 gains. All of it falls in the ph1 half of the update, beside the lane
-passes, and the lanes alone set the length of the frame.
+passes. The U' pass runs in ph1 too, after es', so the chain from f
+through the reciprocals and es' to U' sets the length of the frame.
 
 The lane count LANES sets the slice's size. The update time at each value
 is derived below from the 181 lane issues, with the refresh of a slice's 32
@@ -179,17 +180,17 @@ states against the refresh target of section 10.
 LANES  Lane cycles  Update time, cycles     32 updates, cycles
 =====  ===========  ======================  ==================================
 1      181          at least 181            at least 5,792, misses the target
-2      91           100 (frame of 99 and a  3,200
-                    start cycle)
+2      91           107 (frame of 106 and   3,424
+                    a start cycle)
 3      61           not accepted            not accepted
 =====  ===========  ======================  ==================================
 
 LANES = 2 is the only accepted value. One lane misses the refresh target,
 and the frame table maps the update onto exactly two lanes, so elaboration
 stops with an error for any other value. At two lanes the issues fill 181
-of the 196 lane slots of the frame's 98 issue cycles, and the other 15 are
+of the 210 lane slots of the frame's 105 issue cycles, and the other 29 are
 lost to the units' pipeline latencies between the passes. A frame and its
-start cycle take 100 cycles, against the 120 of section 10. The
+start cycle take 107 cycles, against the 120 of section 10. The
 cycle-by-cycle schedule of both slots is given in the Aldergrove-RLS slice
 schedule.
 
@@ -292,7 +293,10 @@ The design is full scan. Clock gates (``rls_clock_gate`` around the kit's
 integrated clock gate, test enable on scan_en) are instantiated in the RTL on
 the configuration bank, the input queue, the lanes, the reciprocal, the
 scalar unit, the scaler, the floating adder, the normalizers and the ingest
-FIFO.
+FIFO. In the update engine each entry of a value register, a read register
+or a write register has a clock gate of its own (``rls_value_register``, 226
+a slice), opened by the write strobe of that entry, so the writing unit's
+result bus is the entry's only data input.
 
 Each domain has an asynchronous active-low reset port (core_rst_n,
 srs_rst_n), synchronized in its own domain by ``rls_reset_sync``. In test mode
@@ -374,7 +378,7 @@ restitched in clock-leaf order the slice's outline became 140 x 168.48 um
 at the same 46% routed utilization (run s08). The strip keeps its size,
 and the slices' origins follow when the top is built on that slice. These
 regions are those of the slice before the factored update. The slice on the
-factored update is placed in a 192 x 290.52 um outline by the flow's checks
+factored update is placed in a 192 x 234.9 um outline by the flow's checks
 (runs/engine_area.rst), and no strip has been planned for it.
 
 =============  ===============  ===============  ===================================================
@@ -544,23 +548,23 @@ closes in one cycle.
 
 A slice must finish an update in at most 120 core cycles in steady state,
 and the block must refresh all 128 states within 3,900 cycles. A slice
-completes one update a frame, 100 cycles with its start cycle (section 3),
+completes one update a frame, 107 cycles with its start cycle (section 3),
 while consecutive operations of the slice belong to different states.
-Operations of one state alone take 200 cycles each, a ph1 and a ph2 frame,
+Operations of one state alone take 214 cycles each, a ph1 and a ph2 frame,
 because an operation of the state that enters ph2 is held until that
 write-back ends. The four slices work in parallel on 32 states each, so a
-round takes 32 x 100 = 3,200 cycles. The target counts between the last
+round takes 32 x 107 = 3,424 cycles. The target counts between the last
 predictions of consecutive rounds in steady state (section 12). A round in
-ascending order into an idle block ends at most 3,339 cycles after the last
+ascending order into an idle block ends at most 3,570 cycles after the last
 beat of its first request is taken (``make top-orders``, 40 seeds, runs/orders.rst).
 
 The target holds for a round in ascending state order, or in any order in
 which every four consecutive SAMPLEs go to four different slices. Other
 orders are slower, because the dispatcher sends in request order and a state
 whose slice has no credit holds back the others. In the same runs a new
-random order of the 128 states each round took 4,098 to 5,516 cycles a
-round, 4,830 on average over 40 seeds, and states grouped by slice took
-12,072.
+random order of the 128 states each round took 4,378 to 5,894 cycles a
+round, 5,161 on average over 40 seeds, and states grouped by slice took
+12,912.
 
 The streams are not the limit. A round is 256 SRS beats (320 ns at 1.25 ns)
 and 256 prediction beats (256 cycles), and it holds the dispatch bus for 128

@@ -109,7 +109,7 @@ SAMPLE, SET_LAMBDA and RESET_MATRIX, never for      fields
 another kind, with es, ul, wexp, wl, ilam, sat_r
 and sat_e as expected
 ``result_valid`` once for every operation, in       the operation, with a late or missing result
-order, within 99 cycles after its ph2 frame
+order, within 106 cycles after its ph2 frame
 y of every SAMPLE and the configuration word read   the operation, with received and expected value
 by every READ_CONFIG as expected
 SRAM contents and configuration words after the     the word, with received and expected value
@@ -124,8 +124,8 @@ Item                              Count
 ================================  ==================================================================
 operations                        1,030: 878 SAMPLE (96 without write-back), 38 SET_LAMBDA,
                                   22 SET_THRESHOLD, 19 RESET_MATRIX, 73 READ_CONFIG
-frames of 99 cycles               1,120, of which 90 empty and 753 back to back
-``config_valid``                  935, all in frame cycle 92
+frames of 106 cycles              1,120, of which 90 empty and 753 back to back
+``config_valid``                  935, all in frame cycle 82
 results                           1,030, all 10 cycles after their ph2 frame
 saturations                       sat_r in 3 operations, sat_e in 36
 ================================  ==================================================================
@@ -430,16 +430,16 @@ comes from the slice testbench's run ``+case=workload`` and
 =====================  =========  =======  ==============================================
 Figure                 Measured   Limit    Definition
 =====================  =========  =======  ==============================================
-``update_cycles``      100        120      core cycles per completed update, over the
+``update_cycles``      107        120      core cycles per completed update, over the
                                            sample results from the 20% to the 90% point
                                            of the run (111 updates), rounded up
-``refresh_cycles``     3,200      3,900    core cycles between the last predictions of two
+``refresh_cycles``     3,424      3,900    core cycles between the last predictions of two
                                            consecutive rounds of 128 states, the largest
                                            over rounds 2 to 5
 =====================  =========  =======  ==============================================
 
-Both figures equal the frame of the Aldergrove-RLS slice schedule, 100 cycles
-an update and 32 x 100 cycles a round. Every run of section 3 passed on the
+Both figures equal the frame of the Aldergrove-RLS slice schedule, 107 cycles
+an update and 32 x 107 cycles a round. Every run of section 3 passed on the
 RTL: 11 slice runs of revision A, 12 slice runs of each of revisions B and
 C, 13 top runs of revision A and 15 top runs of revision C. One set of slice
 runs takes about 2 s and one set of top runs about 18 s. Gate-level runs

@@ -2,7 +2,7 @@
 # engine.mk : bench of the factored update's engine
 # =============================================================================
 ENGINE_BUILD := $(BUILD)/ci/engine
-ENGINE_RTL   := rtl/rls_clock_gate.sv rtl/rls_cfloat_pkg.sv rtl/rls_factored_table_pkg.sv rtl/rls_cfloat_norm.sv \
+ENGINE_RTL   := rtl/rls_clock_gate.sv rtl/rls_value_register.sv rtl/rls_cfloat_pkg.sv rtl/rls_factored_table_pkg.sv rtl/rls_cfloat_norm.sv \
   rtl/rls_cfloat_add.sv rtl/rls_cfloat_scale.sv rtl/rls_recip_pipeline.sv rtl/rls_scalar_unit.sv \
   rtl/rls_update_lane.sv rtl/rls_factored_engine.sv
 ENGINE_ICG   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -270,7 +270,7 @@ def build_sample():
     u_next = []
     for row in range(4):
         for col in range(row, 4):
-            job = Job("u%d%d" % (row, col), 2, "u_next")
+            job = Job("u%d%d" % (row, col), 1, "u_next")
             if row == col:
                 i, j = 2 * row, 2 * row + 1
                 issue = update.lane(job, "A", 0, "u'%d%d" % (i, j), "u_next",

@@ -180,10 +180,10 @@ module rls_factored_engine
   // are decoded a cycle ahead, with the table row.
   frame_control_t next_row;
   logic           next_ph1_slot;
-  logic [55:0]    cadd_tap_hot;
+  logic [27:0]    cadd_tap_hot;
   logic [27:0]    cadd_t_hot;
-  logic [55:0]    pair_tap_hot;
-  logic [15:0]    pair_g_hot;
+  logic [27:0]    pair_tap_hot;
+  logic [7:0]     pair_g_hot;
 
   assign next_row      = frame_control(next_cycle);
   assign next_ph1_slot = frame_start ? ~ph1_slot : ph1_slot;
@@ -198,10 +198,10 @@ module rls_factored_engine
       running <= next_running;
       cycle   <= next_cycle;
       ctl     <= next_running ? next_row : '0;
-      cadd_tap_hot <= 56'(1) << tap_index(next_ph1_slot, next_row.cadd_i, next_row.cadd_j);
+      cadd_tap_hot <= 28'(1) << upper_index(next_row.cadd_i, next_row.cadd_j);
       cadd_t_hot   <= 28'(1) << upper_index(next_row.cadd_i, next_row.cadd_j);
-      pair_tap_hot <= 56'(1) << tap_index(next_ph1_slot, next_row.pair_i, next_row.pair_j);
-      pair_g_hot   <= 16'(1) << {next_ph1_slot, next_row.pair_j};
+      pair_tap_hot <= 28'(1) << upper_index(next_row.pair_i, next_row.pair_j);
+      pair_g_hot   <= 8'(1) << next_row.pair_j;
       if (frame_start) begin
         ph1_slot <= ~ph1_slot;
       end
@@ -233,10 +233,12 @@ module rls_factored_engine
 
   logic ph1_sample;
   logic ph2_sample;
+  logic ph1_reset;
   logic ph2_reset;
 
   assign ph1_sample = running && slot_sample[ph1_slot];
   assign ph2_sample = running && slot_sample[ph2_slot];
+  assign ph1_reset  = running && slot_valid[ph1_slot] && slot_kind[ph1_slot] == KIND_RESET_MATRIX;
   assign ph2_reset  = running && slot_valid[ph2_slot] && slot_kind[ph2_slot] == KIND_RESET_MATRIX;
 
   // --------------------------------------------------------------------------
@@ -298,7 +300,7 @@ module rls_factored_engine
 
   logic [127:0] read_buffer  [3*READ_BUFFERS];
   logic [2:0][WRITE_BUFFERS-1:0][3:0][31:0] write_buffer;
-  logic [25:0]  d_next       [16];
+  logic [25:0]  d_next       [8];
 
   // A diagonal block holds D of its two rows in parts 0 and 3.
   function automatic logic is_diagonal(input int memory, input logic [2:0] word);
@@ -313,6 +315,8 @@ module rls_factored_engine
   endfunction
 
   // Entry (i, j), i < j, of the 28 strict upper entries, row by row
+  localparam int UPPER_BASE [7] = '{0, 7, 13, 18, 22, 25, 27};
+
   function automatic logic [4:0] upper_index(input logic [2:0] row, input logic [2:0] column);
     logic [4:0] base;
     case (row)
@@ -327,11 +331,6 @@ module rls_factored_engine
     return base + 5'(column) - 5'(row) - 5'd1;
   endfunction
 
-  function automatic logic [5:0] tap_index(input logic slot, input logic [2:0] row,
-                                           input logic [2:0] column);
-    return (slot ? 6'd28 : 6'd0) + 6'(upper_index(row, column));
-  endfunction
-
 
   logic [2:0]      fetch_valid;
   logic [2:0]      fetch_ph1;
@@ -342,6 +341,7 @@ module rls_factored_engine
     logic       half;
     logic [4:0] state;
     logic       half_active;
+    logic       half_reset;
     logic       writing;
     logic [1:0] buffer;
     logic [2:0] word;
@@ -349,7 +349,9 @@ module rls_factored_engine
     assign half        = ctl.sram_half[memory];
     assign state       = slot_state[half ? ph2_slot : ph1_slot];
     assign half_active = half ? ph2_sample : ph1_sample;
-    assign writing     = ctl.sram_write[memory] && slot_writeback[ph2_slot] && (ph2_sample || ph2_reset);
+    assign half_reset  = half ? ph2_reset : ph1_reset;
+    assign writing     = ctl.sram_write[memory] && slot_writeback[half ? ph2_slot : ph1_slot]
+                         && (half_active || half_reset);
     assign buffer      = ctl.sram_wbuf[memory];
     assign word        = ctl.sram_word[memory];
 
@@ -358,7 +360,7 @@ module rls_factored_engine
     assign sram_address[memory] = {state, word};
 
     always_comb begin
-      if (ph2_reset) begin
+      if (half_reset) begin
         sram_wdata[memory] = '0;
         if (memory < 2 && is_diagonal(memory, word)) begin
           sram_wdata[memory] = {D_INIT, 64'd0, D_INIT};
@@ -366,8 +368,8 @@ module rls_factored_engine
       end else begin
         sram_wdata[memory] = write_buffer[memory][buffer];
         if (memory < 2 && is_diagonal(memory, word)) begin
-          sram_wdata[memory][31:0]   = d_word(d_next[{ph2_slot, word[2:1], 1'b0}]);
-          sram_wdata[memory][127:96] = d_word(d_next[{ph2_slot, word[2:1], 1'b1}]);
+          sram_wdata[memory][31:0]   = d_word(d_next[{word[2:1], 1'b0}]);
+          sram_wdata[memory][127:96] = d_word(d_next[{word[2:1], 1'b1}]);
         end
       end
     end
@@ -388,11 +390,16 @@ module rls_factored_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int memory = 0; memory < 3; memory++) begin
-      if (fetch_valid[memory]) begin
-        read_buffer[memory * READ_BUFFERS + 32'(fetch_buffer[memory])] <= sram_rdata[memory];
-      end
+  for (genvar memory = 0; memory < 3; memory++) begin : gen_read_memory
+    for (genvar buffer = 0; buffer < READ_BUFFERS; buffer++) begin : gen_read_buffer
+      rls_value_register #(.WIDTH(128)) read_register (
+        .clk        (clk),
+        .gate_force (gate_force),
+        .scan_en    (scan_en),
+        .write      (fetch_valid[memory] && fetch_buffer[memory] == 2'(buffer)),
+        .write_data (sram_rdata[memory]),
+        .value      (read_buffer[memory * READ_BUFFERS + buffer])
+      );
     end
   end
 
@@ -413,17 +420,21 @@ module rls_factored_engine
   // D of the ph1 state, from the diagonal blocks as they are read
   fvalue_t d_value [8];
 
-  // Icarus takes no part select after a variable index, so both P SRAMs
-  // are written out.
-  always_ff @(posedge clk) begin
-    if (fetch_valid[0] && fetch_ph1[0] && is_diagonal(0, fetch_word[0])) begin
-      d_value[{fetch_word[0][2:1], 1'b0}] <= {sram_rdata[0][15:0], 10'(signed'(sram_rdata[0][23:16]))};
-      d_value[{fetch_word[0][2:1], 1'b1}] <= {sram_rdata[0][111:96], 10'(signed'(sram_rdata[0][119:112]))};
-    end
-    if (fetch_valid[1] && fetch_ph1[1] && is_diagonal(1, fetch_word[1])) begin
-      d_value[{fetch_word[1][2:1], 1'b0}] <= {sram_rdata[1][15:0], 10'(signed'(sram_rdata[1][23:16]))};
-      d_value[{fetch_word[1][2:1], 1'b1}] <= {sram_rdata[1][111:96], 10'(signed'(sram_rdata[1][119:112]))};
-    end
+  // D(2I) sits in slot 0 and D(2I+1) in slot 3 of diagonal block (I, I),
+  // which p_left holds for I = 0, 1 and p_right for I = 2, 3.
+  for (genvar index = 0; index < 8; index++) begin : gen_d_value
+    localparam int MEMORY = index / 4;
+    localparam int BASE   = 96 * (index % 2);
+
+    rls_value_register #(.WIDTH(26)) d_register (
+      .clk        (clk),
+      .gate_force (gate_force),
+      .scan_en    (scan_en),
+      .write      (fetch_valid[MEMORY] && fetch_ph1[MEMORY] && is_diagonal(MEMORY, fetch_word[MEMORY])
+                   && fetch_word[MEMORY][2:1] == 2'(index / 2)),
+      .write_data ({sram_rdata[MEMORY][BASE +: 16], 10'(signed'(sram_rdata[MEMORY][BASE + 16 +: 8]))}),
+      .value      (d_value[index])
+    );
   end
 
   // --------------------------------------------------------------------------
@@ -443,9 +454,10 @@ module rls_factored_engine
   fvalue_t dm2    [8];
   fvalue_t inv    [8];
 
+  cfloat_t tap    [28];
+  cfloat_t g      [8];
+
   // carried into ph2, indexed by slot first
-  cfloat_t tap    [56];
-  cfloat_t g      [16];
   cfloat_t k      [16];
   cfloat_t e      [8];
   logic    [1:0][7:0]      es_next;
@@ -499,7 +511,7 @@ module rls_factored_engine
     assign pass          = ctl.lane_pass;
     assign row           = ctl.lane_i[lane];
     assign column        = ctl.lane_j[lane];
-    assign slot          = (pass == PASS_U || pass == PASS_W || pass == PASS_Y) ? ph2_slot : ph1_slot;
+    assign slot          = (pass == PASS_W || pass == PASS_Y) ? ph2_slot : ph1_slot;
     assign valid         = ctl.lane_valid[lane] && running && slot_sample[slot];
     assign block_row     = row[2:1];
     assign block_column  = column[2:1];
@@ -628,15 +640,15 @@ module rls_factored_engine
     // The value selects take a cycle of their own ahead of the issue stage:
     // one-hot selects are registered from stage A and the values from B, so
     // no decoded index fans out across the value registers in stage D.
-    logic [55:0] tap_hot;
-    logic [15:0] g_hot;
+    logic [27:0] tap_hot;
+    logic [7:0]  g_hot;
     logic [15:0] k_hot;
     logic [7:0]  e_hot;
     logic [7:0]  v_hot;
 
     always_ff @(posedge clk) begin
-      tap_hot <= 56'(1) << tap_index(stage_a.slot, stage_a.row, stage_a.column);
-      g_hot   <= 16'(1) << {stage_a.slot, stage_a.column};
+      tap_hot <= 28'(1) << upper_index(stage_a.row, stage_a.column);
+      g_hot   <= 8'(1) << stage_a.column;
       k_hot   <= 16'(1) << {stage_a.slot, stage_a.row};
       e_hot   <= 8'(1) << {stage_a.slot, stage_a.column[1:0]};
       v_hot   <= 8'(1) << stage_a.column;
@@ -653,14 +665,14 @@ module rls_factored_engine
       k_pick   = '0;
       e_pick   = '0;
       v_pick   = '0;
-      for (int index = 0; index < 56; index++) begin
+      for (int index = 0; index < 28; index++) begin
         tap_pick = tap_pick | (tap[index] & {$bits(cfloat_t){tap_hot[index]}});
       end
       for (int index = 0; index < 16; index++) begin
-        g_pick = g_pick | (g[index] & {$bits(cfloat_t){g_hot[index]}});
         k_pick = k_pick | (k[index] & {$bits(cfloat_t){k_hot[index]}});
       end
       for (int index = 0; index < 8; index++) begin
+        g_pick = g_pick | (g[index] & {$bits(cfloat_t){g_hot[index]}});
         e_pick = e_pick | (e[index] & {$bits(cfloat_t){e_hot[index]}});
         v_pick = v_pick | (v[index] & {$bits(cfloat_t){v_hot[index]}});
       end
@@ -896,14 +908,12 @@ module rls_factored_engine
     cadd_t_pick   = '0;
     pair_tap_pick = '0;
     pair_g_pick   = '0;
-    for (int index = 0; index < 56; index++) begin
+    for (int index = 0; index < 28; index++) begin
       cadd_tap_pick = cadd_tap_pick | (tap[index] & {$bits(cfloat_t){cadd_tap_hot[index]}});
       pair_tap_pick = pair_tap_pick | (tap[index] & {$bits(cfloat_t){pair_tap_hot[index]}});
-    end
-    for (int index = 0; index < 28; index++) begin
       cadd_t_pick = cadd_t_pick | (t[index] & {$bits(cfloat_t){cadd_t_hot[index]}});
     end
-    for (int index = 0; index < 16; index++) begin
+    for (int index = 0; index < 8; index++) begin
       pair_g_pick = pair_g_pick | (g[index] & {$bits(cfloat_t){pair_g_hot[index]}});
     end
   end
@@ -1173,48 +1183,167 @@ module rls_factored_engine
   // --------------------------------------------------------------------------
 
   logic        [3:0][31:0] y;
-  logic        [31:0]      u_magnitude;
+  logic        [1:0][31:0] u_magnitude;
   logic        [31:0]      w_magnitude;
 
-  always_ff @(posedge clk) begin
-    // lanes
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [2:0] pass;
-      logic [2:0] row;
-      logic [2:0] column;
-      logic       slot;
-      pass   = result_pass[lane];
-      row    = result_row[lane];
-      column = result_column[lane];
-      slot   = result_slot[lane];
-      if (lane_result_valid[lane]) begin
-        case (pass)
-          PASS_F: f[column] <= lane_float[lane];
-          PASS_T: t[upper_index(row, column)] <= lane_float[lane];
-          PASS_E: e[{slot, column[1:0]}] <= lane_float[lane];
-          PASS_Y: y[column[1:0]] <= result_low[lane];
-          default: ;
-        endcase
+  // Registers written by one unit are clock-gated per entry, so the unit's
+  // result bus is their only data input.
+  localparam int CW = $bits(cfloat_t);
+  localparam int FW = $bits(fvalue_t);
+
+  // lanes
+  for (genvar j = 0; j < 8; j++) begin : gen_f
+    logic [1:0] hit;
+    for (genvar lane = 0; lane < 2; lane++) begin : gen_hit
+      assign hit[lane] = lane_result_valid[lane] && result_pass[lane] == PASS_F
+                         && result_column[lane] == 3'(j);
+    end
+    rls_value_register #(.WIDTH(CW)) f_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (|hit), .write_data (hit[1] ? lane_float[1] : lane_float[0]), .value (f[j])
+    );
+  end
+
+  for (genvar i = 0; i < 7; i++) begin : gen_t_row
+    for (genvar j = i + 1; j < 8; j++) begin : gen_t
+      logic [1:0] hit;
+      for (genvar lane = 0; lane < 2; lane++) begin : gen_hit
+        assign hit[lane] = lane_result_valid[lane] && result_pass[lane] == PASS_T
+                           && result_row[lane] == 3'(i) && result_column[lane] == 3'(j);
       end
+      rls_value_register #(.WIDTH(CW)) t_register (
+        .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+        .write (|hit), .write_data (hit[1] ? lane_float[1] : lane_float[0]),
+        .value (t[UPPER_BASE[i] + j - i - 1])
+      );
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : gen_e
+    logic [1:0] hit;
+    for (genvar lane = 0; lane < 2; lane++) begin : gen_hit
+      assign hit[lane] = lane_result_valid[lane] && result_pass[lane] == PASS_E
+                         && {result_slot[lane], result_column[lane][1:0]} == 3'(index);
+    end
+    rls_value_register #(.WIDTH(CW)) e_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (|hit), .write_data (hit[1] ? lane_float[1] : lane_float[0]), .value (e[index])
+    );
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_y
+    logic [1:0] hit;
+    for (genvar lane = 0; lane < 2; lane++) begin : gen_hit
+      assign hit[lane] = lane_result_valid[lane] && result_pass[lane] == PASS_Y
+                         && result_column[lane][1:0] == 2'(c);
+    end
+    rls_value_register #(.WIDTH(32)) y_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (|hit), .write_data (hit[1] ? result_low[1] : result_low[0]), .value (y[c])
+    );
+  end
+
+  // scalar units
+  for (genvar j = 0; j < 8; j++) begin : gen_scalar
+    logic fmul_hit;
+    logic scale_hit;
+    logic cadd_hit;
+
+    assign fmul_hit  = fmul_result_valid && fmul_result_tag[2:0] == 3'(j);
+    assign scale_hit = scale_result_valid && scale_done_j == 3'(j);
+    assign cadd_hit  = cadd_result_valid && cadd_line[CADD_DELAY-1][5:3] == 3'(j);
+
+    rls_value_register #(.WIDTH(FW)) a_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (fmul_hit && fmul_result_tag[4:3] == FMUL_A), .write_data (fmul_result), .value (a[j])
+    );
+    rls_value_register #(.WIDTH(FW)) dm0_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (fmul_hit && fmul_result_tag[4:3] == FMUL_DM0), .write_data (fmul_result), .value (dm0[j])
+    );
+    rls_value_register #(.WIDTH(FW)) dm1_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (fmul_hit && fmul_result_tag[4:3] == FMUL_DM1), .write_data (fmul_result), .value (dm1[j])
+    );
+    rls_value_register #(.WIDTH(FW)) dm2_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (fmul_hit && fmul_result_tag[4:3] == 2'd3), .write_data (fmul_result), .value (dm2[j])
+    );
+    rls_value_register #(.WIDTH(FW)) alpha_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (fadd_result_valid && fadd_result_tag[2:0] == 3'(j)), .write_data (fadd_result),
+      .value (alpha[j + 1])
+    );
+    rls_value_register #(.WIDTH(FW)) inv_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (recip_result_valid && !recip_line[RECIP_DELAY-1][4] && recip_line[RECIP_DELAY-1][2:0] == 3'(j)),
+      .write_data (recip_result), .value (inv[j])
+    );
+    rls_value_register #(.WIDTH(26)) d_next_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (select_result_valid && select_result_tag[2:0] == 3'(j)),
+      .write_data ({select_result.mant, select_result.exp}), .value (d_next[j])
+    );
+    rls_value_register #(.WIDTH(FW)) energy_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (scale_hit && scale_done_op == SCALE_ENERGY),
+      .write_data ({scale_result.re, scale_result.exp}), .value (energy[j])
+    );
+    rls_value_register #(.WIDTH(CW)) v_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (scale_hit && scale_done_op == SCALE_V), .write_data (scale_result), .value (v[j])
+    );
+    rls_value_register #(.WIDTH(CW)) g_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (scale_hit && scale_done_op == SCALE_G), .write_data (scale_result), .value (g[j])
+    );
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_k
+      rls_value_register #(.WIDTH(CW)) k_register (
+        .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+        .write (scale_hit && scale_done_op == 2'd3 && scale_done_slot == 1'(slot)),
+        .write_data (scale_result), .value (k[8 * slot + j])
+      );
     end
 
-    // scalar units
-    if (fmul_result_valid) begin
-      case (fmul_result_tag[4:3])
-        FMUL_A:   a[fmul_result_tag[2:0]]   <= fmul_result;
-        FMUL_DM0: dm0[fmul_result_tag[2:0]] <= fmul_result;
-        FMUL_DM1: dm1[fmul_result_tag[2:0]] <= fmul_result;
-        default:  dm2[fmul_result_tag[2:0]] <= fmul_result;
-      endcase
+    // The last partial gain of row 7 is v7 itself, the others come from the adder.
+    if (j == 7) begin : gen_gain_last
+      rls_value_register #(.WIDTH(CW)) gain_register (
+        .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+        .write (scale_hit && scale_done_op == SCALE_V), .write_data (scale_result), .value (gain[j])
+      );
+    end else begin : gen_gain
+      rls_value_register #(.WIDTH(CW)) gain_register (
+        .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+        .write (cadd_hit && cadd_line[CADD_DELAY-1][2:0] == 3'd7), .write_data (cadd_result),
+        .value (gain[j])
+      );
     end
-    if (fadd_result_valid) begin
-      alpha[4'(fadd_result_tag[2:0]) + 4'd1] <= fadd_result;
+  end
+
+  // Tap (i, i+1) is v(i), every later tap of the row comes from the adder.
+  for (genvar i = 0; i < 7; i++) begin : gen_tap_row
+    rls_value_register #(.WIDTH(CW)) first_register (
+      .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+      .write (scale_result_valid && scale_done_op == SCALE_V && scale_done_j == 3'(i)),
+      .write_data (scale_result), .value (tap[UPPER_BASE[i]])
+    );
+    for (genvar j = i + 2; j < 8; j++) begin : gen_tap
+      rls_value_register #(.WIDTH(CW)) tap_register (
+        .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
+        .write (cadd_result_valid && cadd_line[CADD_DELAY-1][5:3] == 3'(i)
+                && cadd_line[CADD_DELAY-1][2:0] == 3'(j - 1)),
+        .write_data (cadd_result), .value (tap[UPPER_BASE[i] + j - i - 1])
+      );
     end
+  end
+
+  fvalue_t alpha_start;
+
+  assign alpha[0] = alpha_start;
+
+  always_ff @(posedge clk) begin
     if (running && cycle == 7'd1) begin
-      alpha[0] <= alpha_initial;
-    end
-    if (select_result_valid) begin
-      d_next[select_result_tag[3:0]] <= {select_result.mant, select_result.exp};
+      alpha_start <= alpha_initial;
     end
     if (storage_result_valid) begin
       es_next[storage_result_tag[0]] <= es_result;
@@ -1222,36 +1351,9 @@ module rls_factored_engine
     if (weight_result_valid) begin
       wexp_next[weight_result_tag[0]] <= wexp_result;
     end
-    if (recip_result_valid) begin
-      if (recip_line[RECIP_DELAY-1][4]) begin
-        ilam_next_mant[recip_line[RECIP_DELAY-1][3]] <= recip_result.mant;
-        ilam_next_exp[recip_line[RECIP_DELAY-1][3]]  <= recip_exp;
-      end else begin
-        inv[recip_line[RECIP_DELAY-1][2:0]] <= recip_result;
-      end
-    end
-    if (scale_result_valid) begin
-      case (scale_done_op)
-        SCALE_ENERGY: energy[scale_done_j] <= {scale_result.re, scale_result.exp};
-        SCALE_V: begin
-          v[scale_done_j] <= scale_result;
-          if (scale_done_j == 3'd7) begin
-            gain[7] <= scale_result;
-          end else begin
-            tap[tap_index(scale_done_slot, scale_done_j, scale_done_j + 3'd1)] <= scale_result;
-          end
-        end
-        SCALE_G: g[{scale_done_slot, scale_done_j}] <= scale_result;
-        default: k[{scale_done_slot, scale_done_j}] <= scale_result;
-      endcase
-    end
-    if (cadd_result_valid) begin
-      if (cadd_line[CADD_DELAY-1][2:0] == 3'd7) begin
-        gain[cadd_line[CADD_DELAY-1][5:3]] <= cadd_result;
-      end else begin
-        tap[tap_index(cadd_line[CADD_DELAY-1][6], cadd_line[CADD_DELAY-1][5:3],
-                      cadd_line[CADD_DELAY-1][2:0] + 3'd1)] <= cadd_result;
-      end
+    if (recip_result_valid && recip_line[RECIP_DELAY-1][4]) begin
+      ilam_next_mant[recip_line[RECIP_DELAY-1][3]] <= recip_result.mant;
+      ilam_next_exp[recip_line[RECIP_DELAY-1][3]]  <= recip_exp;
     end
   end
 
@@ -1302,18 +1404,39 @@ module rls_factored_engine
   for (genvar memory = 0; memory < 3; memory++) begin : gen_write_memory
     for (genvar buffer = 0; buffer < WRITE_BUFFERS; buffer++) begin : gen_write_buffer
       for (genvar position = 0; position < 4; position++) begin : gen_write_position
-        always_ff @(posedge clk) begin
-          for (int lane = 0; lane < 2; lane++) begin
-            if (store_valid_a[lane] && store_memory_a[lane] == 2'(memory)
-                && store_buffer_a[lane] == 2'(buffer) && store_position_a[lane] == 2'(position)) begin
-              write_buffer[memory][buffer][position] <= store_data_a[lane];
-            end
-            if (store_valid_b[lane] && store_memory_b[lane] == 2'(memory)
-                && store_buffer_b[lane] == 2'(buffer) && store_position_b[lane] == 2'(position)) begin
-              write_buffer[memory][buffer][position] <= store_data_b[lane];
-            end
+        logic [1:0]  hit_a;
+        logic [1:0]  hit_b;
+        logic [31:0] data;
+
+        for (genvar lane = 0; lane < 2; lane++) begin : gen_hit
+          assign hit_a[lane] = store_valid_a[lane] && store_memory_a[lane] == 2'(memory)
+                               && store_buffer_a[lane] == 2'(buffer) && store_position_a[lane] == 2'(position);
+          assign hit_b[lane] = store_valid_b[lane] && store_memory_b[lane] == 2'(memory)
+                               && store_buffer_b[lane] == 2'(buffer) && store_position_b[lane] == 2'(position);
+        end
+
+        // Lane 1 and the second store take priority, as in issue order.
+        always_comb begin
+          data = store_data_a[0];
+          if (hit_b[0]) begin
+            data = store_data_b[0];
+          end
+          if (hit_a[1]) begin
+            data = store_data_a[1];
+          end
+          if (hit_b[1]) begin
+            data = store_data_b[1];
           end
         end
+
+        rls_value_register #(.WIDTH(32)) write_register (
+          .clk        (clk),
+          .gate_force (gate_force),
+          .scan_en    (scan_en),
+          .write      (|{hit_a, hit_b}),
+          .write_data (data),
+          .value      (write_buffer[memory][buffer][position])
+        );
       end
     end
   end
@@ -1344,11 +1467,15 @@ module rls_factored_engine
           end
         end
       end
-      u_magnitude <= (frame_start ? '0 : u_magnitude)
-                   | ((lane_result_valid[0] && lane_result_tag[0][13:11] == PASS_U)
-                      ? magnitude(lane_fixed_re[0]) | magnitude(lane_fixed_im[0]) : '0)
-                   | ((lane_result_valid[1] && lane_result_tag[1][13:11] == PASS_U)
-                      ? magnitude(lane_fixed_re[1]) | magnitude(lane_fixed_im[1]) : '0);
+      for (int slot = 0; slot < 2; slot++) begin
+        u_magnitude[slot] <= ((frame_start && ph2_slot == 1'(slot)) ? '0 : u_magnitude[slot])
+                           | ((lane_result_valid[0] && lane_result_tag[0][13:11] == PASS_U
+                               && result_slot[0] == 1'(slot))
+                              ? magnitude(lane_fixed_re[0]) | magnitude(lane_fixed_im[0]) : '0)
+                           | ((lane_result_valid[1] && lane_result_tag[1][13:11] == PASS_U
+                               && result_slot[1] == 1'(slot))
+                              ? magnitude(lane_fixed_re[1]) | magnitude(lane_fixed_im[1]) : '0);
+      end
       w_magnitude <= (frame_start ? '0 : w_magnitude)
                    | ((lane_result_valid[0] && lane_result_tag[0][13:11] == PASS_W)
                       ? magnitude(32'(signed'(lane_fixed_re[0][15:0])))
@@ -1371,7 +1498,7 @@ module rls_factored_engine
 
   assign config_valid     = running && ctl.config_write && ph2_config_kind;
   assign config_es        = ph2_reset ? ES_INIT : es_next[ph2_slot];
-  assign config_ul        = ph2_reset ? 5'd0 : bit_length5(u_magnitude);
+  assign config_ul        = ph2_reset ? 5'd0 : bit_length5(u_magnitude[ph2_slot]);
   assign config_wexp      = ph2_reset ? WEXP_INIT : wexp_next[ph2_slot];
   assign config_wl        = ph2_reset ? 5'd0 : bit_length5(w_magnitude);
   assign config_ilam_mant = ilam_next_mant[ph2_slot];

@@ -6,8 +6,8 @@
 
 package rls_factored_table_pkg;
 
-  localparam int FRAME_CYCLES         = 99;
-  localparam int CONFIG_WRITE_CYCLE   = 92;
+  localparam int FRAME_CYCLES         = 106;
+  localparam int CONFIG_WRITE_CYCLE   = 82;
   localparam int RESULT_DELAY         = 10;
   localparam int READ_BUFFERS         = 2;
   localparam int WRITE_BUFFERS        = 3;
@@ -63,9 +63,9 @@ package rls_factored_table_pkg;
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
       7'd1: begin
-        row.sram_read = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd0, 1'd1, 1'd0};
-        row.sram_word = {3'd0, 3'd4, 3'd2};
+        row.sram_read = {1'd0, 1'd0, 1'd1};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd0, 3'd2};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
       7'd2: begin
@@ -83,16 +83,6 @@ package rls_factored_table_pkg;
         row.fmul_valid = 1'd1;
         row.fmul_op = 2'd1;
         row.fmul_j = 3'd0;
-      end
-      7'd3: begin
-        row.lane_pass = 3'd4;
-        row.lane_valid = {1'd0, 1'd1};
-        row.lane_i = {3'd0, 3'd4};
-        row.lane_j = {3'd0, 3'd5};
-        row.lane_first = {1'd0, 1'd1};
-        row.lane_last = {1'd0, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd0};
       end
       7'd4: begin
         row.lane_pass = 3'd1;
@@ -237,7 +227,7 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd0, 3'd5, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.scale_valid = 1'd1;
-        row.scale_op = 2'd1;
+        row.scale_op = 2'd0;
         row.scale_j = 3'd1;
       end
       7'd15: begin
@@ -249,12 +239,8 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd0, 1'd0};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
-        row.sram_write = {1'd0, 1'd1, 1'd0};
-        row.sram_half = {1'd0, 1'd1, 1'd0};
-        row.sram_word = {3'd0, 3'd4, 3'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
         row.scale_valid = 1'd1;
-        row.scale_op = 2'd0;
+        row.scale_op = 2'd1;
         row.scale_j = 3'd1;
       end
       7'd16: begin
@@ -271,7 +257,7 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd0, 3'd7, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.scale_valid = 1'd1;
-        row.scale_op = 2'd1;
+        row.scale_op = 2'd0;
         row.scale_j = 3'd2;
       end
       7'd17: begin
@@ -283,13 +269,9 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd0, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd1, 2'd1};
-        row.sram_read = {1'd0, 1'd0, 1'd1};
-        row.sram_half = {1'd0, 1'd0, 1'd0};
-        row.sram_word = {3'd0, 3'd0, 3'd0};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.scale_valid = 1'd1;
         row.scale_op = 2'd1;
-        row.scale_j = 3'd3;
+        row.scale_j = 3'd2;
       end
       7'd18: begin
         row.lane_pass = 3'd1;
@@ -299,8 +281,8 @@ package rls_factored_table_pkg;
         row.lane_first = {1'd0, 1'd0};
         row.lane_last = {1'd1, 1'd0};
         row.lane_rbuf_a = {2'd0, 2'd0};
-        row.sram_read = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_read = {1'd0, 1'd0, 1'd1};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd0, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
@@ -308,9 +290,21 @@ package rls_factored_table_pkg;
         row.fmul_j = 3'd0;
         row.scale_valid = 1'd1;
         row.scale_op = 2'd0;
-        row.scale_j = 3'd2;
+        row.scale_j = 3'd3;
       end
       7'd19: begin
+        row.sram_read = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd0, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd0;
+        row.fmul_j = 3'd1;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd1;
+        row.scale_j = 3'd3;
+      end
+      7'd20: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd0, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -318,15 +312,11 @@ package rls_factored_table_pkg;
         row.lane_first = {1'd0, 1'd1};
         row.lane_last = {1'd0, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
-        row.sram_read = {1'd0, 1'd0, 1'd1};
-        row.sram_half = {1'd0, 1'd0, 1'd0};
-        row.sram_word = {3'd0, 3'd0, 3'd2};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.scale_valid = 1'd1;
         row.scale_op = 2'd1;
         row.scale_j = 3'd0;
       end
-      7'd20: begin
+      7'd21: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -337,16 +327,16 @@ package rls_factored_table_pkg;
         row.lane_wbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd0, 1'd0, 1'd1};
         row.sram_half = {1'd0, 1'd0, 1'd0};
-        row.sram_word = {3'd0, 3'd0, 3'd1};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd1};
+        row.sram_word = {3'd0, 3'd0, 3'd2};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
         row.fmul_op = 2'd0;
-        row.fmul_j = 3'd1;
+        row.fmul_j = 3'd2;
         row.scale_valid = 1'd1;
         row.scale_op = 2'd0;
-        row.scale_j = 3'd3;
+        row.scale_j = 3'd4;
       end
-      7'd21: begin
+      7'd22: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -355,11 +345,25 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd0, 2'd0};
+        row.sram_read = {1'd0, 1'd0, 1'd1};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd0, 3'd1};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd1};
+        row.fadd_valid = 1'd1;
+        row.fadd_j = 3'd0;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd0;
+        row.scale_j = 3'd5;
+      end
+      7'd23: begin
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd0;
+        row.fmul_j = 3'd3;
         row.scale_valid = 1'd1;
         row.scale_op = 2'd1;
         row.scale_j = 3'd4;
       end
-      7'd22: begin
+      7'd24: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -372,13 +376,11 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd0, 3'd0, 3'd3};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fadd_valid = 1'd1;
-        row.fadd_j = 3'd0;
         row.scale_valid = 1'd1;
         row.scale_op = 2'd1;
         row.scale_j = 3'd5;
       end
-      7'd23: begin
+      7'd25: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -391,14 +393,8 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd1, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd0;
-        row.fmul_j = 3'd2;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd0;
-        row.scale_j = 3'd4;
       end
-      7'd24: begin
+      7'd26: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd0, 1'd1};
         row.lane_i = {3'd0, 3'd2};
@@ -406,11 +402,15 @@ package rls_factored_table_pkg;
         row.lane_first = {1'd0, 1'd1};
         row.lane_last = {1'd0, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd0;
-        row.scale_j = 3'd5;
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd0;
+        row.fmul_j = 3'd4;
+        row.fadd_valid = 1'd1;
+        row.fadd_j = 3'd1;
+        row.recip_valid = 1'd1;
+        row.recip_j = 3'd0;
       end
-      7'd25: begin
+      7'd27: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -425,9 +425,9 @@ package rls_factored_table_pkg;
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
         row.fmul_op = 2'd0;
-        row.fmul_j = 3'd3;
+        row.fmul_j = 3'd5;
       end
-      7'd26: begin
+      7'd28: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -439,12 +439,11 @@ package rls_factored_table_pkg;
         row.fmul_valid = 1'd1;
         row.fmul_op = 2'd1;
         row.fmul_j = 3'd1;
-        row.fadd_valid = 1'd1;
-        row.fadd_j = 3'd1;
-        row.recip_valid = 1'd1;
-        row.recip_j = 3'd0;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd0;
+        row.scale_j = 3'd6;
       end
-      7'd27: begin
+      7'd29: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -457,8 +456,11 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd0, 3'd2, 3'd5};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd0;
+        row.scale_j = 3'd7;
       end
-      7'd28: begin
+      7'd30: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -467,46 +469,6 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd0;
-        row.fmul_j = 3'd4;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd0;
-        row.scale_j = 3'd6;
-      end
-      7'd29: begin
-        row.lane_pass = 3'd2;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd2, 3'd2};
-        row.lane_j = {3'd5, 3'd4};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_rbuf_b = {2'd0, 2'd0};
-        row.sram_read = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd0, 1'd0, 1'd1};
-        row.sram_word = {3'd0, 3'd4, 3'd2};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd0;
-        row.fmul_j = 3'd5;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd1;
-        row.scale_j = 3'd6;
-      end
-      7'd30: begin
-        row.lane_pass = 3'd2;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd3, 3'd3};
-        row.lane_j = {3'd5, 3'd4};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_rbuf_b = {2'd0, 2'd0};
-        row.sram_read = {1'd0, 1'd0, 1'd1};
-        row.sram_half = {1'd0, 1'd0, 1'd1};
-        row.sram_word = {3'd0, 3'd0, 3'd1};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd1};
         row.fmul_valid = 1'd1;
         row.fmul_op = 2'd1;
         row.fmul_j = 3'd2;
@@ -516,12 +478,39 @@ package rls_factored_table_pkg;
         row.recip_j = 3'd1;
         row.scale_valid = 1'd1;
         row.scale_op = 2'd1;
+        row.scale_j = 3'd6;
+      end
+      7'd31: begin
+        row.lane_pass = 3'd2;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd2, 3'd2};
+        row.lane_j = {3'd5, 3'd4};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd0, 2'd0};
+        row.lane_rbuf_b = {2'd0, 2'd0};
+        row.sram_read = {1'd0, 1'd1, 1'd0};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd4, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd1;
         row.scale_j = 3'd7;
         row.cadd_valid = 1'd1;
         row.cadd_i = 3'd0;
         row.cadd_j = 3'd1;
       end
-      7'd31: begin
+      7'd32: begin
+        row.lane_pass = 3'd2;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd3, 3'd3};
+        row.lane_j = {3'd5, 3'd4};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd0, 2'd0};
+        row.lane_rbuf_b = {2'd0, 2'd0};
+      end
+      7'd33: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd0, 1'd1};
         row.lane_i = {3'd0, 3'd4};
@@ -529,43 +518,10 @@ package rls_factored_table_pkg;
         row.lane_first = {1'd0, 1'd1};
         row.lane_last = {1'd0, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd0;
-        row.scale_j = 3'd7;
-      end
-      7'd32: begin
-        row.lane_pass = 3'd4;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd0, 3'd0};
-        row.lane_j = {3'd3, 3'd2};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd1, 2'd1};
-        row.lane_rbuf_b = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_b = {2'd1, 2'd1};
-        row.sram_read = {1'd0, 1'd1, 1'd1};
         row.sram_write = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
-        row.sram_word = {3'd0, 3'd7, 3'd0};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd0, 3'd0};
         row.sram_wbuf = {2'd0, 2'd0, 2'd0};
-      end
-      7'd33: begin
-        row.lane_pass = 3'd4;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd1, 3'd1};
-        row.lane_j = {3'd3, 3'd2};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd1, 2'd1};
-        row.lane_rbuf_b = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_b = {2'd1, 2'd1};
-        row.sram_read = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd0, 1'd0, 1'd0};
-        row.sram_word = {3'd0, 3'd1, 3'd6};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
         row.fmul_op = 2'd0;
         row.fmul_j = 3'd6;
@@ -574,26 +530,24 @@ package rls_factored_table_pkg;
         row.scale_j = 3'd1;
       end
       7'd34: begin
-        row.lane_pass = 3'd4;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd6, 3'd0};
-        row.lane_j = {3'd7, 3'd1};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd2};
+        row.sram_read = {1'd0, 1'd1, 1'd1};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd1, 3'd6};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd1;
-        row.fmul_j = 3'd3;
+        row.fmul_op = 2'd0;
+        row.fmul_j = 3'd7;
         row.fadd_valid = 1'd1;
         row.fadd_j = 3'd3;
         row.recip_valid = 1'd1;
         row.recip_j = 3'd2;
-        row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd1;
-        row.cadd_j = 3'd2;
       end
       7'd35: begin
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd1;
+        row.fmul_j = 3'd3;
+      end
+      7'd36: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -613,7 +567,7 @@ package rls_factored_table_pkg;
         row.cadd_i = 3'd0;
         row.cadd_j = 3'd2;
       end
-      7'd36: begin
+      7'd37: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -627,13 +581,16 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd0, 3'd6, 3'd0};
         row.sram_rbuf = {2'd0, 2'd1, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd0;
-        row.fmul_j = 3'd7;
+        row.fmul_op = 2'd2;
+        row.fmul_j = 3'd1;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd2;
+        row.scale_j = 3'd2;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd2;
-        row.cadd_j = 3'd3;
+        row.cadd_i = 3'd1;
+        row.cadd_j = 3'd2;
       end
-      7'd37: begin
+      7'd38: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd2, 3'd2};
@@ -643,19 +600,24 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
         row.sram_read = {1'd0, 1'd1, 1'd0};
-        row.sram_write = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd0, 1'd0};
-        row.sram_word = {3'd1, 3'd5, 3'd0};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd5, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd2;
-        row.fmul_j = 3'd1;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd2;
-        row.scale_j = 3'd2;
+        row.fmul_op = 2'd1;
+        row.fmul_j = 3'd4;
+        row.fadd_valid = 1'd1;
+        row.fadd_j = 3'd4;
+        row.recip_valid = 1'd1;
+        row.recip_j = 3'd3;
+        row.cadd_valid = 1'd1;
+        row.cadd_i = 3'd2;
+        row.cadd_j = 3'd3;
+        row.pair_valid = 1'd1;
+        row.pair_i = 3'd0;
+        row.pair_j = 3'd1;
       end
-      7'd38: begin
+      7'd39: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd3, 3'd3};
@@ -664,18 +626,12 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd1;
-        row.fmul_j = 3'd4;
-        row.fadd_valid = 1'd1;
-        row.fadd_j = 3'd4;
-        row.recip_valid = 1'd1;
-        row.recip_j = 3'd3;
-        row.pair_valid = 1'd1;
-        row.pair_i = 3'd0;
-        row.pair_j = 3'd1;
+        row.sram_write = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd1, 3'd0, 3'd0};
+        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd39: begin
+      7'd40: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd4, 3'd4};
@@ -691,11 +647,8 @@ package rls_factored_table_pkg;
         row.fmul_valid = 1'd1;
         row.fmul_op = 2'd3;
         row.fmul_j = 3'd0;
-        row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd1;
-        row.cadd_j = 3'd3;
       end
-      7'd40: begin
+      7'd41: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd5, 3'd5};
@@ -708,11 +661,17 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd0, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd2;
+        row.fmul_j = 3'd2;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd2;
+        row.scale_j = 3'd3;
         row.cadd_valid = 1'd1;
         row.cadd_i = 3'd0;
         row.cadd_j = 3'd3;
       end
-      7'd41: begin
+      7'd42: begin
         row.lane_pass = 3'd2;
         row.lane_valid = {1'd0, 1'd1};
         row.lane_i = {3'd0, 3'd6};
@@ -725,16 +684,20 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd1, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd2;
-        row.fmul_j = 3'd2;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd2;
-        row.scale_j = 3'd3;
+        row.fmul_op = 2'd1;
+        row.fmul_j = 3'd5;
+        row.fadd_valid = 1'd1;
+        row.fadd_j = 3'd5;
+        row.recip_valid = 1'd1;
+        row.recip_j = 3'd4;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd2;
-        row.cadd_j = 3'd4;
+        row.cadd_i = 3'd1;
+        row.cadd_j = 3'd3;
+        row.pair_valid = 1'd1;
+        row.pair_i = 3'd0;
+        row.pair_j = 3'd2;
       end
-      7'd42: begin
+      7'd43: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -747,20 +710,16 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd2, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd1;
-        row.fmul_j = 3'd5;
-        row.fadd_valid = 1'd1;
-        row.fadd_j = 3'd5;
-        row.recip_valid = 1'd1;
-        row.recip_j = 3'd4;
+        row.fmul_op = 2'd3;
+        row.fmul_j = 3'd1;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd3;
+        row.cadd_i = 3'd2;
         row.cadd_j = 3'd4;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd0;
+        row.pair_i = 3'd1;
         row.pair_j = 3'd2;
       end
-      7'd43: begin
+      7'd44: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -772,19 +731,13 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd3, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd3;
-        row.fmul_j = 3'd1;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd4;
-        row.cadd_j = 3'd5;
-        row.pair_valid = 1'd1;
-        row.pair_i = 3'd1;
-        row.pair_j = 3'd2;
+        row.cadd_i = 3'd3;
+        row.cadd_j = 3'd4;
         row.hold_valid = 1'd1;
         row.hold_j = 3'd0;
       end
-      7'd44: begin
+      7'd45: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd2, 3'd2};
@@ -793,16 +746,20 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd0, 1'd0};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
-        row.sram_write = {1'd0, 1'd0, 1'd1};
-        row.sram_half = {1'd0, 1'd0, 1'd1};
-        row.sram_word = {3'd4, 3'd0, 3'd1};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd4, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd2;
+        row.fmul_j = 3'd3;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd2;
+        row.scale_j = 3'd4;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd1;
-        row.cadd_j = 3'd4;
+        row.cadd_i = 3'd4;
+        row.cadd_j = 3'd5;
       end
-      7'd45: begin
+      7'd46: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd3, 3'd3};
@@ -811,35 +768,9 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd0, 1'd0};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
-        row.sram_write = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd0, 1'd1, 1'd1};
-        row.sram_word = {3'd5, 3'd7, 3'd2};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd5, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd1};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd2;
-        row.fmul_j = 3'd3;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd2;
-        row.scale_j = 3'd4;
-        row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd0;
-        row.cadd_j = 3'd4;
-      end
-      7'd46: begin
-        row.lane_pass = 3'd3;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd4, 3'd4};
-        row.lane_j = {3'd1, 3'd0};
-        row.lane_first = {1'd0, 1'd0};
-        row.lane_last = {1'd0, 1'd0};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.sram_read = {1'd1, 1'd0, 1'd0};
-        row.sram_write = {1'd0, 1'd0, 1'd1};
-        row.sram_half = {1'd0, 1'd0, 1'd1};
-        row.sram_word = {3'd6, 3'd0, 3'd0};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd2};
         row.fmul_valid = 1'd1;
         row.fmul_op = 2'd1;
         row.fmul_j = 3'd6;
@@ -848,13 +779,37 @@ package rls_factored_table_pkg;
         row.recip_valid = 1'd1;
         row.recip_j = 3'd5;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd2;
-        row.cadd_j = 3'd5;
+        row.cadd_i = 3'd0;
+        row.cadd_j = 3'd4;
         row.pair_valid = 1'd1;
         row.pair_i = 3'd0;
         row.pair_j = 3'd3;
       end
       7'd47: begin
+        row.lane_pass = 3'd3;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd4, 3'd4};
+        row.lane_j = {3'd1, 3'd0};
+        row.lane_first = {1'd0, 1'd0};
+        row.lane_last = {1'd0, 1'd0};
+        row.lane_rbuf_a = {2'd0, 2'd0};
+        row.sram_read = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd6, 3'd0, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd3;
+        row.fmul_j = 3'd2;
+        row.cadd_valid = 1'd1;
+        row.cadd_i = 3'd1;
+        row.cadd_j = 3'd4;
+        row.pair_valid = 1'd1;
+        row.pair_i = 3'd1;
+        row.pair_j = 3'd3;
+        row.hold_valid = 1'd1;
+        row.hold_j = 3'd1;
+      end
+      7'd48: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd5, 3'd5};
@@ -866,19 +821,14 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd7, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd3;
-        row.fmul_j = 3'd2;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd3;
+        row.cadd_i = 3'd2;
         row.cadd_j = 3'd5;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd1;
+        row.pair_i = 3'd2;
         row.pair_j = 3'd3;
-        row.hold_valid = 1'd1;
-        row.hold_j = 3'd1;
       end
-      7'd48: begin
+      7'd49: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd6, 3'd6};
@@ -890,11 +840,17 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd0, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.pair_valid = 1'd1;
-        row.pair_i = 3'd2;
-        row.pair_j = 3'd3;
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd2;
+        row.fmul_j = 3'd4;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd2;
+        row.scale_j = 3'd5;
+        row.cadd_valid = 1'd1;
+        row.cadd_i = 3'd3;
+        row.cadd_j = 3'd5;
       end
-      7'd49: begin
+      7'd50: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd7, 3'd7};
@@ -907,16 +863,17 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd1, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd2;
-        row.fmul_j = 3'd4;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd2;
-        row.scale_j = 3'd5;
-        row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd1;
-        row.cadd_j = 3'd5;
+        row.fmul_op = 2'd1;
+        row.fmul_j = 3'd7;
+        row.fadd_valid = 1'd1;
+        row.fadd_j = 3'd7;
+        row.recip_valid = 1'd1;
+        row.recip_j = 3'd6;
+        row.pair_valid = 1'd1;
+        row.pair_i = 3'd0;
+        row.pair_j = 3'd4;
       end
-      7'd50: begin
+      7'd51: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -929,20 +886,18 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd2, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd1;
-        row.fmul_j = 3'd7;
-        row.fadd_valid = 1'd1;
-        row.fadd_j = 3'd7;
-        row.recip_valid = 1'd1;
-        row.recip_j = 3'd6;
+        row.fmul_op = 2'd3;
+        row.fmul_j = 3'd3;
         row.cadd_valid = 1'd1;
         row.cadd_i = 3'd0;
         row.cadd_j = 3'd5;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd0;
+        row.pair_i = 3'd1;
         row.pair_j = 3'd4;
+        row.hold_valid = 1'd1;
+        row.hold_j = 3'd2;
       end
-      7'd51: begin
+      7'd52: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -954,19 +909,14 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd3, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd3;
-        row.fmul_j = 3'd3;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd2;
-        row.cadd_j = 3'd6;
+        row.cadd_i = 3'd1;
+        row.cadd_j = 3'd5;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd1;
+        row.pair_i = 3'd2;
         row.pair_j = 3'd4;
-        row.hold_valid = 1'd1;
-        row.hold_j = 3'd2;
       end
-      7'd52: begin
+      7'd53: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd2, 3'd2};
@@ -978,14 +928,20 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd4, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd2;
+        row.fmul_j = 3'd5;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd2;
+        row.scale_j = 3'd6;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd3;
+        row.cadd_i = 3'd2;
         row.cadd_j = 3'd6;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd2;
+        row.pair_i = 3'd3;
         row.pair_j = 3'd4;
       end
-      7'd53: begin
+      7'd54: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd3, 3'd3};
@@ -998,19 +954,18 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd5, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd2;
-        row.fmul_j = 3'd5;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd2;
-        row.scale_j = 3'd6;
+        row.fmul_op = 2'd3;
+        row.fmul_j = 3'd4;
+        row.recip_valid = 1'd1;
+        row.recip_j = 3'd7;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd4;
+        row.cadd_i = 3'd3;
         row.cadd_j = 3'd6;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd3;
-        row.pair_j = 3'd4;
+        row.pair_i = 3'd0;
+        row.pair_j = 3'd5;
       end
-      7'd54: begin
+      7'd55: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd4, 3'd4};
@@ -1022,19 +977,16 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd0, 1'd0, 1'd0};
         row.sram_word = {3'd6, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd3;
-        row.fmul_j = 3'd4;
-        row.recip_valid = 1'd1;
-        row.recip_j = 3'd7;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd1;
+        row.cadd_i = 3'd4;
         row.cadd_j = 3'd6;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd0;
+        row.pair_i = 3'd1;
         row.pair_j = 3'd5;
+        row.hold_valid = 1'd1;
+        row.hold_j = 3'd3;
       end
-      7'd55: begin
+      7'd56: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd5, 3'd5};
@@ -1050,12 +1002,10 @@ package rls_factored_table_pkg;
         row.cadd_i = 3'd0;
         row.cadd_j = 3'd6;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd1;
+        row.pair_i = 3'd2;
         row.pair_j = 3'd5;
-        row.hold_valid = 1'd1;
-        row.hold_j = 3'd3;
       end
-      7'd56: begin
+      7'd57: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd6, 3'd6};
@@ -1067,14 +1017,20 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd2, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd2;
+        row.fmul_j = 3'd6;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd2;
+        row.scale_j = 3'd7;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd5;
+        row.cadd_i = 3'd1;
         row.cadd_j = 3'd6;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd2;
+        row.pair_i = 3'd3;
         row.pair_j = 3'd5;
       end
-      7'd57: begin
+      7'd58: begin
         row.lane_pass = 3'd3;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd7, 3'd7};
@@ -1083,19 +1039,18 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd2;
-        row.fmul_j = 3'd6;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd2;
-        row.scale_j = 3'd7;
+        row.fmul_op = 2'd3;
+        row.fmul_j = 3'd5;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd2;
-        row.cadd_j = 3'd7;
+        row.cadd_i = 3'd5;
+        row.cadd_j = 3'd6;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd3;
-        row.pair_j = 3'd5;
+        row.pair_i = 3'd0;
+        row.pair_j = 3'd6;
+        row.hold_valid = 1'd1;
+        row.hold_j = 3'd4;
       end
-      7'd58: begin
+      7'd59: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd2, 3'd2};
@@ -1108,19 +1063,14 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd3, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd3;
-        row.fmul_j = 3'd5;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd3;
+        row.cadd_i = 3'd2;
         row.cadd_j = 3'd7;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd0;
+        row.pair_i = 3'd1;
         row.pair_j = 3'd6;
-        row.hold_valid = 1'd1;
-        row.hold_j = 3'd4;
       end
-      7'd59: begin
+      7'd60: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd2, 3'd2};
@@ -1130,13 +1080,13 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd0, 2'd0};
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd1;
+        row.cadd_i = 3'd3;
         row.cadd_j = 3'd7;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd1;
+        row.pair_i = 3'd2;
         row.pair_j = 3'd6;
       end
-      7'd60: begin
+      7'd61: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd3, 3'd3};
@@ -1149,14 +1099,20 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd4, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd2;
+        row.fmul_j = 3'd7;
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd3;
+        row.scale_j = 3'd7;
         row.cadd_valid = 1'd1;
         row.cadd_i = 3'd0;
         row.cadd_j = 3'd7;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd2;
+        row.pair_i = 3'd3;
         row.pair_j = 3'd6;
       end
-      7'd61: begin
+      7'd62: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd3, 3'd3};
@@ -1166,39 +1122,10 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd1, 2'd1};
         row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd2;
-        row.fmul_j = 3'd7;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd3;
-        row.scale_j = 3'd7;
-        row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd4;
-        row.cadd_j = 3'd7;
-        row.pair_valid = 1'd1;
-        row.pair_i = 3'd3;
-        row.pair_j = 3'd6;
-      end
-      7'd62: begin
-        row.lane_pass = 3'd5;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd4, 3'd4};
-        row.lane_j = {3'd2, 3'd0};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd0};
-        row.sram_read = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd0, 1'd0};
-        row.sram_word = {3'd5, 3'd0, 3'd0};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.fmul_valid = 1'd1;
         row.fmul_op = 2'd3;
         row.fmul_j = 3'd6;
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd3;
-        row.scale_j = 3'd2;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd5;
+        row.cadd_i = 3'd1;
         row.cadd_j = 3'd7;
         row.pair_valid = 1'd1;
         row.pair_i = 3'd0;
@@ -1210,6 +1137,26 @@ package rls_factored_table_pkg;
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd4, 3'd4};
+        row.lane_j = {3'd2, 3'd0};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd0, 2'd0};
+        row.lane_wbuf_a = {2'd0, 2'd0};
+        row.sram_read = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd5, 3'd0, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.cadd_valid = 1'd1;
+        row.cadd_i = 3'd4;
+        row.cadd_j = 3'd7;
+        row.pair_valid = 1'd1;
+        row.pair_i = 3'd1;
+        row.pair_j = 3'd7;
+      end
+      7'd64: begin
+        row.lane_pass = 3'd5;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd4, 3'd4};
         row.lane_j = {3'd3, 3'd1};
         row.lane_first = {1'd1, 1'd1};
         row.lane_last = {1'd1, 1'd1};
@@ -1217,15 +1164,15 @@ package rls_factored_table_pkg;
         row.lane_wbuf_a = {2'd0, 2'd0};
         row.scale_valid = 1'd1;
         row.scale_op = 2'd3;
-        row.scale_j = 3'd3;
+        row.scale_j = 3'd2;
         row.cadd_valid = 1'd1;
-        row.cadd_i = 3'd6;
+        row.cadd_i = 3'd5;
         row.cadd_j = 3'd7;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd1;
+        row.pair_i = 3'd2;
         row.pair_j = 3'd7;
       end
-      7'd64: begin
+      7'd65: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd5, 3'd5};
@@ -1238,14 +1185,20 @@ package rls_factored_table_pkg;
         row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd6, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.fmul_valid = 1'd1;
+        row.fmul_op = 2'd3;
+        row.fmul_j = 3'd7;
         row.scale_valid = 1'd1;
         row.scale_op = 2'd3;
-        row.scale_j = 3'd1;
+        row.scale_j = 3'd3;
+        row.cadd_valid = 1'd1;
+        row.cadd_i = 3'd6;
+        row.cadd_j = 3'd7;
         row.pair_valid = 1'd1;
-        row.pair_i = 3'd2;
+        row.pair_i = 3'd3;
         row.pair_j = 3'd7;
       end
-      7'd65: begin
+      7'd66: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd5, 3'd5};
@@ -1254,32 +1207,9 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd1, 2'd1};
-        row.fmul_valid = 1'd1;
-        row.fmul_op = 2'd3;
-        row.fmul_j = 3'd7;
         row.scale_valid = 1'd1;
         row.scale_op = 2'd3;
         row.scale_j = 3'd0;
-        row.pair_valid = 1'd1;
-        row.pair_i = 3'd3;
-        row.pair_j = 3'd7;
-      end
-      7'd66: begin
-        row.lane_pass = 3'd5;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd6, 3'd6};
-        row.lane_j = {3'd2, 3'd0};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd0};
-        row.sram_read = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd0, 1'd0};
-        row.sram_word = {3'd7, 3'd0, 3'd0};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.scale_valid = 1'd1;
-        row.scale_op = 2'd3;
-        row.scale_j = 3'd4;
         row.pair_valid = 1'd1;
         row.pair_i = 3'd4;
         row.pair_j = 3'd5;
@@ -1290,14 +1220,18 @@ package rls_factored_table_pkg;
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd6, 3'd6};
-        row.lane_j = {3'd3, 3'd1};
+        row.lane_j = {3'd2, 3'd0};
         row.lane_first = {1'd1, 1'd1};
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd0, 2'd0};
+        row.sram_read = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd7, 3'd0, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.scale_valid = 1'd1;
         row.scale_op = 2'd3;
-        row.scale_j = 3'd5;
+        row.scale_j = 3'd1;
         row.pair_valid = 1'd1;
         row.pair_i = 3'd4;
         row.pair_j = 3'd6;
@@ -1305,19 +1239,15 @@ package rls_factored_table_pkg;
       7'd68: begin
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd7, 3'd7};
-        row.lane_j = {3'd2, 3'd0};
+        row.lane_i = {3'd6, 3'd6};
+        row.lane_j = {3'd3, 3'd1};
         row.lane_first = {1'd1, 1'd1};
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd1, 2'd1};
-        row.sram_read = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd0, 1'd1, 1'd1};
-        row.sram_word = {3'd0, 3'd0, 3'd4};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.lane_wbuf_a = {2'd0, 2'd0};
         row.scale_valid = 1'd1;
         row.scale_op = 2'd3;
-        row.scale_j = 3'd6;
+        row.scale_j = 3'd4;
         row.pair_valid = 1'd1;
         row.pair_i = 3'd4;
         row.pair_j = 3'd7;
@@ -1326,11 +1256,14 @@ package rls_factored_table_pkg;
         row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd7, 3'd7};
-        row.lane_j = {3'd3, 3'd1};
+        row.lane_j = {3'd2, 3'd0};
         row.lane_first = {1'd1, 1'd1};
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd1, 2'd1};
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd3;
+        row.scale_j = 3'd5;
         row.pair_valid = 1'd1;
         row.pair_i = 3'd5;
         row.pair_j = 3'd6;
@@ -1338,27 +1271,95 @@ package rls_factored_table_pkg;
         row.hold_j = 3'd7;
       end
       7'd70: begin
-        row.lane_pass = 3'd4;
+        row.lane_pass = 3'd5;
         row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd0, 3'd0};
-        row.lane_j = {3'd5, 3'd4};
+        row.lane_i = {3'd7, 3'd7};
+        row.lane_j = {3'd3, 3'd1};
         row.lane_first = {1'd1, 1'd1};
         row.lane_last = {1'd1, 1'd1};
         row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_rbuf_b = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_b = {2'd0, 2'd0};
-        row.sram_read = {1'd0, 1'd1, 1'd1};
-        row.sram_write = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
-        row.sram_word = {3'd2, 3'd1, 3'd6};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
+        row.lane_wbuf_a = {2'd1, 2'd1};
+        row.scale_valid = 1'd1;
+        row.scale_op = 2'd3;
+        row.scale_j = 3'd6;
         row.pair_valid = 1'd1;
         row.pair_i = 3'd5;
         row.pair_j = 3'd7;
       end
       7'd71: begin
+        row.sram_write = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd2, 3'd0, 3'd0};
+        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
+        row.pair_valid = 1'd1;
+        row.pair_i = 3'd6;
+        row.pair_j = 3'd7;
+      end
+      7'd72: begin
+        row.sram_read = {1'd0, 1'd0, 1'd1};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd0, 3'd2};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.es_valid = 1'd1;
+      end
+      7'd73: begin
+        row.sram_read = {1'd0, 1'd0, 1'd1};
+        row.sram_write = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd3, 3'd0, 3'd1};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd1};
+        row.sram_wbuf = {2'd1, 2'd0, 2'd0};
+      end
+      7'd75: begin
+        row.lane_pass = 3'd4;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd0, 3'd0};
+        row.lane_j = {3'd3, 3'd2};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd1, 2'd1};
+        row.lane_rbuf_b = {2'd0, 2'd0};
+        row.lane_wbuf_a = {2'd0, 2'd0};
+        row.lane_wbuf_b = {2'd1, 2'd1};
+        row.sram_read = {1'd0, 1'd1, 1'd1};
+        row.sram_write = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd4, 3'd0, 3'd4};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
+        row.wexp_valid = 1'd1;
+      end
+      7'd76: begin
+        row.lane_pass = 3'd4;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd1, 3'd1};
+        row.lane_j = {3'd3, 3'd2};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd1, 2'd1};
+        row.lane_rbuf_b = {2'd0, 2'd0};
+        row.lane_wbuf_a = {2'd0, 2'd0};
+        row.lane_wbuf_b = {2'd1, 2'd1};
+      end
+      7'd77: begin
+        row.lane_pass = 3'd4;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd0, 3'd0};
+        row.lane_j = {3'd5, 3'd4};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd0, 2'd0};
+        row.lane_rbuf_b = {2'd0, 2'd0};
+        row.lane_wbuf_a = {2'd0, 2'd0};
+        row.lane_wbuf_b = {2'd2, 2'd2};
+        row.sram_read = {1'd0, 1'd1, 1'd1};
+        row.sram_write = {1'd1, 1'd0, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd5, 3'd1, 3'd6};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_wbuf = {2'd1, 2'd0, 2'd0};
+      end
+      7'd78: begin
         row.lane_pass = 3'd4;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -1368,12 +1369,9 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_b = {2'd0, 2'd0};
-        row.pair_valid = 1'd1;
-        row.pair_i = 3'd6;
-        row.pair_j = 3'd7;
+        row.lane_wbuf_b = {2'd2, 2'd2};
       end
-      7'd72: begin
+      7'd79: begin
         row.lane_pass = 3'd4;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -1383,16 +1381,15 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd1, 2'd1};
-        row.lane_wbuf_b = {2'd1, 2'd1};
+        row.lane_wbuf_b = {2'd0, 2'd0};
         row.sram_read = {1'd0, 1'd1, 1'd1};
         row.sram_write = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
-        row.sram_word = {3'd3, 3'd2, 3'd5};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd6, 3'd2, 3'd5};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd1, 2'd0, 2'd0};
-        row.es_valid = 1'd1;
+        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd73: begin
+      7'd80: begin
         row.lane_pass = 3'd4;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -1402,10 +1399,9 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd1, 2'd1};
-        row.lane_wbuf_b = {2'd1, 2'd1};
-        row.wexp_valid = 1'd1;
+        row.lane_wbuf_b = {2'd0, 2'd0};
       end
-      7'd74: begin
+      7'd81: begin
         row.lane_pass = 3'd4;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd2, 3'd2};
@@ -1415,49 +1411,48 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_b = {2'd0, 2'd0};
+        row.lane_wbuf_b = {2'd1, 2'd1};
         row.sram_read = {1'd0, 1'd1, 1'd1};
         row.sram_write = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
-        row.sram_word = {3'd4, 3'd3, 3'd7};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
-      end
-      7'd75: begin
-        row.lane_pass = 3'd4;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd3, 3'd3};
-        row.lane_j = {3'd5, 3'd4};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_rbuf_b = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_b = {2'd0, 2'd0};
-        row.sram_read = {1'd0, 1'd1, 1'd0};
-        row.sram_half = {1'd0, 1'd1, 1'd0};
-        row.sram_word = {3'd0, 3'd6, 3'd0};
-        row.sram_rbuf = {2'd0, 2'd1, 2'd0};
-      end
-      7'd76: begin
-        row.lane_pass = 3'd4;
-        row.lane_valid = {1'd1, 1'd1};
-        row.lane_i = {3'd2, 3'd2};
-        row.lane_j = {3'd7, 3'd6};
-        row.lane_first = {1'd1, 1'd1};
-        row.lane_last = {1'd1, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_rbuf_b = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd1, 2'd1};
-        row.lane_wbuf_b = {2'd1, 2'd1};
-        row.sram_read = {1'd0, 1'd1, 1'd0};
-        row.sram_write = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd1, 1'd0};
-        row.sram_word = {3'd5, 3'd5, 3'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd7, 3'd3, 3'd7};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.sram_wbuf = {2'd1, 2'd0, 2'd0};
       end
-      7'd77: begin
+      7'd82: begin
+        row.lane_pass = 3'd4;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd3, 3'd3};
+        row.lane_j = {3'd5, 3'd4};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd0, 2'd0};
+        row.lane_rbuf_b = {2'd0, 2'd0};
+        row.lane_wbuf_a = {2'd0, 2'd0};
+        row.lane_wbuf_b = {2'd1, 2'd1};
+        row.sram_read = {1'd0, 1'd1, 1'd0};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd6, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd1, 2'd0};
+        row.config_write = 1'd1;
+      end
+      7'd83: begin
+        row.lane_pass = 3'd4;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd2, 3'd2};
+        row.lane_j = {3'd7, 3'd6};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd0, 2'd0};
+        row.lane_rbuf_b = {2'd0, 2'd0};
+        row.lane_wbuf_a = {2'd1, 2'd1};
+        row.lane_wbuf_b = {2'd0, 2'd0};
+        row.sram_read = {1'd0, 1'd1, 1'd0};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd5, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+      end
+      7'd84: begin
         row.lane_pass = 3'd4;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd3, 3'd3};
@@ -1467,9 +1462,13 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.lane_rbuf_b = {2'd0, 2'd0};
         row.lane_wbuf_a = {2'd1, 2'd1};
-        row.lane_wbuf_b = {2'd1, 2'd1};
+        row.lane_wbuf_b = {2'd0, 2'd0};
+        row.sram_read = {1'd0, 1'd0, 1'd1};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd0, 3'd3};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd78: begin
+      7'd85: begin
         row.lane_pass = 3'd4;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd4, 3'd4};
@@ -1480,14 +1479,12 @@ package rls_factored_table_pkg;
         row.lane_rbuf_b = {2'd1, 2'd1};
         row.lane_wbuf_a = {2'd0, 2'd0};
         row.lane_wbuf_b = {2'd2, 2'd2};
-        row.sram_read = {1'd0, 1'd0, 1'd1};
-        row.sram_write = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd0, 1'd1};
-        row.sram_word = {3'd6, 3'd0, 3'd3};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_read = {1'd0, 1'd1, 1'd1};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd7, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd1};
       end
-      7'd79: begin
+      7'd86: begin
         row.lane_pass = 3'd4;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd5, 3'd5};
@@ -1498,32 +1495,44 @@ package rls_factored_table_pkg;
         row.lane_rbuf_b = {2'd1, 2'd1};
         row.lane_wbuf_a = {2'd0, 2'd0};
         row.lane_wbuf_b = {2'd2, 2'd2};
-        row.sram_read = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd0, 1'd0};
-        row.sram_word = {3'd0, 3'd0, 3'd0};
-        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_read = {1'd0, 1'd1, 1'd0};
+        row.sram_half = {1'd0, 1'd0, 1'd0};
+        row.sram_word = {3'd0, 3'd4, 3'd0};
+        row.sram_rbuf = {2'd0, 2'd1, 2'd0};
       end
-      7'd80: begin
+      7'd87: begin
         row.lane_pass = 3'd4;
-        row.lane_valid = {1'd0, 1'd1};
-        row.lane_i = {3'd0, 3'd2};
-        row.lane_j = {3'd0, 3'd3};
-        row.lane_first = {1'd0, 1'd1};
-        row.lane_last = {1'd0, 1'd1};
-        row.lane_rbuf_a = {2'd0, 2'd0};
-        row.lane_wbuf_a = {2'd0, 2'd0};
-        row.sram_write = {1'd1, 1'd0, 1'd0};
-        row.sram_half = {1'd1, 1'd0, 1'd0};
-        row.sram_word = {3'd7, 3'd0, 3'd0};
-        row.sram_wbuf = {2'd1, 2'd0, 2'd0};
-      end
-      7'd81: begin
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd2, 3'd0};
+        row.lane_j = {3'd3, 3'd1};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd0, 2'd1};
+        row.lane_wbuf_a = {2'd1, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
+        row.sram_write = {1'd0, 1'd0, 1'd1};
         row.sram_half = {1'd1, 1'd0, 1'd0};
-        row.sram_word = {3'd1, 3'd0, 3'd0};
+        row.sram_word = {3'd0, 3'd0, 3'd1};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd82: begin
+      7'd88: begin
+        row.lane_pass = 3'd4;
+        row.lane_valid = {1'd1, 1'd1};
+        row.lane_i = {3'd6, 3'd4};
+        row.lane_j = {3'd7, 3'd5};
+        row.lane_first = {1'd1, 1'd1};
+        row.lane_last = {1'd1, 1'd1};
+        row.lane_rbuf_a = {2'd0, 2'd1};
+        row.lane_wbuf_a = {2'd1, 2'd0};
+        row.sram_read = {1'd1, 1'd0, 1'd0};
+        row.sram_write = {1'd0, 1'd0, 1'd1};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd1, 3'd0, 3'd2};
+        row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_wbuf = {2'd0, 2'd0, 2'd1};
+      end
+      7'd89: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -1533,12 +1542,12 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
         row.sram_write = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd2, 3'd0, 3'd4};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_wbuf = {2'd0, 2'd0, 2'd2};
       end
-      7'd83: begin
+      7'd90: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -1551,7 +1560,7 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd3, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd84: begin
+      7'd91: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd2, 3'd2};
@@ -1561,12 +1570,12 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
         row.sram_write = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd4, 3'd1, 3'd6};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd1, 2'd1};
+        row.sram_wbuf = {2'd0, 2'd1, 2'd0};
       end
-      7'd85: begin
+      7'd92: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd3, 3'd3};
@@ -1579,7 +1588,7 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd5, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd86: begin
+      7'd93: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd4, 3'd4};
@@ -1589,12 +1598,12 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
         row.sram_write = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd6, 3'd2, 3'd5};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_wbuf = {2'd0, 2'd0, 2'd1};
       end
-      7'd87: begin
+      7'd94: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd5, 3'd5};
@@ -1607,7 +1616,7 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd7, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd88: begin
+      7'd95: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd6, 3'd6};
@@ -1617,12 +1626,12 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
         row.sram_write = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd0, 3'd3, 3'd7};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.sram_wbuf = {2'd0, 2'd1, 2'd1};
+        row.sram_wbuf = {2'd0, 2'd1, 2'd0};
       end
-      7'd89: begin
+      7'd96: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd7, 3'd7};
@@ -1635,7 +1644,7 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd1, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd90: begin
+      7'd97: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd0, 3'd0};
@@ -1645,12 +1654,12 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
         row.sram_write = {1'd0, 1'd1, 1'd0};
-        row.sram_half = {1'd1, 1'd1, 1'd0};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
         row.sram_word = {3'd2, 3'd5, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.sram_wbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd91: begin
+      7'd98: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd1, 3'd1};
@@ -1660,12 +1669,12 @@ package rls_factored_table_pkg;
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
         row.sram_write = {1'd0, 1'd1, 1'd1};
-        row.sram_half = {1'd1, 1'd1, 1'd1};
-        row.sram_word = {3'd3, 3'd6, 3'd3};
+        row.sram_half = {1'd1, 1'd0, 1'd0};
+        row.sram_word = {3'd3, 3'd6, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
         row.sram_wbuf = {2'd0, 2'd2, 2'd0};
       end
-      7'd92: begin
+      7'd99: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd2, 3'd2};
@@ -1674,12 +1683,13 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd0, 1'd0};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
+        row.sram_write = {1'd0, 1'd1, 1'd1};
         row.sram_half = {1'd1, 1'd0, 1'd0};
-        row.sram_word = {3'd4, 3'd0, 3'd0};
+        row.sram_word = {3'd4, 3'd4, 3'd3};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
-        row.config_write = 1'd1;
+        row.sram_wbuf = {2'd0, 2'd0, 2'd1};
       end
-      7'd93: begin
+      7'd100: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd3, 3'd3};
@@ -1688,11 +1698,13 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd0, 1'd0};
         row.lane_rbuf_a = {2'd0, 2'd0};
         row.sram_read = {1'd1, 1'd0, 1'd0};
+        row.sram_write = {1'd0, 1'd1, 1'd0};
         row.sram_half = {1'd1, 1'd0, 1'd0};
-        row.sram_word = {3'd5, 3'd0, 3'd0};
+        row.sram_word = {3'd5, 3'd7, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
+        row.sram_wbuf = {2'd0, 2'd1, 2'd0};
       end
-      7'd94: begin
+      7'd101: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd4, 3'd4};
@@ -1705,7 +1717,7 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd6, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd95: begin
+      7'd102: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd5, 3'd5};
@@ -1718,7 +1730,7 @@ package rls_factored_table_pkg;
         row.sram_word = {3'd7, 3'd0, 3'd0};
         row.sram_rbuf = {2'd0, 2'd0, 2'd0};
       end
-      7'd96: begin
+      7'd103: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd6, 3'd6};
@@ -1727,7 +1739,7 @@ package rls_factored_table_pkg;
         row.lane_last = {1'd0, 1'd0};
         row.lane_rbuf_a = {2'd0, 2'd0};
       end
-      7'd97: begin
+      7'd104: begin
         row.lane_pass = 3'd6;
         row.lane_valid = {1'd1, 1'd1};
         row.lane_i = {3'd7, 3'd7};

@@ -9,16 +9,37 @@ Run record: area of the slice on the factored update
 1 Result
 ========
 
-The slice on the factored update synthesizes to 155,285 cells, against the
+The slice on the factored update synthesizes to 123,689 cells, against the
 specification's estimate of 26,000 and ceiling of 52,000 cells a slice, and
 against the sign-off command's size bar of 1.5 times the ceiling (78,000).
-The slice before the change had 56,964 cells by the same count (run s10).
-The figure comes from the flow's own synthesis, ``make slice-synth`` at
-commit 6b6b91c (``cells after synthesis: 155285``,
-``build/rls_slice/synth/stat.rpt``), at 1000 ps on the slow corner. Its cell
-area is 19,185 um2 without the three SRAMs (23,313 um2 with them). At the
-commit that first brought the engine into the slice, with array reads for
-the value selects, it was 167,671 cells.
+The slice before the factored update had 56,964 cells by the same count
+(run s10). Every figure below comes from the flow's own synthesis,
+``make slice-synth`` (``cells after synthesis``, and the local counts of
+``build/rls_slice/synth/stat.rpt``), at 1000 ps on the slow corner.
+
+The changes below took the slice from 155,285 cells (commit 84c00ed)
+to 123,689. Each left the results bit for bit the same: the engine, lane,
+float unit and scalar benches pass, and so do the slice and top testbenches
+at every revision.
+
+==========================================================  ========  ==========
+Change                                                      Slice     Difference
+==========================================================  ========  ==========
+commit 84c00ed (one-hot value selects)                      155,285   --
+U' and D' written in ph1, so taps, g and d' are held for    143,923   -11,362
+one slot (frame of 106 cycles, was 99)
+lane products by three Booth multipliers, shared aligner    and       --
+shifters, accumulator behind its own clock gate; float      below
+units with shorter shifts and single negations
+every engine register entry behind its own clock gate       123,689   -20,234
+(``rls_value_register``), with the two changes above
+==========================================================  ========  ==========
+
+The middle row was not synthesized on its own. A synthesis of the float
+unit changes alone on commit bba99bc gave 153,300 cells, and one of the
+first lane change with the float units gave 148,073. The count of one
+module moves by a few hundred cells from run to run when its neighbours
+change, so the differences are good to about 1%.
 
 No layout run of this slice has been made. The size check of the sign-off
 command would fail on it at every level and revision.
@@ -26,71 +47,72 @@ command would fail on it at every level and revision.
 2 Where the cells are
 =====================
 
-The table below gives the cells of each module, from the same report. The
-engine's own logic holds its value registers, their selects and the
-control table.
+The table below gives the cells of each module, from the same report, for
+the slice of 123,689 cells.
 
 ==============================  ======  =============================================
 Module                          Cells   Content
 ==============================  ======  =============================================
-rls_factored_engine (own)       83,877  12,724 flops of values, buffers, stages and
-                                        registered one-hot selects, the selects
-                                        themselves, control table
-rls_update_lane (2)             30,698  complex multiply, two aligners, accumulator,
-                                        rounding
-rls_cfloat_norm (4)             6,480   normalizers of the lanes and of the U entries
-rls_cfloat_scale                6,768   scaler and energy
-rls_recip_pipeline              5,135   reciprocal, one operand a cycle
+rls_factored_engine (own)       43,736  selects of the value registers, read and
+                                        write words, lane issue stages, control
+                                        table, scalar operand registers
+rls_value_register (226)        17,216  value registers with their clock gates:
+                                        8,600 bits of f, v, t, taps, partial gains,
+                                        g, k, e, y, the scalars of the chain, d',
+                                        D, read and write words
+rls_update_lane (2)             23,634  three Booth multipliers, four aligners,
+                                        accumulator, rounding
+rls_cfloat_norm (4)             5,292   normalizers of the lanes and of the U
+                                        entries
+rls_cfloat_scale                6,389   scaler and energy
+rls_recip_pipeline              4,978   reciprocal, one operand a cycle
 rls_scalar_unit                 3,093   fmul, fadd, d' select, es' and wexp'
-rls_cfloat_add                  2,318   floating adder of the partial gains
+rls_cfloat_add                  2,073   floating adder of the partial gains
 rls_config_bank                 7,856   32 configuration words
 rls_input_queue                 5,891   three dispatch entries
-rls_sequencer, result, slice    3,076   frames, retire, result stage, memory select
+rls_sequencer, result, slice    2,982   frames, retire, result stage, memory select
+other clock gates               549     clock gates of the units
 ==============================  ======  =============================================
 
-The value registers are the cost that the update itself brings. The engine
-holds, for each of its two slots, the 28 taps of the partial gains, g, k, e
-and d' (the state that ph1 hands to ph2), and for the ph1 slot f, v, t and
-the scalar chain. A probe of the engine after coarse synthesis (Yosys
-``synth -run :fine``, then ``memory_map``) counted about 39,000 two-input
-selects, of which the taps alone take 13,500 (56 entries of 43 bits, four
-read ports and two write ports). ABC maps a select to about two cells.
+3 What remains
+==============
 
-3 What would reduce it
-======================
+Two changes were measured and dropped earlier: the flow's ABC area script
+in place of its speed script (163,239 cells at commit 6b6b91c, 7,954 more)
+and array reads for the value selects (167,671 cells at commit 0494a2e).
+Three more were judged from the frame table and not built.
 
-Four changes were measured or estimated. None brings the slice near the
-ceiling.
+* W' in ph1 as well, so that k and e are held for one slot. The frame
+  table then needs 118 cycles, and the update 119 against the limit of
+  120, for about 500 register bits.
+* Products t held in as many registers as are live at once. The frame
+  table keeps at most 13 of the 28 alive, for about 650 register bits.
+* The write registers of the weights SRAM cut from three words to two,
+  the most that the frame table holds at once.
 
-* Selects written as one-hot AND-OR terms instead of array reads. On a
-  register file of 56 entries of 43 bits with three read ports, a scratch
-  synthesis gave 12,212 cells against 18,193 for the array form, 33% less.
-  Commit 6b6b91c did this for the taps, t, g, k, e and v, with the one-hot
-  selects registered a cycle ahead, and took the slice from 167,671 to
-  155,285 cells.
-* The flow's ABC area script in place of its speed script. A scratch
-  synthesis of commit 6b6b91c with only that setting changed gave 163,239
-  cells, 7,954 more than the speed script: the area script lowers cell area,
-  not the count, so it is no remedy.
-* Taps formed again in ph2 instead of held. This removes the tap registers
-  and their selects (about 2,400 flops and 13,500 selects) and adds 28 lane
-  issues and 28 floating adds to ph2. The frame table was not run with it.
-  The estimated frame is 113 cycles.
-* Pair exponents kept as a maximum per column, which removes one read port
-  of the taps and of g.
-
-With all three, the engine's own logic would still hold about 9,000 flops.
-The arithmetic units (the two lanes, the normalizers, the scaler, the
-reciprocal, the scalar unit and the floating adder) take 54,166 cells, and
-the queue, configuration bank, sequencer and result stage 16,800. With the
-flops these come to about 80,000 cells before any select, so the slice
-cannot meet the sign-off bar with two lanes. Two lanes are
-needed for 181 lane issues within the 120-cycle update. The factored update
-therefore does not fit the cell budget of the specification at its stated
-throughput.
+Together these would save a few thousand cells. The arithmetic units (the
+two lanes, the normalizers, the scaler, the reciprocal, the scalar unit and
+the floating adder) take 45,459 cells, and the configuration bank, queue,
+sequencer and result stage 16,729, so about 15,300 cells are left for the
+engine's registers, selects and control under the bar of 78,000. The value
+registers alone take 17,216. The update's vectors are complex floats of 43
+bits (two 16-bit parts, a 10-bit exponent and a zero flag), and two lanes
+at one issue a cycle need them all held in flops, because the three SRAMs
+of the slice are full with U, D and W of 32 states. The factored update as
+the numerics document defines it therefore does not fit the bar with two
+lanes, and still less the ceiling of 52,000. A smaller slice needs fewer or
+narrower held values, for example vectors with one exponent each in place
+of one an entry, which is a change of the numerics and of the reference
+model, not of the RTL alone.
 
 4 Placement
 ===========
+
+The runs below were made on the slice of 155,285 and 167,671 cells. For
+the slice of 123,689 cells the CI's floorplan check found 34.0% in that
+outline at global placement (17,189 um2 of cells over 50,520 um2), so the
+outline became 192 x 234.9 um, which is 43% by the same count. That slice
+has not been placed beyond the CI's global placement.
 
 The flow's stages through placement were run on the slice with the outline
 192 x 290.52 um (``make slice-place``, 8 threads). The
@@ -123,5 +145,9 @@ was read.
 5 Not checked
 =============
 
-No clock tree, routing, power or sign-off of this slice was run. The
-estimates of section 3 other than the one-hot selects were not synthesized.
+No clock tree, routing, power or sign-off of this slice was run, and the
+slice of 123,689 cells was not placed. Its synthesized timing was not read
+in full: a synthesis of the float unit changes alone showed its worst
+register path, into the scalar unit, at -48.5 ps with ideal clocks and no
+wires (+8.9 ps before), through engine logic whose RTL those changes did
+not touch. The three changes of section 3 were not built.

@@ -72,3 +72,14 @@ reciprocal, vector file and memory port were replaced by the update engine
 and its units, and the ECO patches were rebased on the new sequencer. The
 top's files are unchanged. No layout of the changed slice exists
 (runs/engine_area.rst).
+
+The manifest was written again for a change of the slice's size, which
+misses the specification's ceiling and the sign-off size bar. The U' pass
+moved into ph1 (``rls_factored_engine.sv`` and its generated control
+table), every register entry of the update engine got a clock gate of its
+own (the new ``rls_value_register.sv``), and the lanes, normalizers,
+scaler, floating adder, reciprocal and the shared functions of
+``rls_cfloat_pkg.sv`` were rewritten for fewer cells with the same results
+bit for bit. The slice went from 155,285 to 123,689 synthesized cells
+(runs/engine_area.rst). Every unit bench, both testbenches at every
+revision and the coverage and mutant checks pass on the changed RTL.

@@ -301,3 +301,56 @@ that the storage can hold a state that tracks over the whole range. The
 bit-exact factored update, its frame table and the RTL were not changed to
 this split; the U' and W' passes, the storage words and the lane operands
 would all change with it.
+
+7 Bit-exact probes of the storage widths
+========================================
+
+The bit-exact factored update was then run with U and W at other widths,
+to size the split of section 6 before it is built. The runs used scratch
+copies of ``model/rls_factored.py`` and ``model/rls_numerics.py`` at commit
+bba99bc, outside the tree, with the widths as parameters. U held in B-bit
+parts under es puts its largest part at bit B - 2 after each update, and W
+in 16 + X bits keeps its rounded high 16 bits for the e and y passes, as a
+split across the weights SRAM and the P SRAMs would. Each run is two seeds
+of three cases of the study (``factored_study.run``), with the figures of
+the worse seed in LSB rms.
+
+============================  ================  ===========  ===========
+Storage and arithmetic        g_16384_a50_n012  x_16384_a75  x_32768_a50
+============================  ================  ===========  ===========
+U 32, W 16 (the tree)         11.9 (16 seeds)   18.4         37.0
+U 16, W 24                    23.8 missed       36.6         14.0
+U 18, W 24                    12.1              19.2         13.4
+U 20, W 24                    11.8              17.8         13.4
+U 24, W 24                    11.0              17.5         13.5
+U 24, W 30                    11.4              17.4         13.4
+U 16, W 30                    23.9 missed       37.6         14.0
+U 24, W 24, rounded scalars   11.1              16.6         8.4
+U 20, W 24, rounded scalars   11.0              17.6         8.4
+============================  ================  ===========  ===========
+
+The figures of the tree's row come from section 5 (8 or 16 seeds). The
+rounded scalars round fmul, fadd and the reciprocal's Newton step to
+nearest instead of truncating them.
+
+The findings are the following.
+
+* U in 16-bit parts misses inside the operating range at lambda 16384
+  (peaks of 269 to 330 LSB), because the bit-exact update keeps one bit of
+  headroom below the largest part and the U' bound of step 8 often sets es'
+  higher still. The held form of section 6 normalizes U fully after each
+  update and does not show this. U needs 18 bits or more.
+* W in 24-bit parts takes the long run at lambda 32768 from 37.0 to 13.4
+  LSB rms, and 30 bits give nothing more.
+* No storage width mends A 0.75 at lambda 16384 in the bit-exact update.
+  The figure stays at 16.6 to 19.2 LSB rms against the held form's 9.7, so
+  the 16-bit mantissas of the update's own vectors set it there.
+* Truncation in fmul, fadd and the reciprocal biases D downward by about
+  2^-14 of its value a SAMPLE. At lambda 32768 nothing forgets the bias,
+  and rounding these steps takes the long run from 13.4 to 8.4 LSB rms.
+
+A split that the P SRAMs can hold beside D is U in 20-bit parts (4 low bits
+a part, 28 bytes) with W in 24-bit parts (8 low bits a part, 64 bytes), in
+the 112 bytes of the six lower blocks and the free slot of each diagonal
+block. It would meet the long runs at lambda 32768 and leave the full-scale
+amplitudes at lambda 16384 outside the range. It was not built.

@@ -9,8 +9,9 @@ Refresh by request order
 1 Runs
 ======
 
-The top testbench was run on the RTL of commit 4888e28 (the slice on the
-factored update, revision A, the project's behavioural SRAM models) with
+The top testbench was run on the RTL with the U' pass in the ph1 half of
+the slice's frame (frame of 106 cycles; revision A, the project's
+behavioural SRAM models) with
 Verilator 5.046, core_clk at 1.0 ns, srs_clk at 1.25 ns and pred_tready
 high, by the command below.
 
@@ -37,10 +38,10 @@ refresh figure. All 88 runs ended with BENCH PASS. The summary lines were:
 
 .. code-block:: text
 
-   workload ascending, 40 seeds: round 0 3337 to 3339, steady rounds 3200 to 3200
-   workload random, 40 seeds: round 0 4471 to 5807, steady rounds 4098 to 5516
-   workload slice, 4 seeds: round 0 12381 to 12381, steady rounds 12072 to 12072
-   one_state ascending, 4 seeds: round 0 230 to 230, steady rounds 200 to 200
+   workload ascending, 40 seeds: round 0 3568 to 3570, steady rounds 3424 to 3424
+   workload random, 40 seeds: round 0 4779 to 6199, steady rounds 4378 to 5894
+   workload slice, 4 seeds: round 0 13242 to 13242, steady rounds 12912 to 12912
+   one_state ascending, 4 seeds: round 0 244 to 244, steady rounds 214 to 214
    ORDER RUNS DONE
 
 2 Figures
@@ -51,18 +52,18 @@ The figures of each order are given below in core cycles.
 =========  ===========  ==========  ================  ===============================
 Order      Seeds        Round 0     Steady rounds     Rounds 1 to 5
 =========  ===========  ==========  ================  ===============================
-ascending  1 to 40      3,337 (29)  3,200             3,200 each
-                        3,338 (9)
-                        3,339 (2)
-random     1 to 8       --          4,583 to 5,330
-random     1 to 40      4,471 to    4,098 to 5,516    round 1 4,340 to 5,422
-                        5,807       (mean 4,830)
-by slice   1 to 4       12,381      12,072            12,072 each
-one state  1 to 4       230         200               200 each (rounds 1 to 23)
+ascending  1 to 40      3,568 (29)  3,424             3,424 each
+                        3,569 (9)
+                        3,570 (2)
+random     1 to 8       --          4,898 to 5,694
+random     1 to 40      4,779 to    4,378 to 5,894    round 1 4,641 to 5,793
+                        6,199       (mean 5,161)
+by slice   1 to 4       13,242      12,912            12,912 each
+one state  1 to 4       244         214               214 each (rounds 1 to 23)
 =========  ===========  ==========  ================  ===============================
 
-Every figure follows from the slice's frame of 100 cycles: a steady round in
-ascending order is 32 x 100 cycles, operations of one state alone take two
+Every figure follows from the slice's frame of 106 cycles and its start
+cycle: a steady round in ascending order is 32 x 107 cycles, operations of one state alone take two
 frames each, and a round grouped by slice keeps one slice busy at a time.
 The specification, section 10, gives these figures.
 

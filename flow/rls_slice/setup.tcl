@@ -29,7 +29,7 @@ set synth(dont_use)       {DFFHQx4*}
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set floorplan(die_um)         {192.0 290.52}
+set floorplan(die_um)         {192.0 234.9}
 set floorplan(core_margin_um) 1.08
 set floorplan(halo_um)        1.0
 set floorplan(pin_rows_um)    10.0

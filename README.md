@@ -9,7 +9,7 @@ AXI4-Stream at 800 MHz, and predictions leave on a second 128-bit stream at the
 dispatcher, return chain and output unit with three 64x256 SRAMs, and four
 hardened `rls_slice` instances of 32 states each, with three 256x128 SRAMs and
 two complex multiply-accumulate lanes per slice. Each slice holds P of every
-state in factored form, P = U D U^H, and updates it in a frame of 100 cycles.
+state in factored form, P = U D U^H, and updates it in a frame of 107 cycles.
 The process is ASAP7.
 
 ![Routed slice, run s10](runs/s10_final.png)
@@ -21,15 +21,17 @@ Release 1.0 has not been made. Where each level stands, newest first:
 - The slice's update arithmetic is now the factored update (numerics
   document, sections 3 and 6; slice schedule document): the reference model,
   the slice RTL of the base and of revisions B and C, the ECO patches and the
-  documents were changed together. The slice and top testbenches pass at
+  documents were changed together. The U' pass and the D' writes run in
+  the first half of the frame, and every register entry of the update
+  engine has a clock gate of its own. The slice and top testbenches pass at
   every level and revision, bit for bit, and the top's tracking runs of
   lambda 16384 and 27853, 31 dB SNR, 300 zero samples, a silent
   coefficient and a case inside the range meet the limits of numerics
   section 6. No layout run of this
-  RTL exists. Its slice synthesizes to 155,285 cells, against the
+  RTL exists. Its slice synthesizes to 123,689 cells, against the
   specification's ceiling of 52,000 and the sign-off command's size bar of
-  78,000, and the engine's value registers take most of the increase
-  (runs/engine_area.rst). The slice outline was grown to 192 x 290.52 um so
+  78,000, and the engine's value registers and their selects take most of
+  the increase (runs/engine_area.rst). The slice outline was grown to 192 x 234.9 um so
   that the flow's checks through placement run; the top's floorplan has not
   been changed for it. Every run below is of the RTL before this change
   (commit 2a63c7b).
@@ -119,9 +121,9 @@ factored update; the RTL now in the tree has no layout yet.
 | Core clock at SS, 0.63 V, 100 C | 1.0 ns | slice WNS +6.0 ps; top WNS +58.0 ps; flat timing of both levels +6.3 ps | s10 sign-off, t13 sign-off and flat timing |
 | Hold, every mode and corner | no violation | slice +5.1 ps; top +11.1 ps; flat timing of both levels +5.0 ps at FF | s10 sign-off, t13 sign-off and flat timing |
 | SRS ingest clock | 1.25 ns | top WNS +430 ps at SS | t02 sign-off |
-| Update cycles per slice | at most 120 | 100 | slice testbench, workload run (`FIGURE update_cycles 100`) |
-| Refresh of 128 states | at most 3,900 cycles | 3,200 | top testbench, workload run (`FIGURE refresh_cycles 3200`) |
-| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 155,285 after synthesis, missed (the RTL before the factored update: 56,964, run s10) | runs/engine_area.rst |
+| Update cycles per slice | at most 120 | 107 | slice testbench, workload run (`FIGURE update_cycles 107`) |
+| Refresh of 128 states | at most 3,900 cycles | 3,424 | top testbench, workload run (`FIGURE refresh_cycles 3424`) |
+| Cells per slice (estimate 26,000, ceiling 52,000) | about 26,000 | 123,689 after synthesis, missed (the RTL before the factored update: 56,964, run s10) | runs/engine_area.rst |
 | Cells of the top alone (estimate 12,000, ceiling 24,000) | about 12,000 | 19,408 after synthesis, 32,519 routed | t12, t13 |
 | SLVT share | at most 28% | slice 17.5%; top with its slices 17.9% | s10, t13 (checks/vt_share.py) |
 | Slice utilization, routed | 46% +- 2 | 46.2% (140 x 168.48 um; 45.7% at the route stage) | s08, s10 |
@@ -289,12 +291,15 @@ Open:
   stage, the top's stages through its clock tree, and the top's patch and
   final stages from one routed repair database);
 - the cell budget and layout of the slice on the factored update: it
-  synthesizes to 155,285 cells against the ceiling of 52,000 and the
+  synthesizes to 123,689 cells against the ceiling of 52,000 and the
   sign-off size bar of 78,000 (runs/engine_area.rst), so no level can be
-  SIGNOFF PASS on it as it stands. The record estimates that the arithmetic
-  units, the configuration bank, the queue and the value flops alone come
-  to about 80,000 cells with two lanes. Neither level has been laid out on
-  it, and the top's floorplan still assumes the 140 x 168.48 um slice;
+  SIGNOFF PASS on it as it stands. The arithmetic units, the configuration
+  bank, the queue and the sequencer take 62,737 of them, which leaves about
+  15,300 cells under the bar for the engine's value registers (17,216 now),
+  selects and control. The record concludes that the numerics of the
+  update must hold fewer or narrower values to fit. Neither level has been
+  laid out on it, and the top's floorplan still assumes the 140 x 168.48
+  um slice;
 - the operating range of the factored update (numerics document, section
   6): with coefficient amplitudes of 0.75 to 0.9 of full scale it misses at
   lambda 16384 and 32768 (up to 36.1 LSB rms), where W's 16-bit parts set
@@ -304,8 +309,12 @@ Open:
   a reset or RESET_MATRIX (`model/factored_study.py --limits`). A held-form
   probe with U in 16-bit parts and W in 30-bit parts, in the room that U's
   low halves take now, met every limit case and every held case
-  (runs/model_factored_update.rst, section 6); the bit-exact update and the
-  RTL have not been changed to it;
+  (runs/model_factored_update.rst, section 6). Probes of the bit-exact
+  update (same record, section 7) show that U needs at least 18 bits, that
+  W in 24-bit parts takes the long run at lambda 32768 from 37.0 to 13.4
+  LSB rms, and that no storage width mends A 0.75 at lambda 16384 (16.6 to
+  19.2 LSB rms), which the 16-bit mantissas of the update's vectors set.
+  Neither the bit-exact update nor the RTL has been changed;
 - a reset race found by reasoning and mended without a test of its own:
   the srs reset cleared the ingest's discard flag, which an early clear
   could let pass a discarded beat into the FIFO; the reset-path check does
