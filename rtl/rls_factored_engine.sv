@@ -315,8 +315,6 @@ module rls_factored_engine
   endfunction
 
   // Entry (i, j), i < j, of the 28 strict upper entries, row by row
-  localparam int UPPER_BASE [7] = '{0, 7, 13, 18, 22, 25, 27};
-
   function automatic logic [4:0] upper_index(input logic [2:0] row, input logic [2:0] column);
     logic [4:0] base;
     case (row)
@@ -1205,6 +1203,8 @@ module rls_factored_engine
   end
 
   for (genvar i = 0; i < 7; i++) begin : gen_t_row
+    localparam int BASE = 7 * i - i * (i - 1) / 2;
+
     for (genvar j = i + 1; j < 8; j++) begin : gen_t
       logic [1:0] hit;
       for (genvar lane = 0; lane < 2; lane++) begin : gen_hit
@@ -1214,7 +1214,7 @@ module rls_factored_engine
       rls_value_register #(.WIDTH(CW)) t_register (
         .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
         .write (|hit), .write_data (hit[1] ? lane_float[1] : lane_float[0]),
-        .value (t[UPPER_BASE[i] + j - i - 1])
+        .value (t[BASE + j - i - 1])
       );
     end
   end
@@ -1322,17 +1322,19 @@ module rls_factored_engine
 
   // Tap (i, i+1) is v(i), every later tap of the row comes from the adder.
   for (genvar i = 0; i < 7; i++) begin : gen_tap_row
+    localparam int BASE = 7 * i - i * (i - 1) / 2;
+
     rls_value_register #(.WIDTH(CW)) first_register (
       .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
       .write (scale_result_valid && scale_done_op == SCALE_V && scale_done_j == 3'(i)),
-      .write_data (scale_result), .value (tap[UPPER_BASE[i]])
+      .write_data (scale_result), .value (tap[BASE])
     );
     for (genvar j = i + 2; j < 8; j++) begin : gen_tap
       rls_value_register #(.WIDTH(CW)) tap_register (
         .clk (clk), .gate_force (gate_force), .scan_en (scan_en),
         .write (cadd_result_valid && cadd_line[CADD_DELAY-1][5:3] == 3'(i)
                 && cadd_line[CADD_DELAY-1][2:0] == 3'(j - 1)),
-        .write_data (cadd_result), .value (tap[UPPER_BASE[i] + j - i - 1])
+        .write_data (cadd_result), .value (tap[BASE + j - i - 1])
       );
     end
   end
