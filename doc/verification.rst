@@ -450,46 +450,49 @@ were not run.
 
 The sign-off command's coverage and mutant checks pass at every level and
 revision. The figures below come from ``signoff run signoff/NAME.toml --only
-design,bench,coverage,mutants`` on the RTL of commit 6b6b91c (one-hot value
-selects) with the test vectors of the commit that last changes this table,
-with the default draw of 30 mutants and 20 control mutants.
+lock,design,bench,coverage,mutants`` on the RTL of commit 41e2b93 (U' in
+ph1, clock-gated value registers), with the default draw of 30 mutants and
+20 control mutants. Commit 615e330 changed only how the engine's row bases
+are written, not its logic, and was not run through the mutant check.
 
 =============  =======  ========  ===============  ===================
 Design         Lines    Branches  Mutants caught   Control mutants
                                                    caught
 =============  =======  ========  ===============  ===================
-rls_slice      99.1%    98.9%     29 of 30         16 of 20
-rls_slice_b    99.1%    98.9%     29 of 30         16 of 20
-rls_slice_c    99.1%    98.9%     29 of 30         17 of 20
-rls_top        99.1%    98.5%     28 of 30         17 of 20
-rls_top_c      99.3%    98.7%     28 of 30         17 of 20
+rls_slice      99.4%    98.9%     29 of 30         17 of 20
+rls_slice_b    99.4%    98.9%     29 of 30         17 of 20
+rls_slice_c    99.4%    98.9%     29 of 30         18 of 20
+rls_top        99.3%    98.5%     27 of 30         17 of 20
+rls_top_c      99.5%    98.7%     27 of 30         17 of 20
 =============  =======  ========  ===============  ===================
 
-At the top on revision C, the top's own bench alone catches 27 of 30 of
-the draw, which is the figure that binds at a release (85% asked).
+At the top on revision C, the top's own bench alone catches 26 of 30 of
+the draw (86.7%), which is the figure that binds at a release (85% asked).
+Each top draw holds one more mutant that the command proved equivalent.
 
 The survivors are listed below. Each is a weakness of the testbenches until
-a test catches it. Why each one changes no output has not been worked out.
+a test catches it. Only top 14 has been worked out: v(0) has no reader,
+because the first tap of row 0 has a register of its own and the t pass
+starts at column 1. Why the others change no output has not been worked
+out.
 
 ============================  ===================================================================
 Mutant                        Change
 ============================  ===================================================================
-slice 31 (A, B, C)            ``slot_kind[0]`` bit 2 stuck at 0 in the SAMPLE test of
-                              ``slot_sample``
+slice 23 (A, B, C)            memory test of the second store stuck at 1 in the strobe of slot 0
+                              of p_right's write word 0
 slice 92 (A, B), 93 (C)       load condition of ``slot_writeback`` inverted
-slice 93 (A, B), 94 (C)       lane 0 updates ``accumulator_im`` in cycles without a valid term
 slice 99 (A, B)               update condition of the scalar unit's ``pair_top`` stuck at 1
 slice 108 (A, B), 109 (C)     ``ph1_sample`` stuck at 1 in ``cadd_valid``
-top 0 (A, C)                  one bit of the addend's shift amount stuck at 1 in the reach test
+top 1 (A, C)                  one bit of the addend's shift amount stuck at 1 in the reach test
                               of lane 1 in slice 2
-top 12 (A, C)                 one bit of the row number 50 inverted in the control table's
-                              next-row decode of slice 1
+top 13 (A, C)                 bit 3 of the negated imaginary part stuck at 0 in the magnitude of
+                              lane 1's entry normalizer in slice 2
+top 14 (A, C)                 write strobe of v(0) stuck at 0 in slice 0
 top 91 (A, C)                 ``result_valid`` term of an entry normalizer's clock-gate enable
                               inverted
-top 106 (A, C)                reciprocal result valid stuck at 1 in the write of
-                              ``ilam_next_exp``
-top 110 (A, C)                ``pass == PASS_U || pass == PASS_W`` stuck at 1 in
-                              ``store_valid_a`` of slice 2
+top 98 (A, C)                 operation test of the write strobe of a(6) stuck at 1 in slice 0
+top 109 (A, C)                ``ph1_sample`` stuck at 1 in ``fadd_valid`` of slice 1
 ============================  ===================================================================
 
 One mutant of the draw of revision C falls on the ECO logic, the set
