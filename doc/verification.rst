@@ -442,8 +442,11 @@ Both figures equal the frame of the Aldergrove-RLS slice schedule, 107 cycles
 an update and 32 x 107 cycles a round. Every run of section 3 passed on the
 RTL: 11 slice runs of revision A, 12 slice runs of each of revisions B and
 C, 13 top runs of revision A and 15 top runs of revision C. One set of slice
-runs takes about 2 s and one set of top runs about 18 s. Gate-level runs
-were not run.
+runs took about 2 s and one set of top runs about 18 s before the update
+engine's registers were clock-gated per entry. The kit's latch model of each
+gate slows the benches about eightfold: the top's tracking run
+silent_coefficient takes 304 s, against 36 s before. Gate-level runs were
+not run.
 
 5 Coverage and mutants
 ======================

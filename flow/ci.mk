@@ -53,11 +53,13 @@ ci-reset-paths-bad:
 
 # Tracking runs of the top bench, outside the sign-off command's bench. A run
 # passes only when it matches the model bit for bit and every window of its
-# case meets the limits of numerics section 6.
+# case meets the limits of numerics section 6. The time-out is 1500 s a
+# run, because the engine's clock gates, each the kit's latch model, slow the
+# bench about eightfold (silent_coefficient: 304 s alone, was 36 s).
 TRACKING_CASES := lambda_16384 lambda_27853 snr_31db after_silence silent_coefficient in_range
 
 ci-top-tracking:
-	$(PYTHON) checks/tracking_runs.py $(TRACKING_CASES) --work $(CI_BUILD)/tracking
+	$(PYTHON) checks/tracking_runs.py $(TRACKING_CASES) --timeout 1500 --work $(CI_BUILD)/tracking
 
 # A stream bit changed in sample 30 must fail bit for bit, and a bench log
 # that passed with one window over the limits must fail on that window.

@@ -111,8 +111,14 @@ model, not of the RTL alone.
 The runs below were made on the slice of 155,285 and 167,671 cells. For
 the slice of 123,689 cells the CI's floorplan check found 34.0% in that
 outline at global placement (17,189 um2 of cells over 50,520 um2), so the
-outline became 192 x 234.9 um, which is 43% by the same count. That slice
-has not been placed beyond the CI's global placement.
+outline became 192 x 234.9 um, which is 43% by the same count. In that
+outline ``make slice-place`` (8 threads, the same settings) gave 44.3% and
+126,367 cells at placement, with setup -413.3 ps (total -57.6 ns) and hold
+-4 ps at SS with ideal clocks and no repair. The worst path runs from a
+lane normalizer's exponent register through two ripple adders of exponent
+sums into the scalar unit's running maximum of the error exponents
+(``error_top``), 1,359.8 ps against 946.5 ps. It is the path that a
+synthesis of the float unit changes alone showed at -48.5 ps without wires.
 
 The flow's stages through placement were run on the slice with the outline
 192 x 290.52 um (``make slice-place``, 8 threads). The
@@ -145,9 +151,6 @@ was read.
 5 Not checked
 =============
 
-No clock tree, routing, power or sign-off of this slice was run, and the
-slice of 123,689 cells was not placed. Its synthesized timing was not read
-in full: a synthesis of the float unit changes alone showed its worst
-register path, into the scalar unit, at -48.5 ps with ideal clocks and no
-wires (+8.9 ps before), through engine logic whose RTL those changes did
-not touch. The three changes of section 3 were not built.
+No clock tree, routing, power or sign-off of this slice was run. Of its
+placed timing only the worst path was read. The three changes of section 3
+were not built.

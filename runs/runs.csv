@@ -41,3 +41,4 @@ t13,top and top on revision C,patch (slew) to sign-off --release,0.058,0.000,0.0
 s11,slice on the factored update,place (checks only),-0.689,-311.514,-0.004,,,22082,171063,"commit 0494a2e, outline 192 x 290.52 um, timing-driven global placement and placement timing repair off; utilization 42.6% at global placement and 44.1% at placement against 43.0 +- 1.9; synthesis 167,671 cells in the flow's count; worst setup path is the lane issue stage's tap select (runs/engine_area.rst); an earlier try at 192 x 278.1 um with timing-driven global placement took 51 min and ended at 45.1%"
 s12,slice on the factored update,place (checks only),-0.539,-232.002,-0.001,,,21322,158215,"commit 6b6b91c (one-hot value selects a cycle ahead of the lane issue), outline 192 x 290.52 um, timing-driven placement and placement timing repair off; utilization 41.4% at global placement and 42.6% at placement against 43.0 +- 1.9; synthesis 155,285 cells; worst setup path is the SET_LAMBDA operand into the reciprocal (runs/engine_area.rst)"
 s13,slice on the factored update,global placement (CI checks only),,,,,,17155,123685,"commit 41e2b93 (U' in ph1, clock-gated value registers; synthesis 123,689 cells), make ci-flow: 34.0% at global placement in 192 x 290.52 um, then 42.9% in 192 x 234.9 um against 43.0 +- 1.9; constraint, supply and scan checks pass (4 chains, 19,107 flops, SLVT 26.0%); timing not read"
+s14,slice on the factored update,place (checks only),-0.413,-57.644,-0.004,,,17566,126367,"commit 615e330, outline 192 x 234.9 um, timing-driven placement and placement timing repair off; utilization 42.9% at global placement and 44.3% at placement against 43.0 +- 1.9; worst setup path from a lane normalizer's exponent through two ripple exponent adders into the scalar unit's error_top (runs/engine_area.rst)"
